@@ -1,0 +1,337 @@
+Pattern timing chip interface
+=============================
+
+The chip takes vector bits from the tester's vector-memory FPGA over a 24-bit
+source-synchronous link, stores them per channel, and plays eight pin streams
+of two unit intervals (UIs) per core cycle to eight external 4:1 serializers.
+This document gives everything that is seen at the ports and in the registers.
+You can verify the chip from it alone.
+
+Ports
+-----
+
+=================  ====  ====  ==============  =============================================
+Port               Dir   Bits  Clock           Use
+=================  ====  ====  ==============  =============================================
+``core_clk``       in    1                     core clock, 137.5 MHz (25 MHz in scan shift)
+``rst_n``          in    1     asynchronous    chip reset, active low
+``trigger``        in    1     asynchronous    starts armed segments on its rising edge
+``test_mode``      in    1     static          1 selects scan
+``test_se``        in    1     static          scan enable in scan, BIST select otherwise
+``link_clk``       in    1                     link clock, 100 MHz, forwarded by the FPGA
+``link_valid``     in    1     ``link_clk``    link word valid
+``link_data``      in    24    ``link_clk``    link word; scan inputs ``[15:0]`` in scan
+``credit_valid``   out   1     ``link_clk``    credit strobe
+``credit_channel`` out   3     ``link_clk``    credit channel
+``credit_kind``    out   1     ``link_clk``    0 data credit, 1 descriptor credit
+``ser_data``       out   32    ``ser_clk``     four UIs per channel; scan outputs ``[15:0]``
+``ser_valid``      out   1     ``ser_clk``     word carries pattern UIs
+``ser_clk``        out   1                     forwarded clock, ``core_clk`` / 2
+``spi_sclk``       in    1                     SPI clock, 25 MHz at most
+``spi_cs_n``       in    1     asynchronous    SPI chip select, active low
+``spi_mosi``       in    1     ``spi_sclk``    SPI data in
+``spi_miso``       out   1     ``spi_sclk``    SPI data out
+``irq``            out   1     asynchronous    interrupt, active high level
+=================  ====  ====  ==============  =============================================
+
+All inputs are sampled on the rising edge of their clock. ``link_data`` and
+``link_valid`` are valid from 1.0 ns to 4.0 ns after the rising edge of
+``link_clk`` at the pins. The credit outputs leave on the rising edge of
+``link_clk`` and must be valid 3.5 ns before the next one at the FPGA.
+
+Modes
+-----
+
+=========  =============  ===========  ==========================================
+Mode       ``test_mode``  ``test_se``  Behaviour
+=========  =============  ===========  ==========================================
+``func``   0              0            normal operation
+``bist``   0              1            memory BIST runs after reset, see `BIST`_
+``shift``  1              0 or 1       scan; ``test_se`` high shifts, low captures
+=========  =============  ===========  ==========================================
+
+The mode pins must be held steady while ``rst_n`` is high. In ``shift`` the
+link, SPI and divided clocks are replaced by ``core_clk``, and ``rst_n``
+drives every register's reset directly. Sixteen scan chains run from
+``link_data[15:0]`` to ``ser_data[15:0]``.
+
+Link frames
+-----------
+
+A frame is a header word followed by payload words. Words are taken in every
+``link_clk`` cycle in which ``link_valid`` is high; ``link_valid`` may fall
+between any two words of a frame, which only pauses the frame. Frames may
+follow one another with no gap.
+
+Header word:
+
+=======  ===========  =========================================================
+Bits     Field        Value
+=======  ===========  =========================================================
+23:20    sync         ``4'b1010``
+19:18    kind         0 data, 1 descriptor, 2 restart, 3 reserved
+17:15    channel      0 to 7 (ignored for restart)
+14       flush        data frames only, see below
+13:9     reserved     ignored
+8:0      bit count    data frames only, 0 to 384
+=======  ===========  =========================================================
+
+A header is in error when its sync field is wrong, its kind is 3, or a data
+frame's bit count is above 384.
+
+**Data frame.** The header is followed by ceil(bit count / 24) payload words.
+Payload bits are taken from bit 0 upwards of each word, and the unused high
+bits of the last word are dropped. The bits are appended to the channel's
+stream, and every complete 32-bit word is written to the channel's buffer,
+stream bit *b* going to bit *b* mod 32 of buffer word *b* / 32. When the flush
+flag is set, a partial word left at the end of the frame is padded with zeros
+at its high end and written. A data frame with bit count 0 and the flush flag
+carries no payload and only flushes.
+
+**Descriptor frame.** Three payload words carry a 64-bit descriptor: word 1
+holds bits 23:0, word 2 bits 47:24 and bits 15:0 of word 3 bits 63:48. The
+descriptor is queued on its channel. Its fields:
+
+=======  ===========  =========================================================
+Bits     Field        Meaning
+=======  ===========  =========================================================
+24:0     step         source bits per UI in units of 2^-24, 1 to 2^24 (1.0)
+48:25    length       segment length in UIs, 2 to 2^24 - 1
+49       trigger      1: wait for the trigger, 0: follow on
+50       last         the channel goes idle after this segment
+63:51    reserved     write 0
+=======  ===========  =========================================================
+
+A descriptor with a step or length outside these ranges must not be sent. The
+chip does not check it, and the pattern that follows is unspecified.
+
+**Restart frame.** A header alone. See `Restart`_.
+
+At most one buffer word is written per ``link_clk`` cycle.
+
+Credits
+-------
+
+The FPGA may only send what the chip has room for. It keeps two counts per
+channel:
+
+* data credit, in 32-bit buffer words, starting at 256;
+* descriptor credit, in slots, starting at 32.
+
+A data frame costs the number of buffer words that it completes, counting the
+flushed word. A descriptor frame costs one slot. The chip returns credit on
+the credit port, one credit per ``link_clk`` cycle at most:
+
+================  ==============  ===============  ===================================
+``credit_valid``  ``credit_kind``  meaning          FPGA action
+================  ==============  ===============  ===================================
+1                 0                data credit      add 8 words to ``credit_channel``
+1                 1                descriptor       add 1 slot to ``credit_channel``
+0                 1                restart marker   see `Restart`_
+0                 0                nothing
+================  ==============  ===============  ===================================
+
+A data credit is returned for every 8 words that the channel's resampler has
+taken from its buffer. Words that do not yet make up 8 are carried over to
+later credits. A descriptor credit is returned for every descriptor that moves
+from the descriptor table into the channel's lookahead registers. Credits of
+different channels and kinds are returned in a free order.
+
+At the workload of the plan (eight channels at 275 Mb/s with a mean step of
+0.5 and segments of 256 UIs) the chip returns 4.3 M data credits and 8.6 M
+descriptor credits per second, 13% of the credit port.
+
+Restart
+-------
+
+After every reset of the link or core datapath, the chip drops every link
+word until it has seen a restart frame, and sends no credit before then.
+From the moment both the link and core datapaths are out of reset, it sends
+the restart marker for one ``link_clk`` cycle, and again every 16
+``link_clk`` cycles until the restart frame arrives.
+
+When the FPGA sees a marker it stops sending, even in mid-frame, holds
+``link_valid`` low for at least 4 ``link_clk`` cycles, sends a restart frame,
+resets its credit counts to 256 words and 32 slots per channel, and starts its
+streams again from their first bits. The chip takes a restart frame only when
+it is the first word after ``link_valid`` has been low for at least 4 cycles;
+any other word is dropped, and another gap is needed. So a frame that the FPGA
+started before it saw the marker never enters the buffers.
+
+Header errors
+-------------
+
+A header in error sets STATUS.HEADER_ERROR and raises ``irq`` when enabled.
+The chip then drops every word until ``link_valid`` has been low for at least
+4 ``link_clk`` cycles, and takes the next word after that gap as a header.
+Credits are not restored, so software normally follows a header error with a
+datapath reset.
+
+Pattern playback
+----------------
+
+Each channel plays the segments queued for it, in order. A segment of *n* UIs
+with step *s* shows source bit floor(*k* x *s*) at UI *k*, counted from the
+segment's first bit, so it uses floor((*n* - 1) x *s*) + 1 bits. The next
+segment starts at the following source bit. The chip shows two UIs per core
+cycle, UI0 and UI1, and a segment may start or end at either. Between two
+segments of one burst there is no gap and no repeated bit.
+
+A channel is **idle** after reset and after a segment with the last flag. An
+idle channel skips the source bits up to the next multiple of 32, so every
+burst starts at bit 0 of a buffer word, and the FPGA pads its stream the same
+way, usually with a flushed data frame. The pins of an idle channel show 0.
+
+An idle channel starts its next segment when that segment's descriptor is in
+the lookahead registers and the buffer word holding its first bit has been
+written. A follow-on segment then starts at UI0 of the next cycle. A segment
+that waits for the trigger **arms** the channel instead, and starts at a fixed
+latency after the trigger, see `Trigger`_. A segment that ends in UI0 and is
+followed by a segment that waits for the trigger shows 0 in UI1.
+
+A channel **underruns** in a cycle in which it plays a segment but lacks
+either the source bits of that cycle's UIs or, at the end of a segment without
+the last flag, the next segment's descriptor. Such a cycle is not played: both
+UIs show 0, the segment's phase and UI count stop, and 2 UIs are added to the
+channel's underrun count. The cycle is played once the bits or the descriptor
+are there, from the bit that was due, so no source bit is lost or repeated and
+the FPGA's bit counts stay exact. Underrun sets the channel's bit in
+UNDERRUN_CHANNELS and STATUS.UNDERRUN.
+
+Trigger
+-------
+
+``trigger`` is synchronized to ``core_clk`` by two registers. Its rising edge
+starts every channel that is armed in the cycle in which the synchronized edge
+reaches it; a channel that arms later waits for the next rising edge.
+
+The trigger latency is the number of ``core_clk`` rising edges after the
+rising edge of ``trigger``, up to and including the edge that launches the
+``ser_data`` word holding the armed segment's first UI, plus one when that UI
+is in the second half of its channel's nibble (bit 4\ *c*\ +2 or 4\ *c*\ +3).
+It is at most 10 cycles. In silicon it varies by one cycle with the trigger's
+phase, because the first synchronizer register may resolve late; in
+simulation it is constant.
+
+Serializer output
+-----------------
+
+Every two core cycles the chip sends one 32-bit word on ``ser_data``. Channel
+*c* owns ``ser_data[4c+3:4c]``, with its earliest UI in bit 4\ *c*. Bits
+4\ *c* and 4\ *c*\ +1 hold UI0 and UI1 of the first core cycle of the word,
+bits 4\ *c*\ +2 and 4\ *c*\ +3 those of the second. ``ser_valid`` is high in
+every word in which at least one channel shows a UI of a segment. ``ser_data``
+and ``ser_valid`` change on the rising edge of the internal divided clock, and
+``ser_clk`` rises 1.5 core periods later, in the middle of the word, so the
+serializers sample on the rising edge of ``ser_clk``. The outputs are rated
+for 6.5 ns of setup at the serializer and an 8 pF load.
+
+SPI register port
+-----------------
+
+A frame is 32 ``spi_sclk`` cycles with ``spi_cs_n`` low, most significant bit
+first. ``spi_sclk`` idles low. ``spi_mosi`` is sampled on the rising edge.
+``spi_miso`` changes after each rising edge and is sampled by the master on
+the next rising edge.
+
+=======  ===================  =============================================
+Bits     MOSI                 MISO
+=======  ===================  =============================================
+31       1 write, 0 read      0
+30:24    register address     0
+23:17    ignored              0
+16       ignored              ready: 1 if the read data below is valid
+15:0     write data           read data, 0 when not ready
+=======  ===================  =============================================
+
+A write takes effect in the core a few core cycles after the 32nd rising edge,
+even when ``spi_cs_n`` rises right after that edge. ``spi_cs_n`` high resets the
+frame logic, so a frame cut short does nothing. ``spi_cs_n`` must stay high
+for at least one ``spi_sclk`` period between frames, and ``spi_sclk`` must be
+low when ``spi_cs_n`` falls. A read is answered by the core within the 8
+``spi_sclk`` cycles of bits 23:16; while the core is in reset, or its clock is
+stopped, the ready bit is 0 and the data are 0. The first frame after
+``rst_n`` rises is decoded like any other.
+
+Registers
+---------
+
+Registers are 16 bits wide and live in the core clock domain. Only ``rst_n``
+resets them; a datapath reset keeps them. Unlisted addresses read 0 and
+ignore writes. W1C bits are cleared by writing 1; when hardware sets a bit in
+the same cycle as software clears it, the bit stays set.
+
+========  ====================  ======  =========================================
+Address   Name                  Access  Content
+========  ====================  ======  =========================================
+0x00      ID                    RO      ``0x5047``
+0x01      CONTROL               RW      bit 0 DATAPATH_RESET, reset value 0
+0x02      STATUS                W1C     bit 0 HEADER_ERROR, bit 1 OVERFLOW,
+                                        bit 2 UNDERRUN, bit 3 BIST_DONE
+0x03      IRQ_ENABLE            RW      bits as STATUS, reset value ``0x000F``
+0x04      UNDERRUN_CHANNELS     W1C     bit *c* for channel *c*
+0x05      CHANNEL_ACTIVE        RO      bit *c* when channel *c* plays or is armed
+0x06      BIST_RESULT           RO      bit 15 done, bit 14 pass,
+                                        bit *m* failed for macro *m* (8:0)
+0x07      LINK_STATE            RO      bit 0 restart frame seen,
+                                        bit 1 link datapath out of reset
+0x10+c    FILL                  RO      buffer words held for channel *c*, 0 to 256
+0x18+c    UNDERRUN_COUNT        RO      underrun UIs of channel *c*, saturates
+========  ====================  ======  =========================================
+
+``irq`` is high while any STATUS bit is set whose IRQ_ENABLE bit is set.
+STATUS.OVERFLOW is set when the link writes to a full buffer or queues a
+descriptor with no free slot, which only a credit error can cause.
+
+CONTROL.DATAPATH_RESET high holds the link and core datapaths in reset, as
+``rst_n`` does, while the registers keep their values. Both datapaths leave
+reset, each on its own clock, when the bit is cleared; the restart marker then
+follows.
+
+Macros are numbered 0 to 7 for the buffers of channels 0 to 7 and 8 for the
+descriptor table.
+
+Resets
+------
+
+==================  =======================================================
+Reset               Effect
+==================  =======================================================
+``rst_n`` low       every domain, registers included; each datapath domain
+                    leaves reset on its own clock two cycles after the rise
+DATAPATH_RESET      link and core datapaths; registers and SPI kept
+``spi_cs_n`` high   the SPI frame logic alone; a completed write is kept
+==================  =======================================================
+
+While either datapath is in reset, the link receiver drops every word, no
+credit or marker leaves, the channels are idle and ``ser_valid`` is low. Both
+sides of each buffer and of the descriptor queue are reset together, so the
+chip starts empty, and the restart marker tells the FPGA to start again.
+
+BIST
+----
+
+In ``bist`` mode, after ``rst_n`` rises, the chip tests all nine macros at
+once with March C- on the core clock, with four data backgrounds (all zeros,
+checkerboard, column stripes and row stripes). Each two-port buffer is written
+on port A and read on port B. When it ends, BIST_RESULT shows done, pass and
+the failing macros, STATUS.BIST_DONE is set and ``irq`` rises. The test takes
+under 20,000 core cycles. Functional traffic is not supported in ``bist``
+mode.
+
+Where requests meet
+-------------------
+
+=========================================  ===========================================
+Meeting                                     Outcome
+=========================================  ===========================================
+descriptor table write and fetch read       the write goes first, the read waits a cycle
+buffer write and read of one word           cannot happen: a word is read only after
+                                            its write has crossed to the core clock
+SPI write and hardware set of one bit       the hardware set wins
+SPI read and register change                the value of one core cycle is returned
+trigger and arming in the same cycle        the channel waits for the next trigger
+restart frame and marker                    the frame ends the marker repetition
+credits of several channels and kinds       one per cycle, in a free order
+datapath reset during a frame               the frame is lost, see `Restart`_
+=========================================  ===========================================
