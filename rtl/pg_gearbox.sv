@@ -1,0 +1,157 @@
+// Channel buffer with its clock crossing
+
+module pg_gearbox (
+    input  logic        clk_link,
+    input  logic        rst_link_n,
+    input  logic        write_request,
+    input  logic [31:0] write_data,
+    output logic        overflow,
+    output logic [8:0]  read_pointer_link,
+
+    input  logic        clk_core,
+    input  logic        rst_core_n,
+    output logic        buf_valid,
+    output logic [31:0] buf_data,
+    input  logic        buf_pop,
+    output logic [8:0]  fill,
+
+    input  logic        bist_enable,
+    input  logic        bist_write,
+    input  logic        bist_read,
+    input  logic [7:0]  bist_address,
+    input  logic [31:0] bist_data,
+    output logic [31:0] read_data
+);
+
+    function automatic logic [8:0] to_gray(input logic [8:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [8:0] from_gray(input logic [8:0] value);
+        logic [8:0] result;
+        result[8] = value[8];
+        for (int i = 7; i >= 0; i--) begin
+            result[i] = result[i+1] ^ value[i];
+        end
+        return result;
+    endfunction
+
+    logic [8:0]  write_pointer;
+    logic [7:0]  write_address;
+    logic        write_enable;
+    logic [8:0]  write_gray;
+    logic [8:0]  read_gray_link;
+    logic        full;
+
+    logic [8:0]  write_gray_core;
+    logic [8:0]  write_pointer_core;
+    logic [8:0]  read_pointer;
+    logic [8:0]  read_gray;
+    logic        read_enable;
+    logic [7:0]  read_address;
+    logic        read_returning;
+    logic        head_valid;
+    logic [31:0] head_data;
+    logic        pop;
+    logic        issue;
+
+    // Write side on the link clock
+    assign full = (write_pointer[8] != read_pointer_link[8]) && (write_pointer[7:0] == read_pointer_link[7:0]);
+
+    // Register the macro pins and advance on each accepted word. The Gray copy
+    // trails the pointer by one cycle, so it changes with the macro write.
+    always_ff @(posedge clk_link or negedge rst_link_n) begin
+        if (!rst_link_n) begin
+            write_pointer <= '0;
+            write_address <= '0;
+            write_enable <= 1'b0;
+            write_gray <= '0;
+            read_pointer_link <= '0;
+            overflow <= 1'b0;
+        end else begin
+            write_enable <= write_request & ~full;
+            write_address <= write_pointer[7:0];
+            write_gray <= to_gray(write_pointer);
+            read_pointer_link <= from_gray(read_gray_link);
+            overflow <= write_request & full;
+            if (write_request && !full) begin
+                write_pointer <= write_pointer + 1'b1;
+            end
+        end
+    end
+
+    pg_sync #(
+        .WIDTH(9)
+    ) u_read_pointer_sync (
+        .clk(clk_link),
+        .rst_n(rst_link_n),
+        .d(read_gray),
+        .q(read_gray_link)
+    );
+
+    // Read side on the core clock
+    pg_sync #(
+        .WIDTH(9)
+    ) u_write_pointer_sync (
+        .clk(clk_core),
+        .rst_n(rst_core_n),
+        .d(write_gray),
+        .q(write_gray_core)
+    );
+
+    assign pop   = buf_pop & head_valid;
+    assign issue = ~head_valid & ~read_enable & ~read_returning & (write_pointer_core != read_pointer);
+
+    // Read the head word ahead. The macro holds B_DOUT until its next read,
+    // so the capture register loads every cycle and still keeps the head word.
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            write_pointer_core <= '0;
+            read_pointer <= '0;
+            read_gray <= '0;
+            read_enable <= 1'b0;
+            read_address <= '0;
+            read_returning <= 1'b0;
+            head_valid <= 1'b0;
+            head_data <= '0;
+            fill <= '0;
+        end else begin
+            write_pointer_core <= from_gray(write_gray_core);
+            read_enable <= issue;
+            read_address <= read_pointer[7:0];
+            read_returning <= read_enable;
+            head_data <= read_data;
+            read_gray <= to_gray(read_pointer);
+            fill <= write_pointer_core - read_pointer;
+            if (read_returning) begin
+                head_valid <= 1'b1;
+            end else if (pop) begin
+                head_valid <= 1'b0;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + 1'b1;
+            end
+        end
+    end
+
+    assign buf_valid = head_valid;
+    assign buf_data  = head_data;
+
+    pg_sram_2p u_buffer (
+        .write_clk(clk_link),
+        .write_enable(write_enable),
+        .write_address(write_address),
+        .write_data(write_data),
+        .read_clk(clk_core),
+        .read_enable(read_enable),
+        .read_address(read_address),
+        .read_data(read_data),
+        .bist_clk(clk_core),
+        .bist_enable(bist_enable),
+        .bist_write(bist_write),
+        .bist_read(bist_read),
+        .bist_address(bist_address),
+        .bist_data(bist_data)
+    );
+
+endmodule
