@@ -42,7 +42,8 @@ module pg_desc_table (
     logic        access_read;
     logic [7:0]  access_address;
     logic [63:0] access_data;
-    logic [7:0]  read_pending;
+    logic [7:0]  read_issued;
+    logic [7:0]  read_returning;
 
     // Ring state per channel
     always_comb begin
@@ -113,15 +114,17 @@ module pg_desc_table (
         end
     end
 
-    // Return each read two cycles later with its channel
+    // Follow each read to the capture register with its channel
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pending <= '0;
+            read_issued <= '0;
+            read_returning <= '0;
             desc_load <= '0;
             desc_data <= '0;
         end else begin
-            read_pending <= read_grant;
-            desc_load <= read_pending;
+            read_issued <= read_grant;
+            read_returning <= read_issued;
+            desc_load <= read_returning;
             desc_data <= read_data;
         end
     end
