@@ -40,7 +40,7 @@ module pg_core (
     logic         core_sees_link_ready;
     logic         scan_en;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic         scan_en_tree;
+    (* keep *) logic scan_en_tree;
     /* verilator lint_on UNUSEDSIGNAL */
     logic         bist_mode;
     logic         datapath_reset;
@@ -118,7 +118,8 @@ module pg_core (
         .bist_mode(bist_mode)
     );
 
-    // Scan enable root, the flow hangs every scan flop on scan_en_tree
+    // Scan enable root. The flow connects every scan flop's enable to
+    // scan_en_tree after placement, so the net has no load here.
     (* keep *) sg13g2_buf_8 u_scan_enable_buffer (
         .A(scan_en),
         .X(scan_en_tree)
@@ -266,7 +267,8 @@ module pg_core (
         .ser_valid(ser_valid)
     );
 
-    // Scan outputs share the low serializer pins; the flow connects scan_out
+    // Scan outputs on the low serializer pins. The flow ties each scan_out
+    // input to the last flop of its chain after placement.
     pg_scan_mux u_scan_mux (
         .test_mode(test_mode),
         .functional(ser_data_functional[15:0]),
