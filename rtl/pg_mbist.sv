@@ -23,6 +23,8 @@ module pg_mbist (
     localparam logic [2:0] PHASE_DRAIN = 3'd3;
     localparam logic [2:0] PHASE_DONE  = 3'd4;
 
+    // Spend two set-up cycles with bist_en high before the first access, so the macros have switched to their BIST clock.
+    // The drain covers the macro read, the capture and the compare of the last operation.
     localparam logic [1:0] SETUP_LAST = 2'd1;
     localparam logic [1:0] DRAIN_LAST = 2'd2;
 

@@ -32,8 +32,8 @@ module pg_register_file (
     localparam logic [6:0] ADDRESS_CHANNEL_ACTIVE    = 7'h05;
     localparam logic [6:0] ADDRESS_BIST_RESULT       = 7'h06;
     localparam logic [6:0] ADDRESS_LINK_STATE        = 7'h07;
-    localparam logic [3:0] ADDRESS_FILL              = 4'b0010;
-    localparam logic [3:0] ADDRESS_UNDERRUN_COUNT    = 4'b0011;
+    localparam logic [6:0] ADDRESS_FILL              = 7'h10;
+    localparam logic [6:0] ADDRESS_UNDERRUN_COUNT    = 7'h18;
     localparam logic [15:0] CHIP_ID                  = 16'h5047;
 
     logic        write_toggle_core;
@@ -71,7 +71,7 @@ module pg_register_file (
         .q(read_toggle_core)
     );
 
-    // The held address and data are stable whenever a toggle edge is seen
+    // Use the held address and data only on a toggle edge, when they are known to be stable
     assign write_strobe = write_toggle_core ^ write_seen;
     assign read_pending = read_toggle_core ^ read_ack_toggle;
 
@@ -149,9 +149,9 @@ module pg_register_file (
             ADDRESS_BIST_RESULT:       read_value = {bist_done, bist_pass, 5'b00000, bist_fail};
             ADDRESS_LINK_STATE:        read_value = {14'h0000, link_ready, restart_seen};
             default: begin
-                if (read_address[6:3] == ADDRESS_FILL) begin
+                if (read_address[6:3] == ADDRESS_FILL[6:3]) begin
                     read_value = {7'h00, fill_word[read_address[2:0]]};
-                end else if (read_address[6:3] == ADDRESS_UNDERRUN_COUNT) begin
+                end else if (read_address[6:3] == ADDRESS_UNDERRUN_COUNT[6:3]) begin
                     read_value = underrun_count[read_address[2:0]];
                 end
             end

@@ -32,7 +32,8 @@ module pg_spi_frame (
     logic        read_command;
     logic        read_ready;
 
-    // Chip select high holds the frame logic in reset, except in scan where rst_n alone controls it
+    // Hold the frame logic in reset while chip select is high.
+    // In scan only rst_n resets it, so the scan reset controls it.
     assign frame_rst_n = rst_spi_n & (test_mode | ~spi_cs_n);
 
     // Decode the edge within the frame
@@ -43,7 +44,8 @@ module pg_spi_frame (
     assign last_edge    = bit_count == 5'd31;
     assign read_command = ~command[7];
 
-    // The answer belongs to this request only if the acknowledge has moved since the request
+    // Take the answer only if the acknowledge has moved since this request.
+    // A core held in reset never moves it, and its old level can match every second request.
     assign read_ready = read_command & (read_ack_spi == read_toggle) & (read_ack_spi != ack_at_request);
 
     // Count edges and shift in MOSI

@@ -12,7 +12,7 @@ module pg_mbist_unit_tb;
 
     logic         clk = 1'b0;
     logic         link_clk = 1'b0;
-    logic         rst_n = 1'b0;
+    logic         rst_n = 1'b1;
     logic         test_mode = 1'b0;
     logic         bist_mode = 1'b0;
 
@@ -235,8 +235,11 @@ module pg_mbist_unit_tb;
         end
     endtask
 
+    // Pull rst_n low with an edge, also from the start of the simulation
     task automatic reset_dut(input logic mode);
         @(negedge clk);
+        rst_n = 1'b1;
+        #(1.0);
         rst_n = 1'b0;
         bist_mode = mode;
         repeat (3) @(negedge clk);

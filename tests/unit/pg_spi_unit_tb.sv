@@ -24,7 +24,7 @@ module pg_spi_unit_tb;
     logic        spi_cs_n = 1'b1;
     logic        spi_mosi = 1'b0;
     logic        spi_miso;
-    logic        rst_n = 1'b0;
+    logic        rst_n = 1'b1;
     logic        clk_core = 1'b0;
     logic        core_running = 1'b1;
     logic        rst_core_reg_n;
@@ -191,21 +191,24 @@ module pg_spi_unit_tb;
     logic [1:0] collide_kind = 2'd0;
 
     initial forever @(negedge clk_core) begin
-        header_error_collide <= 1'b0;
-        underrun_collide     <= 8'h00;
+        header_error_collide = 1'b0;
+        underrun_collide     = 8'h00;
         if (collide_armed && dut.u_registers.write_strobe) begin
-            collide_armed <= 1'b0;
+            collide_armed = 1'b0;
             if (collide_kind == 2'd0) begin
-                header_error_collide <= 1'b1;
+                header_error_collide = 1'b1;
             end else begin
-                underrun_collide <= 8'h10;
+                underrun_collide = 8'h10;
             end
         end
     end
 
+    // Pull rst_n low with an edge, also from the start of the simulation
     task automatic apply_reset();
         spi_cs_n = 1'b1;
         spi_sclk = 1'b0;
+        rst_n = 1'b1;
+        #(1.0);
         rst_n = 1'b0;
         #(50.0);
         rst_n = 1'b1;
