@@ -226,7 +226,7 @@ module pg_link_unit_tb;
             passed++;
         end else begin
             failed++;
-            $display("FAIL at %0t ns: %s", $time, what);
+            $display("FAIL at %t: %s", $time, what);
         end
     endtask
 
@@ -247,6 +247,7 @@ module pg_link_unit_tb;
     int          data_credits_seen [CHANNELS];
     int          slot_credits_seen [CHANNELS];
     int          markers_seen = 0;
+    int          markers_at_restart = 0;
     int          last_marker_cycle = -1;
     int          marker_spacing_errors = 0;
     int          credits_before_restart = 0;
@@ -385,7 +386,7 @@ module pg_link_unit_tb;
         end else if (credit_kind) begin
             if (last_marker_cycle >= 0 && link_cycle - last_marker_cycle != 16) begin
                 marker_spacing_errors++;
-                $display("FAIL at %0t ns: marker after %0d cycles", $time, link_cycle - last_marker_cycle);
+                $display("FAIL at %t: marker after %0d cycles", $time, link_cycle - last_marker_cycle);
             end
             markers_seen++;
             last_marker_cycle = link_cycle;
@@ -415,7 +416,7 @@ module pg_link_unit_tb;
                     if (pop_gap[c] > 4) begin
                         pop_gap_violations++;
                         pop_gap_armed[c] = 1'b0;
-                        $display("FAIL at %0t ns: channel %0d head missing for %0d cycles", $time, c, pop_gap[c]);
+                        $display("FAIL at %t: channel %0d head missing for %0d cycles", $time, c, pop_gap[c]);
                     end
                 end
             end
@@ -425,7 +426,7 @@ module pg_link_unit_tb;
                 words_popped[c]++;
                 if (expected_words[c].size() == 0) begin
                     data_mismatches++;
-                    $display("FAIL at %0t ns: channel %0d word %h not sent", $time, c, buf_data[c]);
+                    $display("FAIL at %t: channel %0d word %h not sent", $time, c, buf_data[c]);
                 end else begin
                     wanted = expected_words[c].pop_front();
                     if (wrong_expectation && c == 3 && words_popped[c] == 10) begin
@@ -433,7 +434,7 @@ module pg_link_unit_tb;
                     end
                     if (buf_data[c] !== wanted) begin
                         data_mismatches++;
-                        $display("FAIL at %0t ns: channel %0d word %0d is %h, expected %h", $time, c,
+                        $display("FAIL at %t: channel %0d word %0d is %h, expected %h", $time, c,
                                  words_popped[c] - 1, buf_data[c], wanted);
                     end
                 end
@@ -446,14 +447,14 @@ module pg_link_unit_tb;
                 lookahead_held[c]++;
                 if (lookahead_held[c] > LOOKAHEAD) begin
                     lookahead_violations++;
-                    $display("FAIL at %0t ns: channel %0d lookahead overfilled", $time, c);
+                    $display("FAIL at %t: channel %0d lookahead overfilled", $time, c);
                 end
                 if (expected_descriptors[c].size() == 0) begin
                     descriptor_mismatches++;
-                    $display("FAIL at %0t ns: channel %0d descriptor %h not sent", $time, c, desc_data);
+                    $display("FAIL at %t: channel %0d descriptor %h not sent", $time, c, desc_data);
                 end else if (desc_data !== expected_descriptors[c].pop_front()) begin
                     descriptor_mismatches++;
-                    $display("FAIL at %0t ns: channel %0d descriptor %h out of order", $time, c, desc_data);
+                    $display("FAIL at %t: channel %0d descriptor %h out of order", $time, c, desc_data);
                 end
             end else if (lookahead_held[c] > 0 && take_entries[c] && $urandom_range(0, 3) == 0) begin
                 entry_taken[c] <= 1'b1;
@@ -505,6 +506,7 @@ module pg_link_unit_tb;
         markers_before = markers_seen;
         link_idle(40);
         check(markers_seen == markers_before, "no marker after the restart frame");
+        markers_at_restart = markers_seen;
         check(credits_before_restart == 0, "no credit before the restart frame");
     endtask
 
@@ -615,6 +617,7 @@ module pg_link_unit_tb;
         check(pop_gap_violations == 0, "next word shows within 4 cycles of a pop");
         check(lookahead_violations == 0, "lookahead never overfilled");
         check(overflows_seen == 0, "no overflow within the credits");
+        check(markers_seen == markers_at_restart, "no marker during traffic");
     endtask
 
     // Datapath reset from the register, in the middle of a frame
@@ -644,6 +647,7 @@ module pg_link_unit_tb;
     initial begin
         int link_overflows;
         int table_overflows;
+        $timeformat(-9, 1, " ns", 1);
         if ($test$plusargs("wrong_expectation")) begin
             wrong_expectation = 1'b1;
         end
