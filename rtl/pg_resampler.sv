@@ -111,7 +111,8 @@ module pg_resampler (
     assign ui1_plus_two = ui1_pointer + 6'd2;
     assign ui0_plus_one = {1'b0, ui0_pointer} + 6'd1;
 
-    // Count the segment's UIs down two per cycle
+    // Count the segment's UIs down two per cycle. A segment that starts in UI1 loads its
+    // whole length with the offset set, so no handover has to subtract from the descriptor.
     assign remaining_three = remaining == (remaining_offset ? 24'd4 : 24'd3);
     assign remaining_four  = remaining == (remaining_offset ? 24'd5 : 24'd4);
 
@@ -130,6 +131,7 @@ module pg_resampler (
         start_pointer         = 6'd0;
         shift_two             = 1'b0;
 
+        // Start in UI0 from the held position
         if (start_idle | start_armed) begin
             playing_next          = 1'b1;
             armed_next            = 1'b0;
@@ -142,6 +144,7 @@ module pg_resampler (
             ends_at_ui1_next      = head_length_two;
         end else if (arm_idle) begin
             armed_next = 1'b1;
+        // Step both UIs on, and set UI1 on the next bit when the segment will end in UI0
         end else if (advance & ~segment_ends) begin
             ui0_advanced          = single_carry ? ui1_plus_one : ui1_pointer;
             remaining_next        = remaining - 24'd2;
@@ -151,9 +154,10 @@ module pg_resampler (
                 ui1_advanced      = single_carry ? ui1_plus_two : ui1_plus_one;
                 ui1_fraction_next = 24'd0;
             end else begin
-                ui1_advanced      = ui1_pointer + {4'd0, double_whole};
+                ui1_advanced      = double_whole[1] ? ui1_plus_two : (double_whole[0] ? ui1_plus_one : ui1_pointer);
                 ui1_fraction_next = double_sum[23:0];
             end
+        // Hand over in UI1, which shows the next segment's first bit
         end else if (advance & ends_at_ui0 & follow_on) begin
             load_segment          = 1'b1;
             ui0_advanced          = head_step[24] ? ui1_plus_one : ui1_pointer;
@@ -165,9 +169,10 @@ module pg_resampler (
                 ui1_advanced      = head_step[24] ? ui1_plus_two : ui1_plus_one;
                 ui1_fraction_next = 24'd0;
             end else begin
-                ui1_advanced      = ui1_pointer + {4'd0, head_step[24:23]};
+                ui1_advanced      = head_step[24] ? ui1_plus_two : (head_step[23] ? ui1_plus_one : ui1_pointer);
                 ui1_fraction_next = {head_step[22:0], 1'b0};
             end
+        // Hand over at the cycle boundary
         end else if (advance & ends_at_ui1 & follow_on) begin
             load_segment          = 1'b1;
             ui0_advanced          = ui1_plus_one;
@@ -177,8 +182,9 @@ module pg_resampler (
             remaining_offset_next = 1'b0;
             ends_at_ui0_next      = 1'b0;
             ends_at_ui1_next      = head_length_two;
+        // End the burst, or arm from the bit after the last one used. A burst's next start is
+        // the following word boundary, which is two words on when its last bit was bit 32.
         end else if (advance) begin
-            // The burst ends or waits for the trigger from the bit after the last one used
             playing_next     = 1'b0;
             armed_next       = ~segment_last;
             ends_at_ui0_next = 1'b0;
