@@ -2,13 +2,13 @@
 
 `timescale 1ns/1ps
 
-module pg_channel_unit_tb;
+module pg_channel_unit_tb #(
+    parameter int LOOKAHEAD = 4
+);
 
     localparam real CORE_HALF = 3.63636;
-    localparam int  LOOKAHEAD = 4;
     localparam int  CHANNEL = 5;
     localparam int  ONE = 1 << 24;
-    localparam int  HISTORY = 1 << 20;
     localparam int  SETTLE = 200;
     localparam int  IDLE_LIMIT = 24;
     localparam int  LATENCY_LIMIT = 10;
@@ -154,6 +154,7 @@ module pg_channel_unit_tb;
     // Run state
     int          cycle = 0;
     bit          checking = 1'b0;
+
     // Buffer supply: fed keeps up, starved trickles, paced writes each segment's words as it starts
     typedef enum int {SUPPLY_FED, SUPPLY_STARVED, SUPPLY_PACED} supply_t;
 
@@ -352,6 +353,8 @@ module pg_channel_unit_tb;
     endfunction
 
     // Whether the cycle's bits and, at a handover, the next descriptor were there in the loop cycle
+    bit          descriptor_missing;
+
     function automatic bit cycle_ready();
         segment_t segment;
         segment_t next_segment;
@@ -370,7 +373,8 @@ module pg_channel_unit_tb;
                 last_position = segment_end(model_base, segment);
             end
         end
-        if (handover && !segment.last && !descriptor_present(model_segment + 1, cycle - 2)) begin
+        descriptor_missing = handover && !segment.last && !descriptor_present(model_segment + 1, cycle - 2);
+        if (descriptor_missing) begin
             return 1'b0;
         end
         return word_present(last_position, cycle - 2);
@@ -486,9 +490,9 @@ module pg_channel_unit_tb;
                 report_error("underrun outside a segment");
             end else if (cycle_ready()) begin
                 report_error("underrun with the bits and the descriptor present");
-            end
-            if (strict) begin
-                report_error("underrun while buffer and descriptors keep up");
+            end else if (strict && !descriptor_missing) begin
+                // The window must hide the buffer's read latency while words keep coming
+                report_error("underrun for bits while the buffer keeps up");
             end
         end else if (!showing) begin
             if (uis != 2'b00) begin
