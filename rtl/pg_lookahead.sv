@@ -22,7 +22,7 @@ module pg_lookahead #(
     import pg_pkg::*;
 
     localparam int ENTRY_BITS = STEP_BITS + LENGTH_BITS + 4;
-    localparam int COUNT_BITS = $clog2(DEPTH + 1);
+    localparam int COUNT_BITS = (DEPTH < 4) ? 2 : ((DEPTH < 8) ? 3 : 4);
 
     logic [LENGTH_BITS-1:0] incoming_length;
     logic [ENTRY_BITS-1:0]  incoming;
