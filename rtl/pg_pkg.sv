@@ -3,7 +3,7 @@
 package pg_pkg;
 
     localparam int CHANNELS = 8;
-    localparam int LOOKAHEAD = 4;
+    localparam int LOOKAHEAD = 6;
     localparam int BUFFER_WORDS = 256;
     localparam int TABLE_SLOTS = 32;
 
