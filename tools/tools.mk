@@ -1,0 +1,16 @@
+# Tools and their command lines
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+VIEW_TOOL := openroad
+
+# Synthesis runs a Tcl script that takes its inputs from the environment
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout stages run one script each in a fresh session and stop on any Tcl error
+PNR = $(PNR_TOOL) -exit -no_init
+
+# Pictures come from the open tool, which reads the DEF
+VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_init -no_splash
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(VIEW_TOOL) -version
