@@ -1,0 +1,110 @@
+# Checks that stop the flow
+
+# Read the constraints and stop on any object that a query did not find
+proc read_constraints {sdc} {
+    utl::teeStringBegin
+    read_sdc $sdc
+    set log [utl::teeStringEnd]
+    set missing [regexp -all -line -inline {^\[WARNING STA-\d+\].*(not found|is empty|matched nothing).*$} $log]
+    if {[llength $missing] > 0} {
+        puts "Error: [llength $missing] constraints in $sdc match nothing"
+        exit 1
+    }
+    set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
+    set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
+    set_clock_uncertainty -setup $::env(SETUP_UNCERTAINTY) [all_clocks]
+}
+
+# Stop on any timing endpoint that no constraint reaches
+proc check_constrained {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock
+    set log [utl::teeStringEnd]
+    if {[regexp {There (are|is) (\d+) (unconstrained endpoint|unclocked)} $log]} {
+        puts "Error: unconstrained endpoints or unclocked registers remain"
+        exit 1
+    }
+    puts "checked: every endpoint is constrained"
+}
+
+# Stop on a macro that is rotated, off the row grid, outside the core,
+# inside the keep-out or over another macro
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set row [lindex [$block getRows] 0]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set site_height [$site getHeight]
+    set keepout [keepout_box]
+    set macros {}
+    set errors 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend macros $inst
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getOrient] ni {R0 MX}} {
+            puts "Error: macro $name is turned to [$inst getOrient]"
+            incr errors
+        }
+        if {![$inst isFixed]} {
+            puts "Error: macro $name is not fixed"
+            incr errors
+        }
+        if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $site_height != 0} {
+            puts "Error: macro $name is off the row grid"
+            incr errors
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "Error: macro $name lies outside the core"
+            incr errors
+        }
+        if {[$box xMax] > [lindex $keepout 0] && [$box yMax] > [lindex $keepout 1]} {
+            puts "Error: macro $name reaches into the keep-out"
+            incr errors
+        }
+    }
+    for {set i 0} {$i < [llength $macros]} {incr i} {
+        set a [[lindex $macros $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+            set b [[lindex $macros $j] getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                puts "Error: macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+                incr errors
+            }
+        }
+    }
+    if {$errors > 0} {
+        exit 1
+    }
+    puts "checked: [llength $macros] macros are legal"
+}
+
+# Stop on a supply pin without a net, then on a grid with floating parts
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "Error: supply pin [$inst getName]/[[$iterm getMTerm] getName] has no net"
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        exit 1
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net -dont_require_terminals -error_file $::env(BUILD)/reports/grid_$net.rpt} message]} {
+            puts "Error: $message"
+            exit 1
+        }
+    }
+    puts "checked: every supply pin is on its net and the grid is whole"
+}

@@ -1,0 +1,28 @@
+# Global placement
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/checks.tcl
+open_stage $::env(BUILD)/5_scan_swap.odb
+
+# Hold the layout to its constraints, macros and supplies before placing
+read_constraints $::env(PLACE_SDC)
+check_constrained
+check_macros
+check_supplies
+
+set_dont_use $::env(REPAIR_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Timing-driven placement stays off by default: its buffering fights the
+# unstitched scan data pins
+set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)]
+if {$::env(TIMING_DRIVEN)} {
+    lappend options -timing_driven
+}
+global_placement {*}$options
+
+estimate_parasitics -placement
+report_worst_slack -max
+puts "place: global placement at density $::env(PLACE_DENSITY), worst slack [format %.3f [sta::worst_slack_cmd max]] ns"
+
+save_stage 6_global_place

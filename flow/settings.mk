@@ -1,0 +1,87 @@
+# Flow settings for pg_chip
+
+# Design and kit
+export DESIGN := pg_chip
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export CORNER := slow_1p08V_125C
+
+# Views at the slow corner, macros last
+export BUFFER_MACRO := RM_IHPSG13_2P_256x32_c2_bm_bist
+export TABLE_MACRO := RM_IHPSG13_1P_256x64_c2_bm_bist
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+    $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+    $(PLATFORM_DIR)/lef/$(TABLE_MACRO).lef \
+    $(KIT_DIR)/sg13g2_sram/lef/$(BUFFER_MACRO).lef
+export LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER).lib \
+    $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(PLATFORM_DIR)/lib/$(TABLE_MACRO)_$(CORNER).lib \
+    $(KIT_DIR)/sg13g2_sram/lib/$(BUFFER_MACRO)_$(CORNER).lib
+export RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+
+# Synthesis
+RTL_FILES := rtl/pg_pkg.sv $(filter-out rtl/pg_pkg.sv,$(wildcard rtl/*.sv))
+export SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* \
+    sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp \
+    sg13g2_fill* sg13g2_decap*
+
+# Constraints by mode; the flow SDC leaves the test pins free
+MODE_SDC_func := constraints/pg_chip_func.sdc
+MODE_SDC_bist := constraints/pg_chip_bist.sdc
+MODE_SDC_shift := constraints/pg_chip_shift.sdc
+FLOW_SDC := constraints/pg_chip_flow.sdc
+export TIMING_DERATE := 0.05
+export SETUP_UNCERTAINTY := 0.2
+
+# Floorplan
+# Pads stand on a pitch of 81 um, so a 1 um I/O filler parts every pair: an
+# input pad abutting a supply pad breaks contact spacing (Cnt.b). The die edge
+# keeps 70 um for the seal ring outside the 70 um bond pads.
+export PAD_ORDER := flow/pad_order.csv
+export PAD_PITCH := 81
+export SEAL_MARGIN := 70
+export BOND_PAD := bondpad_70x70
+export CORNER_PAD := sg13g2_Corner
+export IO_FILLERS := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+export CORE_WIDTH := 1362
+export CORE_HEIGHT := 1785
+export KEEPOUT_WIDTH := 454
+export KEEPOUT_HEIGHT := 642
+export UTILIZATION_TARGET := 52
+export MIN_ROUTING_LAYER := Metal2
+export MAX_ROUTING_LAYER := Metal5
+export TRACK_PITCH_X := 0.48
+export TRACK_PITCH_Y := 0.42
+
+# Macro column
+export WEST_BAND := 100
+export MACRO_HALO := 5
+export TABLE_CHANNEL := 110
+export BUFFER_CHANNEL := 110
+export BACK_TO_BACK_GAP := 10
+
+# Power grid
+export RING_WIDTH := 10
+export RING_SPACING := 4
+export RING_OFFSET := 20
+export RAIL_WIDTH := 0.44
+export STRAP_WIDTH := 6
+export STRAP_PITCH := 75
+export STRAP_OFFSET := 20
+export SRAM_STRAP_WIDTH := 2
+export SRAM_STRAP_PITCH := 25
+export SRAM_STRAP_OFFSET := 6
+
+# Scan
+export SCAN_CHAINS := 16
+export LOCKUP_LATCH := sg13g2_dllrq_1
+
+# Placement
+export PLACE_DENSITY := 0.62
+export TIMING_DRIVEN := 0
+export PLACE_SEED := 1
+export REPAIR_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+    sg13g2_sdfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
