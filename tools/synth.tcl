@@ -38,3 +38,33 @@ report_cell_usage > $reports/synth_cells_by_unit.txt
 report_checks -path_count 5 > $reports/synth_paths.txt
 
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
+
+# Count cells by unit: the first level under the core, generate indices folded
+set counts [dict create]
+set fh [open $::env(SYNTH_NETLIST)]
+while {[gets $fh line] >= 0} {
+    if {![regexp {^\s+(sg13g2_\w+|RM_\w+)\s+\\?(\S+)\s+\($} $line -> master name]} {
+        continue
+    }
+    set parts [split $name /]
+    if {[lindex $parts 0] ne "u_core"} {
+        set unit "pad ring"
+    } elseif {[llength $parts] < 3} {
+        set unit "core top level"
+    } else {
+        set unit [regsub -all {\[\d+\]} [lindex $parts 1] {[*]}]
+        if {[llength $parts] > 3 && $unit eq "g_channel\[*\].u_channel"} {
+            append unit /[lindex $parts 2]
+        }
+    }
+    dict incr counts $unit
+}
+close $fh
+set fh [open $::env(SYNTH_REPORTS)/synth_units.txt w]
+set total 0
+foreach unit [lsort [dict keys $counts]] {
+    puts $fh [format "%7d  %s" [dict get $counts $unit] $unit]
+    incr total [dict get $counts $unit]
+}
+puts $fh [format "%7d  %s" $total total]
+close $fh
