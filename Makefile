@@ -45,7 +45,8 @@ CONSTRAINTS := $(SYNTH_SDC) $(wildcard constraints/*.tcl)
 
 $(BUILD)/clocks.sdc: design.json
 	@mkdir -p $(@D)
-	$(PYTHON) -c 'import json; [print(f"create_clock -name {c[\"port\"]} -period {c[\"period_ns\"]} [get_ports {c[\"port\"]}]") for c in json.load(open("design.json"))["clocks"]]' > $@
+	$(PYTHON) -c 'import json; clocks = json.load(open("design.json"))["clocks"]; \
+	    print("\n".join("create_clock -name %s -period %s [get_ports %s]" % (c["port"], c["period_ns"], c["port"]) for c in clocks))' > $@
 
 # Synthesis
 $(STAMPS)/synth.sha: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) FORCE

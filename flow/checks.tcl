@@ -5,9 +5,9 @@ proc read_constraints {sdc} {
     utl::teeStringBegin
     read_sdc $sdc
     set log [utl::teeStringEnd]
-    set missing [regexp -all -line -inline {^\[WARNING STA-\d+\].*(not found|is empty|matched nothing).*$} $log]
-    if {[llength $missing] > 0} {
-        puts "Error: [llength $missing] constraints in $sdc match nothing"
+    set missing [regexp -all -line {^\[WARNING STA-\d+\].*(?:not found|is empty|matched nothing)} $log]
+    if {$missing > 0} {
+        puts "Error: $missing warnings in $sdc of objects that a query did not find"
         exit 1
     }
     set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
