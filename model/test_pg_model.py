@@ -1,0 +1,497 @@
+# Reference model tests
+
+import random
+
+import pytest
+
+import pg_model as model
+from pg_model import Descriptor, Header, STEP_ONE
+
+HALF = STEP_ONE // 2
+THIRD_DOWN = STEP_ONE // 3
+THIRD_UP = STEP_ONE // 3 + 1
+ALL_READY = 1 << 20
+
+
+def run_channel(descriptors=(), cycles=20, ready=lambda now: ALL_READY, words=None,
+                triggers=(), arrivals=None):
+    channel = model.Channel(lookahead=64, trace=True)
+    channel.lookahead.extend(descriptors)
+    words = words or {}
+    arrivals = arrivals or {}
+    outputs = []
+    for now in range(cycles):
+        channel.lookahead.extend(arrivals.get(now, []))
+        outputs.append(channel.cycle(ready(now), lambda index: words.get(index, 0), now in triggers))
+    return channel, outputs
+
+
+def words_from_bits(bits):
+    words = {}
+    for index, bit in enumerate(bits):
+        words[index // 32] = words.get(index // 32, 0) | bit << (index % 32)
+    return words
+
+
+def feed(receiver, words, gap_before=0):
+    events = []
+    for _ in range(gap_before):
+        events.append(receiver.cycle(False, 0))
+    for word in words:
+        events.append(receiver.cycle(True, word))
+    return events
+
+
+def flush_cycles(receiver, count=2):
+    return [receiver.cycle(False, 0) for _ in range(count)]
+
+
+def running_receiver():
+    receiver = model.LinkReceiver()
+    feed(receiver, model.restart_frame(), gap_before=4)
+    assert receiver.restart_seen
+    return receiver
+
+
+def writes_of(events):
+    return [item.write for item in events if item.write]
+
+
+# Resampling rule by hand
+
+def test_source_bits_step_one():
+    channel, outputs = run_channel([Descriptor(STEP_ONE, 6, last=True)], cycles=6)
+    assert channel.trace == [(0, 1), (2, 3), (4, 5)]
+    assert outputs[0] == (0, 0, False, False)
+    assert model.bits_used(6, STEP_ONE) == 6
+
+
+def test_source_bits_step_half():
+    channel, _ = run_channel([Descriptor(HALF, 6, last=True)], cycles=6)
+    assert channel.trace == [(0, 0), (1, 1), (2, 2)]
+    assert model.bits_used(6, HALF) == 3
+
+
+def test_source_bits_step_third_rounded_down():
+    # 3 x 5592405 is 2^24 - 1, so UI 3 still shows bit 0
+    assert THIRD_DOWN == 5592405
+    channel, _ = run_channel([Descriptor(THIRD_DOWN, 8, last=True)], cycles=8)
+    assert channel.trace == [(0, 0), (0, 0), (1, 1), (1, 2)]
+    assert model.bits_used(8, THIRD_DOWN) == 3
+
+
+def test_source_bits_step_third_rounded_up():
+    channel, _ = run_channel([Descriptor(THIRD_UP, 8, last=True)], cycles=8)
+    assert channel.trace == [(0, 0), (0, 1), (1, 1), (2, 2)]
+    assert model.bits_used(8, THIRD_UP) == 3
+
+
+def test_smallest_step_holds_one_bit():
+    channel, _ = run_channel([Descriptor(1, 3, last=True), Descriptor(1, 2, last=True)], cycles=8)
+    assert channel.trace == [(0, 0), (0, None), (32, 32)]
+    assert model.bits_used(3, 1) == 1
+    assert model.bits_used(model.MAX_LENGTH, 1) == 1
+    assert model.bits_used(model.MAX_LENGTH, STEP_ONE) == model.MAX_LENGTH
+
+
+def test_lengths_two_and_three():
+    segments = [Descriptor(STEP_ONE, 2), Descriptor(STEP_ONE, 3), Descriptor(STEP_ONE, 2, last=True)]
+    channel, outputs = run_channel(segments, cycles=8)
+    assert channel.trace == [(0, 1), (2, 3), (4, 5), (6, None)]
+    assert outputs[4][2:] == (True, False)
+    assert channel.mode == "idle"
+    assert channel.bit == 32
+
+
+def test_handover_at_ui0():
+    segments = [Descriptor(STEP_ONE, 3), Descriptor(HALF, 4, last=True)]
+    channel, _ = run_channel(segments, cycles=8)
+    assert channel.trace == [(0, 1), (2, 3), (3, 4), (4, None)]
+
+
+def test_handover_at_ui1():
+    segments = [Descriptor(STEP_ONE, 4), Descriptor(HALF, 2, last=True)]
+    channel, _ = run_channel(segments, cycles=8)
+    assert channel.trace == [(0, 1), (2, 3), (4, 4)]
+
+
+def test_segment_of_exactly_32_bits_needs_no_skip():
+    segments = [Descriptor(STEP_ONE, 32, last=True), Descriptor(STEP_ONE, 2, last=True)]
+    channel, _ = run_channel(segments, cycles=24)
+    assert channel.trace[15] == (30, 31)
+    assert channel.trace[16] == (32, 33)
+
+
+def test_last_segment_skips_to_next_word():
+    segments = [Descriptor(STEP_ONE, 33, last=True), Descriptor(STEP_ONE, 2, last=True)]
+    channel, outputs = run_channel(segments, cycles=24)
+    assert channel.trace[16] == (32, None)
+    assert channel.trace[17] == (64, 65)
+    assert channel.released_words() == 3
+
+    # The new burst decides its start in the cycle after the end, then plays
+    assert outputs[17][2:] == (True, False)
+    assert outputs[18] == (0, 0, False, False)
+    assert outputs[19][2:] == (True, True)
+
+
+def test_bits_used_matches_cycle_level_loop():
+    generator = random.Random(7)
+    segments = []
+    for _ in range(300):
+        step = generator.choice([1, STEP_ONE, HALF, THIRD_DOWN, generator.randint(1, STEP_ONE)])
+        segments.append(Descriptor(step, generator.randint(2, 90), last=generator.random() < 0.2))
+    segments[-1] = Descriptor(segments[-1].step, segments[-1].length, last=True)
+    channel, _ = run_channel(segments, cycles=20000)
+    shown = [bit for pair in channel.trace for bit in pair if bit is not None]
+    assert shown == model.play_order(segments)
+
+    # Every segment shows each of its bits at least once, so none is skipped
+    position = 0
+    for segment in segments:
+        indices = shown[position:position + segment.length]
+        position += segment.length
+        expected = (segment.length - 1) * segment.step // STEP_ONE + 1
+        assert len(set(indices)) == expected == model.bits_used(segment.length, segment.step)
+        assert indices[-1] - indices[0] + 1 == expected
+
+
+# Start and underrun rules
+
+def test_idle_channel_waits_for_first_word():
+    channel, outputs = run_channel([Descriptor(STEP_ONE, 4, last=True)], cycles=10,
+                                   ready=lambda now: 1 if now >= 5 else 0)
+    assert [item[2] for item in outputs[:6]] == [False] * 6
+    assert outputs[6][2:] == (True, True)
+    assert channel.underrun_uis == 0
+
+
+def test_idle_channel_waits_for_descriptor():
+    channel, outputs = run_channel(cycles=10, arrivals={3: [Descriptor(STEP_ONE, 2, last=True)]})
+    assert [item[2] for item in outputs[:4]] == [False] * 4
+    assert outputs[4][2:] == (True, True)
+    assert channel.underrun_uis == 0
+
+
+def test_underrun_on_missing_bits_resumes_from_due_bit():
+    bits = [generator_bit for generator_bit in random.Random(3).choices([0, 1], k=64)]
+    channel, outputs = run_channel([Descriptor(STEP_ONE, 64, last=True)], cycles=40,
+                                   ready=lambda now: 2 if now >= 20 else 1,
+                                   words=words_from_bits(bits))
+    assert channel.underrun_uis == 6
+    assert all(outputs[now] == (0, 0, False, False) for now in (17, 18, 19))
+    assert channel.trace[16] == (32, 33)
+    shown = [value for item in outputs for value, seen in ((item[0], item[2]), (item[1], item[3])) if seen]
+    assert shown == bits
+
+
+def test_underrun_on_missing_descriptor_at_end_in_ui1():
+    channel, outputs = run_channel([Descriptor(STEP_ONE, 4)], cycles=10,
+                                   arrivals={5: [Descriptor(STEP_ONE, 2, last=True)]})
+    assert channel.underrun_uis == 6
+    assert [item[2] for item in outputs[1:6]] == [True, False, False, False, True]
+    assert channel.trace == [(0, 1), (2, 3), (4, 5)]
+
+
+def test_underrun_on_missing_descriptor_at_end_in_ui0():
+    channel, outputs = run_channel([Descriptor(STEP_ONE, 3)], cycles=10,
+                                   arrivals={4: [Descriptor(STEP_ONE, 3, last=True)]})
+    assert channel.underrun_uis == 4
+    assert channel.trace == [(0, 1), (2, 3), (4, 5)]
+
+
+def test_last_segment_needs_no_next_descriptor():
+    channel, _ = run_channel([Descriptor(STEP_ONE, 4, last=True)], cycles=10)
+    assert channel.underrun_uis == 0
+    assert channel.mode == "idle"
+
+
+# Trigger
+
+def test_trigger_needs_arming_in_an_earlier_cycle():
+    channel, outputs = run_channel([Descriptor(STEP_ONE, 2, trigger=True, last=True)], cycles=10,
+                                   triggers=(0, 4))
+    assert channel.mode == "idle"
+    assert [item[2] for item in outputs[:5]] == [False] * 5
+    assert outputs[5][2:] == (True, True)
+
+
+def test_segment_ending_in_ui0_before_armed_segment_shows_zero():
+    segments = [Descriptor(STEP_ONE, 3), Descriptor(STEP_ONE, 2, trigger=True, last=True)]
+    channel, outputs = run_channel(segments, cycles=12, words={0: 0xF}, triggers=(6,))
+    assert outputs[2] == (1, 0, True, False)
+    assert channel.trace[:2] == [(0, 1), (2, None)]
+    assert outputs[7] == (1, 0, True, True)
+    assert channel.trace[2] == (3, 4)
+    assert channel.underrun_uis == 0
+
+
+def test_trigger_latency_is_fixed():
+    halves = set()
+    for parity in (0, 1):
+        for offset in (0, 1):
+            burst = [Descriptor(STEP_ONE, 8, trigger=True, last=True)]
+            chip = model.PatternChip(first_half_parity=parity)
+            fpga = model.FpgaSource({2: [(burst, [1] * 8)]})
+            chip.run(fpga, lambda unit: unit.channels[2].mode == "armed")
+            sample_edge = chip.core_cycle + 10 + offset
+            chip.trigger_sample_edges.append(sample_edge)
+            chip.run(fpga, lambda unit: unit.core_cycle > sample_edge + 16)
+
+            # Find the first UI on the serializer port, as a testbench would
+            first = next(word for word in chip.ser_words if word["data"])
+            second_half = first["data"] >> 8 & 0x3 == 0
+            latency = model.trigger_latency(sample_edge, first["edge"], second_half)
+            print(f"parity {parity} offset {offset}: latency {latency}, "
+                  f"first UI in half {int(second_half) + 1}")
+            assert latency == 8 <= model.TRIGGER_LATENCY_LIMIT
+            assert first["valid"]
+            halves.add(second_half)
+    assert halves == {False, True}
+
+
+# Serializer word
+
+def test_serializer_nibble_order():
+    first = [(0, 0)] * model.CHANNELS
+    second = [(0, 0)] * model.CHANNELS
+    first[0], second[0] = (1, 1), (0, 0)
+    first[3], second[3] = (1, 0), (0, 1)
+    first[7], second[7] = (0, 0), (1, 0)
+    word = model.pack_ser_word(first, second)
+    assert word == 0x40009003
+    assert model.unpack_ser_word(word) == (first, second)
+
+
+# Frames
+
+def test_header_fields():
+    header = Header(model.KIND_DATA, channel=5, flush=True, bit_count=384)
+    assert header.encode() == 0xA2C180
+    assert Header.decode(0xA2C180) == header
+    assert not header.in_error()
+    assert header.payload_words() == 16
+    assert Header.decode(model.restart_frame()[0]).kind == model.KIND_RESTART
+
+
+def test_descriptor_frame_words():
+    descriptor = Descriptor(STEP_ONE, 256, trigger=True)
+    value = STEP_ONE | 256 << 25 | 1 << 49
+    assert descriptor.encode() == value
+    words = model.descriptor_frame(6, descriptor)
+    assert words == [0xA70000, value & 0xFFFFFF, value >> 24 & 0xFFFFFF, value >> 48]
+    with pytest.raises(ValueError):
+        Descriptor(STEP_ONE + 1, 4)
+    with pytest.raises(ValueError):
+        Descriptor(STEP_ONE, 1)
+
+
+def test_descriptor_frame_round_trip():
+    receiver = running_receiver()
+    descriptor = Descriptor(THIRD_UP, model.MAX_LENGTH, trigger=False, last=True)
+    words = model.descriptor_frame(2, descriptor)
+    words[3] |= 0xAB0000
+    events = feed(receiver, words)
+    assert [item.descriptor for item in events if item.descriptor] == [(2, descriptor)]
+
+
+def test_data_frame_round_trip_with_flush():
+    receiver = running_receiver()
+    bits = random.Random(5).choices([0, 1], k=100)
+    events = feed(receiver, model.data_frame(3, bits, flush=True)) + flush_cycles(receiver)
+    expected = words_from_bits(bits)
+    assert writes_of(events) == [(3, index, expected[index]) for index in range(4)]
+    assert expected[3] >> 4 == 0
+    assert model.frame_cost(0, 100, True) == 4
+    assert receiver.stream_bits[3] == 128
+
+
+def test_stream_continues_across_frames():
+    receiver = running_receiver()
+    bits = random.Random(9).choices([0, 1], k=84)
+    first = feed(receiver, model.data_frame(1, bits[:40]))
+    second = feed(receiver, model.data_frame(1, bits[40:60]))
+    third = feed(receiver, model.data_frame(1, bits[60:], flush=True))
+    after = flush_cycles(receiver)
+    expected = words_from_bits(bits)
+    assert writes_of(first) == [(1, 0, expected[0])]
+    assert writes_of(second) == []
+    assert [model.frame_cost(0, 40, False), model.frame_cost(40, 20, False)] == [1, 0]
+
+    # The last payload word completes word 1 and the flush pads word 2 a cycle later
+    assert [item.write for item in third] == [None, (1, 1, expected[1])]
+    assert after[0].write == (1, 2, expected[2])
+    assert model.frame_cost(60, 24, True) == 2
+
+
+def test_empty_flush_frame_pads_partial_word():
+    receiver = running_receiver()
+    feed(receiver, model.data_frame(0, [1] * 10))
+    events = feed(receiver, model.data_frame(0, [], flush=True)) + flush_cycles(receiver)
+    assert writes_of(events) == [(0, 0, 0x3FF)]
+    events = feed(receiver, model.data_frame(0, [], flush=True)) + flush_cycles(receiver)
+    assert writes_of(events) == []
+
+
+# Header errors and the gap rule
+
+@pytest.mark.parametrize("bad", [
+    Header(model.KIND_DATA, sync=0b0101).encode(),
+    Header(model.KIND_RESERVED).encode(),
+    Header(model.KIND_DATA, bit_count=385).encode(),
+])
+def test_header_error_drops_until_gap(bad):
+    receiver = running_receiver()
+    good = model.data_frame(4, [1] * 32)
+    events = feed(receiver, [bad] + good)
+    assert events[0].header_error
+    assert receiver.header_errors == 1
+    events += feed(receiver, good, gap_before=3) + flush_cycles(receiver)
+    assert writes_of(events) == []
+    events = feed(receiver, good, gap_before=4) + flush_cycles(receiver)
+    assert writes_of(events) == [(4, 0, 0xFFFFFFFF)]
+
+
+def test_long_bit_count_is_no_error_outside_data_frames():
+    receiver = running_receiver()
+    header = Header(model.KIND_DESCRIPTOR, bit_count=500).encode()
+    words = [header] + model.descriptor_frame(0, Descriptor(HALF, 2))[1:]
+    events = feed(receiver, words)
+    assert not any(item.header_error for item in events)
+    assert events[-1].descriptor == (0, Descriptor(HALF, 2))
+
+
+# Restart rule
+
+def test_frame_after_reset_is_dropped_until_restart_frame():
+    receiver = model.LinkReceiver()
+
+    # A frame that the FPGA started before it saw the marker, after an idle gap by chance
+    events = feed(receiver, model.data_frame(0, [1] * 48), gap_before=5) + flush_cycles(receiver)
+    assert writes_of(events) == []
+    assert not receiver.restart_seen
+
+    # A restart frame that is not the first word after a gap is dropped too
+    feed(receiver, [model.data_frame(0, [1] * 24)[1]], gap_before=4)
+    events = feed(receiver, model.restart_frame())
+    assert not receiver.restart_seen
+    assert not any(item.header_error for item in events)
+
+    events = feed(receiver, model.restart_frame() + model.data_frame(0, [1] * 32), gap_before=4)
+    assert receiver.restart_seen
+    assert writes_of(events) == [(0, 0, 0xFFFFFFFF)]
+
+
+def test_marker_repeats_until_restart_frame():
+    credits = model.CreditReturn()
+    credits.words_taken(0, 8)
+    outputs = [credits.cycle() for _ in range(40)]
+    markers = [index for index, item in enumerate(outputs) if item == (0, 0, 1)]
+    assert markers == [0, 16, 32]
+    assert not any(item[0] for item in outputs)
+
+    credits.restart_seen = True
+    outputs = [credits.cycle() for _ in range(20)]
+    assert outputs[0] == (1, 0, 0)
+    assert not any(item == (0, 0, 1) for item in outputs)
+
+
+def test_restart_after_datapath_reset_in_mid_frame():
+    segments = [Descriptor(HALF, 600, last=True)]
+    bits = [1, 0, 0] * 100
+    bursts = {3: [(segments, bits)]}
+    chip = model.PatternChip()
+    fpga = model.FpgaSource(bursts)
+    chip.run(fpga, lambda unit: len(fpga.frame) == 8)
+    chip.datapath_reset()
+    shown_before = len(chip.shown[3])
+    chip.run(fpga, lambda unit: fpga.done() and unit.idle() and unit.link_cycle > 200)
+    assert fpga.markers_seen == 2
+    assert chip.shown[3][shown_before:] == [bits[index] for index in model.play_order(segments)]
+    assert not chip.overflow
+
+
+# Credits
+
+def test_data_credit_every_eight_words_with_remainder():
+    credits = model.CreditReturn()
+    credits.restart_seen = True
+    credits.words_taken(5, 5)
+    assert credits.data_credits[5] == 0
+    credits.words_taken(5, 4)
+    assert (credits.data_credits[5], credits.words[5]) == (1, 1)
+    credits.words_taken(5, 15)
+    assert (credits.data_credits[5], credits.words[5]) == (3, 0)
+    credits.descriptor_taken(5)
+    credits.descriptor_taken(2)
+    outputs = [credits.cycle() for _ in range(8)]
+    returned = [item for item in outputs if item[0]]
+    assert sorted(returned) == [(1, 2, 1), (1, 5, 0), (1, 5, 0), (1, 5, 0), (1, 5, 1)]
+    assert len(returned) == 5
+
+
+def test_workload_keeps_exact_streams_and_credits():
+    generator = random.Random(11)
+    bursts = {}
+
+    # Channel 0 plays one segment four times longer than its buffer
+    long_segment = [Descriptor(STEP_ONE, 4 * model.BUFFER_WORDS * 32, last=True)]
+    bursts[0] = [(long_segment, generator.choices([0, 1], k=model.burst_bit_count(long_segment)))]
+    for channel in range(1, model.CHANNELS):
+        segments = [Descriptor(generator.randint(HALF // 2, 3 * HALF // 2), 256) for _ in range(40)]
+        segments.append(Descriptor(HALF, 256, last=True))
+        bursts[channel] = [(segments, generator.choices([0, 1], k=model.burst_bit_count(segments)))]
+
+    chip = model.PatternChip()
+    fpga = model.FpgaSource(bursts)
+    chip.run(fpga, lambda unit: fpga.done() and unit.idle() and unit.link_cycle > 100)
+    print(f"ran {chip.core_cycle} core cycles, underrun UIs "
+          f"{[unit.underrun_uis for unit in chip.channels]}")
+
+    for channel, items in bursts.items():
+        segments, bits = items[0]
+        expected = [bits[index] for index in model.play_order(segments)]
+        assert chip.shown[channel] == expected
+    assert not chip.overflow
+    assert chip.receiver.header_errors == 0
+
+    # Every credit comes back except the remainder under 8 words
+    chip.run(fpga, lambda unit: unit.credits_settled())
+    last_cycle = chip.link_cycle + 2
+    chip.run(fpga, lambda unit: unit.link_cycle >= last_cycle)
+    for channel in range(model.CHANNELS):
+        taken = chip.channels[channel].released_words()
+        assert fpga.slot_credit[channel] == model.TABLE_SLOTS
+        assert fpga.word_credit[channel] == model.BUFFER_WORDS - taken % model.WORDS_PER_DATA_CREDIT
+
+
+# Short-segment burst
+
+def burst_underruns(lookahead, run_length):
+    channels = [model.Channel(lookahead) for _ in range(model.CHANNELS)]
+    fetch = model.DescriptorFetch(channels)
+    segments = ([Descriptor(HALF, 256)]
+                + [Descriptor(HALF, 2)] * run_length
+                + [Descriptor(HALF, 256, last=True)])
+
+    # Fill every lookahead first, so that all eight channels start together
+    for channel, unit in enumerate(channels):
+        unit.lookahead.extend(segments[:lookahead])
+        for descriptor in segments[lookahead:]:
+            fetch.queue(channel, descriptor)
+    for now in range(400):
+        fetch.cycle(now)
+        for unit in channels:
+            unit.cycle(ALL_READY, lambda index: 0)
+    assert all(unit.mode == "idle" for unit in channels)
+    return [unit.underrun_uis for unit in channels]
+
+
+@pytest.mark.parametrize("lookahead", [2, 3, 4, 5, 6])
+def test_lookahead_absorbs_run_of_one_less_than_its_depth(lookahead):
+    absorbed = burst_underruns(lookahead, lookahead - 1)
+    past = burst_underruns(lookahead, lookahead)
+    print(f"LOOKAHEAD {lookahead}: run {lookahead - 1} underruns {absorbed}, "
+          f"run {lookahead} underruns {past}")
+    assert sum(absorbed) == 0
+    assert sum(past) > 0
