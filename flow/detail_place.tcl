@@ -16,6 +16,7 @@ connect_supplies
 # Legalize
 detailed_placement
 check_placement -verbose
+check_supplies
 estimate_parasitics -placement
 puts [format "place: detailed placement, worst setup slack %.3f ns" [sta::worst_slack -max]]
 

@@ -111,12 +111,14 @@ connect_by_abutment
 place_bondpad -bond $::env(BOND_PAD) -offset [list [expr {($pad_width - $bond_size) / 2}] [expr {-$bond_size}]] $placed
 remove_io_rows
 
-# Clear the keep-out of rows
+# Clear the keep-out of rows. Rows stop one row short of its south edge, so
+# that no Metal1 rail runs along that edge, where the routing obstruction
+# would cut it and leave the cells below unpowered.
 set keepout [keepout_box]
 lassign $keepout keep_x keep_y keep_right keep_top
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $keep_y} {
+    if {[$box yMax] < $keep_y} {
         continue
     }
     set name [$row getName]

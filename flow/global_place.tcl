@@ -13,8 +13,8 @@ check_supplies
 set_dont_use $::env(REPAIR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Timing-driven placement stays off by default: its buffering fights the
-# unstitched scan data pins
+# Place timing-driven unless the settings turn it off; the scan data pins
+# loop on their own flops until the stitch, so they bring no false paths
 set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)]
 if {$::env(TIMING_DRIVEN)} {
     lappend options -timing_driven

@@ -18,17 +18,21 @@ set whole [summary "as constrained"]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 
-# Report it again without the scan data pins. Scan enable is held at 0 by
-# the mode's case analysis, so scan data never reaches a flop, but the cells'
-# Liberty puts no condition on the SCD checks and so times every scan hop.
-set scan_data {}
+# Report it again without the scan hops: the scan data pins and the lockup
+# latches, which serve shift alone. Scan enable is held at 0 by the mode's
+# case analysis, so scan data never reaches a flop, but the cells' Liberty puts
+# no condition on the SCD checks and so times every hop.
+set scan_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        lappend scan_data [get_pins [$inst getName]/SCD]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        lappend scan_pins [get_pins [$inst getName]/SCD]
+    } elseif {$master eq $::env(LOCKUP_LATCH)} {
+        lappend scan_pins [get_pins [$inst getName]/D]
     }
 }
-set_false_path -to $scan_data
-set functional [summary "without scan data pins"]
+set_false_path -to $scan_pins
+set functional [summary "without scan hops"]
 puts $whole
 puts $functional
 set fh [open $report a]

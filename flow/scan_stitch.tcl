@@ -74,7 +74,8 @@ proc bisect {flops parts} {
 }
 set groups [bisect $flops $chains]
 
-# Find the scan inputs (link_data pads) and the scan output multiplexers
+# Find the scan inputs (link_data pads) and the scan output multiplexers,
+# behind any buffers that placement put before the output pads
 proc pad_pin {block port pin} {
     set net [$block findNet $port]
     if {$net eq "NULL"} {
@@ -89,13 +90,13 @@ proc pad_pin {block port pin} {
 }
 for {set i 0} {$i < $chains} {incr i} {
     set scan_in($i) [[pad_pin $block "link_data\[$i\]" p2c] getNet]
-    set out_pad [pad_pin $block "ser_data\[$i\]" c2p]
+    set driver [[[pad_pin $block "ser_data\[$i\]" c2p] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
     set scan_out($i) ""
-    foreach iterm [[$out_pad getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[string match *u_scan_mux/* [plain [$inst getName]]] && [[$iterm getMTerm] getName] eq "X"} {
-            set scan_out($i) [$inst findITerm A1]
-        }
+    if {$driver ne "NULL" && [string match *u_scan_mux/* [plain [[$driver getInst] getName]]]} {
+        set scan_out($i) [[$driver getInst] findITerm A1]
     }
     if {$scan_out($i) eq ""} {
         puts "Error: no scan multiplexer drives ser_data\[$i\]"

@@ -81,7 +81,7 @@ export LOCKUP_LATCH := sg13g2_dllrq_1
 
 # Placement
 export PLACE_DENSITY := 0.62
-export TIMING_DRIVEN := 0
+export TIMING_DRIVEN := 1
 export PLACE_SEED := 1
 export REPAIR_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
     sg13g2_sdfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
