@@ -251,6 +251,11 @@ foreach inst [$block getInsts] {
 puts "scan: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $latches lockup latches"
 connect_supplies
 
+# Legalize the new latches, and the buffers that the timing-driven placer's
+# repairs dropped along nets that cross the keep-out
+detailed_placement
+check_placement
+
 # Hold the stitched design to its constraints again
 read_constraints $::env(PLACE_SDC)
 check_constrained
