@@ -101,8 +101,11 @@ $(STAMPS)/picture.sha: $(BUILD)/8_detail_place.def flow/picture.tcl FORCE
 	$(call stamp,TECH_LEF CELL_LEFS)
 
 $(BUILD)/placed.png: $(STAMPS)/picture.sha
+	PICTURE_DEF=$(BUILD)/8_detail_place.def PICTURE_FILE=$@ PICTURE_WIDTH=2000 \
 	$(VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1
-	@echo "picture: $@"
+	PICTURE_DEF=$(BUILD)/8_detail_place.def PICTURE_FILE=$(BUILD)/placed_small.png PICTURE_WIDTH=640 \
+	$(VIEW) flow/picture.tcl >> $(LOGS)/picture.log 2>&1
+	@echo "picture: $@ and $(BUILD)/placed_small.png"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -40,3 +40,19 @@ puts $fh "\n$whole\n$functional\n\nFive worst functional endpoints\n"
 close $fh
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3 >> $report
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
+
+# Report the SRAM read and write paths, which the floorplan's channels serve
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [get_cells [$inst getName]]
+    }
+}
+set fh [open $report a]
+puts $fh "\nSRAM read paths, from the macros\n"
+close $fh
+report_checks -path_delay max -from $macros -group_path_count 3 -format end -digits 3 >> $report
+set fh [open $report a]
+puts $fh "\nSRAM write paths, into the macros\n"
+close $fh
+report_checks -path_delay max -to $macros -group_path_count 3 -format end -digits 3 >> $report
