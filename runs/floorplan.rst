@@ -1,0 +1,112 @@
+First synthesis and the core size
+=================================
+
+The core was sized from the first synthesis of the complete RTL with
+``LOOKAHEAD`` at 6, at the slow corner with the flow constraints. Registers are
+kept as written, and units are kept as groups for the count below.
+
+=======================================  ======
+Unit                                     Cells
+=======================================  ======
+``g_channel[*].u_channel/u_resampler``   10,218
+``g_channel[*].u_channel/u_lookahead``    3,030
+``g_channel[*].u_gearbox``                2,601
+``u_link_rx``                             2,234
+``u_spi_regs``                              983
+``u_mbist``                                 971
+``u_desc_fifo``                             959
+``u_desc_table``                            941
+``u_credit_return``                         832
+``g_channel[*].u_channel`` (other)          383
+``u_out_packer``                            200
+``u_desc_fetch``                            108
+clocks, resets, synchronizers, scan mux      63
+core top level                              763
+pad ring                                     91
+total                                    24,377
+=======================================  ======
+
+The synthesis note reads::
+
+    Note: [FLOW-040] 24377 cells, 7274 of them registers, area 2690872.9; the clock of 7.27 ns is missed by 0.24 ns
+
+The 24,277 standard cells take 0.517 mm2, and 0.623 mm2 once the 7,274 flops
+are swapped for their scan twins. The core is sized for 52% of that with scan
+flops, as the plan's estimate counts them.
+
+Sizing
+------
+
+The height is set by the macro column, and the width then follows from the
+utilization.
+
+=====================================================  ===========
+Figure                                                 Value
+=====================================================  ===========
+column: table, 8 buffers, 4 channels, 4 gaps, top       1,784.16 um
+free area needed, 0.623 / 0.52                         1.198 mm2
+macros with 5 um halos                                 0.940 mm2
+core, (1.198 + 0.940) / (1 - 0.12)                     2.430 mm2
+core width, on the site grid                           1,361.76 um
+keep-out, 12% of the core, 453.6 x 638.8 um            0.290 mm2
+=====================================================  ===========
+
+The core is 1,361.76 x 1,784.16 um at (692.64, 480.06) in the 2,747 um die.
+The keep-out starts 105 um east of the buffers, which leaves that corridor
+for the SPI port, BIST sequencer and reset logic.
+
+Macro column
+------------
+
+All nine macros stand 100.32 um east of the core's west edge, listed from
+south to north. Positions are the lower left corner in die coordinates.
+
+=====================================  ===========  ======  ======================
+Macro                                  y (um)       Orient  Pins face
+=====================================  ===========  ======  ======================
+``u_desc_table/u_table/u_macro``       480.06       MX      north, channel 1
+``g_channel[0]`` buffer                710.64       R0      south, channel 1
+``g_channel[1]`` buffer                858.06       MX      north, channel 2
+``g_channel[2]`` buffer                1,107.54     R0      south, channel 2
+``g_channel[3]`` buffer                1,254.96     MX      north, channel 3
+``g_channel[4]`` buffer                1,504.44     R0      south, channel 3
+``g_channel[5]`` buffer                1,651.86     MX      north, channel 4
+``g_channel[6]`` buffer                1,901.34     R0      south, channel 4
+``g_channel[7]`` buffer                2,048.76     MX      north, top channel
+=====================================  ===========  ======  ======================
+
+=============================================  =========
+Space                                          Width (um)
+=============================================  =========
+west band, core edge to column                 100.32
+channel 1, table to buffer 0                   111.80
+channels 2 to 4, between pin edges             112.51
+back-to-back gaps between pairs                10.45
+top channel, buffer 7 to the core edge         78.50
+corridor, buffers to keep-out                  105.01
+east region, buffers to core edge              558.61
+=============================================  =========
+
+Each channel width is the setting (110 um, 10 um between back edges) rounded
+up to the row grid. The halos of 5 um leave no rows in the back-to-back gaps.
+
+Before and after
+----------------
+
+``LOOKAHEAD`` rose from 4 to 6 after the first core size was set, and the
+floorplan check caught it at 58.0%.
+
+=========================  ==========================  ==========================
+Figure                     Core 1,279.68 x 1,784.16    Core 1,361.76 x 1,784.16
+=========================  ==========================  ==========================
+cells with scan flops      0.623 mm2                   0.623 mm2
+free area                  1.074 mm2                   1.203 mm2
+utilization                58.0% (fails 52 +/- 3)      51.8%
+keep-out                   11.9%                       11.9%
+=========================  ==========================  ==========================
+
+Placement kept to this plan without region guides: the link receiver, the
+descriptor queue and the credit return placed in the west band, the gearbox
+logic in the channels at the pins, the resamplers east of the column in
+channel order from south to north, the output packer at the southeast, and the
+SPI registers in the corridor.

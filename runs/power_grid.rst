@@ -1,0 +1,46 @@
+Core supply pads and the ring
+=============================
+
+The core ring (TopMetal1 and TopMetal2, 10 um wide, 4 um apart) stands 20 um
+inside the pads, and TopMetal1 and TopMetal2 straps (6 um on a 75 um pitch)
+run from it across the core, with stacked vias down to the Metal1 rails. Each
+SRAM gets Metal5 straps (2 um on a 25 um pitch) across its whole width, which
+join its upright Metal4 VDD!, VDDARRAY! and VSS! stripes and reach the
+TopMetal1 straps.
+
+First try
+---------
+
+The grid generator's own pad connection joined the ring to every pad, since
+every pad carries the core supply rails of the ring. With the other pads taken
+off the supply nets while the grid was built, it joined none: the VDD pads
+offer their core supply on a TopMetal2 landing behind the VSS rail, and the
+generator drew no wire to it. The connectivity check then failed::
+
+    [WARNING PSM-9098] Cut off from the main part of net VDD: 1 part(s) with 0 cell and 18 block pins.
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Fix
+---
+
+The grid script now draws a link from each of the eight core supply pads,
+found by master, to its own ring: a stub on the pad's pin layer (the TopMetal2
+landing of a VDD pad, the TopMetal1 rail of a VSS pad) out of the pad, and a
+link on the layer that crosses the ring on that edge, with TopVia2 arrays where
+link and stub meet and where the link crosses the ring of its net. Links start
+5 um clear of the pad, since wide top-metal wires need that spacing.
+
+=======================  ===================  =======================
+Check                    Before               After
+=======================  ===================  =======================
+pads joined to the ring  every pad, or none   the 4 VDD and 4 VSS pads
+check_power_grid VDD     failed (PSM-0069)    all shapes connected
+check_power_grid VSS     failed               all shapes connected
+=======================  ===================  =======================
+
+A later run found cells unpowered in the row just below the keep-out: the
+routing obstruction of the keep-out cut the Metal1 rail along its south edge.
+Rows now stop one row short of that edge.
+
+Not checked: static IR drop, the current density of the links, and DRC of the
+grid. These come with sign-off.
