@@ -1,0 +1,1025 @@
+Pattern timing chip specification
+=================================
+
+The pattern timing chip takes vector bits from the tester's vector-memory FPGA
+and plays them as eight pin streams of 275 Mb/s, each at a fractional rate that
+can change from one segment to the next. The bits arrive on a 24-bit
+source-synchronous link at 100 MHz and are held per channel in a two-port SRAM.
+The resampler of each channel places two unit intervals (UIs) per 137.5 MHz
+core cycle on the pin grid, and the output packer sends four UIs per channel to
+eight external 4:1 serializers on a 68.75 MHz forwarded clock. The chip is one
+flat level in IHP SG13G2, the top ``pg_chip`` with its pad ring around the core
+``pg_core``.
+
+Everything that you can observe at the ports and in the registers is specified
+in *Pattern timing chip interface*, and that document governs wherever the two
+seem to differ. This specification gives the architecture behind the ports, the
+rules that the interface rests on, and the sizes and margins derived from them.
+
+
+Data flow
+---------
+
+The FPGA sends two kinds of frames. A descriptor frame carries one 64-bit
+segment descriptor (step, length in UIs, trigger and last flags), and a data
+frame carries at most 16 payload words of vector bits for one channel. The link
+receiver appends the bits of every data frame to the stream of its channel and
+writes each complete 32-bit word into the gearbox buffer of that channel. Descriptors
+go through a small link-to-core FIFO into the descriptor table, where every
+channel owns a ring of 32 slots. The fetch unit moves descriptors from the
+table into the lookahead registers of each channel, at most one per core cycle
+for all channels together.
+
+Each resampler plays its segments in order. In every core cycle it shows two
+UIs, UI0 and UI1, takes their source bits from a 64-bit window over the buffer,
+and hands over to the next segment at the exact UI where the current one ends.
+The output packer joins two core cycles into one 32-bit word of four UIs per
+channel and launches it on the divided clock, with ``ser_clk`` forwarded beside
+it.
+
+The fill monitor counts the buffer words that each resampler has finished with
+and the descriptors that have left the table, and the credit return sends them
+to the FPGA on the link clock. The FPGA sends only what it holds credit for, so
+no buffer or table overflows in normal operation. Because a data frame is short
+and the FPGA interleaves channels frame by frame, a long segment on one channel
+does not hold up the others.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells
+   * - ``link_rx``
+     - link
+     - input registers at the pads, frame parser, eight partial-word packers,
+       buffer writes, descriptor push
+     - 3,500
+   * - ``gearbox`` (x8)
+     - link, core
+     - two-port SRAM wrapper, write and read pointers, Gray-coded pointer
+       crossings, read capture registers
+     - 2,500
+   * - ``desc_table``
+     - link, core
+     - link-to-core descriptor FIFO, single-port SRAM holding eight rings of 32
+       slots
+     - 2,500 with ``desc_fetch``
+   * - ``desc_fetch``
+     - core
+     - round-robin refill of every lookahead, one descriptor per cycle
+     -
+   * - ``lookahead`` (x8)
+     - core
+     - ``LOOKAHEAD`` entries per channel with s, 2s and the length in cycles
+       precomputed
+     - 4,000
+   * - ``resampler`` (x8)
+     - core
+     - phase loop, length count, handover, 64-bit bit window, idle skip,
+       trigger arming
+     - 12,000
+   * - ``out_packer``
+     - core, divided
+     - four-UI words, output registers, ``ser_valid``
+     - 2,500 with the fill monitor
+   * - ``fill_monitor`` and credit return
+     - core, link
+     - buffer fill, underrun flags and counts, credit return, restart marker
+     -
+   * - ``spi_regs``
+     - SPI, core
+     - SPI frame logic, register file in the core domain
+     - 2,000
+   * - ``mbist``
+     - core
+     - March C- sequencer and one collar per macro
+     - 2,500
+   * - ``clock_reset``
+     - all
+     - clock muxes and gates, reset synchronizers, mode decode
+     - 500
+
+The cell counts are estimates that add up to 32,000. One lookahead entry costs
+about 1,000 cells over the eight channels, so ``LOOKAHEAD`` (2 to 6, planned 4)
+is the parameter that brings the first synthesis nearest that figure.
+
+
+Playback
+--------
+
+Resampling rule
+~~~~~~~~~~~~~~~
+
+UI *k* of a segment with step *s* shows source bit floor(*k* x *s*), counted
+from the segment's first bit. The step is held in units of 2^-24, so you
+compute the rule exactly in integers as (*k* x step) >> 24. Because *s* is at
+most 1.0, two neighbouring UIs show either the same bit or the next one, so no
+bit is ever skipped, and a segment of *n* UIs uses floor((*n* - 1) x *s*) + 1
+bits. The next segment starts at the bit after the last one used, with its
+phase at zero, so there is no gap and no repeated bit between segments.
+
+.. list-table:: Worked cases (each is a test of the reference model)
+   :header-rows: 1
+
+   * - Step (units of 2^-24)
+     - Length
+     - Source bit of each UI
+     - Bits used
+   * - 16,777,216 (1.0)
+     - 6
+     - 0 1 2 3 4 5
+     - 6
+   * - 8,388,608 (0.5)
+     - 6
+     - 0 0 1 1 2 2
+     - 3
+   * - 5,592,405 (1/3 rounded down)
+     - 8
+     - 0 0 0 0 1 1 1 2
+     - 3
+   * - 5,592,406 (1/3 rounded up)
+     - 8
+     - 0 0 0 1 1 1 2 2
+     - 3
+   * - 1 (2^-24)
+     - 3
+     - 0 0 0
+     - 1
+
+Note that 3 x 5,592,405 is 2^24 - 1, so a third rounded down shows bit 0 four
+times. The FPGA must count bits with the same integer rule and never with a
+floating-point step.
+
+Phase loop and handover
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The resampler keeps the 24 fraction bits of the phase and a source-bit pointer.
+Each cycle it shows UI0 at the current phase *p* and UI1 at *p* + *s*, then
+moves to *p* + 2\ *s* and carries the integer part into the pointer. The
+lookahead stores *s*, 2\ *s* and the length in cycles, so the loop is one
+precomputed add and a select, and the end of a segment is known one cycle
+ahead. Every segment is at least 2 UIs long, so at most one handover falls in
+a cycle:
+
+* When a segment ends in UI0, UI1 shows the first bit of the next segment, and
+  the phase moves to *s'*, the next segment's step.
+* When a segment ends in UI1, the next segment starts in UI0 of the following
+  cycle with phase 0.
+
+``LOOKAHEAD`` counts the descriptors queued behind the segment that is being
+played. That segment sits in the loop registers of the resampler and leaves the
+lookahead when it starts. This definition fixes the burst length derived under
+`Short-segment bursts`_.
+
+Idle channels and the start rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel is idle after reset and after a segment with the last flag. When a
+last segment ends, the channel skips to the next multiple of 32 source bits, so
+every burst starts at bit 0 of a buffer word. A last segment that ends exactly
+on a word boundary skips nothing. The FPGA ends each burst with a flushed data
+frame, which pads its stream in the same way.
+
+An idle channel starts when the next descriptor is at the head of its
+lookahead and the buffer word holding the segment's first bit has been written.
+It decides this in one cycle and plays from UI0 of the next cycle, so at least
+one cycle between two bursts shows 0. A segment with the trigger flag arms the
+channel under the same two conditions instead of starting it. The same holds
+for an armed segment that follows a segment without the last flag, and waiting
+for its first word is not an underrun. An armed channel starts when the
+synchronized trigger edge reaches it in a later cycle than the one in which it
+armed.
+
+Underrun
+~~~~~~~~
+
+A channel that plays a segment underruns in a cycle in which it lacks the
+source bits of either UI, or lacks the next descriptor while the current
+segment (without the last flag) ends in that cycle. Such a cycle is not
+played. Both UIs show 0, the phase and the UI count stop, and 2 UIs are added
+to the channel's underrun count. The cycle is played as soon as the bits or the
+descriptor are there, from the bit that was due. The rule above therefore stays
+exact through any stall and only the timing shifts, which keeps the bit counts
+of the FPGA and the credits correct.
+
+Note that the descriptor check falls in the last cycle of a segment even when
+the segment ends in UI1, because the loop decides the handover one cycle ahead.
+A last segment needs no next descriptor. The start rule and this underrun rule
+settle the behaviour of a channel whose bits or next descriptor are late (case
+R2-3 of *Pattern timing chip design review*).
+
+
+Link protocol decisions
+-----------------------
+
+Restart frame and marker
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After any reset of the link or core datapath the receiver drops every word
+until it takes a restart frame. It accepts one only as the first word after
+``link_valid`` has been low for at least 4 link cycles. A frame that the FPGA
+started before it saw the marker is a data or descriptor frame and can never
+pass for a restart frame, so an idle gap that happens by chance no longer lets
+it into the buffers (case R2-1). The chip sends the marker when both datapaths
+are out of reset and repeats it every 16 link cycles until the restart frame
+arrives, so an FPGA that missed the first marker, for example in its own
+reset, sees another within 160 ns.
+
+An FPGA that reacts to a marker within 2 cycles, holds ``link_valid`` low for
+4 cycles and has a board delay of 1 cycle each way delivers its restart frame
+about 8 cycles after the marker left, half-way to the next one. Note that the
+restart frame must arrive before the next marker leaves. A marker that is
+already on its way when the chip takes the restart frame reaches an FPGA that
+has just restarted, and an FPGA that restarts a second time leaves the chip's
+parser out of step. The interface does not bound how long the FPGA takes to
+answer, so the FPGA model in your testbench must deliver its restart frame
+within 16 link cycles of the marker that it answers. The
+interface also leaves open what a restart frame does outside the wait after a
+reset, and the reference model takes it as a frame without payload that changes
+nothing.
+
+Data credits
+~~~~~~~~~~~~
+
+A data credit stands for 8 buffer words (case R2-2). The chip returns one for
+every 8 words that a resampler has finished with, and carries the remainder
+over to later credits. A descriptor credit stands for one table slot and is
+returned when the descriptor moves from the table into the lookahead.
+
+At the workload (eight channels at 275 Mb/s, mean step 0.5, segments of 256
+UIs) each channel takes 137.5 Mb/s / 32 = 4.30 M words/s, which gives
+4.30 M data credits/s for all eight channels together. The channels use
+8 x 275 M / 256 = 8.59 M descriptors/s. The total of 12.9 M credits/s uses 13%
+of the credit port, which carries one credit per link cycle. With one word per
+credit the same workload would need 34.4 M + 8.6 M = 43.0 M credits/s.
+
+The remainder never locks the link. It is below 8 words, so an FPGA facing an
+empty buffer always holds at least 249 words of credit and can send the last
+bits of any burst. Credits are counted per channel and kind, not queued, so a
+run of short segments that frees slots faster than one per link cycle only
+delays their return.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source
+     - Frequency
+     - Clocks
+   * - ``core_clk``
+     - pad
+     - 137.5 MHz (7.273 ns), 25 MHz in ``shift``
+     - resamplers, read side of the buffers, descriptor table, fetch, register
+       file, BIST
+   * - ``link_clk``
+     - pad, forwarded by the FPGA
+     - 100 MHz
+     - link receiver, write side of the buffers, descriptor FIFO write side,
+       credit return
+   * - ``spi_sclk``
+     - pad
+     - 25 MHz at most, only inside a frame
+     - SPI frame logic
+   * - ``ser_div_clk``
+     - divider on ``core_clk``
+     - 68.75 MHz
+     - output registers (defined at the divider)
+   * - ``ser_clk``
+     - falling-edge register on ``core_clk``
+     - 68.75 MHz
+     - the serializers (generated on its port and forwarded)
+
+In ``shift`` only ``core_clk`` is defined, and it clocks every register at
+25 MHz. The divider register toggles on every rising core edge, and the output
+registers launch when it rises. The forwarded clock register takes the
+inverted divider output on the falling core edge, so ``ser_clk`` rises 1.5
+core periods (10.91 ns) after the data launch, three quarters into the
+14.55 ns word.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Method
+   * - buffer write pointer
+     - link to core
+     - Gray code, two-register synchronizer
+   * - buffer read pointer
+     - core to link
+     - Gray code, two-register synchronizer
+   * - freed descriptor slots
+     - core to link
+     - Gray-coded count, two-register synchronizer
+   * - descriptor FIFO
+     - link to core
+     - data qualified by Gray-coded FIFO pointers
+   * - SPI write
+     - SPI to core
+     - held registers and a toggle synchronized on ``core_clk``
+   * - SPI read
+     - core to SPI
+     - data qualified by the same handshake, answered within bits 23:16
+   * - ``trigger``
+     - pin to core
+     - two-register synchronizer
+   * - ``rst_n``
+     - pin to each domain
+     - reset synchronizer per domain, asserted at once and released on the
+       clock of the domain
+   * - datapath ready
+     - link to core and core to link
+     - two-register synchronizer of the other domain's reset
+
+
+Resets and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``test_se``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - all four at their rates
+   * - ``bist``
+     - 0
+     - 1
+     - ``core_clk`` at 137.5 MHz on both ports of every macro
+   * - ``shift``
+     - 1
+     - 0 or 1
+     - ``core_clk`` at 25 MHz clocks every register
+
+``test_se`` is left free in ``shift`` so that shift and capture paths are both
+timed at 25 MHz. Scan enable is ``test_mode`` and ``test_se`` together, and the
+clock gates take ``test_mode`` as their test enable. In test mode the link, SPI
+and divided clocks are replaced by ``core_clk`` through clock muxes, and the
+reset synchronizers are bypassed from ``rst_n``.
+
+``rst_n`` resets every domain at once, and the link and core domains each leave
+reset on their own clock. CONTROL.DATAPATH_RESET resets both datapaths through
+the same synchronizers and keeps the registers. Both sides of every pointer
+pair are reset together, and the restart marker then resets the credit counts
+in the FPGA. A domain whose clock is stopped stays in reset, and the other
+domain treats its side of each crossing as empty. The link receiver ignores
+``link_valid``, and no credit or marker leaves, until each of the link and core
+domains has seen the other out of reset.
+
+The SPI frame logic is reset asynchronously while ``rst_n`` is low or
+``spi_cs_n`` is high. It has no synchronizer, because ``spi_sclk`` runs only
+inside a frame, and its release is timed as a recovery check against the first
+``spi_sclk`` edge. A completed write is held in registers that only ``rst_n``
+clears and is passed to the core by the toggle, so raising ``spi_cs_n`` right
+after the last bit loses nothing.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 8
+     - 702.83 x 136.97
+     - one gearbox buffer per channel, port A writes on ``link_clk``, port B
+       reads on ``core_clk``
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - 784.48 x 118.78
+     - descriptor table, eight rings of 32 slots, on ``core_clk``
+
+The nine macros cover 0.863 mm2. Every signal pin lies on Metal2 along one
+long edge. The supplies are upright Metal4 stripes across the whole width, and
+the macros block Metal1 to Metal4, so Metal5 straps cross them and Metal5
+signals can pass over them. No macro is rotated, so the stripes stay upright,
+but a macro may be mirrored about its horizontal axis to turn its pin edge.
+
+BIST drives the macros' own BIST pins. ``A_BIST_EN`` switches the write clock
+of port A inside the macro from ``A_CLK`` (link) to ``A_BIST_CLK`` (core), and
+BIST reads through port B on the core clock. ``A_DLY`` and ``B_DLY`` are tied
+to 1, the bit-mask pins are tied so that every bit is written, and the unused
+functional and BIST pins are tied. Each macro is reached only through its
+wrapper.
+
+``B_DOUT`` of every buffer and ``A_DOUT`` of the table go straight into capture
+registers placed at the pins, and each macro's clock arrives about 0.4 ns
+before the clock of the registers around it. See `SRAM timing`_ for why.
+
+
+Floorplan
+---------
+
+The die is pad-limited. The 34 serializer pads must stand on the east edge and
+the east half of the south edge, and every edge carries one supply pad of each
+kind. With *N* slots per edge the east edge holds *N* - 4 serializer pads and
+the east half of the south edge *N* / 2 - 1, because the other three south
+supplies sit with the control pads in the west half. So 1.5 *N* - 5 must reach
+34, which gives 26 slots of 80 um between 180 um corners. The ring is
+therefore 26 x 80 + 2 x 180 = 2,440 um on a side, and the 13 spare
+slots take I/O fillers. With the seal ring the die was estimated at about
+2.5 mm. The first floorplan reported 2,747 um instead, because the layout separates
+neighbouring pads with a 1 um filler (81 um pitch) and places the 70 um bond
+pads and the seal ring outside the pad cells.
+
+The core is sized for 52% utilization measured after the macros, their halos
+and the keep-out (see `Core and die size`_). The keep-out is the core's
+northeast corner, about 12% of its area, reserved for a process and
+temperature monitor that is added at die level. No cells, macros or routing
+below TopMetal1 go there.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - West band, about 100 um wide
+     - link input registers, frame parser, descriptor FIFO, credit return
+   * - West column, south end
+     - descriptor table, pin edge facing north into a channel that it shares
+       with the first buffer and the fetch unit
+   * - West column, above the table
+     - the eight buffers, mirrored in pairs so that two pin edges face one
+       shared channel of about 110 um holding the write side and the read
+       capture registers, with the back edges of neighbouring pairs together
+   * - East, south of the keep-out
+     - resampler and lookahead tiles in the column's channel order, fill
+       monitor, and the output packer at the southeast next to the serializer
+       pads
+   * - Between the column and the keep-out
+     - SPI register port, BIST sequencer, reset and mode logic
+
+The column must fit the core height. Nine macros take
+8 x 136.97 + 118.78 = 1,214.5 um, four shared channels of 110 um and four
+back-to-back gaps of 10 um bring that to 1,694.5 um, and the north pin edge of
+the last buffer needs the rest. A core of about 1.8 mm height therefore keeps a
+channel of about 90 um at the top, and narrower shared channels are the first
+thing to trade if the core shrinks. The column is 703 um wide, so with the
+100 um band and halos the east region starts about 820 um from the core's west
+edge.
+
+The link domain stays inside the west band and the column. That keeps its
+clock tree short, which the credit outputs need (see `Output timing`_).
+
+Signals route on Metal1 to Metal5 only. The core ring and the straps are on
+TopMetal1 and TopMetal2 with stacked vias down to the Metal1 rails, and Metal5
+straps cross the Metal4 supply stripes of every SRAM. The static IR drop limit
+is 3% per rail, and the supply pads must meet the DC electromigration limits.
+
+Pad order
+~~~~~~~~~
+
+The table below is the same as the pad order file of the layout flow
+(``flow/pad_order.csv``), rendered edge by edge. Slots count from south to
+north on the west and east edges and from west to east on the north and south
+edges, so slots 1 to 13 are the south or west half of an edge. VDD, VSS, IOVDD
+and IOVSS are supply pads, and filler is an I/O filler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - West (south to north)
+     - North (west to east)
+     - East (south to north)
+     - South (west to east)
+   * - 1
+     - filler
+     - ``link_data[18]``
+     - ``ser_data[12]``
+     - filler
+   * - 2
+     - VSS
+     - ``link_data[19]``
+     - ``ser_data[13]``
+     - VDD
+   * - 3
+     - ``link_data[0]``
+     - ``link_data[20]``
+     - ``ser_data[14]``
+     - ``core_clk``
+   * - 4
+     - ``link_data[1]``
+     - VDD
+     - ``ser_data[15]``
+     - VSS
+   * - 5
+     - ``link_data[2]``
+     - ``link_data[21]``
+     - ``ser_data[16]``
+     - ``rst_n``
+   * - 6
+     - ``link_data[3]``
+     - ``link_data[22]``
+     - VDD
+     - ``trigger``
+   * - 7
+     - ``link_data[4]``
+     - ``link_data[23]``
+     - ``ser_data[17]``
+     - ``test_mode``
+   * - 8
+     - IOVDD
+     - ``credit_valid``
+     - ``ser_data[18]``
+     - ``test_se``
+   * - 9
+     - ``link_data[5]``
+     - ``credit_channel[0]``
+     - ``ser_data[19]``
+     - IOVDD
+   * - 10
+     - ``link_data[6]``
+     - ``credit_channel[1]``
+     - ``ser_data[20]``
+     - filler
+   * - 11
+     - ``link_data[7]``
+     - ``credit_channel[2]``
+     - ``ser_data[21]``
+     - filler
+   * - 12
+     - ``link_data[8]``
+     - ``credit_kind``
+     - ``ser_clk``
+     - filler
+   * - 13
+     - ``link_clk``
+     - VSS
+     - ``ser_valid``
+     - filler
+   * - 14
+     - ``link_valid``
+     - ``spi_sclk``
+     - VSS
+     - ``ser_data[0]``
+   * - 15
+     - ``link_data[9]``
+     - ``spi_cs_n``
+     - ``ser_data[22]``
+     - ``ser_data[1]``
+   * - 16
+     - ``link_data[10]``
+     - ``spi_mosi``
+     - ``ser_data[23]``
+     - ``ser_data[2]``
+   * - 17
+     - ``link_data[11]``
+     - ``spi_miso``
+     - ``ser_data[24]``
+     - ``ser_data[3]``
+   * - 18
+     - ``link_data[12]``
+     - ``irq``
+     - ``ser_data[25]``
+     - ``ser_data[4]``
+   * - 19
+     - IOVSS
+     - IOVDD
+     - ``ser_data[26]``
+     - ``ser_data[5]``
+   * - 20
+     - ``link_data[13]``
+     - IOVSS
+     - IOVDD
+     - IOVSS
+   * - 21
+     - ``link_data[14]``
+     - filler
+     - ``ser_data[27]``
+     - ``ser_data[6]``
+   * - 22
+     - ``link_data[15]``
+     - filler
+     - ``ser_data[28]``
+     - ``ser_data[7]``
+   * - 23
+     - ``link_data[16]``
+     - filler
+     - ``ser_data[29]``
+     - ``ser_data[8]``
+   * - 24
+     - ``link_data[17]``
+     - filler
+     - ``ser_data[30]``
+     - ``ser_data[9]``
+   * - 25
+     - VDD
+     - filler
+     - ``ser_data[31]``
+     - ``ser_data[10]``
+   * - 26
+     - filler
+     - filler
+     - IOVSS
+     - ``ser_data[11]``
+
+.. list-table:: Placement rules against the pad order
+   :header-rows: 1
+
+   * - Edge
+     - Rule
+     - Pad order
+   * - West
+     - 20 link pads with ``link_clk`` central, 4 supply
+     - 20 link, ``link_clk`` 10th of 20 (slot 13), 4 supply, 2 fillers
+   * - North, west half
+     - 6 link and 5 credit
+     - 6 link, 5 credit, VDD and VSS
+   * - North, east half
+     - 4 SPI and ``irq``
+     - 4 SPI and ``irq``, IOVDD and IOVSS, 6 fillers
+   * - East
+     - 22 serializer, 4 supply
+     - 22 serializer (``ser_clk`` in slot 12), 4 supply
+   * - South, east half
+     - 12 serializer and 1 supply
+     - 12 serializer, IOVSS
+   * - South, west half
+     - ``core_clk``, ``rst_n``, ``trigger``, ``test_mode``, ``test_se`` and 3
+       supply
+     - 5 control, VDD, VSS and IOVDD, 5 fillers
+
+The order meets every rule. It holds each of the 75 signal ports of
+``pg_chip`` exactly once, one VDD, VSS, IOVDD and IOVSS on every edge, and 13
+fillers, 104 slots in all. Scan inputs (``link_data[15:0]``) are all on the
+west edge, and scan outputs (``ser_data[15:0]``) run from the east half of the
+south edge around the southeast corner.
+
+
+Budgets and margins
+-------------------
+
+Figures that rest on the macros' abstract Liberty views or on typical values
+are marked as estimates. Slow-corner figures for pads and cells come from the
+kit's Liberty tables at 1.08 V and 125 C.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Pin rate
+     - 2 UIs x 137.5 MHz
+     - 275 Mb/s per channel
+   * - Vector bits consumed
+     - 8 channels x 275 Mb/s x 0.5 mean step
+     - 1.10 Gb/s
+   * - Descriptors consumed
+     - 8 x 275 M / 256 UIs
+     - 8.59 M/s, one per 16 core cycles
+   * - Link load
+     - 8.59 M x 4 words (descriptor frames) + 1.10 G / 24 bits x 17/16 (data
+       frames of 16 payload words and a header)
+     - 34.4 M + 48.7 M = 83.1 M of 100 M words/s
+   * - Buffer depth
+     - 256 x 32 = 8,192 bits at 275 Mb/s and at 137.5 Mb/s
+     - 29.8 us and 59.6 us
+   * - Credits
+     - 4.30 M data (8 words each) + 8.59 M descriptor
+     - 12.9 M/s, 13% of the port
+   * - Descriptor table port
+     - writes first, at most one per 4 link words (25 M/s), reads take the rest
+     - at least 112.5 M reads/s
+   * - Sustained mean segment length
+     - 8 x 275 M / 112.5 M
+     - about 20 UIs over all channels
+
+Short-segment bursts
+~~~~~~~~~~~~~~~~~~~~
+
+A channel in a run of 2-UI segments uses one descriptor per cycle, and the
+fetch unit delivers at most one descriptor per cycle to all channels together.
+Take the worst case, in which all eight channels enter a run of *R* 2-UI
+segments in the same cycle, each with a full lookahead of *L* entries behind a
+long segment, and the run is followed by another long segment.
+
+In run cycle *t* a channel plays short segment *t* and, because the handover is
+decided a cycle ahead, needs descriptor *t* + 1 in its lookahead. The run and
+the segment after it take *R* + 1 descriptors, and the lookahead holds *L* of
+them when the run starts. The first free entries appear in all eight channels
+at once when the run starts, and the fetch unit serves the channels one per
+cycle, so the last channel served gets its first refill no earlier than cycle
+8 plus the fetch latency. Descriptor *L* + 1 is needed in cycle *L*, and
+*L* is at most 6, so that refill is always too late for some channel.
+
+* A run of *R* = *L* - 1 segments needs no refill at all and never underruns.
+* A run of *R* = *L* segments underruns in every channel that the fetch unit
+  serves after cycle *L* less its latency.
+
+With ``LOOKAHEAD`` = 4 the longest run that all eight channels absorb at once
+is 3 segments, and a run of 4 is the first that underruns. The reference model
+confirms this for every depth from 2 to 6. With its fetch latency of 3 cycles
+the run of 4 costs the channels served second to eighth 2 to 14 UIs each. A
+run that ends the burst (the last flag on its final segment) needs no following
+descriptor and absorbs *L* segments. After a run the fetch unit needs about 32
+cycles to refill the 32 entries that it emptied, and in the model the segment
+between two runs of 3 must be at least 58 UIs long.
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Core edges
+   * - synchronizer, two registers
+     - 2
+   * - arm (edge reaches the armed channels)
+     - 1
+   * - phase loop loads the armed segment
+     - 1
+   * - bit select
+     - 1
+   * - pack into the half word
+     - 1
+   * - output word on the divided clock
+     - 1 to 2
+
+The stages add up to 2 + 1 + 1 + 1 + 1 + 1 = 7 edges when the first UI falls
+in the second half of the nibble of its channel, and to 8 edges when it falls
+in the first half. The interface counts
+one more edge for a first UI in the second half, so the latency is 8 cycles
+whatever the trigger's phase against the divided clock, and that is what you
+see in simulation. In silicon the first synchronizer register may resolve one
+edge late, which gives 9. Both stay within the limit of 10 cycles, with a
+spread of 1.
+
+BIST
+~~~~
+
+March C- makes 10 operations per address (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0).
+With N = 256 words that is 2,560 operations per data background, and four
+backgrounds (all zeros, checkerboard, column stripes, row stripes) give
+10,240 operations. All nine macros run in parallel, the 64-bit table having the
+same 256 addresses as the buffers. At one operation per cycle the test takes
+about 10,300 cycles with the turnaround between elements (an estimate),
+against the limit of 20,000, which leaves room for up to 1.9 cycles per
+operation.
+
+SRAM timing
+~~~~~~~~~~~
+
+.. list-table:: Read path into the capture register (estimate)
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - core period
+     - 7.27
+   * - setup uncertainty
+     - -0.20
+   * - read access ``B_CLK`` to ``B_DOUT``, slow corner, realistic slews
+     - -5.25 to -5.40
+   * - 5% OCV on the access
+     - -0.26 to -0.27
+   * - slack target
+     - -0.40
+   * - macro clock about 0.4 ns early
+     - +0.40
+   * - left for wire, capture setup and skew
+     - 1.40 to 1.56
+
+Without the early macro clock only 1.0 to 1.16 ns would be left. That leaves
+roughly 1.4 ns for the wire to the capture register, its setup and
+clock skew, so the capture registers stand at the pins. Paths into the macros
+lose the same 0.4 ns, which they can spare, because the macro setup times in
+the Liberty view are negative.
+
+Hold is the harder side. At the slow corner the address and data pins need 1.0
+to 1.4 ns of hold at realistic slews. The early macro clock takes 0.4 ns of
+that, and the rest is met with delay cells on about 1,000 functional and BIST
+pins (the bit-mask pins are tied). That is about two cells per pin, 2,000 cells
+or 0.033 mm2, which the core size counts. These figures rest on the macros'
+abstract timing views and are estimates. The project's SRAM-path slack report
+measures them on the layout.
+
+Output timing
+~~~~~~~~~~~~~
+
+.. list-table:: Credit outputs on ``link_clk``
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - budget: 10 period - 3.5 output delay - 0.2 uncertainty
+     - 6.3
+   * - ``link_clk`` input pad, light load
+     - 0.2
+   * - link clock tree to the credit registers (estimate)
+     - 1.0
+   * - clock to output, ``sg13g2_dfrbp_1``
+     - 0.4
+   * - wire and buffer to the pad (estimate)
+     - 0.3
+   * - ``sg13g2_IOPadOut30mA`` at 8 pF, 0.1 ns input slew
+     - 3.9
+   * - margin before OCV
+     - 0.5
+
+The 5% OCV on this path takes about 0.3 ns, so about 0.2 ns remain. At 10 pF
+the pad alone takes 4.1 ns and nothing is left. This is why the link domain
+stays in the west band and the credit registers sit at their pads.
+
+The serializer outputs launch on the rising edge of the divided clock, and
+``ser_clk`` rises 10.91 ns later. Against the 6.5 ns output delay that leaves
+10.91 - 6.5 = 4.41 ns of setup margin, and the next launch comes
+14.55 - 10.91 = 3.64 ns after the clock edge, which is the hold margin against
+a minimum output delay of 0 ns. The data and ``ser_clk`` use the same pad type
+and load, so their pad delays cancel. Pad-to-pad skew and 5% OCV on the two
+3.9 ns pad delays (about 0.4 ns together) come out of these margins.
+
+``spi_miso`` changes after the rising ``spi_sclk`` edge and is sampled on the
+next one, which leaves 40 - 18 = 22 ns for the pad path against the 18 ns
+output delay. The path needs about 5.5 ns at 10 pF (input pad, tree, clock to
+output and a 4.1 ns output pad), so more than 16 ns remain. A launch on the
+falling edge would have left 2 ns, less than the output pad alone (3.1 ns even
+at 2 pF).
+
+Board loads
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pads
+     - Load
+     - Reason
+   * - ``ser_data``, ``ser_valid``, ``ser_clk``
+     - 8 pF
+     - given by the requirements
+   * - ``credit_valid``, ``credit_channel``, ``credit_kind``
+     - 8 pF
+     - a short point-to-point line to the FPGA on the same channel card, one
+       FPGA input of a few pF and a few cm of trace, like the serializer lines.
+       At 10 pF the credit path has no margin, so the board must keep these
+       nets at 8 pF or less.
+   * - ``spi_miso``
+     - 10 pF
+     - a line to the card's controller that may pass a connector or one more
+       device, with 16 ns of margin to spare
+   * - ``irq``
+     - 10 pF
+     - the same kind of line, a level that is not timed
+
+Every one of these loads is above the 2.63 pF that the Liberty view of
+``sg13g2_IOPadOut30mA`` allows at the slow corner, but inside its delay tables,
+which run from 2 to 30 pF. In sign-off the outside pin of each such pad is
+therefore held to the delay tables' range instead of the capacitance limit.
+
+Core and die size
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Scan flops
+     - 7,680 x 63.5 um2
+     - 0.488 mm2
+   * - Other cells
+     - about 24,300 at 9 um2
+     - 0.22 mm2
+   * - Hold delay cells
+     - 2,000 x 16.3 um2
+     - 0.033 mm2
+   * - Cells
+     - sum
+     - 0.74 mm2
+   * - Macros and halos
+     - 0.863 mm2 and 10 um halos (0.156 mm2)
+     - 1.02 mm2
+   * - Core
+     - (0.74 / 0.52 + 1.02) / (1 - 0.12 keep-out)
+     - 2.78 mm2, about 2.8 mm2
+   * - Example core
+     - 1.55 x 1.8 mm
+     - 2.79 mm2, keep-out 0.335 mm2
+   * - Pad ring
+     - 26 x 80 + 2 x 180 um
+     - 2,440 um
+
+These are estimates made before synthesis. The core is resized from the cell
+area of each new synthesis for 52% after macros, halos and keep-out, and the
+layout flow's settings hold the current figure (the first floorplan used
+1,362 x 1,784 um). A 1.55 x 1.8 mm core leaves 265 um on the east and west and
+140 um on the north and south inside the 2,080 um opening of the pad ring for
+the core ring and the pad wiring.
+
+
+Test
+----
+
+Full scan uses 16 chains of about 480 flops, with scan inputs on
+``link_data[15:0]`` and scan outputs on ``ser_data[15:0]``, muxed by
+``test_mode``. One chain shifts in 480 cycles, 19.2 us at 25 MHz. Clock gates
+are ``sg13g2_slgcp_1`` behind a wrapper. BIST runs March C- on all nine macros
+in parallel after ``rst_n`` rises in ``bist`` mode. Each buffer is written on
+port A and read on port B. The result is readable in BIST_RESULT and raises
+``irq`` through STATUS.BIST_DONE.
+
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model (``model/pg_model.py``) gives the behaviour at the ports
+in plain Python. It covers the resampling rule in 24-bit fixed point, the
+handover in UI0 and UI1, the idle skip, the start, trigger and underrun rules
+per core cycle, the serializer word, frame parsing with header errors and the
+gap rule, the restart frame and marker, and credits of 8 words with their
+remainders. A two-clock chip model connects these to an FPGA model that keeps
+the credit rules. You run its tests with::
+
+   python3 -m pytest model -q
+
+The interface does not fix the latency of the crossings or the fetch unit, so
+the model takes 3 cycles for each. These latencies decide when an underrun
+happens and never which bit a UI shows, so the model is exact for the UI
+sequence of every channel, for the frames and for the credit totals, while the
+testbench takes the cycle timing of starts and stalls from the RTL's own
+latencies. Each test has been seen to fail on a deliberately broken model.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The testbench plays the FPGA by the credit rules and compares every UI with its
+own model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Result
+   * - ``smoke``
+     - one short burst per channel
+     - every UI matches
+   * - ``workload``
+     - eight channels at 275 Mb/s, mean step 0.5, 256-UI segments, one channel
+       playing a segment several times longer than its buffer
+     - ``FIGURE underrun_uis`` (0), ``FIGURE uis_per_cycle`` (2.0 for the
+       lowest channel over its measured window), link use
+   * - ``tails``
+     - bursts ending at every bit count modulo 32, and an armed segment of
+       fewer than 32 bits
+     - flush and idle skip exact
+   * - ``burst``
+     - runs of 2-UI segments in all eight channels at once, of
+       ``LOOKAHEAD`` - 1 and ``LOOKAHEAD``
+     - no underrun, then an underrun
+   * - ``trigger``
+     - armed segments over trigger phases and both halves of the word
+     - ``FIGURE trigger_latency_max_cycles`` and
+       ``FIGURE trigger_latency_min_cycles``, 8 in simulation
+   * - ``bist``
+     - ``bist`` mode from reset
+     - ``FIGURE bist_cycles`` below 20,000, BIST_RESULT pass, ``irq``
+   * - ``spi``
+     - the first frame after ``rst_n``, ``spi_cs_n`` raised at the last edge,
+       reads while the core is in reset
+     - register values
+   * - ``resets``
+     - ``rst_n``, DATAPATH_RESET and ``spi_cs_n`` each alone in mid-frame, with
+       an access in the first cycle after each
+     - restart sequence, no stale word
+   * - ``header``
+     - a corrupted header
+     - HEADER_ERROR, ``irq``, words dropped until the gap, the frame after it
+       taken
+   * - ``restart_late``
+     - the FPGA misses the first marker and answers a later one, and a frame
+       started before the marker resumes after a 4-cycle gap
+     - the stale frame never reaches a buffer
+   * - ``underrun``
+     - data and descriptors held back in mid-segment and at a handover
+     - zero UIs, 2 UIs counted per stalled cycle, play resumes from the due
+       bit, UNDERRUN_CHANNELS
