@@ -1,0 +1,149 @@
+Pattern timing chip design review
+=================================
+
+The architecture plan was reviewed before any design work by reviewers who had
+no part in it and worked concrete cases through it. Findings DR-1 to DR-11 come
+from that review, and the plan was fixed as shown. A second review of the fixed
+plan found three cases, R2-1 to R2-3, in which the specification had to settle
+behaviour. *Pattern timing chip interface* now states each of these, and
+*Pattern timing chip specification* derives the figures. Each row names the
+testbench run, sign-off check or report that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Channel 0 plays one segment of 65,536 UIs at step 0.5, which needs
+       32,768 bits, four buffers' worth. With one frame per segment the FPGA
+       stalls in mid-frame at the drain rate of channel 0 for 179 us, while
+       the other seven channels run dry after 60 us.
+     - serious
+     - Descriptors and vector bits travel in separate frames, and a data frame
+       carries at most 16 words, so the FPGA interleaves channels frame by
+       frame as their credits allow.
+     - ``workload``, in which one channel plays a segment several times longer
+       than its buffer
+   * - DR-2
+     - A last segment of 40 UIs at step 1.0 uses 40 bits. The packer writes one
+       word and keeps 8 bits for a frame that never comes, so UIs 32 to 39
+       underrun, and an armed segment of fewer than 32 bits never starts.
+     - serious
+     - The flush flag pads the partial word and writes it. After a last
+       segment the channel skips to the next word boundary, and the FPGA pads
+       its stream the same way.
+     - ``tails``
+   * - DR-3
+     - When ``rst_n`` rises with ``spi_sclk`` idle, a reset synchronizer on
+       ``spi_sclk`` releases inside the first frame and decodes it two bits
+       out of place. A master that raises ``spi_cs_n`` 20 ns after the last
+       edge clears a write that the core needs up to 23 ns to take.
+     - serious
+     - The frame logic is reset asynchronously by ``rst_n`` or ``spi_cs_n``,
+       and its release is timed as recovery against the first edge. A
+       completed write is held in registers that only ``rst_n`` clears and is
+       handed over by a toggle. The interface states the chip-select high time,
+       the read turnaround and what reads return during a core reset.
+     - ``spi``, and recovery in ``slack``
+   * - DR-4
+     - A datapath reset in the middle of a frame makes the parser take a
+       payload word as a header, so every later frame boundary is wrong. The
+       credit counts in the FPGA are not reset, and nothing on the credit port
+       tells it to start again.
+     - serious
+     - Every header carries a sync code. After a reset or a header error the
+       parser waits until ``link_valid`` has been low for 4 cycles. After every
+       reset the chip sends the restart marker, and the FPGA resets its
+       credits.
+     - ``resets``, ``header``
+   * - DR-5
+     - With 23 slots of 80 um per edge, the east half of the south edge holds
+       11 pads, so at most 33 of the 34 serializer pads meet the placement
+       rule.
+     - serious
+     - 26 slots per edge. The east edge takes 22 serializer and 4 supply pads,
+       and the east half of the south edge 12 serializer pads and 1 supply pad.
+     - the pad order table in the specification and the floorplan check of
+       pad sides
+   * - DR-6
+     - A 100 um west band, the 702.8 um buffer column and the 784.5 um table
+       side by side fill 1,587 um of a 1,600 um core and leave no routing
+       channel past macros that block Metal1 to Metal4. The 7,680 scan flops
+       alone take 0.49 mm2 and raise utilization to 56%.
+     - serious
+     - All nine macros stand unrotated in the west column, the table at its
+       south end sharing a channel with the first buffer. The core is sized for
+       52% from the first synthesis, about 1.55 x 1.8 mm, and the channel and
+       halo widths are settled at the first floorplan.
+     - the floorplan check of utilization after macros, halos and keep-out,
+       and a global route without overflow
+   * - DR-7
+     - ``sg13g2_IOPadOut30mA`` allows 2.63 pF at the slow corner, so the
+       capacitance check fails on all 34 serializer pads at their 8 pF load.
+     - serious
+     - No change to the load, which is a requirement. The outside pin of each
+       such pad is listed in the sign-off configuration with its reason and
+       held to the delay tables' range. The specification states the loads of
+       the credit, MISO and interrupt pads.
+     - ``electrical``
+   * - DR-8
+     - The link budget counted a descriptor frame as 3 words, but a header and
+       a 64-bit descriptor take 4, and partial last words cost more.
+     - minor
+     - The budget is recomputed with 4-word descriptor frames and data frames
+       of at most 16 payload words, 83 M of 100 M words/s.
+     - ``workload``, which reports the link use
+   * - DR-9
+     - At the slow corner the address and data pins need 1.0 to 1.4 ns of hold
+       at realistic slews. About 1,000 pins need 0.8 to 0.95 ns of added
+       delay, and the delay cells were missing from the area estimate.
+     - minor
+     - The mask and unused pins are tied, the macro clocks arrive about 0.4 ns
+       early, and about 2,000 delay cells are counted in the core area.
+     - hold at the slow and fast corners in ``slack``, and the SRAM-path slack
+       report
+   * - DR-10
+     - The VDD, VSS and VDDARRAY pins of each SRAM are Metal4 stripes across
+       the whole macro, not pins at one end.
+     - minor
+     - Metal5 straps cross every macro along its whole width, and no macro is
+       rotated.
+     - ``grid``, ``macros``
+   * - DR-11
+     - With ``spi_miso`` launched on the falling edge, 2 ns remain before the
+       rising capture edge against the 18 ns output delay, less than the output
+       pad alone takes at the slow corner (3.1 ns even at 2 pF).
+     - minor
+     - ``spi_miso`` changes after the rising edge, which leaves 22 ns.
+     - the output budget of ``spi_miso`` in ``slack``
+   * - R2-1
+     - After a reset the parser could take a frame that the FPGA had started
+       before it saw the restart marker, whenever the link happened to be idle
+       for 4 cycles.
+     - serious
+     - The parser takes only a restart frame after the gap, and the chip
+       repeats the marker every 16 link cycles until that frame arrives.
+     - ``restart_late``, ``resets``
+   * - R2-2
+     - The number of buffer words per data credit was undefined. The budget
+       implied 8 and the recovery rule implied 1, and an FPGA and a chip that
+       disagree either overrun a buffer or lose credit.
+     - serious
+     - A data credit stands for 8 words, and remainders are carried over. The
+       credit rate is recomputed as 4.3 M data and 8.6 M descriptor credits per
+       second, 13% of the port.
+     - ``workload``, ``tails``
+   * - R2-3
+     - The behaviour of a channel whose source bits or next descriptor arrive
+       late was undefined, so the bit count of the FPGA could drift from the
+       pins.
+     - serious
+     - An idle channel starts only with its descriptor and first word present.
+       A late cycle is not played, both pins show 0, the phase and UI count
+       stop, 2 UIs are counted, and play resumes from the bit that was due.
+     - ``underrun``, ``burst``
