@@ -38,10 +38,11 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
-# Constraints: the flow SDC, else the functional one, else the clocks of the design
-SYNTH_SDC := $(firstword $(wildcard $(FLOW_SDC) $(MODE_SDC_func)) $(BUILD)/clocks.sdc)
-export PLACE_SDC := $(SYNTH_SDC)
-CONSTRAINTS := $(SYNTH_SDC) $(wildcard constraints/*.tcl)
+# Constraints: synthesis takes the functional mode, layout the flow SDC with
+# the test pins free; both fall back to the clocks of the design
+SYNTH_SDC := $(firstword $(wildcard $(MODE_SDC_func)) $(BUILD)/clocks.sdc)
+export PLACE_SDC := $(firstword $(wildcard $(FLOW_SDC) $(MODE_SDC_func)) $(BUILD)/clocks.sdc)
+CONSTRAINTS := $(sort $(SYNTH_SDC) $(PLACE_SDC) $(wildcard constraints/*.tcl))
 
 $(BUILD)/clocks.sdc: design.json
 	@mkdir -p $(@D)

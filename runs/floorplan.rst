@@ -26,11 +26,8 @@ pad ring                                     91
 total                                    24,377
 =======================================  ======
 
-The synthesis note reads::
-
-    Note: [FLOW-040] 24377 cells, 7274 of them registers, area 2690872.9; the clock of 7.27 ns is missed by 0.24 ns
-
-The 24,277 standard cells take 0.517 mm2, and 0.623 mm2 once the 7,274 flops
+Synthesis counted 24,377 cells, 7,274 of them registers, and its own
+estimate of the layout put the core clock 0.24 ns short. The 24,277 standard cells take 0.517 mm2, and 0.623 mm2 once the 7,274 flops
 are swapped for their scan twins. The core is sized for 52% of that with scan
 flops, as the plan's estimate counts them.
 

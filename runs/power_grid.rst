@@ -15,9 +15,10 @@ The grid generator's own pad connection joined the ring to every pad, since
 every pad carries the core supply rails of the ring. With the other pads taken
 off the supply nets while the grid was built, it joined none: the VDD pads
 offer their core supply on a TopMetal2 landing behind the VSS rail, and the
-generator drew no wire to it. The connectivity check then failed::
+generator drew no wire to it. The connectivity check then found the ring,
+the straps and the 18 supply pins of the SRAMs cut off from the pads, and
+failed::
 
-    [WARNING PSM-9098] Cut off from the main part of net VDD: 1 part(s) with 0 cell and 18 block pins.
     [ERROR PSM-0069] Check connectivity failed on VDD.
 
 Fix
