@@ -46,11 +46,18 @@ export BOND_PAD := bondpad_70x70
 export CORNER_PAD := sg13g2_Corner
 export IO_FILLERS := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
     sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+
+# The core is as tall as the macro column with its channels, and as wide as
+# 52% utilization of the synthesized cells with scan flops needs, after
+# macros, halos and the keep-out. The keep-out takes 12% of the core at its
+# northeast corner, 105 um east of the buffers.
 export CORE_WIDTH := 1362
 export CORE_HEIGHT := 1785
 export KEEPOUT_WIDTH := 454
 export KEEPOUT_HEIGHT := 642
 export UTILIZATION_TARGET := 52
+
+# Signals route on Metal2 to Metal5, with Metal1 for pins, on the cells' grid
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 export TRACK_PITCH_X := 0.48
@@ -63,7 +70,7 @@ export TABLE_CHANNEL := 110
 export BUFFER_CHANNEL := 110
 export BACK_TO_BACK_GAP := 10
 
-# Power grid
+# Power grid: the ring stands RING_OFFSET inside the pads
 export RING_WIDTH := 10
 export RING_SPACING := 4
 export RING_OFFSET := 20
