@@ -2,34 +2,39 @@ First synthesis and the core size
 =================================
 
 The core was sized from the first synthesis of the complete RTL with
-``LOOKAHEAD`` at 6, at the slow corner with the flow constraints. Registers are
-kept as written, and units are kept as groups for the count below.
+``LOOKAHEAD`` at 6, at the slow corner. Registers are kept as written, and
+units are kept as groups for the count below, which is that of the current
+netlist, synthesized with the functional constraints.
 
 =======================================  ======
 Unit                                     Cells
 =======================================  ======
-``g_channel[*].u_channel/u_resampler``   10,218
-``g_channel[*].u_channel/u_lookahead``    3,030
-``g_channel[*].u_gearbox``                2,601
-``u_link_rx``                             2,234
-``u_spi_regs``                              983
-``u_mbist``                                 971
-``u_desc_fifo``                             959
+``g_channel[*].u_channel/u_resampler``   10,268
+``g_channel[*].u_channel/u_lookahead``    3,042
+``g_channel[*].u_gearbox``                2,609
+``u_link_rx``                             2,260
+``u_spi_regs``                              987
+``u_mbist``                                 972
+``u_desc_fifo``                             961
 ``u_desc_table``                            941
-``u_credit_return``                         832
-``g_channel[*].u_channel`` (other)          383
-``u_out_packer``                            200
-``u_desc_fetch``                            108
-clocks, resets, synchronizers, scan mux      63
-core top level                              763
+``u_credit_return``                         827
+``g_channel[*].u_channel`` (other)          408
+``u_out_packer``                            199
+``u_desc_fetch``                            107
+clocks, resets, synchronizers, scan mux      62
+core top level                              781
 pad ring                                     91
-total                                    24,377
+total                                    24,515
 =======================================  ======
 
-Synthesis counted 24,377 cells, 7,274 of them registers, and its own
-estimate of the layout put the core clock 0.24 ns short. The 24,277 standard cells take 0.517 mm2, and 0.623 mm2 once the 7,274 flops
-are swapped for their scan twins. The core is sized for 52% of that with scan
-flops, as the plan's estimate counts them.
+The sizing synthesis counted 24,377 cells, 7,274 of them registers. Its
+24,277 standard cells took 0.517 mm2, and 0.623 mm2 once the 7,274 flops are
+swapped for their scan twins. The core is sized for 52% of that with scan
+flops, as the plan's estimate counts them. The current netlist has 24,515
+cells, 7,274 of them registers, whose 24,415 standard cells take 0.519 mm2
+and 0.624 mm2 with scan flops, so the floorplan check reads 51.9%. Its own
+estimate of the layout put the core clock 0.40 ns short, on the bounded path
+from the ``rst_n`` pad into a synchronizer.
 
 Sizing
 ------

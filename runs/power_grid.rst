@@ -43,5 +43,11 @@ A later run found cells unpowered in the row just below the keep-out: the
 routing obstruction of the keep-out cut the Metal1 rail along its south edge.
 Rows now stop one row short of that edge.
 
-Not checked: static IR drop, the current density of the links, and DRC of the
-grid. These come with sign-off.
+A trial static analysis of the placed design, with default activity, pad
+power included and the clocks still unbuffered, read 3.44% on VDD and 2.27%
+on VSS. The worst VDD node is the link clock multiplexer, which drives the
+1,516 link clock pins alone until the clock tree is built; 99% of the cells
+see under 0.84%. The figure is an estimate and no sign-off result.
+
+Not checked: the current density of the links, and DRC of the grid. These
+come with sign-off.
