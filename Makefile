@@ -85,7 +85,7 @@ $(eval $(call layout_stage,7_scan_stitch,$(BUILD)/6_global_place.odb,scan_stitch
 $(eval $(call layout_stage,8_detail_place,$(BUILD)/7_scan_stitch.odb,detail_place,$(PLACE_SETTINGS),$(CONSTRAINTS)))
 
 # Placed timing at the slow corner, one session a mode
-TIMING_MODES := func bist
+TIMING_MODES := func bist shift
 timing: $(foreach mode,$(TIMING_MODES),$(REPORTS)/timing_$(mode).txt)
 
 $(STAMPS)/timing_%.sha: $(BUILD)/8_detail_place.odb flow/report_timing.tcl flow/common.tcl flow/checks.tcl \

@@ -20,6 +20,7 @@ if {$::env(TIMING_DRIVEN)} {
     lappend options -timing_driven
 }
 global_placement {*}$options
+connect_supplies
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -46,7 +46,7 @@ Rows now stop one row short of that edge.
 A trial static analysis of the placed design, with default activity, pad
 power included and the clocks still unbuffered, read 3.44% on VDD and 2.27%
 on VSS. The worst VDD node is the link clock multiplexer, which drives the
-1,516 link clock pins alone until the clock tree is built; 99% of the cells
+link clock pins alone until the clock tree is built; 99% of the cells
 see under 0.84%. The figure is an estimate and no sign-off result.
 
 Not checked: the current density of the links, and DRC of the grid. These
