@@ -49,6 +49,7 @@ func   all                 -5.814      -103.088    -0.646
 func   without scan hops   0.587       0.000       -0.646
 bist   all                 -5.814      -103.088    -0.646
 bist   without scan hops   0.587       0.000       -0.646
+shift  all                 -0.802      -0.802      -0.646
 =====  ==================  ==========  ==========  ===========
 
 Every failing endpoint is a scan hop: the scan data pin of a flop fed from a
@@ -63,6 +64,11 @@ paths, the same in func and bist, run through the resampler's UI1 pointer::
     0.634  g_channel[0] u_resampler/ui1_fraction[1] -> ui1_pointer[2]
     0.647  g_channel[6] u_resampler/ui1_fraction[1] -> ui1_pointer[1]
     0.663  g_channel[0] u_resampler/ui1_fraction[1] -> ui1_pointer[4]
+
+In shift the one failing endpoint is ``ser_clk``: it leaves the falling-edge
+register at 20 ns, the 8 pF pad takes 4.27 ns, and the tester strobes at
+25 ns (40 ns less the 15 ns output delay). That budget belongs to the shift
+constraints, and placement cannot close it.
 
 The SRAM read paths have 0.847 ns of setup slack at the worst (buffer 0 to
 its capture register), and the write paths 5.5 ns or more. The hold misses of

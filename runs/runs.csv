@@ -6,3 +6,4 @@ core 1361.76 x 1784.16 timing-driven on,detailed placement (func without scan ho
 final,detailed placement (func as constrained),-5.814,-103.088,-0.646,40 tracks on 35 edges,,669033
 final,detailed placement (func without scan hops),0.587,0.000,-0.646,40 tracks on 35 edges,,669033
 final,detailed placement (bist without scan hops),0.587,0.000,-0.646,40 tracks on 35 edges,,669033
+final,detailed placement (shift as constrained),-0.802,-0.802,-0.646,40 tracks on 35 edges,,669033
