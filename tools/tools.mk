@@ -12,5 +12,3 @@ PNR = $(PNR_TOOL) -exit -no_init
 
 # Pictures come from the open tool, which reads the DEF
 VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_init -no_splash
-
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(VIEW_TOOL) -version
