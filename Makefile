@@ -56,7 +56,7 @@ $(STAMPS)/synth.sha: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) FORCE
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(LIBS)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" SYNTH_REPORTS=$(REPORTS) SYNTH_NETLIST=$@ \
-	$(SYNTH) > $(LOGS)/1_synth.log 2>&1
+	$(SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 
 # Layout stages: each reads the checkpoint before it and writes its own
 FLOOR_SETTINGS := DESIGN LIBS TECH_LEF CELL_LEFS PAD_PITCH SEAL_MARGIN BOND_PAD CORNER_PAD IO_FILLERS \
@@ -65,7 +65,7 @@ MACRO_SETTINGS := TABLE_MACRO BUFFER_MACRO WEST_BAND MACRO_HALO TABLE_CHANNEL BU
 GRID_SETTINGS := RING_WIDTH RING_SPACING RING_OFFSET RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET \
     SRAM_STRAP_WIDTH SRAM_STRAP_PITCH SRAM_STRAP_OFFSET
 PLACE_SETTINGS := REPAIR_DONT_USE PLACE_DENSITY TIMING_DRIVEN PLACE_SEED TIMING_DERATE SETUP_UNCERTAINTY \
-    MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER RC_FILE
 
 define layout_stage
 $(STAMPS)/$(1).sha: $(2) flow/$(3).tcl flow/common.tcl flow/checks.tcl $(5) FORCE
@@ -83,6 +83,9 @@ $(eval $(call layout_stage,5_scan_swap,$(BUILD)/4_grid.odb,scan_swap,SCAN_CHAINS
 $(eval $(call layout_stage,6_global_place,$(BUILD)/5_scan_swap.odb,global_place,$(PLACE_SETTINGS),$(CONSTRAINTS)))
 $(eval $(call layout_stage,7_scan_stitch,$(BUILD)/6_global_place.odb,scan_stitch,SCAN_CHAINS LOCKUP_LATCH,$(CONSTRAINTS)))
 $(eval $(call layout_stage,8_detail_place,$(BUILD)/7_scan_stitch.odb,detail_place,$(PLACE_SETTINGS),$(CONSTRAINTS)))
+
+# Each stage writes its DEF together with its database
+$(BUILD)/%.def: $(BUILD)/%.odb ;
 
 # Placed timing at the slow corner, one session a mode
 TIMING_MODES := func bist shift
