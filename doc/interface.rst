@@ -89,8 +89,8 @@ at its high end and written. A data frame with bit count 0 and the flush flag
 carries no payload and only flushes.
 
 **Descriptor frame.** Three payload words carry a 64-bit descriptor: word 1
-holds bits 23:0, word 2 bits 47:24 and bits 15:0 of word 3 bits 63:48. The
-descriptor is queued on its channel. Its fields:
+holds bits 23:0, word 2 bits 47:24 and bits 15:0 of word 3 bits 63:48. Bits
+23:16 of word 3 are ignored. The descriptor is queued on its channel. Its fields:
 
 =======  ===========  =========================================================
 Bits     Field        Meaning
@@ -127,7 +127,7 @@ the credit port, one credit per ``link_clk`` cycle at most:
 ================  ==============  ===============  ===================================
 1                 0                data credit      add 8 words to ``credit_channel``
 1                 1                descriptor       add 1 slot to ``credit_channel``
-0                 1                restart marker   see `Restart`_
+0                 1                restart marker   see `Restart`_ (channel ignored)
 0                 0                nothing
 ================  ==============  ===============  ===================================
 
@@ -155,8 +155,14 @@ When the FPGA sees a marker it stops sending, even in mid-frame, holds
 resets its credit counts to 256 words and 32 slots per channel, and starts its
 streams again from their first bits. The chip takes a restart frame only when
 it is the first word after ``link_valid`` has been low for at least 4 cycles;
-any other word is dropped, and another gap is needed. So a frame that the FPGA
-started before it saw the marker never enters the buffers.
+any other word is dropped without a header error, and another gap is needed.
+So a frame that the FPGA started before it saw the marker never enters the
+buffers.
+
+A marker may already be on its way when the restart frame reaches the chip,
+so the FPGA must ignore every marker that arrives within 32 ``link_clk``
+cycles after the last word of its restart frame. A restart frame that arrives
+while the chip is not waiting for one does nothing.
 
 Header errors
 -------------
@@ -186,7 +192,8 @@ An idle channel starts its next segment when that segment's descriptor is in
 the lookahead registers and the buffer word holding its first bit has been
 written. A follow-on segment then starts at UI0 of the next cycle. A segment
 that waits for the trigger **arms** the channel instead, and starts at a fixed
-latency after the trigger, see `Trigger`_. A segment that ends in UI0 and is
+latency after the trigger, see `Trigger`_. A trigger segment that follows a
+segment without the last flag arms the channel under the same condition. A segment that ends in UI0 and is
 followed by a segment that waits for the trigger shows 0 in UI1.
 
 A channel **underruns** in a cycle in which it plays a segment but lacks
@@ -222,7 +229,7 @@ Every two core cycles the chip sends one 32-bit word on ``ser_data``. Channel
 bits 4\ *c*\ +2 and 4\ *c*\ +3 those of the second. ``ser_valid`` is high in
 every word in which at least one channel shows a UI of a segment. ``ser_data``
 and ``ser_valid`` change on the rising edge of the internal divided clock, and
-``ser_clk`` rises 1.5 core periods later, in the middle of the word, so the
+``ser_clk`` rises 1.5 core periods later, three quarters into the word, so the
 serializers sample on the rising edge of ``ser_clk``. The outputs are rated
 for 6.5 ns of setup at the serializer and an 8 pF load.
 
@@ -281,7 +288,8 @@ Address   Name                  Access  Content
 
 ``irq`` is high while any STATUS bit is set whose IRQ_ENABLE bit is set.
 STATUS.OVERFLOW is set when the link writes to a full buffer or queues a
-descriptor with no free slot, which only a credit error can cause.
+descriptor with no free slot, which only a credit error can cause. What the
+channel plays after an overflow is unspecified until a datapath reset.
 
 CONTROL.DATAPATH_RESET high holds the link and core datapaths in reset, as
 ``rst_n`` does, while the registers keep their values. Both datapaths leave

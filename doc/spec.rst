@@ -105,9 +105,13 @@ Units
      - clock muxes and gates, reset synchronizers, mode decode
      - 500
 
-The cell counts are estimates that add up to 32,000. One lookahead entry costs
-about 1,000 cells over the eight channels, so ``LOOKAHEAD`` (2 to 6, planned 4)
-is the parameter that brings the first synthesis nearest that figure.
+The cell counts are estimates that add up to 32,000. One lookahead entry was
+estimated at about 1,000 cells over the eight channels, so ``LOOKAHEAD`` (2 to
+6, planned 4) is the parameter that brings the first synthesis nearest that
+figure. The first synthesis gave 22,578 cells at 4 entries and 24,134 at 6,
+about 780 cells an entry, so ``LOOKAHEAD`` is 6, the end of its range that is
+nearest 32,000. The chip stays about a quarter below the estimate; the counts
+by unit are in the runs table.
 
 
 Playback
@@ -730,14 +734,14 @@ cycle, so the last channel served gets its first refill no earlier than cycle
 * A run of *R* = *L* segments underruns in every channel that the fetch unit
   serves after cycle *L* less its latency.
 
-With ``LOOKAHEAD`` = 4 the longest run that all eight channels absorb at once
-is 3 segments, and a run of 4 is the first that underruns. The reference model
-confirms this for every depth from 2 to 6. With its fetch latency of 3 cycles
-the run of 4 costs the channels served second to eighth 2 to 14 UIs each. A
+With ``LOOKAHEAD`` = 6 the longest run that all eight channels absorb at once
+is 5 segments, and a run of 6 is the first that underruns. The reference model
+confirms the rule *R* = *L* - 1 for every depth from 2 to 6 (at the planned
+depth of 4 it gives 3 and 4). A
 run that ends the burst (the last flag on its final segment) needs no following
-descriptor and absorbs *L* segments. After a run the fetch unit needs about 32
-cycles to refill the 32 entries that it emptied, and in the model the segment
-between two runs of 3 must be at least 58 UIs long.
+descriptor and absorbs *L* segments. After a run the fetch unit needs about
+48 cycles to refill the 48 entries that it emptied before the next run can
+start.
 
 Trigger latency
 ~~~~~~~~~~~~~~~
