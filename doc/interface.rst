@@ -10,29 +10,29 @@ You can verify the chip from it alone.
 Ports
 -----
 
-=================  ====  ====  ==============  =============================================
-Port               Dir   Bits  Clock           Use
-=================  ====  ====  ==============  =============================================
-``core_clk``       in    1                     core clock, 137.5 MHz (25 MHz in scan shift)
-``rst_n``          in    1     asynchronous    chip reset, active low
-``trigger``        in    1     asynchronous    starts armed segments on its rising edge
-``test_mode``      in    1     static          1 selects scan
-``test_se``        in    1     static          scan enable in scan, BIST select otherwise
-``link_clk``       in    1                     link clock, 100 MHz, forwarded by the FPGA
-``link_valid``     in    1     ``link_clk``    link word valid
-``link_data``      in    24    ``link_clk``    link word; scan inputs ``[15:0]`` in scan
-``credit_valid``   out   1     ``link_clk``    credit strobe
-``credit_channel`` out   3     ``link_clk``    credit channel
-``credit_kind``    out   1     ``link_clk``    0 data credit, 1 descriptor credit
-``ser_data``       out   32    ``ser_clk``     four UIs per channel; scan outputs ``[15:0]``
-``ser_valid``      out   1     ``ser_clk``     word carries pattern UIs
-``ser_clk``        out   1                     forwarded clock, ``core_clk`` / 2
-``spi_sclk``       in    1                     SPI clock, 25 MHz at most
-``spi_cs_n``       in    1     asynchronous    SPI chip select, active low
-``spi_mosi``       in    1     ``spi_sclk``    SPI data in
-``spi_miso``       out   1     ``spi_sclk``    SPI data out
-``irq``            out   1     asynchronous    interrupt, active high level
-=================  ====  ====  ==============  =============================================
+==================  ====  ====  ==============  =============================================
+Port                Dir   Bits  Clock           Use
+==================  ====  ====  ==============  =============================================
+``core_clk``        in    1                     core clock, 137.5 MHz (25 MHz in scan shift)
+``rst_n``           in    1     asynchronous    chip reset, active low
+``trigger``         in    1     asynchronous    starts armed segments on its rising edge
+``test_mode``       in    1     static          1 selects scan
+``test_se``         in    1     static          scan enable in scan, BIST select otherwise
+``link_clk``        in    1                     link clock, 100 MHz, forwarded by the FPGA
+``link_valid``      in    1     ``link_clk``    link word valid
+``link_data``       in    24    ``link_clk``    link word; scan inputs ``[15:0]`` in scan
+``credit_valid``    out   1     ``link_clk``    credit strobe
+``credit_channel``  out   3     ``link_clk``    credit channel
+``credit_kind``     out   1     ``link_clk``    0 data credit, 1 descriptor credit
+``ser_data``        out   32    ``ser_clk``     four UIs per channel; scan outputs ``[15:0]``
+``ser_valid``       out   1     ``ser_clk``     word carries pattern UIs
+``ser_clk``         out   1                     forwarded clock, ``core_clk`` / 2
+``spi_sclk``        in    1                     SPI clock, 25 MHz at most
+``spi_cs_n``        in    1     asynchronous    SPI chip select, active low
+``spi_mosi``        in    1     ``spi_sclk``    SPI data in
+``spi_miso``        out   1     ``spi_sclk``    SPI data out
+``irq``             out   1     asynchronous    interrupt, active high level
+==================  ====  ====  ==============  =============================================
 
 All inputs are sampled on the rising edge of their clock. ``link_data`` and
 ``link_valid`` are valid from 1.0 ns to 4.0 ns after the rising edge of
@@ -42,13 +42,13 @@ All inputs are sampled on the rising edge of their clock. ``link_data`` and
 Modes
 -----
 
-=========  =============  ===========  ==========================================
+=========  =============  ===========  ===========================================
 Mode       ``test_mode``  ``test_se``  Behaviour
-=========  =============  ===========  ==========================================
+=========  =============  ===========  ===========================================
 ``func``   0              0            normal operation
 ``bist``   0              1            memory BIST runs after reset, see `BIST`_
 ``shift``  1              0 or 1       scan; ``test_se`` high shifts, low captures
-=========  =============  ===========  ==========================================
+=========  =============  ===========  ===========================================
 
 The mode pins must be held steady while ``rst_n`` is high. In ``shift`` the
 link, SPI and divided clocks are replaced by ``core_clk``, and ``rst_n``
@@ -122,14 +122,14 @@ A data frame costs the number of buffer words that it completes, counting the
 flushed word. A descriptor frame costs one slot. The chip returns credit on
 the credit port, one credit per ``link_clk`` cycle at most:
 
-================  ==============  ===============  ===================================
+================  ===============  ===============  ===================================
 ``credit_valid``  ``credit_kind``  meaning          FPGA action
-================  ==============  ===============  ===================================
+================  ===============  ===============  ===================================
 1                 0                data credit      add 8 words to ``credit_channel``
 1                 1                descriptor       add 1 slot to ``credit_channel``
 0                 1                restart marker   see `Restart`_ (channel ignored)
 0                 0                nothing
-================  ==============  ===============  ===================================
+================  ===============  ===============  ===================================
 
 A data credit is returned for every 8 words that the channel's resampler has
 taken from its buffer. Words that do not yet make up 8 are carried over to
@@ -268,9 +268,9 @@ resets them; a datapath reset keeps them. Unlisted addresses read 0 and
 ignore writes. W1C bits are cleared by writing 1; when hardware sets a bit in
 the same cycle as software clears it, the bit stays set.
 
-========  ====================  ======  =========================================
+========  ====================  ======  ===========================================
 Address   Name                  Access  Content
-========  ====================  ======  =========================================
+========  ====================  ======  ===========================================
 0x00      ID                    RO      ``0x5047``
 0x01      CONTROL               RW      bit 0 DATAPATH_RESET, reset value 0
 0x02      STATUS                W1C     bit 0 HEADER_ERROR, bit 1 OVERFLOW,
@@ -284,7 +284,7 @@ Address   Name                  Access  Content
                                         bit 1 link datapath out of reset
 0x10+c    FILL                  RO      buffer words held for channel *c*, 0 to 256
 0x18+c    UNDERRUN_COUNT        RO      underrun UIs of channel *c*, saturates
-========  ====================  ======  =========================================
+========  ====================  ======  ===========================================
 
 ``irq`` is high while any STATUS bit is set whose IRQ_ENABLE bit is set.
 STATUS.OVERFLOW is set when the link writes to a full buffer or queues a
@@ -330,16 +330,16 @@ mode.
 Where requests meet
 -------------------
 
-=========================================  ===========================================
-Meeting                                     Outcome
-=========================================  ===========================================
-descriptor table write and fetch read       the write goes first, the read waits a cycle
-buffer write and read of one word           cannot happen: a word is read only after
-                                            its write has crossed to the core clock
-SPI write and hardware set of one bit       the hardware set wins
-SPI read and register change                the value of one core cycle is returned
-trigger and arming in the same cycle        the channel waits for the next trigger
-restart frame and marker                    the frame ends the marker repetition
-credits of several channels and kinds       one per cycle, in a free order
-datapath reset during a frame               the frame is lost, see `Restart`_
-=========================================  ===========================================
+=========================================  ============================================
+Meeting                                    Outcome
+=========================================  ============================================
+descriptor table write and fetch read      the write goes first, the read waits a cycle
+buffer write and read of one word          cannot happen: a word is read only after
+                                           its write has crossed to the core clock
+SPI write and hardware set of one bit      the hardware set wins
+SPI read and register change               the value of one core cycle is returned
+trigger and arming in the same cycle       the channel waits for the next trigger
+restart frame and marker                   the frame ends the marker repetition
+credits of several channels and kinds      one per cycle, in a free order
+datapath reset during a frame              the frame is lost, see `Restart`_
+=========================================  ============================================
