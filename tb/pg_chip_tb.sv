@@ -1,0 +1,1904 @@
+// Pattern chip testbench
+
+`timescale 1ns/1ps
+
+`define BENCH_ERROR(MESSAGE) begin errors++; $error MESSAGE; if (errors >= 200) finish_run(); end
+
+module pg_chip_tb;
+
+    localparam int CHANNELS = 8;
+    localparam real LINK_PERIOD = 10.0;
+    localparam real LINK_OFFSET = 3.217;
+    localparam real SCLK_PERIOD = 40.0;
+    localparam real SCLK_HALF = 20.0;
+    localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+    // Register addresses
+    localparam int REG_ID = 'h00;
+    localparam int REG_CONTROL = 'h01;
+    localparam int REG_STATUS = 'h02;
+    localparam int REG_IRQ_ENABLE = 'h03;
+    localparam int REG_UNDERRUN_CHANNELS = 'h04;
+    localparam int REG_CHANNEL_ACTIVE = 'h05;
+    localparam int REG_BIST_RESULT = 'h06;
+    localparam int REG_LINK_STATE = 'h07;
+    localparam int REG_FILL = 'h10;
+    localparam int REG_UNDERRUN_COUNT = 'h18;
+
+    // Chip pins
+    logic core_clk;
+    logic rst_n;
+    logic trigger;
+    logic test_mode;
+    logic test_se;
+    logic link_clk;
+    logic link_valid;
+    logic [23:0] link_data;
+    logic credit_valid;
+    logic [2:0] credit_channel;
+    logic credit_kind;
+    logic [31:0] ser_data;
+    logic ser_valid;
+    logic ser_clk;
+    logic spi_sclk;
+    logic spi_cs_n;
+    logic spi_mosi;
+    logic spi_miso;
+    logic irq;
+
+    pg_chip dut (
+        .core_clk(core_clk),
+        .rst_n(rst_n),
+        .trigger(trigger),
+        .test_mode(test_mode),
+        .test_se(test_se),
+        .link_clk(link_clk),
+        .link_valid(link_valid),
+        .link_data(link_data),
+        .credit_valid(credit_valid),
+        .credit_channel(credit_channel),
+        .credit_kind(credit_kind),
+        .ser_data(ser_data),
+        .ser_valid(ser_valid),
+        .ser_clk(ser_clk),
+        .spi_sclk(spi_sclk),
+        .spi_cs_n(spi_cs_n),
+        .spi_mosi(spi_mosi),
+        .spi_miso(spi_miso),
+        .irq(irq)
+    );
+
+    // Run state
+    string test_name;
+    int errors = 0;
+    real core_period = 7.2727;
+    real core_half = 0.0;
+    bit core_stop = 0;
+    longint core_edges = 0;
+    longint link_cycle = 0;
+    bit outputs_judged = 0;
+    longint reset_rise_edge;
+    longint irq_rise_edge = -1;
+
+    // Segments and source bits per channel
+    typedef struct {
+        int unsigned length;
+        int unsigned step;
+        bit trig;
+        bit last;
+        longint first_bit;
+    } segment_t;
+
+    segment_t segs[CHANNELS][$];
+    bit source_bits[CHANNELS][$];
+    longint flush_at[CHANNELS][$];
+    bit all_ones;
+
+    // Link side of the FPGA
+    typedef enum int {F_OFF, F_WAIT, F_GAP, F_RUN} fpga_state_t;
+
+    fpga_state_t fpga_state = F_OFF;
+    bit fpga_hold = 0;
+    int late_markers = 0;
+    int gap_count;
+    int gap_length;
+    bit exact_gap;
+    int pause_percent;
+    int idle_percent;
+    bit random_sizes;
+    int min_frame_bits;
+    int slot_pointer;
+    int data_pointer;
+    bit frame_hold;
+    int frame_sent;
+    longint restart_sent_cycle;
+    logic [23:0] frame_q[$];
+    longint frame_marks[$];
+    int frame_kind;
+    int frame_channel;
+    int pause_left;
+    logic [24:0] inject_q[$];
+    logic next_valid;
+    logic [23:0] next_data;
+    longint last_header_cycle;
+    longint inject_done_cycle;
+    int last_header_channel;
+    int last_header_kind;
+
+    longint fpga_bit[CHANNELS];
+    int fpga_desc[CHANNELS];
+    int fpga_flush[CHANNELS];
+    int data_credit[CHANNELS];
+    int desc_credit[CHANNELS];
+    longint words_sent[CHANNELS];
+    longint words_credited[CHANNELS];
+    longint descs_credited[CHANNELS];
+    longint bit_limit[CHANNELS];
+    int desc_limit[CHANNELS];
+    bit desc_early[CHANNELS];
+    longint desc_done_edge[CHANNELS][$];
+    longint word_done_edge[CHANNELS][$];
+
+    // Credit port monitor
+    typedef enum int {R_RUN, R_SETTLE, R_HELD, R_RELEASED} reset_phase_t;
+
+    reset_phase_t reset_phase = R_HELD;
+    longint settle_until;
+    longint marker_deadline;
+    longint last_marker;
+    int marker_count;
+    bit sample_valid;
+    logic [2:0] sample_channel;
+    logic sample_kind;
+    logic sample_link_valid;
+    int irq_expect = -1;
+    int trace_channel = -1;
+    bit irq_wrong = 0;
+
+    // Pin checker per channel
+    typedef struct {
+        bit playing;
+        int seg;
+        int k;
+        int stalls;
+        int played;
+        bit started;
+        bit ended;
+        bit stalled;
+        int start_seg;
+        int first_stall_seg;
+        int first_stall_k;
+    } cand_t;
+
+    cand_t cands[CHANNELS][$];
+    cand_t next_cands[$];
+    bit stall_ok[CHANNELS];
+    bit lost[CHANNELS];
+    longint blank_until = NEVER;
+    longint run_end_edge[CHANNELS];
+    longint start_edge[CHANNELS];
+    longint start_gap[CHANNELS];
+    int stall_base[CHANNELS];
+
+    // Measurements
+    longint trigger_edges[$];
+    int latency_expected;
+    int latency_min;
+    int latency_max;
+    int latency_count;
+    longint window_start = 0;
+    longint window_end = 0;
+    longint window_uis[CHANNELS];
+    longint window_stall_uis;
+    longint window_link_cycles;
+    longint window_link_busy;
+
+    // Serializer timing
+    realtime ser_change_time;
+    bit ser_change_pending = 0;
+    realtime ser_rise_time = 0;
+    bit ser_timing_on = 0;
+
+    // Clocks
+    initial begin
+        core_clk = 0;
+        wait (core_half > 0.0);
+        forever begin
+            #(core_half);
+            if (!(core_stop && !core_clk)) core_clk = ~core_clk;
+        end
+    end
+
+    initial begin
+        link_clk = 0;
+        #(LINK_OFFSET);
+        forever begin
+            #(LINK_PERIOD / 2.0 - 0.5);
+            sample_valid = credit_valid;
+            sample_channel = credit_channel;
+            sample_kind = credit_kind;
+            sample_link_valid = link_valid;
+            #0.5;
+            link_clk = 1;
+            #(LINK_PERIOD / 2.0);
+            link_clk = 0;
+        end
+    end
+
+    always @(posedge core_clk) core_edges++;
+
+    always @(posedge irq) irq_rise_edge = core_edges;
+
+    // Stream building
+    function automatic int unsigned rand_range(int unsigned low, int unsigned high);
+        return low + ($urandom % (high - low + 1));
+    endfunction
+
+    function automatic int unsigned rand_step();
+        int unsigned pick;
+        pick = $urandom % 20;
+        if (pick == 0) return 32'h0100_0000;
+        if (pick == 1) return 32'h0080_0000;
+        if (pick == 2) return rand_range(1, 4000);
+        return rand_range(32'h0010_0000, 32'h00F0_0000);
+    endfunction
+
+    function automatic longint bits_used(int unsigned length, int unsigned step);
+        return ((longint'(length) - 1) * longint'(step) >> 24) + 1;
+    endfunction
+
+    // Choose a length that uses exactly the given number of bits at this step
+    function automatic int unsigned length_for_bits(longint bits, int unsigned step);
+        longint length;
+        length = 1 + (((bits - 1) << 24) + step - 1) / step;
+        if (length < 2) length = 2;
+        return int'(length);
+    endfunction
+
+    // Append one segment; every run starts and ends on a 1 so that its edges show at the pins
+    function automatic void add_segment(int c, int unsigned length, int unsigned step, bit trig, bit last);
+        segment_t seg;
+        longint used;
+        bit starts_run;
+        used = bits_used(length, step);
+        starts_run = segs[c].size() == 0 || segs[c][segs[c].size() - 1].last || trig;
+        if (trig && segs[c].size() > 0 && !segs[c][segs[c].size() - 1].last && fpga_bit[c] < source_bits[c].size())
+            source_bits[c][source_bits[c].size() - 1] = 1;
+        seg.length = length;
+        seg.step = step;
+        seg.trig = trig;
+        seg.last = last;
+        seg.first_bit = source_bits[c].size();
+        for (longint i = 0; i < used; i++) begin
+            bit value;
+            value = all_ones ? 1'b1 : 1'($urandom);
+            if (i == 0 && starts_run) value = 1;
+            if (i == used - 1 && last) value = 1;
+            source_bits[c].push_back(value);
+        end
+        segs[c].push_back(seg);
+        if (last) begin
+            flush_at[c].push_back(source_bits[c].size());
+            while (source_bits[c].size() % 32 != 0) source_bits[c].push_back(0);
+        end
+    endfunction
+
+    // A burst opens with at least 40 UIs, time enough for the descriptors sent right after the first
+    task automatic add_burst(int c, int segments, int unsigned min_length, int unsigned max_length, bit first_trig = 0);
+        for (int i = 0; i < segments; i++)
+            add_segment(c, rand_range(i == 0 && min_length < 40 ? 40 : min_length, i == 0 && max_length < 40 ? 40 : max_length),
+                        rand_step(), i == 0 && first_trig, i == segments - 1);
+    endtask
+
+    function automatic void clear_streams();
+        for (int c = 0; c < CHANNELS; c++) begin
+            segs[c].delete();
+            source_bits[c].delete();
+            flush_at[c].delete();
+            bit_limit[c] = NEVER;
+            desc_limit[c] = 1 << 30;
+            desc_early[c] = 0;
+        end
+        fpga_reset_positions();
+        checker_reset();
+    endfunction
+
+    // FPGA positions and credit counts, as after a restart
+    function automatic void fpga_reset_positions();
+        for (int c = 0; c < CHANNELS; c++) begin
+            fpga_bit[c] = 0;
+            fpga_desc[c] = 0;
+            fpga_flush[c] = 0;
+            data_credit[c] = 256;
+            desc_credit[c] = 32;
+            words_sent[c] = 0;
+            words_credited[c] = 0;
+            descs_credited[c] = 0;
+            desc_done_edge[c].delete();
+            word_done_edge[c].delete();
+        end
+        frame_q.delete();
+        frame_marks.delete();
+        pause_left = 0;
+    endfunction
+
+    // Header with the ignored fields filled at random
+    function automatic logic [23:0] header_word(int kind, int c, bit flush, int count);
+        logic [23:0] word;
+        word[23:20] = 4'b1010;
+        word[19:18] = 2'(kind);
+        word[17:15] = 3'(c);
+        word[14] = flush;
+        word[13:9] = 5'($urandom);
+        word[8:0] = 9'(count);
+        return word;
+    endfunction
+
+    function automatic void queue_descriptor(int c);
+        logic [63:0] d;
+        segment_t seg;
+        seg = segs[c][fpga_desc[c]];
+        d = '0;
+        d[24:0] = 25'(seg.step);
+        d[48:25] = 24'(seg.length);
+        d[49] = seg.trig;
+        d[50] = seg.last;
+        frame_q.push_back(header_word(1, c, 1'($urandom), int'($urandom % 512)));
+        frame_q.push_back(d[23:0]);
+        frame_q.push_back(d[47:24]);
+        frame_q.push_back({8'h00, d[63:48]});
+        frame_marks = '{-1, -1, -1, longint'(fpga_desc[c])};
+        frame_kind = 1;
+        frame_channel = c;
+        fpga_desc[c]++;
+        desc_credit[c]--;
+    endfunction
+
+    // Data frame; the unused high bits of the last word are random
+    function automatic void queue_data(int c, int count, bit flush);
+        longint position;
+        int r;
+        int done;
+        position = fpga_bit[c];
+        r = int'(position % 32);
+        done = (r + count) / 32;
+        if (flush && (r + count) % 32 != 0) done++;
+        frame_q.push_back(header_word(0, c, flush, count));
+        frame_marks = '{-1};
+        for (int w = 0; w * 24 < count; w++) begin
+            logic [23:0] word;
+            word = 24'($urandom);
+            for (int b = 0; b < 24 && w * 24 + b < count; b++) word[b] = source_bits[c][position + w * 24 + b];
+            frame_q.push_back(word);
+            frame_marks.push_back(words_sent[c] + (r + (w * 24 + 24 < count ? w * 24 + 24 : count)) / 32);
+        end
+        frame_marks[frame_marks.size() - 1] = words_sent[c] + done;
+        fpga_bit[c] = position + count;
+        if (flush && fpga_bit[c] % 32 != 0) fpga_bit[c] += 32 - fpga_bit[c] % 32;
+        if (fpga_flush[c] < flush_at[c].size() && fpga_bit[c] >= flush_at[c][fpga_flush[c]] && fpga_bit[c] % 32 == 0)
+            fpga_flush[c]++;
+        data_credit[c] -= done;
+        words_sent[c] += done;
+        frame_kind = 0;
+        frame_channel = c;
+    endfunction
+
+    // Plan a data frame by the credit rule; 0 when nothing may go now
+    function automatic bit plan_data(int c, output int count, output bit flush);
+        longint position;
+        longint limit;
+        longint flush_point;
+        longint avail;
+        longint cap;
+        int r;
+        position = fpga_bit[c];
+        r = int'(position % 32);
+        count = 0;
+        flush = 0;
+        flush_point = fpga_flush[c] < flush_at[c].size() ? flush_at[c][fpga_flush[c]] : -1;
+        if (flush_point == position && r != 0) begin
+            flush = 1;
+            return data_credit[c] >= 1;
+        end
+        limit = source_bits[c].size();
+        if (bit_limit[c] < limit) limit = bit_limit[c];
+        avail = limit - position;
+        if (flush_point >= 0 && flush_point - position < avail) avail = flush_point - position;
+        if (avail <= 0) return 0;
+        cap = 32 * longint'(data_credit[c]) + 31 - r;
+        count = int'(avail < 384 ? avail : 384);
+        if (cap < count) begin
+            if (cap <= 0 || cap < min_frame_bits) return 0;
+            count = int'(cap);
+            if (!random_sizes && count >= 24) count = count / 24 * 24;
+        end
+        if (random_sizes && $urandom % 3 == 0) count = 1 + int'($urandom % count);
+        if (position + count == flush_point) begin
+            if ((r + count) % 32 == 0) flush = 1'($urandom);
+            else if ((r + count + 31) / 32 <= data_credit[c]) flush = random_sizes ? 1'($urandom % 4 != 0) : 1'b1;
+        end
+        return 1;
+    endfunction
+
+    // The first four descriptors of a burst go together once the burst's data, or its first 64 words, are
+    // out, so the lookahead is full when the channel starts. Later ones go once every buffer word of their
+    // segment is out, or the first 64 words of a longer segment.
+    function automatic bit descriptor_ready(int c);
+        int i;
+        int head;
+        longint first;
+        longint needed;
+        i = fpga_desc[c];
+        if (i >= segs[c].size() || i >= desc_limit[c] || desc_credit[c] <= 0) return 0;
+        if (desc_early[c]) return 1;
+        head = i;
+        while (head > 0 && !segs[c][head - 1].last && i - head < 4) head--;
+        if (i - head < 4 && (head == 0 || segs[c][head - 1].last)) begin
+            first = segs[c][head].first_bit;
+            needed = first + 2048;
+            foreach (flush_at[c][n]) begin
+                if (flush_at[c][n] > first) begin
+                    if ((flush_at[c][n] + 31) / 32 * 32 < needed) needed = (flush_at[c][n] + 31) / 32 * 32;
+                    break;
+                end
+            end
+        end else begin
+            first = segs[c][i].first_bit;
+            needed = (first + bits_used(segs[c][i].length, segs[c][i].step) + 31) / 32 * 32;
+            if (needed > first + 2048) needed = first + 2048;
+        end
+        return fpga_bit[c] >= needed || fpga_bit[c] >= source_bits[c].size();
+    endfunction
+
+    // Next frame: any descriptor that may go, in channel turn, else data for the channel with most credit
+    function automatic void pick_frame();
+        int best;
+        int best_count;
+        bit best_flush;
+        for (int n = 0; n < CHANNELS; n++) begin
+            int c;
+            c = (slot_pointer + n) % CHANNELS;
+            if (descriptor_ready(c)) begin
+                queue_descriptor(c);
+                slot_pointer = c + 1;
+                return;
+            end
+        end
+        best = -1;
+        best_count = 0;
+        best_flush = 0;
+        for (int n = 0; n < CHANNELS; n++) begin
+            int c;
+            int count;
+            bit flush;
+            c = (data_pointer + n) % CHANNELS;
+            if (plan_data(c, count, flush) && (best < 0 || data_credit[c] > data_credit[best])) begin
+                best = c;
+                best_count = count;
+                best_flush = flush;
+            end
+        end
+        if (best >= 0) begin
+            queue_data(best, best_count, best_flush);
+            data_pointer = best + 1;
+        end
+    endfunction
+
+    // Stream bookkeeping as each word goes out: buffer words completed, descriptors done
+    function automatic void word_out(longint mark);
+        if (frame_channel == trace_channel && frame_q.size() == 0)
+            $display("TRACE c%0d frame kind %0d done at core %0d: mark %0d bit %0d", frame_channel, frame_kind, core_edges, mark, fpga_bit[frame_channel]);
+        if (mark < 0) return;
+        if (frame_kind == 1) begin
+            while (desc_done_edge[frame_channel].size() <= mark) desc_done_edge[frame_channel].push_back(core_edges);
+        end else begin
+            while (word_done_edge[frame_channel].size() < mark) word_done_edge[frame_channel].push_back(core_edges);
+        end
+    endfunction
+
+    function automatic void fpga_marker();
+        if (fpga_state == F_OFF) return;
+        if (restart_sent_cycle >= 0 && link_cycle <= restart_sent_cycle + 6) return;
+        if (late_markers > 0) begin
+            late_markers--;
+            return;
+        end
+        frame_q.delete();
+        frame_marks.delete();
+        pause_left = 0;
+        fpga_state = F_GAP;
+        gap_count = 0;
+        gap_length = exact_gap ? 4 : 4 + int'($urandom % 3);
+    endfunction
+
+    // Next link word, driven 2 ns after this edge
+    function automatic void fpga_cycle();
+        next_valid = 0;
+        next_data = 24'($urandom);
+        case (fpga_state)
+            F_OFF, F_WAIT: begin
+            end
+            F_GAP: begin
+                if (gap_count >= gap_length) begin
+                    next_valid = 1;
+                    next_data = header_word(2, int'($urandom % 8), 1'($urandom), int'($urandom % 512));
+                    fpga_state = F_RUN;
+                    fpga_reset_positions();
+                    checker_reset();
+                    restart_sent_cycle = link_cycle + 1;
+                end else begin
+                    gap_count++;
+                end
+            end
+            F_RUN: begin
+                if (frame_q.size() == 0 && inject_q.size() > 0) begin
+                    logic [24:0] entry;
+                    entry = inject_q.pop_front();
+                    inject_done_cycle = link_cycle + 1;
+                    next_valid = entry[24];
+                    next_data = entry[23:0];
+                end else begin
+                    if (frame_q.size() == 0 && !fpga_hold && ($urandom % 100) >= idle_percent) begin
+                        pick_frame();
+                        frame_sent = 0;
+                        if (frame_q.size() > 0) begin
+                            last_header_cycle = link_cycle + 1;
+                            last_header_channel = frame_channel;
+                            last_header_kind = frame_kind;
+                        end
+                    end
+                    if (frame_q.size() > 0) begin
+                        if (pause_left > 0) begin
+                            pause_left--;
+                        end else if (frame_hold && frame_sent >= 2) begin
+                        end else begin
+                            frame_sent++;
+                            next_valid = 1;
+                            next_data = frame_q.pop_front();
+                            word_out(frame_marks.pop_front());
+                            if (frame_q.size() > 0 && ($urandom % 100) < pause_percent) pause_left = 1 + int'($urandom % 6);
+                        end
+                    end
+                end
+            end
+        endcase
+    endfunction
+
+    // Credit port, sampled at each rising link edge
+    function automatic void credit_monitor();
+        bit marker;
+        if (!outputs_judged) return;
+        if ($isunknown({sample_valid, sample_kind}) || (sample_valid && $isunknown(sample_channel))) begin
+            `BENCH_ERROR(("link cycle %0d: credit port unknown (valid %b kind %b channel %b)", link_cycle, sample_valid, sample_kind, sample_channel))
+            return;
+        end
+        marker = !sample_valid && sample_kind;
+        if (reset_phase == R_SETTLE) begin
+            if (link_cycle >= settle_until) reset_phase = R_HELD;
+            return;
+        end
+        if (reset_phase == R_HELD) begin
+            if (sample_valid || sample_kind)
+                `BENCH_ERROR(("link cycle %0d: credit port active in reset (valid %b kind %b)", link_cycle, sample_valid, sample_kind))
+            return;
+        end
+        if (reset_phase == R_RELEASED && restart_sent_cycle >= 0 && link_cycle >= restart_sent_cycle) reset_phase = R_RUN;
+        if (reset_phase == R_RELEASED) begin
+            if (sample_valid)
+                `BENCH_ERROR(("link cycle %0d: credit (channel %0d kind %0d) before the restart frame", link_cycle, sample_channel, sample_kind))
+            if (!marker && last_marker < 0 && link_cycle > marker_deadline) begin
+                `BENCH_ERROR(("link cycle %0d: no restart marker since reset ended", link_cycle))
+                marker_deadline = NEVER;
+            end
+            if (marker && last_marker >= 0 && link_cycle - last_marker != 16)
+                `BENCH_ERROR(("link cycle %0d: restart marker %0d cycles after the previous one, expected 16", link_cycle, link_cycle - last_marker))
+            if (!marker && last_marker >= 0 && link_cycle - last_marker == 16)
+                `BENCH_ERROR(("link cycle %0d: restart marker missing 16 cycles after the previous one", link_cycle))
+            if (marker) begin
+                last_marker = link_cycle;
+                marker_count++;
+                fpga_marker();
+            end
+            return;
+        end
+        if (marker) begin
+            if (link_cycle > restart_sent_cycle + 6) begin
+                `BENCH_ERROR(("link cycle %0d: restart marker after the restart frame was taken", link_cycle))
+                fpga_marker();
+            end
+            return;
+        end
+        if (!sample_valid) return;
+        if (sample_kind == 0) begin
+            data_credit[sample_channel] += 8;
+            words_credited[sample_channel] += 8;
+            if (words_credited[sample_channel] > words_sent[sample_channel] || data_credit[sample_channel] > 256)
+                `BENCH_ERROR(("link cycle %0d: channel %0d data credit for %0d words, %0d sent", link_cycle, sample_channel, words_credited[sample_channel], words_sent[sample_channel]))
+        end else begin
+            desc_credit[sample_channel] += 1;
+            descs_credited[sample_channel] += 1;
+            if (descs_credited[sample_channel] > fpga_desc[sample_channel] || desc_credit[sample_channel] > 32)
+                `BENCH_ERROR(("link cycle %0d: channel %0d descriptor credit %0d, %0d sent", link_cycle, sample_channel, descs_credited[sample_channel], fpga_desc[sample_channel]))
+        end
+    endfunction
+
+    initial begin
+        link_valid = 0;
+        link_data = '0;
+        forever begin
+            @(posedge link_clk);
+            link_cycle++;
+            credit_monitor();
+            if (outputs_judged && irq_expect >= 0 && irq !== 1'(irq_expect)) begin
+                if (!irq_wrong) `BENCH_ERROR(("link cycle %0d: irq %b, expected %0d", link_cycle, irq, irq_expect))
+                irq_wrong = 1;
+            end else begin
+                irq_wrong = 0;
+            end
+            if (window_end > 0 && core_edges >= window_start && core_edges < window_end) begin
+                window_link_cycles++;
+                if (sample_link_valid) window_link_busy++;
+            end
+            fpga_cycle();
+            #2.0;
+            link_valid = next_valid;
+            link_data = next_data;
+        end
+    end
+
+    // Expected pin value of UI k of segment s
+    function automatic bit ui_at(int c, int s, int k);
+        longint offset;
+        offset = (longint'(k) * longint'(segs[c][s].step)) >> 24;
+        return source_bits[c][segs[c][s].first_bit + offset];
+    endfunction
+
+    // Step one UI; 0 when the run ends there and the channel then waits at segment ns
+    function automatic bit advance(int c, int s, int k, output int ns, output int nk);
+        if (k + 1 < int'(segs[c][s].length)) begin
+            ns = s;
+            nk = k + 1;
+            return 1;
+        end
+        ns = s + 1;
+        nk = 0;
+        if (segs[c][s].last) return 0;
+        if (ns < segs[c].size() && segs[c][ns].trig) return 0;
+        return 1;
+    endfunction
+
+    function automatic void checker_reset();
+        for (int c = 0; c < CHANNELS; c++) begin
+            cand_t x;
+            x = '{playing: 0, seg: 0, k: 0, stalls: 0, played: 0, started: 0, ended: 0, stalled: 0,
+                  start_seg: -1, first_stall_seg: -1, first_stall_k: -1};
+            if (cands[c].size() > 0) stall_base[c] += cands[c][0].stalls;
+            cands[c].delete();
+            cands[c].push_back(x);
+            lost[c] = 0;
+            run_end_edge[c] = core_edges;
+        end
+    endfunction
+
+    // Play one core cycle from candidate x; the follower is kept when the pins match
+    function automatic void play_cycle(int c, cand_t x, bit u0, bit u1, bit from_ui1);
+        int s1;
+        int k1;
+        int s2;
+        int k2;
+        bit e0;
+        bit e1;
+        cand_t y;
+        y = x;
+        y.started = !x.playing;
+        if (!x.playing) y.start_seg = x.seg;
+        y.ended = 0;
+        y.stalled = 0;
+        if (x.seg >= segs[c].size()) return;
+        if (from_ui1) begin
+            if (u0 != 0 || u1 != ui_at(c, x.seg, 0)) return;
+            y.played = 1;
+            y.playing = advance(c, x.seg, 0, s1, k1);
+            y.seg = s1;
+            y.k = k1;
+            y.ended = !y.playing;
+            next_cands.push_back(y);
+            return;
+        end
+        e0 = ui_at(c, x.seg, x.k);
+        if (advance(c, x.seg, x.k, s1, k1)) begin
+            if (s1 >= segs[c].size()) return;
+            e1 = ui_at(c, s1, k1);
+            y.played = 2;
+            y.playing = advance(c, s1, k1, s2, k2);
+            y.seg = s2;
+            y.k = k2;
+        end else begin
+            e1 = 0;
+            y.played = 1;
+            y.playing = 0;
+            y.seg = s1;
+            y.k = 0;
+        end
+        y.ended = !y.playing;
+        if (e0 == u0 && e1 == u1) next_cands.push_back(y);
+    endfunction
+
+    function automatic void step_candidate(int c, cand_t x, bit u0, bit u1);
+        cand_t y;
+        y = x;
+        y.played = 0;
+        y.started = 0;
+        y.ended = 0;
+        y.stalled = 0;
+        if (!x.playing) begin
+            if (!u0 && !u1) next_cands.push_back(y);
+            else if (x.seg < segs[c].size() && u0) play_cycle(c, x, u0, u1, 0);
+            else if (x.seg < segs[c].size() && segs[c][x.seg].trig) play_cycle(c, x, u0, u1, 1);
+            return;
+        end
+        play_cycle(c, x, u0, u1, 0);
+        if (stall_ok[c] && !u0 && !u1) begin
+            y.stalled = 1;
+            y.stalls++;
+            if (y.first_stall_seg < 0) begin
+                y.first_stall_seg = x.seg;
+                y.first_stall_k = x.k;
+            end
+            next_cands.push_back(y);
+        end
+    endfunction
+
+    function automatic string expected_text(int c, cand_t x);
+        int s1;
+        int k1;
+        if (!x.playing) return $sformatf("00 (idle, next segment %0d of %0d)", x.seg, segs[c].size());
+        if (x.seg >= segs[c].size()) return "a segment not yet defined";
+        if (!advance(c, x.seg, x.k, s1, k1)) return $sformatf("%b0 (segment %0d UI %0d, then its end)", ui_at(c, x.seg, x.k), x.seg, x.k);
+        if (s1 >= segs[c].size()) return "a segment not yet defined";
+        return $sformatf("%b%b (segment %0d UI %0d)", ui_at(c, x.seg, x.k), ui_at(c, s1, k1), x.seg, x.k);
+    endfunction
+
+    // Starts: frames sent before, trigger latency for armed segments, no long wait for idle ones
+    function automatic void note_start(int c, int s, longint cycle, int half, longint launch);
+        int word;
+        start_gap[c] = cycle - run_end_edge[c] - 1;
+        start_edge[c] = cycle;
+        word = int'(segs[c][s].first_bit / 32);
+        if (s >= desc_done_edge[c].size() || desc_done_edge[c][s] > cycle)
+            `BENCH_ERROR(("channel %0d: segment %0d started at core cycle %0d before its descriptor was sent", c, s, cycle))
+        if (word >= word_done_edge[c].size() || word_done_edge[c][word] > cycle)
+            `BENCH_ERROR(("channel %0d: segment %0d started at core cycle %0d before its first buffer word was sent", c, s, cycle))
+        if (segs[c][s].trig) begin
+            int latency;
+            latency = 1000;
+            for (int i = trigger_edges.size() - 1; i >= 0; i--) begin
+                latency = int'(launch - trigger_edges[i]) + half;
+                if (latency >= 3) break;
+            end
+            if (latency > 10 || latency < 3) begin
+                `BENCH_ERROR(("channel %0d: armed segment %0d started at core cycle %0d with no trigger in reach (latency %0d)", c, s, cycle, latency))
+                return;
+            end
+            if (latency_expected >= 0 && latency != latency_expected)
+                `BENCH_ERROR(("channel %0d: trigger latency %0d cycles, earlier starts took %0d", c, latency, latency_expected))
+            if (latency_expected < 0) latency_expected = latency;
+            if (latency < latency_min) latency_min = latency;
+            if (latency > latency_max) latency_max = latency;
+            latency_count++;
+        end else begin
+            longint ready;
+            ready = run_end_edge[c];
+            if (s < desc_done_edge[c].size() && desc_done_edge[c][s] > ready) ready = desc_done_edge[c][s];
+            if (word < word_done_edge[c].size() && word_done_edge[c][word] > ready) ready = word_done_edge[c][word];
+            if (cycle - ready > 200)
+                `BENCH_ERROR(("channel %0d: segment %0d started %0d core cycles after its frames and the previous run were done", c, s, cycle - ready))
+        end
+    endfunction
+
+    // One core cycle of one channel; returns 1 played, 0 not, -1 unknown
+    function automatic int check_channel(int c, bit u0, bit u1, longint cycle, int half, longint launch);
+        int result;
+        if (lost[c]) return -1;
+        if (c == trace_channel) $display("TRACE c%0d cycle %0d pins %b%b expect %s ncand %0d", c, cycle, u0, u1, expected_text(c, cands[c][0]), cands[c].size());
+        next_cands.delete();
+        foreach (cands[c][i]) step_candidate(c, cands[c][i], u0, u1);
+        for (int i = 0; i < next_cands.size(); i++) begin
+            for (int j = next_cands.size() - 1; j > i; j--) begin
+                if (next_cands[j].playing == next_cands[i].playing && next_cands[j].seg == next_cands[i].seg && next_cands[j].k == next_cands[i].k)
+                    next_cands.delete(j);
+            end
+        end
+        if (next_cands.size() == 0) begin
+            `BENCH_ERROR(("channel %0d core cycle %0d UI%0d-%0d: expected %s, seen %b%b", c, cycle, 2 * half, 2 * half + 1, expected_text(c, cands[c][0]), u0, u1))
+            lost[c] = 1;
+            return -1;
+        end
+        if (next_cands.size() > 32) begin
+            `BENCH_ERROR(("channel %0d core cycle %0d: pins too ambiguous to follow", c, cycle))
+            lost[c] = 1;
+            return -1;
+        end
+        cands[c] = next_cands;
+        result = cands[c][0].played > 0;
+        foreach (cands[c][i]) if ((cands[c][i].played > 0) != (result > 0)) result = -1;
+        if (cands[c].size() == 1) begin
+            if (cands[c][0].started) note_start(c, cands[c][0].start_seg, cycle, half, launch);
+            if (cands[c][0].ended) run_end_edge[c] = cycle;
+            if (cands[c][0].stalled && cycle >= window_start && cycle < window_end) window_stall_uis += 2;
+        end
+        if (result > 0 && cycle >= window_start && cycle < window_end) window_uis[c] += cands[c][0].played;
+        return result;
+    endfunction
+
+    // One ser_data word: two core cycles of every channel
+    function automatic void check_word(logic [31:0] data, logic valid);
+        longint launch;
+        bit played_known;
+        bit unknown;
+        launch = core_edges - 1;
+        if (launch < blank_until) return;
+        if ($isunknown(data) || $isunknown(valid)) begin
+            `BENCH_ERROR(("core cycle %0d: ser_data %h ser_valid %b unknown", launch, data, valid))
+            return;
+        end
+        played_known = 0;
+        unknown = 0;
+        for (int half = 0; half < 2; half++) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                int result;
+                result = check_channel(c, data[4 * c + 2 * half], data[4 * c + 2 * half + 1], launch + half, half, launch);
+                if (result > 0) played_known = 1;
+                if (result < 0) unknown = 1;
+            end
+        end
+        if (played_known && !valid)
+            `BENCH_ERROR(("core cycle %0d: ser_valid low in a word with pattern UIs (%h)", launch, data))
+        if (!played_known && !unknown && valid)
+            `BENCH_ERROR(("core cycle %0d: ser_valid high in a word without pattern UIs (%h)", launch, data))
+    endfunction
+
+    always @(posedge ser_clk) begin
+        if (outputs_judged && rst_n) check_word(ser_data, ser_valid);
+    end
+
+    // Serializer timing: ser_clk rises 1.5 core periods after the word changes, period two core cycles
+    always @(ser_data or ser_valid) begin
+        ser_change_time = $realtime;
+        ser_change_pending = 1;
+    end
+
+    always @(posedge ser_clk) begin
+        if (ser_timing_on && rst_n && outputs_judged && core_edges > blank_until + 4 && ser_rise_time > 0) begin
+            if (ser_change_pending && ($realtime - ser_change_time < 1.5 * core_period - 0.02 || $realtime - ser_change_time > 1.5 * core_period + 0.02))
+                `BENCH_ERROR(("%0.3f ns: ser_data changed %0.3f ns before ser_clk rose, expected %0.3f", $realtime, $realtime - ser_change_time, 1.5 * core_period))
+            if ($realtime - ser_rise_time < 2.0 * core_period - 0.02 || $realtime - ser_rise_time > 2.0 * core_period + 0.02)
+                `BENCH_ERROR(("%0.3f ns: ser_clk period %0.3f ns, expected %0.3f", $realtime, $realtime - ser_rise_time, 2.0 * core_period))
+        end
+        ser_change_pending = 0;
+        ser_rise_time = $realtime;
+    end
+
+    always @(negedge ser_clk) begin
+        if (ser_timing_on && rst_n && outputs_judged && core_edges > blank_until + 4 && ser_rise_time > 0)
+            if ($realtime - ser_rise_time < core_period - 0.02 || $realtime - ser_rise_time > core_period + 0.02)
+                `BENCH_ERROR(("%0.3f ns: ser_clk high for %0.3f ns, expected %0.3f", $realtime, $realtime - ser_rise_time, core_period))
+    end
+
+    // Waits
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(posedge core_clk);
+    endtask
+
+    task automatic wait_link(int cycles);
+        repeat (cycles) @(posedge link_clk);
+    endtask
+
+    task automatic wait_edge(longint cycle);
+        while (core_edges < cycle) @(posedge core_clk);
+    endtask
+
+    // Trigger pulse at a phase after the given core edge
+    task automatic pulse_trigger_at(longint cycle, real phase);
+        wait_edge(cycle);
+        #(phase);
+        trigger = 1;
+        trigger_edges.push_back(core_edges);
+        #(3.0 * core_period);
+        trigger = 0;
+        #(2.0 * core_period);
+    endtask
+
+    task automatic pulse_trigger(real phase);
+        pulse_trigger_at(core_edges + 1, phase);
+    endtask
+
+    // SPI master
+    task automatic spi_frame(input logic [31:0] mosi, output logic [31:0] miso, input int bits = 32, input bit cs_early = 0);
+        miso = '0;
+        spi_sclk = 0;
+        spi_mosi = mosi[31];
+        spi_cs_n = 0;
+        for (int i = 0; i < bits; i++) begin
+            #(SCLK_HALF);
+            miso[31 - i] = spi_miso;
+            spi_sclk = 1;
+            if (cs_early && i == bits - 1) begin
+                #1.0;
+                spi_cs_n = 1;
+                #(SCLK_HALF - 1.0);
+                spi_sclk = 0;
+            end else begin
+                #(SCLK_HALF);
+                spi_sclk = 0;
+                if (i < 31) spi_mosi = mosi[30 - i];
+            end
+        end
+        #5.0;
+        spi_cs_n = 1;
+        spi_mosi = 0;
+        #(SCLK_PERIOD);
+    endtask
+
+    task automatic spi_read(input int address, output logic [15:0] data, input bit expect_ready = 1);
+        logic [31:0] miso;
+        spi_frame({1'b0, 7'(address), 8'($urandom), 16'($urandom)}, miso);
+        data = miso[15:0];
+        if ($isunknown(miso))
+            `BENCH_ERROR(("SPI read of 0x%02h: MISO unknown (%b)", address, miso))
+        else if (miso[31:17] != 0)
+            `BENCH_ERROR(("SPI read of 0x%02h: MISO bits 31:17 are %h, expected 0", address, miso[31:17]))
+        else if (miso[16] != expect_ready)
+            `BENCH_ERROR(("SPI read of 0x%02h: ready bit %b, expected %b", address, miso[16], expect_ready))
+        else if (!miso[16] && miso[15:0] != 0)
+            `BENCH_ERROR(("SPI read of 0x%02h: data %h without the ready bit", address, miso[15:0]))
+    endtask
+
+    task automatic spi_expect(input int address, input logic [15:0] expected, input string name, input logic [15:0] mask = 16'hFFFF);
+        logic [15:0] data;
+        spi_read(address, data);
+        if ((data & mask) !== (expected & mask))
+            `BENCH_ERROR(("%s (0x%02h) reads %h, expected %h", name, address, data & mask, expected & mask))
+    endtask
+
+    task automatic spi_write(input int address, input logic [15:0] data, input bit cs_early = 0);
+        logic [31:0] miso;
+        spi_frame({1'b1, 7'(address), 8'($urandom), data}, miso, 32, cs_early);
+    endtask
+
+    task automatic spi_cut(input int address, input logic [15:0] data, input int bits);
+        logic [31:0] miso;
+        spi_frame({1'b1, 7'(address), 8'($urandom), data}, miso, bits, 1'($urandom));
+    endtask
+
+    // Resets
+    function automatic void note_reset_start(int settle);
+        reset_phase = R_SETTLE;
+        settle_until = link_cycle + settle;
+        restart_sent_cycle = -1;
+        last_marker = -1;
+    endfunction
+
+    function automatic void note_reset_end(bit markers_required = 1);
+        reset_phase = R_RELEASED;
+        marker_deadline = markers_required ? link_cycle + 40 : NEVER;
+        last_marker = -1;
+    endfunction
+
+    task automatic chip_reset_assert();
+        rst_n = 0;
+        note_reset_start(1);
+        blank_until = NEVER;
+        irq_expect = -1;
+        #20.0;
+        if (outputs_judged && (ser_valid !== 0 || ser_data !== 0 || credit_valid !== 0 || credit_kind !== 0 || irq !== 0))
+            `BENCH_ERROR(("in reset: ser_valid %b ser_data %h credit %b/%b irq %b, expected all 0", ser_valid, ser_data, credit_valid, credit_kind, irq))
+        outputs_judged = 1;
+    endtask
+
+    task automatic chip_reset_release(bit markers_required = 1);
+        rst_n = 1;
+        reset_rise_edge = core_edges;
+        note_reset_end(markers_required);
+        for (int c = 0; c < CHANNELS; c++) stall_base[c] = 0;
+        checker_reset();
+        for (int c = 0; c < CHANNELS; c++) stall_base[c] = 0;
+        blank_until = core_edges + 2;
+        irq_expect = 0;
+    endtask
+
+    // The reset acts a few core cycles after the frame's last edge, inside the write task
+    task automatic datapath_reset(bit cs_early = 0);
+        blank_until = NEVER;
+        spi_write(REG_CONTROL, 16'h0001, cs_early);
+        note_reset_start(12);
+        blank_until = core_edges + 24;
+        checker_reset();
+    endtask
+
+    task automatic datapath_release();
+        ser_timing_on = 0;
+        spi_write(REG_CONTROL, 16'h0000);
+        note_reset_end();
+        wait_core(16);
+        ser_timing_on = 1;
+    endtask
+
+    function automatic bit all_sent(int c);
+        return (fpga_desc[c] >= segs[c].size() || fpga_desc[c] >= desc_limit[c]) && (fpga_bit[c] >= source_bits[c].size() || fpga_bit[c] >= bit_limit[c]);
+    endfunction
+
+    function automatic bit channel_done(int c);
+        return !lost[c] && cands[c].size() == 1 && !cands[c][0].playing && cands[c][0].seg >= segs[c].size();
+    endfunction
+
+    function automatic bit seg_started(int c, int s);
+        return cands[c][0].seg > s || (cands[c][0].playing && cands[c][0].seg == s);
+    endfunction
+
+    task automatic wait_streams_done(int max_cycles);
+        longint deadline;
+        bit done;
+        deadline = core_edges + max_cycles;
+        done = 0;
+        while (!done && core_edges < deadline) begin
+            wait_core(16);
+            done = frame_q.size() == 0;
+            for (int c = 0; c < CHANNELS; c++) if (!channel_done(c) || !all_sent(c)) done = 0;
+        end
+        if (!done) begin
+            for (int c = 0; c < CHANNELS; c++)
+                if (!channel_done(c) || !all_sent(c))
+                    `BENCH_ERROR(("channel %0d not done after %0d cycles: at segment %0d of %0d (playing %0d), FPGA sent %0d descriptors and %0d of %0d bits, credit %0d words %0d slots",
+                                  c, max_cycles, cands[c][0].seg, segs[c].size(), cands[c][0].playing, fpga_desc[c], fpga_bit[c], source_bits[c].size(), data_credit[c], desc_credit[c]))
+        end
+    endtask
+
+    // Descriptors all fetched and every written word taken, so credit is back but for the remainder below 8 words
+    task automatic check_credits_returned();
+        wait_link(300);
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (desc_credit[c] != 32)
+                `BENCH_ERROR(("channel %0d: descriptor credit %0d at rest, expected 32", c, desc_credit[c]))
+            if (data_credit[c] != 256 - int'(words_sent[c] % 8))
+                `BENCH_ERROR(("channel %0d: data credit %0d at rest after %0d words, expected %0d", c, data_credit[c], words_sent[c], 256 - words_sent[c] % 8))
+        end
+    endtask
+
+    task automatic wait_loaded(int max_cycles);
+        longint deadline;
+        bit done;
+        deadline = link_cycle + max_cycles;
+        done = 0;
+        while (!done && link_cycle < deadline) begin
+            wait_link(4);
+            done = frame_q.size() == 0;
+            for (int c = 0; c < CHANNELS; c++) if (!all_sent(c)) done = 0;
+        end
+        wait_link(100);
+    endtask
+
+    task automatic check_fill_empty();
+        for (int c = 0; c < CHANNELS; c++) spi_expect(REG_FILL + c, 16'h0000, $sformatf("FILL[%0d]", c));
+    endtask
+
+    function automatic int stalls_of(int c);
+        return stall_base[c] + cands[c][0].stalls;
+    endfunction
+
+    task automatic check_underrun_registers();
+        logic [15:0] channels;
+        channels = '0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            spi_expect(REG_UNDERRUN_COUNT + c, 16'(2 * stalls_of(c)), $sformatf("UNDERRUN_COUNT[%0d]", c));
+            if (stalls_of(c) > 0) channels[c] = 1;
+        end
+        spi_expect(REG_UNDERRUN_CHANNELS, channels, "UNDERRUN_CHANNELS");
+        spi_expect(REG_STATUS, channels != 0 ? 16'h0004 : 16'h0000, "STATUS.UNDERRUN", 16'h0004);
+    endtask
+
+    task automatic wait_restart();
+        longint deadline;
+        deadline = link_cycle + 300;
+        while (reset_phase != R_RUN && link_cycle < deadline) wait_link(1);
+        if (reset_phase != R_RUN) `BENCH_ERROR(("restart handshake not done in 300 link cycles"))
+    endtask
+
+    task automatic progress(string text);
+        $display("[%0.2f us] %s: %s", $realtime / 1000.0, test_name, text);
+    endtask
+
+    function automatic void finish_run();
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL (%0d errors)", errors);
+        $finish;
+    endfunction
+
+    // Smoke
+
+    task automatic test_smoke();
+        logic [15:0] data;
+        int taken;
+        progress("ID as the first SPI frame");
+        spi_expect(REG_ID, 16'h5047, "ID");
+        wait_restart();
+        progress("one segment per channel, channel 3's descriptor held back");
+        desc_limit[3] = 0;
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 1, 20, 120);
+        add_segment(3, 1000, 32'h0100_0000, 0, 1);
+        wait_link(300);
+        // The resampler may read a few words ahead into its bit window, and those count as taken
+        spi_read(REG_FILL + 3, data);
+        taken = int'(words_sent[3]) - int'(data);
+        $display("channel 3 holds %0d of %0d words with its descriptor held back", data, words_sent[3]);
+        if (taken < 0 || taken > 4)
+            `BENCH_ERROR(("FILL[3] reads %0d with %0d words sent and no descriptor", data, words_sent[3]))
+        if (data_credit[3] != 256 - int'(words_sent[3]) + 8 * (taken / 8))
+            `BENCH_ERROR(("channel 3 data credit %0d with %0d words sent and FILL %0d", data_credit[3], words_sent[3], data))
+        desc_limit[3] = 1 << 30;
+        wait_streams_done(4000);
+        check_credits_returned();
+        spi_expect(REG_CHANNEL_ACTIVE, 16'h0000, "CHANNEL_ACTIVE at rest");
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE");
+    endtask
+
+    // Sustained workload
+
+    task automatic test_workload();
+        real lowest;
+        int counts_open;
+        int counts_closed;
+        int pin_total;
+        logic [15:0] data;
+        min_frame_bits = 192;
+        wait_restart();
+        // Short first bursts leave word remainders below 8 for the credit count
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 20, 200);
+        for (int c = 0; c < CHANNELS; c++) begin
+            longint uis;
+            add_segment(c, rand_range(40, 510), rand_range(32'h0010_0000, 32'h00F0_0000), 0, 0);
+            uis = 0;
+            if (c == 0) begin
+                // Three buffers' worth of bits in one segment
+                add_segment(0, 49152, 32'h0080_0000, 0, 0);
+                uis = 49152;
+            end
+            while (uis < 50000) begin
+                int unsigned length;
+                length = rand_range(2, 510);
+                add_segment(c, length, rand_range(32'h0010_0000, 32'h00F0_0000), 0, 0);
+                uis += length;
+            end
+            add_segment(c, rand_range(2, 510), rand_step(), 0, 1);
+        end
+        window_start = core_edges + 4000;
+        window_end = window_start + 20000;
+        progress("eight channels streaming, channel 0 with a 24576-bit segment");
+        wait_edge(window_start - 1400);
+        counts_open = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            spi_read(REG_UNDERRUN_COUNT + c, data);
+            counts_open += data;
+        end
+        wait_edge(window_start);
+        progress("measured window open");
+        wait_edge(window_end);
+        counts_closed = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            spi_read(REG_UNDERRUN_COUNT + c, data);
+            counts_closed += data;
+        end
+        progress("measured window closed");
+        wait_streams_done(6000);
+        lowest = 2.0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            real rate;
+            rate = real'(window_uis[c]) / real'(window_end - window_start);
+            $display("channel %0d: %0d pattern UIs in %0d cycles, %0.3f per cycle, %0d words sent", c, window_uis[c], window_end - window_start, rate, words_sent[c]);
+            if (rate < lowest) lowest = rate;
+        end
+        pin_total = 0;
+        for (int c = 0; c < CHANNELS; c++) pin_total += 2 * stalls_of(c);
+        $display("underrun UIs: %0d at the pins over the run, %0d in UNDERRUN_COUNT across the window", pin_total, counts_closed - counts_open);
+        $display("FIGURE underrun_uis %0d", counts_closed - counts_open + window_stall_uis);
+        $display("FIGURE uis_per_cycle %0.3f", lowest);
+        $display("FIGURE link_use_pct %0.1f", 100.0 * real'(window_link_busy) / real'(window_link_cycles));
+        if (counts_closed != counts_open) `BENCH_ERROR(("%0d underrun UIs counted across the measured window", counts_closed - counts_open))
+        check_credits_returned();
+        check_underrun_registers();
+    endtask
+
+    // Burst tails at every bit count modulo 32
+
+    task automatic test_tails();
+        int tails[$];
+        for (int t = 0; t < 32; t++) if (t != 20) tails.push_back(t);
+        tails.shuffle();
+        // Channel 0 starts with the armed segment of 20 bits
+        tails.push_front(20);
+        random_sizes = 1;
+        pause_percent = 10;
+        idle_percent = 20;
+        wait_restart();
+        progress("32 bursts ending at every bit count modulo 32");
+        for (int i = 0; i < 32; i++) begin
+            int c;
+            int segments;
+            longint total;
+            longint need;
+            int unsigned step;
+            c = i % CHANNELS;
+            if (i == 0) begin
+                add_segment(c, length_for_bits(20, 32'h00A0_0000), 32'h00A0_0000, 1, 1);
+                continue;
+            end
+            segments = int'($urandom % 3);
+            total = 0;
+            for (int s = 0; s < segments; s++) begin
+                int unsigned length;
+                int unsigned seg_step;
+                length = rand_range(s == 0 ? 40 : 2, 200);
+                seg_step = rand_step();
+                add_segment(c, length, seg_step, 0, 0);
+                total += bits_used(length, seg_step);
+            end
+            need = (tails[i] - total) % 32;
+            if (need < 0) need += 32;
+            if (need < 2) need += 32;
+            if ($urandom % 2 || segments == 0) need += 32;
+            step = $urandom % 2 ? 32'h0100_0000 : rand_range(32'h0040_0000, 32'h00FF_FFFF);
+            add_segment(c, length_for_bits(need, step), step, 0, 1);
+            if ((total + bits_used(length_for_bits(need, step), step)) % 32 != tails[i])
+                `BENCH_ERROR(("bench: burst %0d uses %0d bits, wanted %0d modulo 32", i, total + bits_used(length_for_bits(need, step), step), tails[i]))
+        end
+        wait_loaded(2000);
+        progress("trigger for the armed 20-bit segment");
+        pulse_trigger(0.3 * core_period);
+        wait_streams_done(12000);
+        check_credits_returned();
+        check_fill_empty();
+    endtask
+
+    // Short-segment bursts
+
+    // All eight channels start together from an armed 16-UI lead-in, play a run of short segments, then a
+    // 64-UI segment with the last flag. With four lookahead entries ahead of the segment in play, and one
+    // descriptor fetched per core cycle for all eight channels, the channel served last gets its first
+    // refill about eight cycles into the run. A run of three short segments (six cycles at most) therefore
+    // has the three and the 64-UI segment that follows all in the lookahead, and it never underruns. The
+    // run then grows by one 2-UI segment at a time until channels underrun, which they must do at the
+    // handover into the 64-UI segment.
+    localparam int ABSORBED_SHORTS = 3;
+
+    task automatic short_run(int shorts, int unsigned short_length, bit stalls_allowed, output int held_min, output int underrun_channels);
+        int first[CHANNELS];
+        int held[CHANNELS];
+        int stalls_before[CHANNELS];
+        for (int c = 0; c < CHANNELS; c++) begin
+            first[c] = segs[c].size();
+            held[c] = int'(descs_credited[c]);
+            stalls_before[c] = cands[c][0].stalls;
+            cands[c][0].first_stall_seg = -1;
+            add_segment(c, 16, rand_step(), 1, 0);
+            all_ones = stalls_allowed;
+            for (int i = 0; i < shorts; i++) add_segment(c, short_length > 0 ? short_length : rand_range(2, 4), rand_step(), 0, 0);
+            add_segment(c, 64, rand_step(), 0, 1);
+            all_ones = 0;
+            stall_ok[c] = stalls_allowed;
+        end
+        wait_loaded(2000);
+        held_min = 1000;
+        for (int c = 0; c < CHANNELS; c++) begin
+            held[c] = int'(descs_credited[c]) - held[c];
+            if (held[c] < held_min) held_min = held[c];
+        end
+        pulse_trigger(0.5 * core_period);
+        wait_streams_done(3000);
+        underrun_channels = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            int at;
+            if (cands[c][0].stalls == stalls_before[c]) continue;
+            underrun_channels++;
+            at = cands[c][0].first_stall_seg - first[c];
+            $display("channel %0d: %0d underrun cycles, first at segment %0d UI %0d of the run", c, cands[c][0].stalls - stalls_before[c], at, cands[c][0].first_stall_k);
+            if (at != shorts + 1 && at != shorts)
+                `BENCH_ERROR(("channel %0d: underrun at segment %0d UI %0d of the run, expected at the handover into segment %0d", c, at, cands[c][0].first_stall_k, shorts + 1))
+        end
+        $display("runs of %0d short segments: %0d of 8 channels underran, at least %0d descriptors fetched before the trigger", shorts, underrun_channels, held_min);
+    endtask
+
+    task automatic test_burst();
+        int held;
+        int underran;
+        int shorts;
+        wait_restart();
+        irq_expect = 0;
+        progress($sformatf("runs of %0d 2- to 4-UI segments on all channels", ABSORBED_SHORTS));
+        short_run(ABSORBED_SHORTS, 0, 0, held, underran);
+        if (underran > 0) `BENCH_ERROR(("%0d channels underran in runs of %0d short segments", underran, ABSORBED_SHORTS))
+
+        progress("longer runs of 2-UI segments until channels underrun");
+        irq_expect = -1;
+        shorts = ABSORBED_SHORTS;
+        underran = 0;
+        while (underran == 0 && shorts < ABSORBED_SHORTS + 8) begin
+            shorts++;
+            short_run(shorts, 2, 1, held, underran);
+        end
+        if (underran == 0) `BENCH_ERROR(("no channel underran in runs of up to %0d short segments", shorts))
+        else if (shorts != ABSORBED_SHORTS + 1)
+            progress($sformatf("note: runs of %0d short segments are absorbed, %0d derived from a four-entry lookahead", shorts - 1, ABSORBED_SHORTS));
+        check_underrun_registers();
+        if (underran > 0 && irq !== 1) `BENCH_ERROR(("irq low with STATUS.UNDERRUN set"))
+        spi_write(REG_UNDERRUN_CHANNELS, 16'h00FF);
+        spi_write(REG_STATUS, 16'h0004);
+        wait_core(8);
+        irq_expect = 0;
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'h0000, "UNDERRUN_CHANNELS after clearing");
+        check_credits_returned();
+    endtask
+
+    // Trigger latency and order
+
+    task automatic test_trigger();
+        int outcome[$];
+        int gaps[$];
+        int threshold;
+        wait_restart();
+        irq_expect = 0;
+        progress("trigger with no armed channel");
+        pulse_trigger(0.4 * core_period);
+        wait_core(40);
+        for (int c = 0; c < CHANNELS; c++) add_segment(c, rand_range(6, 40), rand_step(), 1, 1);
+        wait_loaded(2000);
+        spi_expect(REG_CHANNEL_ACTIVE, 16'h00FF, "CHANNEL_ACTIVE with every channel armed");
+        wait_core(100);
+
+        progress("armed segments over 16 trigger phases across two core cycles");
+        for (int p = 0; p < 16; p++) begin
+            real phase;
+            if (p > 0) begin
+                for (int c = 0; c < CHANNELS; c++) add_segment(c, rand_range(6, 40), rand_step(), 1, 1);
+                wait_loaded(2000);
+            end
+            phase = (real'(p) + 0.5) * core_period / 8.0;
+            if (phase >= core_period) pulse_trigger_at(core_edges + 2, phase - core_period);
+            else pulse_trigger_at(core_edges + 1, phase);
+            wait_streams_done(1000);
+        end
+
+        // A second armed segment follows a 16-UI one; trigger 2 comes D cycles after trigger 1
+        progress("trigger order against arming");
+        for (int delay = 6; delay <= 16; delay++) begin
+            longint first_trigger;
+            int b_seg;
+            for (int c = 0; c < CHANNELS; c++) begin
+                add_segment(c, 16, 32'h0080_0000, 1, 0);
+                add_segment(c, rand_range(6, 20), rand_step(), 1, 1);
+            end
+            b_seg = segs[0].size() - 1;
+            wait_loaded(2000);
+            pulse_trigger_at(core_edges + 1, 0.3 * core_period);
+            first_trigger = trigger_edges[trigger_edges.size() - 1];
+            pulse_trigger_at(first_trigger + delay, 0.3 * core_period);
+            wait_core(20);
+            outcome.push_back(seg_started(0, b_seg));
+            for (int c = 1; c < CHANNELS; c++)
+                if (seg_started(c, b_seg) != seg_started(0, b_seg))
+                    `BENCH_ERROR(("trigger %0d cycles after the first started channel %0d differently from channel 0", delay, c))
+            if (seg_started(0, b_seg)) gaps.push_back(int'(start_gap[0]));
+            else pulse_trigger(0.3 * core_period);
+            wait_streams_done(1000);
+        end
+        threshold = -1;
+        foreach (outcome[i]) begin
+            if (outcome[i] && threshold < 0) threshold = 6 + i;
+            if (!outcome[i] && threshold >= 0) `BENCH_ERROR(("trigger %0d cycles after the first left the armed channel waiting after an earlier one started it", 6 + i))
+        end
+        if (threshold < 0) `BENCH_ERROR(("no second trigger started the following armed segment"))
+        else $display("a second trigger starts the next armed segment from %0d cycles after the first; idle cycles at the pins between the two: %0d", threshold, gaps[0]);
+        $display("FIGURE trigger_latency_max_cycles %0d", latency_max);
+        $display("FIGURE trigger_latency_min_cycles %0d", latency_min);
+        $display("%0d armed starts measured", latency_count);
+        if (latency_max > 10) `BENCH_ERROR(("trigger latency %0d cycles, above 10", latency_max))
+        if (latency_max - latency_min > 1) `BENCH_ERROR(("trigger latency spread %0d cycles", latency_max - latency_min))
+        check_credits_returned();
+    endtask
+
+    // Memory BIST
+
+    task automatic test_bist();
+        logic [15:0] data;
+        int cycles;
+        irq_expect = -1;
+        progress("BIST running");
+        irq_rise_edge = -1;
+        spi_read(REG_BIST_RESULT, data);
+        if (irq_rise_edge < 0 && data[15]) `BENCH_ERROR(("BIST_RESULT shows done (%h) before irq rose", data))
+        while (irq_rise_edge < 0 && core_edges < reset_rise_edge + 30000) wait_core(1);
+        if (irq_rise_edge < 0) begin
+            `BENCH_ERROR(("irq did not rise in 30000 core cycles of BIST"))
+            return;
+        end
+        cycles = int'(irq_rise_edge - reset_rise_edge);
+        $display("FIGURE bist_cycles %0d", cycles);
+        if (cycles >= 20000) `BENCH_ERROR(("BIST took %0d core cycles, limit 20000", cycles))
+        irq_expect = 1;
+        spi_expect(REG_BIST_RESULT, 16'hC000, "BIST_RESULT");
+        spi_expect(REG_STATUS, 16'h0008, "STATUS after BIST");
+        irq_expect = -1;
+        spi_write(REG_STATUS, 16'h0008);
+        wait_core(8);
+        irq_expect = 0;
+        spi_expect(REG_STATUS, 16'h0000, "STATUS after clearing BIST_DONE");
+        spi_expect(REG_BIST_RESULT, 16'hC000, "BIST_RESULT after clearing STATUS");
+    endtask
+
+    // SPI register port
+
+    task automatic test_spi();
+        int read_only[$];
+        int unlisted[$];
+        progress("ID as the first frame after rst_n rises");
+        spi_expect(REG_ID, 16'h5047, "ID");
+        spi_expect(REG_LINK_STATE, 16'h0002, "LINK_STATE before the restart frame");
+
+        progress("reset values");
+        spi_expect(REG_CONTROL, 16'h0000, "CONTROL");
+        spi_expect(REG_STATUS, 16'h0000, "STATUS");
+        spi_expect(REG_IRQ_ENABLE, 16'h000F, "IRQ_ENABLE");
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'h0000, "UNDERRUN_CHANNELS");
+        spi_expect(REG_CHANNEL_ACTIVE, 16'h0000, "CHANNEL_ACTIVE");
+        spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT");
+        for (int c = 0; c < CHANNELS; c++) spi_expect(REG_FILL + c, 16'h0000, $sformatf("FILL[%0d]", c));
+        for (int c = 0; c < CHANNELS; c++) spi_expect(REG_UNDERRUN_COUNT + c, 16'h0000, $sformatf("UNDERRUN_COUNT[%0d]", c));
+        fpga_state = F_WAIT;
+        wait_restart();
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after the restart frame");
+
+        progress("access types");
+        read_only = '{REG_ID, REG_CHANNEL_ACTIVE, REG_BIST_RESULT, REG_LINK_STATE, REG_FILL + 2, REG_UNDERRUN_COUNT + 5};
+        foreach (read_only[i]) spi_write(read_only[i], 16'hFFFF);
+        spi_expect(REG_ID, 16'h5047, "ID after a write");
+        spi_expect(REG_CHANNEL_ACTIVE, 16'h0000, "CHANNEL_ACTIVE after a write");
+        spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after a write");
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after a write");
+        spi_expect(REG_FILL + 2, 16'h0000, "FILL[2] after a write");
+        spi_expect(REG_UNDERRUN_COUNT + 5, 16'h0000, "UNDERRUN_COUNT[5] after a write");
+        unlisted = '{'h08, 'h0C, 'h0F, 'h20, 'h21, 'h40, 'h55, 'h7F};
+        foreach (unlisted[i]) begin
+            spi_write(unlisted[i], 16'hFFFF);
+            spi_expect(unlisted[i], 16'h0000, $sformatf("unlisted address 0x%02h", unlisted[i]));
+        end
+        spi_write(REG_STATUS, 16'hFFFF);
+        spi_expect(REG_STATUS, 16'h0000, "STATUS after writing ones");
+        spi_expect(REG_IRQ_ENABLE, 16'h000F, "IRQ_ENABLE after the other writes");
+
+        progress("writes with spi_cs_n raised after the last edge, over 16 core clock phases");
+        for (int p = 0; p < 16; p++) begin
+            logic [15:0] value;
+            value = 16'($urandom);
+            if (value[3:0] == 4'hF) value[0] = 0;
+            @(posedge core_clk);
+            #(real'(p) * core_period / 16.0 + 0.1);
+            spi_write(REG_IRQ_ENABLE, value, 1);
+            spi_expect(REG_IRQ_ENABLE, {12'h000, value[3:0]}, $sformatf("IRQ_ENABLE written at phase %0d", p));
+        end
+        spi_write(REG_IRQ_ENABLE, 16'h000F);
+
+        progress("STATUS.HEADER_ERROR is W1C and drives irq");
+        inject_q.push_back({1'b1, 24'h5A0000});
+        repeat (5) inject_q.push_back({1'b0, 24'h000000});
+        irq_expect = -1;
+        wait_link(20);
+        irq_expect = 1;
+        spi_expect(REG_STATUS, 16'h0001, "STATUS after a bad header");
+        spi_write(REG_STATUS, 16'h000E);
+        spi_expect(REG_STATUS, 16'h0001, "STATUS after writing 1 to its other bits");
+        spi_write(REG_STATUS, 16'h0000);
+        spi_expect(REG_STATUS, 16'h0001, "STATUS after writing 0");
+        irq_expect = -1;
+        spi_write(REG_STATUS, 16'h0001);
+        wait_core(8);
+        irq_expect = 0;
+        spi_expect(REG_STATUS, 16'h0000, "STATUS after writing 1");
+        spi_write(REG_IRQ_ENABLE, 16'h000E);
+        inject_q.push_back({1'b1, 24'hBC0000});
+        repeat (5) inject_q.push_back({1'b0, 24'h000000});
+        wait_link(20);
+        spi_expect(REG_STATUS, 16'h0001, "STATUS after a kind 3 header");
+        irq_expect = -1;
+        spi_write(REG_IRQ_ENABLE, 16'h0001);
+        wait_core(8);
+        irq_expect = 1;
+        wait_link(4);
+        irq_expect = -1;
+        spi_write(REG_STATUS, 16'h0001);
+        wait_core(8);
+        irq_expect = 0;
+        spi_write(REG_IRQ_ENABLE, 16'h000F);
+
+        progress("reads with the core datapath in reset");
+        datapath_reset();
+        spi_expect(REG_CONTROL, 16'h0001, "CONTROL during a datapath reset");
+        spi_expect(REG_LINK_STATE, 16'h0000, "LINK_STATE during a datapath reset");
+        spi_expect(REG_IRQ_ENABLE, 16'h000F, "IRQ_ENABLE during a datapath reset");
+        spi_expect(REG_FILL + 1, 16'h0000, "FILL[1] during a datapath reset");
+        datapath_release();
+        spi_expect(REG_CONTROL, 16'h0000, "CONTROL after the datapath reset");
+        wait_restart();
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after the datapath reset");
+
+        progress("frames cut short");
+        for (int bits = 1; bits < 32; bits += 5) begin
+            spi_cut(REG_IRQ_ENABLE, 16'h0005, bits);
+            spi_expect(REG_IRQ_ENABLE, 16'h000F, $sformatf("IRQ_ENABLE after a write cut after %0d bits", bits));
+        end
+        spi_cut(REG_CONTROL, 16'h0001, 31);
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after a CONTROL write cut after 31 bits");
+
+        progress("a short playback between register accesses");
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 1, 40, 80);
+        wait_streams_done(3000);
+        check_credits_returned();
+
+        progress("read with core_clk stopped");
+        @(negedge core_clk);
+        core_stop = 1;
+        ser_timing_on = 0;
+        begin
+            logic [15:0] data;
+            spi_read(REG_ID, data, 0);
+        end
+        core_stop = 0;
+        wait_core(8);
+        ser_timing_on = 1;
+        spi_expect(REG_ID, 16'h5047, "ID with core_clk running again");
+
+        progress("read with rst_n low, then a write as the first frame after it rises");
+        chip_reset_assert();
+        begin
+            logic [15:0] data;
+            spi_read(REG_ID, data, 0);
+        end
+        chip_reset_release();
+        spi_write(REG_IRQ_ENABLE, 16'h0006);
+        spi_expect(REG_IRQ_ENABLE, 16'h0006, "IRQ_ENABLE written as the first frame after reset");
+        wait_restart();
+    endtask
+
+    // Resets in mid-frame and mid-playback
+
+    task automatic start_long_bursts();
+        for (int c = 0; c < CHANNELS; c++) begin
+            add_segment(c, 3000, 32'h0080_0000, 0, 0);
+            add_burst(c, 2, 300, 600);
+        end
+    endtask
+
+    // Hold the FPGA inside a data frame, two words in, until the reset has acted
+    task automatic wait_mid_frame();
+        longint deadline;
+        deadline = link_cycle + 4000;
+        frame_hold = 1;
+        while (!(frame_q.size() > 0 && frame_kind == 0 && frame_sent >= 2) && link_cycle < deadline) wait_link(1);
+        if (frame_q.size() == 0) `BENCH_ERROR(("bench: the FPGA is not in a data frame"))
+    endtask
+
+    task automatic test_resets();
+        exact_gap = 1;
+        wait_restart();
+        irq_expect = 0;
+
+        progress("rst_n low in mid-frame and mid-playback");
+        spi_write(REG_IRQ_ENABLE, 16'h0005);
+        start_long_bursts();
+        wait_core(600);
+        wait_mid_frame();
+        chip_reset_assert();
+        frame_hold = 0;
+        #(30.0);
+        chip_reset_release();
+        spi_expect(REG_IRQ_ENABLE, 16'h000F, "IRQ_ENABLE right after rst_n rises");
+        wait_restart();
+        progress("restart done, the FPGA plays its streams again from their first bits");
+        wait_streams_done(8000);
+        check_credits_returned();
+
+        progress("datapath reset over SPI in mid-frame and mid-playback");
+        spi_write(REG_IRQ_ENABLE, 16'h0005);
+        start_long_bursts();
+        wait_core(600);
+        wait_mid_frame();
+        datapath_reset();
+        frame_hold = 0;
+        spi_expect(REG_CONTROL, 16'h0001, "CONTROL during the datapath reset");
+        spi_expect(REG_LINK_STATE, 16'h0000, "LINK_STATE during the datapath reset");
+        for (int c = 0; c < CHANNELS; c++) spi_expect(REG_FILL + c, 16'h0000, $sformatf("FILL[%0d] during the datapath reset", c));
+        datapath_release();
+        spi_expect(REG_IRQ_ENABLE, 16'h0005, "IRQ_ENABLE kept through the datapath reset");
+        wait_restart();
+        wait_streams_done(12000);
+        check_credits_returned();
+
+        progress("spi_cs_n raised in mid-transaction during playback");
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 200, 400);
+        wait_core(500);
+        spi_cut(REG_IRQ_ENABLE, 16'h000A, 20);
+        spi_expect(REG_IRQ_ENABLE, 16'h0005, "IRQ_ENABLE after a write cut by spi_cs_n");
+        spi_cut(REG_CONTROL, 16'h0001, 24);
+        spi_expect(REG_CONTROL, 16'h0000, "CONTROL after a write cut by spi_cs_n");
+        wait_streams_done(8000);
+        check_credits_returned();
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE at the end");
+    endtask
+
+    // Corrupted headers
+
+    task automatic test_header();
+        logic [23:0] bad[4];
+        bad[0] = header_word(0, 1, 0, 48) ^ 24'h300000;
+        bad[1] = header_word(0, 1, 0, 48) | 24'h0C0000;
+        bad[2] = header_word(0, 1, 1, 385);
+        bad[3] = header_word(0, 1, 0, 511);
+        pause_percent = 5;
+        wait_restart();
+        irq_expect = 0;
+        for (int c = 0; c < 6; c++) add_burst(c, 2, 100, 300);
+        for (int e = 0; e < 4; e++) begin
+            progress($sformatf("bad header %h", bad[e]));
+            add_burst(7, 1, 40, 80);
+            desc_limit[7] = segs[7].size() - 1;
+            wait_loaded(3000);
+            fpga_hold = 1;
+            wait_link(1);
+            while (frame_q.size() > 0) wait_link(1);
+            inject_q.push_back({1'b1, bad[e]});
+            for (int w = 0; w < 16; w++) inject_q.push_back({1'b1, 24'($urandom)});
+            // Words that would be taken if the receiver were not dropping
+            inject_q.push_back({1'b0, 24'h0});
+            inject_q.push_back({1'b1, header_word(0, 5, 1, 48)});
+            inject_q.push_back({1'b1, 24'hFFFFFF});
+            inject_q.push_back({1'b1, 24'hFFFFFF});
+            repeat (3) inject_q.push_back({1'b0, 24'h0});
+            inject_q.push_back({1'b1, header_word(1, 6, 0, 0)});
+            inject_q.push_back({1'b1, 24'hFFFFFF});
+            inject_q.push_back({1'b1, 24'hFFFFFF});
+            inject_q.push_back({1'b1, 24'h00FFFF});
+            repeat (2) inject_q.push_back({1'b0, 24'h0});
+            inject_q.push_back({1'b1, header_word(2, 0, 0, 0)});
+            repeat (4) inject_q.push_back({1'b0, 24'h0});
+            desc_limit[7] = 1 << 30;
+            slot_pointer = 7;
+            fpga_hold = 0;
+            irq_expect = -1;
+            while (inject_q.size() > 0) wait_link(1);
+            wait_link(3);
+            if (last_header_channel != 7 || last_header_kind != 1 || last_header_cycle != inject_done_cycle + 1)
+                `BENCH_ERROR(("bench: the frame after the gap was not channel 7's descriptor"))
+            wait_link(30);
+            irq_expect = 1;
+            spi_expect(REG_STATUS, 16'h0001, "STATUS after the bad header");
+            irq_expect = -1;
+            spi_write(REG_STATUS, 16'h0001);
+            wait_core(8);
+            irq_expect = 0;
+            wait_streams_done(4000);
+        end
+        check_credits_returned();
+        check_fill_empty();
+    endtask
+
+    // A late reaction to the restart marker
+
+    task automatic test_restart_late();
+        logic [23:0] stale[$];
+        wait_restart();
+        irq_expect = 0;
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 200, 400);
+        wait_core(800);
+        progress("datapath reset; the FPGA ignores the restart markers for a while");
+        late_markers = 1000;
+        datapath_reset();
+        datapath_release();
+        fpga_hold = 1;
+        while (frame_q.size() > 0) wait_link(1);
+        progress("an old data frame right after a 4-cycle idle gap");
+        repeat (4) inject_q.push_back({1'b0, 24'h0});
+        inject_q.push_back({1'b1, header_word(0, 2, 1, 384)});
+        repeat (16) inject_q.push_back({1'b1, 24'hFFFFFF});
+        while (inject_q.size() > 0) wait_link(1);
+        wait_link(20);
+        spi_expect(REG_FILL + 2, 16'h0000, "FILL[2] after the old frame");
+        spi_expect(REG_LINK_STATE, 16'h0002, "LINK_STATE after the old frame");
+        progress("the FPGA now restarts");
+        late_markers = 0;
+        fpga_hold = 0;
+        wait_restart();
+        wait_streams_done(8000);
+        check_credits_returned();
+        check_fill_empty();
+    endtask
+
+    // Underrun from late data and a late descriptor
+
+    // First UI k of a segment whose source bit is at or past bit
+    function automatic int first_ui_from(int unsigned step, longint bit_index);
+        int k;
+        k = 0;
+        while (((longint'(k) * step) >> 24) < bit_index) k++;
+        return k;
+    endfunction
+
+    task automatic test_underrun();
+        int expect_k[4];
+        int first[4];
+        wait_restart();
+        irq_expect = -1;
+        for (int c = 0; c < 4; c++) stall_ok[c] = 1;
+        all_ones = 1;
+        // Channels 0 and 3: only two words of the burst come first
+        first[0] = segs[0].size();
+        add_segment(0, 600, 32'h0080_0000, 0, 1);
+        bit_limit[0] = segs[0][first[0]].first_bit + 64;
+        desc_early[0] = 1;
+        expect_k[0] = first_ui_from(32'h0080_0000, 64);
+        first[3] = segs[3].size();
+        add_segment(3, 300, 32'h0099_9999, 0, 1);
+        bit_limit[3] = segs[3][first[3]].first_bit + 64;
+        desc_early[3] = 1;
+        expect_k[3] = first_ui_from(32'h0099_9999, 64);
+        // Channels 1 and 2: the second descriptor comes late, after an odd and an even length
+        first[1] = segs[1].size();
+        add_segment(1, 101, rand_step(), 0, 0);
+        add_segment(1, 80, rand_step(), 0, 1);
+        desc_limit[1] = first[1] + 1;
+        first[2] = segs[2].size();
+        add_segment(2, 100, rand_step(), 0, 0);
+        add_segment(2, 80, rand_step(), 0, 1);
+        desc_limit[2] = first[2] + 1;
+        all_ones = 0;
+        for (int c = 4; c < CHANNELS; c++) add_burst(c, 2, 100, 400);
+        for (int c = 0; c < 4; c++) begin
+            for (int b = 0; b < 64; b++) begin
+                longint index;
+                index = segs[c][first[c]].first_bit + 32 + b;
+                if (c == 1 || c == 2) index = segs[c][first[c] + 1].first_bit - 32 + b;
+                if (b % 3 == 0 && index < source_bits[c].size() && index != segs[c][first[c]].first_bit) source_bits[c][index] = 0;
+            end
+        end
+        progress("channels 0 and 3 wait for data, 1 and 2 for a descriptor");
+        wait_core(1500);
+        for (int c = 0; c < 4; c++) if (cands[c][0].stalls == 0) `BENCH_ERROR(("channel %0d shows no underrun while its frames are held back", c))
+        spi_expect(REG_CHANNEL_ACTIVE, 16'h000F, "CHANNEL_ACTIVE during the underrun", 16'h000F);
+        progress("releasing the held frames");
+        for (int c = 0; c < 4; c++) begin
+            bit_limit[c] = NEVER;
+            desc_limit[c] = 1 << 30;
+        end
+        wait_streams_done(6000);
+        for (int c = 0; c < 4; c++) begin
+            $display("channel %0d: %0d underrun cycles, first at segment %0d UI %0d of the burst", c, stalls_of(c),
+                     cands[c][0].first_stall_seg - first[c], cands[c][0].first_stall_k);
+            if (c == 0 || c == 3) begin
+                if (cands[c][0].first_stall_seg != first[c] || cands[c][0].first_stall_k != expect_k[c] - expect_k[c] % 2)
+                    `BENCH_ERROR(("channel %0d: first underrun at segment %0d UI %0d, expected UI %0d where bit 64 is due", c,
+                                  cands[c][0].first_stall_seg - first[c], cands[c][0].first_stall_k, expect_k[c] - expect_k[c] % 2))
+            end else begin
+                int last_k;
+                last_k = int'(segs[c][first[c]].length) - 1;
+                if (!(cands[c][0].first_stall_seg == first[c] && cands[c][0].first_stall_k == last_k - last_k % 2) &&
+                    !(cands[c][0].first_stall_seg == first[c] + 1 && cands[c][0].first_stall_k == 0 && last_k % 2 == 1))
+                    `BENCH_ERROR(("channel %0d: first underrun at segment %0d UI %0d, expected at the end of segment 0", c,
+                                  cands[c][0].first_stall_seg - first[c], cands[c][0].first_stall_k))
+            end
+        end
+        if (irq !== 1) `BENCH_ERROR(("irq low after underrun"))
+        check_underrun_registers();
+        spi_write(REG_UNDERRUN_CHANNELS, 16'h0001);
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'h000E, "UNDERRUN_CHANNELS after clearing bit 0");
+        spi_write(REG_UNDERRUN_CHANNELS, 16'h000E);
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'h0000, "UNDERRUN_CHANNELS after clearing");
+        spi_expect(REG_UNDERRUN_COUNT + 0, 16'(2 * stalls_of(0)), "UNDERRUN_COUNT[0] after clearing UNDERRUN_CHANNELS");
+        spi_write(REG_STATUS, 16'h0004);
+        wait_core(8);
+        irq_expect = 0;
+        spi_expect(REG_STATUS, 16'h0000, "STATUS after clearing UNDERRUN");
+        check_credits_returned();
+    endtask
+
+    // Run selection and watchdog
+    initial begin
+        int unsigned seed;
+        int limit_us;
+        errors = 0;
+        core_edges = 0;
+        link_cycle = 0;
+        outputs_judged = 0;
+        core_stop = 0;
+        trigger = 0;
+        test_mode = 0;
+        test_se = 0;
+        rst_n = 0;
+        spi_sclk = 0;
+        spi_cs_n = 1;
+        spi_mosi = 0;
+        all_ones = 0;
+        fpga_state = F_OFF;
+        fpga_hold = 0;
+        late_markers = 0;
+        exact_gap = 0;
+        pause_percent = 0;
+        idle_percent = 0;
+        random_sizes = 0;
+        min_frame_bits = 0;
+        slot_pointer = 0;
+        data_pointer = 0;
+        frame_hold = 0;
+        restart_sent_cycle = -1;
+        reset_phase = R_HELD;
+        last_marker = -1;
+        marker_deadline = NEVER;
+        irq_expect = -1;
+        irq_rise_edge = -1;
+        blank_until = NEVER;
+        latency_expected = -1;
+        latency_min = 1000;
+        latency_max = -1;
+        latency_count = 0;
+        window_start = 0;
+        window_end = 0;
+        window_stall_uis = 0;
+        window_link_cycles = 0;
+        window_link_busy = 0;
+        ser_timing_on = 1;
+        ser_rise_time = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            stall_ok[c] = 0;
+            stall_base[c] = 0;
+            window_uis[c] = 0;
+        end
+        if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+        void'($value$plusargs("trace=%d", trace_channel));
+        if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.2727;
+        core_half = real'($rtoi(core_period * 500.0 + 0.5)) / 1000.0;
+        core_period = 2.0 * core_half;
+        seed = 1;
+        foreach (test_name[i]) seed = seed * 31 + test_name[i];
+        void'($urandom(seed));
+        limit_us = 600;
+        fork
+            begin
+                #(limit_us * 1000.0);
+                `BENCH_ERROR(("watchdog: run %s still going after %0d us", test_name, limit_us))
+                finish_run();
+            end
+        join_none
+        progress($sformatf("core_clk %0.3f ns, link_clk %0.1f ns, spi_sclk %0.1f ns", core_period, LINK_PERIOD, SCLK_PERIOD));
+
+        // Reset with the mode pins steady
+        test_se = test_name == "bist";
+        clear_streams();
+        #(40.0);
+        chip_reset_assert();
+        #(40.0);
+        fpga_state = (test_name == "bist" || test_name == "spi") ? F_OFF : F_WAIT;
+        chip_reset_release(test_name != "bist");
+        case (test_name)
+            "smoke": test_smoke();
+            "workload": test_workload();
+            "tails": test_tails();
+            "burst": test_burst();
+            "trigger": test_trigger();
+            "bist": test_bist();
+            "spi": test_spi();
+            "resets": test_resets();
+            "header": test_header();
+            "restart_late": test_restart_late();
+            "underrun": test_underrun();
+            default: `BENCH_ERROR(("unknown test %s", test_name))
+        endcase
+        finish_run();
+    end
+
+endmodule
