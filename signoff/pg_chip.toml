@@ -43,8 +43,8 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 # Flow results
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/12_final.def"
+gds = "build/flow/12_final.gds"
 
 # Board drivers and loads that the requirements leave open
 [[timing.port]]
@@ -146,6 +146,12 @@ scheme = "qualified"
 from = ["u_core.u_spi_regs.u_frame.write_address", "u_core.u_spi_regs.u_frame.write_data",
         "u_core.u_spi_regs.u_frame.read_address", "u_core.u_spi_regs.u_registers.read_data"]
 reason = "the SPI address and data are held until the toggle of their handshake has crossed"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["u_core.*_lockup"]
+reason = "the flow puts a lockup latch where a scan chain passes from one clock to another; it is transparent only while shifting"
 
 # Scan is stitched by the flow, after synthesis
 [[inserted]]
