@@ -21,7 +21,14 @@ module pg_reset_sync (
         end
     end
 
-    // In test mode the pad reset drives the domain directly, so scan controls it
-    assign rst_n = test_mode ? test_rst_n : stage2;
+    // Bypass the synchronizer from the pad in test mode, so scan controls the
+    // reset. A mux cell keeps synthesis from merging the pad reset into the
+    // synchronized one through a consensus term.
+    pg_static_mux u_test_bypass (
+        .in0(stage2),
+        .in1(test_rst_n),
+        .select(test_mode),
+        .out(rst_n)
+    );
 
 endmodule
