@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 CHECKS := build/checks
-OWN_CHECKS := check-scan check-reset
+OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em
 
 # Kit models, read in place
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -15,7 +15,7 @@ CHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_REF)/sg13g2_sram/verilog/$(TABLE_MACRO).v \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) supply-currents
 
 # Run every check, even after one fails, and count the failures
 own-checks:
@@ -43,3 +43,41 @@ check-scan:
 # Control outputs known after reset, on the RTL from X
 check-reset:
 	@scripts/reset_xcheck --rtl rtl --models $(CHECK_MODELS) --simulator '$(CHECK_SIM)' --out $(CHECKS)/xcheck
+
+# Routed database of the timing checks, the latest stage there is. Each
+# corner takes signoff's SPEF where it is newer than the database, and the
+# router's extraction with the flow's RC rules otherwise.
+ROUTED_ODB ?= $(firstword $(wildcard $(BUILD)/$(FINAL_STAGE).odb $(BUILD)/12_final.odb $(BUILD)/11_detail_route.odb) \
+    $(BUILD)/12_final.odb)
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+CHECK_RC_RULES := $(or $(RCX_RULES),$(PLATFORM_DIR)/rcx_patterns.rules)
+TIMING_CHECK = $(PYTHON) scripts/timing_check.py --router '$(PNR)' --odb $(ROUTED_ODB) --rc-rules $(CHECK_RC_RULES) \
+    --libs '$(LIBS)' --fast-libs '$(FAST_LIBS)' --threads $(THREADS) \
+    --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# SRAM read and write paths at the slow corner in func and bist
+SRAM_SLACK_TARGET ?= 0.4
+check-sram-slack:
+	@$(TIMING_CHECK) --check 'sram slack' --script scripts/sram_slack.tcl \
+	    --sdc func=$(MODE_SDC_func) bist=$(MODE_SDC_bist) --corners slow --target $(SRAM_SLACK_TARGET) \
+	    --out $(CHECKS)/sram_slack
+
+# Insertion, skew and SRAM clock lead of every clock at the slow and fast
+# corners, in ns. The budget is derived in the own checks' run record.
+CLOCK_SKEW_BUDGETS ?= core_clk 0.3 link_clk 0.3 spi_sclk 0.3 ser_div_clk 0.3
+check-clock-tree:
+	@$(TIMING_CHECK) --check 'clock tree' --script scripts/clock_tree_report.tcl \
+	    --sdc func=$(MODE_SDC_func) --corners slow fast --budgets '$(CLOCK_SKEW_BUDGETS)' --out $(CHECKS)/clock_tree
+
+# Supply currents of the sign-off command's power and ir checks, from its
+# last run, or else from a run of those two checks alone
+SUPPLY_RUN ?= $(if $(wildcard $(SIGNOFF_OUT)/ir/VDD.current.csv),$(SIGNOFF_OUT),$(CHECKS)/so_ir)
+supply-currents:
+	$(or $(SIGNOFF_TOOL),signoff) run signoff/$(DESIGN).toml --only power,ir --out $(CHECKS)/so_ir
+
+# Current density of the supply grid, the ring and the supply pads against
+# the technology LEF's limits; each pad's rating comes from the kit's layout
+check-supply-em:
+	@$(or $(KLAYOUT_PYTHON),$(PYTHON)) scripts/supply_em.py --currents $(SUPPLY_RUN)/ir \
+	    --def $(SUPPLY_RUN)/layout/final.def --layout $(BUILD)/final.def --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
+	    --pad-gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds --layer-map $(PLATFORM_DIR)/sg13g2.map
