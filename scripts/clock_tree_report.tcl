@@ -61,13 +61,22 @@ proc capture_registers {inst} {
 # Sort the clock pins of registers and macros by clock
 set registers {}
 set macro_pins {}
+set earliest {}
+set latest {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     if {[string match sg13g2_*df* [$master getName]]} {
         set pin [get_pins $name/CLK]
         foreach clock [get_property $pin clocks] {
-            dict lappend registers [get_name $clock] [arrival $pin]
+            set value [arrival $pin]
+            dict lappend registers [get_name $clock] $value
+            if {![dict exists $earliest [get_name $clock]] || $value < [lindex [dict get $earliest [get_name $clock]] 0]} {
+                dict set earliest [get_name $clock] [list $value $name]
+            }
+            if {![dict exists $latest [get_name $clock]] || $value > [lindex [dict get $latest [get_name $clock]] 0]} {
+                dict set latest [get_name $clock] [list $value $name]
+            }
         }
     } elseif {[$master isBlock]} {
         foreach iterm [$inst getITerms] {
@@ -101,6 +110,10 @@ foreach clock [lsort [dict keys $budgets]] {
     }
     puts [format "clock tree: %s %s: %s, %d registers, insertion %.3f min %.3f max %.3f mean, skew %.3f ns against %.3f" \
         $corner $clock $verdict [llength $values] $low $high $mean $skew $budget]
+    foreach {label ends} [list earliest $earliest latest $latest] {
+        lassign [dict get $ends $clock] value register
+        puts [format "clock tree: %s %s: %s register %s at %.3f ns" $corner $clock $label [string map {\\ {}} $register] $value]
+    }
     if {[dict exists $macro_pins $clock]} {
         lassign [summary [dict get $macro_pins $clock]] low high mean
         puts [format "clock tree: %s %s: %d SRAM clock pins, insertion %.3f min %.3f max %.3f mean" \
