@@ -79,5 +79,5 @@ supply-currents:
 # the technology LEF's limits; each pad's rating comes from the kit's layout
 check-supply-em:
 	@$(or $(KLAYOUT_PYTHON),$(PYTHON)) scripts/supply_em.py --currents $(SUPPLY_RUN)/ir \
-	    --def $(SUPPLY_RUN)/layout/final.def --layout $(BUILD)/final.def --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
+	    --def $(SUPPLY_RUN)/layout/final.def --config signoff/$(DESIGN).toml --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
 	    --pad-gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds --layer-map $(PLATFORM_DIR)/sg13g2.map

@@ -8,6 +8,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 BIN = 20.0
@@ -231,21 +232,29 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the DEF that the currents were computed on")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--layout", help="the flow's final DEF, which the currents must belong to")
+    parser.add_argument("--config", help="sign-off configuration whose DEF the currents must belong to")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--pad-gds", required=True, help="the kit's layout of the pad cells")
     parser.add_argument("--layer-map", required=True, help="the kit's map of LEF layers to GDS layers")
     args = parser.parse_args()
 
     inputs = [args.def_file, args.tech_lef, args.pad_gds, args.layer_map] + args.lef
-    inputs += [args.layout] if args.layout else []
+    layout = None
+    if args.config:
+        if not os.path.isfile(args.config):
+            fail(f"{args.config} is missing")
+        with open(args.config, "rb") as fh:
+            layout = tomllib.load(fh).get("files", {}).get("def")
+        if not layout:
+            fail(f"{args.config} names no DEF under [files]")
+        inputs.append(layout)
     inputs += [os.path.join(args.currents, f"{net}.current.csv") for net in args.nets]
     for path in inputs:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
-    if args.layout and not filecmp.cmp(args.layout, args.def_file, shallow=False):
-        fail(f"the currents belong to {args.def_file}, which differs from {args.layout}; run the power and ir "
-             f"checks again on the final layout")
+    if layout and not filecmp.cmp(layout, args.def_file, shallow=False):
+        fail(f"the currents belong to {args.def_file}, which differs from {layout}; run the power and ir "
+             f"checks again on that layout")
     limits, _, fixed_vias = read_tech_lef(args.tech_lef)
     sizes = read_lef_sizes(args.lef)
     layer_map = read_layer_map(args.layer_map)

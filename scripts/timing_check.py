@@ -100,6 +100,9 @@ def main():
     for path in [args.odb, args.script, args.rc_rules] + list(sdc.values()) + libraries:
         if not os.path.isfile(path):
             fail(args.check, f"{path} is missing")
+    for corner, files in (("slow", args.libs), ("fast", args.fast_libs)):
+        if corner in args.corners and not files.split():
+            fail(args.check, f"no Liberty files for the {corner} corner")
     os.makedirs(args.out, exist_ok=True)
 
     # Take signoff's parasitics where they are as new as the database
