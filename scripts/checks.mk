@@ -29,7 +29,8 @@ own-checks:
 # Scan shift through every chain, on the final netlist or else on one
 # written from the placed database. The layout stages are not prerequisites,
 # so a check never starts the flow.
-SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/12_final.v) $(CHECKS)/8_detail_place.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/$(FINAL_STAGE).v $(BUILD)/12_final.v) \
+    $(CHECKS)/8_detail_place.v)
 check-scan:
 	@mkdir -p $(CHECKS)
 	@if [ "$(SCAN_NETLIST)" = "$(CHECKS)/8_detail_place.v" ] && [ ! "$(SCAN_NETLIST)" -nt $(BUILD)/8_detail_place.odb ]; then \

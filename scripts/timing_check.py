@@ -146,7 +146,7 @@ def main():
         lead = f"SRAM lead {min(leads):.3f} to {max(leads):.3f} ns" if leads else "no SRAM lead"
         summary = f"worst skew (ns) {figures}, {lead}, in {where}, budgets {args.budgets}"
     if failed:
-        fail(args.check, f"{failed} failures, {summary}")
+        fail(args.check, f"{failed} {'item' if failed == 1 else 'items'} failed, {summary}")
     print(f"{args.check}: PASS, {summary}")
 
 
