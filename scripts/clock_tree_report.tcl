@@ -151,4 +151,4 @@ foreach inst [$block getInsts] {
 lassign [summary $leads] low high mean
 puts [format "clock tree: %s SRAM lead %.3f min %.3f max %.3f mean ns" $corner $low $high $mean]
 
-puts "clock tree: $corner done, $failed failures"
+puts "clock tree: $corner done, $failed failed"

@@ -26,7 +26,7 @@ LINES = {
         rf"clock tree: \w+ \S+ [AB]_CLK ahead of \d+ \w+ capture registers by {NUMBER} ns",
         r"clock tree: \w+ \S+: no capture registers found",
         rf"clock tree: (?P<corner>\w+) SRAM lead (?P<low>{NUMBER}) min (?P<high>{NUMBER}) max {NUMBER} mean ns",
-        r"clock tree: (?P<corner>\w+) done, (?P<failed>\d+) failures",
+        r"clock tree: (?P<corner>\w+) done, (?P<failed>\d+) failed",
     ],
 }
 
