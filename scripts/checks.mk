@@ -42,8 +42,9 @@ check-scan:
 	    --lef $(CELL_LEFS) --models $(CHECK_MODELS) --simulator '$(CHECK_SIM)' --out $(CHECKS)/scan
 
 # Control outputs known after reset, on the RTL from X
+XCHECK_RTL ?= rtl
 check-reset:
-	@scripts/reset_xcheck --rtl rtl --models $(CHECK_MODELS) --simulator '$(CHECK_SIM)' --out $(CHECKS)/xcheck
+	@scripts/reset_xcheck --rtl $(XCHECK_RTL) --models $(CHECK_MODELS) --simulator '$(CHECK_SIM)' --out $(CHECKS)/xcheck
 
 # Routed database of the timing checks, the latest stage there is. Each
 # corner takes signoff's SPEF where it is newer than the database, and the
