@@ -133,6 +133,8 @@ module pg_chip_tb;
     longint words_sent[CHANNELS];
     longint words_credited[CHANNELS];
     longint descs_credited[CHANNELS];
+    int extra_words[CHANNELS];
+    int extra_descs[CHANNELS];
     longint bit_limit[CHANNELS];
     int desc_limit[CHANNELS];
     bit desc_early[CHANNELS];
@@ -314,6 +316,8 @@ module pg_chip_tb;
             words_sent[c] = 0;
             words_credited[c] = 0;
             descs_credited[c] = 0;
+            extra_words[c] = 0;
+            extra_descs[c] = 0;
             desc_done_edge[c].delete();
             word_done_edge[c].delete();
         end
@@ -346,7 +350,7 @@ module pg_chip_tb;
         frame_q.push_back(header_word(1, c, 1'($urandom), int'($urandom % 512)));
         frame_q.push_back(d[23:0]);
         frame_q.push_back(d[47:24]);
-        frame_q.push_back({8'h00, d[63:48]});
+        frame_q.push_back({8'($urandom), d[63:48]});
         frame_marks = '{-1, -1, -1, longint'(fpga_desc[c])};
         frame_kind = 1;
         frame_channel = c;
@@ -498,7 +502,7 @@ module pg_chip_tb;
 
     function automatic void fpga_marker();
         if (fpga_state == F_OFF) return;
-        if (restart_sent_cycle >= 0 && link_cycle <= restart_sent_cycle + 6) return;
+        if (restart_sent_cycle >= 0 && link_cycle <= restart_sent_cycle + 32) return;
         if (late_markers > 0) begin
             late_markers--;
             return;
@@ -601,8 +605,9 @@ module pg_chip_tb;
             end
             return;
         end
+        // A marker already on its way when the restart frame arrived is ignored
         if (marker) begin
-            if (link_cycle > restart_sent_cycle + 6) begin
+            if (link_cycle > restart_sent_cycle + 32) begin
                 `BENCH_ERROR(("link cycle %0d: restart marker after the restart frame was taken", link_cycle))
                 fpga_marker();
             end
@@ -612,12 +617,12 @@ module pg_chip_tb;
         if (sample_kind == 0) begin
             data_credit[sample_channel] += 8;
             words_credited[sample_channel] += 8;
-            if (words_credited[sample_channel] > words_sent[sample_channel] || data_credit[sample_channel] > 256)
+            if (words_credited[sample_channel] > words_sent[sample_channel] + extra_words[sample_channel] || data_credit[sample_channel] > 256 + extra_words[sample_channel])
                 `BENCH_ERROR(("link cycle %0d: channel %0d data credit for %0d words, %0d sent", link_cycle, sample_channel, words_credited[sample_channel], words_sent[sample_channel]))
         end else begin
             desc_credit[sample_channel] += 1;
             descs_credited[sample_channel] += 1;
-            if (descs_credited[sample_channel] > fpga_desc[sample_channel] || desc_credit[sample_channel] > 32)
+            if (descs_credited[sample_channel] > fpga_desc[sample_channel] + extra_descs[sample_channel] || desc_credit[sample_channel] > 32 + extra_descs[sample_channel])
                 `BENCH_ERROR(("link cycle %0d: channel %0d descriptor credit %0d, %0d sent", link_cycle, sample_channel, descs_credited[sample_channel], fpga_desc[sample_channel]))
         end
     endfunction
@@ -788,9 +793,15 @@ module pg_chip_tb;
             latency_count++;
         end else begin
             longint ready;
-            ready = run_end_edge[c];
-            if (s < desc_done_edge[c].size() && desc_done_edge[c][s] > ready) ready = desc_done_edge[c][s];
+            ready = 0;
+            if (s < desc_done_edge[c].size()) ready = desc_done_edge[c][s];
             if (word < word_done_edge[c].size() && word_done_edge[c][word] > ready) ready = word_done_edge[c][word];
+            // An idle channel decides to start in one cycle and plays from the next
+            if (start_gap[c] < 1)
+                `BENCH_ERROR(("channel %0d: burst at segment %0d started right after the previous one, with no idle cycle", c, s))
+            else if (ready + 100 < run_end_edge[c] && start_gap[c] != 1)
+                `BENCH_ERROR(("channel %0d: burst at segment %0d started %0d cycles after the previous one, its frames long there", c, s, start_gap[c]))
+            if (ready < run_end_edge[c]) ready = run_end_edge[c];
             if (cycle - ready > 200)
                 `BENCH_ERROR(("channel %0d: segment %0d started %0d core cycles after its frames and the previous run were done", c, s, cycle - ready))
         end
@@ -895,7 +906,7 @@ module pg_chip_tb;
     endtask
 
     task automatic wait_edge(longint cycle);
-        while (core_edges < cycle) @(posedge core_clk);
+        wait (core_edges >= cycle);
     endtask
 
     // Trigger pulse at a phase after the given core edge
@@ -1262,21 +1273,20 @@ module pg_chip_tb;
     // Short-segment bursts
 
     // All eight channels start together from an armed 16-UI lead-in, play a run of short segments, then a
-    // 64-UI segment with the last flag. With four lookahead entries ahead of the segment in play, and one
-    // descriptor fetched per core cycle for all eight channels, the channel served last gets its first
-    // refill about eight cycles into the run. A run of three short segments (six cycles at most) therefore
-    // has the three and the 64-UI segment that follows all in the lookahead, and it never underruns. The
-    // run then grows by one 2-UI segment at a time until channels underrun, which they must do at the
-    // handover into the 64-UI segment.
-    localparam int ABSORBED_SHORTS = 3;
+    // 64-UI segment with the last flag. Each lookahead holds LOOKAHEAD descriptors behind the segment in
+    // play, and the fetch unit refills one entry per core cycle for all eight channels, so the channel
+    // served last gets its first refill after cycle 8 plus the fetch latency. The run and the segment after
+    // it need one descriptor more than the run is long, and in run cycle t a channel already needs
+    // descriptor t + 1. A run of LOOKAHEAD - 1 segments therefore needs no refill and never underruns. A run
+    // of LOOKAHEAD 2-UI segments needs a refill by cycle LOOKAHEAD, too early for the channels served last,
+    // which underrun in the last cycle of the run, where the next descriptor is checked.
+    localparam int LOOKAHEAD = 6;
 
-    task automatic short_run(int shorts, int unsigned short_length, bit stalls_allowed, output int held_min, output int underrun_channels);
+    task automatic short_run(int shorts, int unsigned short_length, bit stalls_allowed, output int underrun_channels);
         int first[CHANNELS];
-        int held[CHANNELS];
         int stalls_before[CHANNELS];
         for (int c = 0; c < CHANNELS; c++) begin
             first[c] = segs[c].size();
-            held[c] = int'(descs_credited[c]);
             stalls_before[c] = cands[c][0].stalls;
             cands[c][0].first_stall_seg = -1;
             add_segment(c, 16, rand_step(), 1, 0);
@@ -1287,11 +1297,6 @@ module pg_chip_tb;
             stall_ok[c] = stalls_allowed;
         end
         wait_loaded(2000);
-        held_min = 1000;
-        for (int c = 0; c < CHANNELS; c++) begin
-            held[c] = int'(descs_credited[c]) - held[c];
-            if (held[c] < held_min) held_min = held[c];
-        end
         pulse_trigger(0.5 * core_period);
         wait_streams_done(3000);
         underrun_channels = 0;
@@ -1301,33 +1306,24 @@ module pg_chip_tb;
             underrun_channels++;
             at = cands[c][0].first_stall_seg - first[c];
             $display("channel %0d: %0d underrun cycles, first at segment %0d UI %0d of the run", c, cands[c][0].stalls - stalls_before[c], at, cands[c][0].first_stall_k);
-            if (at != shorts + 1 && at != shorts)
-                `BENCH_ERROR(("channel %0d: underrun at segment %0d UI %0d of the run, expected at the handover into segment %0d", c, at, cands[c][0].first_stall_k, shorts + 1))
+            if (at != shorts)
+                `BENCH_ERROR(("channel %0d: underrun at segment %0d UI %0d of the run, expected in segment %0d, the last short one", c, at, cands[c][0].first_stall_k, shorts))
         end
-        $display("runs of %0d short segments: %0d of 8 channels underran, at least %0d descriptors fetched before the trigger", shorts, underrun_channels, held_min);
+        $display("runs of %0d short segments: %0d of 8 channels underran", shorts, underrun_channels);
     endtask
 
     task automatic test_burst();
-        int held;
         int underran;
-        int shorts;
         wait_restart();
         irq_expect = 0;
-        progress($sformatf("runs of %0d 2- to 4-UI segments on all channels", ABSORBED_SHORTS));
-        short_run(ABSORBED_SHORTS, 0, 0, held, underran);
-        if (underran > 0) `BENCH_ERROR(("%0d channels underran in runs of %0d short segments", underran, ABSORBED_SHORTS))
-
-        progress("longer runs of 2-UI segments until channels underrun");
+        progress($sformatf("runs of %0d 2- to 4-UI segments on all channels", LOOKAHEAD - 1));
+        short_run(LOOKAHEAD - 1, 0, 0, underran);
+        progress($sformatf("runs of %0d 2-UI segments on all channels", LOOKAHEAD - 1));
+        short_run(LOOKAHEAD - 1, 2, 0, underran);
+        progress($sformatf("runs of %0d 2-UI segments, one past the absorbed length", LOOKAHEAD));
         irq_expect = -1;
-        shorts = ABSORBED_SHORTS;
-        underran = 0;
-        while (underran == 0 && shorts < ABSORBED_SHORTS + 8) begin
-            shorts++;
-            short_run(shorts, 2, 1, held, underran);
-        end
-        if (underran == 0) `BENCH_ERROR(("no channel underran in runs of up to %0d short segments", shorts))
-        else if (shorts != ABSORBED_SHORTS + 1)
-            progress($sformatf("note: runs of %0d short segments are absorbed, %0d derived from a four-entry lookahead", shorts - 1, ABSORBED_SHORTS));
+        short_run(LOOKAHEAD, 2, 1, underran);
+        if (underran == 0) `BENCH_ERROR(("no channel underran in runs of %0d short segments", LOOKAHEAD))
         check_underrun_registers();
         if (underran > 0 && irq !== 1) `BENCH_ERROR(("irq low with STATUS.UNDERRUN set"))
         spi_write(REG_UNDERRUN_CHANNELS, 16'h00FF);
@@ -1341,9 +1337,6 @@ module pg_chip_tb;
     // Trigger latency and order
 
     task automatic test_trigger();
-        int outcome[$];
-        int gaps[$];
-        int threshold;
         wait_restart();
         irq_expect = 0;
         progress("trigger with no armed channel");
@@ -1367,36 +1360,40 @@ module pg_chip_tb;
             wait_streams_done(1000);
         end
 
-        // A second armed segment follows a 16-UI one; trigger 2 comes D cycles after trigger 1
+        // A second armed segment follows an armed one of 8 cycles, and trigger 2 comes D cycles after trigger
+        // 1. Both edges take the same path, so trigger 2 reaches the channel D cycles after trigger 1 did. The
+        // first segment plays in the 8 cycles after that, and the channel arms for the second in the last of
+        // them. A trigger that reaches it in that cycle leaves it waiting, so the second segment starts from
+        // D = 9 on, with D - 8 idle cycles at the pins between the two.
         progress("trigger order against arming");
-        for (int delay = 6; delay <= 16; delay++) begin
-            longint first_trigger;
+        for (int delay = 6; delay <= 12; delay++) begin
             int b_seg;
+            bit started;
             for (int c = 0; c < CHANNELS; c++) begin
                 add_segment(c, 16, 32'h0080_0000, 1, 0);
                 add_segment(c, rand_range(6, 20), rand_step(), 1, 1);
             end
             b_seg = segs[0].size() - 1;
             wait_loaded(2000);
-            pulse_trigger_at(core_edges + 1, 0.3 * core_period);
-            first_trigger = trigger_edges[trigger_edges.size() - 1];
-            pulse_trigger_at(first_trigger + delay, 0.3 * core_period);
+            pulse_trigger_at(core_edges + 1, (0.1 + 0.8 * real'($urandom % 100) / 100.0) * core_period);
+            pulse_trigger_at(trigger_edges[trigger_edges.size() - 1] + delay, (0.1 + 0.8 * real'($urandom % 100) / 100.0) * core_period);
             wait_core(20);
-            outcome.push_back(seg_started(0, b_seg));
-            for (int c = 1; c < CHANNELS; c++)
-                if (seg_started(c, b_seg) != seg_started(0, b_seg))
-                    `BENCH_ERROR(("trigger %0d cycles after the first started channel %0d differently from channel 0", delay, c))
-            if (seg_started(0, b_seg)) gaps.push_back(int'(start_gap[0]));
-            else pulse_trigger(0.3 * core_period);
+            started = seg_started(0, b_seg);
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (seg_started(c, b_seg) != (delay >= 9))
+                    `BENCH_ERROR(("channel %0d: trigger %0d cycles after the one that started its armed 8-cycle segment %s the next armed segment",
+                                  c, delay, seg_started(c, b_seg) ? "started" : "did not start"))
+                else if (seg_started(c, b_seg) && start_gap[c] != delay - 8)
+                    `BENCH_ERROR(("channel %0d: %0d idle cycles between two armed segments started %0d cycles apart, expected %0d", c, start_gap[c], delay, delay - 8))
+            end
+            if (started) begin
+                $display("trigger %0d cycles after the first: started the second armed segment, %0d idle cycles at the pins between them", delay, start_gap[0]);
+            end else begin
+                $display("trigger %0d cycles after the first: the second armed segment waits for the next trigger", delay);
+                pulse_trigger(0.3 * core_period);
+            end
             wait_streams_done(1000);
         end
-        threshold = -1;
-        foreach (outcome[i]) begin
-            if (outcome[i] && threshold < 0) threshold = 6 + i;
-            if (!outcome[i] && threshold >= 0) `BENCH_ERROR(("trigger %0d cycles after the first left the armed channel waiting after an earlier one started it", 6 + i))
-        end
-        if (threshold < 0) `BENCH_ERROR(("no second trigger started the following armed segment"))
-        else $display("a second trigger starts the next armed segment from %0d cycles after the first; idle cycles at the pins between the two: %0d", threshold, gaps[0]);
         $display("FIGURE trigger_latency_max_cycles %0d", latency_max);
         $display("FIGURE trigger_latency_min_cycles %0d", latency_min);
         $display("%0d armed starts measured", latency_count);
@@ -1685,6 +1682,66 @@ module pg_chip_tb;
             irq_expect = 0;
             wait_streams_done(4000);
         end
+        progress("a restart frame while the chip is not waiting for one");
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 100, 300);
+        wait_core(300);
+        fpga_hold = 1;
+        wait_link(1);
+        while (frame_q.size() > 0) wait_link(1);
+        repeat (4) inject_q.push_back({1'b0, 24'h0});
+        inject_q.push_back({1'b1, header_word(2, int'($urandom % 8), 1'($urandom), int'($urandom % 512))});
+        fpga_hold = 0;
+        wait_streams_done(4000);
+        check_credits_returned();
+        check_fill_empty();
+        spi_expect(REG_STATUS, 16'h0000, "STATUS after the restart frame");
+
+        // Frames past the credit, outside the FPGA's own count
+        progress("descriptors past the 32 slots of channel 6, behind an armed segment");
+        fpga_hold = 1;
+        wait_link(1);
+        while (frame_q.size() > 0) wait_link(1);
+        for (int i = 0; i < 48; i++) begin
+            logic [63:0] d;
+            d = {13'h0, 1'b1, 1'b1, 24'd16, 25'h080_0000};
+            inject_q.push_back({1'b1, header_word(1, 6, 0, 0)});
+            inject_q.push_back({1'b1, d[23:0]});
+            inject_q.push_back({1'b1, d[47:24]});
+            inject_q.push_back({1'b1, 8'h00, d[63:48]});
+        end
+        extra_descs[6] = 48;
+        irq_expect = -1;
+        while (inject_q.size() > 0) wait_link(1);
+        wait_link(40);
+        irq_expect = 1;
+        spi_expect(REG_STATUS, 16'h0002, "STATUS after descriptors without credit");
+        irq_expect = -1;
+        spi_write(REG_STATUS, 16'h0002);
+        wait_core(8);
+        irq_expect = 0;
+        spi_expect(REG_STATUS, 16'h0000, "STATUS after clearing OVERFLOW");
+        progress("data past the 256 words of channel 5, which has no descriptor");
+        for (int f = 0; f < 23; f++) begin
+            inject_q.push_back({1'b1, header_word(0, 5, 0, 384)});
+            repeat (16) inject_q.push_back({1'b1, 24'($urandom)});
+        end
+        extra_words[5] = 23 * 12;
+        irq_expect = -1;
+        while (inject_q.size() > 0) wait_link(1);
+        wait_link(40);
+        irq_expect = 1;
+        spi_expect(REG_STATUS, 16'h0002, "STATUS after data without credit");
+        irq_expect = -1;
+        spi_write(REG_STATUS, 16'h0002);
+        wait_core(8);
+        irq_expect = 0;
+        spi_expect(REG_STATUS, 16'h0000, "STATUS after clearing OVERFLOW");
+        progress("datapath reset, then the FPGA plays its streams again");
+        datapath_reset();
+        datapath_release();
+        fpga_hold = 0;
+        wait_restart();
+        wait_streams_done(8000);
         check_credits_returned();
         check_fill_empty();
     endtask
@@ -1787,10 +1844,9 @@ module pg_chip_tb;
             end else begin
                 int last_k;
                 last_k = int'(segs[c][first[c]].length) - 1;
-                if (!(cands[c][0].first_stall_seg == first[c] && cands[c][0].first_stall_k == last_k - last_k % 2) &&
-                    !(cands[c][0].first_stall_seg == first[c] + 1 && cands[c][0].first_stall_k == 0 && last_k % 2 == 1))
-                    `BENCH_ERROR(("channel %0d: first underrun at segment %0d UI %0d, expected at the end of segment 0", c,
-                                  cands[c][0].first_stall_seg - first[c], cands[c][0].first_stall_k))
+                if (cands[c][0].first_stall_seg != first[c] || cands[c][0].first_stall_k != last_k - last_k % 2)
+                    `BENCH_ERROR(("channel %0d: first underrun at segment %0d UI %0d, expected in the cycle of UI %0d, the last of segment 0", c,
+                                  cands[c][0].first_stall_seg - first[c], cands[c][0].first_stall_k, last_k))
             end
         end
         if (irq !== 1) `BENCH_ERROR(("irq low after underrun"))
@@ -1863,7 +1919,7 @@ module pg_chip_tb;
         if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.2727;
         core_half = real'($rtoi(core_period * 500.0 + 0.5)) / 1000.0;
         core_period = 2.0 * core_half;
-        seed = 1;
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
         foreach (test_name[i]) seed = seed * 31 + test_name[i];
         void'($urandom(seed));
         limit_us = 600;
