@@ -1,0 +1,272 @@
+Own sign-off checks
+===================
+
+The sign-off command times pg_chip, checks its layout and runs the
+testbench on its netlists. Five things are left to the project: a shift
+through every scan chain, a four-state look at the control outputs after
+reset, the 0.4 ns setup target on the SRAM paths, the clock insertion and the
+lead of the SRAM clocks, and the current density of the supply grid and pads.
+A script of its own covers each.
+
+Every check prints its progress and ends with one line that starts with its
+name and PASS or FAIL, and it exits non-zero on a failure. A missing input, a
+line that the script cannot read and a run past its time limit are failures
+too. You run them all with ``make own-checks``, which goes on after a failure
+and counts the failed checks, or one at a time by its target. Outputs go to
+``build/checks/``.
+
+================  ===================================  ======================================  ======================
+Target            Script                               Reads                                   Limit
+================  ===================================  ======================================  ======================
+check-scan        ``scripts/scan_shift_sim.py``        final netlist, ``scan_chains.txt``      exact shift
+check-reset       ``scripts/reset_xcheck``             ``rtl/``, ``tests/xcheck/``             no X or Z
+check-sram-slack  ``scripts/sram_slack.tcl``           routed database, func and bist SDC      0.4 ns setup
+check-clock-tree  ``scripts/clock_tree_report.tcl``    routed database, func SDC               300 ps skew
+check-supply-em   ``scripts/supply_em.py``             sign-off current files, technology LEF  LEF limits, pad rating
+================  ===================================  ======================================  ======================
+
+The scan check takes ``build/flow/final.v``, else the netlist of the final
+stage, else ``12_final.v``, and before routing a netlist that the router
+writes from ``8_detail_place.odb``. The timing checks take the final stage's
+database, else ``12_final.odb`` or ``11_detail_route.odb``. They read
+signoff's SPEF of a corner where it is newer than the database, and otherwise
+extract the database with the flow's RC rules. No check starts a flow stage.
+
+
+Results
+-------
+
+On the layout of the flow run of 07:06 (final stage ``13_eco``, sign-off
+layout ``12_final``):
+
+================  ======  ==============================================================
+Check             Result  Figures
+================  ======  ==============================================================
+check-scan        FAIL    15 of 16 chains shift exactly, chain 0 does not
+check-reset       PASS    7 control outputs known in 800 samples each, func and bist
+check-sram-slack  PASS    worst 0.977 ns (buffer read in bist), see below
+check-clock-tree  FAIL    core_clk skew 351 ps at the slow corner against 300 ps
+check-supply-em   PASS    worst segment 11.2% of its limit, worst pad 11.2% of its rating
+================  ======  ==============================================================
+
+
+Scan shift
+----------
+
+The check drives ``test_mode`` and ``test_se`` high and ``rst_n`` high,
+clocks ``core_clk`` at 40 ns and puts a random word (seed 1) on
+``link_data[15:0]`` 10 ns after every rising edge. It strobes
+``ser_data[15:0]`` 25 ns after the edge, as the tester does. The simulator
+runs the netlist in four states from X with the kit's cell models, so a flop
+that no data reaches stays X at the output.
+
+The expected length of each chain comes from the clock edge of every cell.
+The check follows each cell's clock pin back to the ``core_clk`` port through
+buffers, inverters, clock gates and the clock multiplexers (in test mode their
+``A1`` input), and counts the inversions. A flop takes its input at the next
+edge of its own polarity after the value arrives, and a lockup latch passes it
+while its gate pin is low. So a lockup latch adds no cycle, and a chain that
+starts on a falling-edge flop is one cycle shorter than its flop count. The
+shift lasts the longest chain plus 64 cycles, and every chain must give back
+the input, bit for bit, delayed by exactly its length. The check also fails
+when a scan flop of the netlist is in no chain, or a listed cell is missing.
+
+On the latest layout 7,274 flops in 16 chains of 454 or 455 flops, with 18
+lockup latches, shifted for 520 cycles in 1.7 s. Chains 1 to 15 passed, each
+after exactly its length. Chain 0 did not::
+
+    scan shift: chain  0 FAIL, 34 of 65 bits wrong, first at cycle 455 (0 for 1)
+
+Chain 0 holds the flops of the core and link reset synchronizers. Their
+asynchronous clear is ``rst_n & ~datapath_reset``, and DATAPATH_RESET comes
+from the CONTROL register, which is itself a scan flop. During a shift every
+pattern bit passes through that register, and each 1 clears both
+synchronizers, so chain 0 loses bits whatever the pattern. The same fault
+broke chain 11 of the placed layout of 06:27. With the clear net of the
+synchronizers held high in the testbench, chain 0 shifted exactly after 455
+cycles, which confirms the cause. The fix belongs in
+``rtl/pg_clock_reset.sv``, as the SPI frame logic already does for
+``spi_cs_n``::
+
+    assign datapath_rst_async_n = rst_n & (test_mode | ~datapath_reset);
+
+In the placed and the routed netlists, with and without the clock tree, no
+other chain lost a bit, so the zero-delay simulation shows no race behind the
+tree.
+
+
+Reset X check
+-------------
+
+The testbench ``tests/xcheck/pg_chip_xcheck_tb.sv`` starts the RTL with every
+register X, runs ``core_clk`` at 7.27 ns and ``link_clk`` at 10 ns, holds
+``rst_n`` low for 8 core cycles and releases it. It then samples the control
+outputs (``credit_valid``, ``credit_kind``, ``credit_channel``, ``ser_valid``,
+``ser_clk``, ``spi_miso``, ``irq``) 0.5 ns after every core clock edge for 400
+cycles. ``spi_sclk`` stays low and ``spi_cs_n`` high, because the SPI frame
+logic is cleared by ``rst_n`` and chip select without a clock. The runner
+runs it in func and in bist mode and fails on any X or Z sample. It also
+fails when no output was X before reset, since such a run could not show an
+X. Both modes took 0.2 s. In each, 6 of the 7 outputs were X before reset
+and none was X or Z in any of the 800 samples after it.
+
+
+SRAM path slack
+---------------
+
+The check times the routed database at the slow corner in func and bist with
+propagated clocks, the mode constraints (5% OCV, 0.2 ns setup uncertainty)
+and extracted parasitics. It reports the worst setup path of each group of
+SRAM pins and fails below 0.4 ns, the specification's target for the
+functional SRAM paths.
+
+==============  =========================================================  =========  =========
+Group           Pins                                                       func (ns)  bist (ns)
+==============  =========================================================  =========  =========
+buffer read     ``B_DOUT`` of the 8 buffers, to their capture registers    1.014      0.977
+table read      ``A_DOUT`` of the table, to its capture registers          1.133      1.133
+buffer write    ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``                7.052      7.052
+buffer port B   ``B_ADDR``, ``B_MEN``, ``B_REN``                           4.889      4.889
+table access    ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``, ``A_REN``     5.311      5.311
+==============  =========================================================  =========  =========
+
+The worst read path in bist runs from ``g_channel[0]`` buffer ``B_DOUT[2]``
+to ``u_mbist/buffer_capture[2]``, and in func from ``g_channel[5]``
+``B_DOUT[1]`` to ``head_data[1]``. All figures rest on the macros' own Liberty
+views and are estimates. The parasitics came from the router's extraction,
+because no signoff SPEF was newer than the database.
+
+
+Clock tree
+----------
+
+The check times the routed database in func with propagated clocks, once at
+the slow and once at the fast corner. For ``core_clk``, ``link_clk``,
+``spi_sclk`` and ``ser_div_clk`` it prints the insertion delay at the register
+clock pins (minimum, maximum and mean, from the clock port), the earliest and
+latest register, and the insertion at the SRAM clock pins. It also prints how
+far each SRAM's read clock (``B_CLK`` of a buffer, ``A_CLK`` of the table)
+runs ahead of the mean of its capture registers on the same clock.
+
+Skew is the spread of insertion delay over all registers of a clock, which
+bounds the skew between any launch and capture register. The budget is
+300 ps for every clock. It is set by the core clock, whose tightest
+functional path, the resampler's one-cycle phase loop, had 0.59 ns of setup
+slack at placement with ideal clocks. A skew of 300 ps leaves that loop half
+its slack. The other clocks run at 10 ns and slower, where 300 ps is a
+smaller share of the period. The SRAM clock pins and lockup latches are left
+out, since the former are early on purpose and the latter serve only scan.
+
+=============  =======  ======================  =========  ===============  =========
+Clock          Corner   Insertion (ns),         Skew (ps)  SRAM pins,       Registers
+                        min / max / mean                   mean (ns)
+=============  =======  ======================  =========  ===============  =========
+core_clk       slow     3.981 / 4.332 / 4.136   351        3.770            5,309
+core_clk       fast     1.680 / 1.808 / 1.737   128        1.590            5,309
+link_clk       slow     3.655 / 3.784 / 3.726   129        3.336            1,507
+link_clk       fast     1.530 / 1.574 / 1.550   44         1.391            1,507
+spi_sclk       slow     3.221 / 3.269 / 3.253   48                          57
+spi_sclk       fast     1.318 / 1.336 / 1.329   18                          57
+ser_div_clk    slow     5.264 / 5.289 / 5.277   25                          33
+ser_div_clk    fast     2.212 / 2.216 / 2.215   4                           33
+=============  =======  ======================  =========  ===============  =========
+
+The core clock misses the budget at the slow corner by 51 ps. Its earliest
+register is ``g_channel[0]`` ``ui1_pointer[1]`` (3.981 ns) and its latest
+``g_channel[3]`` lookahead ``g_entry[1].stored[13]`` (4.332 ns), behind the
+entry's clock gate, so the gated branches of the tree arrive late. The budget
+stays, and the tree is the thing to balance.
+
+The SRAM read clocks lead their capture registers by 0.302 to 0.470 ns
+(mean 0.363) at the slow corner and by 0.127 to 0.159 ns at the fast one,
+against the plan's 0.4 ns. The lead is reported and not judged.
+
+
+Supply electromigration
+-----------------------
+
+The sign-off command's ir check writes the current of every resistor of
+the VDD and VSS grids (``ir/NET.current.csv``, in amperes) at the power of
+its workload, fed from the four bond pads of each net. The check reads those
+files with the DEF of the same run, and fails unless that DEF is the one that
+``signoff/pg_chip.toml`` names. Each wire segment is matched to the special
+wire it lies on, and its current is compared with the layer's
+DCCURRENTDENSITY in the technology LEF times the wire's width across the
+current. The segments through a via array are summed and compared with the
+cut layer's limit times the cut count. Segments inside cell and macro pins,
+and the connections from rails to pins, belong to the cells' and macros' own
+layouts and are only counted.
+
+The kit states no current rating for its supply pads, so the check derives
+one from the kit's layout of each pad cell. It cuts the pad's supply metal
+between the port at its bond edge and the first port towards the core with
+lines parallel to the bond edge, and takes the least sum over all lines of
+each layer's width times its limit. The current of a pad is the current
+leaving its bond pad.
+
+==================  =============================================  ==========
+Pad cell            Narrowest section                              Rating
+==================  =============================================  ==========
+sg13g2_IOPadVdd     55.0 um of TopMetal2, 58.5 um from the bond     880 mA
+sg13g2_IOPadVss     55.4 um of Metal2, 97.5 um from the bond        111 mA
+==================  =============================================  ==========
+
+The VSS pad is the weaker because its supply passes the I/O supply rails,
+which fill Metal3 to TopMetal1 across the whole cell, on Metal2 alone.
+
+The signoff run (``--only power,ir`` into ``build/checks/so_ir``, 50.1 mW
+total) drew 30.4 mA on each of VDD and VSS.
+
+==========  ======================  ==========  ===================================
+Net         Part                    Use         Worst place
+==========  ======================  ==========  ===================================
+VDD         pads                    1.4%        ``u_pad_vdd_east``, 12.1 of 880 mA
+VSS         pads                    11.2%       ``u_pad_vss_north``, 12.4 of 111 mA
+VDD         ring                    4.3%        TopMetal1, 6.5 of 150 mA
+VSS         ring                    3.3%        TopMetal2, 5.3 of 160 mA
+VDD         Metal1 rail             11.2%       0.049 of 0.44 mA
+VSS         Metal1 rail             10.7%       0.047 of 0.44 mA
+VDD         TopVia1 array           3.2%        6 cuts, 0.27 of 8.4 mA
+VSS         TopVia1 array           3.6%        6 cuts, 0.30 of 8.4 mA
+==========  ======================  ==========  ===================================
+
+The limits are those of the SG13G2 Process Specification, section 2.15
+(Maximum Current Densities), for 11 years at 105 C. The currents come from
+the workload at the typical corner. Neither is scaled to the 125 C of the
+slow corner, and the pads' own I/O current and the IOVDD and IOVSS nets are
+not analysed.
+
+
+Failing demonstrations
+----------------------
+
+Each check was seen to fail once on a bad input, on the same layout.
+
+================  ==================================================  ======================================================  ====
+Check             Bad input                                           What it printed                                         Exit
+================  ==================================================  ======================================================  ====
+check-scan        copy of ``13_eco.v`` with the scan inputs of two    ``chains 0, 3, 9 of 16 do not shift``                   1
+                  flops in chains 3 and 9 swapped
+check-reset       copy of the RTL without the reset of STATUS         ``unknown after reset: irq in func (796 of 800          2
+                  (``pg_register_file.sv``)                           samples), irq in bist (796 of 800 samples)``
+check-sram-slack  ``SRAM_SLACK_TARGET=1.0``                           ``bist buffer_read: FAIL, worst 0.977 ns``              1
+check-clock-tree  ``CLOCK_SKEW_BUDGETS`` of 10 ps for every clock     ``7 items failed``                                      1
+check-supply-em   current files scaled by 40                          ``VDD TopMetal1: FAIL, 260.200 mA of 150.000 mA`` and   1
+                                                                      four VSS pads over 111 mA
+================  ==================================================  ======================================================  ====
+
+The bad copies lie in ``build/checks/faults/`` and are not kept. You repeat a
+demonstration with the variable of the target, for example
+``make check-scan SCAN_NETLIST=build/checks/faults/scan_swapped.v`` or
+``make check-reset XCHECK_RTL=build/checks/faults/xcheck/rtl``. The scan check
+also failed on its own when the flow had rewritten ``scan_chains.txt`` and
+not yet the routed netlist: ``12 listed cells not in the netlist``.
+
+
+Not checked
+-----------
+
+Hold on the SRAM paths, all other slack and the clocks' port rules are the
+sign-off command's. The scan check covers shift only, with no capture cycle
+and no pattern from a test generator. The EM limits are not derated for
+temperature, and the bond wires and the package are not covered.
