@@ -132,13 +132,67 @@ proc link_pad {inst} {
             set link [list $x0 [$ring yMin] $x1 $start]
         }
     }
+    set landing [overlap $link [list [$ring xMin] [$ring yMin] [$ring xMax] [$ring yMax]]]
+    clear_link_path $net $link_layer $link $landing $edge
     if {!$merged} {
         odb::dbSBox_create $swire [$tech findLayer $pin_layer] {*}$stub STRIPE
         add_top_vias $swire [overlap $stub $link]
     }
     odb::dbSBox_create $swire [$tech findLayer $link_layer] {*}$link STRIPE
-    add_top_vias $swire [overlap $link [list [$ring xMin] [$ring yMin] [$ring xMax] [$ring yMax]]]
+    add_top_vias $swire $landing
     puts "grid: [$inst getName] joins the [$net getName] ring on $link_layer"
+}
+
+# Clear the way for a link. A pad is as wide as two straps, so a link can
+# cover straps of both nets that run on to the outer ring: straps of the
+# other net are cut back short of the link, which leaves them joined at
+# their far end and at every crossing, and the vias under the link on its
+# layer go, those of its own net only where its via array lands.
+proc clear_link_path {net layer link landing edge} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set spacing [ord::microns_to_dbu 5]
+    lassign $link x0 y0 x1 y1
+    set near [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+    foreach other [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$other getSWires] {
+            foreach sbox [$swire getWires] {
+                set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getBlockVia]
+                    }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    if {$layer ni $layers} {
+                        continue
+                    }
+                    if {$other eq $net ? [crosses $box $landing] : [crosses $box $near]} {
+                        odb::dbSBox_destroy $sbox
+                    }
+                } elseif {$other ne $net && [[$sbox getTechLayer] getName] eq $layer && [crosses $box $near]} {
+                    lassign $box bx0 by0 bx1 by1
+                    switch $edge {
+                        north {set by1 [expr {$y0 - $spacing}]}
+                        south {set by0 [expr {$y1 + $spacing}]}
+                        east {set bx1 [expr {$x0 - $spacing}]}
+                        west {set bx0 [expr {$x1 + $spacing}]}
+                    }
+                    set wire_type [$sbox getWireShapeType]
+                    odb::dbSBox_destroy $sbox
+                    odb::dbSBox_create $swire [$tech findLayer $layer] $bx0 $by0 $bx1 $by1 $wire_type
+                    puts "grid: a [$other getName] strap on $layer is cut back short of the [$net getName] link"
+                }
+            }
+        }
+    }
+}
+
+# Whether two boxes overlap
+proc crosses {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
 # The common part of two boxes
