@@ -90,13 +90,6 @@ switch $sdc_mode {
         # whose select is static, so those paths are not timed.
         set_false_path -from [get_ports {test_mode test_se}] -to [all_outputs]
 
-        # Stop core_clk at the clock muxes of the link, SPI and output registers.
-        # It reaches them only in scan, where it is the one clock at 25 MHz,
-        # and timing them at 137.5 MHz would hold the link logic to the core period.
-        set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] \
-            [get_pins [list $clock_reset/u_link_clock_mux/u_cell/A1 \
-                           $clock_reset/u_spi_clock_mux/u_cell/A1 \
-                           $clock_reset/u_ser_clock_mux/u_cell/A1]]
     }
 }
 
@@ -115,9 +108,10 @@ set_load 8.0 [get_ports {ser_data* ser_valid ser_clk}]
 # 5 pF behind a board trace of about 5 pF, so 10 pF is taken for them.
 set_load 10.0 [get_ports {credit_* spi_miso irq}]
 
-# Limits of the kit
+# Fanout limit of the kit
+# Slew is left to each pin's Liberty limit. A limit on the whole design would
+# also bind the bond pads, whose board nets carry edges of 2 to 3 ns.
 set_max_fanout 8 [current_design]
-set_max_transition 1.0 [current_design]
 
 
 #
@@ -160,12 +154,13 @@ if {$functional} {
     set_false_path -hold -to [get_ports irq]
 } else {
     # Tester, which drives inputs 5 to 15 ns after the rising edge of core_clk
-    # and strobes outputs 15 ns before the next one
+    # and strobes outputs 5 ns before the next one. The late strobe leaves
+    # room for ser_clk, which leaves from a falling-edge register.
     set tester_inputs [get_ports {link_data* link_valid spi_mosi spi_cs_n trigger rst_n test_se}]
     set_input_delay -clock core_clk -max 15.0 $tester_inputs
     set_input_delay -clock core_clk -min 5.0 $tester_inputs
     set tester_outputs [all_outputs]
-    set_output_delay -clock core_clk -max 15.0 $tester_outputs
+    set_output_delay -clock core_clk -max 5.0 $tester_outputs
     set_output_delay -clock core_clk -min 0.0 $tester_outputs
 }
 
@@ -178,6 +173,11 @@ if {$functional} {
 # and hold not checked. A bit that arrives within one core period of its
 # neighbours is seen by the synchronizer in the same or the next core cycle.
 set crossing_bound 7.2727
+
+# Launch and capture clocks of every pair that is not related
+set unrelated {link_clk core_clk  core_clk link_clk  spi_sclk core_clk  core_clk spi_sclk
+               link_clk spi_sclk  spi_sclk link_clk  link_clk ser_div_clk  ser_div_clk link_clk
+               spi_sclk ser_div_clk  ser_div_clk spi_sclk}
 
 if {$sdc_mode in {func bist}} {
     # Buffer pointers in Gray code, link to core and core to link
@@ -232,16 +232,49 @@ if {$sdc_mode in {func bist}} {
     set_false_path -hold -from $held_answer -to [get_clocks spi_sclk]
 }
 
+if {$sdc_mode in {func bist}} {
+    # Scan hops between clock domains
+    # The scan enable is held low, so no register reads its scan data pin here.
+    # Where a chain passes to a register of an unrelated clock the hop is
+    # bounded like a crossing; scan itself is timed in shift. The flow adds
+    # these pins after synthesis, so the synthesized netlist has none.
+    set scan_data [get_pins -quiet */SCD]
+    if {[llength $scan_data]} {
+        foreach clock {link_clk spi_sclk ser_div_clk} {
+            set hops($clock) [get_pins -quiet -of_objects [all_registers -clock $clock -cells] -filter "name == SCD"]
+        }
+        set hops(core_clk) [lmap pin $scan_data {
+            if {$pin in [concat $hops(link_clk) $hops(spi_sclk) $hops(ser_div_clk)]} continue
+            set pin
+        }]
+        foreach {launch captures} {link_clk {core_clk ser_div_clk spi_sclk} spi_sclk {core_clk ser_div_clk link_clk}
+                                   core_clk {link_clk spi_sclk} ser_div_clk {link_clk spi_sclk}} {
+            set ends [concat {*}[lmap capture $captures { set hops($capture) }]]
+            set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks $launch] -to $ends
+            set_false_path -hold -from [get_clocks $launch] -to $ends
+        }
+    }
+}
+
 if {$sdc_mode eq "flow"} {
     # Paths between unrelated clocks
     # With the test pins free, scan paths join every pair of clock domains. These
     # only shift in scan, where one clock drives all, so each pair is bounded
     # like a crossing and has no hold check here.
-    foreach {launch capture} {link_clk core_clk core_clk link_clk spi_sclk core_clk core_clk spi_sclk
-                              link_clk spi_sclk spi_sclk link_clk link_clk ser_div_clk spi_sclk ser_div_clk
-                              ser_div_clk link_clk ser_div_clk spi_sclk} {
+    foreach {launch capture} $unrelated {
         set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks $launch] -to [get_clocks $capture]
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+
+    # Link and SPI registers in scan
+    # With test_mode free, core_clk reaches them through their clock muxes
+    # as it does in scan, so the borders of their domains get hold repair.
+    # Scan shifts at 25 MHz, so paths that core_clk launches or captures at
+    # these registers are kept out of setup, which would hold the link logic
+    # to the core period.
+    foreach clock {link_clk spi_sclk} {
+        set_false_path -setup -from [get_clocks core_clk] -through [all_registers -clock $clock -output_pins]
+        set_false_path -setup -to [get_clocks core_clk] -through [all_registers -clock $clock -data_pins]
     }
 
     # Trigger and forwarded clock

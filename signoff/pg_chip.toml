@@ -66,7 +66,7 @@ input_ns = [0.0, 10.0]
 name = "*"
 modes = ["shift"]
 input_ns = [5.0, 15.0]
-output_ns = [0.0, 15.0]
+output_ns = [0.0, 5.0]
 
 # Output pads face the board, whose 8 and 10 pF loads lie above the pads' own
 # Liberty limit of 2.63 pF but within their delay tables (up to 30 pF)
