@@ -19,7 +19,8 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-.PHONY: synth floorplan place ci-flow picture check-floorplan timing clean-flow FORCE
+.PHONY: synth floorplan place ci-flow picture check-floorplan timing route gds signoff views \
+    clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_grid.odb
@@ -110,6 +111,141 @@ $(BUILD)/placed.png: $(STAMPS)/picture.sha
 	PICTURE_DEF=$(BUILD)/8_detail_place.def PICTURE_FILE=$(BUILD)/placed_small.png PICTURE_WIDTH=640 \
 	$(VIEW) flow/picture.tcl >> $(LOGS)/picture.log 2>&1
 	@echo "picture: $@ and $(BUILD)/placed_small.png"
+
+# Stages behind placement: clock tree, routes, fill cells and the ECO. They
+# run on ROUTE_THREADS threads, and the stages that repair read both corners.
+CTS_SETTINGS := FAST_LIBS REPAIR_DONT_USE TIMING_DERATE SETUP_UNCERTAINTY CTS_BUFFERS CTS_CLUSTER_SIZE \
+    CTS_MAX_SKEW SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SRAM_CLOCK_WIRE_DELAY \
+    SHIFT_SDC HOLD_UNCERTAINTY \
+    SRAM_HOLD_MARGIN SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER RC_FILE
+GROUTE_SETTINGS := FAST_LIBS REPAIR_DONT_USE TIMING_DERATE SETUP_UNCERTAINTY ROUTE_ADJUSTMENTS ANTENNA_MARGIN \
+    SHIFT_SDC SLEW_MARGIN CAP_MARGIN \
+    SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER RC_FILE
+DROUTE_SETTINGS := ROUTE_TIME_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FINAL_SETTINGS := FILL_CELLS KEEPOUT_WIDTH KEEPOUT_HEIGHT
+ECO_SETTINGS := FAST_LIBS REPAIR_DONT_USE TIMING_DERATE SETUP_UNCERTAINTY RCX_RULES ECO_SETUP_MARGIN SHIFT_SDC \
+    SLEW_MARGIN CAP_MARGIN \
+    ECO_HOLD_MARGIN ANTENNA_MARGIN FILL_CELLS ROUTE_TIME_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+define backend_stage
+$(STAMPS)/$(1).sha: $(2) flow/$(3).tcl flow/common.tcl flow/checks.tcl flow/timing.tcl $(CONSTRAINTS) FORCE
+	$$(call stamp,$(4))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(REPORTS)
+	THREADS=$(ROUTE_THREADS) $(PNR) flow/$(3).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@grep -h '^\(cts\|route\|final\|eco\|checked\):' $(LOGS)/$(1).log | grep -v ' ahead by [0-9.]* ns$$$$' || true
+endef
+
+$(eval $(call backend_stage,9_cts,$(BUILD)/8_detail_place.odb,cts,$(CTS_SETTINGS)))
+$(eval $(call backend_stage,10_global_route,$(BUILD)/9_cts.odb,global_route,$(GROUTE_SETTINGS)))
+$(eval $(call backend_stage,11_detail_route,$(BUILD)/10_global_route.odb,detail_route,$(DROUTE_SETTINGS)))
+$(eval $(call backend_stage,12_final,$(BUILD)/11_detail_route.odb,final,$(FINAL_SETTINGS)))
+$(eval $(call backend_stage,13_eco,$(BUILD)/12_final.odb,eco,$(ECO_SETTINGS)))
+
+# The last stage gives the final database, DEF and netlist
+$(BUILD)/12_final.v $(BUILD)/keepout.txt: $(BUILD)/12_final.odb ;
+$(BUILD)/13_eco.v: $(BUILD)/13_eco.odb ;
+$(BUILD)/final.def: $(BUILD)/$(FINAL_STAGE).def
+	cp $< $@
+$(BUILD)/final.v: $(BUILD)/$(FINAL_STAGE).v
+	cp $< $@
+
+# Routed timing: each mode at each corner in a session of its own, on
+# extracted parasitics, as sign-off times them
+define routed_report
+$(REPORTS)/routed_$(1)_$(2).txt: $(BUILD)/$(FINAL_STAGE).odb flow/report_routed.tcl $(wildcard constraints/*)
+	@echo "routed timing: $(1) at $(2)"
+	@ROUTED_MODE=$(1) ROUTED_CORNER=$(2) ROUTED_SDC=$(MODE_SDC_$(1)) LIBS="$(CORNER_LIBS_$(2))" \
+	ROUTED_REPORT=$$@ THREADS=$(ROUTE_THREADS) $(PNR) flow/report_routed.tcl > $(LOGS)/routed_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(LOGS)/routed_$(1)_$(2).log; exit 1; }
+	@grep -h '^routed:' $(LOGS)/routed_$(1)_$(2).log
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(eval $(call routed_report,$(mode),$(corner)))))
+
+route: $(BUILD)/final.def $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SIGNOFF_CORNERS),\
+    $(REPORTS)/routed_$(mode)_$(corner).txt))
+
+# GDS: stream the final DEF with the cells' layouts, add the kit's seal ring
+# and its TopMetal fill, then fill the lower layers in tiles of our own
+gds: $(BUILD)/final.gds $(REPORTS)/density.txt
+
+$(BUILD)/final_streamed.gds: $(BUILD)/final.def scripts/stream_gds.py
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) --map $(KIT_LAYER_MAP) \
+	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LOGS)/gds_stream.log 2>&1 \
+	    || { tail -20 $(LOGS)/gds_stream.log; exit 1; }
+	@grep -h '^gds:' $(LOGS)/gds_stream.log
+
+$(BUILD)/final_sealed.gds: $(BUILD)/final_streamed.gds
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD)/final.def); \
+	$(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
+	    -rd input=$< -rd output=$@ > $(LOGS)/gds_seal.log 2>&1 || { tail -20 $(LOGS)/gds_seal.log; exit 1; }
+	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@.top -rd no_activ -rd no_metal $@ \
+	    > $(LOGS)/gds_topfill.log 2>&1 || { tail -20 $(LOGS)/gds_topfill.log; exit 1; }
+	mv $@.top $@
+
+$(BUILD)/final.gds: $(BUILD)/final_sealed.gds $(BUILD)/keepout.txt scripts/fill_gds.py
+	$(KLAYOUT_PYTHON) scripts/fill_gds.py --gds $< --keepout $$(cat $(BUILD)/keepout.txt) --out $@ \
+	    > $(LOGS)/gds_fill.log 2>&1 || { tail -20 $(LOGS)/gds_fill.log; exit 1; }
+	@grep -h '^fill: [0-9]' $(LOGS)/gds_fill.log
+
+# Density rules of the kit's deck on the final GDS
+$(REPORTS)/density.txt: $(BUILD)/final.gds
+	rm -rf $(BUILD)/density
+	$(KLAYOUT_PYTHON) $(KIT_DRC)/run_drc.py --path=$< --topcell=$(DESIGN) --run_dir=$(BUILD)/density \
+	    --density_only --density_thr=$(ROUTE_THREADS) > $(LOGS)/density.log 2>&1 || true
+	grep -h 'Density %\|Violated rules' $(LOGS)/density.log | sed 's/.*: //' > $@
+	@cat $@
+	@! grep -q 'Violated rules' $@
+
+# Sign-off: every stage from the netlist to the GDS, every check of the
+# sign-off command, then the project's own checks, which their make include
+# gives as the target own-checks. Both run, and either failing fails.
+OWN_CHECKS_MAKEFILE ?= scripts/checks.mk
+signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route
+	status=0; \
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) -f Makefile -f $(OWN_CHECKS_MAKEFILE) own-checks || status=1; \
+	exit $$status
+
+# Hand-off views in build/views: GDS, LEF, Liberty and SPEF for each corner,
+# netlist and the SDC of each mode
+VIEWS := build/views
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
+    $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+    $(foreach mode,$(TIMING_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Copies of the constraints without the board's driving cells, which a
+# timing model would count into every arc of its ports
+$(VIEWS)/sdc/%: constraints/%
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell /d' $< > $@
+
+VIEW_SDC := $(patsubst constraints/%,$(VIEWS)/sdc/%,$(wildcard constraints/*))
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_KIND=lef VIEW_FILE=$@ THREADS=$(ROUTE_THREADS) \
+	$(PNR) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 || { tail -20 $(LOGS)/view_lef.log; exit 1; }
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl $(VIEW_SDC)
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_KIND=liberty VIEW_FILE=$@ VIEW_CORNER=$* LIBS="$(CORNER_LIBS_$*)" \
+	VIEW_SDC=$(VIEWS)/sdc/$(notdir $(MODE_SDC_func)) THREADS=$(ROUTE_THREADS) \
+	$(PNR) flow/views.tcl > $(LOGS)/view_lib_$*.log 2>&1 || { tail -20 $(LOGS)/view_lib_$*.log; exit 1; }
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_KIND=spef VIEW_FILE=$@ VIEW_CORNER=$* LIBS="$(CORNER_LIBS_$*)" THREADS=$(ROUTE_THREADS) \
+	$(PNR) flow/views.tcl > $(LOGS)/view_spef_$*.log 2>&1 || { tail -20 $(LOGS)/view_spef_$*.log; exit 1; }
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_KIND=sdc VIEW_FILE=$@ VIEW_SDC=$(MODE_SDC_$*) THREADS=$(ROUTE_THREADS) \
+	$(PNR) flow/views.tcl > $(LOGS)/view_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/view_sdc_$*.log; exit 1; }
 
 clean-flow:
 	rm -rf $(BUILD)

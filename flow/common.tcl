@@ -3,8 +3,21 @@
 foreach lef [concat [list $::env(TECH_LEF)] $::env(CELL_LEFS)] {
     read_lef $lef
 }
-foreach lib $::env(LIBS) {
-    read_liberty $lib
+
+# Read the slow corner alone, or the slow and fast corners where a stage sets
+# ::both_corners before it sources this file, to repair hold at the fast one
+if {[info exists ::both_corners] && $::both_corners} {
+    define_corners slow fast
+    foreach lib $::env(LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIBS) {
+        read_liberty $lib
+    }
 }
 set_thread_count $::env(THREADS)
 

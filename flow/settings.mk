@@ -92,3 +92,81 @@ export TIMING_DRIVEN := 1
 export PLACE_SEED := 1
 export REPAIR_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
     sg13g2_sdfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+# Corners of sign-off, each with its views, macros last; the SRAMs' fast view
+# is at -55 C
+SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CORNER_LIBS_slow_1p08V_125C := $(LIBS)
+CORNER_LIBS_typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $(PLATFORM_DIR)/lib/$(TABLE_MACRO)_typ_1p20V_25C.lib \
+    $(KIT_DIR)/sg13g2_sram/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib
+CORNER_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $(PLATFORM_DIR)/lib/$(TABLE_MACRO)_fast_1p32V_m55C.lib \
+    $(KIT_DIR)/sg13g2_sram/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib
+export FAST_LIBS := $(CORNER_LIBS_fast_1p32V_m40C)
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Stages behind placement run on 8 threads; never run two such side by side
+ROUTE_THREADS := 8
+
+# Clock tree
+# Leaves drive 8 sinks at most, the kit's fanout limit. No distance between
+# buffers is given: at 150 um the core tree grew from 15 to 34 levels and its
+# insertion from 2.6 to 4.5 ns.
+export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_MAX_SKEW := 0.1
+
+# SRAM clock pins run ahead of the registers around them, to give the read
+# path time and the address and data pins hold
+export SRAM_CLOCK_BUFFER := sg13g2_buf_4
+export SRAM_CLOCK_LEAD := 0.4
+export SRAM_CLOCK_REACH := 250
+export SRAM_CLOCK_WIRE_DELAY := 0.0002
+
+# Scan shift is repaired as a second mode beside the flow constraints
+export SHIFT_SDC := $(MODE_SDC_shift)
+
+# Repair margins behind the tree; the SRAM pins keep 0.1 ns more hold on top
+# of the constraints' 0.05 ns hold uncertainty
+export SETUP_MARGIN := 0.0
+export HOLD_MARGIN := 0.03
+export HOLD_UNCERTAINTY := 0.05
+export SRAM_HOLD_MARGIN := 0.1
+
+# Global route
+# Margins on slew and load limits, since extraction reads more than the
+# estimates at the SRAM outputs
+export SLEW_MARGIN := 10
+export CAP_MARGIN := 20
+
+# Share of each layer's tracks kept from the global router for detailed
+# routing, most on Metal2 with the cells' pins, and the antenna ratio margin
+export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_MARGIN := 30
+
+# Detailed route, stopped after an hour
+export ROUTE_TIME_LIMIT := 3600
+
+# Final
+# Plain fill cells only: decap cells break rule M1.b of the kit's deck
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO on the routed database, margins on extracted parasitics
+export ECO_SETUP_MARGIN := 0.0
+export ECO_HOLD_MARGIN := 0.03
+export FINAL_STAGE := 13_eco
+
+# GDS: the kit's layer map and scripts, and the layouts of the cells, macros last
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+KIT_LAYER_MAP := $(KIT_TECH)/sg13g2.map
+KIT_SCRIPTS := $(KIT_TECH)/scripts
+KIT_DRC := $(KIT_TECH)/drc
+GDS_FILES := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(KIT_DIR)/sg13g2_io/gds/sg13g2_io.gds \
+    $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+    $(PLATFORM_DIR)/gds/$(TABLE_MACRO).gds \
+    $(KIT_DIR)/sg13g2_sram/gds/$(BUFFER_MACRO).gds
+GDS_ALLOW_EMPTY :=
