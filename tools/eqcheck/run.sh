@@ -24,7 +24,8 @@ lefs=("$platform/lef/sg13g2_tech.lef" "$platform/lef/sg13g2_stdcell.lef"
       "$platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
       "$kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef")
 physical="bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000
-          sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000"
+          sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000
+          sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8"
 
 # Work in the real folder behind build, with the inputs one level down,
 # because eqcheck refuses paths through a link and inputs in its own folder
