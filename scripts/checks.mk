@@ -1,5 +1,9 @@
 # Own sign-off checks
 
+# Read once, whether the Makefile includes this file or make is given it by -f
+ifndef CHECKS_MAKEFILE
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+
 include tools/checks.mk
 
 CHECKS := build/checks
@@ -21,7 +25,8 @@ CHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(CHECKS_MAKEFILE) $$check \
+	        || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
@@ -83,3 +88,5 @@ check-supply-em:
 	@$(or $(KLAYOUT_PYTHON),$(PYTHON)) scripts/supply_em.py --currents $(SUPPLY_RUN)/ir \
 	    --def $(SUPPLY_RUN)/layout/final.def --config signoff/$(DESIGN).toml --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
 	    --pad-gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds --layer-map $(PLATFORM_DIR)/sg13g2.map
+
+endif
