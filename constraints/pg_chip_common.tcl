@@ -89,7 +89,6 @@ switch $sdc_mode {
         # The test pins reach the outputs only through the scan multiplexers,
         # whose select is static, so those paths are not timed.
         set_false_path -from [get_ports {test_mode test_se}] -to [all_outputs]
-
     }
 }
 
@@ -243,10 +242,11 @@ if {$sdc_mode in {func bist}} {
         foreach clock {link_clk spi_sclk ser_div_clk} {
             set hops($clock) [get_pins -quiet -of_objects [all_registers -clock $clock -cells] -filter "name == SCD"]
         }
-        set hops(core_clk) [lmap pin $scan_data {
-            if {$pin in [concat $hops(link_clk) $hops(spi_sclk) $hops(ser_div_clk)]} continue
-            set pin
-        }]
+        set elsewhere [dict create]
+        foreach pin [concat $hops(link_clk) $hops(spi_sclk) $hops(ser_div_clk)] {
+            dict set elsewhere $pin 1
+        }
+        set hops(core_clk) [lmap pin $scan_data { if {[dict exists $elsewhere $pin]} continue; set pin }]
         foreach {launch captures} {link_clk {core_clk ser_div_clk spi_sclk} spi_sclk {core_clk ser_div_clk link_clk}
                                    core_clk {link_clk spi_sclk} ser_div_clk {link_clk spi_sclk}} {
             set ends [concat {*}[lmap capture $captures { set hops($capture) }]]
