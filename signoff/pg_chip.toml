@@ -52,7 +52,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["credit_*", "spi_miso", "irq"]
+name = "credit_*"
+load_ff = 8000
+
+[[timing.port]]
+name = ["spi_miso", "irq"]
 load_ff = 10000
 
 # SPI master, changing MOSI and chip select after the falling edge of spi_sclk
