@@ -31,7 +31,8 @@ read_rtl -top $top {*}$::env(SYNTH_RTL)
 link_design $top
 read_sdc $::env(SYNTH_SDC)
 
-synthesize
+# Keep the stages beside the netlist, so that the equivalence proof can follow them
+synthesize -stages [file rootname $::env(SYNTH_NETLIST)]_stages
 report_results > $reports/synth_results.txt
 report_estimate > $reports/synth_estimate.txt
 report_cell_usage > $reports/synth_cells_by_unit.txt
