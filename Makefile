@@ -19,7 +19,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-.PHONY: synth floorplan place ci-flow picture check-floorplan timing route gds signoff views \
+.PHONY: synth floorplan place ci-flow picture check-floorplan timing route routed-picture gds signoff views \
     clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -166,6 +166,13 @@ $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(eval $(call
 route: $(BUILD)/final.def $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SIGNOFF_CORNERS),\
     $(REPORTS)/routed_$(mode)_$(corner).txt))
 
+# Picture of the routed layout
+routed-picture: $(BUILD)/routed.png
+$(BUILD)/routed.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=2000 \
+	$(VIEW) flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1 || { tail -20 $(LOGS)/routed_picture.log; exit 1; }
+	@echo "picture: $@"
+
 # GDS: stream the final DEF with the cells' layouts, add the kit's seal ring
 # and its TopMetal fill, then fill the lower layers in tiles of our own
 gds: $(BUILD)/final.gds $(REPORTS)/density.txt
@@ -180,11 +187,12 @@ $(BUILD)/final_sealed.gds: $(BUILD)/final_streamed.gds
 	die=$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD)/final.def); \
 	$(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
 	    -rd input=$< -rd output=$@ > $(LOGS)/gds_seal.log 2>&1 || { tail -20 $(LOGS)/gds_seal.log; exit 1; }
-	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@.top -rd no_activ -rd no_metal $@ \
-	    > $(LOGS)/gds_topfill.log 2>&1 || { tail -20 $(LOGS)/gds_topfill.log; exit 1; }
-	mv $@.top $@
 
-$(BUILD)/final.gds: $(BUILD)/final_sealed.gds $(BUILD)/keepout.txt scripts/fill_gds.py
+$(BUILD)/final_topfill.gds: $(BUILD)/final_sealed.gds
+	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $< \
+	    > $(LOGS)/gds_topfill.log 2>&1 || { tail -20 $(LOGS)/gds_topfill.log; exit 1; }
+
+$(BUILD)/final.gds: $(BUILD)/final_topfill.gds $(BUILD)/keepout.txt scripts/fill_gds.py
 	$(KLAYOUT_PYTHON) scripts/fill_gds.py --gds $< --keepout $$(cat $(BUILD)/keepout.txt) --out $@ \
 	    > $(LOGS)/gds_fill.log 2>&1 || { tail -20 $(LOGS)/gds_fill.log; exit 1; }
 	@grep -h '^fill: [0-9]' $(LOGS)/gds_fill.log
@@ -253,3 +261,20 @@ clean-flow:
 .PRECIOUS: $(STAMPS)/timing_%.sha
 
 FORCE:
+
+# Continuous integration: the README's test command
+.PHONY: ci eqcheck early model-tests
+
+ci:
+	bash scripts/ci.sh
+
+# Prove the last netlist of the CI flow, scan stitched, equal to the RTL
+eqcheck: $(BUILD)/7_scan_stitch.odb
+	tools/eqcheck/run.sh $(BUILD)/7_scan_stitch.def $(BUILD)/1_synth_stages
+
+# Hold the placed constraints to the limits before routing
+early: $(BUILD)/7_scan_stitch.odb
+	signoff run signoff/pg_chip.toml --early $(BUILD)/7_scan_stitch.def --out build/signoff/early
+
+model-tests:
+	$(PYTHON) -m pytest -q model
