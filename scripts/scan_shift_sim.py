@@ -86,17 +86,20 @@ def clock_polarity(net, drivers, instances, root):
         master, pins = instances[name]
         if re.match(r"sg13g2_inv_\d+$", master):
             inverted = not inverted
-            net = pins["A"]
+            through = "A"
         elif re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", master):
-            net = pins["A"]
+            through = "A"
         elif re.match(r"sg13g2_mux2_\d+$", master):
-            net = pins["A1"]
+            through = "A1"
         elif re.match(r"sg13g2_\w*lgcp_\d+$", master):
-            net = pins["CLK"]
+            through = "CLK"
         elif master.startswith("sg13g2_IOPadIn"):
-            net = pins["pad"]
+            through = "pad"
         else:
             raise ValueError(f"clock net {net} is driven by {master} {name}, which the walk does not pass")
+        net = pins.get(through, "")
+        if not net or net.startswith(("1'b", "1'h")):
+            raise ValueError(f"clock pin {through} of {master} {name} is {net or 'unconnected'}")
     raise ValueError(f"clock walk from {net} does not end")
 
 
@@ -173,22 +176,31 @@ def main():
              f"{len(listed) - len(set(listed))} listed twice")
     print(f"scan shift: every one of the {len(scan_flops)} scan flops is in one chain")
 
-    # Expected latency of each chain from the clock edge of every cell
+    # Expected latency of each chain from the clock edge of every cell; a
+    # chain whose clock cannot be traced fails, and the others still shift
     latency = {}
+    unclocked = {}
     for chain in chains:
         arrival = DRIVE_AT
+        flops = sum(1 for _, kind in chain["cells"] if kind == "flop")
         for cell, kind in chain["cells"]:
             master, pins = instances[cell]
             clock_pin = "GATE_N" if kind == "lockup" else "CLK"
             try:
-                inverted = clock_polarity(pins[clock_pin], drivers, instances, "core_clk")
-            except (KeyError, ValueError) as error:
-                fail(f"chain {chain['index']} cell {cell}: {error}")
+                inverted = clock_polarity(pins.get(clock_pin, ""), drivers, instances, "core_clk")
+            except ValueError as error:
+                unclocked[chain["index"]] = f"cell {cell}: {error}"
+                break
             arrival = event_time(kind, inverted, arrival)
+        if chain["index"] in unclocked:
+            print(f"scan shift: chain {chain['index']:2d} FAIL, no clock from core_clk to "
+                  f"{unclocked[chain['index']]}")
+            continue
         latency[chain["index"]] = arrival // PERIOD
-        flops = sum(1 for _, kind in chain["cells"] if kind == "flop")
         print(f"scan shift: chain {chain['index']:2d} {chain['input']} to {chain['output']}, "
               f"{flops} flops, {len(chain['cells']) - flops} lockup latches, {latency[chain['index']]} cycles")
+    if not latency:
+        fail("no chain has a clock that reaches every cell from core_clk")
     cycles = max(latency.values()) + 1 + args.margin
 
     # Stub the cells that have no model and no output, such as bond pads
@@ -253,9 +265,11 @@ def main():
         fail(f"the testbench printed {len(outputs)} of {cycles} cycles")
 
     # Compare each chain's output with its input pattern, delayed by its latency
-    failed = []
+    failed = sorted(unclocked)
     for chain in chains:
         index = chain["index"]
+        if index in unclocked:
+            continue
         delay = latency[index]
         seen = [outputs[c][index] for c in range(cycles)]
         sent = [str(pattern[c] >> index & 1) for c in range(cycles)]
@@ -271,7 +285,7 @@ def main():
         failed.append(index)
 
     if failed:
-        fail(f"chains {', '.join(map(str, failed))} of {len(chains)} do not shift")
+        fail(f"chains {', '.join(map(str, sorted(failed)))} of {len(chains)} do not shift")
     print(f"scan shift: PASS, {len(chains)} chains of {min(latency.values())} to {max(latency.values())} cycles, "
           f"{cycles - max(latency.values())} to {cycles - min(latency.values())} bits compared on each")
 
