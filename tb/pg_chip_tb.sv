@@ -1262,6 +1262,15 @@ module pg_chip_tb;
             if ((total + bits_used(length_for_bits(need, step), step)) % 32 != tails[i])
                 `BENCH_ERROR(("bench: burst %0d uses %0d bits, wanted %0d modulo 32", i, total + bits_used(length_for_bits(need, step), step), tails[i]))
         end
+        // A burst whose last cycle shows bit 31 of one word and bit 0 of the next, then a burst that is ready
+        add_segment(1, 2000, 32'h0080_0000, 0, 0);
+        add_segment(1, 3, 32'h0080_0000, 0, 0);
+        begin
+            longint start;
+            start = source_bits[1].size();
+            add_segment(1, int'((start + 32) / 32 * 32 - start + 1), 32'h0100_0000, 0, 1);
+        end
+        add_burst(1, 1, 60, 100);
         wait_loaded(2000);
         progress("trigger for the armed 20-bit segment");
         pulse_trigger(0.3 * core_period);
@@ -1807,12 +1816,12 @@ module pg_chip_tb;
         expect_k[3] = first_ui_from(32'h0099_9999, 64);
         // Channels 1 and 2: the second descriptor comes late, after an odd and an even length
         first[1] = segs[1].size();
-        add_segment(1, 101, rand_step(), 0, 0);
-        add_segment(1, 80, rand_step(), 0, 1);
+        add_segment(1, 101, rand_range(32'h0040_0000, 32'h00F0_0000), 0, 0);
+        add_segment(1, 80, rand_range(32'h0040_0000, 32'h00F0_0000), 0, 1);
         desc_limit[1] = first[1] + 1;
         first[2] = segs[2].size();
-        add_segment(2, 100, rand_step(), 0, 0);
-        add_segment(2, 80, rand_step(), 0, 1);
+        add_segment(2, 100, rand_range(32'h0040_0000, 32'h00F0_0000), 0, 0);
+        add_segment(2, 80, rand_range(32'h0040_0000, 32'h00F0_0000), 0, 1);
         desc_limit[2] = first[2] + 1;
         all_ones = 0;
         for (int c = 4; c < CHANNELS; c++) add_burst(c, 2, 100, 400);
@@ -1821,7 +1830,7 @@ module pg_chip_tb;
                 longint index;
                 index = segs[c][first[c]].first_bit + 32 + b;
                 if (c == 1 || c == 2) index = segs[c][first[c] + 1].first_bit - 32 + b;
-                if (b % 3 == 0 && index < source_bits[c].size() && index != segs[c][first[c]].first_bit) source_bits[c][index] = 0;
+                if (b % 3 == 0 && index < flush_at[c][flush_at[c].size() - 1] - 1 && index != segs[c][first[c]].first_bit) source_bits[c][index] = 0;
             end
         end
         progress("channels 0 and 3 wait for data, 1 and 2 for a descriptor");
