@@ -36,29 +36,34 @@ extract the database with the flow's RC rules. No check starts a flow stage.
 Results
 -------
 
-On the layout of the flow run of 07:06 (final stage ``13_eco``, sign-off
-layout ``12_final``):
+The checks ran on two routed layouts of the flow, the first at 07:06 and the
+second, with a rebuilt clock tree and 8 pF on the credit outputs, at 07:36.
+The final stage is ``13_eco``, and the sign-off layout ``12_final``.
 
-================  ======  ==============================================================
-Check             Result  Figures
-================  ======  ==============================================================
-check-scan        FAIL    15 of 16 chains shift exactly, chain 0 does not
-check-reset       PASS    7 control outputs known in 800 samples each, func and bist
-check-sram-slack  PASS    worst 0.977 ns (buffer read in bist), see below
-check-clock-tree  FAIL    core_clk skew 351 ps at the slow corner against 300 ps
-check-supply-em   PASS    worst segment 11.2% of its limit, worst pad 11.2% of its rating
-================  ======  ==============================================================
+================  ======================================  ======================================
+Check             Layout of 07:06                         Layout of 07:36 (latest)
+================  ======================================  ======================================
+check-scan        FAIL, chain 0                           FAIL, chains 0, 1, 5, 10, 11 and 15
+check-reset       PASS                                    PASS
+check-sram-slack  PASS, worst 0.977 ns                    PASS, worst 0.631 ns
+check-clock-tree  FAIL, core_clk skew 351 ps              PASS, core_clk skew 233 ps
+check-supply-em   PASS, worst 11.2% of a limit            PASS, worst 12.9% of a limit
+================  ======================================  ======================================
+
+Two faults of the design stop the scan check, one in the RTL and one in the
+clock tree, and are described below. ``make own-checks`` ended with
+``own checks: 1 of 5 failed`` on the latest layout.
 
 
 Scan shift
 ----------
 
-The check drives ``test_mode`` and ``test_se`` high and ``rst_n`` high,
-clocks ``core_clk`` at 40 ns and puts a random word (seed 1) on
-``link_data[15:0]`` 10 ns after every rising edge. It strobes
-``ser_data[15:0]`` 25 ns after the edge, as the tester does. The simulator
-runs the netlist in four states from X with the kit's cell models, so a flop
-that no data reaches stays X at the output.
+The check drives ``test_mode``, ``test_se`` and ``rst_n`` high, clocks
+``core_clk`` at 40 ns and puts a random word (seed 1) on ``link_data[15:0]``
+10 ns after every rising edge. It strobes ``ser_data[15:0]`` 25 ns after the
+edge, as the tester does. The simulator runs the netlist in four states from
+X with the kit's cell models, so a flop that no data reaches stays X at the
+output.
 
 The expected length of each chain comes from the clock edge of every cell.
 The check follows each cell's clock pin back to the ``core_clk`` port through
@@ -68,31 +73,46 @@ edge of its own polarity after the value arrives, and a lockup latch passes it
 while its gate pin is low. So a lockup latch adds no cycle, and a chain that
 starts on a falling-edge flop is one cycle shorter than its flop count. The
 shift lasts the longest chain plus 64 cycles, and every chain must give back
-the input, bit for bit, delayed by exactly its length. The check also fails
-when a scan flop of the netlist is in no chain, or a listed cell is missing.
+the input, bit for bit, delayed by exactly its length. A chain fails at once
+when the clock of one of its cells cannot be traced to ``core_clk``, and the
+check also fails when a scan flop of the netlist is in no chain or a listed
+cell is missing.
 
-On the latest layout 7,274 flops in 16 chains of 454 or 455 flops, with 18
-lockup latches, shifted for 520 cycles in 1.7 s. Chains 1 to 15 passed, each
-after exactly its length. Chain 0 did not::
+On the latest layout the 7,274 flops stand in 16 chains of 454 or 455 flops
+with 19 lockup latches. Ten chains shifted exactly after their length in a
+520-cycle run of 4.6 s. Six did not::
 
-    scan shift: chain  0 FAIL, 34 of 65 bits wrong, first at cycle 455 (0 for 1)
+    scan shift: chain  0 FAIL, no clock from core_clk to cell
+        u_core/g_channel[5].u_gearbox/write_address[3]$_DFF_PN0_: clock pin A1
+        of sg13g2_mux2_2 clone_1_u_core_u_clock_reset_u_link_clock_mux_u_cell
+        is unconnected
+    scan shift: FAIL, chains 0, 1, 5, 10, 11, 15 of 16 do not shift
 
-Chain 0 holds the flops of the core and link reset synchronizers. Their
+The tree builder cloned the link clock multiplexer once and the SPI clock
+multiplexer nine times, and every clone lacks its ``A1`` input, the
+``core_clk`` side that test mode selects. The flow constraints stop
+``core_clk`` at the multiplexers' ``A1`` pins, which may be why the clones
+were built without it. The registers behind a clone get no clock in scan.
+With ``A1`` of each clone joined to the net of the original's ``A1`` in a copy
+of the netlist, 15 chains shifted exactly and chain 11 failed::
+
+    scan shift: chain 11 FAIL, 27 of 65 bits wrong, first at cycle 457 (0 for 1)
+
+Chain 11 holds the flops of the core and link reset synchronizers. Their
 asynchronous clear is ``rst_n & ~datapath_reset``, and DATAPATH_RESET comes
 from the CONTROL register, which is itself a scan flop. During a shift every
 pattern bit passes through that register, and each 1 clears both
-synchronizers, so chain 0 loses bits whatever the pattern. The same fault
-broke chain 11 of the placed layout of 06:27. With the clear net of the
-synchronizers held high in the testbench, chain 0 shifted exactly after 455
-cycles, which confirms the cause. The fix belongs in
-``rtl/pg_clock_reset.sv``, as the SPI frame logic already does for
-``spi_cs_n``::
+synchronizers, so the chain loses bits whatever the pattern. The same fault
+broke chain 0 of the layout of 07:06 and chain 11 of the placed layout of
+06:27. With the clear net of the synchronizers held high in the testbench,
+that chain shifted exactly after 455 cycles, which confirms the cause. The
+fix belongs in ``rtl/pg_clock_reset.sv``, as the SPI frame logic already
+does for ``spi_cs_n``::
 
     assign datapath_rst_async_n = rst_n & (test_mode | ~datapath_reset);
 
-In the placed and the routed netlists, with and without the clock tree, no
-other chain lost a bit, so the zero-delay simulation shows no race behind the
-tree.
+No chain with a traced clock lost a bit in the placed or the routed
+netlists, so the zero-delay simulation shows no race behind the tree.
 
 
 Reset X check
@@ -123,18 +143,20 @@ functional SRAM paths.
 ==============  =========================================================  =========  =========
 Group           Pins                                                       func (ns)  bist (ns)
 ==============  =========================================================  =========  =========
-buffer read     ``B_DOUT`` of the 8 buffers, to their capture registers    1.014      0.977
-table read      ``A_DOUT`` of the table, to its capture registers          1.133      1.133
-buffer write    ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``                7.052      7.052
-buffer port B   ``B_ADDR``, ``B_MEN``, ``B_REN``                           4.889      4.889
-table access    ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``, ``A_REN``     5.311      5.311
+buffer read     ``B_DOUT`` of the 8 buffers, to their capture registers    0.801      0.631
+table read      ``A_DOUT`` of the table, to its capture registers          1.206      1.206
+buffer write    ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``                5.920      5.920
+buffer port B   ``B_ADDR``, ``B_MEN``, ``B_REN``                           5.354      5.354
+table access    ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``, ``A_REN``     4.893      4.893
 ==============  =========================================================  =========  =========
 
-The worst read path in bist runs from ``g_channel[0]`` buffer ``B_DOUT[2]``
-to ``u_mbist/buffer_capture[2]``, and in func from ``g_channel[5]``
-``B_DOUT[1]`` to ``head_data[1]``. All figures rest on the macros' own Liberty
-views and are estimates. The parasitics came from the router's extraction,
-because no signoff SPEF was newer than the database.
+These are the figures of the latest layout. The worst read path in bist runs
+from ``g_channel[2]`` buffer ``B_DOUT[3]`` to ``u_mbist/buffer_capture[67]``,
+and in func from ``g_channel[0]`` ``B_DOUT[5]`` to ``head_data[5]``. The
+worst read slack fell from 0.977 ns on the layout of 07:06 to 0.631 ns. All
+figures rest on the macros' own Liberty views and are estimates. The
+parasitics came from the router's extraction, because no signoff SPEF was
+newer than the database.
 
 
 Clock tree
@@ -161,24 +183,26 @@ out, since the former are early on purpose and the latter serve only scan.
 Clock          Corner   Insertion (ns),         Skew (ps)  SRAM pins,       Registers
                         min / max / mean                   mean (ns)
 =============  =======  ======================  =========  ===============  =========
-core_clk       slow     3.981 / 4.332 / 4.136   351        3.770            5,309
-core_clk       fast     1.680 / 1.808 / 1.737   128        1.590            5,309
-link_clk       slow     3.655 / 3.784 / 3.726   129        3.336            1,507
-link_clk       fast     1.530 / 1.574 / 1.550   44         1.391            1,507
-spi_sclk       slow     3.221 / 3.269 / 3.253   48                          57
-spi_sclk       fast     1.318 / 1.336 / 1.329   18                          57
-ser_div_clk    slow     5.264 / 5.289 / 5.277   25                          33
-ser_div_clk    fast     2.212 / 2.216 / 2.215   4                           33
+core_clk       slow     4.204 / 4.437 / 4.325   233        3.929            5,309
+core_clk       fast     1.763 / 1.863 / 1.813   100        1.654            5,309
+link_clk       slow     3.720 / 3.814 / 3.779   94         3.778            1,507
+link_clk       fast     1.541 / 1.591 / 1.569   50         1.570            1,507
+spi_sclk       slow     3.289 / 3.306 / 3.298   18                          57
+spi_sclk       fast     1.346 / 1.356 / 1.351   10                          57
+ser_div_clk    slow     6.410 / 6.449 / 6.435   39                          33
+ser_div_clk    fast     2.670 / 2.681 / 2.677   11                          33
 =============  =======  ======================  =========  ===============  =========
 
-The core clock misses the budget at the slow corner by 51 ps. Its earliest
-register is ``g_channel[0]`` ``ui1_pointer[1]`` (3.981 ns) and its latest
-``g_channel[3]`` lookahead ``g_entry[1].stored[13]`` (4.332 ns), behind the
-entry's clock gate, so the gated branches of the tree arrive late. The budget
-stays, and the tree is the thing to balance.
+On the layout of 07:06 the core clock missed the budget at the slow corner
+with 351 ps. Its latest register then stood behind a lookahead entry's clock
+gate (``g_channel[3]`` ``g_entry[1].stored[13]``, 4.332 ns) and its earliest
+was ``g_channel[0]`` ``ui1_pointer[1]`` (3.981 ns). The rebuilt tree of
+07:36 brought it to 233 ps. Its latest register is again behind an entry's
+gate (``g_channel[1]`` ``g_entry[2].stored[2]``, 4.437 ns), and its earliest
+is a pointer synchronizer of ``g_channel[7]`` (4.204 ns).
 
-The SRAM read clocks lead their capture registers by 0.302 to 0.470 ns
-(mean 0.363) at the slow corner and by 0.127 to 0.159 ns at the fast one,
+The SRAM read clocks lead their capture registers by 0.344 to 0.440 ns
+(mean 0.389) at the slow corner and by 0.137 to 0.186 ns at the fast one,
 against the plan's 0.4 ns. The lead is reported and not judged.
 
 
@@ -214,21 +238,27 @@ sg13g2_IOPadVss     55.4 um of Metal2, 97.5 um from the bond        111 mA
 The VSS pad is the weaker because its supply passes the I/O supply rails,
 which fill Metal3 to TopMetal1 across the whole cell, on Metal2 alone.
 
-The signoff run (``--only power,ir`` into ``build/checks/so_ir``, 50.1 mW
-total) drew 30.4 mA on each of VDD and VSS.
+The signoff run on the latest layout (``--only power,ir`` into
+``build/checks/so_ir``, 111.9 mW in all) drew 31.8 mA on each of VDD and
+VSS. The check matched every via segment to an array of the grid, and of
+about 270,000 segments on each net it judged 184,135 (VDD) and 181,105 (VSS)
+wire segments. The rest lie in cell and macro pins.
 
 ==========  ======================  ==========  ===================================
 Net         Part                    Use         Worst place
 ==========  ======================  ==========  ===================================
-VDD         pads                    1.4%        ``u_pad_vdd_east``, 12.1 of 880 mA
-VSS         pads                    11.2%       ``u_pad_vss_north``, 12.4 of 111 mA
-VDD         ring                    4.3%        TopMetal1, 6.5 of 150 mA
-VSS         ring                    3.3%        TopMetal2, 5.3 of 160 mA
-VDD         Metal1 rail             11.2%       0.049 of 0.44 mA
-VSS         Metal1 rail             10.7%       0.047 of 0.44 mA
-VDD         TopVia1 array           3.2%        6 cuts, 0.27 of 8.4 mA
-VSS         TopVia1 array           3.6%        6 cuts, 0.30 of 8.4 mA
+VDD         pads                    1.5%        ``u_pad_vdd_east``, 12.9 of 880 mA
+VSS         pads                    11.5%       ``u_pad_vss_north``, 12.7 of 111 mA
+VDD         ring                    4.4%        TopMetal1, 6.6 of 150 mA
+VSS         ring                    3.5%        TopMetal2, 5.7 of 160 mA
+VDD         Metal1 rail             12.9%       0.057 of 0.44 mA
+VSS         Metal1 rail             12.6%       0.056 of 0.44 mA
+VDD         TopVia1 array           3.5%        6 cuts, 0.29 of 8.4 mA
+VSS         TopVia2 pad link        1.1%        80 cuts, 8.7 of 800 mA
 ==========  ======================  ==========  ===================================
+
+On the layout of 07:06 (50.1 mW, 30.4 mA a net) the worst figures were 11.2%
+of a limit and 11.2% of a pad's rating.
 
 The limits are those of the SG13G2 Process Specification, section 2.15
 (Maximum Current Densities), for 11 years at 105 C. The currents come from
@@ -240,19 +270,20 @@ not analysed.
 Failing demonstrations
 ----------------------
 
-Each check was seen to fail once on a bad input, on the same layout.
+Each check was seen to fail once on a bad input. The scan, timing and
+current files of the table are those of the layout of 07:36.
 
 ================  ==================================================  ======================================================  ====
 Check             Bad input                                           What it printed                                         Exit
 ================  ==================================================  ======================================================  ====
-check-scan        copy of ``13_eco.v`` with the scan inputs of two    ``chains 0, 3, 9 of 16 do not shift``                   1
-                  flops in chains 3 and 9 swapped
-check-reset       copy of the RTL without the reset of STATUS         ``unknown after reset: irq in func (796 of 800          2
+check-scan        copy of ``13_eco.v`` with the scan inputs of two    ``chains 0, 1, 3, 5, 9, 10, 11, 15 of 16 do not         1
+                  flops in chains 3 and 9 swapped                     shift``, chains 3 and 9 added by the swap
+check-reset       copy of the RTL without the reset of STATUS         ``unknown after reset: irq in func (796 of 800          1
                   (``pg_register_file.sv``)                           samples), irq in bist (796 of 800 samples)``
-check-sram-slack  ``SRAM_SLACK_TARGET=1.0``                           ``bist buffer_read: FAIL, worst 0.977 ns``              1
+check-sram-slack  ``SRAM_SLACK_TARGET=1.0``                           ``bist buffer_read: FAIL, worst 0.631 ns``              1
 check-clock-tree  ``CLOCK_SKEW_BUDGETS`` of 10 ps for every clock     ``7 items failed``                                      1
-check-supply-em   current files scaled by 40                          ``VDD TopMetal1: FAIL, 260.200 mA of 150.000 mA`` and   1
-                                                                      four VSS pads over 111 mA
+check-supply-em   current files scaled by 40                          ``VDD TopMetal1: FAIL, 264.800 mA of 150.000 mA`` and   1
+                                                                      all four VSS pads over 111 mA
 ================  ==================================================  ======================================================  ====
 
 The bad copies lie in ``build/checks/faults/`` and are not kept. You repeat a
