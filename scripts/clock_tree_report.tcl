@@ -58,8 +58,42 @@ proc capture_registers {inst} {
     return [dict keys $found]
 }
 
-# Sort the clock pins of registers and macros by clock
+# Registers that launch an output port, found back from each output pad
+# through buffers and inverters
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set pad [$iterm getInst]
+            if {![[$pad getMaster] isPad] || [$pad findITerm c2p] eq "NULL"} {
+                continue
+            }
+            set net [[$pad findITerm c2p] getNet]
+            while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_*df* $master]} {
+                    dict set found [$inst getName] 1
+                    break
+                }
+                if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+                    break
+                }
+                set net [[$inst findITerm A] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Sort the clock pins of registers and macros by clock. Port registers are
+# kept apart, since the flow may pull them ahead for the port's budget.
+set launches [port_registers]
 set registers {}
+set port_pins {}
 set macro_pins {}
 set earliest {}
 set latest {}
@@ -70,6 +104,10 @@ foreach inst [$block getInsts] {
         set pin [get_pins $name/CLK]
         foreach clock [get_property $pin clocks] {
             set value [arrival $pin]
+            if {[dict exists $launches $name]} {
+                dict lappend port_pins [get_name $clock] $value
+                continue
+            }
             dict lappend registers [get_name $clock] $value
             if {![dict exists $earliest [get_name $clock]] || $value < [lindex [dict get $earliest [get_name $clock]] 0]} {
                 dict set earliest [get_name $clock] [list $value $name]
@@ -113,6 +151,11 @@ foreach clock [lsort [dict keys $budgets]] {
     foreach {label ends} [list earliest $earliest latest $latest] {
         lassign [dict get $ends $clock] value register
         puts [format "clock tree: %s %s: %s register %s at %.3f ns" $corner $clock $label [string map {\\ {}} $register] $value]
+    }
+    if {[dict exists $port_pins $clock]} {
+        lassign [summary [dict get $port_pins $clock]] low high mean
+        puts [format "clock tree: %s %s: port registers %d, insertion %.3f min %.3f max %.3f mean" \
+            $corner $clock [llength [dict get $port_pins $clock]] $low $high $mean]
     }
     if {[dict exists $macro_pins $clock]} {
         lassign [summary [dict get $macro_pins $clock]] low high mean

@@ -20,7 +20,8 @@ LINES = {
     "clock tree": [
         rf"clock tree: (?P<corner>\w+) (?P<clock>\w+): (?P<verdict>pass|FAIL), \d+ registers, insertion {NUMBER} min "
         rf"{NUMBER} max {NUMBER} mean, skew (?P<skew>{NUMBER}) ns against {NUMBER}",
-        rf"clock tree: \w+ \w+: \d+ SRAM clock pins, insertion {NUMBER} min {NUMBER} max {NUMBER} mean",
+        rf"clock tree: \w+ \w+: (?:\d+ SRAM clock pins|port registers \d+), insertion {NUMBER} min {NUMBER} "
+        rf"max {NUMBER} mean",
         rf"clock tree: \w+ \w+: (?:earliest|latest) register \S+ at {NUMBER} ns",
         r"clock tree: \w+ \w+: no register reached",
         rf"clock tree: \w+ \S+ [AB]_CLK ahead of \d+ \w+ capture registers by {NUMBER} ns",
