@@ -14,12 +14,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find the clock of a net by its source: back through buffers and the
-# functional input of clock muxes to a pad, whose port is a clock's source
+# functional input of clock muxes to a pad, whose port is a clock's source;
+# empty where the way back meets other logic
 proc net_clock {net} {
     while {1} {
         set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return {}
+        }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|mux2)_\d+$} $master] && ![[$inst getMaster] isPad]} {
+            return {}
+        }
         if {[[$inst getMaster] isPad]} {
             set port [[[$inst findITerm pad] getNet] getName]
             foreach clock [all_clocks] {
@@ -68,10 +75,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $mux_inputs] clock mux inputs of core_clk held out of the trees"
 
-# Build the trees, leaves of 8 at most for the fanout limit of the kit
+# Build the trees, leaves of 8 at most for the fanout limit of the kit. The
+# clock muxes must not be copied: a copy takes the mux's connections as they
+# stand, and their core_clk inputs are off their nets here, so the copies
+# were left with open test inputs and their branches without a scan clock.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -no_gate_clones
 estimate_parasitics -placement
 report_clock_arrivals cts
 
@@ -265,12 +276,15 @@ set core_root [lindex $mux_inputs 0 2]
 # Hang each clock inverter of a falling-edge register, which the tree
 # balanced as a sink and so made its register late by the inverter, so that
 # the register arrives with the core registers
+set inverters {}
 foreach entry [tree_nets $core_root] {
     foreach iterm [[lindex $entry 0] getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        if {![$iterm isInputSignal] || ![string match sg13g2_inv_* [[$inst getMaster] getName]] ||
+            [$inst getName] in $inverters} {
             continue
         }
+        lappend inverters [$inst getName]
         set sinks [lmap load [[[$inst findITerm Y] getNet] getITerms] {
             expr {[[$load getMTerm] getName] eq "CLK" ? $load : [continue]}}]
         if {[llength $sinks] == 0} {
@@ -283,6 +297,35 @@ foreach entry [tree_nets $core_root] {
     }
 }
 
+# Pull the registers of the credit outputs PORT_CLOCK_LEAD ahead of the link
+# registers, behind a buffer of their own. The credit path runs from the
+# link_clk pad through the mux and the tree, and out through a pad at the
+# board's load, within 6.3 ns; sign-off allows port registers 0.5 ns from
+# their mean.
+foreach entry $mux_inputs {
+    if {[string match *link_clock_mux* [[lindex $entry 0] getName]]} {
+        set link_root [[[lindex $entry 0] findITerm X] getNet]
+    }
+}
+set launch_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![[[$iterm getInst] getMaster] isPad] || [[$iterm getMTerm] getName] ne "pad"} {
+            continue
+        }
+        foreach register [nearby_registers [list [[$iterm getInst] findITerm c2p]] backward 0] {
+            set clock_pin [$register findITerm CLK]
+            if {$clock_pin ne "NULL" && [net_clock [$clock_pin getNet]] eq "link_clk"} {
+                lappend launch_pins $clock_pin
+            }
+        }
+    }
+}
+set target [expr {[mean_clock_arrival link_clk] - $::env(PORT_CLOCK_LEAD)}]
+hang_on_tree $launch_pins $link_root link_clk $target credit_clock_buffer 1
 end_clock_view
 report_sram_leads cts
 

@@ -11,8 +11,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
 
-# Time on extracted wires
+# Time on extracted wires. This extraction counts the bond pad and the pad's
+# metal into each port's net (1.85 pF on spi_mosi, where sign-off reads
+# 0.19 pF), so port paths read about 1.7 ns late here: the ECO leaves them
+# to the earlier stages and to sign-off, and repairs the paths inside.
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+foreach mode {shift flow} {
+    set_mode $mode
+    set_false_path -from [all_inputs]
+    set_false_path -to [all_outputs]
+}
 report_corners eco
 
 # Note each cell's master and place and each net's pin count, so that the
@@ -29,7 +37,7 @@ foreach net [$block getNets] {
 # Repair with the fill cells out
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 connect_supplies

@@ -126,6 +126,9 @@ export SRAM_CLOCK_LEAD := 0.4
 export SRAM_CLOCK_REACH := 250
 export SRAM_CLOCK_WIRE_DELAY := 0.0002
 
+# The registers of the credit outputs run ahead of the link registers
+export PORT_CLOCK_LEAD := 0.3
+
 # Scan shift is repaired as a second mode beside the flow constraints
 export SHIFT_SDC := $(MODE_SDC_shift)
 
@@ -137,10 +140,12 @@ export HOLD_UNCERTAINTY := 0.05
 export SRAM_HOLD_MARGIN := 0.1
 
 # Global route
-# Margins on slew and load limits, since extraction reads more than the
-# estimates at the SRAM outputs
+# Margins on slew and load limits, and a longest unbuffered wire, since
+# sign-off's extraction with couplings read more than the estimates: 73 fF at
+# an SRAM output limited to 64, and 365 fF on a 650 um net limited to 300
 export SLEW_MARGIN := 10
 export CAP_MARGIN := 20
+export MAX_WIRE_LENGTH := 400
 
 # Share of each layer's tracks kept from the global router for detailed
 # routing, most on Metal2 with the cells' pins, and the antenna ratio margin
