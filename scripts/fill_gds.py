@@ -34,7 +34,7 @@ POLY_CAP = 0.2
 METAL_SQUARES = {
     "Metal1": ((2.5, 0.6), (1.0, 0.42)),
     "Metal2": ((2.5, 0.6), (1.0, 0.42)),
-    "Metal3": ((2.5, 0.8), (1.0, 0.42)),
+    "Metal3": ((2.5, 1.0), (1.0, 0.42)),
     "Metal4": ((2.0, 1.0), (1.0, 0.42)),
     "Metal5": ((2.0, 1.0), (1.0, 0.42)),
 }
@@ -94,10 +94,12 @@ def main():
     keepout = db.Region(box(layout, *args.keepout))
 
     # Cell outlines keep Activ and GatPoly fill off every device, taken
-    # from the placed instances rather than from their flattened layers
+    # from the placed instances rather than from their flattened layers; the
+    # vias, the seal ring and the kit's TopMetal fill cells hold no device
     outlines = db.Region()
     for instance in top.each_inst():
-        if instance.cell.name.startswith("VIA_") or instance.cell.name == "sealring":
+        name = instance.cell.name
+        if name.startswith("VIA_") or name == "sealring" or name.endswith("_FILL_CELL"):
             continue
         outlines.insert(instance.bbox())
     outlines.merge()
@@ -142,22 +144,26 @@ def main():
                 top.fill_region(free, activ_cell.cell_index(), activ_box, origin)
                 counts["activ"] = counts.get("activ", 0) + top.child_instances() - before
 
-            # Each metal clear of its own shapes and of TRANS
             trans = layer_region(layout, top, TRANS, tile).sized(round(TRANS_CLEARANCE / dbu))
+            # Each metal clear of its own shapes and of TRANS. A fill cell
+            # holds its square with half the square spacing all round, so the
+            # metal grows by the rest of its clearance.
             for name, layer in METALS.items():
                 metal = layer_region(layout, top, layer, tile)
                 metal += layer_region(layout, top, (layer[0], PIN), tile)
-                free = (inside & tile_region) - metal.sized(round(METAL_SPACE / dbu)) - trans
-                for target, part in ((top, free - keepout), (keepout_cell, free & keepout)):
-                    for size, _ in METAL_SQUARES[name]:
+                covered = db.Region()
+                for size, space in METAL_SQUARES[name]:
+                    grown = metal.sized(round((METAL_SPACE - space / 2) / dbu))
+                    free = (inside & tile_region) - grown - trans - covered
+                    cell, cell_box = metal_cells[(name, size)]
+                    for target, part in ((top, free - keepout), (keepout_cell, free & keepout)):
                         if part.is_empty():
-                            break
-                        cell, cell_box = metal_cells[(name, size)]
+                            continue
                         left = db.Region()
                         before = target.child_instances()
                         target.fill_region(part, cell.cell_index(), cell_box, origin, left)
                         counts[name] = counts.get(name, 0) + target.child_instances() - before
-                        part = left
+                        covered += part - left
         print(f"fill: row {row + 1} of {rows} done", flush=True)
 
     for name, count in counts.items():
