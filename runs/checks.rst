@@ -36,23 +36,30 @@ extract the database with the flow's RC rules. No check starts a flow stage.
 Results
 -------
 
-The checks ran on two routed layouts of the flow, the first at 07:06 and the
-second, with a rebuilt clock tree and 8 pF on the credit outputs, at 07:36.
-The final stage is ``13_eco``, and the sign-off layout ``12_final``.
+The checks ran on three routed layouts of the flow, built at 07:06, 07:36
+and 08:05. The 07:36 layout has a rebuilt clock tree and 8 pF on the credit
+outputs, and the 08:05 layout a tree that keeps the clock multiplexers whole
+and pulls the credit registers ahead. The final stage is ``13_eco``, and the
+sign-off layout ``12_final``.
 
-================  ======================================  ======================================
-Check             Layout of 07:06                         Layout of 07:36 (latest)
-================  ======================================  ======================================
-check-scan        FAIL, chain 0                           FAIL, chains 0, 1, 5, 10, 11 and 15
-check-reset       PASS                                    PASS
-check-sram-slack  PASS, worst 0.977 ns                    PASS, worst 0.631 ns
-check-clock-tree  FAIL, core_clk skew 351 ps              PASS, core_clk skew 233 ps
-check-supply-em   PASS, worst 11.2% of a limit            PASS, worst 12.9% of a limit
-================  ======================================  ======================================
+================  ====================================  ====================================  ==================================
+Check             07:06                                 07:36                                 08:05 (latest)
+================  ====================================  ====================================  ==================================
+check-scan        FAIL, chain 0                         FAIL, chains 0, 1, 5, 10, 11, 15      FAIL, chain 11
+check-reset       PASS                                  PASS                                  PASS
+check-sram-slack  PASS, worst 0.977 ns                  PASS, worst 0.631 ns                  PASS, worst 0.538 ns
+check-clock-tree  FAIL, core_clk skew 351 ps            PASS, core_clk skew 233 ps            PASS, core_clk skew 290 ps
+check-supply-em   PASS, worst 11.2% of a limit          PASS, worst 12.9% of a limit          PASS, worst 14.0% of a limit
+================  ====================================  ====================================  ==================================
 
-Two faults of the design stop the scan check, one in the RTL and one in the
-clock tree, and are described below. ``make own-checks`` ended with
-``own checks: 1 of 5 failed`` on the latest layout.
+Two faults of the design stopped the scan check, one in the clock tree and
+one in the RTL. The tree's is mended in the latest layout, the RTL's is not.
+``make own-checks`` ended with ``own checks: 1 of 5 failed`` there. Before
+08:05 the clock check counted every register of a clock. Since then the
+registers that launch an output port are reported apart and left out of the
+skew, because the flow now pulls the credit registers 0.28 ns ahead of the
+link clock's other registers on purpose (with them, ``link_clk`` would show
+311 ps).
 
 
 Scan shift
@@ -78,9 +85,9 @@ when the clock of one of its cells cannot be traced to ``core_clk``, and the
 check also fails when a scan flop of the netlist is in no chain or a listed
 cell is missing.
 
-On the latest layout the 7,274 flops stand in 16 chains of 454 or 455 flops
-with 19 lockup latches. Ten chains shifted exactly after their length in a
-520-cycle run of 4.6 s. Six did not::
+On the layout of 07:36 the 7,274 flops stood in 16 chains of 454 or 455
+flops with 19 lockup latches. Ten chains shifted exactly after their length
+in a 520-cycle run of 4.6 s. Six did not::
 
     scan shift: chain  0 FAIL, no clock from core_clk to cell
         u_core/g_channel[5].u_gearbox/write_address[3]$_DFF_PN0_: clock pin A1
@@ -88,13 +95,13 @@ with 19 lockup latches. Ten chains shifted exactly after their length in a
         is unconnected
     scan shift: FAIL, chains 0, 1, 5, 10, 11, 15 of 16 do not shift
 
-The tree builder cloned the link clock multiplexer once and the SPI clock
-multiplexer nine times, and every clone lacks its ``A1`` input, the
-``core_clk`` side that test mode selects. The flow constraints stop
-``core_clk`` at the multiplexers' ``A1`` pins, which may be why the clones
-were built without it. The registers behind a clone get no clock in scan.
-With ``A1`` of each clone joined to the net of the original's ``A1`` in a copy
-of the netlist, 15 chains shifted exactly and chain 11 failed::
+The tree builder had cloned the link clock multiplexer once and the SPI clock
+multiplexer nine times, and every clone lacked its ``A1`` input, the
+``core_clk`` side that test mode selects, so the registers behind a clone got
+no clock in scan. With ``A1`` of each clone joined to the net of the
+original's ``A1`` in a copy of the netlist, 15 chains shifted exactly and
+chain 11 failed. The flow of 08:05 builds the tree without copying the
+multiplexers, and there too only chain 11 fails, in a run of 3.5 s::
 
     scan shift: chain 11 FAIL, 27 of 65 bits wrong, first at cycle 457 (0 for 1)
 
@@ -143,20 +150,20 @@ functional SRAM paths.
 ==============  =========================================================  =========  =========
 Group           Pins                                                       func (ns)  bist (ns)
 ==============  =========================================================  =========  =========
-buffer read     ``B_DOUT`` of the 8 buffers, to their capture registers    0.801      0.631
-table read      ``A_DOUT`` of the table, to its capture registers          1.206      1.206
-buffer write    ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``                5.920      5.920
-buffer port B   ``B_ADDR``, ``B_MEN``, ``B_REN``                           5.354      5.354
-table access    ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``, ``A_REN``     4.893      4.893
+buffer read     ``B_DOUT`` of the 8 buffers, to their capture registers    0.651      0.538
+table read      ``A_DOUT`` of the table, to its capture registers          1.162      1.162
+buffer write    ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``                4.766      4.766
+buffer port B   ``B_ADDR``, ``B_MEN``, ``B_REN``                           5.324      5.324
+table access    ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN``, ``A_REN``     4.894      4.894
 ==============  =========================================================  =========  =========
 
 These are the figures of the latest layout. The worst read path in bist runs
-from ``g_channel[2]`` buffer ``B_DOUT[3]`` to ``u_mbist/buffer_capture[67]``,
-and in func from ``g_channel[0]`` ``B_DOUT[5]`` to ``head_data[5]``. The
-worst read slack fell from 0.977 ns on the layout of 07:06 to 0.631 ns. All
-figures rest on the macros' own Liberty views and are estimates. The
-parasitics came from the router's extraction, because no signoff SPEF was
-newer than the database.
+from ``g_channel[1]`` buffer ``B_DOUT[2]`` to ``u_mbist/buffer_capture[34]``,
+and in func from ``g_channel[0]`` ``B_DOUT[0]`` to ``head_data[0]``. The
+worst read slack fell from 0.977 ns at 07:06 to 0.631 ns at 07:36 and
+0.538 ns at 08:05, 0.14 ns above the target. All figures rest on the macros'
+own Liberty views and are estimates. The parasitics came from the router's
+extraction, because no signoff SPEF was newer than the database.
 
 
 Clock tree
@@ -176,33 +183,36 @@ bounds the skew between any launch and capture register. The budget is
 functional path, the resampler's one-cycle phase loop, had 0.59 ns of setup
 slack at placement with ideal clocks. A skew of 300 ps leaves that loop half
 its slack. The other clocks run at 10 ns and slower, where 300 ps is a
-smaller share of the period. The SRAM clock pins and lockup latches are left
-out, since the former are early on purpose and the latter serve only scan.
+smaller share of the period. The SRAM clock pins, the registers that launch
+an output port and the lockup latches are left out. The first two are early
+on purpose (the port registers are held to the sign-off command's own port
+rule), and the latches serve only scan. The port registers' insertion is
+printed apart.
 
-=============  =======  ======================  =========  ===============  =========
-Clock          Corner   Insertion (ns),         Skew (ps)  SRAM pins,       Registers
-                        min / max / mean                   mean (ns)
-=============  =======  ======================  =========  ===============  =========
-core_clk       slow     4.204 / 4.437 / 4.325   233        3.929            5,309
-core_clk       fast     1.763 / 1.863 / 1.813   100        1.654            5,309
-link_clk       slow     3.720 / 3.814 / 3.779   94         3.778            1,507
-link_clk       fast     1.541 / 1.591 / 1.569   50         1.570            1,507
-spi_sclk       slow     3.289 / 3.306 / 3.298   18                          57
-spi_sclk       fast     1.346 / 1.356 / 1.351   10                          57
-ser_div_clk    slow     6.410 / 6.449 / 6.435   39                          33
-ser_div_clk    fast     2.670 / 2.681 / 2.677   11                          33
-=============  =======  ======================  =========  ===============  =========
+=============  =======  ======================  =========  ===============  ===============  =========
+Clock          Corner   Insertion (ns),         Skew (ps)  Port registers,  SRAM pins,       Registers
+                        min / max / mean                   mean (ns)        mean (ns)
+=============  =======  ======================  =========  ===============  ===============  =========
+core_clk       slow     4.205 / 4.495 / 4.346   290        4.290            3.959            5,307
+core_clk       fast     1.761 / 1.872 / 1.820   111        1.797            1.663            5,307
+link_clk       slow     3.576 / 3.655 / 3.628   79         3.345            3.628            1,502
+link_clk       fast     1.484 / 1.522 / 1.503   38         1.386            1.504            1,502
+spi_sclk       slow     3.117 / 3.146 / 3.139   29         3.146                             56
+spi_sclk       fast     1.282 / 1.294 / 1.291   12         1.294                             56
+ser_div_clk    slow     6.054 / 6.059 / 6.056   4          6.038                             16
+ser_div_clk    fast     2.535 / 2.538 / 2.537   3          2.532                             16
+=============  =======  ======================  =========  ===============  ===============  =========
 
-On the layout of 07:06 the core clock missed the budget at the slow corner
-with 351 ps. Its latest register then stood behind a lookahead entry's clock
-gate (``g_channel[3]`` ``g_entry[1].stored[13]``, 4.332 ns) and its earliest
-was ``g_channel[0]`` ``ui1_pointer[1]`` (3.981 ns). The rebuilt tree of
-07:36 brought it to 233 ps. Its latest register is again behind an entry's
-gate (``g_channel[1]`` ``g_entry[2].stored[2]``, 4.437 ns), and its earliest
-is a pointer synchronizer of ``g_channel[7]`` (4.204 ns).
+The table gives the latest layout. The core clock keeps 10 ps of its budget
+at the slow corner. Its latest register stands behind a lookahead entry's
+clock gate (``g_channel[7]`` ``g_entry[4].stored[39]``, 4.495 ns) and its
+earliest is ``g_channel[1]`` lookahead ``write_select[1]`` (4.205 ns). At
+07:06 the core clock missed the budget with 351 ps, again with its latest
+register behind an entry's gate (``g_channel[3]`` ``g_entry[1].stored[13]``),
+and the tree of 07:36 brought it to 233 ps.
 
-The SRAM read clocks lead their capture registers by 0.344 to 0.440 ns
-(mean 0.389) at the slow corner and by 0.137 to 0.186 ns at the fast one,
+The SRAM read clocks lead their capture registers by 0.250 to 0.445 ns
+(mean 0.373) at the slow corner and by 0.134 to 0.176 ns at the fast one,
 against the plan's 0.4 ns. The lead is reported and not judged.
 
 
@@ -241,24 +251,24 @@ which fill Metal3 to TopMetal1 across the whole cell, on Metal2 alone.
 The signoff run on the latest layout (``--only power,ir`` into
 ``build/checks/so_ir``, 111.9 mW in all) drew 31.8 mA on each of VDD and
 VSS. The check matched every via segment to an array of the grid, and of
-about 270,000 segments on each net it judged 184,135 (VDD) and 181,105 (VSS)
+about 272,000 segments on each net it judged 185,618 (VDD) and 182,459 (VSS)
 wire segments. The rest lie in cell and macro pins.
 
 ==========  ======================  ==========  ===================================
 Net         Part                    Use         Worst place
 ==========  ======================  ==========  ===================================
 VDD         pads                    1.5%        ``u_pad_vdd_east``, 12.9 of 880 mA
-VSS         pads                    11.5%       ``u_pad_vss_north``, 12.7 of 111 mA
+VSS         pads                    11.5%       ``u_pad_vss_north``, 12.8 of 111 mA
 VDD         ring                    4.4%        TopMetal1, 6.6 of 150 mA
 VSS         ring                    3.5%        TopMetal2, 5.7 of 160 mA
-VDD         Metal1 rail             12.9%       0.057 of 0.44 mA
-VSS         Metal1 rail             12.6%       0.056 of 0.44 mA
+VDD         Metal1 rail             14.0%       0.061 of 0.44 mA
+VSS         Metal1 rail             12.6%       0.055 of 0.44 mA
 VDD         TopVia1 array           3.5%        6 cuts, 0.29 of 8.4 mA
 VSS         TopVia2 pad link        1.1%        80 cuts, 8.7 of 800 mA
 ==========  ======================  ==========  ===================================
 
-On the layout of 07:06 (50.1 mW, 30.4 mA a net) the worst figures were 11.2%
-of a limit and 11.2% of a pad's rating.
+At 07:06 (50.1 mW, 30.4 mA a net) the worst figures were 11.2% of a limit
+and 11.2% of a pad's rating, and at 07:36 12.9% and 11.5%.
 
 The limits are those of the SG13G2 Process Specification, section 2.15
 (Maximum Current Densities), for 11 years at 105 C. The currents come from
