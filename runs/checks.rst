@@ -118,8 +118,8 @@ does for ``spi_cs_n``::
 
     assign datapath_rst_async_n = rst_n & (test_mode | ~datapath_reset);
 
-No chain with a traced clock lost a bit in the placed or the routed
-netlists, so the zero-delay simulation shows no race behind the tree.
+Apart from these two faults no chain lost a bit, in the placed or in the
+routed netlists, so the zero-delay simulation shows no race behind the tree.
 
 
 Reset X check
