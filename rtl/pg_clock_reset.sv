@@ -81,8 +81,9 @@ module pg_clock_reset (
 
     assign ser_clk_out = ser_clk_q;
 
-    // Reset synchronizers
-    assign datapath_rst_async_n = rst_n & ~datapath_reset;
+    // Reset synchronizers. CONTROL is itself a scan register, so its bit must
+    // not clear the synchronizers while a pattern shifts through it.
+    assign datapath_rst_async_n = rst_n & (test_mode | ~datapath_reset);
 
     pg_reset_sync u_core_reg_reset_sync (
         .clk(clk_core),
