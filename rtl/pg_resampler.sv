@@ -205,8 +205,10 @@ module pg_resampler (
     assign ui0_pointer_next = ui0_advanced[4:0];
     assign ui1_pointer_next = {ui1_advanced[5] & ~ui0_advanced[5], ui1_advanced[4:0]};
 
-    // Take the head word into the first free window word
-    assign take_word = buf_valid & ~(low_valid & high_valid);
+    // Take the head word into the first free window word. A burst that ended on
+    // the high word's first bit empties the window, so the head word goes
+    // straight into the low word to keep the one idle cycle between bursts.
+    assign take_word = buf_valid & (~(low_valid & high_valid) | shift_two);
     assign buf_pop   = take_word;
     assign head_pop  = load_segment;
 
@@ -218,7 +220,8 @@ module pg_resampler (
             high_valid  <= 1'b0;
         end else begin
             if (shift_two) begin
-                low_valid  <= 1'b0;
+                window_low <= buf_data;
+                low_valid  <= take_word;
                 high_valid <= 1'b0;
             end else if (shift_one) begin
                 window_low <= high_valid ? window_high : buf_data;
