@@ -227,7 +227,8 @@ Every two core cycles the chip sends one 32-bit word on ``ser_data``. Channel
 *c* owns ``ser_data[4c+3:4c]``, with its earliest UI in bit 4\ *c*. Bits
 4\ *c* and 4\ *c*\ +1 hold UI0 and UI1 of the first core cycle of the word,
 bits 4\ *c*\ +2 and 4\ *c*\ +3 those of the second. ``ser_valid`` is high in
-every word in which at least one channel shows a UI of a segment. ``ser_data``
+every word in which at least one channel shows a UI of a segment. While the
+core datapath is in reset, ``ser_clk`` stays low and the outputs stay 0. ``ser_data``
 and ``ser_valid`` change on the rising edge of the internal divided clock, and
 ``ser_clk`` rises 1.5 core periods later, three quarters into the word, so the
 serializers sample on the rising edge of ``ser_clk``. The outputs are rated
@@ -264,8 +265,8 @@ Registers
 ---------
 
 Registers are 16 bits wide and live in the core clock domain. Only ``rst_n``
-resets them; a datapath reset keeps them. Unlisted addresses read 0 and
-ignore writes. W1C bits are cleared by writing 1; when hardware sets a bit in
+resets them; a datapath reset keeps them. Unlisted addresses and bits outside
+the listed fields read 0 and ignore writes. W1C bits are cleared by writing 1; when hardware sets a bit in
 the same cycle as software clears it, the bit stays set.
 
 ========  ====================  ======  ===========================================
@@ -287,6 +288,9 @@ Address   Name                  Access  Content
 ========  ====================  ======  ===========================================
 
 ``irq`` is high while any STATUS bit is set whose IRQ_ENABLE bit is set.
+FILL counts the words written to a buffer and not yet taken by its channel,
+which reads up to two words ahead of the bit being played; the data credits
+count the same words.
 STATUS.OVERFLOW is set when the link writes to a full buffer or queues a
 descriptor with no free slot, which only a credit error can cause. What the
 channel plays after an overflow is unspecified until a datapath reset.
