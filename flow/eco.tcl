@@ -15,7 +15,13 @@ set block [ord::get_db_block]
 # metal into each port's net (1.85 pF on spi_mosi, where sign-off reads
 # 0.19 pF), so port paths read about 1.7 ns late here: the ECO leaves them
 # to the earlier stages and to sign-off, and repairs the paths inside.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+# The parasitics pass through a SPEF file, so that the couplings count as
+# load: without them a 650 um net read under its limit here and 365 fF
+# against 300 in sign-off.
+set spef $::env(BUILD)/reports/eco.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
 foreach mode {shift flow} {
     set_mode $mode
     set_false_path -from [all_inputs]
@@ -34,12 +40,18 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Repair with the fill cells out
+# Repair with the fill cells out. Loads are held under ECO_MAX_CAP, since
+# the repairs' own margin left nets of 0.27 pF on drivers limited to 0.3 pF,
+# which sign-off read at 0.31 pF.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_max_capacitance $::env(ECO_MAX_CAP) [current_design]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Repair the loads again, since setup repair strings new buffers
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 connect_supplies
 
 # Legalize with the unchanged cells locked, so that only new and resized

@@ -140,12 +140,10 @@ export HOLD_UNCERTAINTY := 0.05
 export SRAM_HOLD_MARGIN := 0.1
 
 # Global route
-# Margins on slew and load limits, and a longest unbuffered wire, since
-# sign-off's extraction with couplings read more than the estimates: 73 fF at
-# an SRAM output limited to 64, and 365 fF on a 650 um net limited to 300
+# Margins on slew and load limits, since sign-off's extraction read 73 fF at
+# an SRAM output limited to 64 where the estimates met it
 export SLEW_MARGIN := 10
 export CAP_MARGIN := 20
-export MAX_WIRE_LENGTH := 400
 
 # Share of each layer's tracks kept from the global router for detailed
 # routing, most on Metal2 with the cells' pins, and the antenna ratio margin
@@ -162,6 +160,7 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # ECO on the routed database, margins on extracted parasitics
 export ECO_SETUP_MARGIN := 0.0
 export ECO_HOLD_MARGIN := 0.03
+export ECO_MAX_CAP := 0.25
 export FINAL_STAGE := 13_eco
 
 # GDS: the kit's layer map and scripts, and the layouts of the cells, macros last
