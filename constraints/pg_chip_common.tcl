@@ -237,8 +237,12 @@ if {$sdc_mode in {func bist}} {
     # Scan hops between clock domains
     # The scan enable is held low, so no register reads its scan data pin here.
     # Where a chain passes to a register of an unrelated clock the hop is
-    # bounded like a crossing; scan itself is timed in shift. The flow adds
-    # these pins after synthesis, so the synthesized netlist has none.
+    # bounded by the 40 ns shift period, the only mode that reads the pin, and
+    # scan itself is timed in shift. Hold repair for shift puts delay cells on
+    # these hops, so a bound of one core period would fail on paths that no
+    # functional cycle uses. The flow adds these pins after synthesis, so the
+    # synthesized netlist has none.
+    set scan_hop_bound 40.0
     set scan_data [get_pins -quiet */SCD]
     if {[llength $scan_data]} {
         foreach clock {link_clk spi_sclk ser_div_clk} {
@@ -252,7 +256,7 @@ if {$sdc_mode in {func bist}} {
         foreach {launch captures} {link_clk {core_clk ser_div_clk spi_sclk} spi_sclk {core_clk ser_div_clk link_clk}
                                    core_clk {link_clk spi_sclk} ser_div_clk {link_clk spi_sclk}} {
             set ends [concat {*}[lmap capture $captures { set hops($capture) }]]
-            set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks $launch] -to $ends
+            set_max_delay -ignore_clock_latency $scan_hop_bound -from [get_clocks $launch] -to $ends
             set_false_path -hold -from [get_clocks $launch] -to $ends
         }
     }
