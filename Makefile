@@ -157,7 +157,7 @@ define routed_report
 $(REPORTS)/routed_$(1)_$(2).txt: $(BUILD)/$(FINAL_STAGE).odb flow/report_routed.tcl $(wildcard constraints/*)
 	@echo "routed timing: $(1) at $(2)"
 	@ROUTED_MODE=$(1) ROUTED_CORNER=$(2) ROUTED_SDC=$(MODE_SDC_$(1)) LIBS="$(CORNER_LIBS_$(2))" \
-	ROUTED_REPORT=$$@ THREADS=$(ROUTE_THREADS) $(PNR) flow/report_routed.tcl > $(LOGS)/routed_$(1)_$(2).log 2>&1 \
+	ROUTED_REPORT=$$@ THREADS=$(REPORT_THREADS) $(PNR) flow/report_routed.tcl > $(LOGS)/routed_$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(LOGS)/routed_$(1)_$(2).log; exit 1; }
 	@grep -h '^routed:' $(LOGS)/routed_$(1)_$(2).log
 endef
@@ -201,7 +201,7 @@ $(BUILD)/final.gds: $(BUILD)/final_topfill.gds $(BUILD)/keepout.txt scripts/fill
 $(REPORTS)/density.txt: $(BUILD)/final.gds
 	rm -rf $(BUILD)/density
 	$(KLAYOUT_PYTHON) $(KIT_DRC)/run_drc.py --path=$< --topcell=$(DESIGN) --run_dir=$(BUILD)/density \
-	    --density_only --density_thr=$(ROUTE_THREADS) > $(LOGS)/density.log 2>&1 || true
+	    --density_only --density_thr=$(DENSITY_THREADS) > $(LOGS)/density.log 2>&1 || true
 	grep -h 'Density %\|Violated rules' $(LOGS)/density.log | sed 's/.*: //' > $@
 	@cat $@
 	@! grep -q 'Violated rules' $@
@@ -238,20 +238,20 @@ $(VIEWS)/sdc/%: constraints/%
 VIEW_SDC := $(patsubst constraints/%,$(VIEWS)/sdc/%,$(wildcard constraints/*))
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_KIND=lef VIEW_FILE=$@ THREADS=$(ROUTE_THREADS) \
+	VIEW_KIND=lef VIEW_FILE=$@ THREADS=$(REPORT_THREADS) \
 	$(PNR) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 || { tail -20 $(LOGS)/view_lef.log; exit 1; }
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl $(VIEW_SDC)
 	@mkdir -p $(@D) $(LOGS)
 	VIEW_KIND=liberty VIEW_FILE=$@ VIEW_CORNER=$* LIBS="$(CORNER_LIBS_$*)" \
-	VIEW_SDC=$(VIEWS)/sdc/$(notdir $(MODE_SDC_func)) THREADS=$(ROUTE_THREADS) \
+	VIEW_SDC=$(VIEWS)/sdc/$(notdir $(MODE_SDC_func)) THREADS=$(REPORT_THREADS) \
 	$(PNR) flow/views.tcl > $(LOGS)/view_lib_$*.log 2>&1 || { tail -20 $(LOGS)/view_lib_$*.log; exit 1; }
 $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_KIND=spef VIEW_FILE=$@ VIEW_CORNER=$* LIBS="$(CORNER_LIBS_$*)" THREADS=$(ROUTE_THREADS) \
+	VIEW_KIND=spef VIEW_FILE=$@ VIEW_CORNER=$* LIBS="$(CORNER_LIBS_$*)" THREADS=$(REPORT_THREADS) \
 	$(PNR) flow/views.tcl > $(LOGS)/view_spef_$*.log 2>&1 || { tail -20 $(LOGS)/view_spef_$*.log; exit 1; }
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_KIND=sdc VIEW_FILE=$@ VIEW_SDC=$(MODE_SDC_$*) THREADS=$(ROUTE_THREADS) \
+	VIEW_KIND=sdc VIEW_FILE=$@ VIEW_SDC=$(MODE_SDC_$*) THREADS=$(REPORT_THREADS) \
 	$(PNR) flow/views.tcl > $(LOGS)/view_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/view_sdc_$*.log; exit 1; }
 
 clean-flow:

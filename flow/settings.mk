@@ -108,8 +108,12 @@ CORNER_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40
 export FAST_LIBS := $(CORNER_LIBS_fast_1p32V_m40C)
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-# Stages behind placement run on 8 threads; never run two such side by side
+# Stages behind placement run on 8 threads; never run two such side by side.
+# Reports and views, which make may run side by side, take 2, and the
+# density rules 4.
 ROUTE_THREADS := 8
+REPORT_THREADS := 2
+DENSITY_THREADS := 4
 
 # Clock tree
 # Leaves drive 8 sinks at most, the kit's fanout limit. No distance between
