@@ -7,3 +7,8 @@ final,detailed placement (func as constrained),-5.814,-103.088,-0.646,40 tracks 
 final,detailed placement (func without scan hops),0.587,0.000,-0.646,40 tracks on 35 edges,,669033
 final,detailed placement (bist without scan hops),0.587,0.000,-0.646,40 tracks on 35 edges,,669033
 final,detailed placement (shift as constrained),-0.802,-0.802,-0.646,40 tracks on 35 edges,,669033
+pad links over straps,detailed route (router markers on the supply wiring),,,,57 edges over by 70 tracks,92,
+first routed layout,sign-off func slow (scan hops timed; shift hold -1.004),-3.538,-76.530,-1.354,485 edges over by 768 tracks,0,708220
+scan clock balanced and credit registers early,sign-off func slow,0.000,0.000,0.043,400 edges over by 597 tracks,0,713550
+wires buffered at 400 um,sign-off func slow (recovery on the reset tree),-0.433,-3.983,0.041,,0,721750
+ECO loads under 0.25 pF,sign-off func slow (credit outputs at 8 pF),-0.081,-0.363,0.029,400 edges over by 597 tracks,0,703870
