@@ -211,7 +211,7 @@ $(REPORTS)/density.txt: $(BUILD)/final.gds
 # gives as the target own-checks. Both run, and either failing fails.
 signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route
 	status=0; \
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN).toml || status=1; \
+	env -u LIBS $(SIGNOFF_TOOL) run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -261,7 +261,9 @@ clean-flow:
 
 FORCE:
 
-# Continuous integration: the README's test command
+# Continuous integration: the README's test command. The flow exports LIBS,
+# which the simulator's generated makefiles would link as libraries, so the
+# sign-off runs start without it.
 .PHONY: ci eqcheck early model-tests
 
 ci:
@@ -273,7 +275,7 @@ eqcheck: $(BUILD)/7_scan_stitch.odb
 
 # Hold the placed constraints to the limits before routing
 early: $(BUILD)/7_scan_stitch.odb
-	signoff run signoff/pg_chip.toml --early $(BUILD)/7_scan_stitch.def --out build/signoff/early
+	env -u LIBS signoff run signoff/pg_chip.toml --early $(BUILD)/7_scan_stitch.def --out build/signoff/early
 
 model-tests:
 	$(PYTHON) -m pytest -q model

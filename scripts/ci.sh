@@ -3,6 +3,9 @@
 
 set -u
 cd "$(dirname "$0")/.."
+
+# Drop the flow's Liberty list, which the simulator's makefiles would link
+unset LIBS
 mkdir -p build
 log_dir=build/ci
 mkdir -p "$log_dir"
