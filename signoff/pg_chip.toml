@@ -43,8 +43,8 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 # Flow results
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/12_final.def"
-gds = "build/flow/12_final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # Board drivers and loads that the requirements leave open
 [[timing.port]]
