@@ -12,11 +12,8 @@ Buffer distance
 ---------------
 
 A first tree with a longest distance of 150 um between buffers, as the kit's
-stock flow sets it, was 34 levels deep::
-
-    [INFO CTS-0017]     Max level of the clock tree: 34.
-    [INFO CTS-0901]  Latency 4498.5 - 5033.0 ps, skew 534.6 ps, largest slew at a register 85.3 ps
-
+stock flow sets it, was 34 levels deep, with 4.50 to 5.03 ns of latency and
+1,919 buffers on core_clk (the tool's lines are in the tool notes).
 Without that limit the tree builder places its own buffers, and the core tree
 came out 15 levels deep with 2.5 to 2.8 ns of insertion at the flops, so the
 flow sets no distance.

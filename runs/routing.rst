@@ -12,12 +12,10 @@ Supply pad links
 ----------------
 
 The first detailed route was clean on every signal net but left 92 markers
-on the supply wiring beside four pads::
-
-    Violations left: 45 Cut Short on TopVia2, 45 Cut Spacing on TopVia2, 1 Short on TopMetal1, 1 Short on TopMetal2.
-    violation type: Short
-        srcs: net:VDD net:VSS
-        bbox = (1347.1400, 2383.0000) - (1353.1400, 2407.0000) on Layer TopMetal1
+on the supply wiring beside four pads: 45 cut shorts and 45 cut spacings on
+TopVia2 of one net, and a short between VDD and VSS on TopMetal1, from
+(1347.14, 2383.00) to (1353.14, 2407.00) um, and one on TopMetal2 (the
+router's lines are in the tool notes).
 
 A supply pad is 80 um wide, so the link that joins it to its ring covers two
 straps. A strap of the other net that runs on to the outer ring shorted the
