@@ -1336,6 +1336,44 @@ module pg_chip_tb;
         irq_expect = 0;
         spi_expect(REG_UNDERRUN_CHANNELS, 16'h0000, "UNDERRUN_CHANNELS after clearing");
         check_credits_returned();
+        for (int c = 0; c < CHANNELS; c++) stall_ok[c] = 0;
+        progress("runs of 14 segments of 20 to 90 UIs, every lookahead full while the others refill");
+        medium_run();
+        progress("odd segments handing over in UI1 to 2-UI segments, with random bits");
+        handover_run();
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'h0000, "UNDERRUN_CHANNELS after runs that must not underrun");
+        check_credits_returned();
+    endtask
+
+    // Pop each lookahead round all six entries while it is full. The descriptor read data that
+    // refill the other channels pass its entries in the meantime and must leave them alone.
+    task automatic medium_run();
+        for (int c = 0; c < CHANNELS; c++) begin
+            add_segment(c, 16, rand_step(), 1, 0);
+            for (int i = 0; i < 14; i++) add_segment(c, rand_range(20, 90), rand_step(), 0, 0);
+            add_segment(c, 64, rand_step(), 0, 1);
+        end
+        wait_loaded(4000);
+        pulse_trigger(0.5 * core_period);
+        wait_streams_done(4000);
+    endtask
+
+    // Follow an odd segment with 2-UI segments, which then start in UI1 and end in UI0. A long
+    // segment after each group gives the fetch unit time to refill all eight lookaheads.
+    task automatic handover_run();
+        for (int c = 0; c < CHANNELS; c++) begin
+            add_segment(c, 16, rand_step(), 1, 0);
+            for (int g = 0; g < 8; g++) begin
+                add_segment(c, 2 * rand_range(1, 3) + 1, rand_step(), 0, 0);
+                add_segment(c, 2, rand_step(), 0, 0);
+                add_segment(c, 2, rand_step(), 0, 0);
+                add_segment(c, rand_range(60, 160), rand_step(), 0, 0);
+            end
+            add_segment(c, 64, rand_step(), 0, 1);
+        end
+        wait_loaded(4000);
+        pulse_trigger(0.5 * core_period);
+        wait_streams_done(6000);
     endtask
 
     // Trigger latency and order
@@ -1466,11 +1504,13 @@ module pg_chip_tb;
         spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after a write");
         spi_expect(REG_FILL + 2, 16'h0000, "FILL[2] after a write");
         spi_expect(REG_UNDERRUN_COUNT + 5, 16'h0000, "UNDERRUN_COUNT[5] after a write");
-        unlisted = '{'h08, 'h0C, 'h0F, 'h20, 'h21, 'h40, 'h55, 'h7F};
-        foreach (unlisted[i]) begin
-            spi_write(unlisted[i], 16'hFFFF);
-            spi_expect(unlisted[i], 16'h0000, $sformatf("unlisted address 0x%02h", unlisted[i]));
-        end
+        progress("ones written to every unlisted address, then each read");
+        for (int address = 'h08; address < 'h80; address++)
+            if (address < REG_FILL || address >= REG_UNDERRUN_COUNT + CHANNELS) unlisted.push_back(address);
+        foreach (unlisted[i]) spi_write(unlisted[i], 16'hFFFF);
+        foreach (unlisted[i]) spi_expect(unlisted[i], 16'h0000, $sformatf("unlisted address 0x%02h", unlisted[i]));
+        spi_expect(REG_CONTROL, 16'h0000, "CONTROL after the writes to unlisted addresses");
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after the writes to unlisted addresses");
         spi_write(REG_STATUS, 16'hFFFF);
         spi_expect(REG_STATUS, 16'h0000, "STATUS after writing ones");
         spi_expect(REG_IRQ_ENABLE, 16'h000F, "IRQ_ENABLE after the other writes");
@@ -1735,6 +1775,7 @@ module pg_chip_tb;
         wait_link(40);
         irq_expect = 1;
         spi_expect(REG_STATUS, 16'h0002, "STATUS after data without credit");
+        spi_expect(REG_FILL + 5, 16'h0100, "FILL[5] with its buffer overflowed");
         irq_expect = -1;
         spi_write(REG_STATUS, 16'h0002);
         wait_core(8);
@@ -1865,6 +1906,82 @@ module pg_chip_tb;
         irq_expect = 0;
         spi_expect(REG_STATUS, 16'h0000, "STATUS after clearing UNDERRUN");
         check_credits_returned();
+        saturate_underrun_counts();
+    endtask
+
+    // Fewest underrun UIs seen at the pins over the channels
+    function automatic longint fewest_underrun_uis();
+        longint fewest;
+        fewest = NEVER;
+        for (int c = 0; c < CHANNELS; c++) if (2 * longint'(stalls_of(c)) < fewest) fewest = 2 * longint'(stalls_of(c));
+        return fewest;
+    endfunction
+
+    // Hold every channel two words into a long segment until UNDERRUN_COUNT saturates
+    task automatic saturate_underrun_counts();
+        logic [15:0] data;
+        progress("every channel stalled two words into a long segment");
+        irq_expect = -1;
+        all_ones = 1;
+        for (int c = 0; c < CHANNELS; c++) begin
+            stall_ok[c] = 1;
+            add_segment(c, 1000, 32'h0080_0000, 0, 1);
+            bit_limit[c] = segs[c][segs[c].size() - 1].first_bit + 64;
+            desc_early[c] = 1;
+        end
+        all_ones = 0;
+        wait_core(600);
+        for (int c = 0; c < CHANNELS; c++)
+            if (!cands[c][0].playing || !cands[c][0].stalled)
+                `BENCH_ERROR(("channel %0d is not in underrun with only two words of its segment sent", c))
+
+        // Clear the bits that every channel sets again in every cycle
+        progress("W1C writes while every channel sets its underrun bits");
+        irq_expect = 1;
+        spi_write(REG_UNDERRUN_CHANNELS, 16'h00FF);
+        spi_write(REG_STATUS, 16'h0004);
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'h00FF, "UNDERRUN_CHANNELS after a clear in a cycle of hardware sets");
+        spi_expect(REG_STATUS, 16'h0004, "STATUS after a clear in a cycle of hardware sets", 16'h0004);
+
+        // Allow 16 stalled cycles past the end of the frame, because the pins trail the counter
+        progress("UNDERRUN_COUNT against the underrun UIs at the pins");
+        while (fewest_underrun_uis() < 32000) wait_core(256);
+        for (int c = 0; c < CHANNELS; c++) begin
+            longint lowest;
+            longint highest;
+            lowest = 2 * longint'(stalls_of(c));
+            spi_read(REG_UNDERRUN_COUNT + c, data);
+            highest = 2 * longint'(stalls_of(c));
+            if (data[0] || longint'(data) < lowest || longint'(data) > highest + 32)
+                `BENCH_ERROR(("UNDERRUN_COUNT[%0d] reads %0d, the pins showed %0d to %0d underrun UIs during the read", c, data, lowest, highest))
+        end
+
+        progress("UNDERRUN_COUNT past 65535 underrun UIs");
+        while (fewest_underrun_uis() < 65600) wait_core(256);
+        for (int c = 0; c < CHANNELS; c++)
+            spi_expect(REG_UNDERRUN_COUNT + c, 16'hFFFF, $sformatf("UNDERRUN_COUNT[%0d] after %0d underrun UIs", c, 2 * stalls_of(c)));
+
+        progress("datapath reset, then the FPGA starts again with new streams");
+        datapath_reset();
+        clear_streams();
+        for (int c = 0; c < CHANNELS; c++) stall_ok[c] = 0;
+        datapath_release();
+        wait_restart();
+        for (int c = 0; c < CHANNELS; c++)
+            spi_expect(REG_UNDERRUN_COUNT + c, 16'hFFFF, $sformatf("UNDERRUN_COUNT[%0d] kept through the datapath reset", c));
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'h00FF, "UNDERRUN_CHANNELS kept through the datapath reset");
+        spi_write(REG_UNDERRUN_CHANNELS, 16'h00FF);
+        irq_expect = -1;
+        spi_write(REG_STATUS, 16'h0004);
+        wait_core(8);
+        irq_expect = 0;
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'h0000, "UNDERRUN_CHANNELS cleared after the stall");
+        spi_expect(REG_STATUS, 16'h0000, "STATUS cleared after the stall");
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 40, 120);
+        wait_streams_done(4000);
+        check_credits_returned();
+        check_fill_empty();
+        spi_expect(REG_UNDERRUN_COUNT + 0, 16'hFFFF, "UNDERRUN_COUNT[0] after the playback");
     endtask
 
     // Run selection and watchdog
@@ -1930,9 +2047,10 @@ module pg_chip_tb;
         case (test_name)
             "smoke": limit_us = 50;
             "workload": limit_us = 400;
-            "spi": limit_us = 350;
+            "spi": limit_us = 800;
+            "underrun": limit_us = 600;
             "resets": limit_us = 250;
-            "bist", "header", "trigger": limit_us = 200;
+            "bist", "header", "trigger", "burst": limit_us = 200;
             default: limit_us = 100;
         endcase
         fork
