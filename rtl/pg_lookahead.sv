@@ -102,8 +102,9 @@ module pg_lookahead #(
     assign head_length_two   = head[ENTRY_BITS-2];
     assign head_length_three = head[ENTRY_BITS-1];
 
-    // The fetch unit loads only into a free entry and the loop pops only a valid one
-    load_into_free_entry : assert property (@(posedge clk) !(load && count == COUNT_BITS'(DEPTH)));
-    pop_from_valid_entry : assert property (@(posedge clk) !(pop && count == '0));
+    // The fetch unit loads only into a free entry and the loop pops only a
+    // valid one; before reset the registers hold no meaning
+    load_into_free_entry : assert property (@(posedge clk) disable iff (!rst_n) !(load && count == COUNT_BITS'(DEPTH)));
+    pop_from_valid_entry : assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
 
 endmodule
