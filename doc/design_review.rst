@@ -127,7 +127,9 @@ testbench run, sign-off check or report that covers it.
        for 4 cycles.
      - serious
      - The parser takes only a restart frame after the gap, and the chip
-       repeats the marker every 16 link cycles until that frame arrives.
+       repeats the marker every 16 link cycles until that frame arrives. A
+       marker can cross the restart frame on the link, so the FPGA ignores
+       markers for 32 link cycles after its restart frame.
      - ``restart_late``, ``resets``
    * - R2-2
      - The number of buffer words per data credit was undefined. The budget
