@@ -41,6 +41,28 @@ proc net_clock {net} {
     }
 }
 
+# Stand each clock mux whose clock comes straight from a pad at the core's
+# edge nearest that pad, so that its tree starts where the clock enters:
+# placed among its registers, the link mux stood 900 um from the link_clk pad
+# and needed a buffer before it
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![string match {*_clock_mux/u_cell} [string map {\\ {}} [$inst getName]]]} {
+        continue
+    }
+    set driver [[[$inst findITerm A0] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isPad]} {
+        continue
+    }
+    set pad [[$driver getInst] getBBox]
+    set x [expr {min(max(([$pad xMin] + [$pad xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$pad yMin] + [$pad yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    puts [format "cts: %s moved to (%.1f, %.1f) beside its pad" [string map {\\ {}} [$inst getName]] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+detailed_placement
+
 # Take the SRAM clock pins of core_clk off their nets, so that the tree
 # builder does not balance them with the registers; they are hung back on the
 # tree below. The write clocks of link_clk stay on their tree: it is five
