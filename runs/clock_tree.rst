@@ -85,20 +85,22 @@ checks, on the same netlist and constraints.
 ==========================================  ==================  ==================
 Figure                                      first routed run    with the changes
 ==========================================  ==================  ==================
-hold in shift, slow corner                  -1.004 ns           +0.154 ns
-hold in shift, fast corner                  -0.501 ns           +0.029 ns
-removal in shift, slow corner               -0.307 ns           +4.850 ns
+hold in shift, slow corner                  -1.004 ns           +0.199 ns
+hold in shift, fast corner                  -0.501 ns           +0.051 ns
+removal in shift, slow corner               -0.307 ns           +4.308 ns
 port skew of core_clk in func               0.601 ns            within 0.5 ns
-port skew of link_clk (credit registers)    within 0.5 ns       0.379 ns
-credit output setup at 8 pF, slow corner    -0.290 ns           -0.081 ns
+port skew of link_clk (credit registers)    within 0.5 ns       0.353 ns
+credit output setup at 8 pF, slow corner    -0.290 ns           +0.196 ns
 SRAM core_clk pins ahead (flow report)      not hung            0.30 to 0.49 ns
 ==========================================  ==================  ==================
 
 A lead of 0.45 ns for the credit registers found no tree net early enough
 below the tree's top two levels, hung their buffer 960 um away and gained
-nothing, so the lead stays at 0.3 ns. The credit path now takes 1.74 ns of
-pad, mux and tree, 0.41 ns of clock to output, 0.14 ns of two inverters and
-4.10 ns of output pad at 8 pF, against 6.3 ns: 0.08 ns short at the slow
-corner, with 2.35 ns to spare at the typical one. The link mux alone costs
-0.21 ns, and the buffer that the tree put between the pad and the mux
-0.26 ns.
+nothing, so the lead stays at 0.3 ns. That left the credit path 0.08 ns
+short at the slow corner: 1.74 ns of pad, mux and tree, 0.41 ns of clock to
+output, 0.14 ns of two inverters and 4.10 ns of output pad at 8 pF, against
+6.3 ns. Of the 1.74 ns, the buffer that the tree had put between the
+link_clk pad and the mux took 0.26 ns: placement had put the mux among its
+registers, 900 um from the pad. The link and SPI muxes now stand at the core
+edge beside their pads, the link tree arrives 0.33 ns earlier, and the credit
+outputs pass with the rest of sign-off's slack checks.

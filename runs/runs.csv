@@ -12,3 +12,4 @@ first routed layout,sign-off func slow (scan hops timed; shift hold -1.004),-3.5
 scan clock balanced and credit registers early,sign-off func slow,0.000,0.000,0.043,400 edges over by 597 tracks,0,713550
 wires buffered at 400 um,sign-off func slow (recovery on the reset tree),-0.433,-3.983,0.041,,0,721750
 ECO loads under 0.25 pF,sign-off func slow (credit outputs at 8 pF),-0.081,-0.363,0.029,400 edges over by 597 tracks,0,703870
+clock muxes beside their pads,sign-off all modes and corners (slack; routing fails on pad ports),0.000,0.000,0.051,400 edges over by 597 tracks,0,707200
