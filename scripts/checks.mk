@@ -7,7 +7,7 @@ CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 include tools/checks.mk
 
 CHECKS := build/checks
-OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em
+OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em check-signal-layers
 
 # Kit models, read in place
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -45,6 +45,12 @@ check-scan:
 	fi
 	@$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt \
 	    --lef $(CELL_LEFS) --models $(CHECK_MODELS) --simulator '$(CHECK_SIM)' --out $(CHECKS)/scan
+
+# Routed signal wires on Metal1 to Metal5 alone. Sign-off's top-layer item
+# also counts the bond pads' TopMetal2 pins, which every signal pad has, so
+# this check of the routed wires stands in for it.
+check-signal-layers:
+	@$(PYTHON) scripts/check_signal_layers.py --def $(BUILD)/final.def --top-layer $(MAX_ROUTING_LAYER)
 
 # Control outputs known after reset, on the RTL from X
 XCHECK_RTL ?= rtl
