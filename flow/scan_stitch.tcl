@@ -153,17 +153,33 @@ proc chain_order {items} {
     set sorted [lsort -integer -index 0 $sorted]
     set order [lmap entry $sorted {lindex $entry 4}]
 
-    # A chain must not end on a synchronizer's first stage: move the last
-    # plain flop of the same domain to the end
-    if {[dict get [lindex $order end] stage1]} {
-        set domain [dict get [lindex $order end] domain]
-        for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
-            set item [lindex $order $k]
-            if {![dict get $item stage1] && [dict get $item domain] eq $domain} {
-                set order [concat [lreplace $order $k $k] [list $item]]
-                break
+    # Neither a chain nor a run of one domain and edge within it may end on a
+    # synchronizer's first stage, since the scan output or a lockup latch
+    # would then load that stage: move the run's last plain flop behind it
+    set k 0
+    while {$k < [llength $order]} {
+        set item [lindex $order $k]
+        set next [lindex $order [expr {$k + 1}]]
+        set run_ends [expr {$next eq "" || [dict get $next domain] ne [dict get $item domain] ||
+                            [dict get $next edge] ne [dict get $item edge]}]
+        if {[dict get $item stage1] && $run_ends} {
+            for {set j [expr {$k - 1}]} {$j >= 0} {incr j -1} {
+                set other [lindex $order $j]
+                if {[dict get $other domain] ne [dict get $item domain] ||
+                    [dict get $other edge] ne [dict get $item edge]} {
+                    set j -1
+                    break
+                }
+                if {![dict get $other stage1]} {
+                    break
+                }
+            }
+            if {$j >= 0} {
+                set other [lindex $order $j]
+                set order [linsert [lreplace $order $j $j] $k $other]
             }
         }
+        incr k
     }
     return $order
 }
