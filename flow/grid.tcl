@@ -77,6 +77,20 @@ proc link_pad {inst} {
     }
     lassign [lindex $best 1] x0 y0 x1 y1
 
+    # Narrow the stub and link to PAD_LINK_WIDTH about the pin's middle: the
+    # kit's rules want slits in top metal over 30 um wide, and the full pad
+    # width of 80 um broke them at every pad
+    set half [expr {[ord::microns_to_dbu $::env(PAD_LINK_WIDTH)] / 2}]
+    if {$edge in {west east}} {
+        set middle [expr {($y0 + $y1) / 2}]
+        set y0 [expr {max($y0, $middle - $half)}]
+        set y1 [expr {min($y1, $middle + $half)}]
+    } else {
+        set middle [expr {($x0 + $x1) / 2}]
+        set x0 [expr {max($x0, $middle - $half)}]
+        set x1 [expr {min($x1, $middle + $half)}]
+    }
+
     # Find the ring wire of the net on this edge, on the layer the link crosses
     if {$edge in {west east}} {
         set link_layer TopMetal2
