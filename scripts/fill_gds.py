@@ -17,14 +17,19 @@ METALS = {name: (number, 0) for name, number in
 PIN = 2
 FILL = 22
 
-# Activ squares of 4 um on a 5 um pitch, 1 um apart and 1.1 um from any cell.
-# A GatPoly bar of 2.4 um crosses each square with 0.2 um of end cap, so the
-# bars of neighbouring squares stand 0.8 um apart.
-ACTIV_SIZE = 4.0
+# Activ squares of 3.8 um on a 5 um pitch, 1.2 um apart, 1.1 um from any cell
+# and 3 um inside the seal ring's inner edge. A GatPoly bar of 2.4 um crosses
+# each square with 0.2 um of end cap, so the bars of neighbouring squares
+# stand 0.8 um apart.
+ACTIV_SIZE = 3.8
 ACTIV_PITCH = 5.0
 CELL_CLEARANCE = 1.1
+SEAL_CLEARANCE = 3.0
 POLY_WIDTH = 2.4
 POLY_CAP = 0.2
+
+# Shapes this far outside a tile count for the fill inside it
+HALO = 2.0
 
 # Metal squares first, then squares of 1 um 0.42 um apart in what is left,
 # all 0.42 um from other metal and 1 um from TRANS. The first squares are
@@ -103,7 +108,7 @@ def main():
             continue
         outlines.insert(instance.bbox())
     outlines.merge()
-    device_free = inside - keepout - outlines.sized(round(CELL_CLEARANCE / dbu))
+    device_free = inside.sized(-round(SEAL_CLEARANCE / dbu)) - keepout - outlines.sized(round(CELL_CLEARANCE / dbu))
 
     # Metal fill in the keep-out goes into a cell of its own, which the die
     # can drop with one instance when the monitor takes the keep-out. The
@@ -144,13 +149,14 @@ def main():
                 top.fill_region(free, activ_cell.cell_index(), activ_box, origin)
                 counts["activ"] = counts.get("activ", 0) + top.child_instances() - before
 
-            trans = layer_region(layout, top, TRANS, tile).sized(round(TRANS_CLEARANCE / dbu))
+            near = tile.enlarged(round(HALO / dbu), round(HALO / dbu))
+            trans = layer_region(layout, top, TRANS, near).sized(round(TRANS_CLEARANCE / dbu))
             # Each metal clear of its own shapes and of TRANS. A fill cell
             # holds its square with half the square spacing all round, so the
             # metal grows by the rest of its clearance.
             for name, layer in METALS.items():
-                metal = layer_region(layout, top, layer, tile)
-                metal += layer_region(layout, top, (layer[0], PIN), tile)
+                metal = layer_region(layout, top, layer, near)
+                metal += layer_region(layout, top, (layer[0], PIN), near)
                 covered = db.Region()
                 for size, space in METAL_SQUARES[name]:
                     grown = metal.sized(round((METAL_SPACE - space / 2) / dbu))
