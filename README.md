@@ -67,9 +67,13 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 - The locked limits plan 64,000 cells where the requirements plan about
   32,000; the design has 24,193 synthesized cells.
 
-Work after 272af85 (the crossing fault of three synchronizers at chain
-borders, fixed in the scan stitch; removed stale pending rows; the signal
-layer check) has not yet been through a whole sign-off run.
+Work after 272af85 has not yet been through a whole sign-off run: the scan
+stitch that keeps synchronizer first stages away from the chains' domain
+borders (the crossing fault of three gearbox synchronizers in that run), the
+removal of stale pending rows, the signal layer check, a fill that keeps the
+kit's fill spacing, supply pad links narrowed under the slit width, and an
+earlier SRAM clock for the read slack target. Their pending rows stay until a
+whole run shows them met.
 
 ## Building and testing
 
