@@ -13,3 +13,4 @@ scan clock balanced and credit registers early,sign-off func slow,0.000,0.000,0.
 wires buffered at 400 um,sign-off func slow (recovery on the reset tree),-0.433,-3.983,0.041,,0,721750
 ECO loads under 0.25 pF,sign-off func slow (credit outputs at 8 pF),-0.081,-0.363,0.029,400 edges over by 597 tracks,0,703870
 clock muxes beside their pads,sign-off all modes and corners (slack; routing fails on pad ports),0.000,0.000,0.051,400 edges over by 597 tracks,0,707200
+clean clone of 272af85,whole sign-off (all modes and corners; worst setup at a lockup latch),0.000,0.000,0.051,,90834,707202
