@@ -24,8 +24,15 @@ SRAM clock pins
 The SRAMs' core_clk pins (``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK`` and the
 table's ``A_CLK``, ``A_BIST_CLK``) are taken off their nets before the tree is
 built and hung back on it behind a buffer of their own, on the tree net whose
-arrival puts them 0.4 ns ahead of the registers around the SRAM. Each choice
-is measured and made again until it is within 50 ps.
+arrival puts them a set lead ahead of the registers around the SRAM. Each
+choice is measured and made again until it is within 50 ps.
+
+The specification asks for about 0.4 ns. At that lead, as the flow measures
+it on its estimates, the own SRAM slack check found the read paths into the
+capture registers 0.154 ns from their clock at the slow corner, against the
+0.4 ns of slack that they need. The flow now aims at 0.7 ns. The own checks
+then measure 0.52 to 1.20 ns of lead at the slow corner and 0.20 to 0.47 ns
+at the fast one, and the read paths keep 0.530 ns.
 
 The same was tried for the write clocks of port A on link_clk. The link tree
 is only five levels deep below its mux and stands in the west band, so the
@@ -79,11 +86,11 @@ sign-off allows port registers.
 Before and after
 ----------------
 
-The figures are sign-off's, from runs with the slack, clocks and electrical
-checks, on the same netlist and constraints.
+The figures are sign-off's and the own checks', each before its own fix and
+on the last layout, on the same netlist and constraints.
 
 ==========================================  ==================  ==================
-Figure                                      first routed run    with the changes
+Figure                                      before              after
 ==========================================  ==================  ==================
 hold in shift, slow corner                  -1.004 ns           +0.199 ns
 hold in shift, fast corner                  -0.501 ns           +0.051 ns
@@ -91,7 +98,7 @@ removal in shift, slow corner               -0.307 ns           +4.308 ns
 port skew of core_clk in func               0.601 ns            within 0.5 ns
 port skew of link_clk (credit registers)    within 0.5 ns       0.353 ns
 credit output setup at 8 pF, slow corner    -0.290 ns           +0.196 ns
-SRAM core_clk pins ahead (flow report)      not hung            0.30 to 0.49 ns
+SRAM read path slack (own check, slow)      0.154 ns            0.530 ns
 ==========================================  ==================  ==================
 
 A lead of 0.45 ns for the credit registers found no tree net early enough

@@ -29,10 +29,10 @@ size.
 Own fill
 --------
 
-Activ squares of 4 um on a 5 um pitch, each crossed by a GatPoly bar of
+Activ squares of 3.8 um on a 5 um pitch, each crossed by a GatPoly bar of
 2.4 um with 0.2 um of end cap, go wherever no cell stands, with 1.1 um of
-clearance to every cell outline, outside the seal ring's inner edge and
-outside the keep-out. Metal squares of 2.5 um (2 um on Metal4 and Metal5)
+clearance to every cell outline, 3 um inside the seal ring's inner edge
+and outside the keep-out. Metal squares of 2.5 um (2 um on Metal4 and Metal5)
 come first, then squares of 1 um 0.42 um from the wires in what is left. The
 spacing of the first squares keeps an empty area under the 75% window limit
 and the die under its 60% global limit.
@@ -62,6 +62,29 @@ windows    33 fail       all pass  25 to 75% (65% Activ)
 The own fill takes about 7 minutes, and the density rules another 6. The
 figures are those of the kit's ``run_drc.py --density_only``.
 
-Not checked here: the main and extra DRC rules on the filled GDS, which the
-full sign-off run covers, and the effect of the fill on the extracted
-timing, since sign-off extracts from the database, which holds no fill.
+DRC of the first full sign-off
+------------------------------
+
+The first full sign-off ran the kit's main and extra rules on this GDS and
+found four faults of the fill and one of the supply wiring::
+
+    fail rule/GFil.c: 90120 of 'Min. GatPoly:filler space = 0.80'
+    fail rule/GFil.d: 516 of '5.9. GFil.d : Min. GatPoly:filler space to Activ, GatPoly, Cont, pSD, nSD:block, SalBlock is 1.1 um'
+    fail rule/M2Fil.c: 77 of '5.18. M2Fil.c : Min. Metal2:filler space to Metal2 is 0.42 um'
+    fail rule/Slt.c.TM1: 2 of 'Max. TopMetal1 width without requiring a slit = 30.00'
+    fail rule/Slt.c.TM2: 6 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+
+with 19, 85 and 9 more metal fill markers on Metal3 to Metal5. The GatPoly
+bars were 4.4 um long on a 5 um pitch, 0.6 um apart; the GatPoly fill came
+up to the seal ring, whose own Activ and implant lie inside its inner edge;
+and each tile had read the wires of its own area alone, so a square at a
+tile's edge could stand 0.37 um from a wire just across it (all the metal
+markers lie on the tile edge at x = 836.36 um). The Activ squares are now
+3.8 um, the bars 4.2 um long, the device fill keeps 3 um inside the seal
+ring, and each tile reads the wires 2 um beyond its edges. The slit markers
+were the supply pads' links, drawn as wide as the pad (80 um); they are now
+28 um wide (see the routing record). The kit's tables for Activ, GatPoly and
+metal fill and for metal slits then passed on the new GDS.
+
+Not checked here: the effect of the fill on the extracted timing, since
+sign-off extracts from the database, which holds no fill.

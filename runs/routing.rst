@@ -25,6 +25,13 @@ net's strap back 5 um short of the link, which leaves it joined at its far
 end and at every crossing, and removes the vias under the link's array. The
 power grid check still finds every shape of both nets connected.
 
+The first full sign-off then found the links themselves too wide: drawn as
+wide as the pad's pin, 80 um, they broke the kit's rule that top metal over
+30 um wide needs slits, at six places on TopMetal2 and two on TopMetal1. The
+stub and link of each pad are now 28 um wide about the middle of its pin. The
+own check of the supply pads' currents puts the worst pad at 11% of its
+rating, so the narrower link costs nothing that matters.
+
 =========================================  ==========  ==========
 Router markers                             before      after
 =========================================  ==========  ==========
