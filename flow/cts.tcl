@@ -139,6 +139,18 @@ proc tree_nets {root} {
     return $nets
 }
 
+# Stand a hanging buffer beside the driver of the tree net that it hangs on,
+# so that the tree net takes a short stub and the buffer drives the long
+# wire: at the pins, the wires loaded the upper tree nets and spread the core
+# registers from 0.16 to 0.28 ns
+proc stand_beside_driver {input move} {
+    if {!$move} {
+        return
+    }
+    set box [[[[$input getNet] getFirstOutput] getInst] getBBox]
+    [$input getInst] setLocation [$box xMin] [$box yMin]
+}
+
 # Hang pins on the tree below root at the target arrival. A tree net with
 # room for one more load is chosen by the arrival at its driver and its
 # distance, then chosen again with the measured delay, until the target is met
@@ -148,7 +160,7 @@ proc tree_nets {root} {
 # that drives the pins, or the one pin itself. A buffer stays off the two
 # nets at the top of the tree: its wire there slowed the whole link tree by
 # up to 0.4 ns.
-proc hang_on_tree {iterms root clock target name buffered} {
+proc hang_on_tree {iterms root clock target name buffered {beside 1}} {
     global block dbu hung_buffers
     set x 0
     set y 0
@@ -227,6 +239,7 @@ proc hang_on_tree {iterms root clock target name buffered} {
             $input disconnect
         }
         $input connect $tree_net
+        stand_beside_driver $input [expr {$buffered && $beside}]
         estimate_parasitics -placement
         set arrival [clock_arrival $measured $clock]
         dict set tried $tree_net [list [expr {abs($arrival - $target)}] $distance]
@@ -244,6 +257,7 @@ proc hang_on_tree {iterms root clock target name buffered} {
     if {$chosen ne [$input getNet]} {
         $input disconnect
         $input connect $chosen
+        stand_beside_driver $input [expr {$buffered && $beside}]
         estimate_parasitics -placement
     }
     puts [format "cts: %s hung on %s of %s, %.0f um away, %.3f ns from its target" [string map {\\ {}} $measured] \
@@ -291,7 +305,8 @@ foreach entry $mux_inputs {
     set clock [get_name [lindex [get_property [get_pins [$inst getName]/X] clocks] 0]]
     set own_input [clock_arrival [$inst getName]/A0 [expr {$clock eq "ser_div_clk" ? "core_clk" : $clock}]]
     set target [expr {$own_input + $core_mean - [mean_clock_arrival $clock]}]
-    hang_on_tree [list $iterm] $root core_clk $target {} 0
+    set name [regsub -all {[^A-Za-z0-9_]+} "[string map {\\ {}} [$inst getName]]_test_clock_buffer" _]
+    hang_on_tree [list $iterm] $root core_clk $target $name 1
 }
 set core_root [lindex $mux_inputs 0 2]
 
@@ -323,7 +338,8 @@ foreach entry [tree_nets $core_root] {
 # registers, behind a buffer of their own. The credit path runs from the
 # link_clk pad through the mux and the tree, and out through a pad at the
 # board's load, within 6.3 ns; sign-off allows port registers 0.5 ns from
-# their mean.
+# their mean. Their buffer stands at the registers, since beside its tree
+# net it drove the long wire itself and made the credit path 0.3 ns slower.
 foreach entry $mux_inputs {
     if {[string match *link_clock_mux* [[lindex $entry 0] getName]]} {
         set link_root [[[lindex $entry 0] findITerm X] getNet]
@@ -347,7 +363,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 set target [expr {[mean_clock_arrival link_clk] - $::env(PORT_CLOCK_LEAD)}]
-hang_on_tree $launch_pins $link_root link_clk $target credit_clock_buffer 1
+hang_on_tree $launch_pins $link_root link_clk $target credit_clock_buffer 1 0
 end_clock_view
 report_sram_leads cts
 
