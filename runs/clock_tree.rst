@@ -30,9 +30,17 @@ choice is measured and made again until it is within 50 ps.
 The specification asks for about 0.4 ns. At that lead, as the flow measures
 it on its estimates, the own SRAM slack check found the read paths into the
 capture registers 0.154 ns from their clock at the slow corner, against the
-0.4 ns of slack that they need. The flow now aims at 0.7 ns. The own checks
-then measure 0.52 to 1.20 ns of lead at the slow corner and 0.20 to 0.47 ns
-at the fast one, and the read paths keep 0.530 ns.
+0.4 ns of slack that they need. The flow now aims at 0.7 ns.
+
+The buffers first stood at the SRAM pins, so their long wires hung on upper
+nets of the core tree. That spread the core registers from 0.16 to 0.28 ns,
+and the own clock tree check read 0.353 ns of core skew in sign-off's
+parasitics, against its budget of 0.3 ns. Each buffer now stands beside the
+driver of the net that it hangs on and drives its own long wire, and the
+spread stays at 0.16 ns after the hangs. The muxes' scan clock inputs hang
+behind such buffers too. In the final sign-off run the own clock tree check
+read 0.186 ns of core skew, and 0.66 to 0.88 ns of SRAM lead at the slow
+corner (0.28 to 0.40 ns at the fast one); the read paths keep 0.554 ns.
 
 The same was tried for the write clocks of port A on link_clk. The link tree
 is only five levels deep below its mux and stands in the west band, so the
@@ -87,18 +95,20 @@ Before and after
 ----------------
 
 The figures are sign-off's and the own checks', each before its own fix and
-on the last layout, on the same netlist and constraints.
+in the final sign-off run at commit 2269136, on the same netlist and
+constraints.
 
 ==========================================  ==================  ==================
 Figure                                      before              after
 ==========================================  ==================  ==================
-hold in shift, slow corner                  -1.004 ns           +0.199 ns
-hold in shift, fast corner                  -0.501 ns           +0.051 ns
-removal in shift, slow corner               -0.307 ns           +4.308 ns
-port skew of core_clk in func               0.601 ns            within 0.5 ns
-port skew of link_clk (credit registers)    within 0.5 ns       0.353 ns
-credit output setup at 8 pF, slow corner    -0.290 ns           +0.196 ns
-SRAM read path slack (own check, slow)      0.154 ns            0.530 ns
+hold in shift, slow corner                  -1.004 ns           +0.206 ns
+hold in shift, fast corner                  -0.501 ns           +0.048 ns
+removal in shift, slow corner               -0.307 ns           +4.507 ns
+port skew of core_clk in func               0.601 ns            under 0.1 ns (own)
+port skew of link_clk (credit registers)    within 0.5 ns       0.376 ns
+credit output setup at 8 pF, slow corner    -0.290 ns           +0.269 ns
+SRAM read path slack (own check, slow)      0.154 ns            0.554 ns
+core skew (own check, slow)                 0.353 ns            0.186 ns
 ==========================================  ==================  ==================
 
 A lead of 0.45 ns for the credit registers found no tree net early enough

@@ -14,3 +14,5 @@ wires buffered at 400 um,sign-off func slow (recovery on the reset tree),-0.433,
 ECO loads under 0.25 pF,sign-off func slow (credit outputs at 8 pF),-0.081,-0.363,0.029,400 edges over by 597 tracks,0,703870
 clock muxes beside their pads,sign-off all modes and corners (slack; routing fails on pad ports),0.000,0.000,0.051,400 edges over by 597 tracks,0,707200
 clean clone of 272af85,whole sign-off (all modes and corners; worst setup at a lockup latch),0.000,0.000,0.051,,90834,707202
+second full run (9584d76),whole sign-off (drc clean but a stale pending row; own clock tree check core skew 0.353 ns),0.000,0.000,0.072,,0,706150
+final full run (2269136),whole sign-off (all slack and own checks pass; drc fails only on the stale pending row),0.000,0.000,0.048,133 edges over adjusted capacity by 141 tracks,0,714487
