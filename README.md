@@ -17,42 +17,45 @@ northeast corner, the TopMetal power grid and the pad ring.
 
 ## Targets and results
 
-Figures are from one `make signoff` of commit 272af85 in a clean clone
-(51 minutes on 8 threads; excerpt in
-[runs/signoff_272af85.txt](runs/signoff_272af85.txt)), unless a row names
+Figures are from one `make signoff` of commit 2269136 in a clean clone
+(42 minutes on 8 threads; excerpt in
+[runs/signoff_final.txt](runs/signoff_final.txt)), unless a row names
 another run. "Sign-off" means the sign-off command's check of that name.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 200 ps uncertainty | >= 0 in func, bist, shift | 0.000 ns worst (a lockup latch that borrows time); met in all three modes | sign-off slack |
-| Hold at slow and fast, 50 ps uncertainty | >= 0 | 0.051 ns worst (fast corner) | sign-off slack |
-| Credit outputs, 3.5 ns output delay at 8 pF | >= 0 | 0.196 ns | sign-off slack |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 200 ps uncertainty | >= 0 in func, bist, shift | 0.000 ns worst (a lockup latch that borrows time); 63 of 63 slack items met in all three modes | sign-off slack |
+| Hold at slow and fast, 50 ps uncertainty | >= 0 | 0.048 ns worst (fast corner) | sign-off slack |
+| Credit outputs, 3.5 ns output delay at 8 pF | >= 0 | 0.269 ns | sign-off slack |
 | Starting utilization after macros, halos and keep-out | 52% | 51.8% at the floorplan | `make check-floorplan` |
-| Static IR drop per rail | <= 3% | 0.37% (VDD and VSS) | sign-off ir |
+| Static IR drop per rail | <= 3% | 5.2 mV, under 0.5% | sign-off ir |
 | Trigger to first UI | <= 10 cycles, spread <= 1 | 8 cycles, spread 0 in simulation (9 in silicon when the synchronizer resolves late) | bench `trigger` |
-| Functional SRAM paths, setup slack | >= 0.4 ns | buffer read 0.146 ns (missed), table read 1.367 ns, writes 4.18 ns and more | `make check-sram-slack` |
+| Functional SRAM paths, setup slack | >= 0.4 ns | buffer read 0.554 ns | `make check-sram-slack` |
 | BIST, all nine macros, one run | < 20,000 cycles | 10,250 cycles; passes on the synthesized and routed netlists | bench `bist`, sign-off gatesim |
 | Sustained workload | no underrun, 2 UIs per cycle | 0 underrun UIs, 2.000 UIs per cycle, link at 79.9% | bench `workload`, sign-off gatesim |
 | Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30, open), 95% (19 of 20) | sign-off mutants |
-| DRC and LVS, no waiver | clean | LVS clean; DRC fails on the own fill (GatPoly and metal fill spacing) and on six wide TopMetal straps without slits | sign-off drc, lvs |
-| Cells | about 32,000 | 24,193 synthesized (22,174 logic cells), 32,955 placed with scan, tree and repair cells | sign-off size, placement |
+| DRC and LVS, no waiver | clean | LVS clean; every kit DRC rule and the density rules clean (the check failed only on a stale pending row, since removed) | sign-off drc, lvs |
+| Cells | about 32,000 | 24,193 synthesized (22,174 logic cells); 714,487 um2 of cells placed with scan, tree and repair cells | sign-off size, placement |
 | Die and core | pad-limited, 52% utilization | die 2,747 x 2,747 um with seal ring; core 1,361.76 x 1,784.16 um | sign-off placement |
 
 ## Status
 
-The design is **not signed off**: the sign-off run of commit 272af85 ended
-SIGNOFF FAIL. RTL freeze is declared at commit ba00498; an RTL change after it
-needs a reason from a report, a review or a failing test. LOOKAHEAD is 6.
+The design is **not signed off**: the sign-off run of commit 2269136 ended
+SIGNOFF FAIL (25 passed; failed: drc, on a pending row that no longer
+matched; open: mutants, routing, record). RTL freeze is declared at commit
+ba00498; an RTL change after it needs a reason from a report, a review or a
+failing test. LOOKAHEAD is 6. The hand-off views are built by `make views`.
 
 Closed: the specification, interface and review table; the reference model;
 the whole RTL at full size; the testbench with its eleven runs; constraints
 for func, bist and shift; the flow from synthesis through placement, clock
 trees, routing, fill cells, the routed ECO, GDS with seal ring and fill; CI;
-the own checks (scan shift through all 16 chains, four-state reset, clock
-tree, supply electromigration, signal layers).
+the own checks (scan shift through all 16 chains, four-state reset, SRAM
+slack, clock tree, supply electromigration, signal layers), all passing on
+that run.
 
-Open, each listed in [signoff/pending](signoff/pending) with its figure:
+Open, each listed in [signoff/pending](signoff/pending):
 
 - Mutants: 25 of 30 caught against a bar of 26. The five survivors change
   nothing at the pins in functional use (reasons in the pending row).
@@ -60,20 +63,15 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   on TopMetal2 as wires above Metal5 (a fault of the command for a padded
   chip). The own check `make check-signal-layers` finds no routed signal wire
   above Metal5 and stands in.
-- SRAM read slack: 0.146 ns on a buffer's read path against the 0.4 ns target.
-- DRC: spacing faults in the project's own GatPoly and metal fill, and six
-  TopMetal straps wider than 30 um without slits.
 - The run record (`runs/signoff.csv`) has not been written with `--record`.
+- The keep-out band holds metal fill in its own cell `pg_fill_keepout`, which
+  the rule of nothing below TopMetal1 there forbids; without it the density
+  windows over the band fail, so this is unresolved.
 - The locked limits plan 64,000 cells where the requirements plan about
   32,000; the design has 24,193 synthesized cells.
 
-Work after 272af85 has not yet been through a whole sign-off run: the scan
-stitch that keeps synchronizer first stages away from the chains' domain
-borders (the crossing fault of three gearbox synchronizers in that run), the
-removal of stale pending rows, the signal layer check, a fill that keeps the
-kit's fill spacing, supply pad links narrowed under the slit width, and an
-earlier SRAM clock for the read slack target. Their pending rows stay until a
-whole run shows them met.
+The pending-row changes after 2269136 (the stale DRC and SRAM slack rows
+removed) have not been through a whole sign-off run.
 
 ## Building and testing
 
