@@ -105,13 +105,64 @@ Units
      - clock muxes and gates, reset synchronizers, mode decode
      - 500
 
-The cell counts are estimates that add up to 32,000. One lookahead entry was
-estimated at about 1,000 cells over the eight channels, so ``LOOKAHEAD`` (2 to
-6, planned 4) is the parameter that brings the first synthesis nearest that
-figure. The first synthesis gave 22,578 cells at 4 entries and 24,134 at 6,
-about 780 cells an entry, so ``LOOKAHEAD`` is 6, the end of its range that is
-nearest 32,000. The chip stays about a quarter below the estimate; the counts
-by unit are in the runs table.
+The cell counts in the table are the plan's estimates, which add up to
+32,000. One lookahead entry was estimated at about 1,000 cells over the eight
+channels, so ``LOOKAHEAD`` (2 to 6, planned 4) is the parameter that brings the
+first synthesis nearest that figure. The first synthesis gave 22,578 cells at 4
+entries and 24,134 at 6, about 780 cells an entry, so ``LOOKAHEAD`` is 6, the
+end of its range that is nearest 32,000.
+
+The planned size of the chip is therefore about 24,200 cells, the synthesized
+count at ``LOOKAHEAD`` = 6, and it replaces the estimate of 32,000 wherever a
+size is derived. No logic was added to reach the estimate and no function was
+cut to stay under it. The limit of 64,000 cells in the sign-off limits is a
+ceiling at twice the estimate, not the planned size. The synthesized cells by
+unit are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Synthesized
+   * - ``resampler`` (x8)
+     - 12,000
+     - 9,892
+   * - ``lookahead`` (x8)
+     - 4,000
+     - 3,035
+   * - ``gearbox`` (x8)
+     - 2,500
+     - 2,607
+   * - ``link_rx``
+     - 3,500
+     - 2,233
+   * - ``desc_table``, ``desc_fifo`` and ``desc_fetch``
+     - 2,500
+     - 2,005
+   * - ``spi_regs``
+     - 2,000
+     - 982
+   * - ``mbist``
+     - 2,500
+     - 979
+   * - ``out_packer``, fill monitor and credit return
+     - 2,500
+     - 1,027
+   * - ``clock_reset``, synchronizers, scan mux and trigger
+     - 500
+     - 68
+   * - Core top level, channel tops and pad ring
+     -
+     - 1,390
+   * - Total
+     - 32,000
+     - 24,218
+
+The synthesized counts come from the synthesis report of the flow (cells by
+unit, before scan, clock tree and repair buffers). Scan flops, the clock trees
+and the repair and hold buffers of the layout add about 9,000 cells, so the
+routed chip holds about 33,000 placed cells.
 
 
 Playback

@@ -2,6 +2,9 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
+
+# Ceiling of twice the estimated 32,000 cells, since synthesis settings alone
+# move the count by half
 cells = 64000
 
 [limits]
@@ -119,3 +122,9 @@ max = 10
 figure = "trigger_latency_spread_cycles"
 value = "bench_trigger_latency_max_cycles - bench_trigger_latency_min_cycles"
 max = 1
+
+# Outline at RTL freeze, pad-limited at 26 pad slots a side: die of
+# 2,747 x 2,747 um with seal ring, core of 1,361.76 x 1,784.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 7546100
