@@ -20,3 +20,6 @@ KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 k
 
 # Sign-off
 SIGNOFF_TOOL := signoff
+
+# Equivalence of a stitched netlist with the RTL, by stages of synthesis
+EQUIV_CHECK = tools/eqcheck/run.sh
