@@ -264,14 +264,14 @@ FORCE:
 # Continuous integration: the README's test command. The flow exports LIBS,
 # which the simulator's generated makefiles would link as libraries, so the
 # sign-off runs start without it.
-.PHONY: ci eqcheck early model-tests
+.PHONY: ci equivalence early model-tests
 
 ci:
 	bash scripts/ci.sh
 
 # Prove the last netlist of the CI flow, scan stitched, equal to the RTL
-eqcheck: $(BUILD)/7_scan_stitch.odb
-	tools/eqcheck/run.sh $(BUILD)/7_scan_stitch.def $(BUILD)/1_synth_stages
+equivalence: $(BUILD)/7_scan_stitch.odb
+	$(EQUIV_CHECK) $(BUILD)/7_scan_stitch.def $(BUILD)/1_synth_stages
 
 # Hold the placed constraints to the limits before routing
 early: $(BUILD)/7_scan_stitch.odb

@@ -33,7 +33,7 @@ run_step() {
 run_step model /usr/bin/python3 -m pytest -q model
 run_step signoff-function signoff run signoff/pg_chip.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff
 run_step flow make ci-flow
-run_step equivalence make eqcheck
+run_step equivalence make equivalence
 run_step signoff-early make early
 
 echo "ci: failed steps: ${failures[*]:-none}"
