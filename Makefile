@@ -240,15 +240,23 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
 	@mkdir -p $(@D) $(LOGS)
 	VIEW_KIND=lef VIEW_FILE=$@ THREADS=$(REPORT_THREADS) \
 	$(PNR) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 || { tail -20 $(LOGS)/view_lef.log; exit 1; }
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl $(VIEW_SDC)
+	@grep -h '^views: [0-9]' $(LOGS)/view_lef.log
+
+# The extraction rules are nominal. The SPEF of each corner scales their
+# capacitance as sign-off does: by 1.12 at the slow corner, 0.88 at the fast.
+VIEW_RC_SCALE_slow_1p08V_125C := 1.12
+VIEW_RC_SCALE_typ_1p20V_25C := 1.0
+VIEW_RC_SCALE_fast_1p32V_m40C := 0.88
+
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/final.def flow/views.tcl
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_KIND=liberty VIEW_FILE=$@ VIEW_CORNER=$* LIBS="$(CORNER_LIBS_$*)" \
+	VIEW_KIND=spef VIEW_FILE=$@ VIEW_RC_SCALE=$(VIEW_RC_SCALE_$*) LIBS="$(CORNER_LIBS_$*)" THREADS=$(REPORT_THREADS) \
+	$(VIEW) flow/views.tcl > $(LOGS)/view_spef_$*.log 2>&1 || { tail -20 $(LOGS)/view_spef_$*.log; exit 1; }
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/$(FINAL_STAGE).odb $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(VIEW_SDC)
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_KIND=liberty VIEW_FILE=$@ VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef LIBS="$(CORNER_LIBS_$*)" \
 	VIEW_SDC=$(VIEWS)/sdc/$(notdir $(MODE_SDC_func)) THREADS=$(REPORT_THREADS) \
 	$(PNR) flow/views.tcl > $(LOGS)/view_lib_$*.log 2>&1 || { tail -20 $(LOGS)/view_lib_$*.log; exit 1; }
-$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
-	@mkdir -p $(@D) $(LOGS)
-	VIEW_KIND=spef VIEW_FILE=$@ VIEW_CORNER=$* LIBS="$(CORNER_LIBS_$*)" THREADS=$(REPORT_THREADS) \
-	$(PNR) flow/views.tcl > $(LOGS)/view_spef_$*.log 2>&1 || { tail -20 $(LOGS)/view_spef_$*.log; exit 1; }
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D) $(LOGS)
 	VIEW_KIND=sdc VIEW_FILE=$@ VIEW_SDC=$(MODE_SDC_$*) THREADS=$(REPORT_THREADS) \
