@@ -261,6 +261,13 @@ low when ``spi_cs_n`` falls. A read is answered by the core within the 8
 stopped, the ready bit is 0 and the data are 0. The first frame after
 ``rst_n`` rises is decoded like any other.
 
+``spi_miso`` is 0 after the 32nd rising edge and while ``spi_cs_n`` is high.
+You may also keep ``spi_cs_n`` low after the 32nd edge. The 33rd edge then
+starts the next frame, which works exactly as one that follows a rise of
+``spi_cs_n``, with the MISO bits of the table and its write or read taking
+effect. Edges that do not complete a frame before ``spi_cs_n`` rises make up a
+frame cut short.
+
 Registers
 ---------
 
