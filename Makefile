@@ -262,6 +262,15 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl $(CONSTRAIN
 	VIEW_KIND=sdc VIEW_FILE=$@ VIEW_SDC=$(MODE_SDC_$*) THREADS=$(REPORT_THREADS) \
 	$(PNR) flow/views.tcl > $(LOGS)/view_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/view_sdc_$*.log; exit 1; }
 
+# Open every view with the tool that reads it at integration, and hold the
+# flat timing to sign-off's figures of the final run (commit 2269136)
+VIEWS_SIGNOFF := credit_setup=0.269 setup=0.000 hold=0.048
+.PHONY: views-check
+views-check:
+	$(KLAYOUT_PYTHON) scripts/views_check.py --views $(VIEWS) --design $(DESIGN) --layout-tool "$(PNR)" \
+	    --keepout $(BUILD)/keepout.txt --modes $(TIMING_MODES) --signoff $(VIEWS_SIGNOFF) \
+	    $(foreach corner,$(SIGNOFF_CORNERS),--libs $(corner) "$(CORNER_LIBS_$(corner))")
+
 clean-flow:
 	rm -rf $(BUILD)
 
