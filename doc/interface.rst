@@ -159,10 +159,14 @@ any other word is dropped without a header error, and another gap is needed.
 So a frame that the FPGA started before it saw the marker never enters the
 buffers.
 
-A marker may already be on its way when the restart frame reaches the chip,
-so the FPGA must ignore every marker that arrives within 32 ``link_clk``
-cycles after the last word of its restart frame. A restart frame that arrives
-while the chip is not waiting for one does nothing.
+A restart is in progress from the marker that the FPGA acts on until 32
+``link_clk`` cycles after the last word of its restart frame. Every marker
+that the FPGA sees in that time belongs to the restart in progress and must be
+ignored, because the chip repeats the marker until the restart frame arrives
+and a marker may already be on its way when the frame reaches the chip. The
+FPGA may take as long as it needs to answer a marker. The chip drops every word
+that comes before the restart frame. A restart frame that arrives while the
+chip is not waiting for one does nothing.
 
 Header errors
 -------------

@@ -288,13 +288,10 @@ reset, sees another within 160 ns.
 
 An FPGA that reacts to a marker within 2 cycles, holds ``link_valid`` low for
 4 cycles and has a board delay of 1 cycle each way delivers its restart frame
-about 8 cycles after the marker left, half-way to the next one. Note that the
-restart frame must arrive before the next marker leaves. A marker that is
+about 8 cycles after the marker left, half-way to the next one. A marker that is
 already on its way when the chip takes the restart frame reaches an FPGA that
 has just restarted, and an FPGA that restarts a second time leaves the chip's
-parser out of step. The interface does not bound how long the FPGA takes to
-answer, so the FPGA model in your testbench must deliver its restart frame
-within 16 link cycles of the marker that it answers. The
+parser out of step. The
 interface also leaves open what a restart frame does outside the wait after a
 reset, and the reference model takes it as a frame without payload that changes
 nothing.
