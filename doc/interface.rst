@@ -55,6 +55,19 @@ link, SPI and divided clocks are replaced by ``core_clk``, and ``rst_n``
 drives every register's reset directly. Sixteen scan chains run from
 ``link_data[15:0]`` to ``ser_data[15:0]``.
 
+In capture (``test_se`` low) the functional logic runs with every domain on
+``core_clk``. Link words are taken on ``core_clk`` instead of ``link_clk``,
+and credits and markers leave on it. Channels 4 to 7 play on
+``ser_data[31:16]`` with the timing of ``func``, while ``ser_data[15:0]``
+carry the scan outputs. Test mode holds the clock gates of the lookahead
+registers open, so each of them takes every descriptor that is read from the
+descriptor table, for any channel. The segments in play therefore follow the
+last descriptor read, and the pins match ``func`` only when those segments
+share one descriptor. The SPI frame logic takes a frame from ``spi_mosi``
+every 32 ``core_clk`` cycles whatever ``spi_cs_n`` does, so the registers
+cannot be reached. With ``spi_mosi`` low each frame reads ID, and
+``spi_miso`` shows the answer.
+
 Link frames
 -----------
 
