@@ -156,6 +156,19 @@ drop on VDD and 4.0 mV on VSS, and 30.9 mA on each of VDD and VSS::
 Sign-off does not divide the pad cells' power between VDD and IOVDD, and
 leaves IOVDD and IOVSS out of the drop analysis.
 
+Scan chains
+-----------
+
+The own scan check ran on the same layout, its netlist and its chain list,
+and every chain gave back its input exactly, in a run of 520 cycles at 40 ns
+that took 3.5 s::
+
+    scan shift: chain  7 link_data[7] to ser_data[7], 455 flops, 2 lockup latches, 454 cycles
+    scan shift: PASS, 16 chains of 454 to 455 cycles, 65 to 66 bits compared on each
+
+Chain 7 starts on a falling-edge flop, so it shifts in one cycle less than its
+flop count. The 16 chains hold 7,274 flops and 19 lockup latches.
+
 What the views do not model
 ---------------------------
 
