@@ -544,7 +544,8 @@ The table below is the same as the pad order file of the layout flow
 (``flow/pad_order.csv``), rendered edge by edge. Slots count from south to
 north on the west and east edges and from west to east on the north and south
 edges, so slots 1 to 13 are the south or west half of an edge. VDD, VSS, IOVDD
-and IOVSS are supply pads, and filler is an I/O filler.
+and IOVSS are supply pads, and filler is an I/O filler. The number after each
+pad is the package lead that it is bonded to (see `Package leads`_).
 
 .. list-table::
    :header-rows: 1
@@ -556,134 +557,134 @@ and IOVSS are supply pads, and filler is an I/O filler.
      - South (west to east)
    * - 1
      - filler
-     - ``link_data[18]``
-     - ``ser_data[12]``
+     - ``link_data[18]`` (100)
+     - ``ser_data[12]`` (51)
      - filler
    * - 2
-     - VSS
-     - ``link_data[19]``
-     - ``ser_data[13]``
-     - VDD
+     - VSS (24)
+     - ``link_data[19]`` (99)
+     - ``ser_data[13]`` (52)
+     - VDD (27)
    * - 3
-     - ``link_data[0]``
-     - ``link_data[20]``
-     - ``ser_data[14]``
-     - ``core_clk``
+     - ``link_data[0]`` (23)
+     - ``link_data[20]`` (98)
+     - ``ser_data[14]`` (53)
+     - ``core_clk`` (28)
    * - 4
-     - ``link_data[1]``
-     - VDD
-     - ``ser_data[15]``
-     - VSS
+     - ``link_data[1]`` (22)
+     - VDD (97)
+     - ``ser_data[15]`` (54)
+     - VSS (29)
    * - 5
-     - ``link_data[2]``
-     - ``link_data[21]``
-     - ``ser_data[16]``
-     - ``rst_n``
+     - ``link_data[2]`` (21)
+     - ``link_data[21]`` (96)
+     - ``ser_data[16]`` (55)
+     - ``rst_n`` (30)
    * - 6
-     - ``link_data[3]``
-     - ``link_data[22]``
-     - VDD
-     - ``trigger``
+     - ``link_data[3]`` (20)
+     - ``link_data[22]`` (95)
+     - VDD (56)
+     - ``trigger`` (31)
    * - 7
-     - ``link_data[4]``
-     - ``link_data[23]``
-     - ``ser_data[17]``
-     - ``test_mode``
+     - ``link_data[4]`` (19)
+     - ``link_data[23]`` (94)
+     - ``ser_data[17]`` (57)
+     - ``test_mode`` (32)
    * - 8
-     - IOVDD
-     - ``credit_valid``
-     - ``ser_data[18]``
-     - ``test_se``
+     - IOVDD (18)
+     - ``credit_valid`` (93)
+     - ``ser_data[18]`` (58)
+     - ``test_se`` (33)
    * - 9
-     - ``link_data[5]``
-     - ``credit_channel[0]``
-     - ``ser_data[19]``
-     - IOVDD
+     - ``link_data[5]`` (17)
+     - ``credit_channel[0]`` (92)
+     - ``ser_data[19]`` (59)
+     - IOVDD (34)
    * - 10
-     - ``link_data[6]``
-     - ``credit_channel[1]``
-     - ``ser_data[20]``
+     - ``link_data[6]`` (16)
+     - ``credit_channel[1]`` (91)
+     - ``ser_data[20]`` (60)
      - filler
    * - 11
-     - ``link_data[7]``
-     - ``credit_channel[2]``
-     - ``ser_data[21]``
+     - ``link_data[7]`` (15)
+     - ``credit_channel[2]`` (90)
+     - ``ser_data[21]`` (61)
      - filler
    * - 12
-     - ``link_data[8]``
-     - ``credit_kind``
-     - ``ser_clk``
+     - ``link_data[8]`` (14)
+     - ``credit_kind`` (89)
+     - ``ser_clk`` (62)
      - filler
    * - 13
-     - ``link_clk``
-     - VSS
-     - ``ser_valid``
+     - ``link_clk`` (13)
+     - VSS (88)
+     - ``ser_valid`` (63)
      - filler
    * - 14
-     - ``link_valid``
-     - ``spi_sclk``
-     - VSS
-     - ``ser_data[0]``
+     - ``link_valid`` (12)
+     - ``spi_sclk`` (87)
+     - VSS (64)
+     - ``ser_data[0]`` (38)
    * - 15
-     - ``link_data[9]``
-     - ``spi_cs_n``
-     - ``ser_data[22]``
-     - ``ser_data[1]``
+     - ``link_data[9]`` (11)
+     - ``spi_cs_n`` (86)
+     - ``ser_data[22]`` (65)
+     - ``ser_data[1]`` (39)
    * - 16
-     - ``link_data[10]``
-     - ``spi_mosi``
-     - ``ser_data[23]``
-     - ``ser_data[2]``
+     - ``link_data[10]`` (10)
+     - ``spi_mosi`` (85)
+     - ``ser_data[23]`` (66)
+     - ``ser_data[2]`` (40)
    * - 17
-     - ``link_data[11]``
-     - ``spi_miso``
-     - ``ser_data[24]``
-     - ``ser_data[3]``
+     - ``link_data[11]`` (9)
+     - ``spi_miso`` (84)
+     - ``ser_data[24]`` (67)
+     - ``ser_data[3]`` (41)
    * - 18
-     - ``link_data[12]``
-     - ``irq``
-     - ``ser_data[25]``
-     - ``ser_data[4]``
+     - ``link_data[12]`` (8)
+     - ``irq`` (83)
+     - ``ser_data[25]`` (68)
+     - ``ser_data[4]`` (42)
    * - 19
-     - IOVSS
-     - IOVDD
-     - ``ser_data[26]``
-     - ``ser_data[5]``
+     - IOVSS (7)
+     - IOVDD (82)
+     - ``ser_data[26]`` (69)
+     - ``ser_data[5]`` (43)
    * - 20
-     - ``link_data[13]``
-     - IOVSS
-     - IOVDD
-     - IOVSS
+     - ``link_data[13]`` (6)
+     - IOVSS (81)
+     - IOVDD (70)
+     - IOVSS (44)
    * - 21
-     - ``link_data[14]``
+     - ``link_data[14]`` (5)
      - filler
-     - ``ser_data[27]``
-     - ``ser_data[6]``
+     - ``ser_data[27]`` (71)
+     - ``ser_data[6]`` (45)
    * - 22
-     - ``link_data[15]``
+     - ``link_data[15]`` (4)
      - filler
-     - ``ser_data[28]``
-     - ``ser_data[7]``
+     - ``ser_data[28]`` (72)
+     - ``ser_data[7]`` (46)
    * - 23
-     - ``link_data[16]``
+     - ``link_data[16]`` (3)
      - filler
-     - ``ser_data[29]``
-     - ``ser_data[8]``
+     - ``ser_data[29]`` (73)
+     - ``ser_data[8]`` (47)
    * - 24
-     - ``link_data[17]``
+     - ``link_data[17]`` (2)
      - filler
-     - ``ser_data[30]``
-     - ``ser_data[9]``
+     - ``ser_data[30]`` (74)
+     - ``ser_data[9]`` (48)
    * - 25
-     - VDD
+     - VDD (1)
      - filler
-     - ``ser_data[31]``
-     - ``ser_data[10]``
+     - ``ser_data[31]`` (75)
+     - ``ser_data[10]`` (49)
    * - 26
      - filler
      - filler
-     - IOVSS
-     - ``ser_data[11]``
+     - IOVSS (76)
+     - ``ser_data[11]`` (50)
 
 .. list-table:: Placement rules against the pad order
    :header-rows: 1
@@ -716,6 +717,62 @@ The order meets every rule. It holds each of the 75 signal ports of
 fillers, 104 slots in all. Scan inputs (``link_data[15:0]``) are all on the
 west edge, and scan outputs (``ser_data[15:0]``) run from the east half of the
 south edge around the southeast corner.
+
+Package leads
+~~~~~~~~~~~~~
+
+The chip is packaged in a 100-lead LQFP with 25 leads a side, the die's north
+edge towards the package's north side. The leads are numbered as usual for the
+package: lead 1 is the north end of the west side seen from above, and the
+numbers run counter-clockwise, 1 to 25 north to south on the west side, 26 to
+50 west to east on the south side, 51 to 75 south to north on the east side
+and 76 to 100 east to west on the north side.
+
+Each pad is bonded to the nearest lead in the same counter-clockwise order, so
+that no two bond wires cross. To place pads and leads on one scale, you count
+both counter-clockwise along their side: the slot in place *p* of 26 lies at
+(*p* - 0.5) / 26 of the side, and the lead in place *l* of 25 at
+(*l* - 0.5) / 25. The 91 pads take 91 of the 100 leads in order, chosen so
+that the sum of the squared offsets between pad and lead is smallest. Every pad
+is then within one lead pitch of its lead, the largest offset being 0.98 of a
+pitch (IOVSS in slot 26 of the east edge), and the floorplan check holds the
+placed pads to that limit.
+
+.. list-table:: Leads by package side
+   :header-rows: 1
+
+   * - Side
+     - Leads
+     - Pads bonded
+     - Unused leads
+   * - West
+     - 1 to 25
+     - west slots 25 down to 2 on leads 1 to 24
+     - 25
+   * - South
+     - 26 to 50
+     - south slots 2 to 9 on leads 27 to 34, slots 14 to 26 on leads 38 to 50
+     - 26, 35, 36, 37
+   * - East
+     - 51 to 75
+     - east slots 1 to 25 on leads 51 to 75
+     - none
+   * - North
+     - 76 to 100
+     - east slot 26 (IOVSS) on lead 76, north slots 20 down to 1 on leads 81
+       to 100
+     - 77, 78, 79, 80
+
+The east edge holds 26 pads for 25 leads, so its northern end pad (IOVSS) is
+bonded round the corner to lead 76, which the six fillers at the east end of
+the north edge leave free. The nine unused leads are the ones that face filler
+slots: leads 25 and 26 face the fillers in slot 1 of the west and south edges,
+leads 35 to 37 face the four fillers in slots 10 to 13 of the south edge, and
+leads 77 to 80 face the fillers at the east end of the north edge, beside the
+lead that the east edge takes. On the west edge the 24 pads fit leads 1 to 24
+and leads 2 to 25 equally well. Leads 1 to 24 are used, so that lead 1 carries
+a pad and the two unused leads of the southwest corner lie together. The
+unused leads are not bonded, and the board may leave them open.
 
 
 Budgets and margins

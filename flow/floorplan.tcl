@@ -31,6 +31,32 @@ foreach entry $order {
     set slots [expr {max($slots, [lindex $entry 1])}]
 }
 
+# Check the package leads: each pad on a lead of its own
+set package_leads 100
+set leads {}
+foreach entry $order {
+    lassign $entry edge slot pad lead
+    if {$pad eq "filler"} {
+        continue
+    }
+    if {![string is integer -strict $lead] || $lead < 1 || $lead > $package_leads} {
+        puts "Error: $pad at $edge slot $slot has no lead from 1 to $package_leads"
+        exit 1
+    }
+    if {$lead in $leads} {
+        puts "Error: $pad at $edge slot $slot shares lead $lead"
+        exit 1
+    }
+    lappend leads $lead
+}
+set unused {}
+for {set lead 1} {$lead <= $package_leads} {incr lead} {
+    if {$lead ni $leads} {
+        lappend unused $lead
+    }
+}
+puts "floorplan: [llength $leads] pads on the $package_leads package leads, leads [join $unused { }] unused"
+
 # Size the die from the ring: corners, slots of one pitch and a closing gap
 set ring_side [expr {2 * $corner_size + $slots * $::env(PAD_PITCH) + $gap}]
 set die_side [expr {$ring_side + 2 * $ring_offset}]

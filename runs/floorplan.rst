@@ -112,3 +112,43 @@ descriptor queue and the credit return placed in the west band, the gearbox
 logic in the channels at the pins, the resamplers east of the column in
 channel order from south to north, the output packer at the southeast, and the
 SPI registers in the corridor.
+
+Package leads
+-------------
+
+The pad order now carries the package lead of each pad, from the bond plan of
+the specification (100-lead LQFP, 91 pads, leads 25, 26, 35 to 37 and 77 to
+80 unused). The floorplan stage reads the lead column and stops on a pad
+without a lead from 1 to 100 or on two pads that share one::
+
+    floorplan: 91 pads on the 100 package leads, leads 25 26 35 36 37 77 78 79 80 unused
+
+It writes nothing new into the layout: its DEF and database came out byte for
+byte the same as those of the pad order without leads.
+
+The floorplan check compares the placed pads with the pad order. Beside the
+edge and slot of each pad, it now holds the leads to three rules: every pad
+has a lead of its own, the leads rise counter-clockwise with the pads as they
+are placed (no crossing bond wires), and every pad is within one lead pitch of
+its lead. On the detailed placement all three pass::
+
+    pass  91 of 91 pads on leads of their own, 1 to 100; leads 25 26 35 36 37 77 78 79 80 unused
+    pass  leads rise counter-clockwise with the placed pads (0 out of order)
+    pass  each pad within one lead pitch of its lead (0 farther)
+
+Two scratch copies were checked to see it fail. In a copy of the placed DEF,
+the pads of ``link_data[0]`` and ``link_data[1]`` (west slots 3 and 4)
+change places::
+
+    FAIL  91 pads on the edges and slots of the pad order (2 wrong: link_data[0] at west slot 4.00, not west slot 3)
+    FAIL  leads rise counter-clockwise with the placed pads (1 out of order: link_data[0] on lead 23, the next pad on 22)
+    FAIL  each pad within one lead pitch of its lead (1 farther: link_data[1] +1.10 from lead 22)
+
+In a copy of the pad order, ``ser_data[0]`` and ``ser_data[1]`` swap leads,
+with the placement unchanged::
+
+    FAIL  leads rise counter-clockwise with the placed pads (1 out of order: ser_data[0] on lead 39, the next pad on 38)
+    FAIL  each pad within one lead pitch of its lead (1 farther: ser_data[1] +1.44 from lead 38)
+
+You run the check on a copy with ``--pad-order FILE``. Not checked here: the
+bond plan against a lead frame drawing, which the package house supplies.

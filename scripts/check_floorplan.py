@@ -9,6 +9,10 @@ import sys
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENT_ALLOWED = {"N": "R0", "FS": "MX"}
+
+# Package: leads numbered counter-clockwise from the north end of the west side
+PACKAGE_LEADS = 100
+SIDES = ["west", "south", "east", "north"]
 failures = []
 
 
@@ -215,7 +219,7 @@ def check_keepout(design, masters, core, keepout):
     report(covered >= set(SIGNAL_LAYERS), f"keep-out bars routing on {', '.join(sorted(covered)) or 'no layer'}")
 
 
-def check_pads(design, masters, settings):
+def check_pads(design, masters, settings, pad_order):
     """Every pad on the edge and slot that the pad order gives, found by its pad net or supply name."""
     pad_of_net = {}
     for net, pins in design["nets"].items():
@@ -228,9 +232,12 @@ def check_pads(design, masters, settings):
     offset = float(settings["SEAL_MARGIN"]) + masters[settings["BOND_PAD"]]["size"][1]
     gap = pitch - pad_width
     die = design["die"]
+    entries = list(csv.DictReader(open(pad_order)))
+    slots = max(int(entry["slot"]) for entry in entries)
     wrong = []
+    bonds = []
     count = 0
-    for entry in csv.DictReader(open(settings["PAD_ORDER"])):
+    for entry in entries:
         if entry["pad"] == "filler":
             continue
         count += 1
@@ -246,7 +253,38 @@ def check_pads(design, masters, settings):
         slot = (along - die[0] - offset - corner - gap) / pitch + 1
         if edge != entry["edge"] or abs(slot - int(entry["slot"])) > 0.01 or abs(edges[edge] - offset) > 0.01:
             wrong.append(f"{entry['pad']} at {edge} slot {slot:.2f}, not {entry['edge']} slot {entry['slot']}")
+        place = slots + 1 - slot if edge in ("west", "north") else slot
+        bonds.append((SIDES.index(edge) + (place - 0.5) / slots, entry["pad"], entry.get("lead") or ""))
     report(not wrong, f"{count} pads on the edges and slots of the pad order ({len(wrong)} wrong{': ' + wrong[0] if wrong else ''})")
+    check_leads(sorted(bonds))
+
+
+def check_leads(bonds):
+    """Leads of the pads as placed: each once, in counter-clockwise order, within a lead pitch."""
+    per_side = PACKAGE_LEADS // len(SIDES)
+    leads = [int(lead) for _, _, lead in bonds if lead.isdigit()]
+    unused = sorted(set(range(1, PACKAGE_LEADS + 1)) - set(leads))
+    report(len(leads) == len(bonds) and len(set(leads)) == len(leads) and set(leads) <= set(range(1, PACKAGE_LEADS + 1)),
+           f"{len(set(leads))} of {len(bonds)} pads on leads of their own, 1 to {PACKAGE_LEADS}; "
+           f"leads {' '.join(map(str, unused))} unused")
+    if len(leads) != len(bonds):
+        return
+
+    # Leads run counter-clockwise with the pads, so that no bond wires cross
+    steps_back = [f"{bonds[index][1]} on lead {lead}, the next pad on {after}"
+                  for index, (lead, after) in enumerate(zip(leads, leads[1:] + leads[:1]))
+                  if after < lead and lead != max(leads)]
+    report(not steps_back, f"leads rise counter-clockwise with the placed pads "
+           f"({len(steps_back)} out of order{': ' + steps_back[0] if steps_back else ''})")
+
+    # Each pad within a lead pitch of its lead, both measured along their sides
+    far = []
+    for (position, pad, _), lead in zip(bonds, leads):
+        lead_position = (lead - 1) // per_side + ((lead - 1) % per_side + 0.5) / per_side
+        offset = ((position - lead_position + 2) % 4 - 2) * per_side
+        if abs(offset) > 1.0:
+            far.append(f"{pad} {offset:+.2f} from lead {lead}")
+    report(not far, f"each pad within one lead pitch of its lead ({len(far)} farther{': ' + far[0] if far else ''})")
 
 
 def check_macros(design, masters):
@@ -343,14 +381,7 @@ def check_chains(design, masters, settings, path):
                f"chain lengths {min(lengths)} to {max(lengths)} flops")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Hold a layout to the floorplan and scan targets.")
-    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with scan flops, for utilization")
-    parser.add_argument("--def", dest="placed", required=True, help="DEF of the placed layout")
-    parser.add_argument("--chains", required=True, help="scan chain list of the stitch")
-    parser.add_argument("--settings", default="flow/settings.mk")
-    args = parser.parse_args()
-
+def check_layout(args):
     settings = read_settings(args.settings)
     masters = read_lef_sizes([settings["TECH_LEF"]] + settings["CELL_LEFS"].split())
     print(f"reading {args.floorplan} and {args.placed}")
@@ -368,10 +399,21 @@ def main():
 
     check_utilization(floorplan, masters, settings, core, keepout)
     check_keepout(placed, masters, core, keepout)
-    check_pads(placed, masters, settings)
+    check_pads(placed, masters, settings, args.pad_order or settings["PAD_ORDER"])
     check_macros(placed, masters)
     check_layers(settings)
     check_chains(placed, masters, settings, args.chains)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a layout to the floorplan and scan targets.")
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with scan flops, for utilization")
+    parser.add_argument("--def", dest="placed", required=True, help="DEF of the placed layout")
+    parser.add_argument("--chains", required=True, help="scan chain list of the stitch")
+    parser.add_argument("--settings", default="flow/settings.mk")
+    parser.add_argument("--pad-order", help="pad order with leads, instead of the one that the settings name")
+    args = parser.parse_args()
+    check_layout(args)
 
     print(f"{len(failures)} checks failed" if failures else "all checks passed")
     return 1 if failures else 0
