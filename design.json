@@ -46,7 +46,8 @@
       "+test=resets +verilator+error+limit+10000",
       "+test=header +verilator+error+limit+10000",
       "+test=restart_late +verilator+error+limit+10000",
-      "+test=underrun +verilator+error+limit+10000"
+      "+test=underrun +verilator+error+limit+10000",
+      "+test=restart_slow +verilator+error+limit+10000"
     ]
   },
   "spec": "doc/spec.rst",

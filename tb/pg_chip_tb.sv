@@ -74,6 +74,10 @@ module pg_chip_tb;
     real core_period = 7.2727;
     real core_half = 0.0;
     bit core_stop = 0;
+    bit link_stop = 0;
+    bit link_halted = 0;
+    bit link_on_core = 0;
+    bit [7:0] pins_hidden = '0;
     longint core_edges = 0;
     longint link_cycle = 0;
     bit outputs_judged = 0;
@@ -100,6 +104,12 @@ module pg_chip_tb;
     fpga_state_t fpga_state = F_OFF;
     bit fpga_hold = 0;
     int late_markers = 0;
+    int answer_cycles;
+    longint answer_due;
+    longint marker_answered;
+    int restarts;
+    int markers_absorbed;
+    int old_words;
     int gap_count;
     int gap_length;
     bit exact_gap;
@@ -154,6 +164,7 @@ module pg_chip_tb;
     logic sample_kind;
     logic sample_link_valid;
     int irq_expect = -1;
+    int resets_seen;
     int trace_channel = -1;
     bit irq_wrong = 0;
 
@@ -211,21 +222,40 @@ module pg_chip_tb;
         end
     end
 
+    // In test mode the link runs on core_clk, so the FPGA then follows core_clk edges
     initial begin
         link_clk = 0;
         #(LINK_OFFSET);
         forever begin
-            #(LINK_PERIOD / 2.0 - 0.5);
-            sample_valid = credit_valid;
-            sample_channel = credit_channel;
-            sample_kind = credit_kind;
-            sample_link_valid = link_valid;
-            #0.5;
-            link_clk = 1;
-            #(LINK_PERIOD / 2.0);
-            link_clk = 0;
+            if (link_on_core) begin
+                @(posedge core_clk);
+                link_clk = 1;
+                @(negedge core_clk);
+                link_clk = 0;
+                #(core_half - 0.5);
+                sample_credit_port();
+            end else begin
+                if (link_stop) begin
+                    link_halted = 1;
+                    wait (!link_stop);
+                    link_halted = 0;
+                end
+                #(LINK_PERIOD / 2.0 - 0.5);
+                sample_credit_port();
+                #0.5;
+                link_clk = 1;
+                #(LINK_PERIOD / 2.0);
+                link_clk = 0;
+            end
         end
     end
+
+    function automatic void sample_credit_port();
+        sample_valid = credit_valid;
+        sample_channel = credit_channel;
+        sample_kind = credit_kind;
+        sample_link_valid = link_valid;
+    endfunction
 
     always @(posedge core_clk) core_edges++;
 
@@ -500,25 +530,39 @@ module pg_chip_tb;
         end
     endfunction
 
+    // A marker seen while a restart is in progress belongs to that restart, from the marker acted on
+    // until 32 cycles after the restart frame
     function automatic void fpga_marker();
         if (fpga_state == F_OFF) return;
-        if (restart_sent_cycle >= 0 && link_cycle <= restart_sent_cycle + 32) return;
+        if (answer_due >= 0 || fpga_state == F_GAP || (restart_sent_cycle >= 0 && link_cycle <= restart_sent_cycle + 32)) begin
+            markers_absorbed++;
+            return;
+        end
         if (late_markers > 0) begin
             late_markers--;
             return;
         end
+        gap_length = exact_gap ? 4 : 4 + int'($urandom % 3);
+        marker_answered = link_cycle;
+        answer_due = link_cycle + (answer_cycles > gap_length + 1 ? answer_cycles : gap_length + 1);
+        if (answer_due == link_cycle + gap_length + 1) stop_for_restart();
+    endfunction
+
+    // Drop the frame in progress and start the idle gap before the restart frame
+    function automatic void stop_for_restart();
         frame_q.delete();
         frame_marks.delete();
         pause_left = 0;
         fpga_state = F_GAP;
         gap_count = 0;
-        gap_length = exact_gap ? 4 : 4 + int'($urandom % 3);
     endfunction
 
     // Next link word, driven 2 ns after this edge
     function automatic void fpga_cycle();
         next_valid = 0;
         next_data = 24'($urandom);
+        // A slow FPGA goes on with its old streams until it answers the marker
+        if (fpga_state != F_GAP && answer_due >= 0 && link_cycle + gap_length + 1 >= answer_due) stop_for_restart();
         case (fpga_state)
             F_OFF, F_WAIT: begin
             end
@@ -530,6 +574,10 @@ module pg_chip_tb;
                     fpga_reset_positions();
                     checker_reset();
                     restart_sent_cycle = link_cycle + 1;
+                    answer_due = -1;
+                    restarts++;
+                    if (answer_cycles > 0)
+                        $display("restart frame %0d link cycles after the marker that it answers", restart_sent_cycle - marker_answered);
                 end else begin
                     gap_count++;
                 end
@@ -641,6 +689,7 @@ module pg_chip_tb;
                 if (sample_link_valid) window_link_busy++;
             end
             fpga_cycle();
+            if (answer_due >= 0 && next_valid) old_words++;
             #2.0;
             link_valid = next_valid;
             link_data = next_data;
@@ -850,6 +899,7 @@ module pg_chip_tb;
         for (int half = 0; half < 2; half++) begin
             for (int c = 0; c < CHANNELS; c++) begin
                 int result;
+                if (pins_hidden[c]) continue;
                 result = check_channel(c, data[4 * c + 2 * half], data[4 * c + 2 * half + 1], launch + half, half, launch);
                 if (result > 0) played_known = 1;
                 if (result < 0) unknown = 1;
@@ -905,6 +955,25 @@ module pg_chip_tb;
         wait (core_edges >= cycle);
     endtask
 
+    // Stop a clock while it is low
+    task automatic stop_core_clk();
+        @(negedge core_clk);
+        core_stop = 1;
+        ser_timing_on = 0;
+    endtask
+
+    task automatic stop_link_clk();
+        link_stop = 1;
+        wait (link_halted);
+    endtask
+
+    task automatic start_clocks();
+        core_stop = 0;
+        link_stop = 0;
+        wait_core(16);
+        ser_timing_on = 1;
+    endtask
+
     // Trigger pulse at a phase after the given core edge
     task automatic pulse_trigger_at(longint cycle, real phase);
         wait_edge(cycle);
@@ -920,15 +989,17 @@ module pg_chip_tb;
         pulse_trigger_at(core_edges + 1, phase);
     endtask
 
-    // SPI master
-    task automatic spi_frame(input logic [31:0] mosi, output logic [31:0] miso, input int bits = 32, input bit cs_early = 0);
+    // SPI master: up to 64 rising edges under one chip select, MOSI from bit 63 down. MISO is taken at
+    // each rising edge, then once more after the last edge and just after spi_cs_n rises.
+    task automatic spi_transfer(input logic [63:0] mosi, input int bits, input bit cs_early,
+                                output logic [63:0] miso, output logic miso_last, output logic miso_released);
         miso = '0;
         spi_sclk = 0;
-        spi_mosi = mosi[31];
+        spi_mosi = mosi[63];
         spi_cs_n = 0;
         for (int i = 0; i < bits; i++) begin
             #(SCLK_HALF);
-            miso[31 - i] = spi_miso;
+            miso[63 - i] = spi_miso;
             spi_sclk = 1;
             if (cs_early && i == bits - 1) begin
                 #1.0;
@@ -938,13 +1009,24 @@ module pg_chip_tb;
             end else begin
                 #(SCLK_HALF);
                 spi_sclk = 0;
-                if (i < 31) spi_mosi = mosi[30 - i];
+                if (i < bits - 1) spi_mosi = mosi[62 - i];
             end
         end
         #5.0;
+        miso_last = spi_miso;
         spi_cs_n = 1;
+        #1.0;
+        miso_released = spi_miso;
         spi_mosi = 0;
-        #(SCLK_PERIOD);
+        #(SCLK_PERIOD - 1.0);
+    endtask
+
+    task automatic spi_frame(input logic [31:0] mosi, output logic [31:0] miso, input int bits = 32, input bit cs_early = 0);
+        logic [63:0] answer;
+        logic last;
+        logic released;
+        spi_transfer({mosi, 32'h0}, bits, cs_early, answer, last, released);
+        miso = answer[63:32];
     endtask
 
     task automatic spi_read(input int address, output logic [15:0] data, input bit expect_ready = 1);
@@ -982,6 +1064,7 @@ module pg_chip_tb;
         settle_until = link_cycle + settle;
         restart_sent_cycle = -1;
         last_marker = -1;
+        resets_seen++;
     endfunction
 
     function automatic void note_reset_end(bit markers_required = 1);
@@ -990,14 +1073,22 @@ module pg_chip_tb;
         last_marker = -1;
     endfunction
 
+    // Every output at 0; in test mode ser_data[15:0] carry the scan outputs instead
+    task automatic check_outputs_idle(string when);
+        logic [31:0] shown;
+        shown = test_mode ? ser_data & 32'hFFFF_0000 : ser_data;
+        if (shown !== 0 || ser_valid !== 0 || ser_clk !== 0 || credit_valid !== 0 || credit_channel !== 0 || credit_kind !== 0 || irq !== 0 || spi_miso !== 0)
+            `BENCH_ERROR(("%s: ser_data %h ser_valid %b ser_clk %b credit %b/%0d/%b irq %b spi_miso %b, expected all 0",
+                          when, shown, ser_valid, ser_clk, credit_valid, credit_channel, credit_kind, irq, spi_miso))
+    endtask
+
     task automatic chip_reset_assert();
         rst_n = 0;
         note_reset_start(1);
         blank_until = NEVER;
         irq_expect = -1;
         #20.0;
-        if (outputs_judged && (ser_valid !== 0 || ser_data !== 0 || credit_valid !== 0 || credit_kind !== 0 || irq !== 0))
-            `BENCH_ERROR(("in reset: ser_valid %b ser_data %h credit %b/%b irq %b, expected all 0", ser_valid, ser_data, credit_valid, credit_kind, irq))
+        if (outputs_judged) check_outputs_idle("in reset");
         outputs_judged = 1;
     endtask
 
@@ -1050,11 +1141,11 @@ module pg_chip_tb;
         while (!done && core_edges < deadline) begin
             wait_core(16);
             done = frame_q.size() == 0;
-            for (int c = 0; c < CHANNELS; c++) if (!channel_done(c) || !all_sent(c)) done = 0;
+            for (int c = 0; c < CHANNELS; c++) if (!pins_hidden[c] && (!channel_done(c) || !all_sent(c))) done = 0;
         end
         if (!done) begin
             for (int c = 0; c < CHANNELS; c++)
-                if (!channel_done(c) || !all_sent(c))
+                if (!pins_hidden[c] && (!channel_done(c) || !all_sent(c)))
                     `BENCH_ERROR(("channel %0d not done after %0d cycles: at segment %0d of %0d (playing %0d), FPGA sent %0d descriptors and %0d of %0d bits, credit %0d words %0d slots",
                                   c, max_cycles, cands[c][0].seg, segs[c].size(), cands[c][0].playing, fpga_desc[c], fpga_bit[c], source_bits[c].size(), data_credit[c], desc_credit[c]))
         end
@@ -1578,6 +1669,9 @@ module pg_chip_tb;
         spi_cut(REG_CONTROL, 16'h0001, 31);
         spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after a CONTROL write cut after 31 bits");
 
+        progress("frames of 64 and 40 edges under one chip select");
+        spi_joined_frames();
+
         progress("a short playback between register accesses");
         for (int c = 0; c < CHANNELS; c++) add_burst(c, 1, 40, 80);
         wait_streams_done(3000);
@@ -1606,6 +1700,44 @@ module pg_chip_tb;
         spi_write(REG_IRQ_ENABLE, 16'h0006);
         spi_expect(REG_IRQ_ENABLE, 16'h0006, "IRQ_ENABLE written as the first frame after reset");
         wait_restart();
+    endtask
+
+    // Frames back to back under one chip select. MISO is 0 after the 32nd edge, and the 33rd edge
+    // starts the next frame. MOSI bits 8:2 of each first frame are ones, so that a count that took them
+    // into the next frame's MISO bits 23:17 shows.
+    task automatic check_joined(input string name, input logic [63:0] miso, input logic [63:0] expected, input int bits,
+                                input logic last, input logic released);
+        logic [63:0] mask;
+        mask = ~64'h0 << (64 - bits);
+        if ((miso & mask) !== (expected & mask))
+            `BENCH_ERROR(("SPI %s: MISO %h, expected %h over %0d edges", name, miso & mask, expected & mask, bits))
+        if (last !== 0)
+            `BENCH_ERROR(("SPI %s: MISO %b after the last edge, expected 0", name, last))
+        if (released !== 0)
+            `BENCH_ERROR(("SPI %s: MISO %b after spi_cs_n rose, expected 0", name, released))
+    endtask
+
+    task automatic spi_joined_frames();
+        logic [63:0] miso;
+        logic last;
+        logic released;
+        logic [15:0] value;
+        value = 16'($urandom % 15);
+
+        spi_transfer({1'b1, 7'(REG_IRQ_ENABLE), 8'($urandom), 16'hFFF0 | value, 1'b0, 7'(REG_ID), 8'($urandom), 16'($urandom)},
+                     64, 0, miso, last, released);
+        check_joined("write, then read of ID", miso, {32'h0, 15'h0, 1'b1, 16'h5047}, 64, last, released);
+        spi_expect(REG_IRQ_ENABLE, value, "IRQ_ENABLE written by the first of two joined frames");
+
+        spi_transfer({1'b0, 7'(REG_IRQ_ENABLE), 8'($urandom), 16'hFFFF, 1'b1, 7'(REG_IRQ_ENABLE), 8'($urandom), 16'h000F},
+                     64, 0, miso, last, released);
+        check_joined("read, then write", miso, {15'h0, 1'b1, value, 32'h0}, 64, last, released);
+        spi_expect(REG_IRQ_ENABLE, 16'h000F, "IRQ_ENABLE written by the second of two joined frames");
+
+        spi_transfer({1'b0, 7'(REG_ID), 8'($urandom), 16'hFFFF, 1'b1, 7'(REG_CONTROL), 24'h000001}, 40, 0, miso, last, released);
+        check_joined("read of ID, then 8 bits of a CONTROL write", miso, {15'h0, 1'b1, 16'h5047, 32'h0}, 40, last, released);
+        spi_expect(REG_CONTROL, 16'h0000, "CONTROL after a joined frame cut after 8 bits");
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after a joined frame cut after 8 bits");
     endtask
 
     // Resets in mid-frame and mid-playback
@@ -1672,6 +1804,148 @@ module pg_chip_tb;
         wait_streams_done(8000);
         check_credits_returned();
         spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE at the end");
+
+        resets_with_clocks_stopped();
+        capture_mode();
+    endtask
+
+    // Each reset acts while its domain's clock is stopped
+    task automatic resets_with_clocks_stopped();
+        logic [63:0] miso;
+        logic last;
+        logic released;
+
+        progress("rst_n low and high again with core_clk and link_clk stopped in mid-playback");
+        spi_write(REG_IRQ_ENABLE, 16'h0005);
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 200, 400);
+        wait_core(500);
+        stop_core_clk();
+        stop_link_clk();
+        chip_reset_assert();
+        #(30.0);
+        chip_reset_release();
+        #(30.0);
+        check_outputs_idle("rst_n high, clocks not yet started");
+        start_clocks();
+        spi_expect(REG_IRQ_ENABLE, 16'h000F, "IRQ_ENABLE as the first access after the reset");
+        wait_restart();
+        wait_streams_done(8000);
+        check_credits_returned();
+        check_fill_empty();
+
+        progress("DATAPATH_RESET set and cleared with link_clk stopped in mid-playback");
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 200, 400);
+        wait_core(500);
+        stop_link_clk();
+        datapath_reset();
+        if (credit_valid !== 0 || credit_channel !== 0 || credit_kind !== 0)
+            `BENCH_ERROR(("credit port %b/%0d/%b in a datapath reset with link_clk stopped, expected 0", credit_valid, credit_channel, credit_kind))
+        datapath_release();
+        wait_core(40);
+        if (credit_valid !== 0 || credit_channel !== 0 || credit_kind !== 0 || ser_valid !== 0)
+            `BENCH_ERROR(("credit port %b/%0d/%b ser_valid %b after the datapath reset with link_clk still stopped, expected 0",
+                          credit_valid, credit_channel, credit_kind, ser_valid))
+        spi_expect(REG_LINK_STATE, 16'h0000, "LINK_STATE with link_clk still stopped");
+        start_clocks();
+        wait_restart();
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after the restart");
+        wait_streams_done(8000);
+        check_credits_returned();
+
+        // Bit 14 of ID is 1, and MISO carries it after the 17th edge of a read
+        progress("spi_cs_n raised with spi_sclk stopped while MISO is high");
+        spi_transfer({1'b0, 7'(REG_ID), 24'h0, 32'h0}, 17, 0, miso, last, released);
+        if (last !== 1) `BENCH_ERROR(("MISO %b after 17 edges of a read of ID, expected its bit 14", last))
+        if (released !== 0) `BENCH_ERROR(("MISO %b after spi_cs_n rose with spi_sclk stopped, expected 0", released))
+        spi_expect(REG_ID, 16'h5047, "ID as the first frame after the one cut short");
+    endtask
+
+    // Scan capture
+
+    // Channels 0 to 3 show the scan outputs, so a hidden channel's words come back only when read
+    task automatic check_capture_credits(string when);
+        wait_link(300);
+        for (int c = 0; c < CHANNELS; c++) begin
+            int expected;
+            expected = pins_hidden[c] ? 256 - int'(words_sent[c]) + int'(words_credited[c]) : 256 - int'(words_sent[c] % 8);
+            if (desc_credit[c] != 32 || data_credit[c] != expected)
+                `BENCH_ERROR(("%s: channel %0d credit %0d words %0d slots, expected %0d words 32 slots", when, c, data_credit[c], desc_credit[c], expected))
+        end
+    endtask
+
+    // The SPI frame logic takes a frame every 32 core cycles whatever spi_cs_n does. With spi_mosi low
+    // each is a read of ID, whose answer spi_miso shows changing after each rising edge.
+    task automatic check_capture_miso();
+        logic [31:0] answer;
+        bit seen[96];
+        bit found;
+        progress("spi_miso with spi_mosi low: a read of ID every 32 core cycles");
+        answer = {15'h0, 1'b1, 16'h5047};
+        for (int i = 0; i < 96; i++) begin
+            @(negedge core_clk);
+            seen[i] = spi_miso;
+        end
+        found = 0;
+        for (int offset = 0; offset < 32 && !found; offset++) begin
+            found = 1;
+            for (int i = 0; i < 64; i++) if (seen[offset + i] != answer[31 - i % 32]) found = 0;
+        end
+        if (!found) `BENCH_ERROR(("spi_miso in capture does not repeat the answer %h to a read of ID every 32 core cycles", answer))
+    endtask
+
+    // Test mode opens the lookahead clock gates, and every lookahead register then takes each
+    // descriptor read from the table, so the channels that play share one descriptor
+    function automatic void add_shared_segment(int first, int last);
+        int unsigned length;
+        int unsigned step;
+        length = rand_range(200, 400);
+        step = rand_range(32'h0080_0000, 32'h0100_0000);
+        for (int c = first; c <= last; c++) add_segment(c, length, step, 0, 1);
+    endfunction
+
+    task automatic capture_mode();
+        progress("capture mode from rst_n: test_mode high, test_se low");
+        chip_reset_assert();
+        test_mode = 1;
+        test_se = 0;
+        link_on_core = 1;
+        pins_hidden = 8'h0F;
+        clear_streams();
+        #(40.0);
+        chip_reset_release();
+        wait_restart();
+
+        progress("channels 4 to 7 play on core_clk; channel 0 keeps 16 words without a descriptor");
+        add_segment(0, 512, 32'h0100_0000, 0, 1);
+        desc_limit[0] = 0;
+        add_shared_segment(4, 7);
+        wait_streams_done(6000);
+        check_capture_credits("capture playback");
+        if (words_sent[0] != 16) `BENCH_ERROR(("bench: channel 0 was sent %0d words, expected 16", words_sent[0]))
+        check_capture_miso();
+
+        progress("rst_n low and high again with core_clk stopped in capture");
+        stop_core_clk();
+        chip_reset_assert();
+        clear_streams();
+        #(30.0);
+        chip_reset_release();
+        #(30.0);
+        check_outputs_idle("capture, rst_n high, core_clk not yet started");
+        start_clocks();
+        wait_restart();
+
+        // Channel 0 must wait for its first word, which never comes. It can only be seen through
+        // ser_valid and its credits.
+        progress("channel 0 gets its descriptor but no data; channels 4 to 7 play after it");
+        add_segment(0, 1000, 32'h0100_0000, 0, 1);
+        bit_limit[0] = 0;
+        desc_early[0] = 1;
+        wait_link(300);
+        if (fpga_desc[0] != 1) `BENCH_ERROR(("bench: channel 0's descriptor was not sent"))
+        add_shared_segment(4, 7);
+        wait_streams_done(6000);
+        check_capture_credits("capture after the reset");
     endtask
 
     // Corrupted headers
@@ -1820,6 +2094,51 @@ module pg_chip_tb;
         wait_streams_done(8000);
         check_credits_returned();
         check_fill_empty();
+    endtask
+
+    // An FPGA that answers the restart marker 40 link cycles late, after two more markers
+
+    task automatic check_slow_restarts(int expected);
+        if (restarts != expected)
+            `BENCH_ERROR(("the FPGA restarted %0d times after %0d resets, expected once per reset", restarts, resets_seen))
+        if (markers_absorbed < 2 * expected)
+            `BENCH_ERROR(("%0d markers came while a restart was in progress, expected at least 2 for each of %0d restarts", markers_absorbed, expected))
+    endtask
+
+    task automatic test_restart_slow();
+        answer_cycles = 40;
+        progress("first restart after rst_n, answered 40 link cycles after the marker");
+        wait_restart();
+        check_slow_restarts(1);
+        irq_expect = 0;
+        progress("datapath reset in mid-frame; the FPGA sends its old streams until it answers");
+        start_long_bursts();
+        wait_core(600);
+        wait_mid_frame();
+        datapath_reset();
+        frame_hold = 0;
+        datapath_release();
+        wait_restart();
+        check_slow_restarts(2);
+        $display("%0d words of the old streams sent between the marker and the restart frame", old_words);
+        if (old_words == 0) `BENCH_ERROR(("bench: the FPGA sent nothing between the marker and its restart frame"))
+        progress("streams again from their first bits");
+        wait_streams_done(12000);
+        check_credits_returned();
+        check_fill_empty();
+
+        progress("rst_n in mid-playback");
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 200, 400);
+        wait_core(500);
+        chip_reset_assert();
+        #(30.0);
+        chip_reset_release();
+        wait_restart();
+        check_slow_restarts(3);
+        wait_streams_done(8000);
+        check_credits_returned();
+        check_fill_empty();
+        $display("%0d restarts, %0d markers taken as part of a restart in progress", restarts, markers_absorbed);
     endtask
 
     // Underrun from late data and a late descriptor
@@ -2004,6 +2323,13 @@ module pg_chip_tb;
         fpga_state = F_OFF;
         fpga_hold = 0;
         late_markers = 0;
+        answer_cycles = 0;
+        answer_due = -1;
+        marker_answered = -1;
+        restarts = 0;
+        markers_absorbed = 0;
+        old_words = 0;
+        resets_seen = 0;
         exact_gap = 0;
         pause_percent = 0;
         idle_percent = 0;
@@ -2049,7 +2375,8 @@ module pg_chip_tb;
             "workload": limit_us = 400;
             "spi": limit_us = 800;
             "underrun": limit_us = 600;
-            "resets": limit_us = 250;
+            "resets": limit_us = 400;
+            "restart_slow": limit_us = 200;
             "bist", "header", "trigger", "burst": limit_us = 200;
             default: limit_us = 100;
         endcase
@@ -2081,6 +2408,7 @@ module pg_chip_tb;
             "resets": test_resets();
             "header": test_header();
             "restart_late": test_restart_late();
+            "restart_slow": test_restart_slow();
             "underrun": test_underrun();
             default: `BENCH_ERROR(("unknown test %s", test_name))
         endcase
