@@ -5,9 +5,10 @@ The architecture plan was reviewed before any design work by reviewers who had
 no part in it and worked concrete cases through it. Findings DR-1 to DR-11 come
 from that review, and the plan was fixed as shown. A second review of the fixed
 plan found three cases, R2-1 to R2-3, in which the specification had to settle
-behaviour. *Pattern timing chip interface* now states each of these, and
-*Pattern timing chip specification* derives the figures. Each row names the
-testbench run, sign-off check or report that covers it.
+behaviour, and a later review of the restart handshake found R3-1. *Pattern
+timing chip interface* now states each of these, and *Pattern timing chip
+specification* derives the figures. Each row names the testbench run, sign-off
+check or report that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +150,22 @@ testbench run, sign-off check or report that covers it.
        A late cycle is not played, both pins show 0, the phase and UI count
        stop, 2 UIs are counted, and play resumes from the bit that was due.
      - ``underrun``, ``burst``
+   * - R3-1
+     - After a reset the chip repeats the restart marker every 16 link cycles
+       until the restart frame arrives, and the FPGA ignored markers only in
+       the 32 cycles after its restart frame. An FPGA that answers its first
+       marker after 20 link cycles sees a second one before it has sent its
+       restart frame, and restarts twice. It then resets its credits to 256
+       words while the words sent after the first restart sit in the buffers,
+       and plays its streams again from their first bits. The testbench's FPGA
+       model answered within 16 link cycles, which hid the case.
+     - serious
+     - A restart is in progress from the marker that the FPGA acts on until 32
+       link cycles after the last word of its restart frame, and every marker
+       seen in that time belongs to it. The FPGA may answer as late as it
+       needs. No RTL change.
+     - ``restart_slow``, in which the FPGA answers each marker 40 link cycles
+       late, after two more markers, at start-up, in a datapath reset and in a
+       ``rst_n`` reset. It passes with no stale or repeated bit at the pins and
+       every credit returned. An FPGA model that follows the old rule fails it
+       on the pins, the credits and FILL.
