@@ -13,6 +13,15 @@ ORIENT_ALLOWED = {"N": "R0", "FS": "MX"}
 # Package: leads numbered counter-clockwise from the north end of the west side
 PACKAGE_LEADS = 100
 SIDES = ["west", "south", "east", "north"]
+
+# GDS layers at or above TopMetal1 (TopMetal1, TopVia2, TopMetal2, Passiv),
+# and the boundary markers, which make no mask
+TOP_LAYERS = {126, 133, 134, 9}
+MARKERS = {(189, 0), (189, 4), (39, 4)}
+LAYER_NAMES = {1: "Activ", 5: "GatPoly", 6: "Cont", 7: "nSD", 8: "Metal1", 10: "Metal2", 14: "pSD", 19: "Via1",
+               29: "Via2", 30: "Metal3", 31: "NWell", 49: "Via3", 50: "Metal4", 66: "Via4", 67: "Metal5",
+               125: "TopVia1"}
+FILL = 22
 failures = []
 
 
@@ -381,6 +390,53 @@ def check_chains(design, masters, settings, path):
                f"chain lengths {min(lengths)} to {max(lengths)} flops")
 
 
+def check_keepout_gds(path, keepout):
+    """Shapes below TopMetal1 inside the keep-out of the final GDS, fill counted apart."""
+    import klayout.db as db
+
+    print(f"reading {path}")
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    area = db.Box(*(round(value / layout.dbu) for value in keepout))
+    if area.area() == 0 or not top.bbox().contains(area.p1) or not top.bbox().contains(area.p2):
+        report(False, f"keep-out {keepout} lies within the GDS of {top.name}, {top.dbbox()}")
+        return
+    inside = db.Region(area)
+    found = {"fill": {}, "other": {}}
+    extent = {"fill": db.Box(), "other": db.Box()}
+    owners = {"fill": set(), "other": set()}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer in TOP_LAYERS or (info.layer, info.datatype) in MARKERS:
+            continue
+        shapes = db.RecursiveShapeIterator(layout, top, index, area)
+        shapes.shape_flags = db.Shapes.SAll & ~db.Shapes.STexts
+        kind = "fill" if info.datatype == FILL else "other"
+        name = LAYER_NAMES.get(info.layer, str(info.layer)) + ("" if info.datatype in (0, FILL) else f"/{info.datatype}")
+        while not shapes.at_end():
+            polygon = shapes.shape().polygon
+            if polygon is not None:
+                polygon = polygon.transformed(shapes.trans())
+                if polygon.bbox().overlaps(area) and not (db.Region(polygon) & inside).is_empty():
+                    found[kind][name] = found[kind].get(name, 0) + 1
+                    extent[kind] += polygon.bbox() & area
+                    path = shapes.path()
+                    owners[kind].add((path[0].inst().cell.name, path[0].inst().trans.to_s()) if path else (top.name, ""))
+            shapes.next()
+
+    def listing(kind):
+        if not found[kind]:
+            return "none found"
+        counts = ", ".join(f"{name} {count}" for name, count in sorted(found[kind].items()))
+        cells = sorted({cell for cell, _ in owners[kind]})
+        return (f"{counts} in {extent[kind].to_dtype(layout.dbu)}, from {len(owners[kind])} "
+                f"instance{'' if len(owners[kind]) == 1 else 's'} of "
+                + ", ".join(cells[:4]) + (", ..." if len(cells) > 4 else ""))
+    report(not found["fill"], f"keep-out of the GDS holds no fill below TopMetal1 ({listing('fill')})")
+    report(not found["other"], f"keep-out of the GDS holds no cell, wire or grid shape below TopMetal1 ({listing('other')})")
+
+
 def check_layout(args):
     settings = read_settings(args.settings)
     masters = read_lef_sizes([settings["TECH_LEF"]] + settings["CELL_LEFS"].split())
@@ -407,13 +463,27 @@ def check_layout(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a layout to the floorplan and scan targets.")
-    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with scan flops, for utilization")
-    parser.add_argument("--def", dest="placed", required=True, help="DEF of the placed layout")
-    parser.add_argument("--chains", required=True, help="scan chain list of the stitch")
+    parser.add_argument("--floorplan", help="DEF of the floorplan with scan flops, for utilization")
+    parser.add_argument("--def", dest="placed", help="DEF of the placed layout")
+    parser.add_argument("--chains", help="scan chain list of the stitch")
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--pad-order", help="pad order with leads, instead of the one that the settings name")
+    parser.add_argument("--gds", help="final GDS, to hold its keep-out free of everything below TopMetal1")
+    parser.add_argument("--keepout", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="keep-out box of the GDS in um")
     args = parser.parse_args()
-    check_layout(args)
+    layout_args = (args.floorplan, args.placed, args.chains)
+    if any(layout_args) and not all(layout_args):
+        parser.error("--floorplan, --def and --chains go together")
+    if bool(args.gds) != bool(args.keepout):
+        parser.error("--gds and --keepout go together")
+    if not args.placed and not args.gds:
+        parser.error("give the placed layout (--floorplan, --def, --chains), the GDS (--gds, --keepout) or both")
+
+    if args.placed:
+        check_layout(args)
+    if args.gds:
+        check_keepout_gds(args.gds, args.keepout)
 
     print(f"{len(failures)} checks failed" if failures else "all checks passed")
     return 1 if failures else 0
