@@ -19,7 +19,8 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-.PHONY: synth floorplan place ci-flow picture check-floorplan timing route routed-picture gds signoff views \
+.PHONY: synth floorplan place ci-flow picture check-floorplan timing route routed-picture congestion-picture gds \
+    signoff views \
     clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -63,7 +64,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 FLOOR_SETTINGS := DESIGN LIBS TECH_LEF CELL_LEFS PAD_PITCH SEAL_MARGIN BOND_PAD CORNER_PAD IO_FILLERS \
     CORE_WIDTH CORE_HEIGHT KEEPOUT_WIDTH KEEPOUT_HEIGHT TRACK_PITCH_X TRACK_PITCH_Y
 MACRO_SETTINGS := TABLE_MACRO BUFFER_MACRO WEST_BAND MACRO_HALO TABLE_CHANNEL BUFFER_CHANNEL BACK_TO_BACK_GAP
-GRID_SETTINGS := RING_WIDTH RING_SPACING RING_OFFSET RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET \
+GRID_SETTINGS := RING_WIDTH RING_SPACING RING_OFFSET RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET RAIL_VIA_COLUMNS \
     SRAM_STRAP_WIDTH SRAM_STRAP_PITCH SRAM_STRAP_OFFSET PAD_LINK_WIDTH
 PLACE_SETTINGS := REPAIR_DONT_USE PLACE_DENSITY TIMING_DRIVEN PLACE_SEED TIMING_DERATE SETUP_UNCERTAINTY \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER RC_FILE
@@ -173,6 +174,13 @@ $(BUILD)/routed.png: $(BUILD)/final.def flow/picture.tcl
 	$(VIEW) flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1 || { tail -20 $(LOGS)/routed_picture.log; exit 1; }
 	@echo "picture: $@"
 
+# Congestion map of the global route: every gcell edge over its adjusted
+# capacity, drawn over macros, keep-out and cell density
+congestion-picture: $(BUILD)/congestion.png
+$(BUILD)/congestion.png: $(BUILD)/10_global_route.def scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) \
+	    --report $(REPORTS)/congestion.rpt --out $@
+
 # GDS: stream the final DEF with the cells' layouts, add the kit's seal ring
 # and its TopMetal fill, then fill the lower layers in tiles of our own
 gds: $(BUILD)/final.gds $(REPORTS)/density.txt
@@ -270,6 +278,11 @@ views-check:
 	$(KLAYOUT_PYTHON) scripts/views_check.py --views $(VIEWS) --design $(DESIGN) --layout-tool "$(PNR)" \
 	    --keepout $(BUILD)/keepout.txt --modes $(TIMING_MODES) --signoff $(VIEWS_SIGNOFF) \
 	    $(foreach corner,$(SIGNOFF_CORNERS),--libs $(corner) "$(CORNER_LIBS_$(corner))")
+
+# Pad and lead table of the integration notes, from the pad order and the LEF
+.PHONY: pad-table
+pad-table: $(VIEWS)/$(DESIGN).lef
+	$(PYTHON) scripts/views_pads.py --pad-order $(PAD_ORDER) --lef $< --out doc/integration_pads.rst
 
 clean-flow:
 	rm -rf $(BUILD)

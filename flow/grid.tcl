@@ -15,7 +15,13 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(STRAP_WIDTH) \
     -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET) -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $::env(STRAP_WIDTH) \
     -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET) -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+# Keep the rail vias narrow. A via stack as wide as the strap covers every
+# upright track of Metal2 and Metal4 beneath it at each rail, which cut the
+# routing capacity of each strap column by 85% and overflowed the columns
+# beside the macros. The core's 30 mA or so spread over some 8,000 stacks a
+# net leave each stack a few microamperes, which four cuts carry easily.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $::env(RAIL_VIA_COLUMNS)
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM grid: Metal5 straps across each macro's whole width join its upright

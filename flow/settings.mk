@@ -78,6 +78,7 @@ export RAIL_WIDTH := 0.44
 export STRAP_WIDTH := 6
 export STRAP_PITCH := 75
 export STRAP_OFFSET := 20
+export RAIL_VIA_COLUMNS := 4
 export SRAM_STRAP_WIDTH := 2
 export SRAM_STRAP_PITCH := 25
 export SRAM_STRAP_OFFSET := 6
