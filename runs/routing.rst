@@ -42,11 +42,81 @@ TopMetal1 and TopMetal2 shorts (VDD-VSS)   2           0
 Global route
 ------------
 
-The adjustments are the kit notes' values for a large IHP block. The global
-route leaves about 400 gcell edges over their adjusted capacity by some 600
-tracks, all of them within their full capacity, and the detailed router
-then finishes with no marker in four iterations. Global and detailed routing
-take seconds in this router, so no lighter adjustment was needed.
+The adjustments are the kit notes' values for a large IHP block: the global
+router keeps back 65% of Metal2's tracks, 50% of Metal3's and 15% of Metal4's
+and Metal5's. The layout of commit 2269136 entered detailed routing with 133
+gcell edges over that adjusted capacity by 141 tracks (every one within its
+full capacity), and the detailed router finished with no marker. Detailed
+routing should start from a route that keeps the reserve, so the overflow
+was traced to its cause.
+
+The congestion map (``make congestion-picture``, drawn by
+``scripts/congestion_map.py`` from the router's report; ``congestion_before.png``
+and ``congestion_after.png`` here) put nearly all of it on upright edges in
+the 100 um corridor between the buffer column and the keep-out, from the
+keep-out's south edge up to y = 1,950 um, and a few at the mouths of the
+macro channels. In the report, the corridor's gcells of 7.2 um had 17 upright
+tracks left over, but every fifth column had only 2 or 3:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+       comment: capacity:3 usage:6 congestion:3
+       bbox = (1533.6000, 1699.2000) - (1540.8000, 1706.4000) on Layer -
+
+Those columns lie under the TopMetal1 straps, one every 37.5 um. The grid
+joined each strap to each Metal1 rail with a via stack as wide as the strap
+(14 cuts, 6 um), so at every rail the stack's metal on Metal2 to Metal5
+covered every upright track beneath the strap. The rest of the core carries
+the same loss, but only the corridor, through which every route to the cells
+north of the keep-out's south edge passes, and the channel mouths needed
+those tracks. A rail feeds each stack a few microamperes, so the grid now
+joins rails and straps with vias of 4 cuts (``RAIL_VIA_COLUMNS``), which
+leave most of the tracks under a strap free. The power grid check, IR drop
+and the supply current check are run again on that grid (see the sign-off
+record).
+
+Other causes were tried at global route, each on the same netlist, before
+and together with the via change (rows of ``runs.csv``). None of them did as
+well, and several moved the credit registers far enough from their pads to
+miss the credit outputs' budget in the flow's timing:
+
+=============================================  ==========  ==================
+Change                                         Edges over  Flow WNS (slow)
+=============================================  ==========  ==================
+none (commit 2269136)                          133         0.000 ns
+corridor held to 40% of cells                  27          -0.206 ns (port)
+routability-driven global placement            64          -0.057 ns
+straps moved 18.75 um off the macro edges      120         0.000 ns
+macro side halo of 10 um                       48          -0.617 ns (port)
+rail vias of 4 cuts                            10          0.000 ns
+rail vias of 4 cuts, corridor held             6           -0.545 ns (port)
+rail vias of 4 cuts, side halo of 10 um        6           -0.832 ns (port)
+rail vias of 4 cuts, macro column on the       41          0.000 ns
+gcell grid
+rail vias of 2 cuts, macro column on the       12          0.000 ns
+gcell grid
+rail vias of 4 cuts, placement annealed        6           -0.124 ns (port)
+rail vias of 4 cuts, keep-out halo of 5 um,    12          -0.081 ns
+three rounds of room for crowded cells
+=============================================  ==========  ==================
+
+The corridor and halo changes trade the overflow for the credit outputs,
+whose 3.5 ns budget at 8 pF leaves no room for a longer wire, and the last
+three rows did no better than the via change alone. The results beyond the
+via change vary with the placement by more than the changes themselves, so
+they were not taken.
+
+With the narrow rail vias the global route leaves 10 gcell edges over the
+adjusted capacity by 11 tracks, every one within its full capacity, against
+133 by 141. The report lists nine gcells. Four of them are cut in part by a
+macro or the keep-out: beside the west corners of two buffer pairs
+(x = 792 um, 2 tracks left), at the keep-out's southwest corner
+(x = 1,598 um, 5 tracks) and at the buffers' east side (x = 1,490 um, 6
+tracks). The other five are whole gcells at the same channel mouths and at
+the corridor's south entrance, one track over each. That is short of the aim
+of no overflow, and it is listed as an open item with these figures.
+
 
 Antennas
 --------
@@ -69,3 +139,26 @@ marker and no antenna violation left.
 
 Not checked here: DRC and LVS of the routed layout, which come with the full
 sign-off run.
+
+Signal layers
+-------------
+
+Sign-off's ``routing/top_layer`` item counts the 75 signal ports as nets
+above Metal5, because each port's pin is its bond pad on TopMetal2. It was
+run again with sign-off 1.6d on this layout and still reads the bond pads
+(``core_clk on TopMetal2 at 523.000 105.000 um`` and 74 more), so it stays a
+pending row of the tool. The own check ``make check-signal-layers`` reads
+every wire of every signal net in the final DEF and stands in for it. On the
+final DEF, and on a copy with one Metal5 segment of net ``_004_`` moved to
+TopMetal1, it gave:
+
+.. code-block:: text
+
+   signal layers: 33830 nets, 582017 routed segments read from build/flow/final.def
+   signal layers: PASS, every routed signal wire is on Metal1 to Metal5
+
+   signal layers: 33830 nets, 582017 routed segments read from build/route_study/moved_wire.def
+   signal layers: _004_ has a wire on TopMetal1
+   signal layers: FAIL, 1 segments above Metal5
+
+The copy was made with ``awk`` from the DEF of commit 2269136 and is not kept.

@@ -16,3 +16,18 @@ clock muxes beside their pads,sign-off all modes and corners (slack; routing fai
 clean clone of 272af85,whole sign-off (all modes and corners; worst setup at a lockup latch),0.000,0.000,0.051,,90834,707202
 second full run (9584d76),whole sign-off (drc clean but a stale pending row; own clock tree check core skew 0.353 ns),0.000,0.000,0.072,,0,706150
 final full run (2269136),whole sign-off (all slack and own checks pass; drc fails only on the stale pending row),0.000,0.000,0.048,133 edges over adjusted capacity by 141 tracks,0,714487
+corridor beside the keep-out held to 40% of cells,global route (flow slow after repair; credit_channel[0]),-0.206,-1.003,0.149,27 edges over adjusted capacity by 27 tracks,,
+routability-driven global placement,global route (flow slow after repair),-0.057,-0.267,0.153,64 edges over adjusted capacity by 70 tracks,,
+straps moved 18.75 um off the macro edges,global route (flow slow after repair),0.000,0.000,0.152,120 edges over adjusted capacity by 129 tracks,,
+corridor held and straps moved,global route (flow slow after repair),-0.066,-0.286,0.158,115 edges over adjusted capacity by 138 tracks,,
+corridor held and routability-driven,global route (flow slow after repair),0.000,0.000,0.156,203 edges over adjusted capacity by 287 tracks,,
+macro side halo 10 um,global route (flow slow after repair; credit_kind),-0.617,-1.591,0.145,48 edges over adjusted capacity by 54 tracks,,
+corridor held and macro side halo 10 um,global route (flow slow after repair; credit_valid),-0.865,-3.602,0.142,32 edges over adjusted capacity by 36 tracks,,
+rail vias of 4 cuts,global route (flow slow after repair),0.000,0.000,0.156,10 edges over adjusted capacity by 11 tracks,,
+rail vias of 4 cuts and corridor held,global route (flow slow after repair; credit_channel[0]),-0.545,-2.696,0.147,6 edges over adjusted capacity by 6 tracks,,
+rail vias of 4 cuts and macro side halo 10 um,global route (flow slow after repair; credit_kind),-0.832,-2.413,0.137,6 edges over adjusted capacity by 6 tracks,,
+rail vias of 4 cuts and routability-driven,global route (flow slow after repair),0.000,0.000,0.150,14 edges over adjusted capacity by 15 tracks,,
+rail vias of 4 cuts and macro column on the gcell grid,global route (flow slow after repair),0.000,0.000,0.106,41 edges over adjusted capacity by 42 tracks,,
+rail vias of 2 cuts and macro column on the gcell grid,global route (flow slow after repair),0.000,0.000,0.136,12 edges over adjusted capacity by 15 tracks,,
+rail vias of 4 cuts and legal placement annealed,global route (flow slow after repair),-0.124,-0.590,0.150,6 edges over adjusted capacity by 6 tracks,,
+rail vias of 4 cuts and keep-out halo 5 um with three rounds of room for crowded cells,global route (flow slow after repair),-0.081,-0.371,0.158,12 edges over adjusted capacity by 13 tracks,,
