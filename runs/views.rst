@@ -78,8 +78,8 @@ LEF           layout tool, with the kit's    2,747 x 2,747 um, 79 pins (75 signa
 netlist       layout tool (``read_verilog``  83,548 instances of 76 masters, 75 ports, the LEF's
               and ``link_design``), timer    75 signal pins
 GDS           KLayout                        one top cell ``pg_chip``, 448 cells, 57 layers,
-                                             2,747 x 2,747 um, seal ring and ``pg_fill_keepout``
-                                             present, all 83,548 instances of the netlist placed
+                                             2,747 x 2,747 um, seal ring present, all 83,548
+                                             instances of the netlist placed
 SPEF          timer, 3 corners               335 drivers without parasitics in each: the 75 port
                                              nets, 256 unused ``A_DOUT`` pins of the buffers and
                                              3 repair cells whose outputs drive nothing
@@ -118,6 +118,24 @@ The check prints each figure and ends with one line::
     views check: PASS, 12 views opened, 12 timing runs
 
 It took 52 s on three timer sessions at a time.
+
+GDS with the keep-out empty
+---------------------------
+
+The views above first copied a GDS with our own Metal1 to Metal5 fill in the
+keep-out, in the cell ``pg_fill_keepout``. The GDS was then streamed and
+filled again from the same DEF with the fill that leaves the keep-out empty
+and fills around it, which took 8 minutes. The views check passed on it as
+before, and reported ``pg_fill_keepout absent``. Inside the keep-out the GDS
+now holds, below TopMetal1, only the NWell (79.2 um2) and pSD (21.5 um2) of
+the cells along its west edge, up to x = 1601.10 um. On TopMetal1 and
+TopMetal2 it holds the 30 straps, their TopVia2 arrays and the kit's top
+metal fill. The kit's density rules found no window out of bounds in 7
+minutes on 4 threads::
+
+    Metal2     Density % = 51.81%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 54.61%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 50.93%  [Min = 25.00%,  Max = 70.00%]
 
 Failing demonstrations
 ----------------------
@@ -172,11 +190,9 @@ flop count. The 16 chains hold 7,274 flops and 19 lockup latches.
 What the views do not model
 ---------------------------
 
-- GDS: it holds the kit's TopMetal1 and TopMetal2 fill and our own Metal1 to
-  Metal5 fill cell ``pg_fill_keepout`` inside the keep-out, which the die
-  must drop or replace when the monitor goes there (an open item). The
-  NWell and pSD of the cells along the keep-out's west edge reach 0.29 um
-  into it.
+- GDS: it holds the kit's TopMetal1 and TopMetal2 fill inside the keep-out,
+  and the NWell and pSD of the cells along the keep-out's west edge reach
+  0.29 um into it. The monitor is not in it.
 - LEF: its pins are the 70 um bond pads on TopMetal2, wire-bond targets and
   no routing pins. Outside the keep-out every layer is covered, so no
   die-level wire can cross the block, and no signal can leave the keep-out.
