@@ -44,8 +44,8 @@ switch $::env(VIEW_KIND) {
         set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
         set keepout [keepout_box]
 
-        # Take the pins from the abstract; its obstructions cover the
-        # keep-out too, so they are replaced below
+        # Take the pins from the abstract, whose obstructions also cover the
+        # keep-out and are replaced below
         write_abstract_lef -bloat_occupied_layers $file
         set fh [open $file]
         set text [read $fh]
