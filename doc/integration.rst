@@ -1,0 +1,460 @@
+Pattern timing chip integration and test
+========================================
+
+The pattern timing chip is a pad-limited die of 2,747 x 2,747 um in IHP
+SG13G2, with 91 pads for a 100-lead LQFP. Its core holds the nine SRAMs, the
+logic and a keep-out at the core's northeast corner, which is left for a
+process and temperature monitor that you add at die level. This guide gives
+you, as the die-level integrator or the test engineer, what you need from the
+layout, the pads, the pins, the test modes and the bring-up. The behaviour at
+the ports is specified in *Pattern timing chip interface*, which governs
+wherever the two seem to differ.
+
+Figures name the run they come from. *Hand-off views* is the run record of
+the views and of the layout that they were built from, whose sign-off figures
+equal those of the final sign-off run at commit 2269136 (*Sign-off of the
+routed layout*, section "Final run").
+
+
+Hand-off views
+--------------
+
+You build the views from the final layout with ``make views``, which writes
+them to ``build/views``, and you open every one of them in the tool that
+reads it with ``make views-check``. The check fails when a view cannot be
+read or a figure is missing or off sign-off's.
+
+=================================  ===================================================
+View                               Content
+=================================  ===================================================
+``pg_chip.gds``                    layout with seal ring and fill, top cell ``pg_chip``
+``pg_chip.lef``                    abstract: bond pads as pins, keep-out open below
+                                   TopMetal1, supply straps in the keep-out as ports
+``pg_chip.v``                      netlist of the final layout, physical cells included
+``pg_chip_CORNER.lib``             timing model in func, one a corner
+``pg_chip_CORNER.spef``            parasitics of the signal nets, one a corner
+``pg_chip_func.sdc``, ``_bist``,   constraints of each mode on the flat netlist
+``_shift``
+=================================  ===================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. What each view leaves out is listed in *Hand-off views*,
+section "What the views do not model". Two points matter most at die level.
+The LEF covers every layer outside the keep-out, so no die-level wire crosses
+the block. The timing model has no internal clock, so when you time the die
+with it you add the exceptions below to your SDC:
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to [get_clocks ser_clk]
+   set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks ser_clk]
+   set_false_path -from [get_ports link_data*] -to [get_clocks core_clk]
+
+The first two restore the divided clock, which launches the serializer word
+on every second core clock edge. The third removes the scan hops from the
+scan inputs, which only shift uses. With them the model keeps every port
+figure within 5 ps of the flat timing, and the serializer outputs 0.04 to
+0.11 ns on the safe side.
+
+
+Outline
+-------
+
+Coordinates are in um from the die's lower left corner, as in the layout of
+the views.
+
+=========================  ========================================  ===================
+Item                       Box or position                           Size
+=========================  ========================================  ===================
+die, with seal ring        (0, 0) to (2747, 2747)                    2,747 x 2,747
+seal ring                  in the 70 um margin at the die edge
+bond pads                  70 to 140 from the die edge               70 x 70, TopMetal2
+pad cells                  140 to 320 from the die edge, slot *n*    80 wide, 81 pitch
+                           starting 321 + 81 (*n* - 1) along it
+core ring                  VDD 340 to 350 and VSS 354 to 364 from    10 wide, TopMetal1
+                           the die edge                              and TopMetal2
+core                       (692.64, 480.06) to (2054.40, 2264.22)    1,361.76 x 1,784.16
+keep-out                   (1600.80, 1625.40) to (2054.40, 2264.22)  453.60 x 638.82
+=========================  ========================================  ===================
+
+The keep-out takes 11.9% of the core and touches its north and east edges.
+
+What the block leaves in the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout database holds no cell, row or wire below TopMetal1 in the
+keep-out, and the LEF leaves the OVERLAP layer and Metal1 to Metal5 open
+there. The GDS holds no fill below TopMetal1 in it either, and with the fill
+around it the kit's density rules find every window within its bounds
+(*Hand-off views*, section "GDS with the keep-out empty"). Two things of the
+block do reach into the keep-out, and you must allow for them when you place
+the monitor:
+
+- The NWell and pSD of the cells along the keep-out's west edge, which reach
+  0.29 um into it. Keep your wells clear of them by the kit's rules.
+- The kit's TopMetal1 and TopMetal2 fill, which its fill script puts over the
+  whole die, keep-out included, beside the straps below.
+
+Supply straps across the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core grid crosses the keep-out on the two top metals, with straps 6 um
+wide on a 75 um pitch, joined by TopVia2 arrays where straps of one net
+cross. The LEF gives each strap, cut to the keep-out, as a port of VDD or
+VSS. Your monitor takes its core supply from these straps through TopVia1.
+IOVDD and IOVSS do not reach the keep-out, since they run only in the pad
+ring.
+
+=====  =========  ==========================  ==========================================
+Net    Layer      Runs                        Left or lower edge of each strap (um)
+=====  =========  ==========================  ==========================================
+VDD    TopMetal1  north to south              x = 1647.14, 1722.14, 1797.14, 1872.14,
+                                              1947.14, 2022.14
+VSS    TopMetal1  north to south              x = 1609.64, 1684.64, 1759.64, 1834.64,
+                                              1909.64, 1984.64
+VDD    TopMetal2  east to west                y = 1659.56, 1734.56, 1809.56, 1884.56,
+                                              1959.56, 2034.56, 2109.56, 2184.56,
+                                              2259.56 (cut at 2264.22 by the keep-out)
+VSS    TopMetal2  east to west                y = 1622.06 (from 1625.40 inside), 1697.06,
+                                              1772.06, 1847.06, 1922.06, 1997.06,
+                                              2072.06, 2147.06, 2222.06
+=====  =========  ==========================  ==========================================
+
+Monitor signals
+~~~~~~~~~~~~~~~
+
+The block gives the monitor no port and no pad. Every one of the 13 unused
+pad slots holds I/O fillers in the block's own layout, and the LEF covers
+everything around the keep-out, so a signal of the monitor cannot leave the
+keep-out at die level. To bring one out, the block must change: a pad in an
+unused slot, for example north slots 21 to 26 (x = 1941 to 2426), north and
+northeast of the keep-out, and a channel from the keep-out's north edge to
+it. Between that edge and the core ring lie 119 um, which one net of the
+block crosses on Metal4 above the keep-out in the layout of the views.
+
+
+Pads
+----
+
+The 91 pads stand in 26 slots on each edge, in the order of the layout
+flow's pad order, with I/O fillers in the 13 other slots and 1 um between
+neighbouring pads. Each pad has a 70 um bond pad outside it. Slots count
+from south to north on the west and east edges and from west to east on the
+north and south edges. Leads count counter-clockwise from lead 1 at the top
+of the package's west side, 25 a side, and each pad is bonded to the nearest
+lead in the same order (*Pattern timing chip specification*, section
+"Package leads").
+
+========================  =====  =============================================
+Cell                      Count  Use
+========================  =====  =============================================
+``sg13g2_IOPadIn``        34     every input
+``sg13g2_IOPadOut30mA``   41     every output
+``sg13g2_IOPadVdd``       4      core supply, one an edge
+``sg13g2_IOPadVss``       4      core ground, one an edge
+``sg13g2_IOPadIOVdd``     4      pad supply, one an edge
+``sg13g2_IOPadIOVss``     4      pad ground, one an edge
+========================  =====  =============================================
+
+The table below gives every lead. Leads 25, 26, 35, 36, 37, 77, 78, 79 and
+80 are not bonded.
+
+.. include:: integration_pads.rst
+
+Supply pads
+~~~~~~~~~~~
+
+The supply currents are those of the sustained workload at the typical
+corner, from sign-off's ir check, read by the project's supply check
+(*Hand-off views*, section "Power of the layout"). The kit states no current
+rating for its supply pads, so the check derives one from each pad cell's
+layout, at the limits of the *SG13G2 Process Specification*, section 2.15
+(Maximum Current Densities), for 11 years at 105 C. The limits are not
+derated to 125 C.
+
+===================  ===================  ============  ===========  =====
+Pad                  Cell                 Current (mA)  Rating (mA)  Use
+===================  ===================  ============  ===========  =====
+``u_pad_vdd_west``   ``sg13g2_IOPadVdd``  7.0           880          0.8%
+``u_pad_vdd_north``  ``sg13g2_IOPadVdd``  4.8           880          0.5%
+``u_pad_vdd_east``   ``sg13g2_IOPadVdd``  12.7          880          1.4%
+``u_pad_vdd_south``  ``sg13g2_IOPadVdd``  6.4           880          0.7%
+``u_pad_vss_west``   ``sg13g2_IOPadVss``  4.3           111          3.9%
+``u_pad_vss_north``  ``sg13g2_IOPadVss``  11.8          111          10.6%
+``u_pad_vss_east``   ``sg13g2_IOPadVss``  8.7           111          7.8%
+``u_pad_vss_south``  ``sg13g2_IOPadVss``  6.2           111          5.6%
+===================  ===================  ============  ===========  =====
+
+The core ring uses at most 4.3% of its limit and the worst Metal1 rail
+segment 18.4%. The IOVDD and IOVSS pads and the pads' own current are not
+analysed.
+
+Power
+~~~~~
+
+The sustained workload (eight channels at 275 Mb/s, mean step 0.5, segments
+of 256 UIs) takes the power below at the typical corner, from sign-off's
+power check on the layout of the views (*Hand-off views*, section "Power of
+the layout"). The final sign-off run gave the same total.
+
+==========================================  ========
+Part                                        mW
+==========================================  ========
+core cells and SRAMs, from VDD (30.9 mA)    37.1
+pad cells, from VDD and IOVDD               73.8
+total                                       110.9
+==========================================  ========
+
+Sign-off does not divide the pad cells' power between VDD and IOVDD, so the
+I/O supply's own figure is not measured.
+
+
+Pins
+----
+
+Clocks, reset and trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  =============================  ============================================
+Pin            Requirement                    Note
+=============  =============================  ============================================
+``core_clk``   137.5 MHz (7.2727 ns) in func  must run while ``rst_n`` rises, or the core
+               and bist, 25 MHz in shift      datapath stays in reset
+``link_clk``   100 MHz, forwarded by the      must run while ``rst_n`` rises, or the link
+               FPGA with the link data        datapath stays in reset
+``spi_sclk``   25 MHz at most, low between    runs only inside a frame
+               frames
+``rst_n``      low resets every domain at     each datapath leaves reset on its own clock
+               once, and the release is       two cycles after the rise
+               synchronized
+``trigger``    rising edge, asynchronous      two-register synchronizer on ``core_clk``
+=============  =============================  ============================================
+
+The constraints give every clock 0.2 ns of setup and 0.05 ns of hold
+uncertainty and 5% on-chip variation. The testbench holds ``rst_n`` low for
+50 to 60 ns with both clocks running. A trigger pulse must stay high, and
+then low, for longer than one core period, so that the synchronizer samples
+each level. The testbench drives pulses of three core periods. The latency
+from the trigger's rising edge to the first UI was 8 core cycles, with no
+spread, in the final sign-off run's testbench. In silicon it can be 9, when
+the first synchronizer register resolves late, against a limit of 10.
+
+Board timing
+~~~~~~~~~~~~
+
+The constraints, and sign-off with them, assume the board below. Every input
+is driven by a cell like the kit's ``sg13g2_buf_4``, clocks included. Delays
+are in ns from the named clock edge at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Load (pF)
+     - Constraint
+     - Slack (ns)
+   * - ``link_data``, ``link_valid``
+     - func, bist
+     -
+     - valid 1.0 to 4.0 after ``link_clk`` rises
+     - 3.883 setup, 0.626 hold
+   * - ``spi_mosi``, ``spi_cs_n``
+     - func, bist
+     -
+     - valid 0.0 to 10.0 after ``spi_sclk`` falls
+     -
+   * - ``credit_valid``, ``credit_channel``, ``credit_kind``
+     - func, bist
+     - 8
+     - valid 3.5 before the next ``link_clk`` rise, 0.0 after it
+     - 0.269
+   * - ``ser_data``, ``ser_valid``
+     - func, bist
+     - 8
+     - valid 6.5 before ``ser_clk`` rises, 0.0 after it
+     - 1.844
+   * - ``ser_clk``
+     - func, bist
+     - 8
+     - generated, rises 1.5 core periods after the word leaves
+     -
+   * - ``spi_miso``
+     - func, bist
+     - 10
+     - valid 18.0 before the next ``spi_sclk`` rise
+     - 14.597
+   * - ``irq``
+     - func, bist
+     - 10
+     - within one core period, untimed against a clock
+     -
+   * - ``trigger``, ``rst_n``
+     - func, bist
+     -
+     - within one core period of the pin, untimed against a clock
+     -
+   * - every input but the clocks and ``test_mode``
+     - shift
+     -
+     - valid 5.0 to 15.0 after ``core_clk`` rises
+     -
+   * - every output
+     - shift
+     - 8 or 10, as above
+     - valid 5.0 before the next ``core_clk`` rise, 0.0 after it
+     -
+
+The slacks are those of the views check at the slow corner in func, on the
+netlist and SPEF (*Hand-off views*, section "Views opened"). ``test_mode`` and ``test_se`` are static in func and
+bist. The 8 and 10 pF loads lie above the output pad's Liberty limit of
+2.63 pF but within its delay tables, and the credit outputs keep their slack
+only up to 8 pF (*Pattern timing chip specification*, section "Board
+loads").
+
+
+Test
+----
+
+Scan
+~~~~
+
+Full scan uses 16 chains, each from a ``link_data`` pad to the ``ser_data``
+pad of the same number. You set ``test_mode`` to 1 while ``rst_n`` is low,
+and keep it there while ``rst_n`` is high. In test mode the link, SPI and
+divided clocks are replaced by ``core_clk``, and ``rst_n`` drives every
+register's reset directly, so you hold ``rst_n`` high through the test.
+``test_se`` high shifts and low captures. The chains are timed at 25 MHz,
+with the tester driving inputs 5 to 15 ns after the rising edge of
+``core_clk`` and strobing outputs 5 ns before the next one.
+
+Lockup latches (``sg13g2_dllrq_1``) stand where a chain passes from one clock
+domain or edge to another. A latch adds no shift cycle, and a chain that
+starts on a falling-edge flop needs one cycle less than its flop count. The
+figures are those of the project's scan check on the layout of the views
+(*Hand-off views*, section "Scan chains"), in which every chain gave back its
+input exactly after the cycles below.
+
+=====  ==================  ==================  =====  =============  ============
+Chain  Scan in             Scan out            Flops  Lockup         Shift cycles
+                                                      latches
+=====  ==================  ==================  =====  =============  ============
+0      ``link_data[0]``    ``ser_data[0]``     455    2              455
+1      ``link_data[1]``    ``ser_data[1]``     455    1              455
+2      ``link_data[2]``    ``ser_data[2]``     454    1              454
+3      ``link_data[3]``    ``ser_data[3]``     454    2              454
+4      ``link_data[4]``    ``ser_data[4]``     454    1              454
+5      ``link_data[5]``    ``ser_data[5]``     455    0              455
+6      ``link_data[6]``    ``ser_data[6]``     455    1              455
+7      ``link_data[7]``    ``ser_data[7]``     455    2              454
+8      ``link_data[8]``    ``ser_data[8]``     455    1              455
+9      ``link_data[9]``    ``ser_data[9]``     454    1              454
+10     ``link_data[10]``   ``ser_data[10]``    454    1              454
+11     ``link_data[11]``   ``ser_data[11]``    455    2              455
+12     ``link_data[12]``   ``ser_data[12]``    455    1              455
+13     ``link_data[13]``   ``ser_data[13]``    455    0              455
+14     ``link_data[14]``   ``ser_data[14]``    455    1              455
+15     ``link_data[15]``   ``ser_data[15]``    454    2              454
+=====  ==================  ==================  =====  =============  ============
+
+The chains shift side by side, so 455 cycles, 18.2 us at 25 MHz, load all
+7,274 flops. Only the shift has been simulated. No capture cycle has been checked, and the
+project has no patterns from a test generator. What the pins show in capture
+is described in *Pattern timing chip interface*, section "Modes".
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST tests all nine SRAMs at once with March C- and four data backgrounds,
+on ``core_clk`` at 137.5 MHz. To run it:
+
+1. Hold ``rst_n`` low with both clocks running, ``test_mode`` at 0 and
+   ``test_se`` at 1.
+2. Release ``rst_n``. BIST starts, and took 10,250 core cycles (74.5 us) in
+   the final sign-off run's testbench, against a limit of 20,000.
+3. Wait for ``irq``, which STATUS.BIST_DONE raises, since IRQ_ENABLE resets
+   to ``0x000F``, or poll BIST_RESULT.
+4. Read BIST_RESULT (address ``0x06``) through SPI.
+
+An SPI read is one frame of 32 ``spi_sclk`` cycles with ``spi_cs_n`` low,
+most significant bit first: send ``0x06000000`` on ``spi_mosi`` (bit 31 at 0
+for a read, address in bits 30:24). On ``spi_miso``, bit 16 is 1 when the
+data in bits 15:0 are valid, and a pass reads ``0xC000`` there.
+
+==========  =========================================================
+Bit         Meaning
+==========  =========================================================
+15          done
+14          pass
+8 to 0      macro *m* failed: 0 to 7 the buffers of channels 0 to 7,
+            8 the descriptor table
+==========  =========================================================
+
+Functional traffic is not supported in bist mode. The testbench's bist run
+passes on the synthesized and routed netlists in the final sign-off run.
+
+
+Bring-up
+--------
+
+Reset and restart
+~~~~~~~~~~~~~~~~~
+
+Bring the chip up in func mode as follows:
+
+1. With the supplies up, run ``core_clk`` and ``link_clk``, hold
+   ``test_mode`` and ``test_se`` at 0 and ``rst_n`` low.
+2. Release ``rst_n``. The link and core datapaths each leave reset on their
+   own clock two cycles later. The SPI port answers from the first frame,
+   and ID (``0x00``) reads ``0x5047``.
+3. Once each datapath has seen the other out of reset, the chip sends the
+   restart marker: ``credit_valid`` low and ``credit_kind`` high for one link
+   cycle, again every 16 link cycles until the restart frame arrives.
+4. The FPGA answers the marker: it stops sending, even in mid-frame, holds
+   ``link_valid`` low for at least 4 link cycles, sends a restart frame (a
+   header of kind 2), sets its credits to 256 words and 32 descriptor slots
+   per channel, and starts its streams again from their first bits.
+5. LINK_STATE (``0x07``) reads bits 1 and 0 set once the link datapath is
+   out of reset and the restart frame has been seen.
+
+For the FPGA's designer: the chip takes the restart frame only as the first
+word after ``link_valid`` has been low for at least 4 cycles, and drops every
+word before it. A restart is in progress from the marker that the FPGA acts
+on until 32 link cycles after the last word of its restart frame, and the
+FPGA ignores every marker that it sees in that time, because the chip repeats
+the marker until the frame arrives and one may already be on its way. The
+FPGA may take as long as it needs to answer.
+
+Datapath reset
+~~~~~~~~~~~~~~
+
+Writing 1 to CONTROL.DATAPATH_RESET (address ``0x01``, bit 0) holds both
+datapaths in reset, as ``rst_n`` does, while the registers and the SPI port
+keep their state. Link words are dropped, no credit leaves, ``ser_clk``
+stays low and the serializer outputs stay 0. Writing 0 releases both
+datapaths, each on its own clock, and the restart marker follows, so the
+FPGA goes through the same handshake. Software uses it after a header error,
+whose credits are not restored, and after an overflow.
+
+The details are in *Pattern timing chip interface*, sections "Restart",
+"Resets", "SPI register port" and "Registers", and the reasons for the
+handshake in *Pattern timing chip specification*, section "Restart frame and
+marker".
+
+
+Open items
+----------
+
+The design is not signed off. The sign-off pending list holds these items,
+which will be settled or restated at release:
+
+- The mutant run of the last whole sign-off run caught 25 of 30 mutants
+  against a bar of 26. The five survivors change nothing at the pins in
+  functional use.
+- Sign-off's top-layer check counts the signal ports' bond pads on TopMetal2
+  as wires above Metal5. The project's check of the routed signal wires
+  stands in for it and finds none above Metal5.
+- No run with ``--record`` has written the run record yet.
+- The keep-out held Metal1 to Metal5 fill in the GDS of the last whole
+  sign-off run. The current GDS has none there, and its row waits for a
+  sign-off run on that GDS (see `What the block leaves in the keep-out`_).
