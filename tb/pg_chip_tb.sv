@@ -916,10 +916,15 @@ module pg_chip_tb;
     end
 
     // Serializer timing: ser_clk rises 1.5 core periods after the word changes, period two core cycles
-    // Wait on the change in a process of its own, since a bare always block here reads as combinational logic
+    // Wait on the change in a process of its own, since a bare always block here reads as combinational logic.
+    // In test mode ser_data[15:0] carry the scan outputs, which change on core_clk edges, so leave them out.
+    logic [31:0] ser_data_shown;
+
+    assign ser_data_shown = test_mode ? ser_data & 32'hFFFF_0000 : ser_data;
+
     initial begin
         forever begin
-            @(ser_data or ser_valid);
+            @(ser_data_shown or ser_valid);
             ser_change_time = $realtime;
             ser_change_pending = 1;
         end
@@ -1073,13 +1078,11 @@ module pg_chip_tb;
         last_marker = -1;
     endfunction
 
-    // Every output at 0; in test mode ser_data[15:0] carry the scan outputs instead
+    // Every output at 0, scan outputs aside
     task automatic check_outputs_idle(string when);
-        logic [31:0] shown;
-        shown = test_mode ? ser_data & 32'hFFFF_0000 : ser_data;
-        if (shown !== 0 || ser_valid !== 0 || ser_clk !== 0 || credit_valid !== 0 || credit_channel !== 0 || credit_kind !== 0 || irq !== 0 || spi_miso !== 0)
+        if (ser_data_shown !== 0 || ser_valid !== 0 || ser_clk !== 0 || credit_valid !== 0 || credit_channel !== 0 || credit_kind !== 0 || irq !== 0 || spi_miso !== 0)
             `BENCH_ERROR(("%s: ser_data %h ser_valid %b ser_clk %b credit %b/%0d/%b irq %b spi_miso %b, expected all 0",
-                          when, shown, ser_valid, ser_clk, credit_valid, credit_channel, credit_kind, irq, spi_miso))
+                          when, ser_data_shown, ser_valid, ser_clk, credit_valid, credit_channel, credit_kind, irq, spi_miso))
     endtask
 
     task automatic chip_reset_assert();
