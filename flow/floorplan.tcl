@@ -139,7 +139,8 @@ remove_io_rows
 
 # Clear the keep-out of rows. Rows stop one row short of its south edge, so
 # that no Metal1 rail runs along that edge, where the routing obstruction
-# would cut it and leave the cells below unpowered.
+# would cut it and leave the cells below unpowered. They stop one site short
+# of its west edge, because a cell's well reaches 0.29 um past its outline.
 set keepout [keepout_box]
 lassign $keepout keep_x keep_y keep_right keep_top
 foreach row [$block getRows] {
@@ -151,7 +152,7 @@ foreach row [$block getRows] {
     set site [$row getSite]
     set orient [$row getOrient]
     set origin [$row getOrigin]
-    set count [expr {($keep_x - [lindex $origin 0]) / [$site getWidth]}]
+    set count [expr {($keep_x - [lindex $origin 0]) / [$site getWidth] - 1}]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $count [$site getWidth]
 }

@@ -63,8 +63,10 @@ export MAX_ROUTING_LAYER := Metal5
 export TRACK_PITCH_X := 0.48
 export TRACK_PITCH_Y := 0.42
 
-# Macro column
-export WEST_BAND := 100
+# Macro column. The west band is 110 um wide for the link receiver and the
+# routes into the channels' west mouths, which overflowed at 100 um; the
+# corridor east of the column, which holds no cells, gives up the 10 um.
+export WEST_BAND := 110
 export MACRO_HALO := 5
 export TABLE_CHANNEL := 110
 export BUFFER_CHANNEL := 110
@@ -94,6 +96,7 @@ export LOCKUP_LATCH := sg13g2_dllrq_1
 # Placement
 export PLACE_DENSITY := 0.62
 export TIMING_DRIVEN := 1
+export CORRIDOR_FREE := 1
 export PLACE_SEED := 1
 export REPAIR_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
     sg13g2_sdfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
