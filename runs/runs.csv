@@ -31,3 +31,7 @@ rail vias of 4 cuts and macro column on the gcell grid,global route (flow slow a
 rail vias of 2 cuts and macro column on the gcell grid,global route (flow slow after repair),0.000,0.000,0.136,12 edges over adjusted capacity by 15 tracks,,
 rail vias of 4 cuts and legal placement annealed,global route (flow slow after repair),-0.124,-0.590,0.150,6 edges over adjusted capacity by 6 tracks,,
 rail vias of 4 cuts and keep-out halo 5 um with three rounds of room for crowded cells,global route (flow slow after repair),-0.081,-0.371,0.158,12 edges over adjusted capacity by 13 tracks,,
+rail vias of 4 cuts and buffer channels of 116 um,global route (flow slow after repair),-0.547,-1.266,0.118,36 edges over adjusted capacity by 45 tracks,,
+rail vias of 2 cuts and corridor held,global route (flow slow after ECO),-0.129,-0.129,0.147,4 edges over adjusted capacity by 4 tracks,,
+rail vias of 4 cuts corridor held and west band 110 um,sign-off slack clocks electrical (all passed; hold 0.048),0.000,0.000,0.048,1 edge over adjusted capacity by 1 track,,
+rail vias of 4 cuts corridor free of cells and west band 110 um,global route (flow slow after ECO),-0.115,-0.115,0.161,4 edges over adjusted capacity by 4 tracks,,
