@@ -271,12 +271,11 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl $(CONSTRAIN
 	$(PNR) flow/views.tcl > $(LOGS)/view_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/view_sdc_$*.log; exit 1; }
 
 # Open every view with the tool that reads it at integration, and hold the
-# flat timing to sign-off's figures of the final run (commit 2269136)
-VIEWS_SIGNOFF := credit_setup=0.269 setup=0.000 hold=0.048
+# flat timing to the figures of the last whole sign-off run in this build
 .PHONY: views-check
 views-check:
 	$(KLAYOUT_PYTHON) scripts/views_check.py --views $(VIEWS) --design $(DESIGN) --layout-tool "$(PNR)" \
-	    --keepout $(BUILD)/keepout.txt --modes $(TIMING_MODES) --signoff $(VIEWS_SIGNOFF) \
+	    --keepout $(BUILD)/keepout.txt --modes $(TIMING_MODES) --signoff-report build/signoff/$(DESIGN)/report.json \
 	    $(foreach corner,$(SIGNOFF_CORNERS),--libs $(corner) "$(CORNER_LIBS_$(corner))")
 
 # Pad and lead table of the integration notes, from the pad order and the LEF

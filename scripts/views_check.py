@@ -2,6 +2,7 @@
 """Hand-off views check"""
 
 import argparse
+import json
 import collections
 import concurrent.futures
 import os
@@ -206,6 +207,28 @@ def time_view(name, env, output):
     return name, figures, log
 
 
+def signoff_figures(report, fail):
+    """Worst setup and hold and the credit output setup of a sign-off report."""
+    if not report.is_file():
+        fail(f"no sign-off report {report}")
+        return []
+    data = json.loads(report.read_text())
+    figures = data.get("figures", {})
+    found = []
+    for key, name in (("setup", "setup_slack_ns"), ("hold", "hold_slack_ns")):
+        if name in figures:
+            found.append((key, figures[name]))
+        else:
+            fail(f"sign-off report has no figure {name}")
+    items = data.get("checks", {}).get("slack", {}).get("items", [])
+    credit = [item["text"] for item in items if item.get("name") == "output_setup/func/slow_1p08V_125C"]
+    if credit and " to credit_" in credit[0]:
+        found.append(("credit_setup", float(credit[0].split()[0])))
+    else:
+        fail("sign-off report gives no credit output setup at the slow corner in func")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, required=True)
@@ -216,6 +239,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--signoff", nargs="+", default=[], metavar="NAME=NS",
                         help="sign-off's figures: credit_setup, setup and hold")
+    parser.add_argument("--signoff-report", type=Path,
+                        help="sign-off's report.json, from which credit_setup, setup and hold are taken")
     parser.add_argument("--tolerance", type=float, default=0.01)
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
@@ -285,8 +310,10 @@ def main():
                                 default=None)
         measured["hold"] = min((result.get("hold") for result in flat.values() if result.get("hold") is not None),
                                default=None)
-    for item in args.signoff:
-        key, value = item.split("=")
+    reference = [item.split("=") for item in args.signoff]
+    if args.signoff_report:
+        reference += signoff_figures(args.signoff_report, fail)
+    for key, value in reference:
         value = float(value)
         if measured.get(key) is None:
             fail(f"sign-off figure {key} has no measured twin")
