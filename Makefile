@@ -217,9 +217,10 @@ $(REPORTS)/density.txt: $(BUILD)/final.gds
 # Sign-off: every stage from the netlist to the GDS, every check of the
 # sign-off command, then the project's own checks, which their make include
 # gives as the target own-checks. Both run, and either failing fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route
 	status=0; \
-	env -u LIBS $(SIGNOFF_TOOL) run signoff/$(DESIGN).toml || status=1; \
+	env -u LIBS $(SIGNOFF_TOOL) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
