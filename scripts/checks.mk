@@ -7,7 +7,8 @@ CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 include tools/checks.mk
 
 CHECKS := build/checks
-OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em check-signal-layers
+OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em check-signal-layers \
+    check-keepout
 
 # Kit models, read in place
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -51,6 +52,10 @@ check-scan:
 # this check of the routed wires stands in for it.
 check-signal-layers:
 	@$(PYTHON) scripts/check_signal_layers.py --def $(BUILD)/final.def --top-layer $(MAX_ROUTING_LAYER)
+
+# Nothing below TopMetal1 in the keep-out of the final GDS, fill included
+check-keepout:
+	@$(KLAYOUT_PYTHON) scripts/check_floorplan.py --gds $(BUILD)/final.gds --keepout $$(cat $(BUILD)/keepout.txt)
 
 # Control outputs known after reset, on the RTL from X
 XCHECK_RTL ?= rtl
