@@ -504,7 +504,7 @@ below TopMetal1 go there.
 
    * - Region
      - Content
-   * - West band, about 100 um wide
+   * - West band, 110 um wide
      - link input registers, frame parser, descriptor FIFO, credit return
    * - West column, south end
      - descriptor table, pin edge facing north into a channel that it shares
@@ -515,10 +515,10 @@ below TopMetal1 go there.
        capture registers, with the back edges of neighbouring pairs together
    * - East, south of the keep-out
      - resampler and lookahead tiles in the column's channel order, fill
-       monitor, and the output packer at the southeast next to the serializer
-       pads
+       monitor, SPI register port, BIST sequencer, reset and mode logic, and
+       the output packer at the southeast next to the serializer pads
    * - Between the column and the keep-out
-     - SPI register port, BIST sequencer, reset and mode logic
+     - a corridor of 90 um without cells, for routing only
 
 The column must fit the core height. Nine macros take
 8 x 136.97 + 118.78 = 1,214.5 um, four shared channels of 110 um and four
@@ -526,15 +526,26 @@ back-to-back gaps of 10 um bring that to 1,694.5 um, and the north pin edge of
 the last buffer needs the rest. A core of about 1.8 mm height therefore keeps a
 channel of about 90 um at the top, and narrower shared channels are the first
 thing to trade if the core shrinks. The column is 703 um wide, so with the
-100 um band and halos the east region starts about 820 um from the core's west
+110 um band and halos the east region starts about 830 um from the core's west
 edge.
+
+Every route from the east region to the cells north of the keep-out's south
+edge passes between the column and the keep-out, and the macros and the
+keep-out block Metal1 to Metal5 on either side. With cells in it, that
+corridor overflowed in global routing, so it holds no cells. It is 90 um wide
+and 639 um tall (0.057 mm2), and the cells fill the rest of the free area at
+about 54%, where the 52% of the utilization target counts the corridor as
+free.
 
 The link domain stays inside the west band and the column. That keeps its
 clock tree short, which the credit outputs need (see `Output timing`_).
 
 Signals route on Metal1 to Metal5 only. The core ring and the straps are on
 TopMetal1 and TopMetal2 with stacked vias down to the Metal1 rails, and Metal5
-straps cross the Metal4 supply stripes of every SRAM. The static IR drop limit
+straps cross the Metal4 supply stripes of every SRAM. A rail via has four cuts
+in a row, about 1.4 um, not the strap's 6 um, because a via stack as wide as
+the strap covers every upright track of Metal2 and Metal4 beneath it at each
+rail. Each stack carries a few microamperes. The static IR drop limit
 is 3% per rail, and the supply pads must meet the DC electromigration limits.
 
 Pad order
@@ -1114,12 +1125,16 @@ own model.
      - ``FIGURE bist_cycles`` below 20,000, BIST_RESULT pass, ``irq``
    * - ``spi``
      - the first frame after ``rst_n``, ``spi_cs_n`` raised at the last edge,
-       reads while the core is in reset
-     - register values
+       reads while the core is in reset, two frames under one chip select and
+       a frame cut short
+     - register values, MISO low after the 32nd edge
    * - ``resets``
      - ``rst_n``, DATAPATH_RESET and ``spi_cs_n`` each alone in mid-frame, with
-       an access in the first cycle after each
-     - restart sequence, no stale word
+       an access in the first cycle after each; each reset with its clocks
+       stopped; scan capture (``test_mode`` high, ``test_se`` low) with a
+       frame sent
+     - restart sequence, no stale word, outputs before the first edge and
+       after the first access, the capture frame's bits at the pins
    * - ``header``
      - a corrupted header
      - HEADER_ERROR, ``irq``, words dropped until the gap, the frame after it
@@ -1132,3 +1147,8 @@ own model.
      - data and descriptors held back in mid-segment and at a handover
      - zero UIs, 2 UIs counted per stalled cycle, play resumes from the due
        bit, UNDERRUN_CHANNELS
+   * - ``restart_slow``
+     - an FPGA that answers each marker 40 link cycles late, after start-up,
+       a datapath reset and ``rst_n``
+     - every marker of a restart absorbed, no stale or repeated bit at the
+       pins, every credit returned
