@@ -548,6 +548,85 @@ the strap covers every upright track of Metal2 and Metal4 beneath it at each
 rail. Each stack carries a few microamperes. The static IR drop limit
 is 3% per rail, and the supply pads must meet the DC electromigration limits.
 
+Keep-out and fill density
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out is 453.6 x 638.8 um, from (1600.8, 1625.4) um to the core's
+northeast corner at (2054.4, 2264.22) um. Nothing below TopMetal1 may lie in
+it, fill included: no well, implant, Activ, GatPoly, contact, via or Metal1 to
+Metal5 shape, and no part of a cell. The core's TopMetal1 and TopMetal2 grid
+and their fill cross it. Fill keeps its own spacing to foreign shapes from the
+keep-out's edge (0.42 um for metal, 1.1 um for Activ and GatPoly), so that the
+monitor may bring any layer up to that edge.
+
+The kit's density rules count each metal, drawn and fill together, in windows
+of 800 x 800 um that step by 400 um from the die's lower left corner, with a
+last row and column flush with its top and right edges. Every window must hold
+25 to 75% of each metal (MFil.h, MFil.k), and the die as a whole at most 60%
+(Mn.k). Nine windows overlap the keep-out, which counts in them as empty, so
+the rest of each window must hold more than 25%:
+
+.. list-table:: Windows over the keep-out
+   :header-rows: 1
+
+   * - Window (lower left, um)
+     - Keep-out in it (um2)
+     - Share
+     - Rest must hold
+   * - (1600, 1600)
+     - 289,769
+     - 45.3%
+     - 45.7%
+   * - (1200, 1600)
+     - 255,017
+     - 39.8%
+     - 41.6%
+   * - (1600, 1200)
+     - 169,919
+     - 26.5%
+     - 34.0%
+   * - (1200, 1200)
+     - 149,540
+     - 23.4%
+     - 32.6%
+   * - (1600, 1947)
+     - 143,891
+     - 22.5%
+     - 32.3%
+   * - (1200, 1947)
+     - 126,634
+     - 19.8%
+     - 31.2%
+   * - (1947, 1600)
+     - 68,609
+     - 10.7%
+     - 28.0%
+   * - (1947, 1200)
+     - 40,232
+     - 6.3%
+     - 26.7%
+   * - (1947, 1947)
+     - 34,069
+     - 5.3%
+     - 26.4%
+
+The window at (1600, 1600) holds the whole keep-out, 289,769 of its
+640,000 um2, so the rest needs 160,000 / 350,231 = 45.7%, about 46%. That
+rest is mostly the empty ring between the core and the pad ring, where fill
+alone sets the density. The windows at (1200, 1200) and (1200, 1600) are
+harder, because most of their rest is routed logic and SRAM, where the die's
+regular fill of 2.5 um and 1 um squares finds little room: with it, and the
+keep-out empty, they read 22.8% on Metal2 and 23.8% on Metal3.
+
+Inside the pad ring and off the macros, these nine windows therefore get
+free-form fill instead of squares. Every area at least 0.42 um from the metal
+of its layer (1 um from TRANS) is cut on a 5 um grid by gaps of 0.42 um, into
+pieces of at most 4.58 um under the kit's 5 um limit, and every part narrower
+than the kit's 1 um minimum is dropped. A piece that comes out whole is
+trimmed to a 4.2 um square, so an empty area is covered 71%, under the 75%
+window limit, and the rest of the window at (1600, 1600) still holds far more
+than 46%.
+
 Pad order
 ~~~~~~~~~
 
