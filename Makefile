@@ -164,7 +164,7 @@ $(REPORTS)/routed_$(1)_$(2).txt: $(BUILD)/$(FINAL_STAGE).odb flow/report_routed.
 endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(eval $(call routed_report,$(mode),$(corner)))))
 
-route: $(BUILD)/final.def $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SIGNOFF_CORNERS),\
+route: $(BUILD)/final.def $(BUILD)/final.v $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SIGNOFF_CORNERS),\
     $(REPORTS)/routed_$(mode)_$(corner).txt))
 
 # Picture of the routed layout
