@@ -545,7 +545,7 @@ TopMetal1 and TopMetal2 with stacked vias down to the Metal1 rails, and Metal5
 straps cross the Metal4 supply stripes of every SRAM. A rail via has four cuts
 in a row, about 1.4 um, not the strap's 6 um, because a via stack as wide as
 the strap covers every upright track of Metal2 and Metal4 beneath it at each
-rail. Each stack carries a few microamperes. The static IR drop limit
+rail. The busiest stack carries 0.12 mA, 7% of the four cuts' rating. The static IR drop limit
 is 3% per rail, and the supply pads must meet the DC electromigration limits.
 
 Keep-out and fill density

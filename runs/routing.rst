@@ -70,11 +70,11 @@ joined each strap to each Metal1 rail with a via stack as wide as the strap
 covered every upright track beneath the strap. The rest of the core carries
 the same loss, but only the corridor, through which every route to the cells
 north of the keep-out's south edge passes, and the channel mouths needed
-those tracks. A rail feeds each stack a few microamperes, so the grid now
-joins rails and straps with vias of 4 cuts (``RAIL_VIA_COLUMNS``), which
-leave most of the tracks under a strap free. The power grid check, IR drop
-and the supply current check are run again on that grid (see the sign-off
-record).
+those tracks. The grid now joins rails and straps with vias of 4 cuts
+(``RAIL_VIA_COLUMNS``), which leave most of the tracks under a strap free.
+On that grid sign-off's grid and IR checks pass (IR drop 5.7 mV against
+5.2 mV before), and the own supply current check puts the busiest rail via
+stack at 0.116 mA, 7.3% of the 1.6 mA that four cuts are rated for.
 
 Other causes were tried at global route, each on the same netlist, before
 and together with the via change (rows of ``runs.csv``). None of them did as
