@@ -1,0 +1,21 @@
+name,figure,value
+pg_chip,bench_bist_cycles,10250
+pg_chip,bench_link_use_pct,79.9
+pg_chip,bench_trigger_latency_max_cycles,8
+pg_chip,bench_trigger_latency_min_cycles,8
+pg_chip,bench_uis_per_cycle,2
+pg_chip,bench_underrun_uis,0
+pg_chip,cell_area_um2,707342
+pg_chip,core_area_um2,2.4296e+06
+pg_chip,die_area_um2,7.54601e+06
+pg_chip,excepted_endpoints,1908
+pg_chip,exceptions,25
+pg_chip,hold_slack_ns,0.055309
+pg_chip,max_delays_ns,47.2727
+pg_chip,period_ns,7.2727
+pg_chip,power_mw,111.272
+pg_chip,setup_slack_ns,0
+pg_chip,synth_cells,24193
+pg_chip,timed_endpoints,72119
+pg_chip,trigger_latency_spread_cycles,0
+pg_chip,wire_length_um,2.13797e+06
