@@ -88,3 +88,136 @@ metal fill and for metal slits then passed on the new GDS.
 
 Not checked here: the effect of the fill on the extracted timing, since
 sign-off extracts from the database, which holds no fill.
+
+Keep-out without fill
+---------------------
+
+The keep-out at the core's northeast corner held Metal1 to Metal5 fill in a
+cell of its own, ``pg_fill_keepout``, because the density windows over it
+failed without that fill. Nothing below TopMetal1 may go there, so the cell is
+gone and no fill of any layer enters the keep-out. Fill now keeps 0.42 um
+(metal) and 1.1 um (Activ and GatPoly) from its edge. The windows over it meet
+MFil.h with free-form fill instead of squares, inside the pad ring and off
+the SRAMs, on 0.999 mm2 (see *Keep-out and fill density* in the
+specification for the need and the method).
+
+Three ways of filling those windows were tried on the same streamed GDS, all
+built to the kit's fill rules: 0.42 um from metal and between fill shapes,
+1 um from TRANS, 1 to 5 um wide.
+
+=====================================  ================  ===============  ==============
+Fill in the windows over the keep-out  Lowest window     Highest window   Densest metal
+=====================================  ================  ===============  ==============
+2.5 um squares, free-form in the rest  26.0% (Metal1)    63.6%            54.0%
+free-form, whole pieces of 4.58 um     30.1% (Metal5)    73.4%            55.8%
+free-form, whole pieces cut to 4.2 um  30.5% (Metal2)    67.3%            55.0%
+=====================================  ================  ===============  ==============
+
+Squares first lose the room that their own pitch and 0.42 um margin take
+between the wires, so the routed logic stays near 26% on Metal1. Free-form
+fill alone covers the empty ring inside the pads at 84%, which left only
+1.6 points under the 75% limit. The last way, which the flow now runs, keeps
+the routed logic as full as the second and the empty ring at 71%.
+
+Window densities over the keep-out and the die, before and after, come from
+the fill script's ``--measure``, which sums each layer (drawn and fill, less
+slits) with KLayout's database over the kit's window grid: 800 um windows on a
+400 um step from the die's lower left corner, with a last row and column flush
+with the top and right edges. Its global figures agree with the kit's check
+within 0.01 points. The lowest window of each layer among the nine over the keep-out:
+
+========  ===================  ===================  ===================
+Layer     With the keep-out    Keep-out empty,      Free-form fill
+          fill cell            square fill
+========  ===================  ===================  ===================
+Activ     25.2% (1200, 1600)   25.2% (1200, 1600)   25.2% (1200, 1600)
+Metal1    40.3% (1200, 1200)   25.5% (1200, 1600)   30.9% (1200, 1600)
+Metal2    37.5% (1200, 1200)   22.8% (1200, 1200)   30.5% (1200, 1600)
+Metal3    35.3% (1200, 1200)   23.8% (1200, 1600)   31.8% (1200, 1600)
+Metal4    37.9% (1600, 1200)   23.4% (1600, 1600)   36.4% (1200, 1600)
+Metal5    36.3% (1200, 1200)   23.1% (1600, 1600)   33.4% (1200, 1600)
+========  ===================  ===================  ===================
+
+The highest window of the die and the global density of each metal, in that
+order:
+
+========  ===============  ===============  ===============  ======
+Layer     With the cell    Keep-out empty   Free-form fill   Limits
+========  ===============  ===============  ===============  ======
+Metal1    63.5%, 54.7%     62.6%, 52.3%     62.6%, 53.7%     75, 60
+Metal2    62.4%, 52.8%     59.8%, 50.4%     60.1%, 51.9%     75, 60
+Metal3    61.3%, 53.9%     61.3%, 52.0%     66.3%, 54.7%     75, 60
+Metal4    58.5%, 53.3%     58.5%, 51.7%     66.2%, 55.0%     75, 60
+Metal5    58.7%, 52.0%     58.7%, 50.3%     67.3%, 53.9%     75, 60
+========  ===============  ===============  ===============  ======
+
+The "keep-out empty" columns are the present GDS with the fill cell deleted.
+The kit's density check agrees that it fails::
+
+    {'M5Fil.h', 'M4Fil.h', 'M2Fil.h', 'M3Fil.h'}
+
+Activ is unchanged, and its lowest window, 25.2% at (1200, 1600), is now the
+tightest margin of the die. The kit's density check on the new GDS reports no
+violated rule::
+
+    Activ      Density % = 41.60%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 18.78%  [Min = 15.00%]
+    Metal1     Density % = 53.73%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 51.93%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 54.73%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 55.03%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 53.86%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 50.93%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % = 43.29%  [Min = 25.00%,  Max = 70.00%]
+
+The fill took 6 to 8 minutes and the density check 7.3 minutes on 4 threads.
+
+The kit's whole deck, main and extra rules but density, ran on the new GDS in
+128 minutes on 4 processes of one thread, nearly all of it in the extra rules.
+No fill rule fails. What it reports lies in shapes that the fill does not touch:
+
+======================  =======  =================================================
+Rule                    Markers  Where
+======================  =======  =================================================
+Pad.fR (recommended)    1,174    Metal2 to TopMetal2 exits of the bond pads
+Pad.d1R (recommended)   280      drawn Activ of the I/O cells near the bond pads
+Pad.kR (recommended)    576      TopVia2 in the kit's bond pad cell
+metal1_pin_Offgrid      1,516    Metal1 pins of the table SRAM and the top level
+M2.c1                   6        inside the buffer SRAM's row decoder cell
+======================  =======  =================================================
+
+Pad.fR and the off-grid pins came out the same on the present GDS. A separate
+run of the fill rules alone over the whole die (fill width 1 to 5 um, 0.42 um
+between fill shapes and to the metal of the layer, 1 um to TRANS, on every
+layer) found no marker. On a small layout drawn with faults it marked the
+narrow, the close and the oversized fill.
+
+Keep-out check
+~~~~~~~~~~~~~~
+
+The floorplan check now also reads the final GDS and fails on any shape below
+TopMetal1 inside the keep-out, fill apart from the rest::
+
+    python3 scripts/check_floorplan.py --gds build/flow/final.gds --keepout $(cat build/flow/keepout.txt)
+
+On the present GDS, with ``pg_fill_keepout``::
+
+    FAIL  keep-out of the GDS holds no fill below TopMetal1 (Metal1 30684, Metal2 30684, Metal3 25020, Metal4 32718, Metal5 32718 in (1601.97,1626.11;2053.11,2263.27), from 1 instance of pg_fill_keepout)
+    FAIL  keep-out of the GDS holds no cell, wire or grid shape below TopMetal1 (NWell 170, pSD 340 in (1600.8,1625.4;1601.1,2264.22), from 170 instances of sg13g2_a22oi_1, sg13g2_buf_1, sg13g2_buf_4, sg13g2_fill_1, ...)
+
+On the new GDS::
+
+    pass  keep-out of the GDS holds no fill below TopMetal1 (none found)
+    FAIL  keep-out of the GDS holds no cell, wire or grid shape below TopMetal1 (NWell 170, pSD 340 in (1600.8,1625.4;1601.1,2264.22), from 170 instances of sg13g2_a22oi_1, sg13g2_buf_1, sg13g2_buf_4, sg13g2_fill_1, ...)
+
+No wire, via, grid shape or cell outline lies in the keep-out. The second line
+fails on the cells at the end of the rows west of the keep-out: their outlines
+end on its west edge, but their NWell and pSD reach 0.24 to 0.30 um beyond the
+outline, so a strip up to 0.3 um wide along the whole west edge
+(x = 1600.8 to 1601.1 um) holds well and implant. This comes from the
+floorplan, not from the fill. Rows that end one site (0.48 um) short of the
+keep-out would clear it, and that needs a run from the floorplan on, so the
+check stays failing until then.
+
+Not checked here: the timing effect of the denser fill beside the keep-out,
+since sign-off extracts from the database, which holds no fill.
