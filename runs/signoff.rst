@@ -119,5 +119,16 @@ Not the back end's
   check passes). It stands on the pending list.
 - ``record``: ``runs/signoff.csv`` holds no row for pg_chip yet.
 - ``mutants``: 25 of 30 caught, on the pending list.
-- ``lock``: the clean clone has no ``../shared/lock`` beside it, so the lock
-  is compared only in the working repository.
+- ``lock``: the clean clone had no locked limits beside it, so the lock is
+  compared only in the working repository.
+
+Release run
+-----------
+
+Release 1.0 was signed off in a clean clone of commit f424283; its record is
+in ``release.rst`` and its excerpt in ``signoff_release.txt``. Since the final
+run above, the keep-out holds no fill (see the GDS record), the corridor
+beside it holds no cells and the rail vias have four cuts (see the routing
+record), the bench catches 29 of 30 mutants, and ``runs/signoff.csv`` holds
+the recorded figures, so the rows of the mutants, the keep-out fill and the
+record have left the pending list.
