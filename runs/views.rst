@@ -5,16 +5,24 @@ Hand-off views
 GDS with seal ring and fill, the LEF abstract, the netlist, a Liberty timing
 model and a SPEF for each of the three sign-off corners, and the SDC of func,
 bist and shift. ``make views-check`` then opens every view with the tool that
-reads it at integration and compares the timing with sign-off's. The runs
-below were made on a copy of the layout of 12:05 (``13_eco``, final DEF
-SHA-256 ``fe20617d``), whose figures equal those of the final sign-off run at
-commit 2269136 wherever both were measured (credit outputs, worst setup and
-hold, power, IR drop, supply currents). From a clean views folder ``make -j 2
-views`` took 43 s; the GDS that it copies took 8 minutes, most of it our own
-fill.
+reads it at integration and compares the timing with the sign-off report of
+the same build.
+
+The figures below are those of the release run of release 1.0 (commit
+f424283), final DEF SHA-256 ``abcd7a2f``. That run built the layout in a
+clean clone of commit 36fd15b, whose code and layout equal those of f424283,
+signed it off, and then built and checked the views in the same build
+(section "Release run"). The faults and the failing demonstrations were found
+earlier, on the layout of 12:05 at commit 2269136, and keep that layout's
+figures.
 
 Faults found
 ------------
+
+These faults were found in the views of the layout of 12:05 (``13_eco``,
+final DEF SHA-256 ``fe20617d``), whose sign-off figures were those of the
+final sign-off run at commit 2269136. The table gives the release run's
+figures beside them.
 
 The LEF closed the keep-out. The layout tool's abstract turns the keep-out's
 routing obstructions into obstructions of the macro, so Metal1 to Metal5
@@ -38,7 +46,7 @@ the layout tool's own extraction, which counts each bond pad and its pad metal
 into the port's net (see the routing record), and the Liberty was timed on
 it. The model's inputs read 1.865 pF and its output tables started at
 1.62 pF, and the flat timing of the netlist on that SPEF put the credit
-outputs at -1.696 ns, where sign-off has +0.269 ns. OpenROAD now extracts the
+outputs at -1.696 ns, where sign-off had +0.269 ns. OpenROAD now extracts the
 SPEF from the final DEF, which puts no wire on the port nets, and the Liberty
 of each corner is timed on that corner's SPEF. The extraction rules are
 nominal, so the capacitance is scaled by 1.12 at the slow corner and 0.88 at
@@ -53,21 +61,22 @@ The GDS in the flow folder (10:49) was older than the final DEF (12:05).
 counts the GDS's placed cells against the netlist, which the old GDS failed on
 45 masters.
 
-========================================  ===============  ===============
-Figure, func at the slow corner           before           after
-========================================  ===============  ===============
-keep-out open below TopMetal1 (LEF)       0 of 6 layers    6 of 6 layers
-strap ports in the keep-out (LEF)         0                15 VDD, 15 VSS
-input pin capacitance (Liberty)           1.865 pF         0.244 pF
-credit output setup, flat on the SPEF     -1.696 ns        +0.269 ns
-link input setup, flat on the SPEF        2.625 ns         3.883 ns
-IOVDD voltage (Liberty)                   1.08 V           3.0 V
-========================================  ===============  ===============
+=====================================  ==============  ==============  ==============
+Figure, func at the slow corner        before          after           release run
+=====================================  ==============  ==============  ==============
+keep-out open below TopMetal1 (LEF)    0 of 6 layers   6 of 6 layers   6 of 6 layers
+strap ports in the keep-out (LEF)      0               15 VDD, 15 VSS  15 VDD, 15 VSS
+input pin capacitance (Liberty)        1.865 pF        0.244 pF        0.244 pF
+credit output setup, flat on the SPEF  -1.696 ns       +0.269 ns       +0.252 ns
+link input setup, flat on the SPEF     2.625 ns        3.883 ns        3.657 ns
+IOVDD voltage (Liberty)                1.08 V          3.0 V           3.0 V
+=====================================  ==============  ==============  ==============
 
 Views opened
 ------------
 
-Every view was opened once with the tool that reads it at integration.
+In the release run every view was opened once with the tool that reads it
+at integration.
 
 ============  =============================  =========================================================
 View          Tool                           Result
@@ -75,73 +84,104 @@ View          Tool                           Result
 LEF           layout tool, with the kit's    2,747 x 2,747 um, 79 pins (75 signals, VDD, VSS, IOVDD,
               LEFs                           IOVSS), obstructions on 8 layers, keep-out open on
                                              OVERLAP and Metal1 to Metal5
-netlist       layout tool (``read_verilog``  83,548 instances of 76 masters, 75 ports, the LEF's
+netlist       layout tool (``read_verilog``  78,926 instances of 76 masters, 75 ports, the LEF's
               and ``link_design``), timer    75 signal pins
-GDS           KLayout                        one top cell ``pg_chip``, 448 cells, 57 layers,
-                                             2,747 x 2,747 um, seal ring present, all 83,548
-                                             instances of the netlist placed
-SPEF          timer, 3 corners               335 drivers without parasitics in each: the 75 port
+GDS           KLayout                        one top cell ``pg_chip``, 449 cells, 57 layers,
+                                             2,747 x 2,747 um, seal ring present, no cell
+                                             ``pg_fill_keepout``, all 78,926 instances of the
+                                             netlist placed
+SPEF          timer, 3 corners               333 drivers without parasitics in each: the 75 port
                                              nets, 256 unused ``A_DOUT`` pins of the buffers and
-                                             3 repair cells whose outputs drive nothing
+                                             2 buffers whose outputs drive nothing (a clock tree
+                                             leaf and a repair buffer)
 SDC           timer, 3 modes at 3 corners    read without error on the netlist
 Liberty       timer, 3 corners               the model inside a one-instance wrapper, with the func
                                              SDC's port constraints
 ============  =============================  =========================================================
 
-The flat timing agrees with sign-off's final run to the picosecond where
+The SPEF counts come from the timer's report of unannotated drivers on the
+release views, since the check prints only their number. The flat timing
+agrees with the release run's sign-off report to the picosecond where
 sign-off gives a figure. Sign-off reports no input slack apart from its setup
 item, so the link input figures are compared between the flat timing and the
-model only.
+model only. Sign-off's worst output hold at the slow corner is that of
+``ser_valid``.
 
 ==================================  ========  ==========  ======
 Figure (ns)                         Sign-off  Views flat  Model
 ==================================  ========  ==========  ======
-credit output setup, slow, 8 pF     0.269     0.269       0.267
+credit output setup, slow, 8 pF     0.252     0.252       0.250
 worst setup, every mode and corner  0.000     0.000
-worst hold, every mode and corner   0.048     0.048
-link input setup, slow                        3.883       3.884
-link input hold, slow                         0.626       0.626
-serializer output setup, slow                 1.844       1.742
-serializer output hold, slow                  2.491       2.385
-MISO setup, slow                              14.597      14.595
-credit output setup, fast                     3.680       3.679
+worst hold, every mode and corner   0.055     0.055
+link input setup, slow                        3.657       3.658
+link input hold, slow                         0.641       0.641
+serializer output setup, slow                 3.447       3.316
+serializer output hold, slow        1.947     1.947       1.814
+MISO setup, slow                              14.196      14.195
+credit output setup, fast           3.688     3.688       3.688
 ==================================  ========  ==========  ======
 
 The model keeps every port figure within 5 ps of the flat timing at every
-corner, except the serializer outputs, where it is 0.04 to 0.11 ns
-pessimistic. The worst hold, 0.048 ns, is at the fast corner in every mode.
+corner, except the serializer outputs, where it is 0.05 to 0.13 ns
+pessimistic. The worst hold, 0.055 ns, is at the fast corner in every mode.
 
-The check prints each figure and ends with one line::
+Release run
+-----------
 
-    views check: compare: credit_setup 0.269 ns in the views, 0.269 ns in sign-off (+0.000)
-    views check: compare: slow_1p08V_125C ser_setup model 1.742 ns, flat 1.844 ns (-0.102)
+After ``make signoff SIGNOFF_ARGS=--record`` in the clean clone, ``make
+views`` and ``make views-check`` ran on the same build and took 1 min 40 s
+together. By the times of their files, about 55 s went to the views and 45 s
+to the check. ``make views`` copies the GDS and the netlist from the flow.
+The GDS itself was built by ``make signoff``, which took 25 s to stream it
+and add the seal ring and the kit's top metal fill, and 6.5 minutes for our
+own fill. The views check printed each figure, and among them::
+
+    views: 30 strap ports in the keep-out, 91 bond pads, keep-out open below TopMetal1
+    views check: checking 12 views in build/views, keep-out (1600.8, 1625.4, 2054.4, 2264.22)
+    views check: gds: pg_fill_keepout absent
+    views check: gds: all 78926 instances of the netlist's 76 masters are placed
+    views check: timer: every SPEF leaves the same 333 drivers without parasitics (ports and open outputs)
+    views check: compare: credit_setup 0.252 ns in the views, 0.252 ns in sign-off (+0.000)
+    views check: compare: slow_1p08V_125C ser_hold model 1.814 ns, flat 1.947 ns (-0.133)
     views check: PASS, 12 views opened, 12 timing runs
-
-It took 52 s on three timer sessions at a time.
 
 GDS with the keep-out empty
 ---------------------------
 
-The views above first copied a GDS with our own Metal1 to Metal5 fill in the
-keep-out, in the cell ``pg_fill_keepout``. The GDS was then streamed and
-filled again from the same DEF with the fill that leaves the keep-out empty
-and fills around it, which took 8 minutes. The views check passed on it as
-before, and reported ``pg_fill_keepout absent``. Inside the keep-out the GDS
-now holds, below TopMetal1, only the NWell (79.2 um2) and pSD (21.5 um2) of
-the cells along its west edge, up to x = 1601.10 um. On TopMetal1 and
-TopMetal2 it holds the 30 straps, their TopVia2 arrays and the kit's top
-metal fill. The kit's density rules found no window out of bounds in 7
-minutes on 4 threads::
+The views of the layout of 12:05 first copied a GDS with our own Metal1 to
+Metal5 fill in the keep-out, in the cell ``pg_fill_keepout``, and the NWell
+and pSD of the cells along the keep-out's west edge reached 0.3 um into it.
+The fill now leaves the keep-out empty and fills around it, and a corridor
+90 um wide west of the keep-out holds no cell (*Routing, fill cells and the
+routed ECO*, section "Global route").
 
-    Metal2     Density % = 51.81%  [Min = 35.00%,  Max = 60.00%]
-    Metal3     Density % = 54.61%  [Min = 35.00%,  Max = 60.00%]
+In the release run the fill met the windows over the keep-out with
+free-form fill on 0.991 mm2. The lowest metal window over the keep-out
+reads 32.0% (Metal1) and the highest 67.3% (Metal5). Inside the keep-out the
+GDS holds nothing below TopMetal1 but the die's and the seal ring's boundary
+marks, which cover the whole die. On TopMetal1 and TopMetal2 it holds the 30
+straps (45,995 um2 of TopMetal1 and 46,866 um2 of TopMetal2), their TopVia2
+arrays (748 um2) and the kit's top metal fill. The own keep-out check passed on it::
+
+    pass  keep-out of the GDS holds no fill below TopMetal1 (none found)
+    pass  keep-out of the GDS holds no cell, wire or grid shape below TopMetal1 (none found)
+
+The nearest shapes of the block below TopMetal1 are the NWell of the filler
+cells in the row below the corridor, which ends 0.24 um west of the
+keep-out's southwest corner, and metal on Metal2 to Metal5, as close as
+0.275 um to its west and south edges. The kit's density check found no
+window out of bounds in 5.5 minutes on 4 threads, and sign-off's DRC passed
+on the same GDS::
+
+    Metal2     Density % = 51.91%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 54.83%  [Min = 35.00%,  Max = 60.00%]
     TopMetal1  Density % = 50.93%  [Min = 25.00%,  Max = 70.00%]
 
 Failing demonstrations
 ----------------------
 
-Each bad view stood in a scratch copy of the views folder, beside links to
-the good ones.
+These were made on the views of the layout of 12:05. Each bad view stood in
+a scratch copy of the views folder, beside links to the good ones.
 
 ===================================  ====================================================  ====
 Bad view                             What the check printed                                Exit
@@ -160,16 +200,15 @@ typical SPEF cut at 20 MB            ``flat_func_typ_1p20V_25C could not be read
 Power of the layout
 -------------------
 
-Sign-off's power and ir checks ran alone on the same layout
-(``signoff run --only power,ir``), and the own supply check read their
-currents. They gave the figures of the final run: 110.9 mW for the sustained
-workload at the typical corner, of which 73.8 mW in the pad cells and
-37.1 mW in the core (0.998 mW of it in the SRAMs), 5.2 mV (0.44%) of static
-drop on VDD and 4.0 mV on VSS, and 30.9 mA on each of VDD and VSS::
+Sign-off's power and ir checks in the release run, and the own supply check
+that reads their currents, gave 111.3 mW for the sustained workload at the
+typical corner, of which 73.8 mW in the pad cells and 37.5 mW in the core
+(0.999 mW of it in the SRAMs), 6.89 mV (0.57%) of static drop on VDD and
+4.8 mV (0.40%) on VSS, and 31.2 mA on each of VDD and VSS::
 
-    power total 110.9 mW on the run test=workload,verilator+error+limit+10000, mode func, corner typ_1p20V_25C
-    supply em: VDD pad u_pad_vdd_east: pass, 12.729 mA of 880 mA (sg13g2_IOPadVdd)
-    supply em: VSS pad u_pad_vss_north: pass, 11.755 mA of 111 mA (sg13g2_IOPadVss)
+    supply em: VDD pad u_pad_vdd_east: pass, 12.841 mA of 880 mA (sg13g2_IOPadVdd)
+    supply em: VSS pad u_pad_vss_north: pass, 11.730 mA of 111 mA (sg13g2_IOPadVss)
+    supply em: PASS, VDD 31.2 mA over 4 pads, worst pad 1.5% of its rating, ring 4.3%, worst segment or via 25.3%; VSS 31.2 mA over 4 pads, worst pad 10.6% of its rating, ring 4.1%, worst segment or via 12.0%
 
 Sign-off does not divide the pad cells' power between VDD and IOVDD, and
 leaves IOVDD and IOVSS out of the drop analysis.
@@ -177,22 +216,21 @@ leaves IOVDD and IOVSS out of the drop analysis.
 Scan chains
 -----------
 
-The own scan check ran on the same layout, its netlist and its chain list,
-and every chain gave back its input exactly, in a run of 520 cycles at 40 ns
-that took 3.5 s::
+The own scan check of the release run read the final netlist, of which the
+views' netlist is a copy, and the chain list. Every chain gave back its input
+exactly, in a run of 520 cycles at 40 ns that took 1.8 s::
 
-    scan shift: chain  7 link_data[7] to ser_data[7], 455 flops, 2 lockup latches, 454 cycles
+    scan shift: chain  0 link_data[0] to ser_data[0], 455 flops, 2 lockup latches, 454 cycles
     scan shift: PASS, 16 chains of 454 to 455 cycles, 65 to 66 bits compared on each
 
-Chain 7 starts on a falling-edge flop, so it shifts in one cycle less than its
-flop count. The 16 chains hold 7,274 flops and 19 lockup latches.
+Chain 0 starts on a falling-edge flop, so it shifts in one cycle less than its
+flop count. The 16 chains hold 7,274 flops and 18 lockup latches.
 
 What the views do not model
 ---------------------------
 
-- GDS: it holds the kit's TopMetal1 and TopMetal2 fill inside the keep-out,
-  and the NWell and pSD of the cells along the keep-out's west edge reach
-  0.29 um into it. The monitor is not in it.
+- GDS: it holds the kit's TopMetal1 and TopMetal2 fill inside the keep-out.
+  The monitor is not in it.
 - LEF: its pins are the 70 um bond pads on TopMetal2, wire-bond targets and
   no routing pins. Outside the keep-out every layer is covered, so no
   die-level wire can cross the block, and no signal can leave the keep-out.
@@ -227,8 +265,8 @@ What the views do not model
 Not checked
 -----------
 
-No die-level design was placed or routed with the LEF, and the GDS was not
-run through DRC or LVS here (sign-off runs both on the same layout). The bist
-and shift modes were timed flat only. The check compares its figures with
-sign-off's of the final run, which must be brought up to date with each
-release run (``VIEWS_SIGNOFF`` in the Makefile).
+No die-level design was placed or routed with the LEF. The views check runs
+no DRC or LVS on the GDS, and in the release run sign-off's DRC and LVS
+passed on the same layout. The bist and shift modes were timed flat only.
+The check takes sign-off's figures from the sign-off report of the same
+build, so it never compares the views with another layout's figures.
