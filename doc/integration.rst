@@ -10,10 +10,11 @@ layout, the pads, the pins, the test modes and the bring-up. The behaviour at
 the ports is specified in *Pattern timing chip interface*, which governs
 wherever the two seem to differ.
 
-Figures name the run they come from. *Hand-off views* is the run record of
-the views and of the layout that they were built from, whose sign-off figures
-equal those of the final sign-off run at commit 2269136 (*Sign-off of the
-routed layout*, section "Final run").
+Every measured figure in this guide comes from the release run of release
+1.0 (commit f424283). That run built the layout in a clean clone of commit
+36fd15b, whose code and layout equal those of f424283, signed it off, and
+then built and checked the views in the same build (*Hand-off views*, section
+"Release run", and *Sign-off of the routed layout*, section "Release run").
 
 
 Hand-off views
@@ -53,15 +54,15 @@ with it you add the exceptions below to your SDC:
 The first two restore the divided clock, which launches the serializer word
 on every second core clock edge. The third removes the scan hops from the
 scan inputs, which only shift uses. With them the model keeps every port
-figure within 5 ps of the flat timing, and the serializer outputs 0.04 to
-0.11 ns on the safe side.
+figure within 5 ps of the flat timing, and the serializer outputs 0.05 to
+0.13 ns on the safe side.
 
 
 Outline
 -------
 
 Coordinates are in um from the die's lower left corner, as in the layout of
-the views.
+the release run.
 
 =========================  ========================================  ===================
 Item                       Box or position                           Size
@@ -84,16 +85,19 @@ What the block leaves in the keep-out
 
 The layout database holds no cell, row or wire below TopMetal1 in the
 keep-out, and the LEF leaves the OVERLAP layer and Metal1 to Metal5 open
-there. The GDS holds no fill below TopMetal1 in it either, and with the fill
-around it the kit's density rules find every window within its bounds
-(*Hand-off views*, section "GDS with the keep-out empty"). Two things of the
-block do reach into the keep-out, and you must allow for them when you place
-the monitor:
+there. The GDS holds no shape below TopMetal1 in it either, fill included,
+and with the fill around it the kit's density rules find every window within
+its bounds (*Hand-off views*, section "GDS with the keep-out empty"). West of
+the keep-out, a corridor from x = 1510.87 to 1600.80 um, as tall as the
+keep-out, holds no cell. The nearest shapes of the block are the NWell of the
+filler cells in the row below that corridor, which ends 0.24 um west of the
+keep-out's southwest corner, and metal on Metal2 to Metal5, as close as
+0.275 um to the keep-out's west and south edges. Keep your shapes clear of
+them by the kit's rules.
 
-- The NWell and pSD of the cells along the keep-out's west edge, which reach
-  0.29 um into it. Keep your wells clear of them by the kit's rules.
-- The kit's TopMetal1 and TopMetal2 fill, which its fill script puts over the
-  whole die, keep-out included, beside the straps below.
+Only the kit's TopMetal1 and TopMetal2 fill, which its fill script puts over
+the whole die, keep-out included, lies in the keep-out beside the straps
+below, and you must allow for it when you place the monitor.
 
 Supply straps across the keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,8 +133,10 @@ everything around the keep-out, so a signal of the monitor cannot leave the
 keep-out at die level. To bring one out, the block must change: a pad in an
 unused slot, for example north slots 21 to 26 (x = 1941 to 2426), north and
 northeast of the keep-out, and a channel from the keep-out's north edge to
-it. Between that edge and the core ring lie 119 um, which one net of the
-block crosses on Metal4 above the keep-out in the layout of the views.
+it. Between that edge and the core ring lie 119 um. Above the keep-out three
+pad nets of the block run in that gap: the net of ``ser_data[31]`` from east
+to west on Metal5 at y = 2304 um, and those of ``spi_miso`` and ``irq``
+north to their pads on Metal4 at x = 1656 and 1737 um.
 
 
 Pads
@@ -165,28 +171,28 @@ Supply pads
 ~~~~~~~~~~~
 
 The supply currents are those of the sustained workload at the typical
-corner, from sign-off's ir check, read by the project's supply check
-(*Hand-off views*, section "Power of the layout"). The kit states no current
-rating for its supply pads, so the check derives one from each pad cell's
-layout, at the limits of the *SG13G2 Process Specification*, section 2.15
-(Maximum Current Densities), for 11 years at 105 C. The limits are not
-derated to 125 C.
+corner, from sign-off's ir check in the release run, read by the project's
+supply check (*Hand-off views*, section "Power of the layout"). The kit
+states no current rating for its supply pads, so the check derives one from
+each pad cell's layout, at the limits of the *SG13G2 Process Specification*,
+section 2.15 (Maximum Current Densities), for 11 years at 105 C. The limits
+are not derated to 125 C.
 
 ===================  ===================  ============  ===========  =====
 Pad                  Cell                 Current (mA)  Rating (mA)  Use
 ===================  ===================  ============  ===========  =====
-``u_pad_vdd_west``   ``sg13g2_IOPadVdd``  7.0           880          0.8%
+``u_pad_vdd_west``   ``sg13g2_IOPadVdd``  7.1           880          0.8%
 ``u_pad_vdd_north``  ``sg13g2_IOPadVdd``  4.8           880          0.5%
-``u_pad_vdd_east``   ``sg13g2_IOPadVdd``  12.7          880          1.4%
-``u_pad_vdd_south``  ``sg13g2_IOPadVdd``  6.4           880          0.7%
-``u_pad_vss_west``   ``sg13g2_IOPadVss``  4.3           111          3.9%
-``u_pad_vss_north``  ``sg13g2_IOPadVss``  11.8          111          10.6%
-``u_pad_vss_east``   ``sg13g2_IOPadVss``  8.7           111          7.8%
-``u_pad_vss_south``  ``sg13g2_IOPadVss``  6.2           111          5.6%
+``u_pad_vdd_east``   ``sg13g2_IOPadVdd``  12.8          880          1.5%
+``u_pad_vdd_south``  ``sg13g2_IOPadVdd``  6.5           880          0.7%
+``u_pad_vss_west``   ``sg13g2_IOPadVss``  4.5           111          4.0%
+``u_pad_vss_north``  ``sg13g2_IOPadVss``  11.7          111          10.6%
+``u_pad_vss_east``   ``sg13g2_IOPadVss``  8.7           111          7.9%
+``u_pad_vss_south``  ``sg13g2_IOPadVss``  6.3           111          5.7%
 ===================  ===================  ============  ===========  =====
 
 The core ring uses at most 4.3% of its limit and the worst Metal1 rail
-segment 18.4%. The IOVDD and IOVSS pads and the pads' own current are not
+segment 25.3%. The IOVDD and IOVSS pads and the pads' own current are not
 analysed.
 
 Power
@@ -194,15 +200,15 @@ Power
 
 The sustained workload (eight channels at 275 Mb/s, mean step 0.5, segments
 of 256 UIs) takes the power below at the typical corner, from sign-off's
-power check on the layout of the views (*Hand-off views*, section "Power of
-the layout"). The final sign-off run gave the same total.
+power check in the release run (*Hand-off views*, section "Power of the
+layout").
 
 ==========================================  ========
 Part                                        mW
 ==========================================  ========
-core cells and SRAMs, from VDD (30.9 mA)    37.1
+core cells and SRAMs, from VDD (31.2 mA)    37.5
 pad cells, from VDD and IOVDD               73.8
-total                                       110.9
+total                                       111.3
 ==========================================  ========
 
 Sign-off does not divide the pad cells' power between VDD and IOVDD, so the
@@ -236,7 +242,7 @@ uncertainty and 5% on-chip variation. The testbench holds ``rst_n`` low for
 then low, for longer than one core period, so that the synchronizer samples
 each level. The testbench drives pulses of three core periods. The latency
 from the trigger's rising edge to the first UI was 8 core cycles, with no
-spread, in the final sign-off run's testbench. In silicon it can be 9, when
+spread, in the release run's testbench. In silicon it can be 9, when
 the first synchronizer register resolves late, against a limit of 10.
 
 Board timing
@@ -258,7 +264,7 @@ are in ns from the named clock edge at the pins.
      - func, bist
      -
      - valid 1.0 to 4.0 after ``link_clk`` rises
-     - 3.883 setup, 0.626 hold
+     - 3.657 setup, 0.641 hold
    * - ``spi_mosi``, ``spi_cs_n``
      - func, bist
      -
@@ -268,12 +274,12 @@ are in ns from the named clock edge at the pins.
      - func, bist
      - 8
      - valid 3.5 before the next ``link_clk`` rise, 0.0 after it
-     - 0.269
+     - 0.252
    * - ``ser_data``, ``ser_valid``
      - func, bist
      - 8
      - valid 6.5 before ``ser_clk`` rises, 0.0 after it
-     - 1.844
+     - 3.447
    * - ``ser_clk``
      - func, bist
      - 8
@@ -283,7 +289,7 @@ are in ns from the named clock edge at the pins.
      - func, bist
      - 10
      - valid 18.0 before the next ``spi_sclk`` rise
-     - 14.597
+     - 14.196
    * - ``irq``
      - func, bist
      - 10
@@ -305,12 +311,12 @@ are in ns from the named clock edge at the pins.
      - valid 5.0 before the next ``core_clk`` rise, 0.0 after it
      -
 
-The slacks are those of the views check at the slow corner in func, on the
-netlist and SPEF (*Hand-off views*, section "Views opened"). ``test_mode`` and ``test_se`` are static in func and
-bist. The 8 and 10 pF loads lie above the output pad's Liberty limit of
-2.63 pF but within its delay tables, and the credit outputs keep their slack
-only up to 8 pF (*Pattern timing chip specification*, section "Board
-loads").
+The slacks are those of the views check of the release run at the slow
+corner in func, on the netlist and SPEF (*Hand-off views*, section "Views
+opened"). ``test_mode`` and ``test_se`` are static in func and bist. The 8
+and 10 pF loads lie above the output pad's Liberty limit of 2.63 pF but
+within its delay tables, and the credit outputs keep their slack only up to
+8 pF (*Pattern timing chip specification*, section "Board loads").
 
 
 Test
@@ -331,7 +337,7 @@ with the tester driving inputs 5 to 15 ns after the rising edge of
 Lockup latches (``sg13g2_dllrq_1``) stand where a chain passes from one clock
 domain or edge to another. A latch adds no shift cycle, and a chain that
 starts on a falling-edge flop needs one cycle less than its flop count. The
-figures are those of the project's scan check on the layout of the views
+figures are those of the project's scan check in the release run
 (*Hand-off views*, section "Scan chains"), in which every chain gave back its
 input exactly after the cycles below.
 
@@ -339,28 +345,29 @@ input exactly after the cycles below.
 Chain  Scan in             Scan out            Flops  Lockup         Shift cycles
                                                       latches
 =====  ==================  ==================  =====  =============  ============
-0      ``link_data[0]``    ``ser_data[0]``     455    2              455
+0      ``link_data[0]``    ``ser_data[0]``     455    2              454
 1      ``link_data[1]``    ``ser_data[1]``     455    1              455
 2      ``link_data[2]``    ``ser_data[2]``     454    1              454
 3      ``link_data[3]``    ``ser_data[3]``     454    2              454
 4      ``link_data[4]``    ``ser_data[4]``     454    1              454
 5      ``link_data[5]``    ``ser_data[5]``     455    0              455
 6      ``link_data[6]``    ``ser_data[6]``     455    1              455
-7      ``link_data[7]``    ``ser_data[7]``     455    2              454
-8      ``link_data[8]``    ``ser_data[8]``     455    1              455
-9      ``link_data[9]``    ``ser_data[9]``     454    1              454
+7      ``link_data[7]``    ``ser_data[7]``     455    1              455
+8      ``link_data[8]``    ``ser_data[8]``     454    1              454
+9      ``link_data[9]``    ``ser_data[9]``     455    1              455
 10     ``link_data[10]``   ``ser_data[10]``    454    1              454
 11     ``link_data[11]``   ``ser_data[11]``    455    2              455
 12     ``link_data[12]``   ``ser_data[12]``    455    1              455
-13     ``link_data[13]``   ``ser_data[13]``    455    0              455
+13     ``link_data[13]``   ``ser_data[13]``    455    1              455
 14     ``link_data[14]``   ``ser_data[14]``    455    1              455
-15     ``link_data[15]``   ``ser_data[15]``    454    2              454
+15     ``link_data[15]``   ``ser_data[15]``    454    1              454
 =====  ==================  ==================  =====  =============  ============
 
 The chains shift side by side, so 455 cycles, 18.2 us at 25 MHz, load all
-7,274 flops. Only the shift has been simulated. No capture cycle has been checked, and the
-project has no patterns from a test generator. What the pins show in capture
-is described in *Pattern timing chip interface*, section "Modes".
+7,274 flops. Only the shift has been simulated. No capture cycle has been
+checked, and the project has no patterns from a test generator. What the
+pins show in capture is described in *Pattern timing chip interface*,
+section "Modes".
 
 Memory BIST
 ~~~~~~~~~~~
@@ -371,7 +378,7 @@ on ``core_clk`` at 137.5 MHz. To run it:
 1. Hold ``rst_n`` low with both clocks running, ``test_mode`` at 0 and
    ``test_se`` at 1.
 2. Release ``rst_n``. BIST starts, and took 10,250 core cycles (74.5 us) in
-   the final sign-off run's testbench, against a limit of 20,000.
+   the release run's testbench, against a limit of 20,000.
 3. Wait for ``irq``, which STATUS.BIST_DONE raises, since IRQ_ENABLE resets
    to ``0x000F``, or poll BIST_RESULT.
 4. Read BIST_RESULT (address ``0x06``) through SPI.
@@ -391,7 +398,7 @@ Bit         Meaning
 ==========  =========================================================
 
 Functional traffic is not supported in bist mode. The testbench's bist run
-passes on the synthesized and routed netlists in the final sign-off run.
+passed on the synthesized and routed netlists in the release run.
 
 
 Bring-up
