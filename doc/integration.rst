@@ -449,19 +449,34 @@ handshake in *Pattern timing chip specification*, section "Restart frame and
 marker".
 
 
-Open items
-----------
+What is not signed off
+----------------------
 
-The design is not signed off. The sign-off pending list holds these items,
-which will be settled or restated at release:
+The release run ended with this verdict::
 
-- The mutant run of the last whole sign-off run caught 25 of 30 mutants
-  against a bar of 26. The five survivors change nothing at the pins in
-  functional use.
-- Sign-off's top-layer check counts the signal ports' bond pads on TopMetal2
-  as wires above Metal5. The project's check of the routed signal wires
-  stands in for it and finds none above Metal5.
-- No run with ``--record`` has written the run record yet.
-- The keep-out held Metal1 to Metal5 fill in the GDS of the last whole
-  sign-off run. The current GDS has none there, and its row waits for a
-  sign-off run on that GDS (see `What the block leaves in the keep-out`_).
+    SIGNOFF FAIL pg_chip (not signed off): 27 passed; failed: record; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check failed only on its pending row, which said that no run had
+written the run record yet. The release run wrote its 20 figures, so nothing
+failed under that row any more. Release 1.0 adds those figures to the run
+record and drops the row, and changes nothing else. Two items remain open:
+
+- Sign-off's top-layer check (routing) counts the pins of the 75 signal
+  ports, which are their 70 um bond pads on TopMetal2, as signal wires above
+  Metal5. This is a fault of the check, and it is the one row of the
+  sign-off pending list. The project's check of the routed signal wires
+  (``make check-signal-layers``) stands in for it. In the release run it
+  read 552,533 routed segments of 33,457 nets and found every one on Metal1
+  to Metal5, and sign-off's wire length on TopMetal1 and TopMetal2 is 0.
+- The global route enters detailed routing with 4 gcell edges over the
+  adjusted capacity by 4 tracks, every one within its full capacity, where
+  the aim is none. The detailed router leaves no marker, and sign-off finds
+  no routing rule violated (*Routing, fill cells and the routed ECO*, section
+  "Global route").
+
+The mutant check passed, with 29 of 30 mutants caught against a bar of 85%
+and 19 of 20 in the control logic against 70%. One known weakness is
+mutant 10, which leaves the trigger pulse register without its reset. It
+survives because no sequence at the pins can show it. The survivor of the
+control logic, mutant 108 (``~armed`` stuck at 1 in the logic of
+``start_idle`` in channel 4's resampler), has not been analysed.
