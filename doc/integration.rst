@@ -10,11 +10,11 @@ layout, the pads, the pins, the test modes and the bring-up. The behaviour at
 the ports is specified in *Pattern timing chip interface*, which governs
 wherever the two seem to differ.
 
-Every measured figure in this guide comes from the release run of release
-1.0 (commit f424283). That run built the layout in a clean clone of commit
-36fd15b, whose code and layout equal those of f424283, signed it off, and
-then built and checked the views in the same build (*Hand-off views*, section
-"Release run", and *Sign-off of the routed layout*, section "Release run").
+Every measured figure in this guide comes from the clean-clone runs of
+release 1.0 (*Release 1.0*). The release run signed off commit f424283. A
+run of commit 36fd15b, whose code is the same, built the same layout to the
+byte before it, and the views were built and checked in that run's build
+(*Hand-off views*, section "Release run").
 
 
 Hand-off views
@@ -364,8 +364,11 @@ Chain  Scan in             Scan out            Flops  Lockup         Shift cycle
 =====  ==================  ==================  =====  =============  ============
 
 The chains shift side by side, so 455 cycles, 18.2 us at 25 MHz, load all
-7,274 flops. Only the shift has been simulated. No capture cycle has been
-checked, and the project has no patterns from a test generator. What the
+7,274 flops. The own scan check simulates the shift through every chain
+on the routed netlist, and the testbench's ``resets`` run sends a frame in
+capture (``test_mode`` high, ``test_se`` low) and checks its bits at the
+pins. The project has no patterns from a test generator, so the stuck-at
+fault coverage is not known. What the
 pins show in capture is described in *Pattern timing chip interface*,
 section "Modes".
 

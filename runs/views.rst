@@ -8,11 +8,11 @@ bist and shift. ``make views-check`` then opens every view with the tool that
 reads it at integration and compares the timing with the sign-off report of
 the same build.
 
-The figures below are those of the release run of release 1.0 (commit
-f424283), final DEF SHA-256 ``abcd7a2f``. That run built the layout in a
-clean clone of commit 36fd15b, whose code and layout equal those of f424283,
-signed it off, and then built and checked the views in the same build
-(section "Release run"). The faults and the failing demonstrations were found
+The figures below are those of release 1.0, final DEF SHA-256
+``abcd7a2f``. The views were built and checked in the build of the
+clean-clone run of commit 36fd15b, whose code equals that of the release
+commit f424283 and whose layout the release run reproduced to the byte
+(section "Release run", and the release record). The faults and the failing demonstrations were found
 earlier, on the layout of 12:05 at commit 2269136, and keep that layout's
 figures.
 
