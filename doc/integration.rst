@@ -455,14 +455,12 @@ marker".
 What is not signed off
 ----------------------
 
-The release run ended with this verdict::
+The release run of commit f424283 ended with this verdict::
 
-    SIGNOFF FAIL pg_chip (not signed off): 27 passed; failed: record; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF OPEN pg_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-The record check failed only on its pending row, which said that no run had
-written the run record yet. The release run wrote its 20 figures, so nothing
-failed under that row any more. Release 1.0 adds those figures to the run
-record and drops the row, and changes nothing else. Two items remain open:
+Every check passed but one, and the own checks all passed. Two items remain
+open:
 
 - Sign-off's top-layer check (routing) counts the pins of the 75 signal
   ports, which are their 70 um bond pads on TopMetal2, as signal wires above

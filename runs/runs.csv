@@ -35,3 +35,5 @@ rail vias of 4 cuts and buffer channels of 116 um,global route (flow slow after 
 rail vias of 2 cuts and corridor held,global route (flow slow after ECO),-0.129,-0.129,0.147,4 edges over adjusted capacity by 4 tracks,,
 rail vias of 4 cuts corridor held and west band 110 um,sign-off slack clocks electrical (all passed; hold 0.048),0.000,0.000,0.048,1 edge over adjusted capacity by 1 track,,
 rail vias of 4 cuts corridor free of cells and west band 110 um,global route (flow slow after ECO),-0.115,-0.115,0.161,4 edges over adjusted capacity by 4 tracks,,
+clean clone of 36fd15b with --record,whole sign-off (FAIL on the record's pending row alone; open: routing top layer),0.000,0.000,0.055,4 edges over adjusted capacity by 4 tracks,0,707342
+release 1.0 (clean clone of f424283),whole sign-off (SIGNOFF OPEN: 29 passed; open: routing top layer; own checks 0 of 7 failed),0.000,0.000,0.055,4 edges over adjusted capacity by 4 tracks,0,707342
