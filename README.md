@@ -18,7 +18,7 @@ ring.
 
 ## Targets and results
 
-Release 1.0 is commit f424283. Every figure below comes from its release
+Release 1.0 is commit f424283 (tag `release-1.0`). Every figure below comes from its release
 run, one `make signoff` in a clean clone (44 minutes on 8 threads; record in
 [runs/release.rst](runs/release.rst), excerpt in
 [runs/signoff_release.txt](runs/signoff_release.txt), recorded figures in
