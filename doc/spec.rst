@@ -1211,9 +1211,11 @@ own model.
      - ``rst_n``, DATAPATH_RESET and ``spi_cs_n`` each alone in mid-frame, with
        an access in the first cycle after each; each reset with its clocks
        stopped; scan capture (``test_mode`` high, ``test_se`` low) with a
-       frame sent
+       frame sent, and an armed channel whose lookahead takes another
+       channel's follow-on descriptor
      - restart sequence, no stale word, outputs before the first edge and
-       after the first access, the capture frame's bits at the pins
+       after the first access, the capture frame's bits at the pins, the
+       armed channel waiting for the trigger
    * - ``header``
      - a corrupted header
      - HEADER_ERROR, ``irq``, words dropped until the gap, the frame after it

@@ -1949,6 +1949,45 @@ module pg_chip_tb;
         add_shared_segment(4, 7);
         wait_streams_done(6000);
         check_capture_credits("capture after the reset");
+
+        capture_armed_overwrite();
+    endtask
+
+    // The follow-on descriptor read for channel 5 also lands in channel 4's armed head, which must
+    // still wait for the trigger. Both carry the same length and step, so the armed segment's UIs
+    // are the same whichever descriptor it plays.
+    task automatic capture_armed_overwrite();
+        int unsigned length;
+        int unsigned step;
+        int armed;
+        int follow;
+        longint deadline;
+
+        progress("channel 4 armed, then a follow-on descriptor for channel 5 read into every lookahead");
+        length = rand_range(200, 400);
+        step = rand_range(32'h0080_0000, 32'h0100_0000);
+        add_segment(4, length, step, 1, 1);
+        armed = segs[4].size() - 1;
+        deadline = link_cycle + 2000;
+        while (!all_sent(4) && link_cycle < deadline) wait_link(4);
+        wait_link(100);
+        if (!all_sent(4)) `BENCH_ERROR(("bench: channel 4's armed segment was not sent"))
+
+        // Play channel 5 while channel 4 holds its head
+        add_segment(5, length, step, 0, 1);
+        follow = segs[5].size() - 1;
+        deadline = core_edges + 4000;
+        while (!seg_started(5, follow) && core_edges < deadline) wait_core(4);
+        if (!seg_started(5, follow)) `BENCH_ERROR(("bench: channel 5's follow-on segment did not start"))
+        wait_core(400);
+        if (seg_started(4, armed))
+            `BENCH_ERROR(("channel 4 started its armed segment without a trigger once channel 5's follow-on descriptor was read"))
+
+        // Start channel 4 with the trigger
+        pulse_trigger(0.3 * core_period);
+        wait_streams_done(6000);
+        if (!seg_started(4, armed)) `BENCH_ERROR(("channel 4 did not start its armed segment on the trigger"))
+        check_capture_credits("capture after the armed segment");
     endtask
 
     // Corrupted headers
