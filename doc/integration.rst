@@ -479,5 +479,8 @@ The mutant check passed, with 29 of 30 mutants caught against a bar of 85%
 and 19 of 20 in the control logic against 70%. One known weakness is
 mutant 10, which leaves the trigger pulse register without its reset. It
 survives because no sequence at the pins can show it. The survivor of the
-control logic, mutant 108 (``~armed`` stuck at 1 in the logic of
-``start_idle`` in channel 4's resampler), has not been analysed.
+control logic in the release run, mutant 108 (``~armed`` stuck at 1 in the
+logic of ``start_idle`` in channel 4's resampler), is caught since the
+release by a scan-capture check in the testbench's ``resets`` run (commit
+2c06707), which puts 20 of 20 of the control draw out in that commit's
+mutant run.

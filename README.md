@@ -84,7 +84,9 @@ Open:
   adjusted capacity by 4 tracks, within full capacity, against the aim of
   none. The attempts and figures are in the routing record.
 - One mutant survives (the trigger pulse's reset), which no pin sequence can
-  show.
+  show. The release run's one control survivor (mutant 108) is caught since
+  the release by a check added to the `resets` run (commit 2c06707, whose own
+  bench, coverage and mutant run caught 20 of 20 of the control draw).
 
 ## Building and testing
 
