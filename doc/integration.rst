@@ -482,5 +482,5 @@ survives because no sequence at the pins can show it. The survivor of the
 control logic in the release run, mutant 108 (``~armed`` stuck at 1 in the
 logic of ``start_idle`` in channel 4's resampler), is caught since the
 release by a scan-capture check in the testbench's ``resets`` run (commit
-2c06707), which puts 20 of 20 of the control draw out in that commit's
-mutant run.
+2c06707). The mutant run of that commit caught 20 of 20 of the control
+draw.
