@@ -190,6 +190,69 @@ The chip then drops every word until ``link_valid`` has been low for at least
 Credits are not restored, so software normally follows a header error with a
 datapath reset.
 
+Overflow
+--------
+
+An overflow is a link word that finds its channel's buffer full, a descriptor
+that finds the descriptor queue full, or a descriptor that the queue hands to
+a channel whose table ring is full. The word or descriptor is dropped, so FILL
+never exceeds 256. A buffer is full when it holds 256 words as the link side
+counts them, and the chip returns a data credit only once the freed words have
+reached the link side, so a word within the FPGA's credits never finds it
+full. Only a credit error of the FPGA can cause an overflow, and a word past
+the credits overflows unless the channel has taken up to 7 words since its
+last data credit. The descriptor queue can fill only while ``core_clk`` is
+stopped, because the table takes each descriptor in the first core cycle in
+which it is there.
+
+From an overflow on, playback is **stopped**: every ``ser_data`` bit shows 0
+and ``ser_valid`` stays low until the next datapath reset, so the device under
+test never sees the vectors that follow a credit error. STATUS.OVERFLOW is set
+and ``irq`` rises when enabled. Release 1.0 of the chip leaves the pins
+unspecified after an overflow. A header error does not stop playback, see
+`Header errors`_.
+
+The stop latency is the number of ``core_clk`` rising edges strictly after the
+``link_clk`` edge at which the overflowing word or descriptor would be
+written, up to and
+including the edge that launches the first ``ser_data`` word of zeros with
+``ser_valid`` low. Every later word is 0 until the datapath reset.
+
+=============================================  ==========================================  =======
+Overflow                                       Counted from the ``link_clk`` edge that     Latency
+=============================================  ==========================================  =======
+link word to a full buffer                     would write the buffer                      6 to 8
+descriptor to a full descriptor queue          would write the queue                       6 to 8
+descriptor to a full table ring                writes the descriptor into the queue        6 to 8
+=============================================  ==========================================  =======
+
+A buffer word is written on the third ``link_clk`` edge after the edge that
+samples the link word completing it at the pins. A flushed word that follows
+another word completed by the same link word is written one edge later, and
+the word of a flush without payload bits on the third edge after its header.
+A descriptor is written into the queue on the second edge after the edge that
+samples its third word. Each count varies by one cycle with the phase of
+``link_clk`` against ``core_clk``, because the overflow or the queue pointer
+crosses to the core clock through a two-register synchronizer, and by one more
+with the phase of the word, because a word lasts two core cycles. The stop
+latency is at most 8 core cycles.
+
+While playback is stopped, only the pins change. The channels go on as in
+release 1.0: they take words and descriptors, play, arm, start on the trigger
+and underrun, but what they play is not shown. So ``ser_clk`` keeps running,
+CHANNEL_ACTIVE, FILL, UNDERRUN_CHANNELS, UNDERRUN_COUNT and STATUS.UNDERRUN
+follow the channels, and the chip keeps returning data and descriptor credits
+for what the channels take. No restart marker is sent, since a marker follows
+only a datapath reset. A later overflow sets STATUS.OVERFLOW again if software
+has cleared it, and the stop goes on. No register shows the stop itself:
+software that clears STATUS.OVERFLOW must reset the datapath before playback
+shows again.
+
+A datapath reset (CONTROL.DATAPATH_RESET or ``rst_n``) ends the stop together
+with the core datapath's reset. The restart then runs as described in
+`Restart`_, and playback shows on the pins again from the first segment after
+the restart frame.
+
 Pattern playback
 ----------------
 
@@ -315,9 +378,10 @@ Address   Name                  Access  Content
 FILL counts the words written to a buffer and not yet taken by its channel,
 which reads up to two words ahead of the bit being played; the data credits
 count the same words.
-STATUS.OVERFLOW is set when the link writes to a full buffer or queues a
-descriptor with no free slot, which only a credit error can cause. What the
-channel plays after an overflow is unspecified until a datapath reset.
+STATUS.OVERFLOW is set at every overflow, which also stops playback until
+the next datapath reset, see `Overflow`_. An overflow that is still crossing to
+the core clock when a datapath reset starts is lost, see `Where requests
+meet`_.
 
 CONTROL.DATAPATH_RESET high holds the link and core datapaths in reset, as
 ``rst_n`` does, while the registers keep their values. Both datapaths leave
@@ -370,4 +434,23 @@ trigger and arming in the same cycle       the channel waits for the next trigge
 restart frame and marker                   the frame ends the marker repetition
 credits of several channels and kinds      one per cycle, in a free order
 datapath reset during a frame              the frame is lost, see `Restart`_
+overflow during a datapath reset           cannot happen: words are dropped and the
+                                           overflow flags and the stop are held in reset
+overflow up to 2 ``link_clk`` and 4        lost with the reset: neither STATUS.OVERFLOW
+``core_clk`` cycles before a datapath      nor the stop is set, and the restart runs as
+reset starts                               after any datapath reset
+overflow in the cycle in which             cannot happen: no word enters before the
+DATAPATH_RESET is cleared                  restart frame, and the stop leaves reset clear
+overflow during a restart                  none before the restart frame, and the empty
+                                           buffers and rings can't fill in the 32 cycles
+                                           after it; later the stop starts as at any other
+                                           time, and only a datapath reset ends it
+overflow in ``bist`` mode                  link traffic is not supported in ``bist``;
+                                           words that the FPGA sends anyway move the
+                                           buffer pointers as in ``func``, and an overflow
+                                           stops playback there too; BIST and
+                                           BIST_RESULT are not affected
+overflow in scan capture                   the stop register captures like every scan
+                                           register; ``ser_data[15:0]`` carry the scan
+                                           outputs whatever its state
 =========================================  ============================================
