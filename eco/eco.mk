@@ -1,0 +1,44 @@
+# First ECO: playback stops at an overflow
+
+ECO_NAME := $(DESIGN)_eco1
+ECO_BUILD := build/eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
+ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv model/*.py)
+
+.PHONY: eco-src
+
+# Patched copy of the RTL, the bench and the model. It is rewritten only when
+# a patch or a source changes, so its dates follow their content.
+eco-src: $(ECO_SRC)/stamp.sha
+
+$(ECO_SRC)/stamp.sha: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ECO_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	    rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model; \
+	    cp -r rtl tb model $(ECO_SRC)/; \
+	    for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done; \
+	    rm -rf $(ECO_SRC)/model/__pycache__; \
+	    mv $@.new $@; echo "eco: patched copy in $(ECO_SRC)"; fi
+
+# Synthesis of the patched RTL, with release 1.0's script and constraints. Its
+# netlist is the reference of the ECO's equivalence, and the source of the
+# cones that the ECO copies into the routed database.
+ECO_RTL = $(ECO_SRC)/rtl/pg_pkg.sv $(filter-out $(ECO_SRC)/rtl/pg_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_REPORTS := $(ECO_BUILD)/reports
+
+$(ECO_STAMPS)/synth.sha: $(ECO_SRC)/stamp.sha tools/synth.tcl $(CONSTRAINTS) FORCE
+	@mkdir -p $(@D) $(ECO_LOGS) $(ECO_REPORTS)
+	@{ sha256sum $(filter-out FORCE,$^) $(ECO_RTL); $(foreach v,DESIGN LIBS TECH_LEF CELL_LEFS SYNTH_DONT_USE,echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco synthesis: inputs changed"; fi
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.sha
+	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(LIBS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" SYNTH_REPORTS=$(ECO_REPORTS) SYNTH_NETLIST=$@ \
+	$(SYNTH) > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/1_synth.v
