@@ -20,7 +20,7 @@ CHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_REF)/sg13g2_sram/verilog/$(TABLE_MACRO).v \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks $(OWN_CHECKS) supply-currents
+.PHONY: own-checks $(OWN_CHECKS) supply-currents report-setup
 
 # Run every check, even after one fails, and count the failures
 own-checks:
@@ -79,6 +79,17 @@ check-sram-slack:
 	@$(TIMING_CHECK) --check 'sram slack' --script scripts/sram_slack.tcl \
 	    --sdc func=$(MODE_SDC_func) bist=$(MODE_SDC_bist) --corners slow --target $(SRAM_SLACK_TARGET) \
 	    --out $(CHECKS)/sram_slack
+
+# Worst setup path of each mode at the slow corner that ends outside a latch.
+# The lockup latches borrow time, so sign-off's worst setup slack stays at
+# 0 ns. This is a report with no target, so it is not among the own checks.
+# The output folder is named after the database's folder, so that a second
+# layout keeps its own.
+SETUP_MARGIN_OUT ?= $(CHECKS)/setup_margin/$(notdir $(patsubst %/,%,$(dir $(ROUTED_ODB))))
+report-setup:
+	@$(TIMING_CHECK) --check 'setup margin' --script scripts/setup_margin.tcl \
+	    --sdc func=$(MODE_SDC_func) bist=$(MODE_SDC_bist) shift=$(MODE_SDC_shift) --corners slow \
+	    --out $(SETUP_MARGIN_OUT)
 
 # Insertion, skew and SRAM clock lead of every clock at the slow and fast
 # corners, in ns. The budget is derived in the own checks' run record.

@@ -29,6 +29,14 @@ LINES = {
         rf"clock tree: (?P<corner>\w+) SRAM lead (?P<low>{NUMBER}) min (?P<high>{NUMBER}) max {NUMBER} mean ns",
         r"clock tree: (?P<corner>\w+) done, (?P<failed>\d+) failed",
     ],
+    "setup margin": [
+        rf"setup margin: \w+ \w+: worst (?P<slack>{NUMBER}) ns from \S+ to \S+ \(clock \S+\), "
+        rf"\d+ latch endpoints left out \(worst (?:{NUMBER} ns|none)\)",
+        r"setup margin: \w+ \w+: no setup path outside the latches",
+        rf"setup margin: \w+ \w+: FAIL, the plain report(?:'s worst slack {NUMBER} ns is not {NUMBER} ns| without "
+        rf"latch pins gives {NUMBER} ns at \S+)",
+        r"setup margin: \w+ \w+ done, (?P<failed>\d+) failed",
+    ],
 }
 
 
@@ -136,6 +144,14 @@ def main():
                 slacks[group] = min(slacks.get(group, float("inf")), float(result["slack"]))
         figures = ", ".join(f"{group} {slack:.3f}" for group, slack in slacks.items())
         summary = f"worst slack (ns) {figures}, in {where}, target {args.target} ns"
+    elif args.check == "setup margin":
+        margins = {(result["mode"], result["corner"]): float(result["slack"])
+                   for result in results if result.get("slack")}
+        missing = [f"{mode} at {corner}" for mode in sdc for corner in args.corners if (mode, corner) not in margins]
+        if missing:
+            fail(args.check, f"no margin line for {', '.join(missing)}")
+        figures = ", ".join(f"{mode} {slack:.3f}" for (mode, corner), slack in margins.items())
+        summary = f"worst slack (ns) outside the latches {figures}, in {where}"
     else:
         skews = {}
         for result in results:
@@ -148,7 +164,7 @@ def main():
         summary = f"worst skew (ns) {figures}, {lead}, in {where}, budgets {args.budgets}"
     if failed:
         fail(args.check, f"{failed} {'item' if failed == 1 else 'items'} failed, {summary}")
-    print(f"{args.check}: PASS, {summary}")
+    print(f"{args.check}: {'done' if args.check == 'setup margin' else 'PASS'}, {summary}")
 
 
 if __name__ == "__main__":
