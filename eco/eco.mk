@@ -42,3 +42,44 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.sha
 
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/1_synth.v
+
+# Cones of the changed registers in the new netlist
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/1_synth.v eco/eco_cones.py eco/eco1_registers.txt
+	$(PYTHON) eco/eco_cones.py --netlist $< --registers eco/eco1_registers.txt --out $@ > $(ECO_LOGS)/cones.log \
+	    || { cat $(ECO_LOGS)/cones.log; exit 1; }
+	@grep -h '^cones: [0-9]' $(ECO_LOGS)/cones.log
+
+# The ECO stage on release 1.0's final database, which make rebuilds from the
+# frozen RTL and flow
+ECO_START := $(BUILD)/$(FINAL_STAGE).odb
+$(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_BUILD)/cones.tcl $(BUILD)/scan_chains.txt eco/eco1.tcl \
+    flow/common.tcl flow/checks.tcl flow/timing.tcl $(CONSTRAINTS) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(ECO_BUILD)/eco.odb: $(ECO_STAMPS)/eco.sha
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_START=$(ECO_START) ECO_CONES=$(ECO_BUILD)/cones.tcl ECO_BUILD=$(ECO_BUILD) \
+	ECO_CHAINS_IN=$(BUILD)/scan_chains.txt THREADS=$(ROUTE_THREADS) \
+	$(PNR) eco/eco1.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	@grep -h '^\(eco\|checked\):' $(ECO_LOGS)/eco.log | grep -v ' ahead by [0-9.]* ns$$' || true
+
+$(ECO_BUILD)/eco.def $(ECO_BUILD)/eco.v $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/eco.odb ;
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.def
+	cp $< $@
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/eco.v
+	cp $< $@
+$(ECO_BUILD)/keepout.txt: $(BUILD)/keepout.txt
+	cp $< $@
+
+.PHONY: eco-route
+eco-route: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/keepout.txt
+
+# GDS of the ECO, written as release 1.0's is
+$(eval $(call gds_rules,$(ECO_BUILD)))
+
+.PHONY: eco-layout
+eco-layout: eco-route $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/density.txt
+
+# The own checks on the ECO's layout, its patched RTL and its sign-off run
+ECO_CHECK_ARGS := BUILD=$(ECO_BUILD) ROUTED_ODB=$(ECO_BUILD)/eco.odb SIGNOFF_OUT=build/signoff/$(ECO_NAME) \
+    SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml XCHECK_RTL=$(ECO_SRC)/rtl CHECKS=build/checks/$(notdir $(ECO_BUILD))
