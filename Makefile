@@ -182,46 +182,60 @@ $(BUILD)/congestion.png: $(BUILD)/10_global_route.def scripts/congestion_map.py
 	    --report $(REPORTS)/congestion.rpt --out $@
 
 # GDS: stream the final DEF with the cells' layouts, add the kit's seal ring
-# and its TopMetal fill, then fill the lower layers in tiles of our own
+# and its TopMetal fill, then fill the lower layers in tiles of our own. The
+# rules serve every layout folder that holds a final DEF and keep-out box.
 gds: $(BUILD)/final.gds $(REPORTS)/density.txt
 
-$(BUILD)/final_streamed.gds: $(BUILD)/final.def scripts/stream_gds.py
-	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) --map $(KIT_LAYER_MAP) \
-	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LOGS)/gds_stream.log 2>&1 \
-	    || { tail -20 $(LOGS)/gds_stream.log; exit 1; }
-	@grep -h '^gds:' $(LOGS)/gds_stream.log
+define gds_rules
+$(1)/final_streamed.gds: $(1)/final.def scripts/stream_gds.py
+	@mkdir -p $(1)/logs
+	$$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $$< --lef $$(TECH_LEF) $$(CELL_LEFS) --map $$(KIT_LAYER_MAP) \
+	    --gds $$(GDS_FILES) --allow-empty '$$(GDS_ALLOW_EMPTY)' --out $$@ > $(1)/logs/gds_stream.log 2>&1 \
+	    || { tail -20 $(1)/logs/gds_stream.log; exit 1; }
+	@grep -h '^gds:' $(1)/logs/gds_stream.log
 
-$(BUILD)/final_sealed.gds: $(BUILD)/final_streamed.gds
-	die=$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD)/final.def); \
-	$(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
-	    -rd input=$< -rd output=$@ > $(LOGS)/gds_seal.log 2>&1 || { tail -20 $(LOGS)/gds_seal.log; exit 1; }
+$(1)/final_sealed.gds: $(1)/final_streamed.gds
+	die=$$$$(awk '/^DIEAREA/ {print $$$$7 / 1000, $$$$8 / 1000}' $(1)/final.def); \
+	$$(KLAYOUT) -r $$(KIT_SCRIPTS)/sealring.py -rd width=$$$${die% *} -rd height=$$$${die#* } \
+	    -rd input=$$< -rd output=$$@ > $(1)/logs/gds_seal.log 2>&1 || { tail -20 $(1)/logs/gds_seal.log; exit 1; }
 
-$(BUILD)/final_topfill.gds: $(BUILD)/final_sealed.gds
-	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $< \
-	    > $(LOGS)/gds_topfill.log 2>&1 || { tail -20 $(LOGS)/gds_topfill.log; exit 1; }
+$(1)/final_topfill.gds: $(1)/final_sealed.gds
+	$$(KLAYOUT) -r $$(KIT_SCRIPTS)/filler.py -rd output_file=$$@ -rd no_activ -rd no_metal $$< \
+	    > $(1)/logs/gds_topfill.log 2>&1 || { tail -20 $(1)/logs/gds_topfill.log; exit 1; }
 
-$(BUILD)/final.gds: $(BUILD)/final_topfill.gds $(BUILD)/keepout.txt scripts/fill_gds.py
-	$(KLAYOUT_PYTHON) scripts/fill_gds.py --gds $< --keepout $$(cat $(BUILD)/keepout.txt) --out $@ \
-	    > $(LOGS)/gds_fill.log 2>&1 || { tail -20 $(LOGS)/gds_fill.log; exit 1; }
-	@grep -h '^fill: [0-9]' $(LOGS)/gds_fill.log
+$(1)/final.gds: $(1)/final_topfill.gds $(1)/keepout.txt scripts/fill_gds.py
+	$$(KLAYOUT_PYTHON) scripts/fill_gds.py --gds $$< --keepout $$$$(cat $(1)/keepout.txt) --out $$@ \
+	    > $(1)/logs/gds_fill.log 2>&1 || { tail -20 $(1)/logs/gds_fill.log; exit 1; }
+	@grep -h '^fill: [0-9]' $(1)/logs/gds_fill.log
 
 # Density rules of the kit's deck on the final GDS
-$(REPORTS)/density.txt: $(BUILD)/final.gds
-	rm -rf $(BUILD)/density
-	$(KLAYOUT_PYTHON) $(KIT_DRC)/run_drc.py --path=$< --topcell=$(DESIGN) --run_dir=$(BUILD)/density \
-	    --density_only --density_thr=$(DENSITY_THREADS) > $(LOGS)/density.log 2>&1 || true
-	grep -h 'Density %\|Violated rules' $(LOGS)/density.log | sed 's/.*: //' > $@
-	@cat $@
-	@! grep -q 'Violated rules' $@
+$(1)/reports/density.txt: $(1)/final.gds
+	rm -rf $(1)/density
+	@mkdir -p $(1)/reports
+	$$(KLAYOUT_PYTHON) $$(KIT_DRC)/run_drc.py --path=$$< --topcell=$$(DESIGN) --run_dir=$(1)/density \
+	    --density_only --density_thr=$$(DENSITY_THREADS) > $(1)/logs/density.log 2>&1 || true
+	grep -h 'Density %\|Violated rules' $(1)/logs/density.log | sed 's/.*: //' > $$@
+	@cat $$@
+	@! grep -q 'Violated rules' $$@
+endef
+$(eval $(call gds_rules,$(BUILD)))
 
 # Sign-off: every stage from the netlist to the GDS, every check of the
 # sign-off command, then the project's own checks, which their make include
 # gives as the target own-checks. Both run, and either failing fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route
+# Release 1.0 and the ECO are judged side by side, each in a log of its own.
+signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route eco-layout
+	@mkdir -p build/signoff
 	status=0; \
-	env -u LIBS $(SIGNOFF_TOOL) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	env -u LIBS $(SIGNOFF_TOOL) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1 & first=$$!; \
+	env -u LIBS $(SIGNOFF_TOOL) run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) > build/signoff/$(ECO_NAME).log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat build/signoff/$(DESIGN).log build/signoff/$(ECO_NAME).log; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks $(ECO_CHECK_ARGS) || status=1; \
+	grep -h '^SIGNOFF' build/signoff/$(DESIGN).log build/signoff/$(ECO_NAME).log; \
 	exit $$status
 
 # Hand-off views in build/views: GDS, LEF, Liberty and SPEF for each corner,

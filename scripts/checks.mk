@@ -7,6 +7,7 @@ CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 include tools/checks.mk
 
 CHECKS := build/checks
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em check-signal-layers \
     check-keepout
 
@@ -102,13 +103,13 @@ check-clock-tree:
 # last run, or else from a run of those two checks alone
 SUPPLY_RUN ?= $(if $(wildcard $(SIGNOFF_OUT)/ir/VDD.current.csv),$(SIGNOFF_OUT),$(CHECKS)/so_ir)
 supply-currents:
-	$(or $(SIGNOFF_TOOL),signoff) run signoff/$(DESIGN).toml --only power,ir --out $(CHECKS)/so_ir
+	$(or $(SIGNOFF_TOOL),signoff) run $(SIGNOFF_CONFIG) --only power,ir --out $(CHECKS)/so_ir
 
 # Current density of the supply grid, the ring and the supply pads against
 # the technology LEF's limits; each pad's rating comes from the kit's layout
 check-supply-em:
 	@$(or $(KLAYOUT_PYTHON),$(PYTHON)) scripts/supply_em.py --currents $(SUPPLY_RUN)/ir \
-	    --def $(SUPPLY_RUN)/layout/final.def --config signoff/$(DESIGN).toml --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
+	    --def $(SUPPLY_RUN)/layout/final.def --config $(SIGNOFF_CONFIG) --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
 	    --pad-gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds --layer-map $(PLATFORM_DIR)/sg13g2.map
 
 endif
