@@ -64,18 +64,22 @@ $(ECO_BUILD)/eco.odb: $(ECO_STAMPS)/eco.sha
 	@grep -h '^\(eco\|checked\):' $(ECO_LOGS)/eco.log | grep -v ' ahead by [0-9.]* ns$$' || true
 
 $(ECO_BUILD)/eco.def $(ECO_BUILD)/eco.v $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/eco.odb ;
+# Copies that keep their date while their content stays, so that an ECO run
+# that gives the same layout redoes no GDS
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.def
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 $(ECO_BUILD)/final.v: $(ECO_BUILD)/eco.v
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 $(ECO_BUILD)/keepout.txt: $(BUILD)/keepout.txt
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 .PHONY: eco-route
 eco-route: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/keepout.txt
 
 # GDS of the ECO, written as release 1.0's is
+ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call gds_rules,$(ECO_BUILD)))
+endif
 
 .PHONY: eco-layout
 eco-layout: eco-route $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/density.txt

@@ -385,7 +385,7 @@ foreach inst $new_registers {
     $scan_input connect [[$inst findITerm Q] getNet]
     [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
     set position [lindex [lindex $chain_lines $best] 0]
-    set line [list [expr {$position + 1}] [plain [$inst getName]] flop [plain [$clock_net getName]]]
+    set line [format "%d %s flop %s" [expr {$position + 1}] [plain [$inst getName]] [plain [$clock_net getName]]]
     set chain_lines [linsert $chain_lines [expr {$best + 1}] $line]
     puts "eco: [plain [$inst getName]] stitched behind [plain [$previous getName]], [format %.0f [expr {$best_far / 1000.0}]] um away"
 }
@@ -400,7 +400,7 @@ foreach line $chain_lines {
         set position 0
         puts $fh $line
     } else {
-        puts $fh [lreplace $line 0 0 [incr position]]
+        puts $fh [regsub {^\d+} $line [incr position]]
     }
 }
 close $fh
