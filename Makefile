@@ -233,6 +233,7 @@ signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route eco-layout
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	cat build/signoff/$(DESIGN).log build/signoff/$(ECO_NAME).log; \
+	$(MAKE) check-release-base || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks $(ECO_CHECK_ARGS) || status=1; \
 	grep -h '^SIGNOFF' build/signoff/$(DESIGN).log build/signoff/$(ECO_NAME).log; \

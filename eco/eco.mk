@@ -87,3 +87,11 @@ eco-layout: eco-route $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/density.txt
 # The own checks on the ECO's layout, its patched RTL and its sign-off run
 ECO_CHECK_ARGS := BUILD=$(ECO_BUILD) ROUTED_ODB=$(ECO_BUILD)/eco.odb SIGNOFF_OUT=build/signoff/$(ECO_NAME) \
     SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml XCHECK_RTL=$(ECO_SRC)/rtl CHECKS=build/checks/$(notdir $(ECO_BUILD))
+
+# Release 1.0's final DEF and netlist, which the ECO starts from, as make
+# rebuilds them from the frozen RTL and flow, against the release's sums
+.PHONY: check-release-base
+check-release-base: $(BUILD)/final.def $(BUILD)/final.v
+	@cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release_1.0.sha256 \
+	    && echo "release base: final DEF and netlist equal release 1.0's" \
+	    || { echo "release base: FAIL, the rebuilt layout differs from release 1.0"; exit 1; }
