@@ -288,10 +288,11 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl $(CONSTRAIN
 
 # Open every view with the tool that reads it at integration, and hold the
 # flat timing to the figures of the last whole sign-off run in this build
+VIEWS_REPORT ?= build/signoff/$(DESIGN)/report.json
 .PHONY: views-check
 views-check:
 	$(KLAYOUT_PYTHON) scripts/views_check.py --views $(VIEWS) --design $(DESIGN) --layout-tool "$(PNR)" \
-	    --keepout $(BUILD)/keepout.txt --modes $(TIMING_MODES) --signoff-report build/signoff/$(DESIGN)/report.json \
+	    --keepout $(BUILD)/keepout.txt --modes $(TIMING_MODES) --signoff-report $(VIEWS_REPORT) \
 	    $(foreach corner,$(SIGNOFF_CORNERS),--libs $(corner) "$(CORNER_LIBS_$(corner))")
 
 # Pad and lead table of the integration notes, from the pad order and the LEF
