@@ -11,8 +11,9 @@ the ports is specified in *Pattern timing chip interface*, which governs
 wherever the two seem to differ.
 
 Every measured figure in this guide comes from the clean-clone runs of
-release 1.0 (*Release 1.0*). The release run signed off commit f424283. A
-run of commit 36fd15b, whose code is the same, built the same layout to the
+release 1.0 (*Release 1.0*). The release run judged commit f424283 and
+ended SIGNOFF OPEN, so release 1.0 is not signed off (see `What is not signed
+off`_). A run of commit 36fd15b, whose code is the same, built the same layout to the
 byte before it, and the views were built and checked in that run's build
 (*Hand-off views*, section "Release run").
 

@@ -125,8 +125,10 @@ Not the back end's
 Release run
 -----------
 
-Release 1.0 was signed off in a clean clone of commit f424283; its record is
-in ``release.rst`` and its excerpt in ``signoff_release.txt``. Since the final
+The release run of release 1.0 judged commit f424283 in a clean clone and
+ended SIGNOFF OPEN, with the top-layer item of routing on the pending list as
+a fault of the sign-off command, so release 1.0 is not signed off. Its record
+is in ``release.rst`` and its excerpt in ``signoff_release.txt``. Since the final
 run above, the keep-out holds no fill (see the GDS record), the corridor
 beside it holds no cells and the rail vias have four cuts (see the routing
 record), the bench catches 29 of 30 mutants, and ``runs/signoff.csv`` holds
