@@ -224,18 +224,27 @@ $(eval $(call gds_rules,$(BUILD)))
 # sign-off command, then the project's own checks, which their make include
 # gives as the target own-checks. Both run, and either failing fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-# Release 1.0 and the ECO are judged side by side, each in a log of its own.
+# Release 1.0 and the ECO are judged side by side, each in a log of its own,
+# but one after the other when they record, since both write the record.
+JUDGE = env -u LIBS $(SIGNOFF_TOOL) run signoff/$(1).toml $(SIGNOFF_ARGS) > build/signoff/$(1).log 2>&1
 signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route eco-layout
 	@mkdir -p build/signoff
 	status=0; \
-	env -u LIBS $(SIGNOFF_TOOL) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1 & first=$$!; \
-	env -u LIBS $(SIGNOFF_TOOL) run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) > build/signoff/$(ECO_NAME).log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
+	if [[ "$(SIGNOFF_ARGS)" == *--record* ]]; then \
+	    $(call JUDGE,$(DESIGN)) || status=1; \
+	    $(call JUDGE,$(ECO_NAME)) || status=1; \
+	else \
+	    $(call JUDGE,$(DESIGN)) & first=$$!; \
+	    $(call JUDGE,$(ECO_NAME)) & second=$$!; \
+	    wait $$first || status=1; \
+	    wait $$second || status=1; \
+	fi; \
 	cat build/signoff/$(DESIGN).log build/signoff/$(ECO_NAME).log; \
 	$(MAKE) check-release-base || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks $(ECO_CHECK_ARGS) || status=1; \
+	$(MAKE) report-setup || status=1; \
+	$(MAKE) report-setup $(ECO_CHECK_ARGS) || status=1; \
 	grep -h '^SIGNOFF' build/signoff/$(DESIGN).log build/signoff/$(ECO_NAME).log; \
 	exit $$status
 
