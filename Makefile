@@ -251,14 +251,18 @@ signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route eco-layout
 # Hand-off views in build/views: GDS, LEF, Liberty and SPEF for each corner,
 # netlist and the SDC of each mode
 VIEWS := build/views
+VIEW_LAYOUT ?= $(BUILD)
+VIEW_STAGE ?= $(FINAL_STAGE)
+VIEW_ODB := $(VIEW_LAYOUT)/$(VIEW_STAGE).odb
+VIEW_ENV = BUILD=$(VIEW_LAYOUT) FINAL_STAGE=$(VIEW_STAGE)
 views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
     $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
     $(foreach mode,$(TIMING_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEW_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
+$(VIEWS)/$(DESIGN).v: $(VIEW_LAYOUT)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -269,9 +273,9 @@ $(VIEWS)/sdc/%: constraints/%
 	sed '/^ *set_driving_cell /d' $< > $@
 
 VIEW_SDC := $(patsubst constraints/%,$(VIEWS)/sdc/%,$(wildcard constraints/*))
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
+$(VIEWS)/$(DESIGN).lef: $(VIEW_ODB) flow/views.tcl
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_KIND=lef VIEW_FILE=$@ THREADS=$(REPORT_THREADS) \
+	$(VIEW_ENV) VIEW_KIND=lef VIEW_FILE=$@ THREADS=$(REPORT_THREADS) \
 	$(PNR) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 || { tail -20 $(LOGS)/view_lef.log; exit 1; }
 	@grep -h '^views: [0-9]' $(LOGS)/view_lef.log
 
@@ -281,18 +285,18 @@ VIEW_RC_SCALE_slow_1p08V_125C := 1.12
 VIEW_RC_SCALE_typ_1p20V_25C := 1.0
 VIEW_RC_SCALE_fast_1p32V_m40C := 0.88
 
-$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/final.def flow/views.tcl
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEW_LAYOUT)/final.def flow/views.tcl
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_KIND=spef VIEW_FILE=$@ VIEW_RC_SCALE=$(VIEW_RC_SCALE_$*) LIBS="$(CORNER_LIBS_$*)" THREADS=$(REPORT_THREADS) \
+	$(VIEW_ENV) VIEW_KIND=spef VIEW_FILE=$@ VIEW_RC_SCALE=$(VIEW_RC_SCALE_$*) LIBS="$(CORNER_LIBS_$*)" THREADS=$(REPORT_THREADS) \
 	$(VIEW) flow/views.tcl > $(LOGS)/view_spef_$*.log 2>&1 || { tail -20 $(LOGS)/view_spef_$*.log; exit 1; }
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/$(FINAL_STAGE).odb $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(VIEW_SDC)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_ODB) $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(VIEW_SDC)
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_KIND=liberty VIEW_FILE=$@ VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef LIBS="$(CORNER_LIBS_$*)" \
+	$(VIEW_ENV) VIEW_KIND=liberty VIEW_FILE=$@ VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef LIBS="$(CORNER_LIBS_$*)" \
 	VIEW_SDC=$(VIEWS)/sdc/$(notdir $(MODE_SDC_func)) THREADS=$(REPORT_THREADS) \
 	$(PNR) flow/views.tcl > $(LOGS)/view_lib_$*.log 2>&1 || { tail -20 $(LOGS)/view_lib_$*.log; exit 1; }
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl $(CONSTRAINTS)
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_ODB) flow/views.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_KIND=sdc VIEW_FILE=$@ VIEW_SDC=$(MODE_SDC_$*) THREADS=$(REPORT_THREADS) \
+	$(VIEW_ENV) VIEW_KIND=sdc VIEW_FILE=$@ VIEW_SDC=$(MODE_SDC_$*) THREADS=$(REPORT_THREADS) \
 	$(PNR) flow/views.tcl > $(LOGS)/view_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/view_sdc_$*.log; exit 1; }
 
 # Open every view with the tool that reads it at integration, and hold the
@@ -301,7 +305,7 @@ VIEWS_REPORT ?= build/signoff/$(DESIGN)/report.json
 .PHONY: views-check
 views-check:
 	$(KLAYOUT_PYTHON) scripts/views_check.py --views $(VIEWS) --design $(DESIGN) --layout-tool "$(PNR)" \
-	    --keepout $(BUILD)/keepout.txt --modes $(TIMING_MODES) --signoff-report $(VIEWS_REPORT) \
+	    --keepout $(VIEW_LAYOUT)/keepout.txt --modes $(TIMING_MODES) --signoff-report $(VIEWS_REPORT) \
 	    $(foreach corner,$(SIGNOFF_CORNERS),--libs $(corner) "$(CORNER_LIBS_$(corner))")
 
 # Pad and lead table of the integration notes, from the pad order and the LEF

@@ -51,17 +51,15 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/1_synth.v eco/eco_cones.py eco/eco1_registe
 
 # The ECO stage on release 1.0's final database, which make rebuilds from the
 # frozen RTL and flow
-RELEASE_BUILD ?= $(BUILD)
-RELEASE_STAGE ?= $(FINAL_STAGE)
-ECO_START := $(RELEASE_BUILD)/$(RELEASE_STAGE).odb
-$(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_BUILD)/cones.tcl $(RELEASE_BUILD)/scan_chains.txt eco/eco1.tcl \
+ECO_START := $(BUILD)/$(FINAL_STAGE).odb
+$(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_BUILD)/cones.tcl $(BUILD)/scan_chains.txt eco/eco1.tcl \
     flow/common.tcl flow/checks.tcl flow/timing.tcl $(CONSTRAINTS) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(ECO_BUILD)/eco.odb: $(ECO_STAMPS)/eco.sha
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_START=$(ECO_START) ECO_CONES=$(ECO_BUILD)/cones.tcl ECO_BUILD=$(ECO_BUILD) \
-	ECO_CHAINS_IN=$(RELEASE_BUILD)/scan_chains.txt THREADS=$(ROUTE_THREADS) \
+	ECO_CHAINS_IN=$(BUILD)/scan_chains.txt THREADS=$(ROUTE_THREADS) \
 	$(PNR) eco/eco1.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
 	@grep -h '^\(eco\|checked\):' $(ECO_LOGS)/eco.log | grep -v ' ahead by [0-9.]* ns$$' || true
 
@@ -72,7 +70,7 @@ $(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.def
 	cmp -s $< $@ || cp $< $@
 $(ECO_BUILD)/final.v: $(ECO_BUILD)/eco.v
 	cmp -s $< $@ || cp $< $@
-$(ECO_BUILD)/keepout.txt: $(RELEASE_BUILD)/keepout.txt
+$(ECO_BUILD)/keepout.txt: $(BUILD)/keepout.txt
 	cmp -s $< $@ || cp $< $@
 
 .PHONY: eco-route
@@ -99,8 +97,8 @@ check-release-base: $(BUILD)/final.def $(BUILD)/final.v
 	    || { echo "release base: FAIL, the rebuilt layout differs from release 1.0"; exit 1; }
 
 # Hand-off views of the ECO's layout, written and checked as release 1.0's
-ECO_VIEW_ARGS := BUILD=$(ECO_BUILD) FINAL_STAGE=eco VIEWS=build/views_$(notdir $(ECO_BUILD)) \
-    RELEASE_BUILD=$(RELEASE_BUILD) RELEASE_STAGE=$(RELEASE_STAGE) VIEWS_REPORT=build/signoff/$(ECO_NAME)/report.json
+ECO_VIEW_ARGS := VIEW_LAYOUT=$(ECO_BUILD) VIEW_STAGE=eco VIEWS=build/views_$(notdir $(ECO_BUILD)) \
+    VIEWS_REPORT=build/signoff/$(ECO_NAME)/report.json
 .PHONY: eco-views eco-views-check
 eco-views: eco-route
 	$(MAKE) views $(ECO_VIEW_ARGS)
