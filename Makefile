@@ -274,10 +274,10 @@ $(VIEWS)/sdc/%: constraints/%
 
 VIEW_SDC := $(patsubst constraints/%,$(VIEWS)/sdc/%,$(wildcard constraints/*))
 $(VIEWS)/$(DESIGN).lef: $(VIEW_ODB) flow/views.tcl
-	@mkdir -p $(@D) $(LOGS)
+	@mkdir -p $(@D) $(VIEW_LAYOUT)/logs
 	$(VIEW_ENV) VIEW_KIND=lef VIEW_FILE=$@ THREADS=$(REPORT_THREADS) \
-	$(PNR) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 || { tail -20 $(LOGS)/view_lef.log; exit 1; }
-	@grep -h '^views: [0-9]' $(LOGS)/view_lef.log
+	$(PNR) flow/views.tcl > $(VIEW_LAYOUT)/logs/view_lef.log 2>&1 || { tail -20 $(VIEW_LAYOUT)/logs/view_lef.log; exit 1; }
+	@grep -h '^views: [0-9]' $(VIEW_LAYOUT)/logs/view_lef.log
 
 # The extraction rules are nominal. The SPEF of each corner scales their
 # capacitance as sign-off does: by 1.12 at the slow corner, 0.88 at the fast.
@@ -286,18 +286,18 @@ VIEW_RC_SCALE_typ_1p20V_25C := 1.0
 VIEW_RC_SCALE_fast_1p32V_m40C := 0.88
 
 $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_LAYOUT)/final.def flow/views.tcl
-	@mkdir -p $(@D) $(LOGS)
+	@mkdir -p $(@D) $(VIEW_LAYOUT)/logs
 	$(VIEW_ENV) VIEW_KIND=spef VIEW_FILE=$@ VIEW_RC_SCALE=$(VIEW_RC_SCALE_$*) LIBS="$(CORNER_LIBS_$*)" THREADS=$(REPORT_THREADS) \
-	$(VIEW) flow/views.tcl > $(LOGS)/view_spef_$*.log 2>&1 || { tail -20 $(LOGS)/view_spef_$*.log; exit 1; }
+	$(VIEW) flow/views.tcl > $(VIEW_LAYOUT)/logs/view_spef_$*.log 2>&1 || { tail -20 $(VIEW_LAYOUT)/logs/view_spef_$*.log; exit 1; }
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_ODB) $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(VIEW_SDC)
-	@mkdir -p $(@D) $(LOGS)
+	@mkdir -p $(@D) $(VIEW_LAYOUT)/logs
 	$(VIEW_ENV) VIEW_KIND=liberty VIEW_FILE=$@ VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef LIBS="$(CORNER_LIBS_$*)" \
 	VIEW_SDC=$(VIEWS)/sdc/$(notdir $(MODE_SDC_func)) THREADS=$(REPORT_THREADS) \
-	$(PNR) flow/views.tcl > $(LOGS)/view_lib_$*.log 2>&1 || { tail -20 $(LOGS)/view_lib_$*.log; exit 1; }
+	$(PNR) flow/views.tcl > $(VIEW_LAYOUT)/logs/view_lib_$*.log 2>&1 || { tail -20 $(VIEW_LAYOUT)/logs/view_lib_$*.log; exit 1; }
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_ODB) flow/views.tcl $(CONSTRAINTS)
-	@mkdir -p $(@D) $(LOGS)
+	@mkdir -p $(@D) $(VIEW_LAYOUT)/logs
 	$(VIEW_ENV) VIEW_KIND=sdc VIEW_FILE=$@ VIEW_SDC=$(MODE_SDC_$*) THREADS=$(REPORT_THREADS) \
-	$(PNR) flow/views.tcl > $(LOGS)/view_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/view_sdc_$*.log; exit 1; }
+	$(PNR) flow/views.tcl > $(VIEW_LAYOUT)/logs/view_sdc_$*.log 2>&1 || { tail -20 $(VIEW_LAYOUT)/logs/view_sdc_$*.log; exit 1; }
 
 # Open every view with the tool that reads it at integration, and hold the
 # flat timing to the figures of the last whole sign-off run in this build
