@@ -5,7 +5,10 @@ The architecture plan was reviewed before any design work by reviewers who had
 no part in it and worked concrete cases through it. Findings DR-1 to DR-11 come
 from that review, and the plan was fixed as shown. A second review of the fixed
 plan found three cases, R2-1 to R2-3, in which the specification had to settle
-behaviour, and a later review of the restart handshake found R3-1. *Pattern
+behaviour, and a later review of the restart handshake found R3-1. The change
+of release 1.1, which stops playback at an overflow, was reviewed before its
+RTL by a reviewer who had only its specification and the requirements, and
+found E1-1 to E1-7. *Pattern
 timing chip interface* now states each of these, and *Pattern timing chip
 specification* derives the figures. Each row names the testbench run, sign-off
 check or report that covers it.
@@ -169,3 +172,71 @@ check or report that covers it.
        ``rst_n`` reset. It passes with no stale or repeated bit at the pins and
        every credit returned. An FPGA model that follows the old rule fails it
        on the pins, the credits and FILL.
+   * - E1-1
+     - A word or descriptor past the credits reaches a full buffer or ring.
+       Whether it is dropped or overwrites the oldest word was not stated, so
+       FILL could read 257 or wrap, and whether a word one past the credits
+       overflows depended on the crossing delay of the freed count.
+     - moderate
+     - An overflow drops the word or descriptor, so FILL stays at 256 or
+       less. Full is counted on the link side, a credit is returned only once
+       the freed words have crossed, and a word past the credits overflows
+       unless the channel has taken up to 7 uncredited words. No RTL change.
+     - ``overflow``, which sends words past the credits and checks FILL
+   * - E1-2
+     - The registers said STATUS.OVERFLOW is set at every overflow, while the
+       new rows said an overflow close to a datapath reset may be lost, and
+       the stop section said a second overflow changes nothing, although it
+       sets the bit again after software has cleared it.
+     - moderate
+     - An overflow in the last 2 link and 4 core cycles before a datapath
+       reset is lost with the reset, and the registers point to that row. A
+       later overflow sets STATUS.OVERFLOW again and the stop goes on. No
+       register shows the stop itself: a read-only bit would rebuild the
+       register read multiplexer in the ECO, so software that clears
+       STATUS.OVERFLOW resets the datapath before playback shows again.
+     - ``overflow``, which overflows twice and checks STATUS.OVERFLOW and
+       ``irq`` after clearing; the lost overflow is not run
+   * - E1-3
+     - The stated aim, that the device under test never sees the vectors of a
+       damaged stream, also covers a header error, which damages the stream
+       as well but does not stop playback.
+     - moderate
+     - The aim is narrowed to the vectors that follow a credit error, and the
+       section says that a header error does not stop playback, as in release
+       1.0. Stopping at a header error too would change the ``header`` run of
+       release 1.0, which must pass unchanged.
+     - ``header`` (release 1.0's run, unchanged)
+   * - E1-4
+     - The write edge of a buffer word was tied to the payload word carrying
+       its last bits. A flushed word completed by the same payload word as
+       another word is written one edge later, and a flush without payload
+       has no payload word.
+     - minor
+     - The interface gives the write edge of each case: the third edge after
+       the completing word, one later for the second of two words, and the
+       third after the header of a flush without payload.
+     - ``overflow`` measures from the completing word
+   * - E1-5
+     - The ``bist`` row specified playback for link traffic, which ``bist``
+       does not support.
+     - minor
+     - The row says that link traffic is not supported in ``bist``, and that
+       words sent anyway move the buffer pointers and stop playback as in
+       ``func``, with BIST unaffected. No RTL change.
+     - not run: no bench run sends link traffic in ``bist``
+   * - E1-6
+     - The latency row counted from the core edge at which the table takes a
+       descriptor, which no pin shows, and the row from the link edge held
+       only while no descriptor waited in the queue.
+     - minor
+     - The core-edge row is removed. The table takes each descriptor in the
+       first core cycle in which it is there, so the link-edge row holds
+       always, and the interface says so.
+     - ``overflow_queue``
+   * - E1-7
+     - With clocks that start in phase, a link edge can coincide with a core
+       edge, and whether that core edge counts was not stated.
+     - minor
+     - The latency counts core edges strictly after the link edge.
+     - ``overflow`` and ``overflow_queue`` count so
