@@ -445,12 +445,36 @@ keep their state. Link words are dropped, no credit leaves, ``ser_clk``
 stays low and the serializer outputs stay 0. Writing 0 releases both
 datapaths, each on its own clock, and the restart marker follows, so the
 FPGA goes through the same handshake. Software uses it after a header error,
-whose credits are not restored, and after an overflow.
+whose credits are not restored, and after an overflow, which stops playback
+until then (see `Playback stop at an overflow`_).
 
 The details are in *Pattern timing chip interface*, sections "Restart",
 "Resets", "SPI register port" and "Registers", and the reasons for the
 handshake in *Pattern timing chip specification*, section "Restart frame and
 marker".
+
+Playback stop at an overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 on, an overflow stops playback. An overflow is a link word
+or descriptor that finds its buffer, the descriptor queue or its channel's
+table ring full, which only a credit error of the FPGA causes. From then on
+every ``ser_data`` bit is 0 and ``ser_valid`` is low, so the serializers
+drive no vector of the damaged stream into the device under test. The first
+word of zeros leaves 6 to 8 core cycles after the link edge that would have
+written the overflowing word, at most 8. STATUS.OVERFLOW is set and ``irq``
+rises when IRQ_ENABLE allows it.
+
+While playback is stopped, ``ser_clk`` keeps running and the channels go on
+as before behind the pins: FILL, CHANNEL_ACTIVE and the underrun registers
+follow them and credits are still returned. The stop ends only with a
+datapath reset (CONTROL.DATAPATH_RESET or ``rst_n``), after which the
+restart handshake runs as usual. Clearing STATUS.OVERFLOW does not end it, and
+no register shows the stop itself, so your software resets the datapath
+after every overflow. A header error does not stop playback, and release 1.0
+leaves the pins unspecified after an overflow.
+
+The details are in *Pattern timing chip interface*, section "Overflow".
 
 
 What is not signed off
