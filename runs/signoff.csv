@@ -19,3 +19,24 @@ pg_chip,synth_cells,24193
 pg_chip,timed_endpoints,72119
 pg_chip,trigger_latency_spread_cycles,0
 pg_chip,wire_length_um,2.13797e+06
+pg_chip_eco1,bench_bist_cycles,10250
+pg_chip_eco1,bench_link_use_pct,79.9
+pg_chip_eco1,bench_overflow_stop_cycles,8
+pg_chip_eco1,bench_trigger_latency_max_cycles,8
+pg_chip_eco1,bench_trigger_latency_min_cycles,8
+pg_chip_eco1,bench_uis_per_cycle,2
+pg_chip_eco1,bench_underrun_uis,0
+pg_chip_eco1,cell_area_um2,707917
+pg_chip_eco1,core_area_um2,2.4296e+06
+pg_chip_eco1,die_area_um2,7.54601e+06
+pg_chip_eco1,excepted_endpoints,1908
+pg_chip_eco1,exceptions,25
+pg_chip_eco1,hold_slack_ns,0.055309
+pg_chip_eco1,max_delays_ns,47.2727
+pg_chip_eco1,period_ns,7.2727
+pg_chip_eco1,power_mw,111.322
+pg_chip_eco1,setup_slack_ns,0
+pg_chip_eco1,synth_cells,24259
+pg_chip_eco1,timed_endpoints,72139
+pg_chip_eco1,trigger_latency_spread_cycles,0
+pg_chip_eco1,wire_length_um,2.14572e+06
