@@ -104,3 +104,13 @@ eco-views: eco-route
 	$(MAKE) views $(ECO_VIEW_ARGS)
 eco-views-check:
 	$(MAKE) views-check $(ECO_VIEW_ARGS)
+
+# Picture of the ECO's routed layout
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/routed.png
+$(ECO_BUILD)/routed.png: $(ECO_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=2000 \
+	$(VIEW) flow/picture.tcl > $(ECO_LOGS)/routed_picture.log 2>&1 || { tail -20 $(ECO_LOGS)/routed_picture.log; exit 1; }
+	PICTURE_DEF=$< PICTURE_FILE=$(ECO_BUILD)/routed_small.png PICTURE_WIDTH=640 \
+	$(VIEW) flow/picture.tcl >> $(ECO_LOGS)/routed_picture.log 2>&1
+	@echo "picture: $@ and $(ECO_BUILD)/routed_small.png"
