@@ -12,8 +12,10 @@ a fixed latency after the overflow until the next datapath reset, as
 The change is made on release 1.0's routed database, as on a block that has
 been handed off. The RTL change is ``eco/rtl.patch``: a register
 ``playback_stopped`` in the output packer, set by the overflow event that
-already drives STATUS.OVERFLOW and cleared by the core datapath's reset, and
-the serializer's output registers loading 0 while it is set.
+already drives STATUS.OVERFLOW and cleared by the core datapath's reset; a
+register ``stop_word`` that takes it, or a new overflow event, together with
+the packer's word, on the core edge before the divided clock's; and the
+serializer's output registers loading 0 while ``stop_word`` is set.
 
 Estimate
 --------
@@ -61,3 +63,73 @@ total                                   97
 
 The ECO's own goals in its sign-off configuration allow half again: 84 cells
 added and 145 nets routed again.
+
+The estimate was made for the first form of the change, with the stop
+register alone. The second register came after the first runs (see below),
+adding one flop and its five nets; the estimate and the goals stand as
+written.
+
+How the stage works
+-------------------
+
+``make eco-route`` patches a copy of the RTL, bench and model
+(``make eco-src``), synthesizes the patched RTL with release 1.0's script
+and constraints, and runs ``eco/eco_cones.py`` on that netlist. The script
+takes the changed registers by name from ``eco/eco1_registers.txt`` and walks
+back from each data pin to registers, macros and pads, passing through
+buffers, which the layout places by itself. ``eco/eco1.tcl`` then works on
+release 1.0's final database, ``build/flow/13_eco.odb``, as make rebuilds it:
+
+#. It takes the fill cells out and notes them, creates the two new registers
+   as scan flops and the 38 cone cells, and moves the data pins of the 33
+   serializer registers to their new gates.
+#. It places each new cell at the middle of the cells that it shares small
+   nets with, then joins each cone input to the copy of its signal nearest
+   to it: a changed register's old data net, with the delay cells that hold
+   repair put there, or the register's output, or a leaf of its clock tree.
+   No gate was left dead, so none was removed.
+#. It stitches each new register into the nearest chain of its clock, behind
+   the nearest flop of that clock, and writes the ECO's chain file.
+#. It legalizes the new cells with every old cell locked, buffers the stop
+   nets and mends hold on the new paths with every old cell and net held
+   (``dont_touch``), and moves any new cell whose pins come within 0.5 um of
+   a wire of channel 7's resampler behind a placement blockage.
+#. It takes the wires off the touched nets and off the nets whose Metal1 or
+   Metal2 wires lie on a new cell's pins, routes them globally and in detail,
+   and holds every other routed net in place as a special net with its own
+   shapes for the length of the route.
+#. It puts back every fill cell that no new cell covers, fills the gaps,
+   counts markers and antennas, and writes the database, DEF and netlist.
+
+The GDS is then streamed, sealed and filled by the same make rules as
+release 1.0's.
+
+Runs
+----
+
+================================  ==========================================================
+Run                               What it showed
+================================  ==========================================================
+1                                 stopped: four cone cells found no place, since their
+                                  inputs were joined only after placement
+2                                 68 delay cells of the old data paths left dead and
+                                  removed, since the new gates took the registers' outputs;
+                                  hold repair then put 67 new ones in
+3                                 48 cells added, none removed; but sign-off's frozen
+                                  check counted 103 nets routed again, 16 of them neighbours
+                                  that the router moved, one a net of channel 7's resampler
+4                                 holding every other net as a special net: the router
+                                  found no access to 15 pins of new cells under other
+                                  nets' Metal1 and Metal2 wires (DRT-0073)
+5                                 those nets give way, 130 nets routed again, but two of
+                                  them in channel 7's resampler
+6                                 new cells moved off channel 7's wires: 48 cells added,
+                                  130 nets routed again, none in channel 7
+7                                 the bench's overflow runs found the first zero word one
+                                  core cycle early in one phase case: the stop register
+                                  changed on the divided clock's own edge, where the RTL
+                                  simulation takes its new value and the layout, timed for
+                                  hold, its old one
+8                                 ``stop_word`` added: 53 cells added, 133 nets routed
+                                  again, frozen check passed, 0 router markers
+================================  ==========================================================
