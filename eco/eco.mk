@@ -52,6 +52,7 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/1_synth.v eco/eco_cones.py eco/eco1_registe
 # The ECO stage on release 1.0's final database, which make rebuilds from the
 # frozen RTL and flow
 ECO_START := $(BUILD)/$(FINAL_STAGE).odb
+$(BUILD)/scan_chains.txt: $(BUILD)/7_scan_stitch.odb ;
 $(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_BUILD)/cones.tcl $(BUILD)/scan_chains.txt eco/eco1.tcl \
     flow/common.tcl flow/checks.tcl flow/timing.tcl $(CONSTRAINTS) FORCE
 	$(call stamp,$(ECO_SETTINGS))

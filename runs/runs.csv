@@ -37,3 +37,7 @@ rail vias of 4 cuts corridor held and west band 110 um,sign-off slack clocks ele
 rail vias of 4 cuts corridor free of cells and west band 110 um,global route (flow slow after ECO),-0.115,-0.115,0.161,4 edges over adjusted capacity by 4 tracks,,
 clean clone of 36fd15b with --record,whole sign-off (FAIL on the record's pending row alone; open: routing top layer),0.000,0.000,0.055,4 edges over adjusted capacity by 4 tracks,0,707342
 release 1.0 (clean clone of f424283),whole sign-off (SIGNOFF OPEN: 29 passed; open: routing top layer; own checks 0 of 7 failed),0.000,0.000,0.055,4 edges over adjusted capacity by 4 tracks,0,707342
+first ECO run 3 (one stop register),ECO on release 1.0's final database (router moved 16 neighbour nets),-0.115,-0.115,0.062,,0,
+first ECO run 6 (one stop register; other nets held),ECO on release 1.0's final database (48 cells added; 130 nets routed again),-0.115,-0.115,0.052,,0,
+first ECO run 8 (stop register and stop_word),ECO on release 1.0's final database (53 cells added; 133 nets routed again),-0.115,-0.115,0.062,,0,
+first ECO with --record (layout and configuration of 87cd30f),whole sign-off of pg_chip_eco1 (SIGNOFF OPEN: 29 passed; open: routing top layer),0.000,0.000,0.055,,0,707917
