@@ -133,3 +133,71 @@ Run                               What it showed
 8                                 ``stop_word`` added: 53 cells added, 133 nets routed
                                   again, frozen check passed, 0 router markers
 ================================  ==========================================================
+
+Result
+------
+
+The stage adds 53 cells and removes none; no old cell is moved or resized:
+
+========================================  =====  ================================
+Cells added                               Count  Estimate
+========================================  =====  ================================
+scan flops (``playback_stopped``,         2      1
+``stop_word``)
+cone gates (26 ``and2``, 7 ``nor2b``,     38     37
+3 ``inv``, one ``nor3``, one ``a22oi``)
+buffers of the stop nets (``buf_1``)      11     8
+hold delay cells (``dlygate4sd3``)        2      10
+total                                     53     56
+========================================  =====  ================================
+
+Sign-off's frozen check counts 133 nets routed again, against the estimate
+of 97 and the goal of 145. The estimate left out the nets that give way:
+46 nets whose Metal1 or Metal2 wires lay on the new cells' pins were routed
+again, and about 10 of the 143 nets that the stage took the wires off came
+back on the same tracks. No net of channel 7's resampler is among them, and
+no new cell stands within 0.5 um of its wires: the stage moved two new cells
+away from them. The two new registers stand in chains 9 and 12 of the 16
+(``make check-scan`` on the ECO's netlist passes through all 16 chains), on
+leaves of the core clock tree, which sign-off's frozen check allows for
+those two names alone.
+
+The ECO's goals in its sign-off configuration, from the recorded run:
+
+================================  ========  ========
+Goal                              Limit     Measured
+================================  ========  ========
+``bench_overflow_stop_cycles``    <= 8      8
+``cells_moved``                   0         0
+``cells_added``                   <= 84     53
+``nets_rerouted``                 <= 145    133
+================================  ========  ========
+
+Slack and the other figures before and after, from the recorded sign-off runs
+of both configurations in one build (release 1.0's at commit 87cd30f's
+layout, 20:47; the ECO's at the same commit, 21:34), and the setup margin
+outside the latches from ``make report-setup``:
+
+=========================================  ===================  ===================
+Item                                       Release 1.0          Release 1.1 (ECO)
+=========================================  ===================  ===================
+setup, func, bist, shift (slow)            0.000 ns, lockup     0.000 ns, lockup
+                                           latch                latch
+setup outside the latches, func and bist   0.043 ns (channel 7  0.053 ns (same
+(slow)                                     resampler loop)      path)
+setup outside the latches, shift (slow)    2.875 ns             2.879 ns
+hold, every mode (fast)                    0.055 ns             0.055 ns
+credit outputs, setup at 8 pF (slow)       0.252 ns             0.252 ns
+credit port skew (slow)                    0.376 ns             0.376 ns
+serializer port skew (slow)                0.013 ns             0.029 ns
+SRAM read slack (own check)                0.512 ns             0.516 ns
+IR drop VDD, VSS                           6.89, 4.80 mV        6.89, 4.80 mV
+power (workload, typical)                  111.27 mW            111.32 mW
+cell area                                  707,342 um2          707,917 um2
+DRC, LVS                                   clean                clean
+=========================================  ===================  ===================
+
+The loop path of channel 7 gains 10 ps. Its wires and cells are unchanged,
+so the gain comes from the clock: two more sinks on core clock leaves move
+the tree's arrivals by a few picoseconds. Release 1.0's own checks in this
+build were run at its release; the SRAM read slack of 0.512 ns is that run's.
