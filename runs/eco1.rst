@@ -162,6 +162,12 @@ away from them. The two new registers stand in chains 9 and 12 of the 16
 leaves of the core clock tree, which sign-off's frozen check allows for
 those two names alone.
 
+The power grid is unchanged: the SPECIALNETS section of the ECO's final DEF
+equals release 1.0's byte for byte, and so does its PINS section. Sign-off's
+frozen check finds no change on TopVia1, TopMetal1, TopVia2 and TopMetal2,
+none to the pads, pins, outline or placement of any old cell, and none to
+the clock tree but the two new sinks.
+
 The ECO's goals in its sign-off configuration, from the recorded run:
 
 ================================  ========  ========
