@@ -179,10 +179,11 @@ Goal                              Limit     Measured
 ``nets_rerouted``                 <= 145    133
 ================================  ========  ========
 
-Slack and the other figures before and after, from the recorded sign-off runs
-of both configurations in one build (release 1.0's at commit 87cd30f's
-layout, 20:47; the ECO's at the same commit, 21:34), and the setup margin
-outside the latches from ``make report-setup``:
+Slack and the other figures before and after come from release 1.1's
+release run, which judged both configurations in one clean clone (record in
+``release_1.1.rst``), with the setup margin outside the latches from
+``make report-setup`` and the SRAM read slack from the own checks of that
+run. The recorded runs in the working build gave the same figures:
 
 =========================================  ===================  ===================
 Item                                       Release 1.0          Release 1.1 (ECO)
@@ -205,5 +206,5 @@ DRC, LVS                                   clean                clean
 
 The loop path of channel 7 gains 10 ps. Its wires and cells are unchanged,
 so the gain comes from the clock: two more sinks on core clock leaves move
-the tree's arrivals by a few picoseconds. Release 1.0's own checks in this
-build were run at its release; the SRAM read slack of 0.512 ns is that run's.
+the tree's arrivals by a few picoseconds. This was read from the figures, not
+traced path by path.

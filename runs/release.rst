@@ -78,6 +78,23 @@ The global route entered detailed routing with 4 gcell edges over the
 adjusted capacity by 4 tracks, within full capacity (routing record), and the
 detailed router left no marker.
 
+Setup margin outside the latches
+--------------------------------
+
+Sign-off's worst setup slack of 0.000 ns in every mode lies at the lockup
+latch that borrows time, which hides the design's margin. ``make
+report-setup`` reports the worst path that does not end at a latch. It was
+added after this release and run in release 1.1's release run on release
+1.0's layout, rebuilt to the byte (``release_1.1.rst``)::
+
+    setup margin: func slow: worst 0.043 ns from u_core/g_channel[7].u_channel/u_resampler/ui1_fraction[4]$_DFFE_PN0P_ to u_core/g_channel[7].u_channel/u_resampler/ui1_pointer[3]$_DFF_PN0_ (clock core_clk), 17 latch endpoints left out (worst 0.000 ns)
+    setup margin: bist slow: worst 0.043 ns from u_core/g_channel[7].u_channel/u_resampler/ui1_fraction[4]$_DFFE_PN0P_ to u_core/g_channel[7].u_channel/u_resampler/ui1_pointer[3]$_DFF_PN0_ (clock core_clk), 18 latch endpoints left out (worst 0.000 ns)
+    setup margin: shift slow: worst 2.875 ns from test_se to u_core/u_clock_reset/ser_clk_q$_DFF_NN0_ (clock core_clk), 18 latch endpoints left out (worst 0.000 ns)
+
+The sign-off command's own setup report at the slow corner reads 0.044 ns
+for the same path; the two timers differ by about 1 ps in the clock tree's
+delays.
+
 Views
 -----
 
