@@ -13,7 +13,10 @@ wherever the two seem to differ.
 Every measured figure in this guide comes from the clean-clone runs of
 release 1.0 (*Release 1.0*). The release run judged commit f424283 and
 ended SIGNOFF OPEN, so release 1.0 is not signed off (see `What is not signed
-off`_). A run of commit 36fd15b, whose code is the same, built the same layout to the
+off`_). Release 1.1 (*Release 1.1*), which adds the playback stop at an
+overflow as an ECO, gave the same figures at the precision quoted here in its
+own release run, but for the scan chains and the core's VDD current of
+31.3 mA, which are its own. A run of commit 36fd15b, whose code is the same, built the same layout to the
 byte before it, and the views were built and checked in that run's build
 (*Hand-off views*, section "Release run").
 
@@ -338,9 +341,8 @@ with the tester driving inputs 5 to 15 ns after the rising edge of
 Lockup latches (``sg13g2_dllrq_1``) stand where a chain passes from one clock
 domain or edge to another. A latch adds no shift cycle, and a chain that
 starts on a falling-edge flop needs one cycle less than its flop count. The
-figures are those of the project's scan check in the release run
-(*Hand-off views*, section "Scan chains"), in which every chain gave back its
-input exactly after the cycles below.
+figures are those of the project's scan check in release 1.1's release run,
+in which every chain gave back its input exactly after the cycles below.
 
 =====  ==================  ==================  =====  =============  ============
 Chain  Scan in             Scan out            Flops  Lockup         Shift cycles
@@ -355,17 +357,18 @@ Chain  Scan in             Scan out            Flops  Lockup         Shift cycle
 6      ``link_data[6]``    ``ser_data[6]``     455    1              455
 7      ``link_data[7]``    ``ser_data[7]``     455    1              455
 8      ``link_data[8]``    ``ser_data[8]``     454    1              454
-9      ``link_data[9]``    ``ser_data[9]``     455    1              455
+9      ``link_data[9]``    ``ser_data[9]``     456    1              456
 10     ``link_data[10]``   ``ser_data[10]``    454    1              454
 11     ``link_data[11]``   ``ser_data[11]``    455    2              455
-12     ``link_data[12]``   ``ser_data[12]``    455    1              455
+12     ``link_data[12]``   ``ser_data[12]``    456    1              456
 13     ``link_data[13]``   ``ser_data[13]``    455    1              455
 14     ``link_data[14]``   ``ser_data[14]``    455    1              455
 15     ``link_data[15]``   ``ser_data[15]``    454    1              454
 =====  ==================  ==================  =====  =============  ============
 
-The chains shift side by side, so 455 cycles, 18.2 us at 25 MHz, load all
-7,274 flops. The own scan check simulates the shift through every chain
+The chains shift side by side, so 456 cycles, 18.24 us at 25 MHz, load all
+7,276 flops. Release 1.1's two stop registers stand in chains 9 and 12, which
+had 455 flops in release 1.0. The own scan check simulates the shift through every chain
 on the routed netlist, and the testbench's ``resets`` run sends a frame in
 capture (``test_mode`` high, ``test_se`` low) and checks its bits at the
 pins. The project has no patterns from a test generator, so the stuck-at
@@ -480,12 +483,14 @@ The details are in *Pattern timing chip interface*, section "Overflow".
 What is not signed off
 ----------------------
 
-The release run of commit f424283 ended with this verdict::
+The release run of commit f424283 ended with the first verdict below, and
+release 1.1's release run of commit ecfc00f with both::
 
     SIGNOFF OPEN pg_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN pg_chip_eco1 (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
 
-Every check passed but one, and the own checks all passed. Two items remain
-open:
+Every check passed but one in each, and the own checks all passed on both
+layouts. Two items remain open:
 
 - Sign-off's top-layer check (routing) counts the pins of the 75 signal
   ports, which are their 70 um bond pads on TopMetal2, as signal wires above
