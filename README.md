@@ -40,15 +40,16 @@ The ECO is a make stage on that database. Its RTL, bench and model changes
 are patches in [eco/](eco/) that `make eco-src` applies to a copy under
 `build/eco1/src`; the stage ([eco/eco1.tcl](eco/eco1.tcl)) copies the changed
 registers' cones from the synthesized patched RTL into the routed database,
-places them with every old cell locked and routes only the nets they touch.
+places them with every old cell locked, and routes only the nets they touch
+and those whose wires lay on their pins, with every other wire held.
 [signoff/pg_chip_eco1.toml](signoff/pg_chip_eco1.toml) judges it, with a
 frozen table against release 1.0's layout and the ECO's own goals. Its record
 is [runs/eco1.rst](runs/eco1.rst).
 
 ## Targets and results
 
-Every figure below comes from release 1.1's release run, one `make signoff`
-in a clean clone of ecfc00f (38 minutes on 8 threads; record in
+Every figure below comes from release 1.1's release run, one
+`make -j2 signoff` in a clean clone of ecfc00f (38 minutes on 8 threads; record in
 [runs/release_1.1.rst](runs/release_1.1.rst), excerpt in
 [runs/signoff_release_1.1.txt](runs/signoff_release_1.1.txt), recorded
 figures in [runs/signoff.csv](runs/signoff.csv)), unless a row names another
