@@ -573,52 +573,18 @@ set touched [touched_nets]
 
 # Wires on Metal1 and Metal2 at a new cell's pins shut them in, so those
 # nets give way and are routed again
-set shapes [odb::new_dbWireShapeItr]
-set shape [odb::new_dbShape]
-set margin [ord::microns_to_dbu 0.5]
-set new_boxes {}
+set new_pins {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-        continue
+    if {![dict exists $before [$inst getName]]} {
+        lappend new_pins {*}[pin_boxes $inst $margin]
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
-            continue
-        }
-        set box [$iterm getBBox]
-        lappend new_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-}
-proc over_new_cell {box} {
-    foreach area $::new_boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-            return 1
-        }
-    }
-    return 0
 }
 set given_way {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
         continue
     }
-    set in_way 0
-    if {[over_new_cell [[$net getWire] getBBox]]} {
-        $shapes begin [$net getWire]
-        while {!$in_way && [$shapes next $shape]} {
-            if {[$shape isVia]} {
-                set layer [[[$shape getTechVia] getBottomLayer] getName]
-            } else {
-                set layer [[$shape getTechLayer] getName]
-            }
-            if {$layer in {Metal1 Metal2} && [over_new_cell [$shape getBox]]} {
-                set in_way 1
-            }
-        }
-    }
-    if {$in_way} {
+    if {[lower_shapes_near $net $new_pins]} {
         dict set touched [$net getName] $net
         lappend given_way [$net getName]
     }
@@ -672,7 +638,8 @@ foreach net $held {
 set new_boxes {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
-        lappend new_boxes [$inst getBBox]
+        set box [$inst getBBox]
+        lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 set restored 0
@@ -681,16 +648,7 @@ foreach filler $fillers {
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setOrient $orient
     $inst setLocation {*}$location
-    set box [$inst getBBox]
-    set covered 0
-    foreach other $new_boxes {
-        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
-            [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-            set covered 1
-            break
-        }
-    }
-    if {$covered} {
+    if {[overlaps [$inst getBBox] $new_boxes]} {
         odb::dbInst_destroy $inst
     } else {
         $inst setPlacementStatus PLACED
