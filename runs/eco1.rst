@@ -102,7 +102,11 @@ release 1.0's final database, ``build/flow/13_eco.odb``, as make rebuilds it:
    counts markers and antennas, and writes the database, DEF and netlist.
 
 The GDS is then streamed, sealed and filled by the same make rules as
-release 1.0's.
+release 1.0's. After release 1.1, commit 1c6a6f6 merged two copies of the
+overlap test in ``eco/eco1.tcl``; the stage then wrote the same final DEF,
+netlist and chain file as in the release run, byte for byte. A few lines that
+note and compare the cells before and after still repeat those of release
+1.0's ECO stage in ``flow/eco.tcl``, which stays frozen.
 
 Runs
 ----
