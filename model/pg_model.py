@@ -48,6 +48,14 @@ CORE_TO_LINK_CYCLES = 3
 CORE_PERIOD_TICKS = 80
 LINK_PERIOD_TICKS = 110
 
+# Overflow stop. A link-side overflow is registered on the edge that writes
+# the word and toggles a flag on the next link edge. Two core registers
+# synchronize the flag, a third turns it into a pulse and a fourth holds the
+# stop, which the table's own overflow register also sets. The first word
+# launched after the stop register is set shows 0.
+SYNC_STAGES = 2
+STOP_LATENCY_LIMIT = 8
+
 
 # Resampling rule
 
@@ -551,9 +559,14 @@ class PatternChip:
         self.link_cycle = 0
         self.time = 0
         self.credit_out = (0, 0, 0)
+        self.stops = []
         self.datapath_reset()
 
     def datapath_reset(self):
+        # The reset ends a stop, and loses one that has not reached the pins yet
+        if self.stops and self.stops[-1]["end"] is None:
+            self.stops[-1]["end"] = self.core_cycle
+
         self.receiver = LinkReceiver()
         self.credits = CreditReturn()
         self.channels = [Channel(self.lookahead) for _ in range(CHANNELS)]
@@ -603,7 +616,7 @@ class PatternChip:
         if events.write:
             channel, index, value = events.write
             if self.written[channel] - self.released_at_link[channel] >= BUFFER_WORDS:
-                self.overflow = True
+                self._overflow_at_link()
             else:
                 self.buffers[channel][index % BUFFER_WORDS] = value
                 self.written[channel] = index + 1
@@ -611,7 +624,7 @@ class PatternChip:
         if events.descriptor:
             channel, _ = events.descriptor
             if self.queued_descriptors[channel] - self.freed_slots_at_link[channel] >= TABLE_SLOTS:
-                self.overflow = True
+                self._overflow_at_link()
             else:
                 self.queued_descriptors[channel] += 1
                 self.to_core_descriptors.send(self.time, events.descriptor)
@@ -630,7 +643,7 @@ class PatternChip:
         if write_busy:
             channel, descriptor = self.table_writes.popleft()
             if not self.fetch.queue(channel, descriptor):
-                self.overflow = True
+                self._overflow_at_core(now)
         picked = self.fetch.cycle(now, write_busy)
         if picked is not None:
             self.to_link_slots.send(self.time, picked)
@@ -670,6 +683,41 @@ class PatternChip:
             "data": pack_ser_word(first, pairs),
             "valid": first_shown or shown,
         })
+
+    # Overflow stop
+
+    def _overflow_at_link(self):
+        toggle_time = self.time + LINK_PERIOD_TICKS
+        first_sample = toggle_time // CORE_PERIOD_TICKS + 1
+        self._stop(self.time // CORE_PERIOD_TICKS, first_sample + SYNC_STAGES + 1)
+
+    def _overflow_at_core(self, now):
+        self._stop(now, now + 1)
+
+    def _stop(self, written_edge, stop_edge):
+        self.overflow = True
+
+        # A second overflow changes nothing more
+        if self.stops and self.stops[-1]["end"] is None:
+            return
+
+        # Take the first word launched after the stop register is set
+        launch = stop_edge + 1
+        if launch % 2 != (self.first_half_parity + WORD_LAUNCH_DELAY) % 2:
+            launch += 1
+        self.stops.append({"written": written_edge, "launch": launch, "end": None})
+
+    def stopped_at(self, edge):
+        return any(item["launch"] <= edge and (item["end"] is None or edge < item["end"])
+                   for item in self.stops)
+
+    def pin_words(self):
+        words = []
+        for word in self.ser_words:
+            if self.stopped_at(word["edge"]):
+                word = dict(word, data=0, valid=False)
+            words.append(word)
+        return words
 
     def idle(self):
         if any(unit.active() or unit.lookahead for unit in self.channels):

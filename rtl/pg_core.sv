@@ -262,6 +262,7 @@ module pg_core (
         .ser_phase(ser_phase),
         .uis(uis),
         .showing(showing),
+        .overflow_event(overflow_event),
         .clk_ser(clk_ser),
         .ser_data(ser_data_functional),
         .ser_valid(ser_valid)
