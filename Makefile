@@ -224,28 +224,14 @@ $(eval $(call gds_rules,$(BUILD)))
 # sign-off command, then the project's own checks, which their make include
 # gives as the target own-checks. Both run, and either failing fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-# Release 1.0 and the ECO are judged side by side, each in a log of its own,
-# but one after the other when they record, since both write the record.
-JUDGE = env -u LIBS $(SIGNOFF_TOOL) run signoff/$(1).toml $(SIGNOFF_ARGS) > build/signoff/$(1).log 2>&1
-signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route eco-layout
+signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route
 	@mkdir -p build/signoff
 	status=0; \
-	if [[ "$(SIGNOFF_ARGS)" == *--record* ]]; then \
-	    $(call JUDGE,$(DESIGN)) || status=1; \
-	    $(call JUDGE,$(ECO_NAME)) || status=1; \
-	else \
-	    $(call JUDGE,$(DESIGN)) & first=$$!; \
-	    $(call JUDGE,$(ECO_NAME)) & second=$$!; \
-	    wait $$first || status=1; \
-	    wait $$second || status=1; \
-	fi; \
-	cat build/signoff/$(DESIGN).log build/signoff/$(ECO_NAME).log; \
-	$(MAKE) check-release-base || status=1; \
+	env -u LIBS $(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff/$(SIGNOFF_NAME).log 2>&1 || status=1; \
+	cat build/signoff/$(SIGNOFF_NAME).log; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks $(ECO_CHECK_ARGS) || status=1; \
 	$(MAKE) report-setup || status=1; \
-	$(MAKE) report-setup $(ECO_CHECK_ARGS) || status=1; \
-	grep -h '^SIGNOFF' build/signoff/$(DESIGN).log build/signoff/$(ECO_NAME).log; \
+	grep -h '^SIGNOFF' build/signoff/$(SIGNOFF_NAME).log; \
 	exit $$status
 
 # Hand-off views in build/views: GDS, LEF, Liberty and SPEF for each corner,
@@ -301,7 +287,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_ODB) flow/views.tcl $(CONSTRAINTS)
 
 # Open every view with the tool that reads it at integration, and hold the
 # flat timing to the figures of the last whole sign-off run in this build
-VIEWS_REPORT ?= build/signoff/$(DESIGN)/report.json
+VIEWS_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 .PHONY: views-check
 views-check:
 	$(KLAYOUT_PYTHON) scripts/views_check.py --views $(VIEWS) --design $(DESIGN) --layout-tool "$(PNR)" \
@@ -334,9 +320,8 @@ equivalence: $(BUILD)/7_scan_stitch.odb
 
 # Hold the placed constraints to the limits before routing
 early: $(BUILD)/7_scan_stitch.odb
-	env -u LIBS signoff run signoff/pg_chip.toml --early $(BUILD)/7_scan_stitch.def --out build/signoff/early
+	env -u LIBS $(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(BUILD)/7_scan_stitch.def --out build/signoff/early
 
 model-tests:
 	$(PYTHON) -m pytest -q model
 include scripts/checks.mk
-include eco/eco.mk

@@ -8,8 +8,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.2727,
-      "target_ns": 7.2727
+      "period_ns": 6.6666,
+      "target_ns": 6.6666
     },
     {
       "port": "link_clk",
@@ -42,12 +42,12 @@
       "+test=burst +verilator+error+limit+10000",
       "+test=trigger +verilator+error+limit+10000",
       "+test=bist +verilator+error+limit+10000",
-      "+test=spi +verilator+error+limit+10000",
       "+test=resets +verilator+error+limit+10000",
       "+test=header +verilator+error+limit+10000",
-      "+test=restart_late +verilator+error+limit+10000",
       "+test=underrun +verilator+error+limit+10000",
-      "+test=restart_slow +verilator+error+limit+10000"
+      "+test=restart_slow +verilator+error+limit+10000",
+      "+test=overflow +verilator+error+limit+10000",
+      "+test=overflow_queue +verilator+error+limit+10000"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,8 +16,9 @@ set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 # Clocks
 #
 
-# Core clock, slowed to the tester's rate in scan shift
-set core_period [expr {$functional ? 7.2727 : 40.0}]
+# Core clock of the 150 MHz grade, slowed to the tester's rate in scan shift
+set functional_period 6.6666
+set core_period [expr {$functional ? $functional_period : 40.0}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 if {$functional} {
@@ -146,12 +147,12 @@ if {$functional} {
     # Both are asynchronous. The trigger meets a synchronizer, and the reset is
     # released through the reset synchronizers or, in the SPI frame logic,
     # while spi_sclk is idle, so only their delay is bounded, to one core period.
-    set_max_delay -ignore_clock_latency 7.2727 -from [get_ports {trigger rst_n}]
+    set_max_delay -ignore_clock_latency $functional_period -from [get_ports {trigger rst_n}]
     set_false_path -hold -from [get_ports {trigger rst_n}]
 
     # Interrupt pin
     # Software reads the level, so the path is bounded and not timed against a clock.
-    set_max_delay -ignore_clock_latency 7.2727 -to [get_ports irq]
+    set_max_delay -ignore_clock_latency $functional_period -to [get_ports irq]
     set_false_path -hold -to [get_ports irq]
 } else {
     # Tester, which drives inputs 5 to 15 ns after the rising edge of core_clk
@@ -173,7 +174,7 @@ if {$functional} {
 # Every crossing below is bounded to one core period, with latency left out
 # and hold not checked. A bit that arrives within one core period of its
 # neighbours is seen by the synchronizer in the same or the next core cycle.
-set crossing_bound 7.2727
+set crossing_bound $functional_period
 
 # Launch and capture clocks of every pair that is not related
 set unrelated {link_clk core_clk  core_clk link_clk  spi_sclk core_clk  core_clk spi_sclk

@@ -7,7 +7,7 @@ CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 include tools/checks.mk
 
 CHECKS := build/checks
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em check-signal-layers \
     check-keepout
 
@@ -68,7 +68,7 @@ check-reset:
 # router's extraction with the flow's RC rules otherwise.
 ROUTED_ODB ?= $(firstword $(wildcard $(BUILD)/$(FINAL_STAGE).odb $(BUILD)/12_final.odb $(BUILD)/11_detail_route.odb) \
     $(BUILD)/12_final.odb)
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 CHECK_RC_RULES := $(or $(RCX_RULES),$(PLATFORM_DIR)/rcx_patterns.rules)
 TIMING_CHECK = $(PYTHON) scripts/timing_check.py --router '$(PNR)' --odb $(ROUTED_ODB) --rc-rules $(CHECK_RC_RULES) \
     --libs '$(LIBS)' --fast-libs '$(FAST_LIBS)' --threads $(THREADS) \

@@ -31,13 +31,8 @@ run_step() {
 }
 
 run_step model /usr/bin/python3 -m pytest -q model
-run_step signoff-function signoff run signoff/pg_chip.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff
-
-# The first ECO's patched copy of the RTL, the bench and the model
-run_step eco-source make eco-src
-run_step eco-model /usr/bin/python3 -m pytest -q build/eco1/src/model
-run_step eco-function signoff run signoff/pg_chip_eco1.toml --only lock,design,bench,mutants,coverage -j 8 \
-    --out build/ci/signoff_eco1
+run_step signoff-function signoff run signoff/pg_chip_150mhz.toml --only lock,design,bench,mutants,coverage -j 8 \
+    --out build/ci/signoff
 run_step flow make ci-flow
 run_step equivalence make equivalence
 run_step signoff-early make early

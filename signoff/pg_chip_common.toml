@@ -1,4 +1,4 @@
-# Settings that release 1.0 and its ECOs share
+# Settings of the sign-off configuration that stay out of the locked limits
 
 # Pad cells by corner
 [[corner]]

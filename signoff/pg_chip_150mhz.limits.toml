@@ -1,4 +1,4 @@
-# Pattern timing chip limits
+# Pattern timing chip limits, 150 MHz speed grade
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -33,7 +33,7 @@ role = "fast"
 [[timing.clock]]
 name = "core_clk"
 modes = ["func", "bist"]
-period_ns = 7.2727
+period_ns = 6.6666
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
@@ -45,13 +45,13 @@ uncertainty_ns = [0.05, 0.2]
 [[timing.clock]]
 name = "ser_clk"
 modes = ["func", "bist"]
-period_ns = 14.5454
+period_ns = 13.3332
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
 name = "ser_div_clk"
 modes = ["func", "bist"]
-period_ns = 14.5454
+period_ns = 13.3332
 uncertainty_ns = [0.05, 0.2]
 optional = true
 
@@ -123,8 +123,13 @@ figure = "trigger_latency_spread_cycles"
 value = "bench_trigger_latency_max_cycles - bench_trigger_latency_min_cycles"
 max = 1
 
-# Outline at RTL freeze, pad-limited at 26 pad slots a side: die of
-# 2,747 x 2,747 um with seal ring, core of 1,361.76 x 1,784.16 um
+# Playback stop after an overflow, at most the interface's 8 core cycles
+[[goal]]
+figure = "bench_overflow_stop_cycles"
+max = 8
+
+# Outline of release 1.x, which the speed grade keeps: pad-limited at 26 pad
+# slots a side, die of 2,747 x 2,747 um with seal ring
 [[goal]]
 figure = "die_area_um2"
 max = 7546100
