@@ -56,3 +56,70 @@ set fh [open $report a]
 puts $fh "\nSRAM write paths, into the macros\n"
 close $fh
 report_checks -path_delay max -to $macros -group_path_count 3 -format end -digits 3 >> $report
+
+# Sort the failing functional endpoints by the cause of their worst path
+proc path_group {start end} {
+    if {[string match *u_gearbox/u_buffer/u_macro/* $start]} {
+        return "buffer reads"
+    }
+    if {[string match *u_desc_table/u_table/u_macro/* $start]} {
+        return "table reads"
+    }
+    if {[regexp {g_channel\[(\d+)\]\.u_channel/u_resampler/} $start -> from_channel]
+        && [regexp {g_channel\[(\d+)\]\.u_channel/u_resampler/} $end -> to_channel]
+        && $from_channel == $to_channel} {
+        return "resampler loop"
+    }
+    return "others"
+}
+
+set groups [dict create "resampler loop" {} "buffer reads" {} "table reads" {} "others" {}]
+proc add_paths {paths} {
+    foreach path $paths {
+        set start [string map {\\ {}} [get_full_name [get_property $path startpoint]]]
+        set end [string map {\\ {}} [get_full_name [get_property $path endpoint]]]
+        dict set ::seen $end [list [get_property $path slack] $start]
+    }
+}
+
+# Take every failing endpoint, then the worst endpoints of each group, so
+# that a group that passes still shows its worst path
+set seen [dict create]
+add_paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]
+set resampler_registers [get_cells -hierarchical -filter "is_sequential == true" *u_resampler/*]
+add_paths [find_timing_paths -path_delay max -from $resampler_registers -to $resampler_registers \
+    -group_path_count 200 -endpoint_path_count 1]
+foreach pattern {*u_gearbox/u_buffer/u_macro *u_desc_table/u_table/u_macro} {
+    add_paths [find_timing_paths -path_delay max -from [get_cells -hierarchical $pattern] -group_path_count 50 \
+        -endpoint_path_count 1]
+}
+add_paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1]
+dict for {end entry} $seen {
+    lassign $entry slack start
+    dict lappend groups [path_group $start $end] [list $slack $start $end]
+}
+
+# Count the failing endpoints of each group and name its three worst
+set failing 0
+set fh [open $report a]
+puts $fh "\nFunctional endpoints by the cause of their worst path\n"
+dict for {group paths} $groups {
+    set paths [lsort -real -index 0 $paths]
+    set count 0
+    foreach entry $paths {
+        if {[lindex $entry 0] < 0.0} {
+            incr count
+        }
+    }
+    incr failing $count
+    set worst [expr {[llength $paths] ? [format %.3f [lindex $paths 0 0]] : "none"}]
+    set line [format "timing: %s group %s: %d failing endpoints, worst %s ns" $mode $group $count $worst]
+    puts $line
+    puts $fh $line
+    foreach entry [lrange $paths 0 2] {
+        lassign $entry slack start end
+        puts $fh [format "    %8.3f ns  from %s  to %s" $slack $start $end]
+    }
+}
+close $fh
+puts [format "timing: %s without scan hops, %d failing endpoints" $mode $failing]
