@@ -8,7 +8,10 @@ plan found three cases, R2-1 to R2-3, in which the specification had to settle
 behaviour, and a later review of the restart handshake found R3-1. The change
 of release 1.1, which stops playback at an overflow, was reviewed before its
 RTL by a reviewer who had only its specification and the requirements, and
-found E1-1 to E1-7. *Pattern
+found E1-1 to E1-7. The plan of the 150 MHz speed grade (release 2.0) was
+read by a reviewer who had no part in it and worked its budgets against the
+kit data, and found R4-1 to R4-4. Running release 1.1's bench on release
+1.1's RTL at the new clock found R4-5 and R4-6. *Pattern
 timing chip interface* now states each of these, and *Pattern timing chip
 specification* derives the figures. Each row names the testbench run, sign-off
 check or report that covers it.
@@ -240,3 +243,46 @@ check or report that covers it.
      - minor
      - The latency counts core edges strictly after the link edge.
      - ``overflow`` and ``overflow_queue`` count so
+   * - R4-1
+     - The worst path outside the latches, ``ui1_fraction`` to
+       ``ui1_pointer`` in the resampler (0.053 ns at 7.2727 ns, about
+       -0.55 ns at 6.6666 ns), is the 24-bit fraction carry into the pointer
+       add and the selects after it. The plan moved into the lookahead only
+       terms that release 1.x already kept there, so the path kept its depth.
+     - serious
+     - The pointer's two candidates are computed beside the fraction add and
+       picked by its carry, or the carry is registered and added a cycle
+       later. The stop and idle holds act as register enables. One channel's
+       loop is synthesized alone at 6.6666 ns before layout.
+     - open, for the speed work: the loop's placed and signed-off setup at the
+       slow corner, and the runs ``tails`` and ``burst``, which play every
+       handover position. The loop passes placement at 150 MHz before any
+       change (0.883 ns, placement record at 150 MHz)
+   * - R4-2
+     - The buffer's Liberty view times ``B_DOUT`` only from ``B_CLK``, but
+       BIST reads launch from ``B_BIST_CLK``. With a smaller lead on
+       ``B_BIST_CLK`` (0.4 ns against 1.2 ns) the real BIST read has about
+       -0.09 ns at the slow corner while sign-off reports about +0.5 ns.
+     - serious
+     - ``B_CLK`` and ``B_BIST_CLK`` of each buffer, and ``A_CLK`` and
+       ``A_BIST_CLK`` of the table, share one clock net at the macro.
+     - open, for the speed work: an own check on the routed layout that each
+       pair sits on one net, seen failing once on a layout where they don't
+   * - R4-3
+     - With two-cycle reads kept in sequence, March C- takes 15 cycles an
+       address and background. Four backgrounds give 15,360 cycles, but six
+       would give 23,040, above 20,000.
+     - minor
+     - If the two-cycle fallback is taken, the specification states the
+       backgrounds and the cycle total, and the multicycle path has a proof or
+       an assertion in the wrapper, since the bench is locked.
+     - ``bist`` and its cycle figure in sign-off (10,250 cycles at 6.6666 ns
+       with single-cycle reads)
+   * - R4-4
+     - ``B_MEN`` needs +0.32 ns and ``B_REN`` +0.46 ns of setup at the slow
+       corner, so a larger macro clock lead is taken from paths that do have
+       setup.
+     - minor
+     - The plan's wording is corrected. The enables come from registers with
+       more than 4 ns to spare at 1.2 ns of lead.
+     - open, for the speed work: setup at the slow corner in sign-off

@@ -394,6 +394,47 @@ core periods (10.91 ns) after the data launch, three quarters into the
      - two-register synchronizer of the other domain's reset
 
 
+Speed grade of 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is the same chip at a faster core clock, so a channel card takes
+either grade. Package, pad order, die, board timing and function (release
+1.1's, with the playback stop at an overflow) are unchanged. Only the core
+clock and the clocks derived from it change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.x
+     - Release 2.0
+   * - ``core_clk`` in ``func`` and ``bist``
+     - 137.5 MHz (7.2727 ns)
+     - 150 MHz (6.6666 ns)
+   * - ``ser_div_clk``, ``ser_clk``
+     - 68.75 MHz (14.5454 ns)
+     - 75 MHz (13.3332 ns)
+   * - pin rate
+     - 275 Mb/s
+     - 300 Mb/s
+   * - ``core_clk`` in ``shift``, ``link_clk``, ``spi_sclk``
+     - 25, 100 and 25 MHz
+     - unchanged
+
+At 150 MHz the workload of the throughput budget consumes 1.20 Gb/s of
+vector bits and 9.4 M descriptors/s, which loads the link to about 91 M of its
+100 M words/s. A full buffer holds 27 us of play at 300 Mb/s. ``ser_clk`` rises
+1.5 core periods (10.0 ns) after the word leaves, which leaves 3.5 ns of setup
+margin against the serializers' 6.5 ns and 3.3 ns of hold before pad skew and
+OCV. BIST keeps its 10,250 cycles. The constraints of every mode take the new
+periods, and the bounds that are one core period (crossings, trigger, reset and
+interrupt) take 6.6666 ns with them.
+
+Two paths set the grade: the resampler's single-cycle phase loop and the
+buffer read access, about 5.3 ns of the 6.6666 ns period at the slow corner.
+Their placed figures at 150 MHz, before any change for speed, are in the run
+records.
+
 Resets and modes
 ----------------
 
