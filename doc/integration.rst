@@ -20,6 +20,11 @@ own release run, but for the scan chains and the core's VDD current of
 byte before it, and the views were built and checked in that run's build
 (*Hand-off views*, section "Release run").
 
+The 150 MHz speed grade (release 2.0) keeps the die, pads, leads and board
+timing, so this guide holds for it too wherever a figure does not depend on
+the layout. Its layout is not closed yet, and every layout figure here is
+release 1.x's.
+
 
 Hand-off views
 --------------
