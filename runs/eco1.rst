@@ -208,7 +208,45 @@ cell area                                  707,342 um2          707,917 um2
 DRC, LVS                                   clean                clean
 =========================================  ===================  ===================
 
-The loop path of channel 7 gains 10 ps. Its wires and cells are unchanged,
-so the gain comes from the clock: two more sinks on core clock leaves move
-the tree's arrivals by a few picoseconds. This was read from the figures, not
-traced path by path.
+The loop path of channel 7 gains 10 ps. Traced term by term after the
+release ("Release 1.1", section Results), 8.68 ps of it come from a later
+capture clock at ``ui1_pointer[3]`` and 1.34 ps from a shorter data path. The
+launch clock moves by 0.02 ps and the clock reconvergence pessimism not at
+all. Each layout was timed in one session on the release run's database,
+with the func constraints of commit ecfc00f, the slow corner libraries
+(1.08 V, 125 C), the slow SPEF of its sign-off run and propagated clocks,
+and the path was reported with its clock expanded. The slacks there are
+0.04297 and 0.05299 ns.
+
+The path's cells and wires, clock branches included, are the same in both
+layouts, and neither new sink is on its branches. The capture clock is later
+because ``net13552``, from ``rebuffer13608`` to ``rebuffer13609``, which this
+ECO routed again, now runs beside the clock net ``clknet_8_4_0__026_``. The
+SPEF gives that net 9.9 fF of coupling to ``net13552`` and 7.5 fF more in all
+(78.1 to 85.5 fF). The capture branch, cell by cell:
+
+============================================================  ===========  ===========  ===========
+Capture branch (ns)                                           Release 1.0  Release 1.1  Change (ps)
+============================================================  ===========  ===========  ===========
+port to ``clkbuf_8_4_0__026_`` input                          1.65975      1.65977      +0.02
+``clkbuf_8_4_0__026_`` (buf_8), load 93.9 to 101.4 fF         0.13443      0.13754      +3.11
+wire to ``clkbuf_9_21__f__026_``                              0.01346      0.01548      +2.02
+``clkbuf_9_21__f__026_`` (buf_4), slew in 0.095 to 0.102 ns   0.18804      0.19141      +3.37
+wire to ``clkbuf_leaf_157__026_``                             0.00403      0.00403      0
+``clkbuf_leaf_157__026_`` (buf_2) and its wire                0.13964      0.13980      +0.16
+arrival at ``ui1_pointer[3]`` CLK, from its edge              2.13936      2.14804      +8.68
+============================================================  ===========  ===========  ===========
+
+The clock buffer lines, release 1.0 and then release 1.1::
+
+       Cap     Slew    Delay     Time   Description
+              0.095    0.013    9.080 ^ clkbuf_9_21__f__026_/A (sg13g2_buf_4)
+     0.037    0.082    0.188    9.268 ^ clkbuf_9_21__f__026_/X (sg13g2_buf_4)
+
+              0.102    0.015    9.085 ^ clkbuf_9_21__f__026_/A (sg13g2_buf_4)
+     0.037    0.082    0.191    9.277 ^ clkbuf_9_21__f__026_/X (sg13g2_buf_4)
+
+The data path is 1.34 ps faster, 1.09 ps of it at ``_1556_``, whose output
+net extracts 0.13 fF lower with the same wires. The timer counts the
+coupling to ``net13552`` as grounded load only, so its effect on the capture
+edge when that net switches was not analysed.

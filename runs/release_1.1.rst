@@ -76,15 +76,70 @@ record                         22 of 22                 23 of 23
 The setup margin lines are those of ``make report-setup``, from the
 sign-off command's parasitics of each layout. In both layouts the worst path
 outside the latches runs from ``ui1_fraction[4]`` to ``ui1_pointer[3]`` in
-channel 7's resampler, the single-cycle phase loop; the ECO keeps its cells
-and wires off that loop, and the 10 ps it gains come from the clock tree.
-The lines for release 1.1's layout::
+channel 7's resampler, the single-cycle phase loop. The lines for release
+1.1's layout::
 
     setup margin: func slow: worst 0.053 ns from u_core/g_channel[7].u_channel/u_resampler/ui1_fraction[4]$_DFFE_PN0P_ to u_core/g_channel[7].u_channel/u_resampler/ui1_pointer[3]$_DFF_PN0_ (clock core_clk), 17 latch endpoints left out (worst 0.000 ns)
     setup margin: bist slow: worst 0.053 ns from u_core/g_channel[7].u_channel/u_resampler/ui1_fraction[4]$_DFFE_PN0P_ to u_core/g_channel[7].u_channel/u_resampler/ui1_pointer[3]$_DFF_PN0_ (clock core_clk), 18 latch endpoints left out (worst 0.000 ns)
     setup margin: shift slow: worst 2.879 ns from test_se to u_core/u_clock_reset/ser_clk_q$_DFF_NN0_ (clock core_clk), 18 latch endpoints left out (worst 0.000 ns)
 
 Release 1.0's lines are in its record (``release.rst``).
+
+The loop path gains 10 ps, of which 8.7 ps come from a later capture clock
+and 1.3 ps from a shorter data path. This was traced after the release, in
+one timing session per layout on the release run's databases
+(``flow/13_eco.odb`` and ``eco1/eco.odb``), with the func constraints of
+commit ecfc00f, the slow corner libraries (1.08 V, 125 C) that the setup
+margin report reads, the slow SPEF of each layout's sign-off run and
+propagated clocks. The path was reported with its clock expanded, to five
+digits. Its slack there is 0.04297 ns and 0.05299 ns, the recorded 0.043 and
+0.053 ns:
+
+===========================================  ===========  ===========  ===========
+Term (ns)                                    Release 1.0  Release 1.1  Change (ps)
+===========================================  ===========  ===========  ===========
+launch clock arrival at ``ui1_fraction[4]``  2.43905      2.43907      +0.02
+data path, CLK to D                          6.61746      6.61612      -1.34
+data arrival                                 9.05651      9.05519      -1.32
+capture clock arrival at ``ui1_pointer[3]``  2.13936      2.14804      +8.68
+clock uncertainty                            0.200        0.200        0
+clock reconvergence pessimism                0.21731      0.21731      0
+setup time                                   0.32988      0.32987      -0.01
+data required                                9.09948      9.10818      +8.70
+slack                                        0.04297      0.05299      +10.02
+===========================================  ===========  ===========  ===========
+
+Clock arrivals are at the registers' CLK pins, the capture one counted from
+its edge at 7.2727 ns. A later capture clock adds to the slack, and a later
+launch or data arrival takes from it.
+
+The launch branch and the common part of the tree move by 0.02 ps at most,
+and the pessimism removed is the same. The capture branch is later because of one
+net. The ECO routed ``net13552`` (from ``rebuffer13608`` to
+``rebuffer13609``) again, and it now runs beside ``clknet_8_4_0__026_``,
+which feeds ``clkbuf_9_21__f__026_`` on the way to ``ui1_pointer[3]``. The
+clock net keeps its wires and its five sinks, but its SPEF gains 9.9 fF of
+coupling to ``net13552`` and 7.5 fF in all (78.1 to 85.5 fF). The capture
+clock lines, release 1.0 and then release 1.1::
+
+       Cap     Slew    Delay     Time   Description
+     0.094    0.092    0.134    9.067 ^ clkbuf_8_4_0__026_/X (sg13g2_buf_8)
+              0.056    0.000    9.412 ^ u_core/g_channel[7].u_channel/u_resampler/ui1_pointer[3]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+
+     0.101    0.098    0.138    9.070 ^ clkbuf_8_4_0__026_/X (sg13g2_buf_8)
+              0.056    0.000    9.421 ^ u_core/g_channel[7].u_channel/u_resampler/ui1_pointer[3]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+
+The two new sinks hang from ``clknet_leaf_145__026_`` and
+``clknet_leaf_783__026_``, on neither branch of this path. The data path's
+nets have the same wires in both layouts. The largest change in their
+extracted capacitance, 0.13 fF less at the output of ``_1556_``, makes that
+gate 1.1 ps faster. The capture branch cell by cell is in "First ECO: playback stops
+at an overflow", section Result.
+
+The timer counts the coupling as grounded load only. Whether ``net13552``
+switching beside the clock net moves the capture edge was not analysed, and
+only func mode at the slow corner was traced. Bist gives the same setup
+margin but was not traced.
 
 Own checks, both layouts, 0 of 7 failed on each:
 
