@@ -184,8 +184,8 @@ Goal                              Limit     Measured
 ================================  ========  ========
 
 Slack and the other figures before and after come from release 1.1's
-release run, which judged both configurations in one clean clone (record in
-``release_1.1.rst``), with the setup margin outside the latches from
+release run, which judged both configurations in one clean clone (record
+*Release 1.1*), with the setup margin outside the latches from
 ``make report-setup`` and the SRAM read slack from the own checks of that
 run. The recorded runs in the working build gave the same figures:
 

@@ -2,7 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 is commit ecfc00f: release 1.0 and the first ECO, in which
-playback stops at an overflow (record in ``eco1.rst``). It was built and
+playback stops at an overflow (record *First ECO: playback stops at an overflow*). It was built and
 judged in a clean clone beside the project with one ``make -j2 signoff``,
 which rebuilds release 1.0 from synthesis to its filled GDS, runs the ECO on
 its final database and writes the ECO's GDS, runs the sign-off command on
@@ -83,7 +83,7 @@ channel 7's resampler, the single-cycle phase loop. The lines for release
     setup margin: bist slow: worst 0.053 ns from u_core/g_channel[7].u_channel/u_resampler/ui1_fraction[4]$_DFFE_PN0P_ to u_core/g_channel[7].u_channel/u_resampler/ui1_pointer[3]$_DFF_PN0_ (clock core_clk), 18 latch endpoints left out (worst 0.000 ns)
     setup margin: shift slow: worst 2.879 ns from test_se to u_core/u_clock_reset/ser_clk_q$_DFF_NN0_ (clock core_clk), 18 latch endpoints left out (worst 0.000 ns)
 
-Release 1.0's lines are in its record (``release.rst``).
+Release 1.0's lines are in its record, *Release 1.0*.
 
 The loop path gains 10 ps, of which 8.7 ps come from a later capture clock
 and 1.3 ps from a shorter data path. This was traced after the release, in
