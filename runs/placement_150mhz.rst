@@ -84,11 +84,42 @@ The resampler loop
 The phase loop passes at placement, by 0.883 ns, and does not fail until the
 clock tree and routing. The same loop was placed at 0.587 ns and routed at
 0.053 ns in release 1.x at 7.2727 ns, so the placed figure is not a forecast
-of the routed one. The routed slack of the loop at 150 MHz is not measured
-yet.
+of the routed one. The first route below measures it.
+
+A first route with the same flow
+--------------------------------
+
+To see which of these misses survive the clock tree, the same build was
+taken on through ``make route`` (clock tree with release 1.x's SRAM clock
+lead of 0.7 ns, routing, fill cells and the routed ECO stage, 8 threads),
+and the sign-off command's slack and clock checks were run on it
+(``--only slack,clocks``). No setting was changed for this run.
+
+=======================================  ==========================
+Sign-off item                            First route at 150 MHz
+=======================================  ==========================
+setup, func and bist, slow corner        -0.260 ns, 7 and 14 endpoints
+setup, typical and fast corners          met (0.000 ns at the lockup latch)
+hold, every mode, fast corner            0.054 ns
+credit outputs, slow corner              0.243 ns
+clocks (tree, slew, port skew)           passed
+=======================================  ==========================
+
+Every failing endpoint is again a buffer read, six bits of channel 3 and one
+of channel 4::
+
+    fail setup/func/slow_1p08V_125C: -0.25952 ns (at least 0), u_core/g_channel[3].u_gearbox/u_buffer/u_macro/B_DOUT[4] to u_core/g_channel[3].u_gearbox/head_data[4]$_DFF_PN0_/D; 7 of 14217 endpoints miss, by 1.041 ns in all
+
+The resampler loop, timed in a session of the router on the routed database
+with the func constraints and the sign-off run's slow SPEF, has 0.561 ns at
+its worst, from ``ui1_fraction[22]`` to ``ui1_pointer[3]`` in channel 7. The
+plan expected about -0.55 ns there, scaled from release 1.1's routed 0.053 ns
+at 7.2727 ns. Synthesis at 6.6666 ns builds this loop faster than it did at
+7.2727 ns, so the loop is not the path that sets the grade in this netlist.
 
 Not done
 --------
 
-No clock tree, routing or sign-off run was made at 150 MHz. The SRAM clock
-lead, hold and the port budgets are therefore not judged here.
+Only slack and clocks were judged on the first route, not the whole
+sign-off. The other checks at 150 MHz (power, IR drop, DRC, LVS and the rest)
+have not been run.
