@@ -9,6 +9,7 @@ module pg_chip_tb;
     localparam int CHANNELS = 8;
     localparam real LINK_PERIOD = 10.0;
     localparam real LINK_OFFSET = 3.217;
+    localparam real LINK_SLIDE = 0.05;
     localparam real SCLK_PERIOD = 40.0;
     localparam real SCLK_HALF = 20.0;
     localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
@@ -77,6 +78,7 @@ module pg_chip_tb;
     bit link_stop = 0;
     bit link_halted = 0;
     bit link_on_core = 0;
+    real link_slide = 0.0;
     bit [7:0] pins_hidden = '0;
     longint core_edges = 0;
     longint link_cycle = 0;
@@ -259,7 +261,7 @@ module pg_chip_tb;
                     wait (!link_stop);
                     link_halted = 0;
                 end
-                #(LINK_PERIOD / 2.0 - 0.5);
+                #(LINK_PERIOD / 2.0 - 0.5 + link_slide);
                 sample_credit_port();
                 #0.5;
                 link_clk = 1;
@@ -2452,6 +2454,12 @@ module pg_chip_tb;
     // the case puts that edge in the first third of a core cycle instead of the last, and bit 0 picks the
     // parity of the core edge before it against the word launches. The stop latency takes its lowest and
     // highest values among these four cases.
+    //
+    // Near a 3:2 ratio (150 MHz against the 10 ns link) the link edges keep to two phases of the core cycle
+    // for thousands of cycles, so the FPGA slides its clock while it waits. Each link cycle is stretched or
+    // shrunk by LINK_SLIDE, in the direction in which every second edge already drifts against the core
+    // edges, since the opposite direction could cancel that drift. The slide stops at the edge that finds
+    // the case, and the link edges after it keep the nominal period that the phase was computed with.
     task automatic wait_write_phase(int write_offset, int phase_case);
         longint deadline;
         real to_core;
@@ -2460,6 +2468,7 @@ module pg_chip_tb;
         early = phase_case[1];
         deadline = link_cycle + 200;
         fpga_hold = 1;
+        link_slide = 2.0 * LINK_PERIOD >= 3.0 * core_period ? LINK_SLIDE : -LINK_SLIDE;
         forever begin
             wait_link(1);
             #1.0;
@@ -2470,7 +2479,9 @@ module pg_chip_tb;
                 break;
             end
         end
-        $display("overflowing word written %0.3f ns before a core edge, %s word parity", to_core, odd ? "odd" : "even");
+        link_slide = 0.0;
+        $display("overflowing word written %0.3f ns before a core edge, %s word parity, found after %0d link cycles",
+                 to_core, odd ? "odd" : "even", link_cycle + 200 - deadline);
     endtask
 
     // Send data frames of 384 bits past the credit of channel c. The buffer has room for free_words more
