@@ -1064,6 +1064,9 @@ module pg_chip_tb;
         pulse_trigger_at(core_edges + 1, phase);
     endtask
 
+    // Marks the 32nd rising edge of each frame, where a write is complete
+    event spi_frame_edge;
+
     // SPI master: up to 64 rising edges under one chip select, MOSI from bit 63 down. MISO is taken at
     // each rising edge, then once more after the last edge and just after spi_cs_n rises.
     task automatic spi_transfer(input logic [63:0] mosi, input int bits, input bit cs_early,
@@ -1076,6 +1079,7 @@ module pg_chip_tb;
             #(SCLK_HALF);
             miso[63 - i] = spi_miso;
             spi_sclk = 1;
+            if (i % 32 == 31) -> spi_frame_edge;
             if (cs_early && i == bits - 1) begin
                 #1.0;
                 spi_cs_n = 1;
@@ -1177,19 +1181,30 @@ module pg_chip_tb;
         ser_change_pending = 0;
     endtask
 
-    // The reset acts a few core cycles after the frame's last edge, inside the write task
+    // The write acts a few core cycles after the frame's 32nd edge, long before the write task returns,
+    // so both reset windows start at that edge
     task automatic datapath_reset(bit cs_early = 0);
         blank_until = NEVER;
-        spi_write(REG_CONTROL, 16'h0001, cs_early);
-        note_reset_start(12);
+        fork
+            spi_write(REG_CONTROL, 16'h0001, cs_early);
+            begin
+                @(spi_frame_edge);
+                note_reset_start(12);
+            end
+        join
         blank_until = core_edges + 24;
         checker_reset();
     endtask
 
     task automatic datapath_release();
         ser_timing_on = 0;
-        spi_write(REG_CONTROL, 16'h0000);
-        note_reset_end();
+        fork
+            spi_write(REG_CONTROL, 16'h0000);
+            begin
+                @(spi_frame_edge);
+                note_reset_end();
+            end
+        join
         wait_core(16);
         ser_timing_on = 1;
     endtask
