@@ -286,3 +286,29 @@ check or report that covers it.
      - The plan's wording is corrected. The enables come from registers with
        more than 4 ns to spare at 1.2 ns of lead.
      - open, for the speed work: setup at the slow corner in sign-off
+   * - R4-5
+     - At the sign-off command's 6.6666 ns (6.666 ns in the bench) the runs
+       ``overflow`` and ``overflow_queue`` stop with "no link edge of phase
+       case 1 in 200 cycles". Two link cycles last almost exactly three core
+       cycles, so the link edges stay at two phases of the core cycle and
+       the search never finds the case.
+     - serious
+     - A fault of the bench. While it waits for a phase case the FPGA model
+       stretches or shrinks each link cycle by 50 ps, with the drift, and
+       keeps the nominal period from the edge that finds the case. No RTL
+       change.
+     - ``overflow`` and ``overflow_queue`` at 6.6666 and 6.650 ns, and at
+       seven more periods from 6.60 to 7.30 ns (testbench record at 150 MHz)
+   * - R4-6
+     - In ``spi`` at 6.650 ns, with the core datapath in reset, the bench
+       reports "credit port active in reset" at link cycle 39978. The chip
+       releases the datapath and sends the first restart marker as the
+       interface states, but the bench ends its held window only when the
+       SPI write task returns, 65 ns after the frame's last edge.
+     - serious
+     - A fault of the bench. The datapath reset and release tasks set their
+       windows at the 32nd rising edge of the CONTROL frame, at which the
+       write is complete. The settle window at the start of a reset moves
+       to the same edge. No RTL change.
+     - ``spi`` at 6.650 ns, and ``spi``, ``resets``, ``restart_slow`` and
+       ``restart_late`` at nine periods from 6.60 to 7.30 ns
