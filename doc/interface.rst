@@ -13,7 +13,7 @@ Ports
 ==================  ====  ====  ==============  =============================================
 Port                Dir   Bits  Clock           Use
 ==================  ====  ====  ==============  =============================================
-``core_clk``        in    1                     core clock, 137.5 MHz (25 MHz in scan shift)
+``core_clk``        in    1                     core clock, 150 MHz (25 MHz in scan shift)
 ``rst_n``           in    1     asynchronous    chip reset, active low
 ``trigger``         in    1     asynchronous    starts armed segments on its rising edge
 ``test_mode``       in    1     static          1 selects scan
@@ -150,9 +150,10 @@ later credits. A descriptor credit is returned for every descriptor that moves
 from the descriptor table into the channel's lookahead registers. Credits of
 different channels and kinds are returned in a free order.
 
-At the workload of the plan (eight channels at 275 Mb/s with a mean step of
-0.5 and segments of 256 UIs) the chip returns 4.3 M data credits and 8.6 M
-descriptor credits per second, 13% of the credit port.
+At the workload of the plan (eight channels at 300 Mb/s with a mean step of
+0.5 and segments of 256 UIs) the chip returns 4.7 M data credits and 9.4 M
+descriptor credits per second, 14% of the credit port. Release 1.x, at
+137.5 MHz and 275 Mb/s, returns 4.3 M and 8.6 M, 13%.
 
 Restart
 -------
