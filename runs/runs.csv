@@ -45,3 +45,4 @@ release 1.1 (clean clone of ecfc00f),whole sign-off of both (pg_chip SIGNOFF OPE
 150 MHz on release 1.0's floorplan and settings (ec575c9),detailed placement (func without scan hops; 68 failing endpoints; bist 136),-0.569,-13.562,-0.649,,,
 150 MHz first route with the same flow (ec575c9),routed ECO stage; sign-off slack and clocks only (func and bist slow: 7 and 14 buffer-read endpoints),-0.260,-1.041,0.054,,0,
 150 MHz whole sign-off (clean clone of 39d8561; bench before the R4-5 fix),whole sign-off (SIGNOFF FAIL: 21 passed; failed bench coverage mutants gatesim goals record; open routing slack; own checks 1 of 7 failed),-0.260,-1.041,0.054,,0,712988
+150 MHz whole sign-off (clean clone of 224defa),whole sign-off (SIGNOFF OPEN: 27 passed; open routing slack record; own checks 1 of 7 failed: SRAM slack),-0.260,-1.041,0.054,,0,712988

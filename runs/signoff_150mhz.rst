@@ -66,9 +66,25 @@ buffer reads miss by 0.66 ns. The worst setup path outside the latches in
 func and bist is the same buffer read as sign-off's, from ``B_DOUT[4]`` of
 channel 3's buffer to ``head_data[4]``.
 
+Whole run after the bench fixes
+-------------------------------
+
+The whole ``make signoff`` was then repeated in a clean clone of commit
+224defa beside the project, with the fixed bench, the locked files beside it
+and the pending row for the record (33 minutes). Its excerpt is
+``signoff_150mhz.txt`` in this folder::
+
+    SIGNOFF OPEN pg_chip_150mhz (not signed off): 27 passed; open: routing, slack, record; not applicable: frozen, rebuilt, levels, faults
+
+Every check that the bench fault had failed now passes: bench 17 of 17,
+gatesim 24 of 24, coverage, mutants, and goals 7 of 7 with the overflow stop
+at 8 core cycles. The layout gave the same figures as the first run to the
+last digit (setup -0.25952 ns, hold 0.054203 ns, 7.933 mV, 119.71 mW). The
+own checks again failed 1 of 7, on the SRAM slack target. The three open
+rows are the setup miss on the buffer reads, the top-layer fault of the
+sign-off command and the record that waits for a closed layout.
+
 Not done
 --------
 
-No run was recorded with ``--record``, since the layout is not closed. The
-whole run has not been repeated on the fixed bench, whose changes touch no
-layout check.
+No run was recorded with ``--record``, since the layout is not closed.

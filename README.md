@@ -42,14 +42,17 @@ against the speed grade's limits.
 
 ## Targets and results at 150 MHz
 
-Every figure below comes from runs on one RTL, one set of constraints and
-one flow, which commits 39d8561 to 57a0a92 leave unchanged: the whole
-`make signoff` in a clean clone of 39d8561
+Every figure below comes from the whole `make signoff` in a clean clone of
+commit 224defa beside the project, 33 minutes
 ([runs/signoff_150mhz.rst](runs/signoff_150mhz.rst), excerpt in
-[runs/signoff_150mhz_first.txt](runs/signoff_150mhz_first.txt)), the
-placement at 150 MHz ([runs/placement_150mhz.rst](runs/placement_150mhz.rst)),
-and the bench, coverage, mutant and gate simulation runs of the fixed bench
-of 7908837 ([runs/bench_150mhz.rst](runs/bench_150mhz.rst)). Release 1.1's
+[runs/signoff_150mhz.txt](runs/signoff_150mhz.txt)), which ended:
+
+    SIGNOFF OPEN pg_chip_150mhz (not signed off): 27 passed; open: routing, slack, record; not applicable: frozen, rebuilt, levels, faults
+
+The placed figures come from the placement at 150 MHz
+([runs/placement_150mhz.rst](runs/placement_150mhz.rst)), and the bench
+periods from [runs/bench_150mhz.rst](runs/bench_150mhz.rst); both ran on the
+same RTL, constraints and flow. Release 1.1's
 figures from its release run follow for comparison. "Sign-off" means the
 sign-off command's check of that name.
 
@@ -107,9 +110,6 @@ Open:
 - The functional SRAM read paths miss the target of 0.4 ns of setup slack.
 - No 150 MHz run is recorded in runs/signoff.csv yet, so sign-off's record
   check fails until the layout closes and a run is recorded.
-- The whole sign-off run was made before the bench fixes. Bench, gate
-  simulation and goals were run again after them on the same netlists and
-  pass; the whole run has not been repeated.
 - Sign-off's routing top-layer item counts the 75 signal ports' bond pads on
   TopMetal2 as wires above Metal5, which a chip with wire-bond pads cannot
   avoid. It stays a pending row of the tool. The own check
