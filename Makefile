@@ -27,8 +27,22 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_grid.odb
 place: $(BUILD)/8_detail_place.odb timing
 picture: $(BUILD)/placed.png
-ci-flow: $(BUILD)/7_scan_stitch.odb
+ci-flow: $(BUILD)/7_scan_stitch.odb check-exceptions
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/5_scan_swap.def --def $(BUILD)/7_scan_stitch.def --chains $(BUILD)/scan_chains.txt
+
+# Endpoints under each exception of the implementation constraints, which
+# fails on any path between core_clk registers or macro pins of func or bist
+CENSUS_MODES := func bist
+.PHONY: check-exceptions
+check-exceptions: $(BUILD)/7_scan_stitch.odb
+	@mkdir -p $(REPORTS)
+	@$(foreach mode,$(CENSUS_MODES),\
+	    CENSUS_STEP=$(mode) CENSUS_MODE_SDC=$(MODE_SDC_$(mode)) CENSUS_ODB=$< CENSUS_REPORT=$(REPORTS)/exceptions.txt \
+	    $(PNR) scripts/exception_census.tcl > $(LOGS)/exceptions_$(mode).log 2>&1 || { tail -5 $(LOGS)/exceptions_$(mode).log; exit 1; };)
+	@CENSUS_STEP=census CENSUS_MODES="$(CENSUS_MODES)" CENSUS_SDC=$(PLACE_SDC) CENSUS_ODB=$< \
+	    CENSUS_REPORT=$(REPORTS)/exceptions.txt $(PNR) scripts/exception_census.tcl > $(LOGS)/exceptions.log 2>&1 \
+	    || { grep '^census:\|^Error' $(LOGS)/exceptions.log | tail -12; exit 1; }
+	@grep '^census: [0-9a-z]' $(LOGS)/exceptions.log | grep -v '^census: *[0-9]* set_'
 check-floorplan: $(BUILD)/8_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/5_scan_swap.def --def $(BUILD)/8_detail_place.def --chains $(BUILD)/scan_chains.txt
 

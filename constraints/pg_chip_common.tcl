@@ -278,10 +278,19 @@ if {$sdc_mode eq "flow"} {
     # as it does in scan, so the borders of their domains get hold repair.
     # Scan shifts at 25 MHz, so paths that core_clk launches or captures at
     # these registers are kept out of setup, which would hold the link logic
-    # to the core period.
+    # to the core period. The buffer SRAMs count among the link registers,
+    # because their write port is on link_clk, but their read port and BIST
+    # pins are on core_clk in every mode: only the write port stays in.
     foreach clock {link_clk spi_sclk} {
-        set_false_path -setup -from [get_clocks core_clk] -through [all_registers -clock $clock -output_pins]
-        set_false_path -setup -to [get_clocks core_clk] -through [all_registers -clock $clock -data_pins]
+        set outputs [lmap pin [all_registers -clock $clock -output_pins] {
+            expr {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
+        }]
+        set inputs [lmap pin [all_registers -clock $clock -data_pins] {
+            expr {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]] &&
+                  ![regexp {/A_(?!BIST_)[^/]*$} [get_full_name $pin]] ? [continue] : $pin}
+        }]
+        set_false_path -setup -from [get_clocks core_clk] -through $outputs
+        set_false_path -setup -to [get_clocks core_clk] -through $inputs
     }
 
     # Trigger and forwarded clock

@@ -27,6 +27,77 @@ proc check_constrained {} {
     puts "checked: every endpoint is constrained"
 }
 
+# Tell whether a net is driven by a tie cell, through buffers and inverters
+proc tied_net {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Stop on an SRAM pin without a timed setup path. Every data output and
+# every address, enable and data input that logic drives must meet a setup
+# check under the constraints, or placement and repair never work on it.
+# Clock pins, tied pins, open outputs and inputs that the macro's view gives
+# no timing check (the static BIST enable) are passed over.
+proc check_sram_paths {} {
+    set checked 0
+    set static 0
+    set untimed {}
+    set worst {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set arc_ends {}
+        foreach edge [get_timing_edges -of_objects [get_cells [$inst getName]]] {
+            dict set arc_ends [get_full_name [get_property $edge to_pin]] 1
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set net [$iterm getNet]
+            if {[$mterm getSigType] in {POWER GROUND} || [string match *CLK [$mterm getName]] || $net eq "NULL"} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                if {[tied_net $net]} {
+                    continue
+                }
+            } elseif {[llength [$net getITerms]] < 2} {
+                continue
+            }
+            set pin [$inst getName]/[$mterm getName]
+            if {![dict exists $arc_ends [get_full_name [get_pins $pin]]]} {
+                incr static
+                continue
+            }
+            set slack [get_property [get_pins $pin] slack_max]
+            incr checked
+            if {![string is double -strict $slack] || abs($slack) > 1e6} {
+                lappend untimed $pin
+            } elseif {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    foreach pin [lrange $untimed 0 9] {
+        puts "Error: SRAM pin [string map {\\ {}} $pin] has no timed setup path"
+    }
+    if {[llength $untimed] > 0 || $checked == 0} {
+        puts "Error: [llength $untimed] of $checked SRAM pins have no timed setup path"
+        exit 1
+    }
+    puts [format "checked: %d SRAM pins have timed setup paths, worst slack %.3f ns; %d without a check in their view" \
+        $checked $worst $static]
+}
+
 # Stop on a macro that is rotated, off the row grid, outside the core,
 # inside the keep-out or over another macro
 proc check_macros {} {

@@ -7,6 +7,7 @@ open_stage $::env(BUILD)/5_scan_swap.odb
 # Hold the layout to its constraints, macros and supplies before placing
 read_constraints $::env(PLACE_SDC)
 check_constrained
+check_sram_paths
 check_macros
 check_supplies
 
