@@ -2,8 +2,9 @@
 """Signal routing layer check"""
 
 import argparse
-import re
 import sys
+
+from def_reader import read_nets
 
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
@@ -15,36 +16,30 @@ def main():
     args = parser.parse_args()
 
     allowed = set(ROUTING_LAYERS[:ROUTING_LAYERS.index(args.top_layer) + 1])
-    layer_word = re.compile(r"\b(Metal\d|TopMetal\d)\b")
 
-    # Read the routed wires of the signal nets, which follow the NETS header
-    nets = 0
+    # Read the routed wires of the signal nets
+    try:
+        nets = read_nets(args.def_file)
+    except OSError as error:
+        print(f"signal layers: FAIL, cannot read the DEF: {error}")
+        return 1
     segments = 0
     above = []
-    net = None
-    in_nets = False
-    with open(args.def_file) as handle:
-        for line in handle:
-            if line.startswith("NETS "):
-                in_nets = True
-                continue
-            if line.startswith("END NETS"):
-                in_nets = False
-                break
-            if not in_nets:
-                continue
-            text = line.strip()
-            if text.startswith("- "):
-                net = text.split()[1]
-                nets += 1
-            for layer in layer_word.findall(text):
-                segments += 1
-                if layer not in allowed:
-                    above.append((net, layer))
+    for net in nets.items:
+        for layer in net.layers:
+            segments += 1
+            if layer not in allowed:
+                above.append((net.name, layer))
 
     # Judge what was read
-    print(f"signal layers: {nets} nets, {segments} routed segments read from {args.def_file}")
-    if nets == 0 or segments == 0:
+    print(f"signal layers: {len(nets.items)} nets, {segments} routed segments read from {args.def_file}")
+    if nets.errors:
+        for error in nets.errors:
+            print(f"signal layers: NETS {error}")
+        noun = "fault" if len(nets.errors) == 1 else "faults"
+        print(f"signal layers: FAIL, {len(nets.errors)} {noun} in the NETS section")
+        return 1
+    if not nets.items or segments == 0:
         print("signal layers: FAIL, no routed signal net was found")
         return 1
     if above:

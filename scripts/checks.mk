@@ -9,7 +9,7 @@ include tools/checks.mk
 CHECKS := build/checks
 SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em check-signal-layers \
-    check-keepout
+    check-keepout check-macro-clocks
 
 # Kit models, read in place
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -53,6 +53,13 @@ check-scan:
 # this check of the routed wires stands in for it.
 check-signal-layers:
 	@$(PYTHON) scripts/check_signal_layers.py --def $(BUILD)/final.def --top-layer $(MAX_ROUTING_LAYER)
+
+# Read clock and BIST clock of every SRAM on one routed net. The views time a
+# read's data only from the read clock, so a BIST read is timed right only
+# when both pins share that net.
+check-macro-clocks:
+	@$(PYTHON) scripts/check_macro_clocks.py --def $(BUILD)/final.def \
+	    --buffer-macro $(BUFFER_MACRO) --table-macro $(TABLE_MACRO)
 
 # Nothing below TopMetal1 in the keep-out of the final GDS, fill included
 check-keepout:
