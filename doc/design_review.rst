@@ -11,7 +11,8 @@ RTL by a reviewer who had only its specification and the requirements, and
 found E1-1 to E1-7. The plan of the 150 MHz speed grade (release 2.0) was
 read by a reviewer who had no part in it and worked its budgets against the
 kit data, and found R4-1 to R4-4. Running release 1.1's bench on release
-1.1's RTL at the new clock found R4-5 and R4-6. *Pattern
+1.1's RTL at the new clock found R4-5 and R4-6, and the first placement at
+150 MHz found R4-7 in the implementation constraints. *Pattern
 timing chip interface* now states each of these, and *Pattern timing chip
 specification* derives the figures. Each row names the testbench run, sign-off
 check or report that covers it.
@@ -312,3 +313,23 @@ check or report that covers it.
        to the same edge. No RTL change.
      - ``spi`` at 6.650 ns, and ``spi``, ``resets``, ``restart_slow`` and
        ``restart_late`` at nine periods from 6.60 to 7.30 ns
+   * - R4-7
+     - The implementation constraints, which leave the test pins free, cut
+       setup from ``core_clk`` through every output of a ``link_clk``
+       register and to ``core_clk`` through every data pin of one. The
+       buffer SRAMs count as ``link_clk`` registers, because their write
+       port is on ``link_clk``, so 752 of 1,302 SRAM pins had no timed setup
+       path in placement, repair and the clock tree, among them every
+       ``B_DOUT``, ``B_ADDR``, ``B_MEN``, ``B_REN`` and BIST data pin. This
+       was so in release 1.x too. The first route at 150 MHz then missed by
+       0.260 ns on the buffer reads.
+     - serious
+     - The exception names the link and SPI registers and leaves the SRAMs
+       out, but for their ``link_clk`` write port. Placed at the slow corner
+       with ideal clocks, the buffer reads go from no timed path to
+       0.552 ns.
+     - the flow stops on an SRAM data output or address, enable or data
+       input without a timed setup path (752 pins failed on the old
+       exception), and ``make check-exceptions`` fails on a path between
+       ``core_clk`` registers or macro pins under any exception (1,008
+       failed on the old exception); both run in CI

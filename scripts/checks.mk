@@ -21,7 +21,7 @@ CHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_REF)/sg13g2_sram/verilog/$(TABLE_MACRO).v \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks $(OWN_CHECKS) supply-currents report-setup
+.PHONY: own-checks $(OWN_CHECKS) supply-currents report-setup report-read-terms
 
 # Run every check, even after one fails, and count the failures
 own-checks:
@@ -98,6 +98,14 @@ report-setup:
 	@$(TIMING_CHECK) --check 'setup margin' --script scripts/setup_margin.tcl \
 	    --sdc func=$(MODE_SDC_func) bist=$(MODE_SDC_bist) shift=$(MODE_SDC_shift) --corners slow \
 	    --out $(SETUP_MARGIN_OUT)
+
+# Terms of the worst buffer read at the slow corner in func, with and
+# without on-chip variation: clock at B_CLK, access, wire, clock at the
+# capture register, setup, uncertainty and reconvergence pessimism. A report
+# with no target, so it is not among the own checks.
+report-read-terms:
+	@$(TIMING_CHECK) --check 'read terms' --script scripts/read_terms.tcl --sdc func=$(MODE_SDC_func) --corners slow \
+	    --out $(CHECKS)/read_terms
 
 # Insertion, skew and SRAM clock lead of every clock at the slow and fast
 # corners, in ns. The budget is derived in the own checks' run record.

@@ -29,6 +29,14 @@ LINES = {
         rf"clock tree: (?P<corner>\w+) SRAM lead (?P<low>{NUMBER}) min (?P<high>{NUMBER}) max {NUMBER} mean ns",
         r"clock tree: (?P<corner>\w+) done, (?P<failed>\d+) failed",
     ],
+    "read terms": [
+        r"read terms: \w+ worst read from \S+ to \S+",
+        rf"read terms: \w+ [a-zA-Z_ ]+ +{NUMBER} ns, +{NUMBER} ns without OCV, OCV +{NUMBER} ns",
+        r"read terms: \w+ no timed path through \d+ read data pins",
+        r"read terms: no \w+ in \S+",
+        rf"read terms: the terms of \S+ add up to {NUMBER} ns, not the slack {NUMBER} ns",
+        r"read terms: (?P<mode>\w+) done, (?P<failed>\d+) failed",
+    ],
     "setup margin": [
         rf"setup margin: \w+ \w+: worst (?P<slack>{NUMBER}) ns from \S+ to \S+ \(clock \S+\), "
         rf"\d+ latch endpoints left out \(worst (?:{NUMBER} ns|none)\)",
@@ -152,6 +160,8 @@ def main():
             fail(args.check, f"no margin line for {', '.join(missing)}")
         figures = ", ".join(f"{mode} {slack:.3f}" for (mode, corner), slack in margins.items())
         summary = f"worst slack (ns) outside the latches {figures}, in {where}"
+    elif args.check == "read terms":
+        summary = f"terms of the worst buffer read in {where}"
     else:
         skews = {}
         for result in results:
@@ -164,7 +174,7 @@ def main():
         summary = f"worst skew (ns) {figures}, {lead}, in {where}, budgets {args.budgets}"
     if failed:
         fail(args.check, f"{failed} {'item' if failed == 1 else 'items'} failed, {summary}")
-    print(f"{args.check}: {'done' if args.check == 'setup margin' else 'PASS'}, {summary}")
+    print(f"{args.check}: {'done' if args.check in ('setup margin', 'read terms') else 'PASS'}, {summary}")
 
 
 if __name__ == "__main__":
