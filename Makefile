@@ -10,6 +10,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/settings.mk
+SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 
 # Four threads a run, so that two runs fit side by side
 export THREADS ?= 4
@@ -142,6 +143,21 @@ ECO_SETTINGS := FAST_LIBS REPAIR_DONT_USE TIMING_DERATE SETUP_UNCERTAINTY RCX_RU
     SLEW_MARGIN CAP_MARGIN \
     ECO_HOLD_MARGIN ECO_MAX_CAP ANTENNA_MARGIN FILL_CELLS ROUTE_TIME_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
+# Sign-off's parasitics of the filled layout, which the ECO times with
+ECO_SIGNOFF := $(BUILD)/eco_signoff
+export ECO_SPEF_SLOW := $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+export ECO_SPEF_FAST := $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+ECO_PARASITICS := $(STAMPS)/eco_parasitics.done
+
+$(STAMPS)/eco_parasitics.sha: $(BUILD)/12_final.odb $(SIGNOFF_CONFIG) FORCE
+	$(call stamp,SIGNOFF_CONFIG)
+
+$(ECO_PARASITICS): $(STAMPS)/eco_parasitics.sha
+	env -u LIBS $(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only parasitics -D flow=$(BUILD) -D layout=12_final \
+	    -j $(ROUTE_THREADS) --out $(ECO_SIGNOFF) > $(LOGS)/eco_parasitics.log 2>&1 || { tail -5 $(LOGS)/eco_parasitics.log; exit 1; }
+	@test -s $(ECO_SPEF_SLOW) && test -s $(ECO_SPEF_FAST)
+	@sha256sum $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) > $@
+
 define backend_stage
 $(STAMPS)/$(1).sha: $(2) flow/$(3).tcl flow/common.tcl flow/checks.tcl flow/timing.tcl $(CONSTRAINTS) FORCE
 	$$(call stamp,$(4))
@@ -156,7 +172,7 @@ $(eval $(call backend_stage,9_cts,$(BUILD)/8_detail_place.odb,cts,$(CTS_SETTINGS
 $(eval $(call backend_stage,10_global_route,$(BUILD)/9_cts.odb,global_route,$(GROUTE_SETTINGS)))
 $(eval $(call backend_stage,11_detail_route,$(BUILD)/10_global_route.odb,detail_route,$(DROUTE_SETTINGS)))
 $(eval $(call backend_stage,12_final,$(BUILD)/11_detail_route.odb,final,$(FINAL_SETTINGS)))
-$(eval $(call backend_stage,13_eco,$(BUILD)/12_final.odb,eco,$(ECO_SETTINGS)))
+$(eval $(call backend_stage,13_eco,$(BUILD)/12_final.odb $(ECO_PARASITICS),eco,$(ECO_SETTINGS)))
 
 # The last stage gives the final database, DEF and netlist
 $(BUILD)/12_final.v $(BUILD)/keepout.txt: $(BUILD)/12_final.odb ;

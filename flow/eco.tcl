@@ -11,17 +11,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
 
-# Time on extracted wires. This extraction counts the bond pad and the pad's
-# metal into each port's net (1.85 pF on spi_mosi, where sign-off reads
-# 0.19 pF), so port paths read about 1.7 ns late here: the ECO leaves them
-# to the earlier stages and to sign-off, and repairs the paths inside.
-# The parasitics pass through a SPEF file, so that the couplings count as
-# load: without them a 650 um net read under its limit here and 365 fF
-# against 300 in sign-off.
-set spef $::env(BUILD)/reports/eco.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+# Time on sign-off's parasitics of the filled layout, a file for each
+# corner. The router's own extraction counts the bond pad and the pad's metal
+# into each port's net (1.85 pF on spi_mosi, where sign-off reads 0.19 pF),
+# and so into the clock's common path: it read a resampler path 0.50 ns
+# better than sign-off, 0.17 ns of that in reconvergence pessimism. Nets
+# that the repairs change are estimated from their global routes.
+read_spef $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 foreach mode {shift flow} {
     set_mode $mode
     set_false_path -from [all_inputs]

@@ -11,8 +11,13 @@ top = "pg_chip_tb"
 files = ["tb/pg_chip_tb.sv"]
 plusargs = ["+test=spi +verilator+error+limit+10000", "+test=restart_late +verilator+error+limit+10000"]
 
-# Flow results
+# Flow results; the ECO stage reads this configuration's parasitics of the
+# filled layout, with layout = "12_final"
+[vars]
+flow = "build/flow"
+layout = "final"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/$layout.def"
+gds = "$flow/final.gds"
