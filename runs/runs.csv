@@ -46,3 +46,7 @@ release 1.1 (clean clone of ecfc00f),whole sign-off of both (pg_chip SIGNOFF OPE
 150 MHz first route with the same flow (ec575c9),routed ECO stage; sign-off slack and clocks only (func and bist slow: 7 and 14 buffer-read endpoints),-0.260,-1.041,0.054,,0,
 150 MHz whole sign-off (clean clone of 39d8561; bench before the R4-5 fix),whole sign-off (SIGNOFF FAIL: 21 passed; failed bench coverage mutants gatesim goals record; open routing slack; own checks 1 of 7 failed),-0.260,-1.041,0.054,,0,712988
 150 MHz whole sign-off (clean clone of 224defa),whole sign-off (SIGNOFF OPEN: 27 passed; open routing slack record; own checks 1 of 7 failed: SRAM slack),-0.260,-1.041,0.054,,0,712988
+150 MHz with the SRAM pins timed in the implementation constraints (4a4b6bf),detailed placement (func without scan hops; 0 failing endpoints; bist the same),0.552,0.000,-0.659,,,
+150 MHz with the read capture registers fixed at the pin edges (not kept),detailed placement (func without scan hops; 188 failing endpoints; reset recovery into channel 7),-1.376,-121.769,-0.707,,,
+150 MHz first route with the SRAM pins timed (4a4b6bf),routed ECO on the router's extraction; sign-off slack and electrical (func 1 endpoint -0.202; bist 3 endpoints),-0.343,-0.866,0.016,1 edge 1 track over the adjusted capacity,0,
+150 MHz routed ECO on sign-off's parasitics (af65c7c),routed ECO; sign-off slack and electrical (setup outside latches 0.196 func and bist),0.000,0.000,0.038,1 edge 1 track over the adjusted capacity,0,
