@@ -255,10 +255,11 @@ check or report that covers it.
        picked by its carry, or the carry is registered and added a cycle
        later. The stop and idle holds act as register enables. One channel's
        loop is synthesized alone at 6.6666 ns before layout.
-     - open, for the speed work: the loop's placed and signed-off setup at the
-       slow corner, and the runs ``tails`` and ``burst``, which play every
-       handover position. The loop passes placement at 150 MHz before any
-       change (0.883 ns, placement record at 150 MHz)
+     - the loop's signed-off setup at the slow corner, and the runs
+       ``tails`` and ``burst``, which play every handover position. The RTL
+       of the loop was kept: it places at 0.938 ns and signs off at
+       0.209 ns (channel 7), and read -0.202 ns only on a route whose ECO
+       had not sized its cells (record *Closing setup at 150 MHz*)
    * - R4-2
      - The buffer's Liberty view times ``B_DOUT`` only from ``B_CLK``, but
        BIST reads launch from ``B_BIST_CLK``. With a smaller lead on
@@ -267,8 +268,9 @@ check or report that covers it.
      - serious
      - ``B_CLK`` and ``B_BIST_CLK`` of each buffer, and ``A_CLK`` and
        ``A_BIST_CLK`` of the table, share one clock net at the macro.
-     - open, for the speed work: an own check on the routed layout that each
-       pair sits on one net, seen failing once on a layout where they don't
+     - ``make check-macro-clocks`` on the routed layout, which reads each
+       pair on its macro's own clock buffer net and failed on a copy with
+       one ``B_BIST_CLK`` moved (record *SRAM clock pair check*)
    * - R4-3
      - With two-cycle reads kept in sequence, March C- takes 15 cycles an
        address and background. Four backgrounds give 15,360 cycles, but six
@@ -278,7 +280,8 @@ check or report that covers it.
        backgrounds and the cycle total, and the multicycle path has a proof or
        an assertion in the wrapper, since the bench is locked.
      - ``bist`` and its cycle figure in sign-off (10,250 cycles at 6.6666 ns
-       with single-cycle reads)
+       with single-cycle reads). The fallback was not needed, since the
+       buffer reads keep 1.010 ns with one cycle
    * - R4-4
      - ``B_MEN`` needs +0.32 ns and ``B_REN`` +0.46 ns of setup at the slow
        corner, so a larger macro clock lead is taken from paths that do have
@@ -286,7 +289,9 @@ check or report that covers it.
      - minor
      - The plan's wording is corrected. The enables come from registers with
        more than 4 ns to spare at 1.2 ns of lead.
-     - open, for the speed work: setup at the slow corner in sign-off
+     - setup at the slow corner in sign-off, and ``make check-sram-slack``:
+       the port B inputs keep 2.475 ns and the table's inputs 3.598 ns at
+       the 0.7 ns lead (record *Closing setup at 150 MHz*)
    * - R4-5
      - At the sign-off command's 6.6666 ns (6.666 ns in the bench) the runs
        ``overflow`` and ``overflow_queue`` stop with "no link edge of phase
