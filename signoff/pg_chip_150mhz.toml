@@ -11,6 +11,14 @@ top = "pg_chip_tb"
 files = ["tb/pg_chip_tb.sv"]
 plusargs = ["+test=spi +verilator+error+limit+10000", "+test=restart_late +verilator+error+limit+10000"]
 
+# Overflows that the locked bench does not send: during a restart, still
+# crossing when a datapath reset starts, in bist mode and in scan capture
+[[extra_bench]]
+top = "pg_chip_extra_tb"
+files = ["tb/pg_chip_extra_tb.sv"]
+plusargs = ["+test=overflow_restart +verilator+error+limit+10000", "+test=overflow_reset +verilator+error+limit+10000",
+            "+test=overflow_bist +verilator+error+limit+10000", "+test=overflow_capture +verilator+error+limit+10000"]
+
 # Flow results; the ECO stage reads this configuration's parasitics of the
 # filled layout, with layout = "12_final"
 [vars]
