@@ -244,9 +244,14 @@ def main():
         if not os.path.isfile(args.config):
             fail(f"{args.config} is missing")
         with open(args.config, "rb") as fh:
-            layout = tomllib.load(fh).get("files", {}).get("def")
+            config = tomllib.load(fh)
+        layout = config.get("files", {}).get("def")
         if not layout:
             fail(f"{args.config} names no DEF under [files]")
+        for name, value in sorted(config.get("vars", {}).items(), key=lambda item: -len(item[0])):
+            layout = layout.replace(f"${name}", str(value))
+        if "$" in layout:
+            fail(f"{args.config} names its DEF as {layout}, with a variable that it does not set")
         inputs.append(layout)
     inputs += [os.path.join(args.currents, f"{net}.current.csv") for net in args.nets]
     for path in inputs:
