@@ -431,9 +431,15 @@ periods, and the bounds that are one core period (crossings, trigger, reset and
 interrupt) take 6.6666 ns with them.
 
 Two paths set the grade: the resampler's single-cycle phase loop and the
-buffer read access, about 5.3 ns of the 6.6666 ns period at the slow corner.
-Their placed figures at 150 MHz, before any change for speed, are in the run
-records.
+buffer read access, about 5.4 ns of the 6.6666 ns period at the slow corner
+(5.7 ns with 5% OCV). The read meets the 0.4 ns SRAM target only because the
+register that captures each ``B_DOUT`` bit stands beside its pin and the
+macro's clock runs ahead of that register. Both buffer clock pins of a read
+port, ``B_CLK`` and ``B_BIST_CLK``, must share one net, because the macro's
+timing view times read data from ``B_CLK`` alone while BIST reads launch from
+``B_BIST_CLK``. The same holds for ``A_CLK`` and ``A_BIST_CLK`` of the table.
+Every read stays a single-cycle path, so BIST keeps its 10,250 cycles and
+the phase loop keeps the RTL of release 1.1.
 
 Resets and modes
 ----------------
