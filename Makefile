@@ -355,3 +355,4 @@ early: $(BUILD)/7_scan_stitch.odb
 model-tests:
 	$(PYTHON) -m pytest -q model
 include scripts/checks.mk
+include tests/bench.mk
