@@ -437,9 +437,10 @@ credits of several channels and kinds      one per cycle, in a free order
 datapath reset during a frame              the frame is lost, see `Restart`_
 overflow during a datapath reset           cannot happen: words are dropped and the
                                            overflow flags and the stop are held in reset
-overflow up to 2 ``link_clk`` and 4        lost with the reset: neither STATUS.OVERFLOW
-``core_clk`` cycles before a datapath      nor the stop is set, and the restart runs as
-reset starts                               after any datapath reset
+overflow still crossing to ``core_clk``    lost with the reset: neither STATUS.OVERFLOW
+when a datapath reset starts (the          nor the stop is set, and the restart runs as
+crossing takes at most 2 ``link_clk``      after any datapath reset; an overflow that
+and 4 ``core_clk`` cycles)                 has crossed is kept
 overflow in the cycle in which             cannot happen: no word enters before the
 DATAPATH_RESET is cleared                  restart frame, and the stop leaves reset clear
 overflow during a restart                  none before the restart frame, and the empty
