@@ -202,7 +202,9 @@ routed-picture: $(BUILD)/routed.png
 $(BUILD)/routed.png: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=2000 \
 	$(VIEW) flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1 || { tail -20 $(LOGS)/routed_picture.log; exit 1; }
-	@echo "picture: $@"
+	PICTURE_DEF=$< PICTURE_FILE=$(BUILD)/routed_small.png PICTURE_WIDTH=640 \
+	$(VIEW) flow/picture.tcl >> $(LOGS)/routed_picture.log 2>&1 || { tail -20 $(LOGS)/routed_picture.log; exit 1; }
+	@echo "picture: $@ and $(BUILD)/routed_small.png"
 
 # Congestion map of the global route: every gcell edge over its adjusted
 # capacity, drawn over macros, keep-out and cell density
