@@ -1,24 +1,7 @@
-# Bench runs outside the sign-off command
-#
-#   make bench-6650        every run of the configuration's benches (design.json's twelve, spi and
-#                          restart_late of the locked bench's extra entry, and the runs of
-#                          tb/pg_chip_extra_tb.sv) on the RTL at a core period of 6.650 ns
-#   make bench-seeds       the same runs on the RTL at seeds BENCH_SEEDS (2 to 5) and the sign-off period
-#   make bench-gate-extra  the runs of the [[extra_bench]] entries, which sign-off's gate simulation
-#                          leaves out, on a gate netlist (NETLIST, build/flow/final.v by default), from
-#                          GATE_STARTS: random starts seed1 to seed3 and all ones, as sign-off starts its own
-#
-# Each run's log, with a .cmd file that repeats it, goes to build/bench_extra/, and a line is printed as
-# each run ends. A target fails when any of its runs fails. BENCH_JOBS runs go at a time, 4 at most.
-#
-# The benches are built with sign-off's simulator options (BENCH_SIM and BENCH_SIM_COMPILE in
-# tools/checks.mk), the bench's largest function compiled as slow code as sign-off does. Cells come
-# from Liberty with no delay (BENCH_CELLS), with the power-on event of sign-off's gate simulation and
-# the clock gate's statetable in tests/bench_cells.v, and the macros from the kit's models. Sign-off's
-# [[inserted]] hold (test_mode = 0, test_se = 0) covers inputs that only the netlist has; the routed
-# netlist has the RTL's ports and no more, so, as in sign-off's own gate runs, test_mode and test_se
-# are the bench's to drive: 0 in every run but those of bist mode and scan capture. The netlist is
-# never built from here.
+# Bench runs beside sign-off
+
+# The gate runs hold test_mode and test_se as the bench drives them, since
+# the routed netlist has the RTL's ports and no scan ports of its own.
 
 ifndef BENCH_SIM
 include tools/checks.mk
