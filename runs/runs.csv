@@ -50,3 +50,4 @@ release 1.1 (clean clone of ecfc00f),whole sign-off of both (pg_chip SIGNOFF OPE
 150 MHz with the read capture registers fixed at the pin edges (not kept),detailed placement (func without scan hops; 188 failing endpoints; reset recovery into channel 7),-1.376,-121.769,-0.707,,,
 150 MHz first route with the SRAM pins timed (4a4b6bf),routed ECO on the router's extraction; sign-off slack and electrical (func 1 endpoint -0.202; bist 3 endpoints),-0.343,-0.866,0.016,1 edge 1 track over the adjusted capacity,0,
 150 MHz routed ECO on sign-off's parasitics (af65c7c),routed ECO; sign-off slack and electrical (setup outside latches 0.196 func and bist),0.000,0.000,0.038,1 edge 1 track over the adjusted capacity,0,
+release 2.0 (clean clone of e93188a),whole sign-off (SIGNOFF OPEN 29 passed; open: routing top layer; own checks 0 of 8 failed); views check PASS,0.000,0.000,0.038,1 edge 1 track over the adjusted capacity,0,708541
