@@ -10,20 +10,16 @@ layout, the pads, the pins, the test modes and the bring-up. The behaviour at
 the ports is specified in *Pattern timing chip interface*, which governs
 wherever the two seem to differ.
 
-Every measured figure in this guide comes from the clean-clone runs of
-release 1.0 (*Release 1.0*). The release run judged commit f424283 and
-ended SIGNOFF OPEN, so release 1.0 is not signed off (see `What is not signed
-off`_). Release 1.1 (*Release 1.1*), which adds the playback stop at an
-overflow as an ECO, gave the same figures at the precision quoted here in its
-own release run, but for the scan chains and the core's VDD current of
-31.3 mA, which are its own. A run of commit 36fd15b, whose code is the same, built the same layout to the
-byte before it, and the views were built and checked in that run's build
-(*Hand-off views*, section "Release run").
-
-The 150 MHz speed grade (release 2.0) keeps the die, pads, leads and board
-timing, so this guide holds for it too wherever a figure does not depend on
-the layout. Its layout is not closed yet, and every layout figure here is
-release 1.x's.
+This guide is written for release 2.0, the 150 MHz speed grade. It has
+release 1.1's function in the same package, pad order, die and floorplan,
+with ``core_clk`` at 150 MHz in func and bist and a new routed layout. Every
+figure of the layout, and every figure that depends on the core clock, comes
+from the release run of release 2.0 (*Release 2.0*), which ran
+``make signoff`` in a clean clone of commit e93188a and then ``make views``
+and ``make views-check`` in the same build. That run ended SIGNOFF OPEN, so
+release 2.0 is not signed off (see `What is not signed off`_). The pads,
+leads, board constraints and protocol are those of release 1.x
+(*Release 1.0*, *Release 1.1*), which the speed grade does not change.
 
 
 Hand-off views
@@ -62,9 +58,12 @@ with it you add the exceptions below to your SDC:
 
 The first two restore the divided clock, which launches the serializer word
 on every second core clock edge. The third removes the scan hops from the
-scan inputs, which only shift uses. With them the model keeps every port
-figure within 5 ps of the flat timing, and the serializer outputs 0.05 to
-0.13 ns on the safe side.
+scan inputs, which only shift uses. With them the model keeps the figures of
+every port but the serializer outputs within 6 ps of the flat timing at
+every corner, and those of the serializer outputs 0.04 to 0.11 ns on the
+safe side. Note that the 6 ps can fall on either side, and at the slow
+corner the model reads the credit output setup 4 ps and the link input hold
+6 ps better than the flat timing.
 
 
 Outline
@@ -96,13 +95,14 @@ The layout database holds no cell, row or wire below TopMetal1 in the
 keep-out, and the LEF leaves the OVERLAP layer and Metal1 to Metal5 open
 there. The GDS holds no shape below TopMetal1 in it either, fill included,
 and with the fill around it the kit's density rules find every window within
-its bounds (*Hand-off views*, section "GDS with the keep-out empty"). West of
-the keep-out, a corridor from x = 1510.87 to 1600.80 um, as tall as the
-keep-out, holds no cell. The nearest shapes of the block are the NWell of the
-filler cells in the row below that corridor, which ends 0.24 um west of the
-keep-out's southwest corner, and metal on Metal2 to Metal5, as close as
-0.275 um to the keep-out's west and south edges. Keep your shapes clear of
-them by the kit's rules.
+its bounds. *Hand-off views*, section "GDS with the keep-out empty",
+describes that fill. West of the keep-out, a corridor from x = 1510.87 to
+1600.80 um, as tall as the keep-out, holds no cell. In the release run's GDS
+the nearest shapes of the block are the NWell of the filler cells in the row
+below that corridor, which ends 0.24 um west of the keep-out's southwest
+corner, and metal on Metal2 to Metal5, as close as 0.275 um to the
+keep-out's south edge and 0.335 um to its west edge. Keep your shapes clear
+of them by the kit's rules.
 
 Only the kit's TopMetal1 and TopMetal2 fill, which its fill script puts over
 the whole die, keep-out included, lies in the keep-out beside the straps
@@ -143,9 +143,10 @@ keep-out at die level. To bring one out, the block must change: a pad in an
 unused slot, for example north slots 21 to 26 (x = 1941 to 2426), north and
 northeast of the keep-out, and a channel from the keep-out's north edge to
 it. Between that edge and the core ring lie 119 um. Above the keep-out three
-pad nets of the block run in that gap: the net of ``ser_data[31]`` from east
-to west on Metal5 at y = 2304 um, and those of ``spi_miso`` and ``irq``
-north to their pads on Metal4 at x = 1656 and 1737 um.
+pad nets of the block run along that gap on Metal5: those of
+``ser_data[30]`` at y = 2267 um and ``ser_data[31]`` at y = 2304 um, which
+go on east to their pads, and that of ``irq`` at y = 2287 um, which turns
+north at x = 1737 um and reaches its pad on Metal4.
 
 
 Pads
@@ -181,43 +182,42 @@ Supply pads
 
 The supply currents are those of the sustained workload at the typical
 corner, from sign-off's ir check in the release run, read by the project's
-supply check (*Hand-off views*, section "Power of the layout"). The kit
-states no current rating for its supply pads, so the check derives one from
-each pad cell's layout, at the limits of the *SG13G2 Process Specification*,
-section 2.15 (Maximum Current Densities), for 11 years at 105 C. The limits
-are not derated to 125 C.
+supply check, which *Hand-off views*, section "Power of the layout",
+describes. The kit states no current rating for its supply pads, so the
+check derives one from each pad cell's layout, at the limits of the *SG13G2
+Process Specification*, section 2.15 (Maximum Current Densities), for 11
+years at 105 C. The limits are not derated to 125 C.
 
 ===================  ===================  ============  ===========  =====
 Pad                  Cell                 Current (mA)  Rating (mA)  Use
 ===================  ===================  ============  ===========  =====
-``u_pad_vdd_west``   ``sg13g2_IOPadVdd``  7.1           880          0.8%
-``u_pad_vdd_north``  ``sg13g2_IOPadVdd``  4.8           880          0.5%
-``u_pad_vdd_east``   ``sg13g2_IOPadVdd``  12.8          880          1.5%
-``u_pad_vdd_south``  ``sg13g2_IOPadVdd``  6.5           880          0.7%
-``u_pad_vss_west``   ``sg13g2_IOPadVss``  4.5           111          4.0%
-``u_pad_vss_north``  ``sg13g2_IOPadVss``  11.7          111          10.6%
-``u_pad_vss_east``   ``sg13g2_IOPadVss``  8.7           111          7.9%
-``u_pad_vss_south``  ``sg13g2_IOPadVss``  6.3           111          5.7%
+``u_pad_vdd_west``   ``sg13g2_IOPadVdd``  7.5           880          0.8%
+``u_pad_vdd_north``  ``sg13g2_IOPadVdd``  5.1           880          0.6%
+``u_pad_vdd_east``   ``sg13g2_IOPadVdd``  13.4          880          1.5%
+``u_pad_vdd_south``  ``sg13g2_IOPadVdd``  6.8           880          0.8%
+``u_pad_vss_west``   ``sg13g2_IOPadVss``  4.6           111          4.2%
+``u_pad_vss_north``  ``sg13g2_IOPadVss``  12.4          111          11.2%
+``u_pad_vss_east``   ``sg13g2_IOPadVss``  9.2           111          8.2%
+``u_pad_vss_south``  ``sg13g2_IOPadVss``  6.5           111          5.9%
 ===================  ===================  ============  ===========  =====
 
-The core ring uses at most 4.3% of its limit and the worst Metal1 rail
-segment 25.3%. The IOVDD and IOVSS pads and the pads' own current are not
+The core ring uses at most 4.6% of its limit and the worst Metal1 rail
+segment 27.6%. The IOVDD and IOVSS pads and the pads' own current are not
 analysed.
 
 Power
 ~~~~~
 
-The sustained workload (eight channels at 275 Mb/s, mean step 0.5, segments
+The sustained workload (eight channels at 300 Mb/s, mean step 0.5, segments
 of 256 UIs) takes the power below at the typical corner, from sign-off's
-power check in the release run (*Hand-off views*, section "Power of the
-layout").
+power check in the release run.
 
 ==========================================  ========
 Part                                        mW
 ==========================================  ========
-core cells and SRAMs, from VDD (31.2 mA)    37.5
-pad cells, from VDD and IOVDD               73.8
-total                                       111.3
+core cells and SRAMs, from VDD (32.7 mA)    39.3
+pad cells, from VDD and IOVDD               79.4
+total                                       118.6
 ==========================================  ========
 
 Sign-off does not divide the pad cells' power between VDD and IOVDD, so the
@@ -233,7 +233,7 @@ Clocks, reset and trigger
 =============  =============================  ============================================
 Pin            Requirement                    Note
 =============  =============================  ============================================
-``core_clk``   137.5 MHz (7.2727 ns) in func  must run while ``rst_n`` rises, or the core
+``core_clk``   150 MHz (6.6666 ns) in func    must run while ``rst_n`` rises, or the core
                and bist, 25 MHz in shift      datapath stays in reset
 ``link_clk``   100 MHz, forwarded by the      must run while ``rst_n`` rises, or the link
                FPGA with the link data        datapath stays in reset
@@ -273,7 +273,7 @@ are in ns from the named clock edge at the pins.
      - func, bist
      -
      - valid 1.0 to 4.0 after ``link_clk`` rises
-     - 3.657 setup, 0.641 hold
+     - 4.263 setup, 0.613 hold
    * - ``spi_mosi``, ``spi_cs_n``
      - func, bist
      -
@@ -283,12 +283,12 @@ are in ns from the named clock edge at the pins.
      - func, bist
      - 8
      - valid 3.5 before the next ``link_clk`` rise, 0.0 after it
-     - 0.252
+     - 0.189
    * - ``ser_data``, ``ser_valid``
      - func, bist
      - 8
      - valid 6.5 before ``ser_clk`` rises, 0.0 after it
-     - 3.447
+     - 2.225
    * - ``ser_clk``
      - func, bist
      - 8
@@ -298,7 +298,7 @@ are in ns from the named clock edge at the pins.
      - func, bist
      - 10
      - valid 18.0 before the next ``spi_sclk`` rise
-     - 14.196
+     - 14.710
    * - ``irq``
      - func, bist
      - 10
@@ -321,11 +321,12 @@ are in ns from the named clock edge at the pins.
      -
 
 The slacks are those of the views check of the release run at the slow
-corner in func, on the netlist and SPEF (*Hand-off views*, section "Views
-opened"). ``test_mode`` and ``test_se`` are static in func and bist. The 8
-and 10 pF loads lie above the output pad's Liberty limit of 2.63 pF but
-within its delay tables, and the credit outputs keep their slack only up to
-8 pF (*Pattern timing chip specification*, section "Board loads").
+corner in func, on the netlist and SPEF, a check that *Hand-off views*,
+section "Views opened", describes. ``test_mode`` and ``test_se`` are static
+in func and bist. The 8 and 10 pF loads lie above the output pad's Liberty
+limit of 2.63 pF but within its delay tables. The board must hold the credit
+nets to 8 pF or less (*Pattern timing chip specification*, section "Board
+loads").
 
 
 Test
@@ -346,50 +347,50 @@ with the tester driving inputs 5 to 15 ns after the rising edge of
 Lockup latches (``sg13g2_dllrq_1``) stand where a chain passes from one clock
 domain or edge to another. A latch adds no shift cycle, and a chain that
 starts on a falling-edge flop needs one cycle less than its flop count. The
-figures are those of the project's scan check in release 1.1's release run,
-in which every chain gave back its input exactly after the cycles below.
+figures are those of the project's scan check in the release run, in which
+every chain gave back its input exactly after the cycles below.
 
 =====  ==================  ==================  =====  =============  ============
 Chain  Scan in             Scan out            Flops  Lockup         Shift cycles
                                                       latches
 =====  ==================  ==================  =====  =============  ============
 0      ``link_data[0]``    ``ser_data[0]``     455    2              454
-1      ``link_data[1]``    ``ser_data[1]``     455    1              455
+1      ``link_data[1]``    ``ser_data[1]``     455    2              455
 2      ``link_data[2]``    ``ser_data[2]``     454    1              454
-3      ``link_data[3]``    ``ser_data[3]``     454    2              454
-4      ``link_data[4]``    ``ser_data[4]``     454    1              454
+3      ``link_data[3]``    ``ser_data[3]``     454    1              454
+4      ``link_data[4]``    ``ser_data[4]``     455    1              455
 5      ``link_data[5]``    ``ser_data[5]``     455    0              455
 6      ``link_data[6]``    ``ser_data[6]``     455    1              455
 7      ``link_data[7]``    ``ser_data[7]``     455    1              455
-8      ``link_data[8]``    ``ser_data[8]``     454    1              454
-9      ``link_data[9]``    ``ser_data[9]``     456    1              456
-10     ``link_data[10]``   ``ser_data[10]``    454    1              454
-11     ``link_data[11]``   ``ser_data[11]``    455    2              455
-12     ``link_data[12]``   ``ser_data[12]``    456    1              456
-13     ``link_data[13]``   ``ser_data[13]``    455    1              455
+8      ``link_data[8]``    ``ser_data[8]``     455    1              455
+9      ``link_data[9]``    ``ser_data[9]``     454    1              454
+10     ``link_data[10]``   ``ser_data[10]``    455    1              455
+11     ``link_data[11]``   ``ser_data[11]``    454    0              454
+12     ``link_data[12]``   ``ser_data[12]``    455    1              455
+13     ``link_data[13]``   ``ser_data[13]``    455    2              455
 14     ``link_data[14]``   ``ser_data[14]``    455    1              455
-15     ``link_data[15]``   ``ser_data[15]``    454    1              454
+15     ``link_data[15]``   ``ser_data[15]``    455    1              455
 =====  ==================  ==================  =====  =============  ============
 
-The chains shift side by side, so 456 cycles, 18.24 us at 25 MHz, load all
-7,276 flops. Release 1.1's two stop registers stand in chains 9 and 12, which
-had 455 flops in release 1.0. The own scan check simulates the shift through every chain
-on the routed netlist, and the testbench's ``resets`` run sends a frame in
-capture (``test_mode`` high, ``test_se`` low) and checks its bits at the
-pins. The project has no patterns from a test generator, so the stuck-at
-fault coverage is not known. What the
-pins show in capture is described in *Pattern timing chip interface*,
-section "Modes".
+The chains shift side by side, so 455 cycles, 18.2 us at 25 MHz, load all
+7,276 flops. The chains are stitched along the placement, so their contents
+and lengths differ from release 1.1's. The own scan check simulates the
+shift through every chain on the routed netlist, and the testbench's
+``resets`` run sends a frame in capture (``test_mode`` high, ``test_se``
+low) and checks its bits at the pins. The project has no patterns from a
+test generator, so the stuck-at fault coverage is not known. What the pins
+show in capture is described in *Pattern timing chip interface*, section
+"Modes".
 
 Memory BIST
 ~~~~~~~~~~~
 
 BIST tests all nine SRAMs at once with March C- and four data backgrounds,
-on ``core_clk`` at 137.5 MHz. To run it:
+on ``core_clk`` at 150 MHz. To run it:
 
 1. Hold ``rst_n`` low with both clocks running, ``test_mode`` at 0 and
    ``test_se`` at 1.
-2. Release ``rst_n``. BIST starts, and took 10,250 core cycles (74.5 us) in
+2. Release ``rst_n``. BIST starts, and took 10,250 core cycles (68.3 us) in
    the release run's testbench, against a limit of 20,000.
 3. Wait for ``irq``, which STATUS.BIST_DONE raises, since IRQ_ENABLE resets
    to ``0x000F``, or poll BIST_RESULT.
@@ -488,34 +489,28 @@ The details are in *Pattern timing chip interface*, section "Overflow".
 What is not signed off
 ----------------------
 
-The release run of commit f424283 ended with the first verdict below, and
-release 1.1's release run of commit ecfc00f with both::
+The release run of commit e93188a ended with this verdict::
 
-    SIGNOFF OPEN pg_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF OPEN pg_chip_eco1 (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-Every check passed but one in each, and the own checks all passed on both
-layouts. Two items remain open:
+Every check passed but one, and the own checks all passed (0 of 8 failed).
+The release runs of release 1.0 (commit f424283) and release 1.1 (commit
+ecfc00f) ended SIGNOFF OPEN on the same item. Two items remain open:
 
 - Sign-off's top-layer check (routing) counts the pins of the 75 signal
   ports, which are their 70 um bond pads on TopMetal2, as signal wires above
   Metal5. This is a fault of the check, and it is the one row of the
   sign-off pending list. The project's check of the routed signal wires
   (``make check-signal-layers``) stands in for it. In the release run it
-  read 552,533 routed segments of 33,457 nets and found every one on Metal1
+  read 562,143 routed segments of 33,830 nets and found every one on Metal1
   to Metal5, and sign-off's wire length on TopMetal1 and TopMetal2 is 0.
-- The global route enters detailed routing with 4 gcell edges over the
-  adjusted capacity by 4 tracks, every one within its full capacity, where
-  the aim is none. The detailed router leaves no marker, and sign-off finds
-  no routing rule violated (*Routing, fill cells and the routed ECO*, section
-  "Global route").
+- The global route enters detailed routing with 1 gcell edge over the
+  adjusted capacity by 1 track, within its full capacity, where the aim is
+  none. The detailed router leaves no marker, and sign-off finds no routing
+  rule violated (*Closing setup at 150 MHz*, section "Routing and the ECO's
+  parasitics").
 
 The mutant check passed, with 29 of 30 mutants caught against a bar of 85%
-and 19 of 20 in the control logic against 70%. One known weakness is
-mutant 10, which leaves the trigger pulse register without its reset. It
-survives because no sequence at the pins can show it. The survivor of the
-control logic in the release run, mutant 108 (``~armed`` stuck at 1 in the
-logic of ``start_idle`` in channel 4's resampler), is caught since the
-release by a scan-capture check in the testbench's ``resets`` run (commit
-2c06707). The mutant run of that commit caught 20 of 20 of the control
-draw.
+and 20 of 20 in the control logic against 70%. The survivor is mutant 10,
+which leaves the trigger pulse register without its reset. It survives
+because no sequence at the pins can show it.
