@@ -165,7 +165,7 @@ IHP SG13G2 kit from `$PDK_ROOT` and its platform files from `$FLOW_HOME`.
   from.
 - [doc/integration.rst](doc/integration.rst): the integrator's and test
   engineer's guide, with the outline, pads and leads, pin timing, test modes
-  and bring-up, from release 1.x's layout.
+  and bring-up, with release 2.0's layout figures.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the
   runs that cover them.
 - [runs/](runs/): the runs table (`runs.csv`), a record of each run that
