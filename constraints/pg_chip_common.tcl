@@ -253,7 +253,12 @@ if {$sdc_mode in {func bist}} {
         foreach pin [concat $hops(link_clk) $hops(spi_sclk) $hops(ser_div_clk)] {
             dict set elsewhere $pin 1
         }
-        set hops(core_clk) [lmap pin $scan_data { if {[dict exists $elsewhere $pin]} continue; set pin }]
+        set hops(core_clk) {}
+        foreach pin $scan_data {
+            if {![dict exists $elsewhere $pin]} {
+                lappend hops(core_clk) $pin
+            }
+        }
         foreach {launch captures} {link_clk {core_clk ser_div_clk spi_sclk} spi_sclk {core_clk ser_div_clk link_clk}
                                    core_clk {link_clk spi_sclk} ser_div_clk {link_clk spi_sclk}} {
             set ends [concat {*}[lmap capture $captures { set hops($capture) }]]
@@ -282,13 +287,22 @@ if {$sdc_mode eq "flow"} {
     # because their write port is on link_clk, but their read port and BIST
     # pins are on core_clk in every mode: only the write port stays in.
     foreach clock {link_clk spi_sclk} {
-        set outputs [lmap pin [all_registers -clock $clock -output_pins] {
-            expr {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
-        }]
-        set inputs [lmap pin [all_registers -clock $clock -data_pins] {
-            expr {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]] &&
-                  ![regexp {/A_(?!BIST_)[^/]*$} [get_full_name $pin]] ? [continue] : $pin}
-        }]
+        set outputs {}
+        foreach pin [all_registers -clock $clock -output_pins] {
+            set on_sram [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+            if {!$on_sram} {
+                lappend outputs $pin
+            }
+        }
+        set inputs {}
+        foreach pin [all_registers -clock $clock -data_pins] {
+            set on_sram [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+            set pin_name [get_property $pin lib_pin_name]
+            set write_port [expr {[string match A_* $pin_name] && ![string match A_BIST_* $pin_name]}]
+            if {!$on_sram || $write_port} {
+                lappend inputs $pin
+            }
+        }
         set_false_path -setup -from [get_clocks core_clk] -through $outputs
         set_false_path -setup -to [get_clocks core_clk] -through $inputs
     }
