@@ -4,9 +4,8 @@ Release 2.0
 Release 2.0 is commit e93188a: release 1.1's function at the 150 MHz speed
 grade, with the SRAM pins timed in the implementation constraints and the
 routed ECO timed on sign-off's parasitics (record *Closing setup at 150
-MHz*). It was built and judged in a clean clone at /work/release20, beside
-the project, with one ``make signoff``. That rebuilds the design from
-synthesis to the filled GDS, including the ECO's own run of sign-off's
+MHz*). It was built and judged in a clean clone beside the project, with
+one ``make signoff``. That rebuilds the design from synthesis to the filled GDS, including the ECO's own run of sign-off's
 parasitics check on ``12_final``, then runs the sign-off command, the own
 checks and the setup margin report. ``make views views-check`` followed in
 the same clone. The excerpt of the report is ``signoff_release_2.0.txt``.
