@@ -22,6 +22,12 @@ LAYER_NAMES = {1: "Activ", 5: "GatPoly", 6: "Cont", 7: "nSD", 8: "Metal1", 10: "
                29: "Via2", 30: "Metal3", 31: "NWell", 49: "Via3", 50: "Metal4", 66: "Via4", 67: "Metal5",
                125: "TopVia1"}
 FILL = 22
+
+# Spare cells are named spare_NN_<kind>_<i>, the kind being the master without
+# its sg13g2_ prefix
+SPARE_NAME = re.compile(r"spare_(\d{2,})_([a-z0-9_]+)_(\d+)$")
+FLOP = re.compile(r"sg13g2_(sdf|df)")
+TIES = {"sg13g2_tielo", "sg13g2_tiehi"}
 failures = []
 
 
@@ -47,24 +53,32 @@ def read_settings(path):
 
 
 def read_lef_sizes(paths):
-    """Size and class of each macro in the LEF files, in microns."""
+    """Size, class and pin directions of each macro in the LEF files, in microns."""
     masters = {}
     for path in paths:
         name = None
+        pin = None
         for line in open(path, errors="replace"):
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": "", "size": (0.0, 0.0)}
+                masters[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+            elif name and words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+                masters[name]["pins"][pin] = ""
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
             elif name and words[0] == "CLASS":
                 masters[name]["class"] = " ".join(w for w in words[1:] if w != ";")
             elif words[0] == "SITE" and len(words) == 2:
                 name = words[1]
-                masters[name] = {"class": "SITE", "size": (0.0, 0.0)}
+                masters[name] = {"class": "SITE", "size": (0.0, 0.0), "pins": {}}
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return masters
@@ -189,7 +203,20 @@ def component_box(component, masters):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_utilization(design, masters, settings, core, keepout):
+def spare_cells(design, masters):
+    """Area of the cells that carry a spare name of their own master, in um2."""
+    area = 0.0
+    count = 0
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if match and component["master"] == "sg13g2_" + match.group(2):
+            width, height = masters[component["master"]]["size"]
+            area += width * height
+            count += 1
+    return count, area
+
+
+def check_utilization(design, masters, settings, core, keepout, spares):
     halo = float(settings["MACRO_HALO"])
     blocked = [keepout]
     cell_area = 0.0
@@ -208,6 +235,11 @@ def check_utilization(design, masters, settings, core, keepout):
     report(abs(utilization - target) <= 3.0,
            f"utilization {utilization:.1f}% of {free / 1e6:.3f} mm2 free after macros, {halo:g} um halos and the keep-out "
            f"(cells {cell_area / 1e6:.3f} mm2, core {core_area / 1e6:.3f} mm2), target {target:g}% +/- 3")
+
+    # Add the spares, which the floorplan does not have yet
+    count, spare_area = spares
+    print(f"info  utilization {100.0 * (cell_area + spare_area) / free:.1f}% with the {count} spare cells of the placed "
+          f"layout added ({spare_area:.0f} um2), on the same free area")
 
 
 def check_keepout(design, masters, core, keepout):
@@ -357,7 +389,18 @@ def check_chains(design, masters, settings, path):
                 return net_of.get((inst, pin))
         return None
 
-    flops = {name for name, component in design["components"].items() if component["master"].startswith("sg13g2_sdf")}
+    flops = {name for name, component in design["components"].items() if FLOP.match(component["master"])}
+
+    # Exempt a flop from the chains only while its clock is held by a tie cell
+    # alone, whatever its name
+    def tied(inst):
+        drivers = []
+        for driver, pin in pins_of.get(net_of.get((inst, "CLK")), []):
+            master = design["components"].get(driver, {}).get("master", "")
+            if masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                drivers.append(master)
+        return len(drivers) == 1 and drivers[0] in TIES
+
     seen = {}
     broken = []
     lengths = []
@@ -381,10 +424,13 @@ def check_chains(design, masters, settings, path):
             broken.append(f"chain {index} ends on synchronizer stage {last[0]}")
         lengths.append(length)
     report(not broken, f"chains run from link_data to the scan multiplexers of ser_data ({len(broken)} faults{': ' + broken[0] if broken else ''})")
-    missing = sorted(flops - set(seen))
+    off_chain = flops - set(seen)
+    exempt = {name for name in off_chain if tied(name)}
+    missing = sorted(off_chain - exempt)
     twice = sorted(name for name, times in seen.items() if times > 1)
     report(not missing and not twice and set(seen) <= flops,
-           f"{len(seen)} of {len(flops)} scan flops on a chain, each once ({len(missing)} missing, {len(twice)} twice)")
+           f"{len(seen)} of {len(flops)} flops on a chain, each once, and {len(exempt)} off the chains with the clock tied "
+           f"({len(missing)} missing with a clock{': ' + missing[0] if missing else ''}, {len(twice)} twice)")
     if lengths:
         report(max(lengths) - min(lengths) <= max(2, 0.02 * max(lengths)),
                f"chain lengths {min(lengths)} to {max(lengths)} flops")
@@ -453,7 +499,7 @@ def check_layout(args):
     report(bool(corner), "a placement blockage stands at the core's northeast corner")
     keepout = corner[0] if corner else (core[2], core[3], core[2], core[3])
 
-    check_utilization(floorplan, masters, settings, core, keepout)
+    check_utilization(floorplan, masters, settings, core, keepout, spare_cells(placed, masters))
     check_keepout(placed, masters, core, keepout)
     check_pads(placed, masters, settings, args.pad_order or settings["PAD_ORDER"])
     check_macros(placed, masters)
