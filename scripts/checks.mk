@@ -9,7 +9,7 @@ include tools/checks.mk
 CHECKS := build/checks
 SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em check-signal-layers \
-    check-keepout check-macro-clocks
+    check-keepout check-macro-clocks check-spares-routed
 
 # Kit models, read in place
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -21,7 +21,7 @@ CHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_REF)/sg13g2_sram/verilog/$(TABLE_MACRO).v \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks $(OWN_CHECKS) supply-currents report-setup report-read-terms
+.PHONY: own-checks $(OWN_CHECKS) check-spares supply-currents report-setup report-read-terms
 
 # Run every check, even after one fails, and count the failures
 own-checks:
@@ -60,6 +60,17 @@ check-signal-layers:
 check-macro-clocks:
 	@$(PYTHON) scripts/check_macro_clocks.py --def $(BUILD)/final.def \
 	    --buffer-macro $(BUFFER_MACRO) --table-macro $(TABLE_MACRO)
+
+# Spare clusters of the stitched layout: mix, places, reach to every
+# register, ties and open outputs. CI runs it after the flow.
+check-spares:
+	@$(PYTHON) scripts/check_spares.py --def $(BUILD)/7_scan_stitch.def
+
+# The same on the final layout, and a free load on every clock leaf and every
+# scan enable and reset branch, so that a spare flop can be added to a tree
+# without a new buffer
+check-spares-routed:
+	@$(PYTHON) scripts/check_spares.py --def $(BUILD)/final.def --routed
 
 # Nothing below TopMetal1 in the keep-out of the final GDS, fill included
 check-keepout:
