@@ -30,6 +30,7 @@ place: $(BUILD)/8_detail_place.odb timing
 picture: $(BUILD)/placed.png
 ci-flow: $(BUILD)/7_scan_stitch.odb check-exceptions
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/5_scan_swap.def --def $(BUILD)/7_scan_stitch.def --chains $(BUILD)/scan_chains.txt
+	$(MAKE) --no-print-directory check-spares
 
 # Endpoints under each exception of the implementation constraints, which
 # fails on any path between core_clk registers or macro pins of func or bist
