@@ -15,16 +15,62 @@ proc read_constraints {sdc} {
     set_clock_uncertainty -setup $::env(SETUP_UNCERTAINTY) [all_clocks]
 }
 
-# Stop on any timing endpoint that no constraint reaches
+# Stop on any timing endpoint that no constraint reaches, and on any
+# unclocked register but a spare whose clock pin only a tie cell drives
 proc check_constrained {} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock
     set log [utl::teeStringEnd]
-    if {[regexp {There (are|is) (\d+) (unconstrained endpoint|unclocked)} $log]} {
-        puts "Error: unconstrained endpoints or unclocked registers remain"
+    set block [ord::get_db_block]
+    set section {}
+    set listed 0
+    set counted 0
+    set faults 0
+    set tied 0
+    foreach line [split $log "\n"] {
+        if {[regexp {There (?:are|is) (\d+) (unconstrained endpoint|unclocked)} $line -> count kind]} {
+            set section $kind
+            incr counted $count
+            continue
+        }
+        if {$section eq "" || ![regexp {^\s+(\S+)$} $line -> pin]} {
+            set section {}
+            continue
+        }
+        incr listed
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set iterm NULL
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        }
+        if {$section eq "unclocked" && $iterm ne "NULL" && [tie_only $iterm]} {
+            incr tied
+        } else {
+            puts "Error: $section pin $pin"
+            incr faults
+        }
+    }
+    if {$faults > 0 || $listed != $counted} {
+        puts "Error: unconstrained endpoints or unclocked registers remain ($counted counted, $listed listed)"
         exit 1
     }
-    puts "checked: every endpoint is constrained"
+    puts "checked: every endpoint is constrained; $tied unclocked register pins are tied off"
+}
+
+# Tell whether a pin's net has a tie cell as its one driver
+proc tie_only {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set drivers {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            lappend drivers [[$pin getInst] getMaster]
+        }
+    }
+    return [expr {[llength $drivers] == 1 && [string match sg13g2_tie* [[lindex $drivers 0] getName]]}]
 }
 
 # Tell whether a net is driven by a tie cell, through buffers and inverters

@@ -397,16 +397,17 @@ detailed_placement
 check_placement -verbose
 check_supplies
 
-# Stop on a scan enable that reaches its flops without a buffer tree
+# Stop on a scan enable that reaches its flops without a buffer tree, or
+# with no free load; the spare flops' enables are tied off
 set enable_nets {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![tie_only [$inst findITerm SCE]]} {
         set net [[$inst findITerm SCE] getNet]
         dict set enable_nets [$net getName] [expr {[llength [$net getITerms]] - 1}]
     }
 }
 set widest [tcl::mathfunc::max {*}[dict values $enable_nets]]
-if {$widest > $::env(CTS_CLUSTER_SIZE)} {
+if {$widest > $::env(REPAIR_MAX_FANOUT)} {
     puts "Error: a scan enable net drives $widest flops"
     exit 1
 }

@@ -265,10 +265,18 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $latches lockup latches"
+
 connect_supplies
 
 # Legalize the new latches, and the buffers that the timing-driven placer's
 # repairs dropped along nets that cross the keep-out
+detailed_placement
+
+# Add the spare cells once the chains are built and the registers are legal,
+# so that no chain takes a spare flop and the clusters reach the registers'
+# final places, then legalize the clusters
+source $::env(FLOW_DIR)/spares.tcl
+connect_supplies
 detailed_placement
 check_placement
 

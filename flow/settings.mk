@@ -97,11 +97,23 @@ export PAD_LINK_WIDTH := 28
 export SCAN_CHAINS := 16
 export LOCKUP_LATCH := sg13g2_dllrq_1
 
+# Spare cells
+# Clusters of 21 cells for later metal-only changes stand on a grid over the
+# standard-cell area, with more added until every register is within
+# SPARE_REACH of one. The reach leaves 10 um of the plan's 150 um for
+# legalization and repair to move registers.
+export SPARE_PITCH := 200
+export SPARE_REACH := 140
+
 # Placement
 export PLACE_DENSITY := 0.62
 export TIMING_DRIVEN := 1
 export CORRIDOR_FREE := 1
 export PLACE_SEED := 1
+# Repairs keep every net one load below the kit's fanout limit of 8, so that
+# a spare cell put to use can join a scan enable or reset branch without a
+# new buffer
+export REPAIR_MAX_FANOUT := 7
 export REPAIR_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
     sg13g2_sdfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 
@@ -128,11 +140,12 @@ REPORT_THREADS := 2
 DENSITY_THREADS := 4
 
 # Clock tree
-# Leaves drive 8 sinks at most, the kit's fanout limit. No distance between
+# Leaves drive 7 sinks at most, one below the kit's fanout limit, so that a
+# spare flop put to use can be hung on a leaf near it. No distance between
 # buffers is given: at 150 um the core tree grew from 15 to 34 levels and its
 # insertion from 2.6 to 4.5 ns.
 export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_SIZE := 7
 export CTS_MAX_SKEW := 0.1
 
 # SRAM clock pins run ahead of the registers around them, to give the read

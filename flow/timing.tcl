@@ -12,9 +12,11 @@ proc read_tree_constraints {} {
     set ::clock_tree_built 1
     set_mode flow
     read_constraints $::env(PLACE_SDC)
+    set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
     set_false_path -to [get_ports {ser_data* ser_valid ser_clk}]
     set_mode shift
     read_constraints $::env(SHIFT_SDC)
+    set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
     set_false_path -to [get_ports ser_clk]
     define_scene shift_slow -mode shift -liberty $::env(LIBS)
     define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
