@@ -1191,6 +1191,221 @@ port A and read on port B. The result is readable in BIST_RESULT and raises
 ``irq`` through STATUS.BIST_DONE.
 
 
+Spare cells
+-----------
+
+Release 2.1 is release 2.0 with clusters of spare cells in the standard-cell
+area. A later functional change can then be made on Metal1 to Metal5 and
+their vias alone, and the base masks of release 2.1 are used again. Function,
+die, pad ring, core and floorplan are those of release 2.0. The figures in
+this section come from release 2.1's stitched layout.
+
+Mix and size
+~~~~~~~~~~~~
+
+Each cluster holds the 21 cells below, 312 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - 10
+   * - ``sg13g2_nand2_1``
+     - 3
+     - 6
+   * - ``sg13g2_nor2_1``
+     - 3
+     - 6
+   * - ``sg13g2_inv_1``
+     - 2
+     - 2
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 6
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 3
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1
+   * - ``sg13g2_tielo``
+     - 5
+     - none
+
+The 39 inputs are tied low by the cluster's own tie cells, with at most 8
+inputs on one tie cell, the kit's fanout limit. Every output is therefore
+constant, nothing toggles, and the outputs are left open. The clock pin of a
+spare flop is tied low and its reset is held, so the clock tree builder
+passes the flop over. The combinational spares and the tie cells are
+dont_touch with their nets, so that no repair sizes, buffers or removes them.
+The spare flops are not dont_touch.
+
+The clusters are sized for two kinds of change. A gating term on one
+channel's playback needs 2 registers and about 6 gates in that channel's
+resampler tile, which one cluster holds. A status field with its SPI read
+path and an ``irq`` term needs up to about 8 registers and 30 gates near the
+register port, which takes four clusters. The four clusters nearest the
+register port lie within 260 um of the middle of its registers. A change
+larger than the spares near it is not metal-only.
+
+Places
+~~~~~~
+
+The clusters stand on a grid of 200 um (``SPARE_PITCH``) over the free core
+area. In each tile the cluster takes the free place nearest the tile's
+middle, unless another cluster stands within half a pitch. The free places
+are found from the core, the macros with their halos, and the placement
+blockages of the keep-out and the corridor, and no cluster stands in a halo,
+the keep-out or the corridor. A tile of 200 um puts each of its points
+within 141 um of its middle, but a free place can lie off the middle.
+Clusters are therefore added beside the register furthest from one until
+every register lies within ``SPARE_REACH`` = 140 um of a cluster. That
+leaves 10 um of the 150 um limit for legalization and repair to move
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Clusters
+   * - West band
+     - west of the column, one cluster in each row of tiles
+     - 9
+   * - Shared channels
+     - between the table and the first buffer and between the pairs of
+       buffers, three clusters in each of the four channels
+     - 12
+   * - Strip above the last buffer
+     - north of the column, below the core's edge
+     - 3
+   * - East region
+     - east of the column, south of the keep-out and the corridor
+     - 20, of which 2 added for reach
+
+The strip above the column is a region of its own because the last buffer
+faces north alone, with channel 7's write side and read capture in that
+strip. The nearest clusters of the other regions lie outside the reach.
+
+Release 2.1's stitched layout holds 44 clusters, 42 on the grid and 2 added
+for reach, with 924 cells (13,731 um2). At insertion every register lay
+within 139 um of a cluster. The spares raise the starting utilization from
+52.2% to 53.4% of the 1.203 mm2 of free core area.
+
+The clusters are inserted at the end of the scan stitch stage, after the
+chains are built and the registers legalized, so no chain takes a spare flop
+and CI's floorplan and scan check sees them.
+
+Scan and clock tree room
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register is exempt from the scan chains only while its clock pin is tied,
+whatever its name. The scan check of the floorplan check fails on any other
+register outside a chain, so a spare flop that you put to use must join a
+chain.
+
+Each leaf of each clock tree drives at most 7 sinks (``CTS_CLUSTER_SIZE``,
+which release 2.0 set to 8, the kit's fanout limit), and the repairs keep
+every net at 7 loads or fewer (``REPAIR_MAX_FANOUT``). Each clock leaf, scan
+enable branch and reset branch thus has a free load, and a spare flop can be
+hung on a leaf near it without a new buffer. ``make check-spares-routed``, one
+of the own checks, holds the final layout to this.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You make the change on release 2.1's final database (``13_eco.odb`` of its
+release build) in the way that the ECO stage works on the routed database.
+It is timed on sign-off's parasitics, and only the changed nets are routed
+again. Keep to these rules:
+
+1. Use the spares of the clusters nearest the logic that you change. Take a
+   spare input off its tie net only where you use it, and leave unused
+   outputs open.
+2. Hang a spare flop on the nearest leaf of its clock that has a free load
+   and is not behind a clock gate of another enable. The nearest leaf is
+   often the wrong one, because 318 of the 494 registers of a lookahead tile
+   sit behind the entry clock gates and the BIST leaves near the register
+   port run only in ``bist``. Take its scan enable and reset from branches
+   with a free load.
+3. Stitch each spare flop that you use into the nearest chain of its clock
+   by metal, between two flops of the same clock and edge, and add it to the
+   chain list that the scan checks read. That chain grows by one flop.
+4. Add, move, resize and remove no cell, and leave the fill cells in place.
+   The repairs, the legalizer and the fill cell steps of the ECO stage are
+   therefore not run. Mend timing with spare cells and routes.
+5. Route only the changed nets, on Metal1 to Metal5. Mend an antenna on a
+   changed net by a jump to a higher metal, because a diode is a base-layer
+   change.
+6. Build the GDS again with ``make gds``. The metal fill is redrawn, and the
+   base layers come out as before.
+
+The table gives each GDS step with the base layers that it draws (Activ,
+GatPoly, the wells, the implants, Cont, and fill on Activ and GatPoly) and
+what it draws them from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Base layers drawn
+     - Drawn from
+   * - stream of the final DEF (``final_streamed.gds``)
+     - the layers of each placed cell's layout: logic, spare, tie and fill
+       cells, pads, bond pads and SRAMs
+     - each component's master, place and orientation. The DEF's wires,
+       vias and pins add Metal1 to TopMetal2, their cuts and the outline
+   * - kit's seal ring script (``final_sealed.gds``)
+     - Activ, pSD and Cont of the seal ring
+     - the die's width and height, from the DEF's DIEAREA
+   * - kit's fill script with ``no_activ`` and ``no_metal``
+       (``final_topfill.gds``)
+     - none (TopMetal1 and TopMetal2 fill only)
+     - the TopMetal shapes, TRANS and the seal ring
+   * - project fill (``final.gds``)
+     - Activ and GatPoly fill
+     - the seal ring's inner edge, the keep-out box and the outline of each
+       placed cell
+
+The fill cells are placed in every free site of the rows by the final stage
+of the flow, and they reach the GDS through the stream. The layout holds no
+decap cells. The project fill takes every instance of the top cell as a cell
+outline except the vias, the seal ring and the kit's TopMetal fill cells, so
+new vias do not move the Activ fill. A change that keeps the DEF's
+components, the die and the keep-out box thus keeps every base layer, fill
+included.
+
+The change has a sign-off configuration of its own. Its ``[frozen]`` table
+names release 2.1's final database as its start and keeps ``base_layers``,
+``ports``, ``pins`` and ``outline``. Each spare flop put to use is listed
+under ``except`` with its reason. The change is judged as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - sign-off frozen
+     - the same cells in the same places, fill included, and release 2.1's
+       ports, pins and outline
+   * - sign-off electrical
+     - no net above the kit's fanout limit, the new flops' leaves included
+   * - sign-off equiv
+     - the routed netlist against the changed RTL, resynthesized
+   * - scan check of the floorplan check, ``make check-scan``
+     - each used spare flop on a chain, and the shift through each chain
+
+
 Verification
 ------------
 
