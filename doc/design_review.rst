@@ -14,8 +14,10 @@ kit data, and found R4-1 to R4-4. Running release 1.1's bench on release
 1.1's RTL at the new clock found R4-5 and R4-6, and the first placement at
 150 MHz found R4-7 in the implementation constraints. *Pattern
 timing chip interface* now states each of these, and *Pattern timing chip
-specification* derives the figures. Each row names the testbench run, sign-off
-check or report that covers it.
+specification* derives the figures. A review of the spare cells planned for
+release 2.1 found R5-1 to R5-4, whose fixes the specification gives in its
+section "Spare cells". Each row names the testbench run, sign-off check or
+report that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +340,57 @@ check or report that covers it.
        exception), and ``make check-exceptions`` fails on a path between
        ``core_clk`` registers or macro pins under any exception (1,008
        failed on the old exception); both run in CI
+   * - R5-1
+     - A spare flop put to use must hang on a leaf of its clock. Release 2.0
+       built leaves of 8 sinks, the kit's fanout limit, and most of the
+       5,700 core registers sat on full leaves, so the flop makes a ninth
+       load and fails the electrical check, while a new buffer is a
+       base-layer change. In a lookahead tile 318 of 494 registers sit
+       behind the entry clock gates, and near the register port the BIST
+       leaves run only in ``bist``.
+     - serious
+     - Clock leaves take at most 7 sinks and the repairs keep each net at 7
+       loads, so each scan enable and reset branch also keeps a free load. A
+       used flop goes on the nearest leaf of its clock that has a free load
+       and is not behind a clock gate of another enable.
+     - ``make check-spares-routed``, among the own checks, which holds each
+       clock leaf and scan enable and reset branch of the routed layout to
+       7 loads. On release 2.0's final layout it fails on 435 of 1,200 clock
+       leaves, 594 of 1,293 scan enable branches and 571 of 1,353 reset
+       branches, each at 8 loads. The later change's own sign-off
+       (electrical, equiv) covers the flop put to use
+   * - R5-2
+     - The scan check exempted spare flops by the name ``spare_*``. After a
+       change that puts 8 of them to use they would stay exempt, so the new
+       field and its read cone lie outside every chain while the chain
+       check passes.
+     - serious
+     - A flop is exempt only while its clock pin is tied, whatever its name.
+       A used spare flop is stitched into the nearest chain of its clock by
+       metal.
+     - the scan check of the floorplan check, seen failing on a copy with an
+       untied spare flop outside the chains, and the scan shift simulation
+       (``make check-scan``) after the later change
+   * - R5-3
+     - Inserted after global placement, the spares meet the scan stitch,
+       which collects every scan flop, the spares too, and the flow's
+       unclocked-register check stops on their 88 tied clock pins. Inserted
+       a stage later, they are not in CI's flow.
+     - minor
+     - The spares are inserted at the end of the scan stitch stage. The
+       flow's unclocked-register check passes a clock pin that a tie cell
+       alone drives.
+     - CI's flow and its floorplan and scan check on the stitched layout.
+       The flow's check failed on a copy in which ``spare_00_buf_4_0`` drove
+       the clock pin of ``spare_00_sdfrbp_1_0``, with ``Error: unclocked pin
+       spare_00_sdfrbp_1_0/CLK``
+   * - R5-4
+     - The last buffer faces north alone into the strip above the column,
+       which holds channel 7's write side and read capture. The nearest
+       planned clusters were about 380 um south and 400 um west, outside the
+       150 um reach.
+     - minor
+     - The strip is a cluster region of its own, with three clusters in
+       release 2.1's stitched layout.
+     - ``make check-spares`` in CI, which fails on a function register more
+       than 150 um from the nearest spare cell and was seen failing once
