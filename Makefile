@@ -183,12 +183,30 @@ $(BUILD)/final.def: $(BUILD)/$(FINAL_STAGE).def
 $(BUILD)/final.v: $(BUILD)/$(FINAL_STAGE).v
 	cp $< $@
 
+# Sign-off's parasitics of the final layout, a SPEF for each corner, which
+# the routed timing reads. The run has a folder of its own, since sign-off
+# empties the folder that it writes to.
+ROUTED_SIGNOFF := $(BUILD)/routed_signoff
+ROUTED_PARASITICS := $(STAMPS)/routed_parasitics.done
+ROUTED_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(ROUTED_SIGNOFF)/parasitics/$(corner).spef)
+
+$(STAMPS)/routed_parasitics.sha: $(BUILD)/$(FINAL_STAGE).def $(SIGNOFF_CONFIG) FORCE
+	$(call stamp,SIGNOFF_CONFIG FINAL_STAGE)
+
+$(ROUTED_PARASITICS): $(STAMPS)/routed_parasitics.sha
+	@echo "routed parasitics: sign-off's extraction of $(FINAL_STAGE)"
+	env -u LIBS $(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only parasitics -D flow=$(BUILD) -D layout=$(FINAL_STAGE) \
+	    -j $(ROUTE_THREADS) --out $(ROUTED_SIGNOFF) > $(LOGS)/routed_parasitics.log 2>&1 \
+	    || { tail -5 $(LOGS)/routed_parasitics.log; exit 1; }
+	@sha256sum $(ROUTED_SPEFS) > $@
+
 # Routed timing: each mode at each corner in a session of its own, on
-# extracted parasitics, as sign-off times them
+# sign-off's parasitics of that corner
 define routed_report
-$(REPORTS)/routed_$(1)_$(2).txt: $(BUILD)/$(FINAL_STAGE).odb flow/report_routed.tcl $(wildcard constraints/*)
+$(REPORTS)/routed_$(1)_$(2).txt: $(BUILD)/$(FINAL_STAGE).odb $(ROUTED_PARASITICS) flow/report_routed.tcl $(wildcard constraints/*)
 	@echo "routed timing: $(1) at $(2)"
 	@ROUTED_MODE=$(1) ROUTED_CORNER=$(2) ROUTED_SDC=$(MODE_SDC_$(1)) LIBS="$(CORNER_LIBS_$(2))" \
+	ROUTED_SPEF=$(ROUTED_SIGNOFF)/parasitics/$(2).spef \
 	ROUTED_REPORT=$$@ THREADS=$(REPORT_THREADS) $(PNR) flow/report_routed.tcl > $(LOGS)/routed_$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(LOGS)/routed_$(1)_$(2).log; exit 1; }
 	@grep -h '^routed:' $(LOGS)/routed_$(1)_$(2).log
