@@ -51,3 +51,4 @@ release 1.1 (clean clone of ecfc00f),whole sign-off of both (pg_chip SIGNOFF OPE
 150 MHz first route with the SRAM pins timed (4a4b6bf),routed ECO on the router's extraction; sign-off slack and electrical (func 1 endpoint -0.202; bist 3 endpoints),-0.343,-0.866,0.016,1 edge 1 track over the adjusted capacity,0,
 150 MHz routed ECO on sign-off's parasitics (af65c7c),routed ECO; sign-off slack and electrical (setup outside latches 0.196 func and bist),0.000,0.000,0.038,1 edge 1 track over the adjusted capacity,0,
 release 2.0 (clean clone of e93188a),whole sign-off (SIGNOFF OPEN 29 passed; open: routing top layer; own checks 0 of 8 failed); views check PASS,0.000,0.000,0.038,1 edge 1 track over the adjusted capacity,0,708541
+release 2.0 layout (ad418c5f) routed reports on sign-off's parasitics,routed timing of 9 reports (func and bist 0.196 without scan hops at slow; -1.748 on the router's extraction),0.000,0.000,0.039,,,
