@@ -2,13 +2,13 @@ Routed timing on sign-off's parasitics
 ======================================
 
 ``make route`` and ``make signoff`` print a routed timing report for each
-mode (func, bist, shift) at each sign-off corner, one session each, on the
-final stage ``13_eco``. Each report gives the worst slack as constrained,
-again without the scan hops in func and bist, the worst ends and paths, the
-check types and the clock skew. Until commit c1514f4 these sessions timed on
-the router's own extraction, which the ECO had already given up for
-sign-off's parasitics (see Closing setup at 150 MHz, section Routing and the
-ECO's parasitics).
+mode (func, bist, shift) at each sign-off corner of the final stage
+``13_eco``, each from a timer run of its own. Each report gives the worst
+slack as constrained, again without the scan hops in func and bist, the
+worst ends and paths, the check types and the clock skew. Until commit
+c1514f4 these reports timed on the router's own extraction, which the ECO
+had already given up for sign-off's parasitics (see Closing setup at 150
+MHz, section Routing and the ECO's parasitics).
 
 Cause
 -----
