@@ -17,6 +17,7 @@ foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
 
 # Route, and stop on overflow
 set congestion $::env(BUILD)/reports/congestion.rpt
+file delete -force $congestion
 global_route -congestion_report_file $congestion
 puts "route: global route done, congestion report in $congestion"
 
@@ -33,7 +34,16 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 connect_supplies
 detailed_placement
 check_placement
+file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
+
+# Write an empty congestion report where the router wrote none, which it does
+# when no gcell is over capacity; a report of an earlier run would stay
+if {![file exists $congestion]} {
+    set fh [open $congestion w]
+    puts $fh "# no gcell over capacity"
+    close $fh
+}
 
 # Repair antennas with a margin below the allowed ratios, since the detailed
 # routes run longer than the global ones

@@ -49,8 +49,14 @@ foreach line [split $annotation "\n"] {
     } else {
         set term [$block findITerm $driver]
     }
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    if {$term eq "NULL"} {
         dict set bare $driver 1
+        continue
+    }
+
+    # Pass an open output, such as a spare cell's, which loads nothing
+    if {[$term getNet] eq "NULL"} {
+        incr skipped
         continue
     }
     set net [$term getNet]
@@ -71,7 +77,7 @@ if {[dict size $bare] > 0} {
     puts "Error: [dict size $bare] loaded nets have no parasitics in $spef, among them [lrange [dict keys $bare] 0 4]"
     exit 1
 }
-puts "parasitics: $spef, every loaded net annotated ($skipped port or one-pin drivers without)"
+puts "parasitics: $spef, every loaded net annotated ($skipped port, one-pin or open drivers without)"
 
 proc summary {label} {
     return [format "routed: %s %s %s, WNS %.3f ns, TNS %.3f ns, hold %.3f ns, hold TNS %.3f ns" \
