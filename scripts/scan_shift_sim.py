@@ -166,15 +166,29 @@ def main():
             if lef.get(master, {}).get(pin) == "OUTPUT":
                 drivers[net] = (name, pin)
 
-    # Every scan flop of the netlist stands in exactly one chain
+    # Every flop of the netlist stands in exactly one chain, but a spare
+    # whose clock pin a tie cell alone drives, which never shifts
+    net_drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if lef.get(master, {}).get(pin) == "OUTPUT":
+                net_drivers.setdefault(net, []).append(master)
+
+    def clock_tied(name):
+        masters = net_drivers.get(instances[name][1].get("CLK"), [])
+        return len(masters) == 1 and masters[0].startswith("sg13g2_tie")
+
     listed = [cell for chain in chains for cell, kind in chain["cells"] if kind == "flop"]
-    scan_flops = {name for name, (master, _) in instances.items() if master.startswith("sg13g2_sdf")}
+    flops = {name for name, (master, _) in instances.items() if master.startswith(("sg13g2_sdf", "sg13g2_df"))}
+    tied = {name for name in flops if clock_tied(name)}
+    scan_flops = flops - tied
     missing = scan_flops - set(listed)
     unknown = [cell for chain in chains for cell, _ in chain["cells"] if cell not in instances]
     if missing or unknown or len(listed) != len(set(listed)):
-        fail(f"{len(missing)} scan flops in no chain, {len(unknown)} listed cells not in the netlist, "
-             f"{len(listed) - len(set(listed))} listed twice")
-    print(f"scan shift: every one of the {len(scan_flops)} scan flops is in one chain")
+        fail(f"{len(missing)} flops with a clock in no chain (first {sorted(missing)[:1]}), "
+             f"{len(unknown)} listed cells not in the netlist, {len(listed) - len(set(listed))} listed twice")
+    print(f"scan shift: every one of the {len(scan_flops)} scan flops is in one chain; "
+          f"{len(tied)} flops with a tied clock pin are left out")
 
     # Expected latency of each chain from the clock edge of every cell; a
     # chain whose clock cannot be traced fails, and the others still shift
