@@ -120,4 +120,14 @@ if {abs([get_property $cut slack] - $slack) > 1e-6} {
 }
 report_checks -path_delay max -digits 3 >> $report
 
+# Report the resampler loop, the worst path among the resampler registers
+set resampler [get_cells -hierarchical -quiet -filter "is_sequential == true" *u_resampler/*]
+if {[llength $resampler] > 0} {
+    set loop [lindex [find_timing_paths -path_delay max -from $resampler -to $resampler -sort_by_slack] 0]
+    if {$loop ne ""} {
+        puts [format "setup margin: %s %s: resampler loop %.3f ns from %s to %s" $mode $corner \
+            [get_property $loop slack] [point [get_property $loop startpoint]] [point [get_property $loop endpoint]]]
+    }
+}
+
 puts "setup margin: $mode $corner done, $failed failed"

@@ -43,6 +43,7 @@ LINES = {
         r"setup margin: \w+ \w+: no setup path outside the latches",
         rf"setup margin: \w+ \w+: FAIL, the plain report(?:'s worst slack {NUMBER} ns is not {NUMBER} ns| without "
         rf"latch pins gives {NUMBER} ns at \S+)",
+        rf"setup margin: \w+ \w+: resampler loop {NUMBER} ns from \S+ to \S+",
         r"setup margin: \w+ \w+ done, (?P<failed>\d+) failed",
     ],
 }
