@@ -20,7 +20,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-.PHONY: synth floorplan place ci-flow picture check-floorplan timing route routed-picture congestion-picture gds \
+.PHONY: synth floorplan place ci-flow picture check-floorplan timing route routed-picture congestion-picture spare-picture gds \
     signoff views \
     clean-flow FORCE
 
@@ -231,6 +231,11 @@ congestion-picture: $(BUILD)/congestion.png
 $(BUILD)/congestion.png: $(BUILD)/10_global_route.def scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) \
 	    --report $(REPORTS)/congestion.rpt --out $@
+
+# Map of the spare-cell clusters on the final layout
+spare-picture: $(BUILD)/spares.png
+$(BUILD)/spares.png: $(BUILD)/final.def scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) --out $@
 
 # GDS: stream the final DEF with the cells' layouts, add the kit's seal ring
 # and its TopMetal fill, then fill the lower layers in tiles of our own. The
