@@ -52,3 +52,6 @@ release 1.1 (clean clone of ecfc00f),whole sign-off of both (pg_chip SIGNOFF OPE
 150 MHz routed ECO on sign-off's parasitics (af65c7c),routed ECO; sign-off slack and electrical (setup outside latches 0.196 func and bist),0.000,0.000,0.038,1 edge 1 track over the adjusted capacity,0,
 release 2.0 (clean clone of e93188a),whole sign-off (SIGNOFF OPEN 29 passed; open: routing top layer; own checks 0 of 8 failed); views check PASS,0.000,0.000,0.038,1 edge 1 track over the adjusted capacity,0,708541
 release 2.0 layout (ad418c5f) routed reports on sign-off's parasitics,routed timing of 9 reports (func and bist 0.196 without scan hops at slow; -1.748 on the router's extraction),0.000,0.000,0.039,,,
+release 2.1 spare clusters inserted at the stitch (e010904),detailed placement (func without scan hops; 0 failing endpoints; bist the same),0.553,0.000,-0.658,,,693416
+release 2.1 global route (e010904),global route after repair (flow at slow; hold at fast),0.000,0.000,0.035,no gcell over the adjusted capacity,,
+release 2.1 whole sign-off with --record (a9e9967),whole sign-off (SIGNOFF OPEN 28 passed; open: routing top layer; own checks 1 of 9 failed: scan shift counted the 88 spare flops),0.000,0.000,0.070,no gcell over the adjusted capacity,0,739502
