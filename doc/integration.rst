@@ -149,6 +149,49 @@ go on east to their pads, and that of ``irq`` at y = 2287 um, which turns
 north at x = 1737 um and reaches its pad on Metal4.
 
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with clusters of spare cells in the standard-cell
+area, so that a later change of the function can be made on Metal1 to Metal5
+and their vias alone. Its 44 clusters of 21 cells stand in the west band (9),
+in the shared channels of the SRAM column (12), in the strip above the last
+buffer (3) and in the east region (20), and none stands in the keep-out or
+the corridor. The spare inputs are tied low, so nothing in the clusters
+toggles. The 88 spare flops have their clock pins tied and stand outside the
+scan chains. In release 2.1's stitched layout the chains are those of
+release 2.0, flop for flop, so the chain table under `Scan`_ holds for both.
+*Pattern timing chip specification*, section "Spare cells", gives the mix,
+the places and the rules for a change that uses them.
+
+The pins, the outline and the pad order of release 2.1 are those of release
+2.0. Each signal pin is its bond pad, so the pin shapes also fix the pad
+slots. The LEF abstracts of both layouts were written by the views' LEF step
+and compared with ``scripts/compare_lef.py``, which holds the macro's size,
+the pin names, each pin's direction and use, each pin shape and the
+obstructions to the reference and fails on any difference. It was seen
+failing on copies of release 2.0's LEF with two pads swapped, a pin turned
+from output to inout, the size changed, a pad moved by 1 nm and a pin
+removed, and on a cut file and one with an unknown statement.
+
+==================  ====================================  ====================================
+Item                Release 2.0                           Release 2.1
+==================  ====================================  ====================================
+layout              release run's layout, final DEF       working build's final stage
+                    SHA-256 ``ad418c5f``                  (``13_eco``, written at 06:18 on 22
+                                                          December), final DEF ``3386b4c3``
+size                2,747 x 2,747 um                      the same
+pins                79, with 121 shapes                   the same
+obstructions        196 shapes                            the same
+result                                                    PASS on size, pin names, directions
+                                                          and uses, shapes and obstructions
+==================  ====================================  ====================================
+
+The two LEF files were also the same byte for byte. The release 2.1 column
+comes from a working build before the release run, so the comparison is to
+be run again on the views of that run.
+
+
 Pads
 ----
 
