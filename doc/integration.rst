@@ -58,12 +58,14 @@ with it you add the exceptions below to your SDC:
 
 The first two restore the divided clock, which launches the serializer word
 on every second core clock edge. The third removes the scan hops from the
-scan inputs, which only shift uses. With them the model keeps the figures of
-every port but the serializer outputs within 6 ps of the flat timing at
-every corner, and those of the serializer outputs 0.04 to 0.11 ns on the
-safe side. Note that the 6 ps can fall on either side, and at the slow
-corner the model reads the credit output setup 4 ps and the link input hold
-6 ps better than the flat timing.
+scan inputs, which only shift uses. With them, in release 2.1's release
+run, the model keeps the figures of every port but the serializer outputs
+within 5 ps of the flat timing at the typical and fast corners, and those of
+the serializer outputs 0.05 to 0.12 ns on the safe side. At the slow corner
+the model reads the credit output setup 10 ps and the link input hold 11 ps
+better than the flat timing. Keep 11 ps of margin on those two when you time
+with the slow model; link hold binds at the fast corner, where the model is
+within 2 ps. Release 2.0's model was within 6 ps at every corner.
 
 
 Outline
@@ -177,9 +179,8 @@ removed, and on a cut file and one with an unknown statement.
 ==================  ====================================  ====================================
 Item                Release 2.0                           Release 2.1
 ==================  ====================================  ====================================
-layout              release run's layout, final DEF       working build's final stage
-                    SHA-256 ``ad418c5f``                  (``13_eco``, written at 06:18 on 22
-                                                          December), final DEF ``3386b4c3``
+layout              release run's layout, final DEF       release run's layout, final DEF
+                    SHA-256 ``ad418c5f``                  SHA-256 ``3386b4c3``
 size                2,747 x 2,747 um                      the same
 pins                79, with 121 shapes                   the same
 obstructions        196 shapes                            the same
@@ -187,9 +188,9 @@ result                                                    PASS on size, pin name
                                                           and uses, shapes and obstructions
 ==================  ====================================  ====================================
 
-The two LEF files were also the same byte for byte. The release 2.1 column
-comes from a working build before the release run, so the comparison is to
-be run again on the views of that run.
+Release 2.0's LEF was written by the views' LEF step from a build of release
+2.0's release layout, and release 2.1's by ``make views`` in its release
+run. The two files are the same byte for byte.
 
 
 Pads
