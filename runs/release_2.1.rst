@@ -95,6 +95,62 @@ tool's model of the same layout was tried and read 0.834 ns, further off.
 The miss stays open. At the fast corner, where link hold binds, the model is
 within 2 ps. Release 2.0's model was within 6 ps.
 
+Cause of the difference
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout and views were rebuilt from commit 4ac7fbb (release 2.1's
+design and flow, with later changes to documents only) by ``make signoff``
+and ``make views views-check`` in the working build: the final DEF
+(``3386b4c3``), final netlist (``c61cbe9c``) and ``1_synth.v``
+(``9736edf9``) are the release run's byte for byte, the verdict line is the
+same, own checks 0 of 9 failed, and the views check gave the same figures
+and the same one failure. The path was then timed on the slow corner's
+SPEF view and the func SDC of the views, with ideal input ramps at the
+slews that the board's drivers give at the two ports (0.3215 ns on
+``link_data[18]``, 0.398 ns on ``link_clk``), once in the timer that the
+views check and sign-off use and once in the layout tool that writes the
+model:
+
+=====================================  ===============  ==============
+Figure at the slow corner              sign-off's timer layout tool
+=====================================  ===============  ==============
+hold slack of the path                 0.7451 ns        0.7565 ns
+link_clk at the flop's clock pin       1.4153 ns        1.4038 ns
+data at the flop's D pin               0.9661 ns        0.9660 ns
+slew at the link clock mux's output    0.0994 ns        0.0804 ns
+=====================================  ===============  ==============
+
+The whole 11 ps is in the link clock's tree, and it starts at the clock
+mux ``u_core/u_clock_reset/u_link_clock_mux/u_cell`` (``sg13g2_mux2_2``).
+Its select pin S is held at 0 in func mode (case analysis on
+``test_mode``; the timer reports the pin's logic value as 0 and no path
+through it), but its net, driven by a ``sg13g2_buf_1`` that also feeds the
+memory BIST clock gate's scan enable, has a slew of 0.998 ns at the slow
+corner. The sign-off timer gives the mux output the worst slew of all its
+arcs, the held select's included (0.097 to 0.103 ns from S, 0.083 ns from
+A0), and every buffer of the tree below it is slower by that slew; the
+layout tool gives 0.080 ns, near the A0 arc's own slew, so it leaves the
+held pin's arcs out. The model
+is written by the layout tool, so it carries the smaller latency, and the
+views check, which compares it with the sign-off timer's flat figure,
+reads it as 11 ps optimistic. Release 2.0's model was within 6 ps on this
+figure; the slew of its select net was not measured, so why the difference
+grew in release 2.1's layout is not shown.
+
+The model is therefore consistent with the circuit in func mode and the
+difference is between the two timers' handling of a held pin's slew; it
+still fails the check, which holds the model to sign-off's timer, and it
+stays open. Closing it would take a sharper select net (a larger driver on
+``test_mode``'s branch to the mux), which is a change to the base layers
+and a new release, not done here.
+
+The same rebuilt run tried the routing top-layer item again with sign-off
+1.6d: it lists the same 75 port nets on TopMetal2, the bond pads. The
+command's help on the routing check says that ports count too, so with the
+ports on bond pads, as the package needs, no layout of this chip can pass a
+top layer of Metal5; the pending row stays, and ``make
+check-signal-layers`` stands in.
+
 The LEF of the release run was compared with release 2.0's (written from
 release 2.0's release layout, final DEF ``ad418c5f``) by
 ``scripts/compare_lef.py``::

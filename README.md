@@ -127,15 +127,20 @@ Open:
 - Sign-off's routing top-layer item counts the 75 signal ports' bond pads on
   TopMetal2 as wires above Metal5, which a chip with wire-bond pads cannot
   avoid. It stays a pending row of the tool, tried again with sign-off
-  1.6d. The own check `make check-signal-layers` reads every routed signal
+  1.6d on release 2.1's layout (rebuilt from 4ac7fbb, same verdict); the
+  command's help says ports count too, so bond-pad ports cannot pass it. The own check `make check-signal-layers` reads every routed signal
   wire and stands in.
 - `make views-check` fails on one comparison: the slow corner's Liberty
   model reads the link inputs' hold margin 11 ps above the flat netlist
-  (0.677 against 0.666 ns), 1 ps over the check's tolerance. The layout
-  tool's model command has no setting for it, and the open tool's model
-  was further off. Every other view and comparison passed, and the fast
-  corner, where link hold binds, is within 2 ps
-  ([runs/release_2.1.rst](runs/release_2.1.rst)).
+  (0.677 against 0.666 ns), 1 ps over the check's tolerance. The whole
+  difference lies in the link clock's tree below its clock mux: the mux's
+  select is held in func mode, but its net has a 1 ns slew at the slow
+  corner, which the sign-off timer gives the mux output and the layout
+  tool, which writes the model, leaves out. Closing it would take a sharper
+  select net, a change to the base layers. Every other view and comparison
+  passed, and the fast corner, where link hold binds, is within 2 ps
+  ([runs/release_2.1.rst](runs/release_2.1.rst), section Cause of the
+  difference).
 - One mutant survives (the trigger pulse's reset), which no pin sequence can
   show.
 - The sign-off command allows twelve bench runs, so `spi`, `restart_late`
