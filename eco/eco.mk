@@ -1,0 +1,99 @@
+# Release 2.2: metal-only change on release 2.1's spare cells
+
+ECO_NAME := $(DESIGN)_eco2
+ECO_BUILD := build/eco2
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
+ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv model/*.py)
+
+.PHONY: eco-src
+
+# Patched copy of the RTL, the bench and the model, rewritten only when a
+# patch or a source changes, so that its dates follow its content
+eco-src: $(ECO_SRC)/stamp.sha
+
+$(ECO_SRC)/stamp.sha: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ECO_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	    rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model; \
+	    cp -r rtl tb model $(ECO_SRC)/; \
+	    for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done; \
+	    rm -rf $(ECO_SRC)/model/__pycache__; \
+	    mv $@.new $@; echo "eco: patched copy in $(ECO_SRC)"; fi
+
+# Synthesis of the patched RTL with release 2.1's script and constraints. Its
+# netlist is the reference of the change's equivalence, and its difference
+# with release 2.1's netlist gives the cones that the patch maps onto spares.
+ECO_RTL = $(ECO_SRC)/rtl/pg_pkg.sv $(filter-out $(ECO_SRC)/rtl/pg_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_REPORTS := $(ECO_BUILD)/reports
+
+$(ECO_STAMPS)/synth.sha: $(ECO_SRC)/stamp.sha tools/synth.tcl $(CONSTRAINTS) FORCE
+	@mkdir -p $(@D) $(ECO_LOGS) $(ECO_REPORTS)
+	@{ sha256sum $(filter-out FORCE $(ECO_SRC)/stamp.sha,$^) $(ECO_RTL); \
+	    $(foreach v,DESIGN LIBS TECH_LEF CELL_LEFS SYNTH_DONT_USE,echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco synthesis: inputs changed"; fi
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.sha
+	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(LIBS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" SYNTH_REPORTS=$(ECO_REPORTS) SYNTH_NETLIST=$@ \
+	$(SYNTH) > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# Registers whose next state the patch changes, from the difference of the
+# two syntheses. The stage maps exactly the listed cones, so a difference
+# that the list lacks stops the build.
+$(ECO_BUILD)/changes.txt: $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v eco/eco_diff.py eco/eco2_changes.txt
+	$(PYTHON) eco/eco_diff.py --before $(BUILD)/1_synth.v --after $(ECO_BUILD)/1_synth.v \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER).lib --out $@ > $(ECO_LOGS)/changes.log \
+	    || { cat $(ECO_LOGS)/changes.log; exit 1; }
+	@grep -h '^diff: [0-9]' $(ECO_LOGS)/changes.log
+	@diff <(grep -v '^#' $@ | sed 's/:.*//; s/ cone .*//') <(grep -v '^#' eco/eco2_changes.txt) \
+	    || { echo "eco: the syntheses differ in other cones than the patch maps"; rm -f $@; exit 1; }
+
+# Release 2.1's final layout, which the patch starts from, as main's flow
+# rebuilds it, against the release run's sums
+.PHONY: check-release-base
+check-release-base: $(BUILD)/final.def $(BUILD)/final.v
+	@cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release_2.1.sha256 \
+	    && echo "release base: final DEF, netlist and synthesis equal release 2.1's" \
+	    || { echo "release base: FAIL, the rebuilt layout differs from release 2.1"; exit 1; }
+
+# The patch stage on release 2.1's final database
+ECO_START := $(BUILD)/$(FINAL_STAGE).odb
+$(BUILD)/scan_chains.txt: $(BUILD)/7_scan_stitch.odb ;
+$(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_BUILD)/changes.txt $(BUILD)/scan_chains.txt eco/eco2.tcl \
+    flow/common.tcl flow/checks.tcl flow/timing.tcl $(CONSTRAINTS) FORCE
+	$(call stamp,FAST_LIBS TIMING_DERATE SETUP_UNCERTAINTY RCX_RULES SHIFT_SDC ROUTE_TIME_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(ECO_BUILD)/eco.odb: $(ECO_STAMPS)/eco.sha
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_CHAINS_IN=$(BUILD)/scan_chains.txt THREADS=$(ROUTE_THREADS) \
+	$(PNR) eco/eco2.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	@grep -h '^\(patch\|checked\):' $(ECO_LOGS)/eco.log || true
+
+$(ECO_BUILD)/eco.def $(ECO_BUILD)/eco.v $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/spares_used.txt: $(ECO_BUILD)/eco.odb ;
+
+# Copies that keep their date while their content stays, so that a patch run
+# that gives the same layout redoes no GDS
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.def
+	cmp -s $< $@ || cp $< $@
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/eco.v
+	cmp -s $< $@ || cp $< $@
+$(ECO_BUILD)/keepout.txt: $(BUILD)/keepout.txt
+	cmp -s $< $@ || cp $< $@
+
+.PHONY: eco-route
+eco-route: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/keepout.txt
+
+# GDS of the patched layout, written as release 2.1's is
+ifneq ($(BUILD),$(ECO_BUILD))
+$(eval $(call gds_rules,$(ECO_BUILD)))
+endif
+
+.PHONY: eco-layout
+eco-layout: check-release-base eco-route $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/density.txt
