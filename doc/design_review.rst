@@ -16,8 +16,11 @@ kit data, and found R4-1 to R4-4. Running release 1.1's bench on release
 timing chip interface* now states each of these, and *Pattern timing chip
 specification* derives the figures. A review of the spare cells planned for
 release 2.1 found R5-1 to R5-4, whose fixes the specification gives in its
-section "Spare cells". Each row names the testbench run, sign-off check or
-report that covers it.
+section "Spare cells", and the review of release 2.1 found R5-5 and R5-6 in
+its hand-off views. The review of release 2.2, which adds CONTROL.MUTE and
+LINK_STATE.STOPPED on release 2.1's spare cells, found R6-1 to R6-3. Each row
+names the testbench run, sign-off check or report that covers it. The rows of
+R5-5, R5-6 and R6-1 to R6-3 name what will be run, and no result yet.
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +397,67 @@ report that covers it.
        release 2.1's stitched layout.
      - ``make check-spares`` in CI, which fails on a function register more
        than 150 um from the nearest spare cell and was seen failing once
+   * - R5-5
+     - The hand-off views check fails on the slow corner's Liberty model,
+       which reads the hold of the link inputs 11 ps optimistic against the
+       flat timing, 1 ps over the check's 10 ps tolerance. The held select of
+       the link clock mux (pin S of
+       ``u_core/u_clock_reset/u_link_clock_mux/u_cell``) has a slew of
+       0.998 ns at the slow corner. Sign-off's timer carries that slew into
+       the link clock's tree, while the layout tool that writes the model
+       leaves it out (record *Release 2.1*, section "Cause of the
+       difference").
+     - moderate
+     - Release 2.2 drives that select with a spare ``sg13g2_buf_4``.
+     - release 2.2's views check
+   * - R5-6
+     - Release 2.1's record leaves open why the model's difference on link
+       hold grew from release 2.0's 6 ps to 11 ps.
+     - minor
+     - A report of every held select or enable pin of a clock-path cell,
+       with its net's slew at the slow corner, is run on release 2.1's and
+       release 2.0's layouts.
+     - that report on both layouts
+   * - R6-1
+     - A patched RTL that forces ``ser_data`` to 0 under MUTE but leaves
+       ``ser_valid`` high passes if the mute's runs stand only in the extra
+       bench, which sign-off counts for coverage and mutants but does not
+       run at a release, while the twelve runs only have their register
+       expectations patched.
+     - serious
+     - The new cases go into existing runs of the twelve: the stop bit and a
+       mute before, during and after the stop in ``overflow``, MUTE through
+       ``rst_n`` and a datapath reset in ``resets``, and a mute during
+       playback, checked word for word against the model, in a playback run
+       other than ``workload``.
+     - sign-off's bench and gate simulation of the patched RTL, synthesis
+       and layout, and each new case seen failing once on a scratch fault of
+       the patched RTL
+   * - R6-2
+     - A plan that words the mute as "muted channels go on as during the
+       stop", while the phase loop has stop and idle holds as register
+       enables (R4-1), leads a bench to expect a muted channel to freeze,
+       with no credits, no underrun and playback resuming where it left off,
+       and so to fail a chip that gates only the word.
+     - minor
+     - The mute is defined in its own terms. It gates only the output word,
+       and the channels, phase loops, fetch unit and link side run as
+       unmuted. The phase loop's holds are the underrun's and the idle
+       channel's.
+     - *Pattern timing chip interface*, section "Mute", and the playback
+       run's check of credits, FILL and the resumed stream against the
+       model
+   * - R6-3
+     - The nearest chain link to the register port can be the one from the
+       first to the second stage of the SPI write toggle's synchronizer. A
+       MUTE flop inserted after the first stage makes that stage feed both
+       the second stage and the new flop's scan input, and sign-off's
+       crossing check, which requires each stage but the last to feed only
+       the next, fails.
+     - minor
+     - The used flop is stitched at a link whose upstream flop is no
+       synchronizer stage, preferably between neighbours on the same clock
+       leaf, because the clusters hold no delay cell to mend a scan hold
+       miss.
+     - sign-off's crossing check of ``pg_chip_eco2``, and the scan shift
+       simulation through the grown chain (one chain of 456 cycles)

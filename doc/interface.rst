@@ -245,9 +245,15 @@ CHANNEL_ACTIVE, FILL, UNDERRUN_CHANNELS, UNDERRUN_COUNT and STATUS.UNDERRUN
 follow the channels, and the chip keeps returning data and descriptor credits
 for what the channels take. No restart marker is sent, since a marker follows
 only a datapath reset. A later overflow sets STATUS.OVERFLOW again if software
-has cleared it, and the stop goes on. No register shows the stop itself:
-software that clears STATUS.OVERFLOW must reset the datapath before playback
-shows again.
+has cleared it, and the stop goes on. Only a datapath reset ends the stop,
+so software that has cleared STATUS.OVERFLOW must still reset the datapath
+before playback shows again.
+
+From release 2.2, LINK_STATE.STOPPED shows the stop. It is set on the core
+edge that sets STATUS.OVERFLOW, one or two core cycles before the edge that
+launches the first word of zeros, and reads 1 until the datapath reset starts.
+CONTROL.MUTE does not set it (see `Mute`_). In earlier releases no register
+shows the stop.
 
 A datapath reset (CONTROL.DATAPATH_RESET or ``rst_n``) ends the stop together
 with the core datapath's reset. The restart then runs as described in
@@ -315,6 +321,52 @@ and ``ser_valid`` change on the rising edge of the internal divided clock, and
 serializers sample on the rising edge of ``ser_clk``. The outputs are rated
 for 6.5 ns of setup at the serializer and an 8 pF load.
 
+Mute
+----
+
+Release 2.2 adds CONTROL.MUTE, with which you can hold the serializer pins at
+0 without a datapath reset, which would throw away the queued segments and the
+buffered bits. While MUTE is 1, every word leaves with all ``ser_data`` bits 0
+and ``ser_valid`` low, and ``ser_clk`` keeps running.
+
+The mute gates the output word and nothing else. The channels, their phase
+loops, the fetch unit and the link side run exactly as when MUTE is 0. They
+take words and descriptors, play, arm, start on the trigger, underrun and
+return credits, and CHANNEL_ACTIVE, FILL, UNDERRUN_CHANNELS, UNDERRUN_COUNT and
+STATUS.UNDERRUN follow them. What the channels play while muted is lost, not
+delayed, so when MUTE is cleared the pins show the UIs that are due at that
+time. A muted channel does not freeze. Its phase loop holds only where it would
+also hold unmuted, in an underrun cycle or while the channel is armed or idle.
+MUTE sets no STATUS or LINK_STATE bit and does not change ``irq``.
+
+A mute begins and ends on a word boundary, so each word is either muted whole
+or not at all. The latency is the number of ``core_clk`` rising edges after the
+edge at which the CONTROL write takes effect in the core (see `SPI register
+port`_), up to and including the edge that launches the word.
+
+==========================================  =======
+Word                                        Latency
+==========================================  =======
+first muted word after MUTE is set          2 to 3
+first unmuted word after MUTE is cleared    2 to 3
+==========================================  =======
+
+The write loads MUTE on a core edge. The output registers launch a word on
+every second core edge, as the divided clock rises, and the register that
+gates the word takes MUTE on the core edge before, together with the word's
+second half. That register takes the new MUTE on the first or the second edge
+after the write, whichever precedes a launch, and the word leaves on the next
+edge. The latency thus varies by one cycle with the phase of the write against
+the word. The pins have followed a write long before a later frame can read
+CONTROL back.
+
+MUTE and the overflow stop combine as an OR. Clearing MUTE while playback is
+stopped leaves the pins at 0 until the datapath reset, and a datapath reset
+ends the stop but keeps MUTE, as it keeps every register. Because a CONTROL
+write sets both of its bits, you stay muted through a datapath reset by
+writing ``0x0003`` and then ``0x0002``. A write of ``0x0001`` clears MUTE as it
+starts the reset.
+
 SPI register port
 -----------------
 
@@ -361,7 +413,8 @@ the same cycle as software clears it, the bit stays set.
 Address   Name                  Access  Content
 ========  ====================  ======  ===========================================
 0x00      ID                    RO      ``0x5047``
-0x01      CONTROL               RW      bit 0 DATAPATH_RESET, reset value 0
+0x01      CONTROL               RW      bit 0 DATAPATH_RESET, bit 1 MUTE
+                                        (release 2.2), reset value 0
 0x02      STATUS                W1C     bit 0 HEADER_ERROR, bit 1 OVERFLOW,
                                         bit 2 UNDERRUN, bit 3 BIST_DONE
 0x03      IRQ_ENABLE            RW      bits as STATUS, reset value ``0x000F``
@@ -370,7 +423,8 @@ Address   Name                  Access  Content
 0x06      BIST_RESULT           RO      bit 15 done, bit 14 pass,
                                         bit *m* failed for macro *m* (8:0)
 0x07      LINK_STATE            RO      bit 0 restart frame seen,
-                                        bit 1 link datapath out of reset
+                                        bit 1 link datapath out of reset,
+                                        bit 2 STOPPED (release 2.2)
 0x10+c    FILL                  RO      buffer words held for channel *c*, 0 to 256
 0x18+c    UNDERRUN_COUNT        RO      underrun UIs of channel *c*, saturates
 ========  ====================  ======  ===========================================
@@ -388,6 +442,10 @@ CONTROL.DATAPATH_RESET high holds the link and core datapaths in reset, as
 ``rst_n`` does, while the registers keep their values. Both datapaths leave
 reset, each on its own clock, when the bit is cleared; the restart marker then
 follows.
+
+CONTROL.MUTE holds every serializer word at 0 while it is 1, see `Mute`_.
+LINK_STATE.STOPPED is 1 while playback is stopped after an overflow, see
+`Overflow`_. In releases before 2.2 both bits read 0 and ignore writes.
 
 Macros are numbered 0 to 7 for the buffers of channels 0 to 7 and 8 for the
 descriptor table.
@@ -423,36 +481,69 @@ mode.
 Where requests meet
 -------------------
 
-=========================================  ============================================
-Meeting                                    Outcome
-=========================================  ============================================
-descriptor table write and fetch read      the write goes first, the read waits a cycle
-buffer write and read of one word          cannot happen: a word is read only after
-                                           its write has crossed to the core clock
-SPI write and hardware set of one bit      the hardware set wins
-SPI read and register change               the value of one core cycle is returned
-trigger and arming in the same cycle       the channel waits for the next trigger
-restart frame and marker                   the frame ends the marker repetition
-credits of several channels and kinds      one per cycle, in a free order
-datapath reset during a frame              the frame is lost, see `Restart`_
-overflow during a datapath reset           cannot happen: words are dropped and the
-                                           overflow flags and the stop are held in reset
-overflow still crossing to ``core_clk``    lost with the reset: neither STATUS.OVERFLOW
-when a datapath reset starts (the          nor the stop is set, and the restart runs as
-crossing takes at most 2 ``link_clk``      after any datapath reset; an overflow that
-and 4 ``core_clk`` cycles)                 has crossed is kept
-overflow in the cycle in which             cannot happen: no word enters before the
-DATAPATH_RESET is cleared                  restart frame, and the stop leaves reset clear
-overflow during a restart                  none before the restart frame, and the empty
-                                           buffers and rings can't fill in the 32 cycles
-                                           after it; later the stop starts as at any other
-                                           time, and only a datapath reset ends it
-overflow in ``bist`` mode                  link traffic is not supported in ``bist``;
-                                           words that the FPGA sends anyway move the
-                                           buffer pointers as in ``func``, and an overflow
-                                           stops playback there too; BIST and
-                                           BIST_RESULT are not affected
-overflow in scan capture                   the stop register captures like every scan
-                                           register; ``ser_data[15:0]`` carry the scan
-                                           outputs whatever its state
-=========================================  ============================================
+================================================  ===============================================
+Meeting                                           Outcome
+================================================  ===============================================
+descriptor table write and fetch read             the write goes first, the read waits a cycle
+buffer write and read of one word                 cannot happen: a word is read only after
+                                                  its write has crossed to the core clock
+SPI write and hardware set of one bit             the hardware set wins
+SPI read and register change                      the value of one core cycle is returned
+trigger and arming in the same cycle              the channel waits for the next trigger
+restart frame and marker                          the frame ends the marker repetition
+credits of several channels and kinds             one per cycle, in a free order
+datapath reset during a frame                     the frame is lost, see `Restart`_
+overflow during a datapath reset                  cannot happen: words are dropped and the
+                                                  overflow flags and the stop are held in reset
+overflow crossing as a datapath reset starts      lost with the reset: neither STATUS.OVERFLOW
+                                                  nor the stop is set, and the restart runs as
+                                                  after any datapath reset; an overflow that
+                                                  has crossed to ``core_clk`` is kept (the
+                                                  crossing takes at most 2 ``link_clk`` and
+                                                  4 ``core_clk`` cycles)
+overflow in the cycle that clears DATAPATH_RESET  cannot happen: no word enters before the
+                                                  restart frame, and the stop leaves reset clear
+overflow during a restart                         none before the restart frame, and the empty
+                                                  buffers and rings can't fill in the 32 cycles
+                                                  after it; later the stop starts as at any other
+                                                  time, and only a datapath reset ends it
+overflow in ``bist`` mode                         link traffic is not supported in ``bist``;
+                                                  words that the FPGA sends anyway move the
+                                                  buffer pointers as in ``func``, and an overflow
+                                                  stops playback there too; BIST and
+                                                  BIST_RESULT are not affected
+overflow in scan capture                          the stop register captures like every scan
+                                                  register; ``ser_data[15:0]`` carry the scan
+                                                  outputs whatever its state
+MUTE set during the overflow stop                 the pins stay at 0 and STOPPED stays 1
+MUTE cleared while playback is stopped            the pins stay at 0 until the datapath reset,
+                                                  and STOPPED shows the stop
+datapath reset while muted                        the stop ends and MUTE is kept when both
+                                                  CONTROL writes carry it (``0x0003``, then
+                                                  ``0x0002``); the pins stay at 0 through the
+                                                  reset and after it until MUTE is cleared,
+                                                  and STOPPED reads 0 from the reset's start
+``rst_n`` while muted                             MUTE is cleared with every register; the pins
+                                                  show 0 in reset, and the restarted streams
+                                                  show after the restart
+MUTE written in the first cycle after a reset     the write acts as at any other time, see
+                                                  `Mute`_; no frame can end before the
+                                                  registers have left the reset of ``rst_n``,
+                                                  and a write of ``0x0002`` that clears
+                                                  DATAPATH_RESET sets MUTE on the same edge;
+                                                  no UI reaches the pins before the mute,
+                                                  since the channels stay idle until the
+                                                  restart frame
+SPI read while MUTE or STOPPED changes            the value of one core cycle is returned, old
+                                                  or new; the pins follow MUTE later, see
+                                                  `Mute`_
+MUTE and STOPPED in ``bist`` mode                 as in ``func``: MUTE gates the serializer
+                                                  word, and STOPPED shows a stop by link words
+                                                  sent anyway; BIST and BIST_RESULT are not
+                                                  affected
+MUTE and STOPPED in scan capture                  MUTE and the stop register capture like
+                                                  every scan register and gate
+                                                  ``ser_data[31:16]`` and ``ser_valid`` as in
+                                                  ``func``; ``ser_data[15:0]`` carry the scan
+                                                  outputs whatever their state
+================================================  ===============================================
