@@ -97,3 +97,54 @@ endif
 
 .PHONY: eco-layout
 eco-layout: check-release-base eco-route $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/density.txt
+
+# Every layer of release 2.2's stream other than Metal1 to Metal5, Via1 to
+# Via4 and their fill equal to release 2.1's, shape for shape
+RELEASE_GDS := build/flow/final.gds
+.PHONY: check-base-layers
+check-base-layers:
+	@$(KLAYOUT_PYTHON) scripts/compare_base_layers.py $(RELEASE_GDS) $(ECO_BUILD)/final.gds --top $(DESIGN)
+
+# The own checks on the patched layout, its patched RTL and its sign-off run
+ECO_CHECK_ARGS := BUILD=$(ECO_BUILD) FINAL_STAGE=eco ROUTED_ODB=$(ECO_BUILD)/eco.odb \
+    SIGNOFF_OUT=build/signoff/$(ECO_NAME) SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml XCHECK_RTL=$(ECO_SRC)/rtl \
+    CHECKS=build/checks/$(notdir $(ECO_BUILD)) SPARES_USED=eco/eco2_spares.txt \
+    OWN_CHECKS="$(OWN_CHECKS) check-base-layers"
+
+# The patch's table of used spares is the committed one
+.PHONY: check-spares-table
+check-spares-table: $(ECO_BUILD)/spares_used.txt
+	@diff <(grep -v '^#' $<) <(grep -v '^#' eco/eco2_spares.txt) \
+	    && echo "spares table: the patch stage used the committed table's spares and nets" \
+	    || { echo "spares table: FAIL, the patch stage differs from eco/eco2_spares.txt"; exit 1; }
+
+# Whole sign-off of release 2.2, then the own checks on its layout
+.PHONY: eco-signoff
+eco-signoff: eco-layout check-spares-table
+	@mkdir -p build/signoff
+	status=0; \
+	env -u LIBS $(SIGNOFF_TOOL) run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) > build/signoff/$(ECO_NAME).log 2>&1 || status=1; \
+	cat build/signoff/$(ECO_NAME).log; \
+	$(MAKE) own-checks $(ECO_CHECK_ARGS) || status=1; \
+	$(MAKE) report-setup $(ECO_CHECK_ARGS) || status=1; \
+	grep -h '^SIGNOFF' build/signoff/$(ECO_NAME).log; \
+	exit $$status
+
+# Hand-off views of the patched layout, written and checked as release 2.1's
+ECO_VIEW_ARGS := VIEW_LAYOUT=$(ECO_BUILD) VIEW_STAGE=eco VIEWS=build/views_$(notdir $(ECO_BUILD)) \
+    VIEWS_REPORT=build/signoff/$(ECO_NAME)/report.json
+.PHONY: eco-views eco-views-check
+eco-views: eco-route
+	$(MAKE) views $(ECO_VIEW_ARGS)
+eco-views-check:
+	$(MAKE) views-check $(ECO_VIEW_ARGS)
+
+# Picture of the patched layout
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/routed.png
+$(ECO_BUILD)/routed.png: $(ECO_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=2000 \
+	$(VIEW) flow/picture.tcl > $(ECO_LOGS)/routed_picture.log 2>&1 || { tail -20 $(ECO_LOGS)/routed_picture.log; exit 1; }
+	PICTURE_DEF=$< PICTURE_FILE=$(ECO_BUILD)/routed_small.png PICTURE_WIDTH=640 \
+	$(VIEW) flow/picture.tcl >> $(ECO_LOGS)/routed_picture.log 2>&1
+	@echo "picture: $@ and $(ECO_BUILD)/routed_small.png"

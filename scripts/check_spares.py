@@ -261,7 +261,7 @@ def check_reach(layout, spares):
         print(f"      {distance:.1f} um, {unescape(register)} to cluster {number}")
 
 
-def check_ties(layout, spares):
+def check_ties(layout, spares, used):
     """Each spare input on a tie cell of its own cluster, and each tie within its loads."""
     unfed = []
     inputs = 0
@@ -269,6 +269,8 @@ def check_ties(layout, spares):
         if layout.master[name] in TIES:
             continue
         for pin in layout.pins(name, "INPUT"):
+            if pin in used.get(name, {}):
+                continue
             inputs += 1
             net = layout.net_of.get((name, pin))
             drivers = layout.drivers(net) if net else []
@@ -278,7 +280,8 @@ def check_ties(layout, spares):
             elif layout.master.get(tie) != "sg13g2_tielo" or spares.get(tie) != spares[name]:
                 source = ", ".join(f"{unescape(inst)} {pin_name}" for inst, pin_name in drivers) or "nothing"
                 unfed.append(f"{name} {pin} on {unescape(net)}, driven by {source}")
-    report(inputs and not unfed, f"{inputs} spare inputs tied low by a tie cell of their own cluster ({listing(unfed)})")
+    report(inputs and not unfed, f"{inputs} spare inputs that no patch uses tied low by a tie cell of their own cluster "
+           f"({listing(unfed)})")
     for fault in unfed[1:WORST_SHOWN]:
         print(f"      {fault}")
 
@@ -294,19 +297,56 @@ def check_ties(layout, spares):
     report(ties and not heavy, f"{len(ties)} spare tie cells with at most {TIE_LOADS} loads each, {most} ({listing(heavy)})")
 
 
-def check_outputs(layout, spares):
+def check_outputs(layout, spares, used):
     loaded = []
     outputs = 0
     for name in sorted(spares):
         if layout.master[name] in TIES:
             continue
         for pin in layout.pins(name, "OUTPUT"):
+            if pin in used.get(name, {}):
+                continue
             outputs += 1
             net = layout.net_of.get((name, pin))
             others = [f"{unescape(inst)} {other}" for inst, other in layout.nets.get(net, []) if (inst, other) != (name, pin)]
             if others:
                 loaded.append(f"{name} {pin} on {unescape(net)} reaches {others[0]}")
-    report(outputs and not loaded, f"{outputs} spare outputs open ({listing(loaded)})")
+    report(outputs and not loaded, f"{outputs} spare outputs that no patch uses open ({listing(loaded)})")
+
+
+def read_used(path):
+    """Used spares and the net of each pin that a patch connects, from its table."""
+    used = {}
+    for line in open(path):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) < 3 or any("=" not in word for word in words[2:]):
+            raise ValueError(f"{path}: unreadable line: {line.strip()}")
+        used[words[0]] = {"master": words[1], **dict(word.split("=", 1) for word in words[2:])}
+    return used
+
+
+def check_used(layout, spares, used):
+    """Every used spare wired exactly as the patch's table says."""
+    wrong = []
+    for name, pins in sorted(used.items()):
+        if name not in spares:
+            wrong.append(f"{name} of the table is no spare cell of the layout")
+            continue
+        if layout.master[name] != pins["master"]:
+            wrong.append(f"{name} is {layout.master[name]}, the table says {pins['master']}")
+        for pin, net in sorted(pins.items()):
+            if pin == "master":
+                continue
+            found = layout.net_of.get((name, pin))
+            if unescape(found or "") != net:
+                wrong.append(f"{name} {pin} on {unescape(found) if found else 'no net'}, the table says {net}")
+    connections = sum(len(pins) - 1 for pins in used.values())
+    report(used and not wrong, f"{len(used)} used spare cells with {connections} connections as the table says "
+           f"({listing(wrong, 'wrong')})")
+    for fault in wrong[1:WORST_SHOWN]:
+        print(f"      {fault}")
 
 
 # Free loads of the routed trees
@@ -338,16 +378,19 @@ def branches(layout, pin_name):
     return found
 
 
-def check_free_loads(layout):
+def check_free_loads(layout, used):
+    joined = {layout.net_of.get((name, pin)) for name, pins in used.items() for pin in pins if pin != "master"}
     clock_nets = {layout.net_of.get((inst, pin)) for inst in layout.master for pin in clock_pins(layout, inst)}
     clock_nets = {net for net in clock_nets if net and not layout.tie_driven(net)}
     kinds = [("clock leaves", clock_nets), ("scan enable branches", branches(layout, "SCE")),
              ("reset branches", branches(layout, "RESET_B"))]
     for label, nets in kinds:
         counted = sorted(((len(layout.loads(net)), net) for net in nets), key=lambda item: (-item[0], item[1]))
-        over = [(count, net) for count, net in counted if count > FREE_LOADS]
+        over = [(count, net) for count, net in counted if count > FREE_LOADS + (net in joined)]
         most = f"most {counted[0][0]} on {unescape(counted[0][1])}" if counted else "none found"
-        report(counted and not over, f"{len(counted)} {label} with at most {FREE_LOADS} loads, {most} ({len(over)} over)")
+        allowance = f", {FREE_LOADS + 1} where a used spare joined" if used else ""
+        report(counted and not over, f"{len(counted)} {label} with at most {FREE_LOADS} loads{allowance}, {most} "
+               f"({len(over)} over)")
         for count, net in over[:WORST_SHOWN]:
             driver = ", ".join(f"{unescape(inst)} ({layout.master.get(inst, 'port')})" for inst, _ in layout.drivers(net))
             print(f"      {count} loads on {unescape(net)} from {driver or 'no driver'}")
@@ -359,13 +402,17 @@ def main():
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--routed", action="store_true",
                         help="also hold every clock leaf and scan enable and reset branch to one free load")
+    parser.add_argument("--used", help="table of the spare cells that a metal-only patch uses")
     args = parser.parse_args()
+    used = {}
 
     try:
         settings = read_settings(args.settings)
         masters = read_lef_sizes([settings["TECH_LEF"]] + settings["CELL_LEFS"].split())
         parts = read_layout(args.layout, masters)
-    except (OSError, KeyError) as error:
+        if args.used:
+            used = read_used(args.used)
+    except (OSError, KeyError, ValueError) as error:
         report(False, f"inputs read ({error})")
         parts = None
     if parts and parts[-1]:
@@ -374,10 +421,12 @@ def main():
         if spares:
             check_places(layout, spares, settings)
             check_reach(layout, spares)
-            check_ties(layout, spares)
-            check_outputs(layout, spares)
+            check_ties(layout, spares, used)
+            check_outputs(layout, spares, used)
+            if args.used:
+                check_used(layout, spares, used)
         if args.routed:
-            check_free_loads(layout)
+            check_free_loads(layout, used)
 
     print(f"spares: {len(failures)} checks failed" if failures else "spares: all checks passed")
     return 1 if failures else 0

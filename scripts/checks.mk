@@ -69,8 +69,9 @@ check-spares:
 # The same on the final layout, and a free load on every clock leaf and every
 # scan enable and reset branch, so that a spare flop can be added to a tree
 # without a new buffer
+SPARES_USED ?=
 check-spares-routed:
-	@$(PYTHON) scripts/check_spares.py --def $(BUILD)/final.def --routed
+	@$(PYTHON) scripts/check_spares.py --def $(BUILD)/final.def --routed $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # Nothing below TopMetal1 in the keep-out of the final GDS, fill included
 check-keepout:
