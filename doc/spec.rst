@@ -1406,6 +1406,134 @@ under ``except`` with its reason. The change is judged as follows:
      - each used spare flop on a chain, and the shift through each chain
 
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is the first metal-only change on release 2.1. It adds CONTROL
+bit 1 MUTE and LINK_STATE bit 2 STOPPED (see the interface's sections
+*Mute* and *Overflow*), and it drives the link clock mux's select from a
+spare buffer. Release 2.1's select net is a ``sg13g2_buf_1`` branch of
+``test_mode`` that also feeds the BIST clock gate's scan enable. It slews
+about 1 ns at the slow corner, and sign-off's timer passes that slew on to the
+link clock, 11 ps of latency that the timing model of the hand-off leaves
+out. The views check failed on it by 1 ps.
+
+The change is a patch of release 2.1's RTL: the MUTE register with its write
+enable and read term, the read term of the packer's stop register, and MUTE
+in the stop word's input. The two syntheses differ in exactly four registers
+(``make`` reads them from the syntheses by random simulation of every
+register's next state and stops on any other difference): the new
+``mute_q``, ``stop_word``, and ``read_data[1]`` and ``read_data[2]`` of the
+register file. The patch stage maps these cones onto 14 spare cells of three
+clusters by hand, one step for each connection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+     - Output net
+     - Load, distance
+   * - ``spare_25_sdfrbp_1_0``
+     - ``sg13g2_sdfrbp_1``
+     - MUTE register
+     - ``mute_q``
+     - mux, NAND, buffer and the next scan flop, 8 to 33 um
+   * - ``spare_25_mux2_1_0``
+     - ``sg13g2_mux2_1``
+     - write enable: written bit 1 on a CONTROL write, else MUTE
+     - ``mute_next``
+     - MUTE register, 10 um
+   * - ``spare_25_nor2_1_0``
+     - ``sg13g2_nor2_1``
+     - read address is CONTROL
+     - ``control_read``
+     - NAND, 11 um
+   * - ``spare_25_nand2_1_0``
+     - ``sg13g2_nand2_1``
+     - not (CONTROL selected and MUTE)
+     - ``mute_read_n``
+     - OAI, 20 um
+   * - ``spare_25_inv_1_0``
+     - ``sg13g2_inv_1``
+     - old next state of ``read_data[1]``, inverted
+     - ``read_data_1_old_n``
+     - OAI, 4 um
+   * - ``spare_25_o21ai_1_0``
+     - ``sg13g2_o21ai_1``
+     - old next state, or read pending and the MUTE read
+     - ``read_data_1_next``
+     - ``read_data[1]``, 123 um
+   * - ``spare_25_nor2_1_1``
+     - ``sg13g2_nor2_1``
+     - read address is LINK_STATE
+     - ``link_state_read``
+     - mux, 6 um
+   * - ``spare_25_mux2_1_1``
+     - ``sg13g2_mux2_1``
+     - AND of the stop register and LINK_STATE selected (A0 stays tied low)
+     - ``stopped_read``
+     - AOI, 18 um
+   * - ``spare_25_a21oi_1_0``
+     - ``sg13g2_a21oi_1``
+     - not (old next state, or read pending and the STOPPED read)
+     - ``read_data_2_next_n``
+     - inverter, 11 um
+   * - ``spare_25_inv_1_1``
+     - ``sg13g2_inv_1``
+     - next state of ``read_data[2]``
+     - ``read_data_2_next``
+     - ``read_data[2]``, 129 um
+   * - ``spare_25_buf_4_0``
+     - ``sg13g2_buf_4``
+     - MUTE towards the packer
+     - ``u_out_packer/mute``
+     - AOI of cluster 15, 798 um
+   * - ``spare_15_a21oi_1_0``
+     - ``sg13g2_a21oi_1``
+     - not (old next state, or ``ser_phase`` and MUTE)
+     - ``stop_word_next_n``
+     - inverter, 9 um
+   * - ``spare_15_inv_1_0``
+     - ``sg13g2_inv_1``
+     - next state of ``stop_word``
+     - ``stop_word_next``
+     - ``stop_word``, 127 um
+   * - ``spare_31_buf_4_0``
+     - ``sg13g2_buf_4``
+     - link clock mux select, from the old ``test_mode`` branch
+     - ``link_select``
+     - ``u_link_clock_mux/u_cell`` pin S, 89 um
+
+Distances are Manhattan, between cell origins of the final layout.
+``eco/eco2_spares.txt`` lists every connected pin with its net, and the
+spare check holds the layout to it. Cluster 25 stands 67 um from the register
+file, cluster 15 beside the packer and cluster 31 beside the link clock mux.
+
+The MUTE register hangs on ``clknet_leaf_154__026_``, the nearest
+``core_clk`` leaf behind no clock gate, which had 7 sinks and now has 8. Its
+reset comes from ``net14047``, a branch of the register file's reset, and its
+scan enable from ``net10381``; both had 7 loads and now have 8. It is stitched
+into chain 11 between ``window_high[23]`` and ``window_low[17]`` of channel
+4's resampler, two flops of the same leaf 4 um away, neither a synchronizer
+stage. Chain 11 grows from 454 to 455 flops, so the longest chain stays at
+455 shift cycles.
+
+The patch stage routes the 39 nets whose pins changed, among them the tie
+nets that the used inputs leave, and 9 nets whose Metal1 or Metal2 wires lay
+over the used spares' pins. Every other net is held as it was. No cell is
+added, moved, resized or removed, and no timing repair runs.
+Sign-off judges release 2.2 with ``pg_chip_eco2`` (the limits of
+``pg_chip_150mhz``). Its ``[frozen]`` table starts from release 2.1's final
+DEF as main's flow rebuilds it, keeps the base layers, placement, ports,
+pins, pin order, outline and clock tree, holds TopVia1 to TopMetal2, and
+excepts only the MUTE register, which becomes a new clock sink. Its goals
+hold the cells added, removed, resized and moved at 0 and the nets routed
+again at 72, half again the stage's 48. The project's base-layer check
+compares the two GDS streams on every layer but Metal1 to Metal5, Via1 to
+Via4 and their fill.
+
 Verification
 ------------
 

@@ -3,7 +3,7 @@
 ECO_NAME := $(DESIGN)_eco2
 ECO_BUILD := build/eco2
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/tb_extra.patch eco/model.patch)
 ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv model/*.py)
 
 .PHONY: eco-src

@@ -133,7 +133,7 @@ wire $mute_flop Q $mute "MUTE"
 set read_1 $registers/read_data\[1\]\$_DFFE_PN0P_
 set read_1_old [pin_net $read_1 D]
 wire spare_25_nor2_1_0 A [pin_net $registers/_0649_ Y] "read address bits 2 to 0 other than 1"
-wire spare_25_nor2_1_0 B [pin_net $registers/_0642_ Y] "read address bits 6 to 3 other than 0"
+wire spare_25_nor2_1_0 B [pin_net rebuffer12830 Y] "read address bits 6 to 3 other than 0, the copy with one load, since the first has 7"
 wire spare_25_nor2_1_0 Y $registers/control_read "read address is CONTROL"
 wire spare_25_nand2_1_0 A $registers/control_read "read address is CONTROL"
 wire spare_25_nand2_1_0 B $mute "MUTE"
@@ -152,7 +152,7 @@ rewire $read_1 D $registers/read_data_1_next "old next state or the MUTE read"
 set read_2 $registers/read_data\[2\]\$_DFFE_PN0P_
 set read_2_old [pin_net $read_2 D]
 wire spare_25_nor2_1_1 A [pin_net $registers/_0651_ Y] "read address bits 2 to 0 other than 7"
-wire spare_25_nor2_1_1 B [pin_net $registers/_0642_ Y] "read address bits 6 to 3 other than 0"
+wire spare_25_nor2_1_1 B [pin_net rebuffer12830 Y] "read address bits 6 to 3 other than 0, the same copy"
 wire spare_25_nor2_1_1 Y $registers/link_state_read "read address is LINK_STATE"
 wire spare_25_mux2_1_1 S [pin_net $packer/playback_stopped\$_DFF_PN0_ Q] "the packer's stop register"
 wire spare_25_mux2_1_1 A1 $registers/link_state_read "read address is LINK_STATE"
