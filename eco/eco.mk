@@ -103,7 +103,11 @@ eco-layout: check-release-base eco-route $(ECO_BUILD)/final.gds $(ECO_BUILD)/rep
 RELEASE_GDS := build/flow/final.gds
 .PHONY: check-base-layers
 check-base-layers:
-	@$(KLAYOUT_PYTHON) scripts/compare_base_layers.py $(RELEASE_GDS) $(ECO_BUILD)/final.gds --top $(DESIGN)
+	@mkdir -p build/base_compare
+	@$(KLAYOUT_PYTHON) scripts/compare_base_layers.py $(RELEASE_GDS) $(ECO_BUILD)/final.gds --top $(DESIGN) \
+	    --map $(KIT_LAYER_MAP) --names $(KIT_TECH)/sg13g2.lyp > build/base_compare/eco2.log 2>&1 \
+	    || { grep -v ' equal$$' build/base_compare/eco2.log | tail -20; exit 1; }
+	@tail -1 build/base_compare/eco2.log
 
 # The own checks on the patched layout, its patched RTL and its sign-off run
 ECO_CHECK_ARGS := BUILD=$(ECO_BUILD) FINAL_STAGE=eco ROUTED_ODB=$(ECO_BUILD)/eco.odb \
@@ -148,3 +152,33 @@ $(ECO_BUILD)/routed.png: $(ECO_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$(ECO_BUILD)/routed_small.png PICTURE_WIDTH=640 \
 	$(VIEW) flow/picture.tcl >> $(ECO_LOGS)/routed_picture.log 2>&1
 	@echo "picture: $@ and $(ECO_BUILD)/routed_small.png"
+
+# Setup and hold of the patch's own paths at the slow and fast corners, on
+# sign-off's parasitics of the patched layout
+.PHONY: report-new-paths
+report-new-paths:
+	@$(MAKE) --no-print-directory eco-new-paths $(ECO_CHECK_ARGS)
+.PHONY: eco-new-paths
+eco-new-paths:
+	@$(TIMING_CHECK) --check 'new paths' --script scripts/new_paths.tcl --sdc func=$(MODE_SDC_func) \
+	    --corners slow fast --out $(CHECKS)/new_paths
+
+# Held select and enable pins of clock-path cells with their nets' slew at
+# the slow corner in func, on release 2.1's layout and on the patched one
+HELD_SLOW := slow_1p08V_125C
+define held_pins
+.PHONY: held-pins-$(1)
+held-pins-$(1):
+	@mkdir -p build/held_pins
+	HELD_ODB=$(2) HELD_SPEF=$(3) HELD_SDC=$(MODE_SDC_func) HELD_REPORT=build/held_pins/$(1).txt \
+	LIBS="$(CORNER_LIBS_$(HELD_SLOW))" THREADS=4 $(PNR) scripts/held_clock_pins.tcl > build/held_pins/$(1).log 2>&1 \
+	    || { tail -20 build/held_pins/$(1).log; exit 1; }
+	@grep -h '^held:' build/held_pins/$(1).log | tail -3
+endef
+$(eval $(call held_pins,release_2.1,$(BUILD)/$(FINAL_STAGE).odb,$(ROUTED_SIGNOFF)/parasitics/$(HELD_SLOW).spef))
+$(eval $(call held_pins,eco2,$(ECO_BUILD)/eco.odb,build/signoff/$(ECO_NAME)/parasitics/$(HELD_SLOW).spef))
+
+# Own checks alone, after a whole sign-off of release 2.2
+.PHONY: eco-own-checks
+eco-own-checks:
+	$(MAKE) own-checks $(ECO_CHECK_ARGS)
