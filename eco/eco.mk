@@ -182,3 +182,11 @@ $(eval $(call held_pins,eco2,$(ECO_BUILD)/eco.odb,build/signoff/$(ECO_NAME)/para
 .PHONY: eco-own-checks
 eco-own-checks:
 	$(MAKE) own-checks $(ECO_CHECK_ARGS)
+
+# Bench runs beside sign-off on the patched RTL, bench and routed netlist
+ECO_BENCH_ARGS = BENCH_OUT=build/bench_$(notdir $(ECO_BUILD)) RTL_FILES="$(ECO_RTL)" \
+    BENCH_FILES_pg_chip_tb=$(ECO_SRC)/tb/pg_chip_tb.sv BENCH_FILES_pg_chip_extra_tb=$(ECO_SRC)/tb/pg_chip_extra_tb.sv \
+    BENCH_CONFIG=signoff/$(ECO_NAME).toml NETLIST=$(ECO_BUILD)/final.v
+.PHONY: eco-bench-6650 eco-bench-seeds eco-bench-gate-extra
+eco-bench-6650 eco-bench-seeds eco-bench-gate-extra: eco-%: eco-src
+	$(MAKE) $* $(ECO_BENCH_ARGS)

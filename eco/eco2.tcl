@@ -119,50 +119,61 @@ proc rewire {inst_name pin net_name why} {
 set registers u_core/u_spi_regs/u_registers
 set packer u_core/u_out_packer
 
-# MUTE register, CONTROL bit 1, in the cluster beside the register port
+# MUTE register, CONTROL bit 1, in the cluster beside the register port. Its
+# write enable mux stands in the next cluster north, since the read terms
+# take both muxes of this one.
 set mute_flop spare_25_sdfrbp_1_0
 set mute $registers/mute_q
-wire spare_25_mux2_1_0 S  [pin_net $registers/_1252_ Y] "CONTROL write strobe, as the DATAPATH_RESET bit takes it"
-wire spare_25_mux2_1_0 A1 [pin_net u_core/u_spi_regs/u_frame/write_data\[1\]\$_DFFE_PN0P_ Q] "written bit 1"
-wire spare_25_mux2_1_0 A0 $mute "hold the bit between writes"
-wire spare_25_mux2_1_0 X  $registers/mute_next "next MUTE"
+wire spare_32_mux2_1_0 S  [pin_net $registers/_1252_ Y] "CONTROL write strobe, as the DATAPATH_RESET bit takes it"
+wire spare_32_mux2_1_0 A1 [pin_net u_core/u_spi_regs/u_frame/write_data\[1\]\$_DFFE_PN0P_ Q] "written bit 1"
+wire spare_32_mux2_1_0 A0 $mute "hold the bit between writes"
+wire spare_32_mux2_1_0 X  $registers/mute_next "next MUTE"
 wire $mute_flop D $registers/mute_next "next MUTE"
 wire $mute_flop Q $mute "MUTE"
 
-# CONTROL bit 1 read: read_data[1] also takes read_pending & CONTROL selected & MUTE
+# Read terms. The old next state of read_data arrives last, close to the
+# end of its cycle, so it passes one mux alone: X = S ? S : A0 is the OR of
+# the term on S and the old next state on A0.
+set no_read [pin_net rebuffer2864 Y]
+set no_read_2 [pin_net rebuffer12676 Y]
+set upper_other [pin_net rebuffer12830 Y]
+
+# CONTROL bit 1: read pending, CONTROL selected and MUTE
 set read_1 $registers/read_data\[1\]\$_DFFE_PN0P_
 set read_1_old [pin_net $read_1 D]
 wire spare_25_nor2_1_0 A [pin_net $registers/_0649_ Y] "read address bits 2 to 0 other than 1"
-wire spare_25_nor2_1_0 B [pin_net rebuffer12830 Y] "read address bits 6 to 3 other than 0, the copy with one load, since the first has 7"
+wire spare_25_nor2_1_0 B $upper_other "read address bits 6 to 3 other than 0, the copy with one load"
 wire spare_25_nor2_1_0 Y $registers/control_read "read address is CONTROL"
 wire spare_25_nand2_1_0 A $registers/control_read "read address is CONTROL"
 wire spare_25_nand2_1_0 B $mute "MUTE"
 wire spare_25_nand2_1_0 Y $registers/mute_read_n "no MUTE to read"
-wire spare_25_inv_1_0 A $read_1_old "old next state of read_data[1]"
-wire spare_25_inv_1_0 Y $registers/read_data_1_old_n "old next state, inverted"
-wire spare_25_o21ai_1_0 A1 $registers/mute_read_n "no MUTE to read"
-wire spare_25_o21ai_1_0 A2 [pin_net rebuffer2864 Y] "no read pending, the inverted copy beside read_data"
-wire spare_25_o21ai_1_0 B1 $registers/read_data_1_old_n "old next state, inverted"
-wire spare_25_o21ai_1_0 Y $registers/read_data_1_next "next read_data[1]"
+wire spare_25_nor2_1_2 A $registers/mute_read_n "no MUTE to read"
+wire spare_25_nor2_1_2 B $no_read "no read pending, the inverted copy beside read_data"
+wire spare_25_nor2_1_2 Y $registers/mute_read "MUTE read"
+wire spare_25_mux2_1_0 S $registers/mute_read "MUTE read"
+wire spare_25_mux2_1_0 A1 $registers/mute_read "MUTE read, the OR's 1"
+wire spare_25_mux2_1_0 A0 $read_1_old "old next state of read_data[1]"
+wire spare_25_mux2_1_0 X $registers/read_data_1_next "next read_data[1]"
 rewire $read_1 D $registers/read_data_1_next "old next state or the MUTE read"
 
-# LINK_STATE bit 2 read: read_data[2] also takes read_pending & LINK_STATE
-# selected & the packer's stop register. The second mux is an AND whose A0
-# stays on its tie cell.
+# LINK_STATE bit 2: read pending, LINK_STATE selected and the packer's stop
+# register. The AOI with both AND inputs on one net is a NOR.
 set read_2 $registers/read_data\[2\]\$_DFFE_PN0P_
 set read_2_old [pin_net $read_2 D]
 wire spare_25_nor2_1_1 A [pin_net $registers/_0651_ Y] "read address bits 2 to 0 other than 7"
-wire spare_25_nor2_1_1 B [pin_net rebuffer12830 Y] "read address bits 6 to 3 other than 0, the same copy"
+wire spare_25_nor2_1_1 B $upper_other "read address bits 6 to 3 other than 0, the same copy"
 wire spare_25_nor2_1_1 Y $registers/link_state_read "read address is LINK_STATE"
-wire spare_25_mux2_1_1 S [pin_net $packer/playback_stopped\$_DFF_PN0_ Q] "the packer's stop register"
-wire spare_25_mux2_1_1 A1 $registers/link_state_read "read address is LINK_STATE"
-wire spare_25_mux2_1_1 X $registers/stopped_read "STOPPED to read"
-wire spare_25_a21oi_1_0 A1 [pin_net $registers/_0671_ X] "read pending"
-wire spare_25_a21oi_1_0 A2 $registers/stopped_read "STOPPED to read"
-wire spare_25_a21oi_1_0 B1 $read_2_old "old next state of read_data[2]"
-wire spare_25_a21oi_1_0 Y $registers/read_data_2_next_n "next read_data[2], inverted"
-wire spare_25_inv_1_1 A $registers/read_data_2_next_n "next read_data[2], inverted"
-wire spare_25_inv_1_1 Y $registers/read_data_2_next "next read_data[2]"
+wire spare_25_nand2_1_1 A $registers/link_state_read "read address is LINK_STATE"
+wire spare_25_nand2_1_1 B [pin_net $packer/playback_stopped\$_DFF_PN0_ Q] "the packer's stop register"
+wire spare_25_nand2_1_1 Y $registers/stopped_read_n "no STOPPED to read"
+wire spare_25_a21oi_1_0 A1 $no_read_2 "no read pending, a second inverted copy, since the first then has 8 loads"
+wire spare_25_a21oi_1_0 A2 $no_read_2 "no read pending, the same copy"
+wire spare_25_a21oi_1_0 B1 $registers/stopped_read_n "no STOPPED to read"
+wire spare_25_a21oi_1_0 Y $registers/stopped_read "STOPPED read"
+wire spare_25_mux2_1_1 S $registers/stopped_read "STOPPED read"
+wire spare_25_mux2_1_1 A1 $registers/stopped_read "STOPPED read, the OR's 1"
+wire spare_25_mux2_1_1 A0 $read_2_old "old next state of read_data[2]"
+wire spare_25_mux2_1_1 X $registers/read_data_2_next "next read_data[2]"
 rewire $read_2 D $registers/read_data_2_next "old next state or the STOPPED read"
 
 # Stop word: stop_word also takes ser_phase & MUTE, in the cluster beside
@@ -339,6 +350,13 @@ foreach net [$block getNets] {
 }
 puts "patch: [dict size $touched] nets with changed pins to route"
 
+# Hold every changed net to the kit's fanout limit of 8
+dict for {name net} $touched {
+    if {[loads $net] > 8} {
+        error "patch: [plain $name] has [loads $net] loads, over the fanout limit of 8"
+    }
+}
+
 # Wires on Metal1 and Metal2 over a used spare's pins shut them in, so those
 # nets give way and are routed again too
 set margin [ord::microns_to_dbu 0.5]
@@ -478,7 +496,7 @@ foreach mode {shift flow} {
     set_false_path -to [all_outputs]
 }
 report_corners patch
-foreach net [list $mute $packer/mute $registers/stopped_read u_core/u_clock_reset/link_select \
+foreach net [list $mute $packer/mute $registers/mute_read $registers/stopped_read u_core/u_clock_reset/link_select \
              [pin_net $packer/playback_stopped\$_DFF_PN0_ Q]] {
     catch {report_net -digits 3 [get_nets [db_name $net]]}
 }

@@ -20,8 +20,8 @@ proc point {pin} {
 set paths {
     mute_write    spare_25_sdfrbp_1_0/D
     mute_to_stop  spare_15_a21oi_1_0/A2
-    control_read  spare_25_o21ai_1_0/Y
-    stopped_read  spare_25_inv_1_1/Y
+    control_read  spare_25_nor2_1_2/Y
+    stopped_read  spare_25_a21oi_1_0/Y
 }
 set failed 0
 set fh [open $report w]

@@ -38,7 +38,7 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "spare_25_sdfrbp_1_0 becomes the MUTE register, a new sink of a core_clk leaf that had a free load; every other cell, place, sink and the tree itself are release 2.1's"
 
 # No cell added, removed, resized or moved, and at most half again the nets
-# that the patch stage routes (48 in its run)
+# that the patch stage routes (52 in its run)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -57,4 +57,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 72
+max = 78
