@@ -1424,7 +1424,7 @@ in the stop word's input. The two syntheses differ in exactly four registers
 (``make`` reads them from the syntheses by random simulation of every
 register's next state and stops on any other difference): the new
 ``mute_q``, ``stop_word``, and ``read_data[1]`` and ``read_data[2]`` of the
-register file. The patch stage maps these cones onto 14 spare cells of three
+register file. The patch stage maps these cones onto 14 spare cells of four
 clusters by hand, one step for each connection.
 
 .. list-table::
@@ -1439,12 +1439,12 @@ clusters by hand, one step for each connection.
      - ``sg13g2_sdfrbp_1``
      - MUTE register
      - ``mute_q``
-     - mux, NAND, buffer and the next scan flop, 8 to 33 um
-   * - ``spare_25_mux2_1_0``
+     - NAND, buffer, next scan flop and write mux, 8 to 211 um
+   * - ``spare_32_mux2_1_0``
      - ``sg13g2_mux2_1``
      - write enable: written bit 1 on a CONTROL write, else MUTE
      - ``mute_next``
-     - MUTE register, 10 um
+     - MUTE register, 211 um
    * - ``spare_25_nor2_1_0``
      - ``sg13g2_nor2_1``
      - read address is CONTROL
@@ -1454,37 +1454,37 @@ clusters by hand, one step for each connection.
      - ``sg13g2_nand2_1``
      - not (CONTROL selected and MUTE)
      - ``mute_read_n``
-     - OAI, 20 um
-   * - ``spare_25_inv_1_0``
-     - ``sg13g2_inv_1``
-     - old next state of ``read_data[1]``, inverted
-     - ``read_data_1_old_n``
-     - OAI, 4 um
-   * - ``spare_25_o21ai_1_0``
-     - ``sg13g2_o21ai_1``
-     - old next state, or read pending and the MUTE read
+     - NOR, 14 um
+   * - ``spare_25_nor2_1_2``
+     - ``sg13g2_nor2_1``
+     - MUTE read: read pending, CONTROL selected and MUTE
+     - ``mute_read``
+     - mux S and A1, 12 um
+   * - ``spare_25_mux2_1_0``
+     - ``sg13g2_mux2_1``
+     - old next state of ``read_data[1]`` (A0) or the MUTE read
      - ``read_data_1_next``
-     - ``read_data[1]``, 123 um
+     - ``read_data[1]``, 105 um
    * - ``spare_25_nor2_1_1``
      - ``sg13g2_nor2_1``
      - read address is LINK_STATE
      - ``link_state_read``
-     - mux, 6 um
-   * - ``spare_25_mux2_1_1``
-     - ``sg13g2_mux2_1``
-     - AND of the stop register and LINK_STATE selected (A0 stays tied low)
-     - ``stopped_read``
-     - AOI, 18 um
+     - NAND, 6 um
+   * - ``spare_25_nand2_1_1``
+     - ``sg13g2_nand2_1``
+     - not (LINK_STATE selected and the stop register)
+     - ``stopped_read_n``
+     - AOI, 22 um
    * - ``spare_25_a21oi_1_0``
      - ``sg13g2_a21oi_1``
-     - not (old next state, or read pending and the STOPPED read)
-     - ``read_data_2_next_n``
-     - inverter, 11 um
-   * - ``spare_25_inv_1_1``
-     - ``sg13g2_inv_1``
-     - next state of ``read_data[2]``
+     - NOR of no read pending (both AND inputs) and the above: the STOPPED read
+     - ``stopped_read``
+     - mux S and A1, 18 um
+   * - ``spare_25_mux2_1_1``
+     - ``sg13g2_mux2_1``
+     - old next state of ``read_data[2]`` (A0) or the STOPPED read
      - ``read_data_2_next``
-     - ``read_data[2]``, 129 um
+     - ``read_data[2]``, 130 um
    * - ``spare_25_buf_4_0``
      - ``sg13g2_buf_4``
      - MUTE towards the packer
@@ -1509,7 +1509,11 @@ clusters by hand, one step for each connection.
 Distances are Manhattan, between cell origins of the final layout.
 ``eco/eco2_spares.txt`` lists every connected pin with its net, and the
 spare check holds the layout to it. Cluster 25 stands 67 um from the register
-file, cluster 15 beside the packer and cluster 31 beside the link clock mux.
+file, cluster 32 north of it, cluster 15 beside the packer and cluster 31
+beside the link clock mux. A mux whose S and A1 share one net is the OR of
+that net and A0. The old next state of ``read_data`` arrives late in its
+cycle, so it passes that one mux alone. The first mapping put an inverter and
+an OAI on it, which left the CONTROL read 0.049 ns at the slow corner.
 
 The MUTE register hangs on ``clknet_leaf_154__026_``, the nearest
 ``core_clk`` leaf behind no clock gate, which had 7 sinks and now has 8. Its
@@ -1520,9 +1524,9 @@ into chain 11 between ``window_high[23]`` and ``window_low[17]`` of channel
 stage. Chain 11 grows from 454 to 455 flops, so the longest chain stays at
 455 shift cycles.
 
-The patch stage routes the 39 nets whose pins changed, among them the tie
-nets that the used inputs leave, and 9 nets whose Metal1 or Metal2 wires lay
-over the used spares' pins. Every other net is held as it was. No cell is
+The patch stage routes the 40 nets whose pins changed, among them the tie
+nets that the used inputs leave, and 12 nets whose Metal1 or Metal2 wires lay
+over the used spares' pins. It stops on a changed net with more than 8 loads. Every other net is held as it was. No cell is
 added, moved, resized or removed, and no timing repair runs.
 Sign-off judges release 2.2 with ``pg_chip_eco2`` (the limits of
 ``pg_chip_150mhz``). Its ``[frozen]`` table starts from release 2.1's final
@@ -1530,7 +1534,7 @@ DEF as main's flow rebuilds it, keeps the base layers, placement, ports,
 pins, pin order, outline and clock tree, holds TopVia1 to TopMetal2, and
 excepts only the MUTE register, which becomes a new clock sink. Its goals
 hold the cells added, removed, resized and moved at 0 and the nets routed
-again at 72, half again the stage's 48. The project's base-layer check
+again at 78, half again the stage's 52. The project's base-layer check
 compares the two GDS streams on every layer but Metal1 to Metal5, Via1 to
 Via4 and their fill.
 
