@@ -193,6 +193,43 @@ Release 2.0's LEF was written by the views' LEF step from a build of release
 run. The two files are the same byte for byte.
 
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with two register bits, made on release 2.1's
+layout with its spare cells. Only the masks of Metal1 to Metal5 and Via1 to
+Via4 are new. The base layers (wells, implants, Activ, GatPoly, Cont and
+their fill), TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 2.1's,
+shape for shape, as the project's base-layer comparison of the two GDS
+streams shows. Pins, outline, pad order, package and board timing are
+unchanged, and the LEF abstract written from release 2.2's layout is release
+2.1's byte for byte.
+
+==========  ===  =======  ====  =================================================
+Register    Bit  Name     Type  Meaning
+==========  ===  =======  ====  =================================================
+CONTROL     1    MUTE     RW    every serializer word leaves as 0 with
+                                ``ser_valid`` low; ``ser_clk`` runs, and the
+                                channels play on unseen
+LINK_STATE  2    STOPPED  RO    playback is stopped after an overflow, until the
+                                datapath reset starts
+==========  ===  =======  ====  =================================================
+
+Both read 0 in earlier releases. Software can test for them by writing MUTE
+and reading CONTROL back. A CONTROL write sets both of its bits, so you keep
+MUTE through a datapath reset by writing ``0x0003`` and then ``0x0002``.
+*Pattern timing chip interface*, section "Mute", gives the latency of 2 to 3
+core cycles and how the mute meets the overflow stop and the resets.
+
+The MUTE register is a spare scan flop, stitched into chain 11 between two
+flops of its own clock leaf. Chain 11 grows from 454 to 455 flops and 455
+shift cycles, so the longest chain, and the shift of all 16, stays at 455
+cycles. The chain table under `Scan`_ holds for release 2.2 but for that row.
+In scan capture the MUTE register captures like any other, so a pattern
+that leaves it at 1 shows 0 on ``ser_data[31:16]`` and ``ser_valid`` in the
+capture cycle, as the overflow stop does.
+
+
 Pads
 ----
 

@@ -190,3 +190,9 @@ ECO_BENCH_ARGS = BENCH_OUT=build/bench_$(notdir $(ECO_BUILD)) RTL_FILES="$(ECO_R
 .PHONY: eco-bench-6650 eco-bench-seeds eco-bench-gate-extra
 eco-bench-6650 eco-bench-seeds eco-bench-gate-extra: eco-%: eco-src
 	$(MAKE) $* $(ECO_BENCH_ARGS)
+
+# Map of the spare clusters with the used spares in red
+.PHONY: eco-spare-picture
+eco-spare-picture: $(ECO_BUILD)/spares.png
+$(ECO_BUILD)/spares.png: $(ECO_BUILD)/final.def scripts/spare_map.py eco/eco2_spares.txt
+	$(PYTHON) scripts/spare_map.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) --used eco/eco2_spares.txt --out $@

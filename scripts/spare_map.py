@@ -11,6 +11,7 @@ CORE = (40, 40, 48)
 MACRO = (40, 90, 170)
 BLOCKED = (110, 60, 40)
 SPARE = (255, 220, 0)
+USED = (230, 30, 30)
 CORE_EDGE = (200, 200, 200)
 
 
@@ -20,7 +21,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scale", type=float, default=4.0, help="microns a pixel")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="table of the spare cells that a patch uses, marked apart")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        used = {line.split()[0] for line in open(args.used) if line.strip() and not line.startswith("#")}
 
     # Read rows, blockages and placed components
     sizes = read_sizes(args.lef)
@@ -60,12 +65,15 @@ def main():
             max(x + length for x, _, length in rows), max(y for _, y, _ in rows) + row_height)
     paint(core, CORE)
     clusters = {}
+    used_boxes = []
     for name, master, x, y, orient in components:
         x, y = float(x) / units, float(y) / units
         cell_width, cell_height = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             cell_width, cell_height = cell_height, cell_width
         match = re.match(r"spare_(\d+)_", name)
+        if name in used:
+            used_boxes.append((x, y, x + cell_width, y + cell_height))
         if match:
             box = clusters.setdefault(match.group(1), [x, y, x + cell_width, y + cell_height])
             clusters[match.group(1)] = [min(box[0], x), min(box[1], y),
@@ -102,6 +110,12 @@ def main():
     for box in clusters.values():
         grow = max(0.0, 2.5 * scale - (box[2] - box[0]) / 2)
         paint((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow), SPARE)
+    for box in used_boxes:
+        grow = max(0.0, 2.0 * scale - (box[2] - box[0]) / 2)
+        paint((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow), USED)
+    if len(used_boxes) != len(used):
+        print(f"spare map: FAIL, {len(used)} used spares listed, {len(used_boxes)} found in the DEF", file=sys.stderr)
+        return 1
     for column in range(width):
         for y in (core[1], core[3]):
             row = int((y1 - y) / scale)
@@ -114,6 +128,7 @@ def main():
                 pixels[row][column] = CORE_EDGE
 
     write_png(args.out, [[value for pixel in row for value in pixel] for row in pixels], width, height)
+    print(f"spare map: {len(used_boxes)} used spares marked in red")
     print(f"spare map: {len(clusters)} clusters marked, wrote {args.out}, {width} x {height} pixels", flush=True)
     return 0
 
