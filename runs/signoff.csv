@@ -61,3 +61,26 @@ pg_chip_eco1,synth_cells,24259
 pg_chip_eco1,timed_endpoints,72139
 pg_chip_eco1,trigger_latency_spread_cycles,0
 pg_chip_eco1,wire_length_um,2.14572e+06
+pg_chip_eco2,bench_bist_cycles,10250
+pg_chip_eco2,bench_link_use_pct,89
+pg_chip_eco2,bench_mute_clear_cycles,3
+pg_chip_eco2,bench_mute_set_cycles,3
+pg_chip_eco2,bench_overflow_stop_cycles,8
+pg_chip_eco2,bench_trigger_latency_max_cycles,8
+pg_chip_eco2,bench_trigger_latency_min_cycles,8
+pg_chip_eco2,bench_uis_per_cycle,2
+pg_chip_eco2,bench_underrun_uis,0
+pg_chip_eco2,cell_area_um2,739502
+pg_chip_eco2,core_area_um2,2.4296e+06
+pg_chip_eco2,die_area_um2,7.54601e+06
+pg_chip_eco2,excepted_endpoints,1908
+pg_chip_eco2,exceptions,25
+pg_chip_eco2,hold_slack_ns,0.069628
+pg_chip_eco2,max_delays_ns,46.6666
+pg_chip_eco2,period_ns,6.6666
+pg_chip_eco2,power_mw,119.81
+pg_chip_eco2,setup_slack_ns,0
+pg_chip_eco2,synth_cells,25005
+pg_chip_eco2,timed_endpoints,71900
+pg_chip_eco2,trigger_latency_spread_cycles,0
+pg_chip_eco2,wire_length_um,2.16812e+06
