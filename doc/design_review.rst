@@ -19,8 +19,9 @@ release 2.1 found R5-1 to R5-4, whose fixes the specification gives in its
 section "Spare cells", and the review of release 2.1 found R5-5 and R5-6 in
 its hand-off views. The review of release 2.2, which adds CONTROL.MUTE and
 LINK_STATE.STOPPED on release 2.1's spare cells, found R6-1 to R6-3. Each row
-names the testbench run, sign-off check or report that covers it. The rows of
-R5-5, R5-6 and R6-1 to R6-3 name what will be run, and no result yet.
+names the testbench run, sign-off check or report that covers it, with the
+result of release 2.2's recorded run (record *Release 2.2: the metal-only
+change*).
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +410,9 @@ R5-5, R5-6 and R6-1 to R6-3 name what will be run, and no result yet.
        difference").
      - moderate
      - Release 2.2 drives that select with a spare ``sg13g2_buf_4``.
-     - release 2.2's views check
+     - release 2.2's views check, which passed with the slow model's link
+       hold at 0.667 ns against 0.666 ns flat; the select's net now slews
+       0.110 ns
    * - R5-6
      - Release 2.1's record leaves open why the model's difference on link
        hold grew from release 2.0's 6 ps to 11 ps.
@@ -417,7 +420,11 @@ R5-5, R5-6 and R6-1 to R6-3 name what will be run, and no result yet.
      - A report of every held select or enable pin of a clock-path cell,
        with its net's slew at the slow corner, is run on release 2.1's and
        release 2.0's layouts.
-     - that report on both layouts
+     - that report on both layouts (record *Held pins of clock-path
+       cells*): the select slewed 0.630 ns on release 2.0 and 0.997 ns on
+       release 2.1, on a net grown from 484 to 725 um, which accounts for
+       the growth; why the repair placed its driver farther away was not
+       traced
    * - R6-1
      - A patched RTL that forces ``ser_data`` to 0 under MUTE but leaves
        ``ser_valid`` high passes if the mute's runs stand only in the extra
@@ -431,8 +438,9 @@ R5-5, R5-6 and R6-1 to R6-3 name what will be run, and no result yet.
        playback, checked word for word against the model, in a playback run
        other than ``workload``.
      - sign-off's bench and gate simulation of the patched RTL, synthesis
-       and layout, and each new case seen failing once on a scratch fault of
-       the patched RTL
+       and layout (17 and 24 items passed), and each new case seen failing
+       once on a scratch fault of the patched RTL (record *Release 2.2
+       bench*); the cases stand in ``burst``, ``resets`` and ``overflow``
    * - R6-2
      - A plan that words the mute as "muted channels go on as during the
        stop", while the phase loop has stop and idle holds as register
@@ -459,5 +467,7 @@ R5-5, R5-6 and R6-1 to R6-3 name what will be run, and no result yet.
        synchronizer stage, preferably between neighbours on the same clock
        leaf, because the clusters hold no delay cell to mend a scan hold
        miss.
-     - sign-off's crossing check of ``pg_chip_eco2``, and the scan shift
-       simulation through the grown chain (one chain of 456 cycles)
+     - sign-off's crossing check of ``pg_chip_eco2`` (17 of 17 passed), and
+       the scan shift simulation through the grown chain: the MUTE flop
+       stands between two flops of channel 4's resampler on its own leaf, in
+       chain 11, which grew from 454 to 455 cycles, so no chain reaches 456
