@@ -439,8 +439,8 @@ change*).
        other than ``workload``.
      - sign-off's bench and gate simulation of the patched RTL, synthesis
        and layout (17 and 24 items passed), and each new case seen failing
-       once on a scratch fault of the patched RTL (record *Release 2.2
-       bench*); the cases stand in ``burst``, ``resets`` and ``overflow``
+       once on a scratch fault of the patched RTL (record *Testbench of
+       release 2.2*); the cases stand in ``burst``, ``resets`` and ``overflow``
    * - R6-2
      - A plan that words the mute as "muted channels go on as during the
        stop", while the phase loop has stop and idle holds as register

@@ -144,9 +144,11 @@ and ``scripts/compare_lef.py`` passed on it against release 2.1's.
 Bench
 -----
 
-The bench patch and its scratch faults are in the record *Release 2.2
-bench*. On the patched RTL ``make eco-bench-6650`` passed 18 of 18 runs and
-``make eco-bench-seeds`` 72 of 72. Coverage in sign-off was 99.7% of lines
+The bench patch and its scratch faults are in the record *Testbench of
+release 2.2*. On the patched RTL ``make eco-bench-6650`` passed 18 of 18 runs and
+``make eco-bench-seeds`` 72 of 72, and ``make eco-bench-gate-extra`` ran
+the extra benches' 24 runs on the routed netlist of the recorded layout
+(``8b986e0e``), all passing, with overflow stops of 6 to 7 cycles. Coverage in sign-off was 99.7% of lines
 and 99.7% of branches, and mutants 29 of 30 and 20 of 20, release 2.1's
 figures. The one survivor is mutant 10, the trigger pulse's reset, outside
 the new logic, as in release 2.1.
