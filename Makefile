@@ -382,4 +382,3 @@ model-tests:
 	$(PYTHON) -m pytest -q model
 include scripts/checks.mk
 include tests/bench.mk
-include eco/eco.mk

@@ -139,4 +139,17 @@ check-supply-em:
 	    --def $(SUPPLY_RUN)/layout/final.def --config $(SIGNOFF_CONFIG) --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
 	    --pad-gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds --layer-map $(PLATFORM_DIR)/sg13g2.map
 
+# For a later metal-only change: every layer of PATCHED_GDS other than Metal1
+# to Metal5, Via1 to Via4 and their fill equal to BASE_GDS's, shape for shape
+BASE_GDS ?= $(BUILD)/final.gds
+PATCHED_GDS ?=
+.PHONY: check-base-layers
+check-base-layers:
+	@test -n "$(PATCHED_GDS)" || { echo "base layers: FAIL, give PATCHED_GDS, the patched stream"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@$(KLAYOUT_PYTHON) scripts/compare_base_layers.py $(BASE_GDS) $(PATCHED_GDS) --top $(DESIGN) \
+	    --map $(KIT_LAYER_MAP) --names $(KIT_TECH)/sg13g2.lyp > $(CHECKS)/base_layers.log 2>&1 \
+	    || { grep -v ' equal$$' $(CHECKS)/base_layers.log | tail -20; exit 1; }
+	@tail -1 $(CHECKS)/base_layers.log
+
 endif

@@ -33,9 +33,6 @@ run_step() {
 run_step model /usr/bin/python3 -m pytest -q model
 run_step signoff-function signoff run signoff/pg_chip_150mhz.toml --only lock,design,bench,mutants,coverage -j 8 \
     --out build/ci/signoff
-run_step eco-src make eco-src
-run_step eco-model /usr/bin/python3 -m pytest -q build/eco2/src/model
-run_step signoff-eco2 signoff run signoff/pg_chip_eco2.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco2
 run_step flow make ci-flow
 run_step equivalence make equivalence
 run_step signoff-early make early

@@ -37,11 +37,6 @@ LINES = {
         rf"read terms: the terms of \S+ add up to {NUMBER} ns, not the slack {NUMBER} ns",
         r"read terms: (?P<mode>\w+) done, (?P<failed>\d+) failed",
     ],
-    "new paths": [
-        rf"new paths: \w+ \w+ \w+: (?:pass|FAIL), setup {NUMBER} ns from \S+ to \S+, hold {NUMBER} ns",
-        r"new paths: \w+ \w+ \w+: no (?:pin|timed path through) \S+",
-        r"new paths: \w+ \w+ done, (?P<failed>\d+) failed",
-    ],
     "setup margin": [
         rf"setup margin: \w+ \w+: worst (?P<slack>{NUMBER}) ns from \S+ to \S+ \(clock \S+\), "
         rf"\d+ latch endpoints left out \(worst (?:{NUMBER} ns|none)\)",
@@ -168,8 +163,6 @@ def main():
         summary = f"worst slack (ns) outside the latches {figures}, in {where}"
     elif args.check == "read terms":
         summary = f"terms of the worst buffer read in {where}"
-    elif args.check == "new paths":
-        summary = f"setup and hold of the patch's paths in {where}"
     else:
         skews = {}
         for result in results:
