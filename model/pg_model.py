@@ -56,6 +56,14 @@ LINK_PERIOD_TICKS = 110
 SYNC_STAGES = 2
 STOP_LATENCY_LIMIT = 8
 
+# Register bits that the model keeps. CONTROL.MUTE and LINK_STATE.STOPPED
+# are release 2.2's.
+CONTROL_DATAPATH_RESET = 1 << 0
+CONTROL_MUTE = 1 << 1
+LINK_STATE_RESTART_SEEN = 1 << 0
+LINK_STATE_LINK_READY = 1 << 1
+LINK_STATE_STOPPED = 1 << 2
+
 
 # Resampling rule
 
@@ -560,6 +568,7 @@ class PatternChip:
         self.time = 0
         self.credit_out = (0, 0, 0)
         self.stops = []
+        self.mute_writes = []
         self.datapath_reset()
 
     def datapath_reset(self):
@@ -705,16 +714,55 @@ class PatternChip:
         launch = stop_edge + 1
         if launch % 2 != (self.first_half_parity + WORD_LAUNCH_DELAY) % 2:
             launch += 1
-        self.stops.append({"written": written_edge, "launch": launch, "end": None})
+        self.stops.append({"written": written_edge, "set": stop_edge, "launch": launch, "end": None})
 
     def stopped_at(self, edge):
         return any(item["launch"] <= edge and (item["end"] is None or edge < item["end"])
                    for item in self.stops)
 
+    def stop_register_set(self):
+        return any(item["set"] < self.core_cycle and item["end"] is None for item in self.stops)
+
+    # Registers. A write loads its register on the next core edge, and a read
+    # samples the registers on that edge, so it returns their values after the
+    # last edge run.
+
+    def chip_reset(self):
+        self.mute_writes.append((self.core_cycle, False))
+        self.datapath_reset()
+
+    def write_control(self, value):
+        # The model's datapath reset ends in the step that starts it, so bit 0
+        # acts as a pulse and reads back 0
+        self.mute_writes.append((self.core_cycle, bool(value & CONTROL_MUTE)))
+        if value & CONTROL_DATAPATH_RESET:
+            self.datapath_reset()
+
+    def read_control(self):
+        return CONTROL_MUTE if self.muted_after(self.core_cycle - 1) else 0
+
+    def read_link_state(self):
+        # Bits 0 and 1 without their crossing to the core clock, which the
+        # model leaves out
+        value = LINK_STATE_LINK_READY
+        if self.receiver.restart_seen:
+            value |= LINK_STATE_RESTART_SEEN
+        if self.stop_register_set():
+            value |= LINK_STATE_STOPPED
+        return value
+
+    def muted_after(self, edge):
+        for write_edge, value in reversed(self.mute_writes):
+            if write_edge <= edge:
+                return value
+        return False
+
     def pin_words(self):
+        # The stop word register takes MUTE on the edge before a word's launch,
+        # so a word shows the value loaded two or more edges before it
         words = []
         for word in self.ser_words:
-            if self.stopped_at(word["edge"]):
+            if self.stopped_at(word["edge"]) or self.muted_after(word["edge"] - 2):
                 word = dict(word, data=0, valid=False)
             words.append(word)
         return words

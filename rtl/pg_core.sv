@@ -59,6 +59,8 @@ module pg_core (
     logic         link_overflow_event;
     logic         table_overflow;
     logic         overflow_event;
+    logic         mute;
+    logic         playback_stopped;
 
     logic         queue_available;
     logic [2:0]   queue_channel;
@@ -263,9 +265,11 @@ module pg_core (
         .uis(uis),
         .showing(showing),
         .overflow_event(overflow_event),
+        .mute(mute),
         .clk_ser(clk_ser),
         .ser_data(ser_data_functional),
-        .ser_valid(ser_valid)
+        .ser_valid(ser_valid),
+        .playback_stopped(playback_stopped)
     );
 
     // Scan outputs on the low serializer pins. The flow ties each scan_out
@@ -319,6 +323,7 @@ module pg_core (
         .clk_core(clk_core),
         .rst_core_reg_n(rst_core_reg_n),
         .datapath_reset(datapath_reset),
+        .mute(mute),
         .irq(irq),
         .header_error_event(header_error_event),
         .overflow_event(overflow_event),
@@ -329,7 +334,8 @@ module pg_core (
         .bist_pass(bist_pass),
         .bist_fail(bist_fail),
         .restart_seen(restart_seen),
-        .link_ready(core_sees_link_ready)
+        .link_ready(core_sees_link_ready),
+        .playback_stopped(playback_stopped)
     );
 
     pg_mbist u_mbist (

@@ -7,9 +7,11 @@ module pg_out_packer (
     input  logic [15:0] uis,
     input  logic [7:0]  showing,
     input  logic        overflow_event,
+    input  logic        mute,
     input  logic        clk_ser,
     output logic [31:0] ser_data,
-    output logic        ser_valid
+    output logic        ser_valid,
+    output logic        playback_stopped
 );
 
     import pg_pkg::*;
@@ -19,7 +21,6 @@ module pg_out_packer (
     logic [31:0] word;
     logic        word_valid;
     logic [31:0] word_next;
-    logic        playback_stopped;
     logic        stop_word;
 
     // Place each channel's four UIs in its nibble, earliest first
@@ -53,14 +54,14 @@ module pg_out_packer (
         end
     end
 
-    // Take the stop with the word, a core edge before the divided clock
-    // samples both, so that the output registers never see it change on
-    // their own edge
+    // Take the stop or the mute with the word, a core edge before the
+    // divided clock samples both, so that the output registers never see it
+    // change on their own edge
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             stop_word <= 1'b0;
         end else if (ser_phase) begin
-            stop_word <= playback_stopped | overflow_event;
+            stop_word <= playback_stopped | overflow_event | mute;
         end
     end
 

@@ -11,6 +11,7 @@ module pg_register_file (
     output logic        read_ack_toggle,
     output logic [15:0] read_data,
     output logic        datapath_reset,
+    output logic        mute,
     output logic        irq,
     input  logic        header_error_event,
     input  logic        overflow_event,
@@ -21,7 +22,8 @@ module pg_register_file (
     input  logic        bist_pass,
     input  logic [8:0]  bist_fail,
     input  logic        restart_seen,
-    input  logic        link_ready
+    input  logic        link_ready,
+    input  logic        playback_stopped
 );
 
     localparam logic [6:0] ADDRESS_ID                = 7'h00;
@@ -43,6 +45,7 @@ module pg_register_file (
     logic        read_pending;
 
     logic        control;
+    logic        mute_q;
     logic [3:0]  status;
     logic [3:0]  irq_enable;
     logic [7:0]  underrun_channels;
@@ -96,6 +99,7 @@ module pg_register_file (
     always_ff @(posedge clk_core or negedge rst_core_reg_n) begin
         if (!rst_core_reg_n) begin
             control           <= 1'b0;
+            mute_q            <= 1'b0;
             irq_enable        <= 4'hF;
             status            <= 4'h0;
             underrun_channels <= 8'h00;
@@ -104,6 +108,7 @@ module pg_register_file (
         end else begin
             if (write_strobe && write_address == ADDRESS_CONTROL) begin
                 control <= write_data[0];
+                mute_q  <= write_data[1];
             end
             if (write_strobe && write_address == ADDRESS_IRQ_ENABLE) begin
                 irq_enable <= write_data[3:0];
@@ -116,6 +121,7 @@ module pg_register_file (
     end
 
     assign datapath_reset = control;
+    assign mute           = mute_q;
     assign irq            = irq_q;
 
     // Underrun counters, two UIs per underrun cycle
@@ -141,13 +147,13 @@ module pg_register_file (
         read_value = 16'h0000;
         case (read_address)
             ADDRESS_ID:                read_value = CHIP_ID;
-            ADDRESS_CONTROL:           read_value = {15'h0000, control};
+            ADDRESS_CONTROL:           read_value = {14'h0000, mute_q, control};
             ADDRESS_STATUS:            read_value = {12'h000, status};
             ADDRESS_IRQ_ENABLE:        read_value = {12'h000, irq_enable};
             ADDRESS_UNDERRUN_CHANNELS: read_value = {8'h00, underrun_channels};
             ADDRESS_CHANNEL_ACTIVE:    read_value = {8'h00, channel_active};
             ADDRESS_BIST_RESULT:       read_value = {bist_done, bist_pass, 5'b00000, bist_fail};
-            ADDRESS_LINK_STATE:        read_value = {14'h0000, link_ready, restart_seen};
+            ADDRESS_LINK_STATE:        read_value = {13'h0000, playback_stopped, link_ready, restart_seen};
             default: begin
                 if (read_address[6:3] == ADDRESS_FILL[6:3]) begin
                     read_value = {7'h00, fill_word[read_address[2:0]]};

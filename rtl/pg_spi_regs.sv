@@ -10,6 +10,7 @@ module pg_spi_regs (
     input  logic        clk_core,
     input  logic        rst_core_reg_n,
     output logic        datapath_reset,
+    output logic        mute,
     output logic        irq,
     input  logic        header_error_event,
     input  logic        overflow_event,
@@ -20,7 +21,8 @@ module pg_spi_regs (
     input  logic        bist_pass,
     input  logic [8:0]  bist_fail,
     input  logic        restart_seen,
-    input  logic        link_ready
+    input  logic        link_ready,
+    input  logic        playback_stopped
 );
 
     logic        write_toggle;
@@ -58,6 +60,7 @@ module pg_spi_regs (
         .read_ack_toggle(read_ack_toggle),
         .read_data(read_data),
         .datapath_reset(datapath_reset),
+        .mute(mute),
         .irq(irq),
         .header_error_event(header_error_event),
         .overflow_event(overflow_event),
@@ -68,7 +71,8 @@ module pg_spi_regs (
         .bist_pass(bist_pass),
         .bist_fail(bist_fail),
         .restart_seen(restart_seen),
-        .link_ready(link_ready)
+        .link_ready(link_ready),
+        .playback_stopped(playback_stopped)
     );
 
 endmodule
