@@ -105,6 +105,10 @@ export LOCKUP_LATCH := sg13g2_dllrq_1
 export SPARE_PITCH := 200
 export SPARE_REACH := 140
 
+# The plan's count of about 45 clusters, which the spare check holds within
+# a fifth, with the clusters spaced at the pitch
+export SPARE_CLUSTERS := 45
+
 # Placement
 export PLACE_DENSITY := 0.62
 export TIMING_DRIVEN := 1

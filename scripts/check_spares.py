@@ -14,6 +14,9 @@ MIX = Counter({"sdfrbp_1": 2, "nand2_1": 3, "nor2_1": 3, "inv_1": 2, "mux2_1": 2
                "o21ai_1": 1, "buf_4": 1, "tielo": 5})
 TIE_LOADS = 8
 REACH = 150.0
+COUNT_TOLERANCE = 0.2
+PITCH_TOLERANCE = 0.15
+GAP_LIMIT = 1.25
 FREE_LOADS = 7
 WORST_SHOWN = 5
 LATCH = re.compile(r"sg13g2_dl[hl]")
@@ -219,6 +222,36 @@ def check_places(layout, spares, settings):
         report(boxes and not inside, f"no spare cell in the {label}, {what} ({listing(inside)})")
 
 
+def check_grid(layout, spares, settings):
+    """Cluster count near the plan's, and clusters spaced at the grid's pitch."""
+    planned = int(settings["SPARE_CLUSTERS"])
+    pitch = float(settings["SPARE_PITCH"])
+    centres = {}
+    for name, number in spares.items():
+        if name in layout.boxes:
+            centres.setdefault(number, []).append(layout.centre(name))
+    centres = {number: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for number, points in centres.items()}
+    low, high = planned * (1 - COUNT_TOLERANCE), planned * (1 + COUNT_TOLERANCE)
+    report(low <= len(centres) <= high,
+           f"{len(centres)} placed clusters, within {COUNT_TOLERANCE:.0%} of the planned {planned} ({low:.0f} to {high:.0f})")
+    if len(centres) < 2:
+        report(False, f"clusters spaced at the {pitch:g} um pitch ({len(centres)} placed clusters)")
+        return
+
+    # Distance from each cluster's centre to its nearest neighbour's
+    nearest = sorted((min(math.hypot(x - ox, y - oy) for other, (ox, oy) in centres.items() if other != number), number)
+                     for number, (x, y) in centres.items())
+    median = nearest[len(nearest) // 2][0] if len(nearest) % 2 else \
+        (nearest[len(nearest) // 2 - 1][0] + nearest[len(nearest) // 2][0]) / 2
+    report(abs(median - pitch) <= PITCH_TOLERANCE * pitch,
+           f"median distance to the nearest cluster {median:.0f} um, within {PITCH_TOLERANCE:.0%} of the {pitch:g} um "
+           f"pitch (nearest {nearest[0][0]:.0f} um at cluster {nearest[0][1]})")
+    gaps = [(distance, number) for distance, number in nearest if distance > GAP_LIMIT * pitch]
+    report(not gaps, f"every cluster within {GAP_LIMIT * pitch:.0f} um of another, no hole in the grid "
+           f"(widest {nearest[-1][0]:.0f} um at cluster {nearest[-1][1]}, {len(gaps)} beyond)")
+
+
 def check_reach(layout, spares):
     """Distance from each function register's centre to the nearest spare cell's centre."""
     registers = sorted(name for name, master in layout.master.items() if FLOP.match(master) and name not in spares)
@@ -420,6 +453,7 @@ def main():
         spares = check_clusters(layout)
         if spares:
             check_places(layout, spares, settings)
+            check_grid(layout, spares, settings)
             check_reach(layout, spares)
             check_ties(layout, spares, used)
             check_outputs(layout, spares, used)
