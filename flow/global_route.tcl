@@ -31,6 +31,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Repair the loads again, since setup repair strings new buffers
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Drive each held pin of a clock-path cell from a buffer beside it, since
+# repair holds those nets only to the Liberty's slew limit
+drive_held_pins $::env(HELD_MODE_SDCS) $::env(HELD_BUFFER)
 connect_supplies
 detailed_placement
 check_placement

@@ -121,6 +121,13 @@ export REPAIR_MAX_FANOUT := 7
 export REPAIR_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
     sg13g2_sdfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 
+# Held pins of clock-path cells: after the repairs on the global routes,
+# each held select or scan enable of a clock mux or clock gate gets a buffer
+# of this kind placed beside its cell, found under the case analysis of the
+# sign-off modes, so that its slew stays at 0.3 ns or less
+export HELD_BUFFER := sg13g2_buf_2
+export HELD_MODE_SDCS := $(MODE_SDC_func) $(MODE_SDC_bist) $(MODE_SDC_shift)
+
 # Corners of sign-off, each with its views, macros last; the SRAMs' fast view
 # is at -55 C
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

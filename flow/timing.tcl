@@ -218,3 +218,126 @@ proc report_sram_leads {stage} {
             [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
 }
+
+# Held pins of clock-path cells. A clock-path cell is one that passes a
+# clock to an output, or that a clock enters other than at a register's clock
+# pin, as a clock gate whose output a mode stops. Its held pins are its inputs
+# that carry no clock and that a sign-off mode's case analysis holds at a
+# constant: the clock muxes' selects and the clock gates' scan enables. The
+# sign-off timer carries such a net's own slew through the pin's arcs into
+# the clock, where the layout tool's model, which the views are written
+# from, sees none; a long net there put 11 ps into the link clock's latency.
+
+# Case analysis of a mode's constraints as a list of port and value, read by
+# sourcing the file in an interpreter of its own where every other command
+# does nothing
+proc mode_cases {sdc} {
+    set reader [interp create]
+    $reader eval {
+        set ::cases {}
+        set ::clock_tree_built 1
+        proc get_ports {args} { return [lindex $args end] }
+        proc set_case_analysis {value ports} { foreach port $ports { lappend ::cases $port $value } }
+        proc unknown {args} { return {} }
+    }
+    $reader eval [list source $sdc]
+    set cases [$reader eval {set ::cases}]
+    interp delete $reader
+    return $cases
+}
+
+proc clock_path_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$master isFiller]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || !([$iterm isOutputSignal] || [$iterm isInputSignal])} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength [get_property $pin clocks]] == 0} {
+                continue
+            }
+            if {[$iterm isOutputSignal] || ![get_property $pin is_register_clock]} {
+                lappend cells $inst
+                break
+            }
+        }
+    }
+    return $cells
+}
+
+# Every held pin of a clock-path cell under the case analysis of any of the
+# given mode constraints, as dbITerms. A pin that is constant with no case
+# analysis is held by a tie cell beside it and is left out.
+proc held_clock_pins {mode_sdcs} {
+    set cells [clock_path_cells]
+    set candidates {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength [get_property $pin clocks]] == 0 && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+                lappend candidates [list $iterm $pin]
+            }
+        }
+    }
+    set held [dict create]
+    foreach sdc $mode_sdcs {
+        set cases [mode_cases $sdc]
+        if {[llength $cases] == 0} {
+            continue
+        }
+        foreach {port value} $cases {
+            set_case_analysis $value [get_ports $port]
+        }
+        foreach candidate $candidates {
+            lassign $candidate iterm pin
+            if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                dict lappend held $iterm [file rootname [file tail $sdc]]
+            }
+        }
+        foreach {port value} $cases {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+    puts "held: [llength $cells] clock-path cells, [dict size $held] held pins under [llength $mode_sdcs] modes"
+    return $held
+}
+
+# Give each held pin a buffer of its own, placed on its cell, which the next
+# legalization puts beside it. The buffer and its net are dont_touch, so that
+# no later repair moves the drive away again.
+proc drive_held_pins {mode_sdcs buffer} {
+    set held [held_clock_pins $mode_sdcs]
+    if {[dict size $held] == 0} {
+        puts "Error: no held pin of a clock-path cell found under $mode_sdcs"
+        exit 1
+    }
+    set block [ord::get_db_block]
+    set count 0
+    dict for {iterm modes} $held {
+        set inst [$iterm getInst]
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        lassign [$inst getLocation] x y
+        set before [[$iterm getNet] getName]
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set driver [insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] -location $location \
+            -buffer_name held_drive -net_name held_drive]
+        set drive [$block findInst [get_full_name $driver]]
+        if {$drive eq "NULL" || [[$iterm getNet] getName] eq $before} {
+            puts "Error: no buffer inserted at $name"
+            exit 1
+        }
+        $drive setDoNotTouch 1
+        [$iterm getNet] setDoNotTouch 1
+        puts "held: [$drive getName] ($buffer) drives $name, held in [join $modes {, }], from $before"
+        incr count
+    }
+    puts "held: $count held pins of clock-path cells each driven by a $buffer of its own"
+}

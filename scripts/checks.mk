@@ -9,7 +9,7 @@ include tools/checks.mk
 CHECKS := build/checks
 SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em check-signal-layers \
-    check-keepout check-macro-clocks check-spares-routed
+    check-keepout check-macro-clocks check-spares-routed check-held-pins
 
 # Kit models, read in place
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -118,6 +118,26 @@ report-setup:
 report-read-terms:
 	@$(TIMING_CHECK) --check 'read terms' --script scripts/read_terms.tcl --sdc func=$(MODE_SDC_func) --corners slow \
 	    --out $(CHECKS)/read_terms
+
+# Held pins of clock-path cells, the clock muxes' selects and the clock
+# gates' scan enables that a mode holds, each at HELD_SLEW_LIMIT or less at
+# the slow corner on sign-off's parasitics, found in each mode in a session
+# of its own and timed with the case analysis off, as the sign-off timer
+# carries a held net's slew into the clock
+HELD_MODES ?= func bist shift
+HELD_SLEW_LIMIT ?= 0.3
+HELD_CORNER := slow_1p08V_125C
+check-held-pins:
+	@mkdir -p $(CHECKS)/held_pins
+	@failed=0; for mode in $(HELD_MODES); do \
+	    case $$mode in func) sdc=$(MODE_SDC_func);; bist) sdc=$(MODE_SDC_bist);; shift) sdc=$(MODE_SDC_shift);; \
+	        *) echo "held pins: FAIL, no constraints for mode $$mode"; exit 1;; esac; \
+	    HELD_ODB=$(ROUTED_ODB) HELD_SPEF=$(SIGNOFF_OUT)/parasitics/$(HELD_CORNER).spef HELD_SDC=$$sdc \
+	    HELD_SLEW_LIMIT=$(HELD_SLEW_LIMIT) HELD_REPORT=$(CHECKS)/held_pins/$$mode.txt LIBS="$(CORNER_LIBS_$(HELD_CORNER))" \
+	    THREADS=$(THREADS) $(PNR) scripts/held_clock_pins.tcl > $(CHECKS)/held_pins/$$mode.log 2>&1 || failed=1; \
+	    grep -h '^held: \(PASS\|FAIL\)' $(CHECKS)/held_pins/$$mode.log \
+	        || { echo "held pins: FAIL, no verdict in $(CHECKS)/held_pins/$$mode.log"; tail -5 $(CHECKS)/held_pins/$$mode.log; failed=1; }; \
+	done; [ $$failed -eq 0 ]
 
 # Insertion, skew and SRAM clock lead of every clock at the slow and fast
 # corners, in ns. The budget is derived in the own checks' run record.

@@ -147,9 +147,9 @@ set rows [lsort -real -decreasing -index 0 $rows]
 # Write the table, slowest net first, and mark the nets above the limit. At
 # a clock mux's select arcs the sign-off timer gave the output 4.5 ps more
 # slew at 0.40 ns on the select, 10 ps at 0.63 ns and 19 ps at 1.0 ns, the
-# last 11 ps of link clock latency; 0.5 ns keeps that near half the views
-# check's 10 ps tolerance.
-set limit [expr {[info exists ::env(HELD_SLEW_LIMIT)] ? $::env(HELD_SLEW_LIMIT) : 0.5}]
+# last 11 ps of link clock latency. The plan's limit of 0.3 ns keeps that to
+# a few ps.
+set limit [expr {[info exists ::env(HELD_SLEW_LIMIT)] ? $::env(HELD_SLEW_LIMIT) : 0.3}]
 set fh [open $report w]
 puts $fh "Held pins of clock-path cells"
 puts $fh "Layout: $odb"
@@ -179,4 +179,8 @@ foreach row $rows {
 set summary "[llength $rows] held pins, $over above $limit ns, $over_arcs of them with an arc to the clock output"
 puts $fh "\n$summary"
 close $fh
-puts "held: $summary, in $report"
+if {$over > 0} {
+    puts "held: FAIL, $summary, in $report"
+    exit 1
+}
+puts "held: PASS, $summary, in $report"
