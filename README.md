@@ -11,6 +11,15 @@ pin shows 0 until the next datapath reset. The chip is one flat level with a
 91-pad ring in IHP SG13G2, with nine SRAM macros, memory BIST, full scan and
 an SPI register port.
 
+Main now carries release 3.0, the next full build of the 150 MHz part, in
+progress: release 2.2's MUTE and STOPPED are in `rtl/`, the model and the
+bench, every held select and scan enable of a clock-path cell is driven by a
+buffer beside its cell (`make check-held-pins`), and the spare cells are
+inserted afresh. Its sign-off figures are not yet recorded here, so the
+figures below are still release 2.2's and 2.1's. Release 2.2 is rebuilt and
+judged from its commit bb97c88 (`make eco-signoff` there), as release 1.1 is
+from its own; its patch stage and `pg_chip_eco2` are no longer on main.
+
 Release 2.2 is the first metal-only change of the 150 MHz speed grade. It
 adds CONTROL bit 1 MUTE, which holds every serializer pin at 0 while the
 channels play on, and LINK_STATE bit 2 STOPPED, which shows the overflow
@@ -171,9 +180,7 @@ floorplan, spare-cell and constraint checks (among them the timed SRAM pins and 
 census of exceptions), the equivalence proof of the stitched
 netlist against the RTL (`make equivalence`), and the early sign-off run on
 the placed layout, and ends on a line that counts the passed and failed
-steps. For release 2.2 it also builds the patched copy (`make eco-src`),
-runs the patched model's tests and the sign-off command's lock, design and
-bench checks of `pg_chip_eco2`.
+steps.
 
 | Target | What it does |
 |---|---|
@@ -183,7 +190,9 @@ bench checks of `pg_chip_eco2`.
 | `make signoff` | everything from a clean checkout to the GDS, the sign-off command, the own checks and the setup margin (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
 | `make views` | hand-off views in build/views |
 | `make views-check` | opens every view with the tool that reads it and compares its timing with the last sign-off run |
-| `make own-checks` | scan shift, four-state reset, SRAM slack, clock tree, supply electromigration, signal layers, keep-out, SRAM clock pairs, spare cells with free loads |
+| `make own-checks` | scan shift, four-state reset, SRAM slack, clock tree, supply electromigration, signal layers, keep-out, SRAM clock pairs, spare cells with free loads, held clock-path pins at 0.3 ns |
+| `make check-held-pins` | every held select and scan enable of a clock-path cell at 0.3 ns or less at the slow corner, in each mode |
+| `make check-base-layers` | for a metal-only change: every base layer of `PATCHED_GDS` equal to `BASE_GDS`'s |
 | `make check-spares` | the stitched layout's spare clusters: mix, places, reach, ties and open outputs (in CI) |
 | `make spare-picture` | map of the spare clusters on the final layout |
 | `make report-setup` | worst setup slack outside the latches, and the resampler loop, in each mode at the slow corner |
@@ -192,14 +201,6 @@ bench checks of `pg_chip_eco2`.
 | `make bench-6650`, `make bench-seeds` | every bench run on the RTL at 6.650 ns, and at seeds 2 to 5 |
 | `make bench-gate-extra` | the extra benches' runs on the routed netlist (`NETLIST=` names another) |
 | `make congestion-picture` | congestion map of the global route |
-| `make eco-route` | release 2.2: the patched copy, its synthesis, the cones from the syntheses' difference and the patch stage on release 2.1's final database |
-| `make eco-layout` | release 2.2's GDS, after checking that release 2.1's layout was rebuilt byte for byte (`make check-release-base`) |
-| `make eco-signoff` | release 2.2's whole sign-off (`pg_chip_eco2`), its own checks with the base-layer comparison, and the setup margin |
-| `make eco-views`, `make eco-views-check` | release 2.2's hand-off views in build/views_eco2, and their check |
-| `make report-new-paths` | setup and hold of the patch's paths at the slow and fast corners |
-| `make held-pins-release_2.1`, `make held-pins-eco2` | held select and enable pins of clock-path cells with their slew |
-| `make eco-bench-6650`, `eco-bench-seeds`, `eco-bench-gate-extra` | the bench runs on the patched RTL and routed netlist |
-| `make eco-picture`, `make eco-spare-picture` | release 2.2's routed picture and spare map |
 
 `build/` holds every result and is not committed; it may be a link to a
 folder on a larger disk. The views are built, not committed.
@@ -223,7 +224,5 @@ IHP SG13G2 kit from `$PDK_ROOT` and its platform files from `$FLOW_HOME`.
   cells stand.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the
   runs that cover them.
-- [eco/](eco/): release 2.2's patches, the patch stage, its table of used
-  spares and its sign-off design file.
 - [runs/](runs/): the runs table (`runs.csv`), a record of each run that
   decided something, sign-off report excerpts and the layout pictures.
