@@ -119,7 +119,10 @@ foreach entry $held {
     foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
             set driver [string map {\\ {}} [[$other getInst] getName]/[[$other getMTerm] getName]]
-            lappend drivers "$driver ([[[$other getInst] getMaster] getName])"
+            lassign [[$other getInst] getLocation] dx dy
+            lassign [[$iterm getInst] getLocation] lx ly
+            set distance [format %.0f [ord::dbu_to_microns [expr {abs($dx - $lx) + abs($dy - $ly)}]]]
+            lappend drivers "$driver ([[[$other getInst] getMaster] getName], $distance um)"
             if {[dict exists $unannotated $driver]} {
                 puts "Error: held net [get_full_name [get_nets -of_objects $pin]] has no parasitics in $spef"
                 exit 1
@@ -156,7 +159,8 @@ puts $fh "Layout: $odb"
 puts $fh "Constraints: $sdc (case analysis on [join $case_ports {, }])"
 puts $fh "Parasitics: $spef"
 puts $fh "Slew: max of rise and fall at the pin, ns, with the case analysis off; limit $limit ns"
-puts $fh "Arc: whether the pin has a timing arc to an output of its cell\n"
+puts $fh "Arc: whether the pin has a timing arc to an output of its cell"
+puts $fh "Driver: the net's driving cell, with its Manhattan distance from the held cell's origin\n"
 puts $fh [format "%-7s %-72s %-16s %-5s %-6s %-4s %-36s %-6s %-5s %-24s %s" \
     slew pin cell value source arc net fanout over clocks driver]
 set over 0
