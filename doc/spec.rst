@@ -269,6 +269,28 @@ A last segment needs no next descriptor. The start rule and this underrun rule
 settle the behaviour of a channel whose bits or next descriptor are late (case
 R2-3 of *Pattern timing chip design review*).
 
+Overflow stop and mute
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two conditions blank the output word while the channels play on: the overflow
+stop and CONTROL.MUTE (see *Pattern timing chip interface*, sections
+*Overflow* and *Mute*). The output packer holds a stop register, set by the
+synchronized overflow event and cleared only by the datapath reset, and a
+stop word register that takes ``stop | overflow event | MUTE`` on the core
+edge before each edge of the divided clock. The output registers sample the
+word and the stop word on the same divided edge, so a word is blanked whole
+or not at all, and the stop word never changes on their own edge. A blanked
+word leaves with ``ser_data`` at 0 and ``ser_valid`` low.
+
+MUTE is bit 1 of the CONTROL register in the register file, on
+``rst_core_reg_n``, so ``rst_n`` clears it and a datapath reset keeps it. It is
+written with DATAPATH_RESET by every CONTROL write, also by one that ends a
+datapath reset. LINK_STATE bit 2 (STOPPED) reads the packer's stop register
+through the register file's read mux. The two bits came in as a metal-only
+change in release 2.2 (see `Release 2.2`_) and are ordinary RTL from release
+3.0 on, with the same function and the same mute latency of 2 to 3 core
+cycles.
+
 
 Link protocol decisions
 -----------------------
@@ -1537,6 +1559,48 @@ hold the cells added, removed, resized and moved at 0 and the nets routed
 again at 78, half again the stage's 52. The project's base-layer check
 compares the two GDS streams on every layer but Metal1 to Metal5, Via1 to
 Via4 and their fill.
+
+Release 3.0
+-----------
+
+Release 3.0 is the next full build of the 150 MHz part, with every mask new.
+It has release 2.2's function, pins, pad order, die and register interface,
+so a channel card and its software take either release. MUTE and STOPPED are
+ordinary RTL (see `Overflow stop and mute`_), synthesized and placed by the
+flow, and the MUTE register is a scan flop like any other. The flow gives 16
+chains, 13 of 455 flops and 3 of 454 (7,277 flops), so the scan shift takes
+455 cycles as in release 2.2.
+
+Held pins of clock-path cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A held pin is an input of a clock-path cell that carries no clock and that a
+mode's case analysis holds at a constant: the selects of the link, SPI and
+serializer clock muxes, the scan enables of the 48 lookahead clock gates, and
+the SCE and GATE inputs of the memory BIST clock gate. The sign-off timer
+carries a held net's own slew through the pin's arc into the clock, where
+the layout tool's timing model, from which the views are written, sees none.
+In release 2.1 the link clock mux's select slewed 0.997 ns at the slow corner
+and put 11 ps into the link clock's latency that the views left out.
+
+The implementation constraints leave ``test_mode`` and ``test_se`` free, so
+repair sees these nets, but only to the Liberty limit of 2.5 ns, and a maximum
+transition in the constraints cannot name a single net. So after the repairs
+on the global routes, the flow finds every clock-path cell by the clocks at
+its pins and every held pin by the case analysis of func, bist and shift,
+and gives each pin a ``sg13g2_buf_2`` of its own, placed on its cell and
+legalized beside it. The buffer and its net are dont_touch, so later repairs
+keep them. Every held pin must slew 0.3 ns or less at the slow corner on
+sign-off's parasitics, and ``make check-held-pins`` holds that in each mode.
+
+Fresh spare clusters
+~~~~~~~~~~~~~~~~~~~~
+
+The clusters are inserted afresh at the end of the scan stitch by the rules
+of `Spare cells`_, none used. The spare check also holds the cluster count
+within a fifth of the planned 45 and the median distance between
+neighbouring clusters within 15% of the 200 um pitch, with no cluster more
+than 250 um from another.
 
 Verification
 ------------
