@@ -193,6 +193,49 @@ Release 2.0's LEF was written by the views' LEF step from a build of release
 run. The two files are the same byte for byte.
 
 
+Release 3.0
+-----------
+
+Release 3.0 is a full build of the 150 MHz part with every mask new. It has
+release 2.2's pins, outline, pad order, package, board timing and software
+interface, MUTE and STOPPED included, so a channel card and its software take
+release 2.2 or 3.0 alike. The LEF abstract written from release 3.0's layout
+is release 2.2's byte for byte. Only the layout inside the core differs: the
+cells are placed and routed afresh, with new spare clusters, and every held
+select and scan enable of a clock mux or clock gate is driven by a buffer
+beside its cell.
+
+The chains are stitched afresh along the new placement, with the MUTE
+register as an ordinary scan flop in chain 11. Their lengths are those of
+the project's scan check on release 3.0's routed netlist. The longest chain
+shifts in 455 cycles, as in release 2.2, and chain 4, which starts on a
+falling-edge flop, needs one cycle less than its flop count.
+
+=====  ==================  ==================  =====  =============  ============
+Chain  Scan in             Scan out            Flops  Lockup         Shift cycles
+                                                      latches
+=====  ==================  ==================  =====  =============  ============
+0      ``link_data[0]``    ``ser_data[0]``     455    1              455
+1      ``link_data[1]``    ``ser_data[1]``     455    2              455
+2      ``link_data[2]``    ``ser_data[2]``     454    1              454
+3      ``link_data[3]``    ``ser_data[3]``     454    1              454
+4      ``link_data[4]``    ``ser_data[4]``     455    2              454
+5      ``link_data[5]``    ``ser_data[5]``     455    0              455
+6      ``link_data[6]``    ``ser_data[6]``     455    1              455
+7      ``link_data[7]``    ``ser_data[7]``     455    1              455
+8      ``link_data[8]``    ``ser_data[8]``     455    1              455
+9      ``link_data[9]``    ``ser_data[9]``     454    1              454
+10     ``link_data[10]``   ``ser_data[10]``    455    1              455
+11     ``link_data[11]``   ``ser_data[11]``    455    1              455
+12     ``link_data[12]``   ``ser_data[12]``    455    1              455
+13     ``link_data[13]``   ``ser_data[13]``    455    1              455
+14     ``link_data[14]``   ``ser_data[14]``    455    1              455
+15     ``link_data[15]``   ``ser_data[15]``    455    1              455
+=====  ==================  ==================  =====  =============  ============
+
+The chains load all 7,277 flops in 455 cycles, 18.2 us at 25 MHz. The table
+under `Scan`_ is release 2.1's.
+
 Release 2.2
 -----------
 
