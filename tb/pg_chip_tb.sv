@@ -235,6 +235,11 @@ module pg_chip_tb;
     bit pins_muted = 0;
     bit muted_playing = 0;
     int mute_latencies[2][$];
+    bit pins_watched = 0;
+
+    // A muted channel that may underrun is taken to stall only for want of a word or descriptor that the
+    // FPGA sent less than this many core cycles before, which bounds the positions that the checker follows
+    localparam int STALL_WINDOW = 32;
 
     // Serializer timing
     realtime ser_change_time;
@@ -934,8 +939,35 @@ module pg_chip_tb;
         return result;
     endfunction
 
+    // Core edge at which the FPGA sent the buffer word holding the source bit of UI k of segment s
+    function automatic longint word_sent_edge(int c, int s, int k);
+        longint word;
+        word = (segs[c][s].first_bit + ((longint'(k) * longint'(segs[c][s].step)) >> 24)) / 32;
+        return word < word_done_edge[c].size() ? word_done_edge[c][word] : NEVER;
+    endfunction
+
+    // Core edge by which the FPGA had sent every word and descriptor that one cycle of candidate x needs
+    function automatic longint cycle_sent_edge(int c, cand_t x);
+        longint latest;
+        longint other;
+        int s1;
+        int k1;
+        latest = word_sent_edge(c, x.seg, x.k);
+        if (advance(c, x.seg, x.k, s1, k1) && s1 < segs[c].size()) begin
+            other = word_sent_edge(c, s1, k1);
+            if (other > latest) latest = other;
+            if (s1 != x.seg) begin
+                other = s1 < desc_done_edge[c].size() ? desc_done_edge[c][s1] : NEVER;
+                if (other > latest) latest = other;
+            end
+        end
+        return latest;
+    endfunction
+
     // One muted core cycle of one channel: a playing channel goes on unseen and an idle one stays idle.
-    // Returns 1 when the channel played.
+    // Where underruns are allowed, a playing channel may also stall while what it needs is missing or
+    // has just been sent. It cannot play a word before the buffer has it, three link cycles after the
+    // word was sent. Returns 1 when the channel played.
     function automatic bit skip_channel(int c, longint cycle);
         bit played;
         played = 0;
@@ -950,6 +982,25 @@ module pg_chip_tb;
                 bit e1;
                 played = 1;
                 if (x.seg >= segs[c].size()) continue;
+                if (stall_ok[c]) begin
+                    longint sent;
+                    cand_t y;
+                    sent = cycle_sent_edge(c, x);
+                    if (cycle < sent + STALL_WINDOW) begin
+                        y = x;
+                        y.played = 0;
+                        y.started = 0;
+                        y.ended = 0;
+                        y.stalled = 1;
+                        y.stalls++;
+                        if (y.first_stall_seg < 0) begin
+                            y.first_stall_seg = x.seg;
+                            y.first_stall_k = x.k;
+                        end
+                        next_cands.push_back(y);
+                    end
+                    if (cycle < sent + longint'($floor(3.0 * LINK_PERIOD / core_period))) continue;
+                end
                 e0 = ui_at(c, x.seg, x.k);
                 e1 = 0;
                 if (advance(c, x.seg, x.k, s1, k1) && s1 < segs[c].size()) e1 = ui_at(c, s1, k1);
@@ -1131,6 +1182,14 @@ module pg_chip_tb;
         if (ser_timing_on && rst_n && outputs_judged && core_edges > blank_until + 4 && ser_rise_time > 0)
             if ($realtime - ser_rise_time < core_period - 0.02 || $realtime - ser_rise_time > core_period + 0.02)
                 `BENCH_ERROR(("%0.3f ns: ser_clk high for %0.3f ns, expected %0.3f", $realtime, $realtime - ser_rise_time, core_period))
+    end
+
+    // No UI may reach the pins while they are watched. Only the first is reported.
+    always @(negedge core_clk) begin
+        if (pins_watched && outputs_judged && (ser_data_shown !== 0 || ser_valid !== 0)) begin
+            `BENCH_ERROR(("core cycle %0d: ser_data %h ser_valid %b while no UI may show", core_edges, ser_data_shown, ser_valid))
+            pins_watched = 0;
+        end
     end
 
     // Waits
@@ -2145,6 +2204,7 @@ module pg_chip_tb;
 
         resets_with_clocks_stopped();
         mute_through_datapath_reset();
+        mute_at_datapath_release();
         capture_mode();
     endtask
 
@@ -2172,6 +2232,64 @@ module pg_chip_tb;
         wait_streams_done(3000);
         check_credits_returned();
         report_mute_latencies();
+    endtask
+
+    // End a datapath reset with a CONTROL write of 0x0002, which sets MUTE on the releasing edge. The read of
+    // CONTROL is joined to the write under one chip select, so it starts at the first spi_sclk edge after
+    // the reset ends. The pins are watched from the write on.
+    task automatic release_with_mute();
+        logic [63:0] miso;
+        logic last;
+        logic released;
+        ser_timing_on = 0;
+        fork
+            spi_transfer({1'b1, 7'(REG_CONTROL), 8'($urandom), 16'h0002, 1'b0, 7'(REG_CONTROL), 8'($urandom), 16'($urandom)},
+                         64, 0, miso, last, released);
+            begin
+                @(spi_frame_edge);
+                note_reset_end();
+                mute_take_edge = core_edges + 3;
+                mute_set = 1;
+                pins_watched = 1;
+            end
+        join
+        check_joined("write of 0x0002 to CONTROL that ends a datapath reset, then a read of CONTROL", miso,
+                     {32'h0, 15'h0, 1'b1, 16'h0002}, 64, last, released);
+        wait_core(16);
+        ser_timing_on = 1;
+    endtask
+
+    // The channels are idle until the restart frame, so no UI may show before the mute holds the pins
+    task automatic mute_at_datapath_release();
+        progress("datapath reset written 0x0001 in mid-playback, ended by a write of 0x0002 that sets MUTE");
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 200, 400);
+        wait_core(500);
+        datapath_reset();
+        spi_expect(REG_CONTROL, 16'h0001, "CONTROL during a datapath reset written 0x0001");
+        spi_expect(REG_LINK_STATE, 16'h0000, "LINK_STATE during a datapath reset written 0x0001");
+        clear_streams();
+        release_with_mute();
+        wait_restart();
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after the restart with MUTE set at the release");
+
+        progress("new streams played unseen while muted");
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 100, 300);
+        play_muted(6000);
+        spi_expect(REG_CONTROL, 16'h0002, "CONTROL after the muted streams");
+
+        // Stop watching at the frame's last edge, before the unmute can reach the pins
+        fork
+            write_mute(0);
+            begin
+                @(spi_frame_edge);
+                pins_watched = 0;
+            end
+        join
+        spi_expect(REG_CONTROL, 16'h0000, "CONTROL after clearing MUTE");
+        progress("playback shows again with MUTE cleared");
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 1, 40, 120);
+        wait_streams_done(3000);
+        check_credits_returned();
     endtask
 
     // Each reset acts while its domain's clock is stopped
@@ -2629,7 +2747,119 @@ module pg_chip_tb;
         irq_expect = 0;
         spi_expect(REG_STATUS, 16'h0000, "STATUS after clearing UNDERRUN");
         check_credits_returned();
+        mute_over_underrun();
         saturate_underrun_counts();
+    endtask
+
+    // Mute over an underrun
+
+    localparam int STARVED_CHANNEL = 0;
+
+    // Every channel plays about 8,000 UIs from one trigger, all bits buffered but the starved channel's
+    // from bit 800 on. MUTE is set before that channel runs out, and its frames are released while muted.
+    // The checker then follows both the stalled and the playing case of each muted cycle that could stall,
+    // and the pins after the unmute tell which one the channel took.
+    task automatic mute_over_underrun();
+        int lead;
+        int stall_k;
+        int unsigned step;
+        longint stall_edge;
+        int stalls_before[CHANNELS];
+        logic [15:0] count_first;
+        logic [15:0] count_second;
+        longint first_read;
+        longint second_read;
+        int rise;
+
+        progress($sformatf("MUTE set during playback, then channel %0d runs out of data while muted", STARVED_CHANNEL));
+        step = 32'h0080_0000;
+        for (int c = 0; c < CHANNELS; c++) begin
+            stall_ok[c] = c == STARVED_CHANNEL;
+            stalls_before[c] = stalls_of(c);
+            cands[c][0].first_stall_seg = -1;
+            add_segment(c, 16, rand_step(), 1, 0);
+            if (c == STARVED_CHANNEL) begin
+                lead = segs[c].size() - 1;
+                add_segment(c, 8000, step, 0, 0);
+            end else begin
+                int uis;
+                uis = 0;
+                while (uis < 8000) begin
+                    int unsigned length;
+                    length = rand_range(400, 1000);
+                    add_segment(c, length, rand_range(32'h0020_0000, 32'h0080_0000), 0, 0);
+                    uis += length;
+                end
+            end
+            add_segment(c, 64, rand_step(), 0, 1);
+        end
+        bit_limit[STARVED_CHANNEL] = segs[STARVED_CHANNEL][lead].first_bit + 800;
+        desc_early[STARVED_CHANNEL] = 1;
+        stall_k = first_ui_from(step, bit_limit[STARVED_CHANNEL] - segs[STARVED_CHANNEL][lead + 1].first_bit);
+        wait_loaded(6000);
+        pulse_trigger(0.5 * core_period);
+        wait_core(50);
+        write_mute(1);
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'h0000, "UNDERRUN_CHANNELS muted before the underrun");
+
+        // The lead-in has an even length, so UI k of the long segment plays in cycle (16 + k) / 2
+        stall_edge = start_edge[STARVED_CHANNEL] + (16 + stall_k) / 2;
+        $display("channel %0d started at core cycle %0d, out of data from cycle %0d (UI %0d of its long segment)",
+                 STARVED_CHANNEL, start_edge[STARVED_CHANNEL], stall_edge, stall_k);
+        if (core_edges + 20 > stall_edge)
+            `BENCH_ERROR(("bench: channel %0d runs out of data at core cycle %0d, before the mute was checked", STARVED_CHANNEL, stall_edge))
+
+        progress("underrun recorded while muted");
+        wait_edge(stall_edge - 20);
+        irq_expect = -1;
+        wait_edge(stall_edge + 60);
+        irq_expect = 1;
+        spi_expect(REG_STATUS, 16'h0004, "STATUS muted in an underrun");
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'(1 << STARVED_CHANNEL), "UNDERRUN_CHANNELS muted in an underrun");
+        spi_expect(REG_CHANNEL_ACTIVE, 16'h00FF, "CHANNEL_ACTIVE muted in an underrun");
+        spi_read(REG_UNDERRUN_COUNT + STARVED_CHANNEL, count_first);
+        first_read = core_edges;
+        wait_core(300);
+        spi_read(REG_UNDERRUN_COUNT + STARVED_CHANNEL, count_second);
+        second_read = core_edges;
+        rise = int'(count_second) - int'(count_first);
+        $display("UNDERRUN_COUNT[%0d] muted: %0d, then %0d after %0d more core cycles", STARVED_CHANNEL, count_first, count_second, second_read - first_read);
+        if (int'(count_first) <= 2 * stalls_before[STARVED_CHANNEL])
+            `BENCH_ERROR(("UNDERRUN_COUNT[%0d] reads %0d muted in an underrun, %0d before it", STARVED_CHANNEL, count_first, 2 * stalls_before[STARVED_CHANNEL]))
+        if (rise < 2 * int'(second_read - first_read) - 8 || rise > 2 * int'(second_read - first_read) + 8)
+            `BENCH_ERROR(("UNDERRUN_COUNT[%0d] rose by %0d in %0d core cycles of underrun while muted", STARVED_CHANNEL, rise, second_read - first_read))
+
+        // Take underruns as errors again once every word has long been sent
+        progress("frames released while muted, then MUTE cleared");
+        bit_limit[STARVED_CHANNEL] = NEVER;
+        wait_core(300);
+        if (!all_sent(STARVED_CHANNEL)) `BENCH_ERROR(("bench: channel %0d's frames not all sent 300 core cycles after their release", STARVED_CHANNEL))
+        stall_ok[STARVED_CHANNEL] = 0;
+        write_mute(0);
+        wait_core(40);
+        if (playing_count(8'hFF) < CHANNELS)
+            `BENCH_ERROR(("only %0d channels found playing at the pins after the unmute", playing_count(8'hFF)))
+        wait_streams_done(6000);
+
+        $display("channel %0d: %0d underrun cycles while muted, from segment %0d UI %0d of the burst", STARVED_CHANNEL,
+                 stalls_of(STARVED_CHANNEL) - stalls_before[STARVED_CHANNEL], cands[STARVED_CHANNEL][0].first_stall_seg - lead,
+                 cands[STARVED_CHANNEL][0].first_stall_k);
+        if (cands[STARVED_CHANNEL][0].first_stall_seg != lead + 1 || cands[STARVED_CHANNEL][0].first_stall_k != stall_k - stall_k % 2)
+            `BENCH_ERROR(("channel %0d: first underrun at segment %0d UI %0d of the burst, expected segment 1 UI %0d where bit 800 is due", STARVED_CHANNEL,
+                          cands[STARVED_CHANNEL][0].first_stall_seg - lead, cands[STARVED_CHANNEL][0].first_stall_k, stall_k - stall_k % 2))
+        for (int c = 0; c < CHANNELS; c++)
+            spi_expect(REG_UNDERRUN_COUNT + c, 16'(2 * stalls_of(c)), $sformatf("UNDERRUN_COUNT[%0d] after the muted underrun", c));
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'(1 << STARVED_CHANNEL), "UNDERRUN_CHANNELS after the muted underrun");
+        spi_expect(REG_STATUS, 16'h0004, "STATUS after the muted underrun");
+        spi_write(REG_UNDERRUN_CHANNELS, 16'h00FF);
+        irq_expect = -1;
+        spi_write(REG_STATUS, 16'h0004);
+        wait_core(8);
+        irq_expect = 0;
+        spi_expect(REG_STATUS, 16'h0000, "STATUS after clearing UNDERRUN");
+        check_credits_returned();
+        check_fill_empty();
+        report_mute_latencies();
     endtask
 
     // Fewest underrun UIs seen at the pins over the channels
@@ -3098,6 +3328,7 @@ module pg_chip_tb;
         if (playing_count(traffic) < 3) `BENCH_ERROR(("only %0d channels show their bursts when the overflow is sent", playing_count(traffic)))
         wait_stop();
         check_overflow_status("after the overflow");
+        spi_expect(REG_LINK_STATE, 16'h0007, "LINK_STATE after the descriptor overflow");
     endtask
 
     task automatic test_overflow_queue();
@@ -3117,6 +3348,7 @@ module pg_chip_tb;
 
         progress("STATUS.OVERFLOW cleared, then a second descriptor past the slots, while stopped");
         clear_status(16'h0002);
+        spi_expect(REG_LINK_STATE, 16'h0007, "LINK_STATE after clearing STATUS.OVERFLOW");
         irq_expect = -1;
         send_descriptor_past_credit(ARMED_CHANNEL, 1);
         wait_injected();
@@ -3135,6 +3367,7 @@ module pg_chip_tb;
             `BENCH_ERROR(("channel %0d got %0d descriptor and %0d data credits while stopped, expected %0d and %0d", ARMED_CHANNEL,
                           stop_desc_credits[ARMED_CHANNEL], stop_data_credits[ARMED_CHANNEL], segs[ARMED_CHANNEL].size() - credited, source_bits[ARMED_CHANNEL].size() / 256))
         check_stopped_clock(mark_edge, mark_rises);
+        spi_expect(REG_LINK_STATE, 16'h0007, "LINK_STATE after the burst while stopped");
         reset_after_stop(1);
         spi_expect(REG_STATUS, 16'h0002, "STATUS kept through the datapath reset");
         clear_status(16'h0002);
@@ -3143,7 +3376,7 @@ module pg_chip_tb;
             progress($sformatf("descriptor overflow in phase case %0d", phase_case));
             setup_queue_overflow();
             queue_overflow(phase_case);
-            reset_after_stop();
+            reset_after_stop(1);
             clear_status(16'h0002);
         end
 
