@@ -18,10 +18,13 @@ specification* derives the figures. A review of the spare cells planned for
 release 2.1 found R5-1 to R5-4, whose fixes the specification gives in its
 section "Spare cells", and the review of release 2.1 found R5-5 and R5-6 in
 its hand-off views. The review of release 2.2, which adds CONTROL.MUTE and
-LINK_STATE.STOPPED on release 2.1's spare cells, found R6-1 to R6-3. Each row
-names the testbench run, sign-off check or report that covers it, with the
-result of release 2.2's recorded run (record *Release 2.2: the metal-only
-change*).
+LINK_STATE.STOPPED on release 2.1's spare cells, found R6-1 to R6-3. The
+review of release 3.0, the next full build with both bits in the source,
+found R7-1 to R7-4. Each row names the testbench run, sign-off check or
+report that covers it, with the result of release 2.2's recorded run (record
+*Release 2.2: the metal-only change*) or, from R7-1 on, of release 3.0's
+(records *Release 3.0 build* and *Testbench cases for MUTE and STOPPED in the
+locked runs*).
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +474,48 @@ change*).
        the scan shift simulation through the grown chain: the MUTE flop
        stands between two flops of channel 4's resampler on its own leaf, in
        chain 11, which grew from 454 to 455 cycles, so no chain reaches 456
+   * - R7-1
+     - The plan capped every net reaching a held input of a clock-path cell
+       with a maximum transition in the implementation constraints. The
+       layout tool's timer takes ``set_max_transition`` only on clocks, ports
+       or the whole design, so the net that drives the link clock mux's
+       select and the BIST clock gate's scan enable cannot be named, and a
+       design-wide 0.3 ns would bind the bond pads. Releases 2.0 and 2.1 had
+       held pins at up to 0.63 and 1.0 ns, so a check at 0.3 ns would fail.
+     - serious
+     - The drive is built into the layout. A flow step after the repairs on
+       the global routes finds every held pin by the clocks at its cell's
+       pins and the sign-off modes' case analysis, and gives it a
+       dont_touch ``sg13g2_buf_2`` placed beside its cell.
+     - ``make check-held-pins`` in the own checks, 0.3 ns at the slow corner
+       on sign-off's parasitics in each mode: failed on release 2.1's layout
+       (9 of 53 pins above, 0.997 ns), passes on release 3.0's (53 pins, each
+       driven from 1 to 16 um away, slowest 0.059 ns); and the views check
+       (slow link hold of the model 0.504 ns against 0.505 ns flat)
+   * - R7-2
+     - The extra bench's patch (``overflow_restart`` reads LINK_STATE 0x0007
+       while stopped) was left out of the fold. With the bits in the RTL that
+       run fails, and with it coverage and mutants in CI.
+     - minor
+     - Both bench patches are folded in the same commit as the RTL and the
+       model.
+     - CI's sign-off bench, coverage and mutants of ``pg_chip_150mhz``: bench
+       17 of 17, coverage 99.73 and 99.66%, mutants 29 of 30 and 20 of 20
+   * - R7-3
+     - The planned CONTROL case, 0x0002 after 0x0003, only releases a reset
+       whose write had already set MUTE, which the ``resets`` run already
+       does. A MUTE that ignores writes during the datapath reset passes it.
+     - minor
+     - Write 0x0001, then 0x0002, check that no UI reaches the pins before
+       the mute, and read CONTROL in the first SPI cycle after the reset
+       ends.
+     - the ``resets`` run, which failed on that scratch fault (CONTROL read
+       0x0000 for 0x0002) and passes on the RTL
+   * - R7-4
+     - The interface gives software no access in scan capture, holds the
+       mode pins steady while ``rst_n`` is high, and ``rst_n`` clears MUTE.
+       The RTL that the bench simulates has no scan chains, so no stimulus
+       that the interface allows puts MUTE at 1 in capture.
+     - minor
+     - No bench case. It stays listed as not covered.
+     - none; listed as not covered in the README and the bench record
