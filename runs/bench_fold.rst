@@ -186,6 +186,47 @@ The other nine runs are unchanged. The three runs were also passed with the
 simulator alone at core periods of 6.60, 6.650, 6.6666, 7.2727 and 7.30 ns
 with seeds 1 to 3. The longest were 332, 412 and 152 us.
 
+Seed 5 of resets
+----------------
+
+``make bench-seeds`` runs every bench run on the RTL at seeds 2 to 5. It
+passed 71 of 72 runs, and ``resets`` at seed 5 failed in the case that ends a
+datapath reset with a write of 0x0002::
+
+    MUTE set at core edge 40362, first muted word launched at edge 40363: 1 core cycles
+    [269150000] %Error: pg_chip_tb.sv:1041: Assertion failed in pg_chip_tb.note_mute_latency: pins muted 1 core cycles after MUTE was set, expected 2 to 3
+
+The bench measures a mute latency only when the word before the change had
+``ser_valid`` high, as recorded in ``last_word_valid`` when each word is
+judged on the rising edge of ``ser_clk``. A scratch copy of the bench with
+prints added showed that ``ser_clk`` has no rising edge for about 600 core
+cycles while the datapath is in reset, so the flag still described the last
+word before the reset. At seed 5 that word was 0x000000F0 with ``ser_valid``
+high. The first word after the release, blank because the datapath had only
+just left reset, was then taken as the first muted word. At seeds 1 to 4 the
+last word before the reset was already blank, and nothing was measured. No
+word around the release had a UI or ``ser_valid`` high, and the pin watch of
+the case reported nothing, so the RTL is not at fault.
+
+The bench now clears ``last_word_valid`` in ``note_reset_end()``, which every
+reset release calls, because the pins are blank while either reset is held. A
+MUTE set on the releasing edge is therefore not measured, as at seeds 1 to 4.
+The pin watch of the case and the 2 to 3 cycle limit are unchanged. Every
+other run measures as many mute latencies as before, and only ``resets`` at
+seed 5 drops its second one, which was the false one.
+
+======================================  ===============  ===============
+Run                                     Before           After
+======================================  ===============  ===============
+``make bench-seeds``                    71 of 72 passed  72 of 72 passed
+MUTE sets measured in ``resets``,       1, 1, 1, 2       1, 1, 1, 1
+seeds 2 to 5
+``make bench-6650``                     not run          18 of 18 passed
+sign-off ``--only design,bench``        not run          17 of 17 items
+======================================  ===============  ===============
+
+The gate-level runs (``make bench-gate-extra``) were not run for this change.
+
 Not checked
 -----------
 

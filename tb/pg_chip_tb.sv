@@ -1325,6 +1325,10 @@ module pg_chip_tb;
         reset_phase = R_RELEASED;
         marker_deadline = markers_required ? link_cycle + 40 : NEVER;
         last_marker = -1;
+
+        // Take the pins as blank before the first word after the reset. ser_clk stops in reset, so the last
+        // word judged can be one from before it, and a MUTE set on the release would then count as measured.
+        last_word_valid = 0;
     endfunction
 
     // Every output at 0, scan outputs aside
