@@ -21,25 +21,27 @@ pg_chip,trigger_latency_spread_cycles,0
 pg_chip,wire_length_um,2.13797e+06
 pg_chip_150mhz,bench_bist_cycles,10250
 pg_chip_150mhz,bench_link_use_pct,89
+pg_chip_150mhz,bench_mute_clear_cycles,3
+pg_chip_150mhz,bench_mute_set_cycles,3
 pg_chip_150mhz,bench_overflow_stop_cycles,8
 pg_chip_150mhz,bench_trigger_latency_max_cycles,8
 pg_chip_150mhz,bench_trigger_latency_min_cycles,8
 pg_chip_150mhz,bench_uis_per_cycle,2
 pg_chip_150mhz,bench_underrun_uis,0
-pg_chip_150mhz,cell_area_um2,739502
+pg_chip_150mhz,cell_area_um2,742122
 pg_chip_150mhz,core_area_um2,2.4296e+06
 pg_chip_150mhz,die_area_um2,7.54601e+06
 pg_chip_150mhz,excepted_endpoints,1904
 pg_chip_150mhz,exceptions,25
-pg_chip_150mhz,hold_slack_ns,0.069616
+pg_chip_150mhz,hold_slack_ns,0.065841
 pg_chip_150mhz,max_delays_ns,46.6666
 pg_chip_150mhz,period_ns,6.6666
-pg_chip_150mhz,power_mw,119.788
+pg_chip_150mhz,power_mw,118.73
 pg_chip_150mhz,setup_slack_ns,0
-pg_chip_150mhz,synth_cells,24952
-pg_chip_150mhz,timed_endpoints,71890
+pg_chip_150mhz,synth_cells,25005
+pg_chip_150mhz,timed_endpoints,71916
 pg_chip_150mhz,trigger_latency_spread_cycles,0
-pg_chip_150mhz,wire_length_um,2.1644e+06
+pg_chip_150mhz,wire_length_um,2.21728e+06
 pg_chip_eco1,bench_bist_cycles,10250
 pg_chip_eco1,bench_link_use_pct,79.9
 pg_chip_eco1,bench_overflow_stop_cycles,8
