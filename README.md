@@ -7,52 +7,41 @@ SRAM. Each channel's resampler places two unit intervals per core cycle at a
 fractional rate that changes from segment to segment, and the output packer
 sends four UIs per channel on a forwarded clock of half the core clock. From
 an overflow, which only a credit error of the FPGA causes, every serializer
-pin shows 0 until the next datapath reset. The chip is one flat level with a
-91-pad ring in IHP SG13G2, with nine SRAM macros, memory BIST, full scan and
-an SPI register port.
+pin shows 0 until the next datapath reset, and CONTROL.MUTE blanks the pins
+on software's request while the channels play on. The chip is one flat level
+with a 91-pad ring in IHP SG13G2, with nine SRAM macros, memory BIST, full
+scan and an SPI register port.
 
-Main now carries release 3.0, the next full build of the 150 MHz part, in
-progress: release 2.2's MUTE and STOPPED are in `rtl/`, the model and the
-bench, every held select and scan enable of a clock-path cell is driven by a
-buffer beside its cell (`make check-held-pins`), and the spare cells are
-inserted afresh. Its sign-off figures are not yet recorded here, so the
-figures below are still release 2.2's and 2.1's. Release 2.2 is rebuilt and
-judged from its commit bb97c88 (`make eco-signoff` there), as release 1.1 is
-from its own; its patch stage and `pg_chip_eco2` are no longer on main.
+Release 3.0 is the next full build of the 150 MHz part, with every mask new.
+Release 2.2's function (CONTROL.MUTE and LINK_STATE.STOPPED) is ordinary RTL
+in `rtl/`, the model and the bench, synthesized and placed by the flow, and
+the bench checks three more situations of it. A flow step after the repairs
+on the global routes drives each of the 53 held selects and scan enables of
+the clock muxes and clock gates from a buffer beside its cell, so every one
+slews 0.06 ns or less (release 2.1: up to 0.997 ns), which the own check
+`make check-held-pins` holds at 0.3 ns. The spare clusters are inserted
+afresh, none used. Pins, pad order, die, package, board timing, LEF and
+register interface are release 2.2's, so a channel card and its software
+take either release. Release 3.0 ends SIGNOFF OPEN with only the routing
+top-layer item open, a fault of the sign-off command's count of bond pads
+(below), so it is **not signed off**, though every check that applies
+passes.
 
-Release 2.2 is the first metal-only change of the 150 MHz speed grade. It
-adds CONTROL bit 1 MUTE, which holds every serializer pin at 0 while the
-channels play on, and LINK_STATE bit 2 STOPPED, which shows the overflow
-stop, and it drives the link clock mux's held select from a spare buffer,
-which closes release 2.1's views miss. The change uses 14 of release 2.1's
-spare cells and is routed on Metal1 to Metal5 alone: no cell is added,
-moved, resized or removed, so the masks of the base layers, TopVia1,
-TopMetal1, TopVia2 and TopMetal2 are release 2.1's and only Metal1 to
-Metal5 and Via1 to Via4 are new. Release 2.1 (`rtl/`, `tb/`, `model/`, the
-flow and `pg_chip_150mhz`) stays on main and rebuilds byte for byte;
-release 2.2 is the patches in [eco/](eco/) applied to a copy and the patch
-stage on release 2.1's final database (`make eco-signoff`). Both end
-SIGNOFF OPEN with only the routing top-layer item open, a fault of the
-sign-off command's count of bond pads (below), so neither is **signed off**,
-though every check that applies passes.
+![Routed layout of release 3.0](runs/routed_3.0_small.png)
+![Spare clusters of release 3.0](runs/spares_3.0.png)
 
-![Routed layout of release 2.2](runs/routed_eco2_small.png)
-![Spare clusters of release 2.2, used spares in red](runs/spares_eco2.png)
-
-The first picture is the routed layout of release 2.2: the west column of
+The first picture is the routed layout of release 3.0: the west column of
 nine SRAMs with their routing channels, the logic east of it, the corridor
 without cells, the empty keep-out in the core's northeast corner, the
-TopMetal power grid and the 91-pad ring; it cannot be told from release
-2.1's at this scale. The second (`make eco-spare-picture`) marks the 44
-spare clusters in yellow and the 14 used spares in red, over the cell
-density (green), the SRAMs (blue) and the keep-out and corridor (brown):
-clusters 25 and 32 beside the register port, 15 beside the output packer
-and 31 beside the link clock mux.
+TopMetal power grid and the 91-pad ring. The second (`make spare-picture`)
+marks the 44 spare clusters in yellow over the cell density (green), the
+SRAMs (blue) and the keep-out (brown); none is used.
 
 ## Releases
 
 | Release | Commit | Core clock | What it is | Release run verdict |
 |---|---|---|---|---|
+| 3.0 | bc2a7fb | 150 MHz | release 2.2's function as a full build, held clock-path pins driven, spares afresh | release run under way; the recorded run of 18867f0 ended `SIGNOFF OPEN pg_chip_150mhz (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` |
 | 2.2 | bb97c88 | 150 MHz | release 2.1 with MUTE and STOPPED, a metal-only change on its spares | `SIGNOFF OPEN pg_chip_eco2 (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults` (release 2.1 in the same run: `SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults`) |
 | 2.1 | ad3be6f | 150 MHz | release 2.0 with spare cells for metal-only changes | `SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults` |
 | 2.0 | e93188a | 150 MHz | release 1.1's function at the faster speed grade | `SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults` |
@@ -61,114 +50,115 @@ and 31 beside the link clock mux.
 
 The repository holds no tags. Each release is rebuilt and judged in a clean
 clone of its commit beside the project; its records are
+[runs/release_3.0.rst](runs/release_3.0.rst),
 [runs/release_2.2.rst](runs/release_2.2.rst),
 [runs/release_2.1.rst](runs/release_2.1.rst),
 [runs/release_2.0.rst](runs/release_2.0.rst),
 [runs/release_1.1.rst](runs/release_1.1.rst) and
-[runs/release.rst](runs/release.rst). Release 2.2's run is `make signoff`
-(release 2.1, `pg_chip_150mhz`), then `make eco-signoff` (release 2.2,
-`pg_chip_eco2`) and `make eco-views eco-views-check`.
+[runs/release.rst](runs/release.rst). Release 3.0's run is `make signoff`,
+then `make views views-check`. Release 2.2 is rebuilt from bb97c88, where its
+patches and patch stage still stand: `make signoff` (release 2.1), then `make
+eco-signoff` (release 2.2) and `make eco-views eco-views-check`. Main no
+longer holds that stage or the configuration `pg_chip_eco2`, whose limits
+have left the lock.
 
 ## Targets and results at 150 MHz
 
-Every figure in the release 2.2 column comes from the recorded whole
-sign-off of `pg_chip_eco2` in the working build at bb97c88
-([runs/eco2.rst](runs/eco2.rst), excerpt in
-[runs/signoff_eco2.txt](runs/signoff_eco2.txt)), whose layout the release
-run rebuilt byte for byte (final DEF 0f482de3; its record check passed 25 of 25, excerpt in [runs/signoff_release_2.2.txt](runs/signoff_release_2.2.txt)). Release 2.1's come from its release run of
-ad3be6f ([runs/release_2.1.rst](runs/release_2.1.rst)). "Sign-off" means
-the sign-off command's check of that name.
+Every figure in the release 3.0 column comes from the recorded whole
+sign-off of `pg_chip_150mhz` in a clean clone of 18867f0
+([runs/release_3.0.rst](runs/release_3.0.rst), excerpt in
+[runs/signoff_3.0.txt](runs/signoff_3.0.txt)), whose layout is the one that
+release bc2a7fb builds (its release run is under way). Release 2.2's come from its recorded
+run at bb97c88 and release 2.1's from its release run of ad3be6f. "Sign-off"
+means the sign-off command's check of that name.
 
-| Target | Limit | Release 2.2 | Release 2.1 | Source |
-|---|---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 200 ps uncertainty | >= 0 in func, bist, shift | 0.000 ns (lockup latch) in every mode | 0.000 ns | sign-off slack |
-| Setup outside the borrowing latches | reported | func 0.102 ns, bist 0.102 ns (both the STOPPED read), shift 3.206 ns | 0.241, 0.173, 3.202 ns | `make report-setup` |
-| The patch's paths, slow / fast | >= 0 | setup 3.339 to 4.295 / 5.310 to 5.691 ns, hold 1.118 to 1.509 / 0.365 to 0.482 ns | none | `make report-new-paths` |
-| Resampler loop | reported | 0.518 ns | 0.517 ns | `make report-setup` |
-| Hold at every corner, 50 ps uncertainty | >= 0 | 0.070 ns | 0.070 ns | sign-off slack |
-| Credit outputs, 3.5 ns output delay at 8 pF | >= 0 | 0.232 ns | 0.229 ns | sign-off slack |
-| Functional SRAM paths, setup slack | >= 0.4 ns | buffer read 1.075 ns, table read 1.082 ns, port B inputs 3.833 ns, table inputs 3.574 ns, buffer write 5.335 ns | 1.078, 1.081, 3.834, 3.575, 5.333 ns | `make check-sram-slack` |
-| Clock skew, core_clk at slow; credit port skew | budget 0.3 ns; at most 0.5 ns | 0.195 ns; 0.293 ns | 0.197 ns; 0.292 ns | `make check-clock-tree`; sign-off clocks |
-| Metal-only change | no cell added, removed, resized or moved; nets rerouted at most 78 | 0, 0, 0, 0; 52 | none | sign-off frozen |
-| Base layers, TopVia1 to TopMetal2 | equal to release 2.1's | 30 layers equal | none | `make check-base-layers`, sign-off frozen |
-| Mute latency after the write takes effect | 2 to 3 core cycles (interface) | 2 to 3, set and clear | none | bench `burst`, `overflow`, `resets` |
-| Playback stop after an overflow | at most 8 core cycles | 8 at most | 6 to 8 | bench `overflow`, `overflow_queue`, extra bench; sign-off goals |
-| Static IR drop per rail | <= 3% | 6.70 mV on VDD (0.56%), 4.79 mV on VSS | 6.70, 4.76 mV | sign-off ir |
-| Trigger to first UI | <= 10 cycles, spread <= 1 | 8 cycles, spread 0 | 8, 0 | bench `trigger` |
-| BIST, all nine macros, one run | < 20,000 cycles | 10,250 cycles | 10,250 | bench `bist`, sign-off gatesim |
-| Sustained workload | no underrun, 2 UIs per cycle | 0 underrun UIs, 2.000 UIs per cycle, link at 89%, 119.81 mW | 0, 2.000, 89%, 119.79 mW | bench `workload`, sign-off power |
-| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches | the same | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | sign-off mutants |
-| DRC and LVS, no waiver | clean | clean | clean | sign-off drc, lvs |
-| Cells | about 32,000 (ceiling 64,000) | 25,005 synthesized from the patched RTL; 739,502 um2 placed, the same cells as release 2.1 | 24,952; 739,502 um2 | sign-off size, placement |
-| Die | at most 7,546,100 um2 | 7,546,009 um2 | same | sign-off goals |
-| Hand-off views | views check passes | PASS; slow link hold model 0.667 against flat 0.666 ns | FAIL, 0.677 against 0.666 ns | `make eco-views-check` |
+| Target | Limit | Release 3.0 | Release 2.2 | Release 2.1 | Source |
+|---|---|---|---|---|---|
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 200 ps uncertainty | >= 0 in func, bist, shift | 0.000 ns (lockup latch) in every mode | 0.000 ns | 0.000 ns | sign-off slack |
+| Setup outside the borrowing latches | reported | func 0.264 ns, bist 0.264 ns (both the credit outputs), shift 3.220 ns | 0.102, 0.102, 3.206 ns | 0.241, 0.173, 3.202 ns | `make report-setup` |
+| Resampler loop | reported | 0.402 ns | 0.518 ns | 0.517 ns | `make report-setup` |
+| Hold at every corner, 50 ps uncertainty | >= 0 | 0.066 ns | 0.070 ns | 0.070 ns | sign-off slack |
+| Credit outputs, 3.5 ns output delay at 8 pF | >= 0 | 0.265 ns | 0.232 ns | 0.229 ns | sign-off slack |
+| Functional SRAM paths, setup slack | >= 0.4 ns | buffer read 1.074 ns, table read 1.199 ns, port B inputs 2.165 ns, table inputs 4.158 ns, buffer write 4.715 ns | 1.075, 1.082, 3.833, 3.574, 5.335 ns | 1.078, 1.081, 3.834, 3.575, 5.333 ns | `make check-sram-slack` |
+| Clock skew, core_clk at slow; credit port skew | budget 0.3 ns; at most 0.5 ns | 0.239 ns; 0.351 ns | 0.195; 0.293 ns | 0.197; 0.292 ns | `make check-clock-tree`; sign-off clocks |
+| Held pins of clock-path cells, slowest slew at slow | <= 0.3 ns | 0.059 ns (53 pins, each on its own buffer) | 1.184 ns (BIST gate SCE; link select 0.110) | 0.997 ns | `make check-held-pins` |
+| Mute latency after the write takes effect | 2 to 3 core cycles (interface) | 2 to 3, set and clear | 2 to 3 | none | bench `burst`, `overflow`, `resets`, `underrun` |
+| Playback stop after an overflow | at most 8 core cycles | 8 at most | 8 at most | 6 to 8 | bench `overflow`, `overflow_queue`, extra bench; sign-off goals |
+| Static IR drop per rail | <= 3% | 6.77 mV on VDD (0.56%), 5.08 mV on VSS | 6.70, 4.79 mV | 6.70, 4.76 mV | sign-off ir |
+| Trigger to first UI | <= 10 cycles, spread <= 1 | 8 cycles, spread 0 | 8, 0 | 8, 0 | bench `trigger` |
+| BIST, all nine macros, one run | < 20,000 cycles | 10,250 cycles | 10,250 | 10,250 | bench `bist`, sign-off gatesim |
+| Sustained workload | no underrun, 2 UIs per cycle | 0 underrun UIs, 2.000 UIs per cycle, link at 89%, 118.73 mW | 0, 2.000, 89%, 119.81 mW | 0, 2.000, 89%, 119.79 mW | bench `workload`, sign-off power |
+| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches | the same | the same | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | the same | sign-off mutants |
+| DRC and LVS, no waiver | clean | clean | clean | clean | sign-off drc, lvs |
+| Cells | about 32,000 (ceiling 64,000) | 25,005 synthesized; 742,122 um2 placed | 25,005; 739,502 um2 | 24,952; 739,502 um2 | sign-off size, placement |
+| Utilization of the free core area | about 52% | 52.3% without spares, 53.4% with | as release 2.1 | 52.2%, 53.4% | `make ci-flow` floorplan check |
+| Scan | every flop on a chain | 16 chains of 454 to 455 flops, 7,277 flops, 455 shift cycles | 7,277, 455 | 7,276, 455 | `make check-scan`, floorplan check |
+| Die | at most 7,546,100 um2 | 7,546,009 um2 | same | same | sign-off goals |
+| Hand-off views | views check passes | PASS; link hold of the model against flat timing 0.504 / 0.505 ns slow, 0.772 / 0.772 ns fast | PASS; 0.667 / 0.666, 0.807 / 0.806 ns | FAIL; 0.677 / 0.666 ns slow | `make views-check` |
 
-The setup margin outside the latches fell by 139 ps in func: the worst path
-is now the SPI read of LINK_STATE, whose old next state passes the spare mux
-that ORs in STOPPED, 0.432 ns with its wire ([runs/eco2.rst](runs/eco2.rst)).
+Four figures lost more than 50 ps against release 2.1, none below its limit
+([runs/build_3.0.rst](runs/build_3.0.rst)). SRAM port B inputs: channel 7's
+B_CLK ends 1.043 ns ahead of its capture registers (0.864 ns in release 2.1),
+so hold repair strung four delay cells on `B_MEN`. Buffer write: the write
+bus along the macro column has one more repair inverter and a hold delay
+cell. Resampler loop: channel 4's window select is driven by an
+`sg13g2_o21ai_1` that takes 1.109 ns, with 0.26 ns of clock skew in the loop.
+Credit port skew: the credit registers' branch hangs on a higher `link_clk`
+net 606 um away. Setup outside the latches in func and bist is better than
+release 2.1's, since the STOPPED read is now placed by the flow.
 
 ## Status
 
-Releases 2.1 and 2.2 are **not signed off**, because sign-off's routing
-top-layer item stays open for both. The pending list is
+Release 3.0 is **not signed off**, because sign-off's routing top-layer
+item stays open, as in every release. The pending list is
 [signoff/pending](signoff/pending).
 
-Closed in release 2.2:
+Closed in release 3.0:
 
-- the specification of both bits and the mute in its own terms, with its
-  latency of 2 to 3 core cycles, in the interface; the release's section in
-  the specification with every used spare, its function, net and distance;
-  and the integration guide's section with the bits, the chain and the
-  masks;
-- the RTL, model and bench patches in `eco/`, applied to a copy by `make
-  eco-src`; the model's new tests; the bench's new cases in the runs
-  `burst`, `resets` and `overflow` of the twelve, each seen failing on a
-  scratch fault of the patched RTL ([runs/eco2_bench.rst](runs/eco2_bench.rst),
-  review finding R6-1 and R6-2);
-- the patch stage: the changed cones read from the two syntheses'
-  difference, 14 named spares wired one step a connection, the MUTE flop on
-  a free core_clk leaf, stitched between two flops of that leaf and no
-  synchronizer (R6-3), 52 nets routed, 0 cells changed, 0 router markers;
-- sign-off of `pg_chip_eco2` with the locked limits and its `[frozen]`
-  table and goals; the own checks, with the spare check holding the used
-  spares to [eco/eco2_spares.txt](eco/eco2_spares.txt) and the base-layer
-  comparison of the GDS streams;
-- the views check: the slow model's link hold within 1 ps of the flat
-  timing, and the report of held clock-path pins on releases 2.0, 2.1 and
-  2.2 ([runs/held_clock_pins.rst](runs/held_clock_pins.rst)), which finds
-  the select's slew of 0.630, 0.997 and 0.110 ns;
-- the LEF of release 2.2 equal to release 2.1's;
-- CI builds the patched copy, tests its model and runs `pg_chip_eco2`'s
-  lock, design and bench.
+- MUTE and STOPPED as ordinary RTL in the register file and the packer's
+  stop word, the model's tests and both bench patches folded in one commit
+  (review finding R7-2); the specification describes both bits as the
+  chip's own function, and the interface is unchanged;
+- three new cases in the twelve bench runs, each seen failing on a scratch
+  fault of the RTL: a CONTROL write of 0x0002 that ends a datapath reset
+  begun by 0x0001 and sets MUTE on that edge, with no UI at the pins and a
+  read in the first SPI cycle after (`resets`, R7-3); a mute that spans an
+  underrun (`underrun`); and STOPPED read in `overflow_queue`
+  ([runs/bench_fold.rst](runs/bench_fold.rst));
+- the held-pin drive in the flow and the own check at 0.3 ns, seen failing on
+  release 2.1's layout (R7-1, [runs/held_pins_3.0.txt](runs/held_pins_3.0.txt));
+- the spare clusters inserted afresh, and the spare check's hold on the
+  cluster count and pitch, seen failing on wrong settings;
+- a whole sign-off with every own check passing, the views check passing
+  at its 10 ps tolerance with no hand fix, and the LEF equal to release
+  2.2's byte for byte.
 
 Open:
 
 - Sign-off's routing top-layer item counts the 75 signal ports' bond pads on
   TopMetal2 as wires above Metal5, which a chip with wire-bond pads cannot
-  avoid. It stays a pending row of the tool for `pg_chip_150mhz` and
-  `pg_chip_eco2`, tried again with sign-off 1.6d on both layouts; the
-  command's help says ports count too. The own check `make
-  check-signal-layers` reads every routed signal wire and stands in.
-- The setup margin outside the latches is 139 ps less than release 2.1's in
-  func, on the new STOPPED read. It meets its limit; a full build would put
-  the term nearer the register.
-- Chain 11, which took the MUTE flop, had 454 flops, so the scan shift stays
-  at 455 cycles rather than growing to 456.
-- Two held pins of clock-path cells (the BIST clock gate's SCE and GATE)
-  still slew above 0.5 ns. They have no arc to the gate's output, so they
-  add no latency; the next full build should cap those nets.
-- One mutant survives (the trigger pulse's reset), which no pin sequence can
-  show.
+  avoid. It was tried again with sign-off 1.6d on release 3.0's layout and
+  stays a pending row of the tool. The own check `make check-signal-layers`
+  reads every routed signal wire and stands in.
+- Four figures lost more than 50 ps against release 2.1 (above), all within
+  their limits.
+- A mute in scan capture is not a bench case (R7-4): the interface gives
+  software no access in capture, holds the mode pins steady while `rst_n` is
+  high, and `rst_n` clears MUTE, so no stimulus that the interface allows
+  puts MUTE at 1 in capture.
+- The new `underrun` case compares the words after the unmute with the
+  bench's own expected stream, not with the reference model, and its pin
+  checker keeps at most 32 possible stall positions open while muted; about
+  30 were open in the runs seen.
+- One mutant survives (mutant 10, the trigger pulse's reset), which no pin
+  sequence can show. No mutant was drawn in the MUTE logic; the one that
+  touches the stop register is caught.
 - The sign-off command allows twelve bench runs, so `spi`, `restart_late`
   and the four overflow runs of the extra bench run in coverage and mutants
-  but not in sign-off's gate simulation; `make eco-bench-gate-extra` runs
-  them on release 2.2's routed netlist, where 24 of 24 passed.
-- The bench does not cover a 0x0002 write that itself ends a datapath
-  reset, a mute over an underrun cycle or in capture, or a STOPPED read in
-  `overflow_queue`.
-- The spare checks do not hold the grid pitch or the cluster count, only
-  the 150 um reach and the mix.
+  but not in sign-off's gate simulation; `make bench-gate-extra` runs them
+  on the routed netlist.
+- Releases 1.0 to 2.2 were not rebuilt for release 3.0.
 
 ## Building and testing
 
@@ -193,7 +183,7 @@ steps.
 | `make own-checks` | scan shift, four-state reset, SRAM slack, clock tree, supply electromigration, signal layers, keep-out, SRAM clock pairs, spare cells with free loads, held clock-path pins at 0.3 ns |
 | `make check-held-pins` | every held select and scan enable of a clock-path cell at 0.3 ns or less at the slow corner, in each mode |
 | `make check-base-layers` | for a metal-only change: every base layer of `PATCHED_GDS` equal to `BASE_GDS`'s |
-| `make check-spares` | the stitched layout's spare clusters: mix, places, reach, ties and open outputs (in CI) |
+| `make check-spares` | the stitched layout's spare clusters: mix, count, pitch, places, reach, ties and open outputs (in CI) |
 | `make spare-picture` | map of the spare clusters on the final layout |
 | `make report-setup` | worst setup slack outside the latches, and the resampler loop, in each mode at the slow corner |
 | `make report-read-terms` | the worst buffer read split into its terms, with and without OCV |
@@ -214,14 +204,15 @@ IHP SG13G2 kit from `$PDK_ROOT` and its platform files from `$FLOW_HOME`.
 
 - [doc/spec.rst](doc/spec.rst): the specification, with floorplan, clocking,
   the 150 MHz speed grade, pad and lead order, the derived sizes and
-  margins, and the spare cells with the rules for a metal-only change.
+  margins, the spare cells with the rules for a metal-only change, and the
+  held-pin drive of release 3.0.
 - [doc/interface.rst](doc/interface.rst): ports, frames, credits, SPI,
   registers and the playback stop at an overflow, complete enough to verify
   from.
 - [doc/integration.rst](doc/integration.rst): the integrator's and test
   engineer's guide, with the outline, pads and leads, pin timing, test modes
-  and bring-up, release 2.0's layout figures and where release 2.1's spare
-  cells stand.
+  and bring-up, the registers and scan chains of each release, and where the
+  spare cells stand.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the
   runs that cover them.
 - [runs/](runs/): the runs table (`runs.csv`), a record of each run that
