@@ -62,3 +62,4 @@ release 2.2 (clean clone of bb97c88),make signoff then make eco-signoff and eco-
 release 3.0 flow run 1 (working build; inputs of 4bb2ee4),synthesis to routed ECO with the held-pin drive (53 pins buffered; 44 spare clusters; 16 chains of 454 to 455),-0.000,0.000,0.066,one gcell edge 12 of 11 after the incremental route; 0 after detailed route,0,742122
 release 3.0 unrecorded whole sign-off (clean clone of 4bb2ee4),whole sign-off (SIGNOFF FAIL 28 passed; failed: record (figures not yet recorded); open: routing top layer; own checks 0 of 10 failed; held pins 0.059 ns worst; views check PASS; setup outside latches func 0.264),0.000,0.000,0.066,,0,742122
 release 3.0 whole sign-off with --record (clean clone of 18867f0),whole sign-off (SIGNOFF OPEN 28 passed; open: routing top layer; own checks 0 of 10 failed; held pins 0.059 ns worst; setup outside latches func 0.264 bist 0.264),0.000,0.000,0.066,,0,742122
+release 3.0 (clean clone of bc2a7fb),make signoff then make views views-check (SIGNOFF OPEN 29 passed; open: routing top layer; record 25 of 25; own checks 0 of 10 failed; views check PASS with slow link hold model 0.504 against flat 0.505; layout byte-identical to the recorded run),0.000,0.000,0.066,,0,742122

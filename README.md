@@ -41,7 +41,7 @@ SRAMs (blue) and the keep-out (brown); none is used.
 
 | Release | Commit | Core clock | What it is | Release run verdict |
 |---|---|---|---|---|
-| 3.0 | bc2a7fb | 150 MHz | release 2.2's function as a full build, held clock-path pins driven, spares afresh | release run under way; the recorded run of 18867f0 ended `SIGNOFF OPEN pg_chip_150mhz (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` |
+| 3.0 | bc2a7fb | 150 MHz | release 2.2's function as a full build, held clock-path pins driven, spares afresh | `SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults` (record 25 of 25, own checks 0 of 10 failed, views check PASS) |
 | 2.2 | bb97c88 | 150 MHz | release 2.1 with MUTE and STOPPED, a metal-only change on its spares | `SIGNOFF OPEN pg_chip_eco2 (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults` (release 2.1 in the same run: `SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults`) |
 | 2.1 | ad3be6f | 150 MHz | release 2.0 with spare cells for metal-only changes | `SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults` |
 | 2.0 | e93188a | 150 MHz | release 1.1's function at the faster speed grade | `SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults` |
@@ -67,8 +67,10 @@ have left the lock.
 Every figure in the release 3.0 column comes from the recorded whole
 sign-off of `pg_chip_150mhz` in a clean clone of 18867f0
 ([runs/release_3.0.rst](runs/release_3.0.rst), excerpt in
-[runs/signoff_3.0.txt](runs/signoff_3.0.txt)), whose layout is the one that
-release bc2a7fb builds (its release run is under way). Release 2.2's come from its recorded
+[runs/signoff_3.0.txt](runs/signoff_3.0.txt)), whose layout the release run
+of bc2a7fb rebuilt byte for byte (final DEF 8f9ac220; its record check
+passed 25 of 25, excerpt in
+[runs/signoff_release_3.0.txt](runs/signoff_release_3.0.txt)). Release 2.2's come from its recorded
 run at bb97c88 and release 2.1's from its release run of ad3be6f. "Sign-off"
 means the sign-off command's check of that name.
 
