@@ -60,7 +60,8 @@ then `make views views-check`. Release 2.2 is rebuilt from bb97c88, where its
 patches and patch stage still stand: `make signoff` (release 2.1), then `make
 eco-signoff` (release 2.2) and `make eco-views eco-views-check`. Main no
 longer holds that stage or the configuration `pg_chip_eco2`, whose limits
-have left the lock.
+have left the lock, so a run of `pg_chip_eco2` at bb97c88 now fails its
+lock check.
 
 ## Targets and results at 150 MHz
 
