@@ -27,7 +27,11 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 set_flatten_separator /
 
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+set include_options {}
+foreach dir $::env(SYNTH_INCLUDE) {
+    lappend include_options -include $dir
+}
+read_rtl -top $top {*}$include_options {*}$::env(SYNTH_RTL)
 link_design $top
 read_sdc $::env(SYNTH_SDC)
 
