@@ -12,9 +12,17 @@ include tools/tools.mk
 include flow/settings.mk
 SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 
+# Part: the 150 MHz chip, or with PART=deep its deep-buffer derivative,
+# each in a build folder of its own
+PART ?= 150mhz
+ifeq ($(filter 150mhz deep,$(PART)),)
+$(error PART is 150mhz or deep, not $(PART))
+endif
+PART_ROOT := $(if $(filter deep,$(PART)),build/deep,build)
+
 # Four threads a run, so that two runs fit side by side
 export THREADS ?= 4
-export BUILD := build/flow
+export BUILD := $(PART_ROOT)/flow
 export FLOW_DIR := flow
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -68,11 +76,11 @@ $(BUILD)/clocks.sdc: design.json
 	    print("\n".join("create_clock -name %s -period %s [get_ports %s]" % (c["port"], c["period_ns"], c["port"]) for c in clocks))' > $@
 
 # Synthesis
-$(STAMPS)/synth.sha: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) FORCE
+$(STAMPS)/synth.sha: tools/synth.tcl $(RTL_FILES) $(RTL_HEADERS) $(CONSTRAINTS) FORCE
 	$(call stamp,DESIGN LIBS TECH_LEF CELL_LEFS SYNTH_DONT_USE)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
-	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(LIBS)" \
+	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(LIBS)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" SYNTH_REPORTS=$(REPORTS) SYNTH_NETLIST=$@ \
 	$(SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 
@@ -292,7 +300,7 @@ signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route
 
 # Hand-off views in build/views: GDS, LEF, Liberty and SPEF for each corner,
 # netlist and the SDC of each mode
-VIEWS := build/views
+VIEWS := $(PART_ROOT)/views
 VIEW_LAYOUT ?= $(BUILD)
 VIEW_STAGE ?= $(FINAL_STAGE)
 VIEW_ODB := $(VIEW_LAYOUT)/$(VIEW_STAGE).odb

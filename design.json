@@ -4,7 +4,9 @@
     "rtl/pg_pkg.sv",
     "rtl/*.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",

@@ -1,6 +1,7 @@
 # Flow settings for pg_chip
 
-# Design and kit
+# Design and kit of the 150 MHz part; the deep-buffer derivative's own
+# settings, read at the end, take the place of those that differ
 export DESIGN := pg_chip
 
 # Sign-off configuration of the 150 MHz speed grade, whose top is still pg_chip
@@ -14,12 +15,12 @@ export CORNER := slow_1p08V_125C
 export BUFFER_MACRO := RM_IHPSG13_2P_256x32_c2_bm_bist
 export TABLE_MACRO := RM_IHPSG13_1P_256x64_c2_bm_bist
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-export CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+export CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(PLATFORM_DIR)/lef/sg13g2_io.lef \
     $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
     $(PLATFORM_DIR)/lef/$(TABLE_MACRO).lef \
     $(KIT_DIR)/sg13g2_sram/lef/$(BUFFER_MACRO).lef
-export LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER).lib \
+export LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER).lib \
     $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $(PLATFORM_DIR)/lib/$(TABLE_MACRO)_$(CORNER).lib \
     $(KIT_DIR)/sg13g2_sram/lib/$(BUFFER_MACRO)_$(CORNER).lib
@@ -27,6 +28,8 @@ export RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 
 # Synthesis
 RTL_FILES := rtl/pg_pkg.sv $(filter-out rtl/pg_pkg.sv,$(wildcard rtl/*.sv))
+RTL_INCLUDE := rtl
+RTL_HEADERS := $(wildcard rtl/*.svh)
 export SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* \
     sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp \
     sg13g2_fill* sg13g2_decap*
@@ -131,16 +134,16 @@ export HELD_MODE_SDCS := $(MODE_SDC_func) $(MODE_SDC_bist) $(MODE_SDC_shift)
 # Corners of sign-off, each with its views, macros last; the SRAMs' fast view
 # is at -55 C
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-CORNER_LIBS_slow_1p08V_125C := $(LIBS)
-CORNER_LIBS_typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+CORNER_LIBS_slow_1p08V_125C = $(LIBS)
+CORNER_LIBS_typ_1p20V_25C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
     $(PLATFORM_DIR)/lib/$(TABLE_MACRO)_typ_1p20V_25C.lib \
     $(KIT_DIR)/sg13g2_sram/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib
-CORNER_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+CORNER_LIBS_fast_1p32V_m40C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $(PLATFORM_DIR)/lib/$(TABLE_MACRO)_fast_1p32V_m55C.lib \
     $(KIT_DIR)/sg13g2_sram/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib
-export FAST_LIBS := $(CORNER_LIBS_fast_1p32V_m40C)
+export FAST_LIBS = $(CORNER_LIBS_fast_1p32V_m40C)
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Stages behind placement run on 8 threads; never run two such side by side.
@@ -212,9 +215,14 @@ KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 KIT_LAYER_MAP := $(KIT_TECH)/sg13g2.map
 KIT_SCRIPTS := $(KIT_TECH)/scripts
 KIT_DRC := $(KIT_TECH)/drc
-GDS_FILES := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(KIT_DIR)/sg13g2_io/gds/sg13g2_io.gds \
     $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
     $(PLATFORM_DIR)/gds/$(TABLE_MACRO).gds \
     $(KIT_DIR)/sg13g2_sram/gds/$(BUFFER_MACRO).gds
 GDS_ALLOW_EMPTY :=
+
+# Deep-buffer derivative
+ifeq ($(PART),deep)
+include flow/settings_deep.mk
+endif

@@ -6,7 +6,7 @@ CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
 include tools/checks.mk
 
-CHECKS := build/checks
+CHECKS := $(PART_ROOT)/checks
 SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em check-signal-layers \
     check-keepout check-macro-clocks check-spares-routed check-held-pins

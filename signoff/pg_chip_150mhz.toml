@@ -3,6 +3,13 @@
 include = ["signoff/pg_chip_150mhz.limits.toml", "signoff/pg_chip_common.toml"]
 design = "design.json"
 
+# Gearbox buffers of 256 words and the descriptor table
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # The bench takes twelve runs at most: the two runs of the overflow stop and
 # ten of the others. The runs spi and restart_late run here, where coverage and
 # mutants count them and every run must pass with no mutant on.

@@ -1,0 +1,6 @@
+# Flow settings of the deep-buffer derivative
+
+# Design
+export DESIGN := pg_chip_deep
+SIGNOFF_NAME := pg_chip_deep
+export BUFFER_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
