@@ -8,6 +8,7 @@ CHANNELS = 8
 WORD_BITS = 32
 LINK_WORD_BITS = 24
 BUFFER_WORDS = 256
+BUFFER_DEPTHS = (256, 512)
 TABLE_SLOTS = 32
 LOOKAHEAD = 4
 WORDS_PER_DATA_CREDIT = 8
@@ -556,7 +557,11 @@ class Crossing:
 
 class PatternChip:
 
-    def __init__(self, lookahead=LOOKAHEAD, fetch_latency=FETCH_LATENCY, first_half_parity=0):
+    def __init__(self, lookahead=LOOKAHEAD, fetch_latency=FETCH_LATENCY, first_half_parity=0,
+                 buffer_words=BUFFER_WORDS):
+        if buffer_words not in BUFFER_DEPTHS:
+            raise ValueError(f"buffer depth {buffer_words} is not one of {BUFFER_DEPTHS}")
+        self.buffer_words = buffer_words
         self.first_half_parity = first_half_parity
         self.trigger_sample_edges = []
         self.lookahead = lookahead
@@ -580,7 +585,7 @@ class PatternChip:
         self.credits = CreditReturn()
         self.channels = [Channel(self.lookahead) for _ in range(CHANNELS)]
         self.fetch = DescriptorFetch(self.channels, self.fetch_latency)
-        self.buffers = [[0] * BUFFER_WORDS for _ in range(CHANNELS)]
+        self.buffers = [[0] * self.buffer_words for _ in range(CHANNELS)]
         self.written = [0] * CHANNELS
         self.words_ready = [0] * CHANNELS
         self.released_at_link = [0] * CHANNELS
@@ -624,10 +629,10 @@ class PatternChip:
             self.credits.restart_seen = True
         if events.write:
             channel, index, value = events.write
-            if self.written[channel] - self.released_at_link[channel] >= BUFFER_WORDS:
+            if self.written[channel] - self.released_at_link[channel] >= self.buffer_words:
                 self._overflow_at_link()
             else:
-                self.buffers[channel][index % BUFFER_WORDS] = value
+                self.buffers[channel][index % self.buffer_words] = value
                 self.written[channel] = index + 1
                 self.to_core_words.send(self.time, (channel, index + 1))
         if events.descriptor:
@@ -660,11 +665,12 @@ class PatternChip:
         trigger = any(edge + TRIGGER_TO_CHANNEL_CYCLES == now for edge in self.trigger_sample_edges)
         pairs = []
         shown_any = False
+        depth = self.buffer_words
         for channel, unit in enumerate(self.channels):
             buffer = self.buffers[channel]
             ui0, ui1, shown0, shown1 = unit.cycle(
                 self.words_ready[channel],
-                lambda index, buffer=buffer: buffer[index % BUFFER_WORDS], trigger)
+                lambda index, buffer=buffer: buffer[index % depth], trigger)
             if shown0:
                 self.shown[channel].append(ui0)
             if shown1:
@@ -751,6 +757,9 @@ class PatternChip:
             value |= LINK_STATE_STOPPED
         return value
 
+    def read_fill(self, channel):
+        return self.words_ready[channel] - self.channels[channel].released_words()
+
     def muted_after(self, edge):
         for write_edge, value in reversed(self.mute_writes):
             if write_edge <= edge:
@@ -784,9 +793,10 @@ class PatternChip:
 
 class FpgaSource:
 
-    def __init__(self, bursts):
+    def __init__(self, bursts, buffer_words=BUFFER_WORDS):
         # bursts[channel] is a list of (descriptors, bits) in play order
         self.bursts = bursts
+        self.buffer_words = buffer_words
         self.state = "wait_marker"
         self.low_cycles = 0
         self.frame = deque()
@@ -795,7 +805,7 @@ class FpgaSource:
         self.restart()
 
     def restart(self):
-        self.word_credit = [BUFFER_WORDS] * CHANNELS
+        self.word_credit = [self.buffer_words] * CHANNELS
         self.slot_credit = [TABLE_SLOTS] * CHANNELS
         self.descriptors = [deque(item for burst in self.bursts.get(channel, [])
                                   for item in burst[0]) for channel in range(CHANNELS)]
