@@ -45,9 +45,10 @@ FETCH_LATENCY = 3
 LINK_TO_CORE_CYCLES = 3
 CORE_TO_LINK_CYCLES = 3
 
-# Clock periods in units of 1/11 ns
-CORE_PERIOD_TICKS = 80
-LINK_PERIOD_TICKS = 110
+# Clock periods in units of 1/33 ns, which hold 137.5 MHz, 150 MHz and 100 MHz exactly
+CORE_PERIOD_TICKS = 240
+CORE_PERIOD_TICKS_150MHZ = 220
+LINK_PERIOD_TICKS = 330
 
 # Overflow stop. A link-side overflow is registered on the edge that writes
 # the word and toggles a flag on the next link edge. Two core registers
@@ -558,10 +559,11 @@ class Crossing:
 class PatternChip:
 
     def __init__(self, lookahead=LOOKAHEAD, fetch_latency=FETCH_LATENCY, first_half_parity=0,
-                 buffer_words=BUFFER_WORDS):
+                 buffer_words=BUFFER_WORDS, core_period_ticks=CORE_PERIOD_TICKS):
         if buffer_words not in BUFFER_DEPTHS:
             raise ValueError(f"buffer depth {buffer_words} is not one of {BUFFER_DEPTHS}")
         self.buffer_words = buffer_words
+        self.core_period = core_period_ticks
         self.first_half_parity = first_half_parity
         self.trigger_sample_edges = []
         self.lookahead = lookahead
@@ -593,15 +595,15 @@ class PatternChip:
         self.queued_descriptors = [0] * CHANNELS
         self.freed_slots_at_link = [0] * CHANNELS
         self.overflow = False
-        self.to_core_words = Crossing(LINK_TO_CORE_CYCLES * CORE_PERIOD_TICKS)
-        self.to_core_descriptors = Crossing(LINK_TO_CORE_CYCLES * CORE_PERIOD_TICKS)
+        self.to_core_words = Crossing(LINK_TO_CORE_CYCLES * self.core_period)
+        self.to_core_descriptors = Crossing(LINK_TO_CORE_CYCLES * self.core_period)
         self.to_link_words = Crossing(CORE_TO_LINK_CYCLES * LINK_PERIOD_TICKS)
         self.to_link_slots = Crossing(CORE_TO_LINK_CYCLES * LINK_PERIOD_TICKS)
         self.table_writes = deque()
         self.pending_half = None
 
     def run(self, fpga, stop, limit_link_cycles=1_000_000):
-        next_core = self.core_cycle * CORE_PERIOD_TICKS
+        next_core = self.core_cycle * self.core_period
         next_link = self.link_cycle * LINK_PERIOD_TICKS
         while not stop(self):
             if self.link_cycle >= limit_link_cycles:
@@ -614,7 +616,7 @@ class PatternChip:
             else:
                 self.time = next_core
                 self.core_step()
-                next_core += CORE_PERIOD_TICKS
+                next_core += self.core_period
 
     def link_step(self, valid, word):
         for channel, count in self.to_link_words.receive(self.time):
@@ -703,8 +705,8 @@ class PatternChip:
 
     def _overflow_at_link(self):
         toggle_time = self.time + LINK_PERIOD_TICKS
-        first_sample = toggle_time // CORE_PERIOD_TICKS + 1
-        self._stop(self.time // CORE_PERIOD_TICKS, first_sample + SYNC_STAGES + 1)
+        first_sample = toggle_time // self.core_period + 1
+        self._stop(self.time // self.core_period, first_sample + SYNC_STAGES + 1)
 
     def _overflow_at_core(self, now):
         self._stop(now, now + 1)
