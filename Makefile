@@ -41,7 +41,8 @@ ci-flow: $(BUILD)/7_scan_stitch.odb check-exceptions
 	$(MAKE) --no-print-directory check-spares
 
 # Endpoints under each exception of the implementation constraints, which
-# fails on any path between core_clk registers or macro pins of func or bist
+# fails on any path between core_clk registers or macro pins of func or bist,
+# but for the reads of buffers that take two cycles (TWO_CYCLE_MASTERS)
 CENSUS_MODES := func bist
 .PHONY: check-exceptions
 check-exceptions: $(BUILD)/7_scan_stitch.odb
@@ -50,6 +51,7 @@ check-exceptions: $(BUILD)/7_scan_stitch.odb
 	    CENSUS_STEP=$(mode) CENSUS_MODE_SDC=$(MODE_SDC_$(mode)) CENSUS_ODB=$< CENSUS_REPORT=$(REPORTS)/exceptions.txt \
 	    $(PNR) scripts/exception_census.tcl > $(LOGS)/exceptions_$(mode).log 2>&1 || { tail -5 $(LOGS)/exceptions_$(mode).log; exit 1; };)
 	@CENSUS_STEP=census CENSUS_MODES="$(CENSUS_MODES)" CENSUS_SDC=$(PLACE_SDC) CENSUS_ODB=$< \
+	    CENSUS_TWO_CYCLE_MASTERS="$(TWO_CYCLE_MASTERS)" \
 	    CENSUS_REPORT=$(REPORTS)/exceptions.txt $(PNR) scripts/exception_census.tcl > $(LOGS)/exceptions.log 2>&1 \
 	    || { grep '^census:\|^Error' $(LOGS)/exceptions.log | tail -12; exit 1; }
 	@grep '^census: [0-9a-z]' $(LOGS)/exceptions.log | grep -v '^census: *[0-9]* set_'

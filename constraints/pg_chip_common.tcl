@@ -61,6 +61,29 @@ if {$tree_built} {
 
 
 #
+# Deep buffer reads
+#
+
+# A deep buffer (BUFFER_WORDS of 512) is read over two core cycles. Its
+# wrapper reads port B at most every other cycle and loads the function and
+# BIST capture registers only on the second edge after the read, which the
+# wrapper's assertion checks, so paths from B_CLK and B_BIST_CLK through
+# B_DOUT get two cycles for setup and keep their hold check at the read edge.
+# Scan shift runs at 40 ns, where a read fits in one cycle and the capture
+# edges are the tester's, so it takes no exception.
+if {$sdc_mode ne "shift"} {
+    set deep_buffer_outputs {}
+    foreach buffer [get_cells -quiet -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *] {
+        lappend deep_buffer_outputs {*}[get_pins -of_objects $buffer -filter "name =~ B_DOUT*"]
+    }
+    if {[llength $deep_buffer_outputs]} {
+        set_multicycle_path 2 -setup -through $deep_buffer_outputs
+        set_multicycle_path 1 -hold -through $deep_buffer_outputs
+    }
+}
+
+
+#
 # Mode pins
 #
 

@@ -107,6 +107,40 @@ proc describe {options} {
 
 # Count each exception's endpoints, then look for a path under it that runs
 # from a core_clk register or macro to a data pin on core_clk alone
+# Buffers read over two cycles (CENSUS_TWO_CYCLE_MASTERS): a multicycle path
+# through nothing but their data outputs may hold paths that start at their
+# own read clocks, and no other
+set two_cycle_masters [expr {[info exists ::env(CENSUS_TWO_CYCLE_MASTERS)] ? $::env(CENSUS_TWO_CYCLE_MASTERS) : {}}]
+
+proc two_cycle_exception {command options} {
+    if {$command ne "set_multicycle_path" || [llength $::two_cycle_masters] == 0} {
+        return 0
+    }
+    set throughs 0
+    for {set i 0} {$i < [llength $options]} {incr i} {
+        set option [lindex $options $i]
+        if {$option in {-from -to}} {
+            return 0
+        }
+        if {$option eq "-through"} {
+            foreach pin [lindex $options [incr i]] {
+                if {[catch {get_property [get_cells -of_objects $pin] ref_name} master] ||
+                    $master ni $::two_cycle_masters || ![string match B_DOUT* [get_property $pin lib_pin_name]]} {
+                    return 0
+                }
+                incr throughs
+            }
+        }
+    }
+    return [expr {$throughs > 0}]
+}
+
+proc two_cycle_start {pin} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    return [expr {$master in $::two_cycle_masters && [get_property $pin lib_pin_name] in {B_CLK B_BIST_CLK}}]
+}
+
+set two_cycle_total 0
 set core_from [dict create {*}[concat {*}[lmap name $core_outputs {list $name 1}]]]
 set core_to [dict create {*}[concat {*}[lmap name $core_inputs {list $name 1}]]]
 set functional_total 0
@@ -118,6 +152,8 @@ foreach entry $exceptions {
     lassign [search_options $command $options] search delays
     set endpoints {}
     set functional {}
+    set two_cycle_reads {}
+    set two_cycle [two_cycle_exception $command $options]
     foreach delay $delays {
         foreach path [find_timing_paths {*}$search -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -unconstrained] {
             dict set endpoints [get_full_name [get_property $path endpoint]] 1
@@ -157,13 +193,22 @@ foreach entry $exceptions {
         foreach path [find_timing_paths {*}$narrowed -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
             if {[get_name [get_property $path startpoint_clock]] eq "core_clk" &&
                 [get_name [get_property $path endpoint_clock]] eq "core_clk"} {
-                lappend functional [format "%s %s to %s" $delay [get_full_name [get_property $path startpoint]] \
+                set text [format "%s %s to %s" $delay [get_full_name [get_property $path startpoint]] \
                     [get_full_name [get_property $path endpoint]]]
+                if {$two_cycle && [two_cycle_start [get_property $path startpoint]]} {
+                    lappend two_cycle_reads $text
+                } else {
+                    lappend functional $text
+                }
             }
         }
     }
     set text [format "%2d %s %s: %d endpoints, %d functional core_clk paths" $index $command [describe $options] \
         [dict size $endpoints] [llength $functional]]
+    if {$two_cycle} {
+        append text [format ", %d two-cycle buffer reads" [llength $two_cycle_reads]]
+        incr two_cycle_total [llength $two_cycle_reads]
+    }
     puts "census: $text"
     puts $out $text
     foreach path [lrange $functional 0 4] {
@@ -173,6 +218,9 @@ foreach entry $exceptions {
     incr functional_total [llength $functional]
 }
 close $out
+if {$two_cycle_total > 0} {
+    puts "census: $two_cycle_total paths from the two-cycle buffers' read clocks through their data outputs lie under their multicycle paths"
+}
 
 if {$functional_total > 0} {
     puts "Error: $functional_total functional core_clk paths lie under exceptions"
