@@ -795,10 +795,13 @@ class PatternChip:
 
 class FpgaSource:
 
-    def __init__(self, bursts, buffer_words=BUFFER_WORDS):
-        # bursts[channel] is a list of (descriptors, bits) in play order
+    def __init__(self, bursts, buffer_words=BUFFER_WORDS, word_interval=1):
+        # bursts[channel] is a list of (descriptors, bits) in play order, and
+        # word_interval is the fewest link cycles from one word to the next
         self.bursts = bursts
         self.buffer_words = buffer_words
+        self.word_interval = word_interval
+        self.quiet_cycles = 0
         self.state = "wait_marker"
         self.low_cycles = 0
         self.frame = deque()
@@ -844,14 +847,21 @@ class FpgaSource:
             if self.low_cycles > RESTART_GAP_CYCLES:
                 self.state = "send"
                 self.restart()
+                self.quiet_cycles = 0
                 return (1, restart_frame()[0])
             return (0, 0)
 
         if self.state != "send":
             return (0, 0)
+
+        # Hold the pace, then pick the next frame by the credits of this cycle
+        self.quiet_cycles += 1
+        if self.quiet_cycles < self.word_interval:
+            return (0, 0)
         if not self.frame:
             self._next_frame()
         if self.frame:
+            self.quiet_cycles = 0
             return (1, self.frame.popleft())
         return (0, 0)
 
