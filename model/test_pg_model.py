@@ -11,6 +11,7 @@ HALF = STEP_ONE // 2
 THIRD_DOWN = STEP_ONE // 3
 THIRD_UP = STEP_ONE // 3 + 1
 ALL_READY = 1 << 20
+DEPTHS = pytest.mark.parametrize("depth", model.BUFFER_DEPTHS)
 
 
 def run_channel(descriptors=(), cycles=20, ready=lambda now: ALL_READY, words=None,
@@ -396,12 +397,13 @@ def test_marker_repeats_until_restart_frame():
     assert not any(item == (0, 0, 1) for item in outputs)
 
 
-def test_restart_after_datapath_reset_in_mid_frame():
+@DEPTHS
+def test_restart_after_datapath_reset_in_mid_frame(depth):
     segments = [Descriptor(HALF, 600, last=True)]
     bits = [1, 0, 0] * 100
     bursts = {3: [(segments, bits)]}
-    chip = model.PatternChip()
-    fpga = model.FpgaSource(bursts)
+    chip = model.PatternChip(buffer_words=depth)
+    fpga = model.FpgaSource(bursts, buffer_words=depth)
     chip.run(fpga, lambda unit: len(fpga.frame) == 8)
     chip.datapath_reset()
     shown_before = len(chip.shown[3])
@@ -430,22 +432,23 @@ def test_data_credit_every_eight_words_with_remainder():
     assert len(returned) == 5
 
 
-def test_workload_keeps_exact_streams_and_credits():
+@DEPTHS
+def test_workload_keeps_exact_streams_and_credits(depth):
     generator = random.Random(11)
     bursts = {}
 
     # Channel 0 plays one segment four times longer than its buffer
-    long_segment = [Descriptor(STEP_ONE, 4 * model.BUFFER_WORDS * 32, last=True)]
+    long_segment = [Descriptor(STEP_ONE, 4 * depth * 32, last=True)]
     bursts[0] = [(long_segment, generator.choices([0, 1], k=model.burst_bit_count(long_segment)))]
     for channel in range(1, model.CHANNELS):
         segments = [Descriptor(generator.randint(HALF // 2, 3 * HALF // 2), 256) for _ in range(40)]
         segments.append(Descriptor(HALF, 256, last=True))
         bursts[channel] = [(segments, generator.choices([0, 1], k=model.burst_bit_count(segments)))]
 
-    chip = model.PatternChip()
-    fpga = model.FpgaSource(bursts)
+    chip = model.PatternChip(buffer_words=depth)
+    fpga = model.FpgaSource(bursts, buffer_words=depth)
     chip.run(fpga, lambda unit: fpga.done() and unit.idle() and unit.link_cycle > 100)
-    print(f"ran {chip.core_cycle} core cycles, underrun UIs "
+    print(f"{depth} words: ran {chip.core_cycle} core cycles, underrun UIs "
           f"{[unit.underrun_uis for unit in chip.channels]}")
 
     for channel, items in bursts.items():
@@ -462,7 +465,7 @@ def test_workload_keeps_exact_streams_and_credits():
     for channel in range(model.CHANNELS):
         taken = chip.channels[channel].released_words()
         assert fpga.slot_credit[channel] == model.TABLE_SLOTS
-        assert fpga.word_credit[channel] == model.BUFFER_WORDS - taken % model.WORDS_PER_DATA_CREDIT
+        assert fpga.word_credit[channel] == depth - taken % model.WORDS_PER_DATA_CREDIT
 
 
 # Short-segment burst
@@ -555,16 +558,17 @@ def traffic_bursts(generator, channels, segments=12):
     return bursts
 
 
-def test_buffer_overflow_stops_the_pins_until_the_datapath_reset():
+@DEPTHS
+def test_buffer_overflow_stops_the_pins_until_the_datapath_reset(depth):
     generator = random.Random(21)
     bursts = traffic_bursts(generator, range(4))
 
-    # Leave channel 5 without a descriptor. Its buffer fills to 252 words, and a 12-word frame won't fit the rest.
-    bursts[5] = [([], [1] * (model.BUFFER_WORDS + 40) * model.WORD_BITS)]
-    chip = model.PatternChip()
-    fpga = model.FpgaSource(bursts)
+    # Leave channel 5 without a descriptor. Its buffer fills to 252 or 504 words, and a 12-word frame won't fit the rest.
+    bursts[5] = [([], [1] * (depth + 40) * model.WORD_BITS)]
+    chip = model.PatternChip(buffer_words=depth)
+    fpga = model.FpgaSource(bursts, buffer_words=depth)
     chip.run(fpga, lambda unit: fpga.word_credit[5] < 12
-             and unit.written[5] == model.BUFFER_WORDS - fpga.word_credit[5])
+             and unit.written[5] == depth - fpga.word_credit[5])
     assert all(chip.channels[channel].mode == "playing" for channel in range(4))
     assert not chip.stops
 
@@ -573,7 +577,8 @@ def test_buffer_overflow_stops_the_pins_until_the_datapath_reset():
     chip.run(fpga, lambda unit: unit.stops and unit.core_cycle > unit.stops[0]["launch"] + 400)
     stop = chip.stops[0]
     latency = stop["launch"] - stop["written"]
-    print(f"buffer overflow written after core edge {stop['written']}, stop from edge {stop['launch']}: {latency} cycles")
+    print(f"{depth} words: buffer overflow written after core edge {stop['written']}, "
+          f"stop from edge {stop['launch']}: {latency} cycles")
     assert 6 <= latency <= 8
 
     # The first word without ser_valid is the stop, and every later one is 0
