@@ -382,11 +382,11 @@ ci:
 
 # Prove the last netlist of the CI flow, scan stitched, equal to the RTL
 equivalence: $(BUILD)/7_scan_stitch.odb
-	$(EQUIV_CHECK) $(BUILD)/7_scan_stitch.def $(BUILD)/1_synth_stages
+	DESIGN_JSON=$(DESIGN_JSON) EQUIV_ROOT=$(PART_ROOT) $(EQUIV_CHECK) $(BUILD)/7_scan_stitch.def $(BUILD)/1_synth_stages
 
 # Hold the placed constraints to the limits before routing
 early: $(BUILD)/7_scan_stitch.odb
-	env -u LIBS $(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(BUILD)/7_scan_stitch.def --out build/signoff/early
+	env -u LIBS $(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(BUILD)/7_scan_stitch.def --out build/signoff/early_$(PART)
 
 model-tests:
 	$(PYTHON) -m pytest -q model

@@ -6,6 +6,7 @@ export DESIGN := pg_chip
 
 # Sign-off configuration of the 150 MHz speed grade, whose top is still pg_chip
 SIGNOFF_NAME := pg_chip_150mhz
+DESIGN_JSON := design.json
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
