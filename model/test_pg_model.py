@@ -1,6 +1,7 @@
 # Reference model tests
 
 import random
+from collections import deque
 
 import pytest
 
@@ -466,6 +467,106 @@ def test_workload_keeps_exact_streams_and_credits(depth):
         taken = chip.channels[channel].released_words()
         assert fpga.slot_credit[channel] == model.TABLE_SLOTS
         assert fpga.word_credit[channel] == depth - taken % model.WORDS_PER_DATA_CREDIT
+
+
+# Buffer depth
+
+def split_at_depth(bits, depth, descriptors=()):
+    # End the first burst at the depth, so the last frame before it is short and fills to the credits
+    fill_bits = depth * model.WORD_BITS
+    return [(list(descriptors), bits[:fill_bits]), ([], bits[fill_bits:])]
+
+
+def words_of(bits, count):
+    words = words_from_bits(bits[:count * model.WORD_BITS])
+    return [words[index] for index in range(count)]
+
+
+@DEPTHS
+def test_credits_at_restart_fill_every_buffer_to_its_depth(depth):
+    generator = random.Random(43)
+    streams = [generator.choices([0, 1], k=(depth + 24) * model.WORD_BITS) for _ in range(model.CHANNELS)]
+    bursts = {channel: split_at_depth(bits, depth) for channel, bits in enumerate(streams)}
+    chip = model.PatternChip(buffer_words=depth)
+    fpga = model.FpgaSource(bursts, buffer_words=depth)
+    highest = [0] * model.CHANNELS
+
+    def filled(unit):
+        fills = [unit.read_fill(channel) for channel in range(model.CHANNELS)]
+        highest[:] = map(max, highest, fills)
+        return fills == [depth] * model.CHANNELS
+
+    for restart in (1, 2):
+        # Check the credits as the restart frame leaves
+        chip.run(fpga, lambda unit: fpga.markers_seen == restart and fpga.state == "send")
+        assert fpga.word_credit == [depth] * model.CHANNELS
+        restarted_at = chip.link_cycle
+
+        # Fill every buffer, then let the link idle on no credit
+        chip.run(fpga, filled, limit_link_cycles=restarted_at + 16 * depth)
+        filled_at = chip.link_cycle
+        chip.run(fpga, lambda unit: unit.link_cycle >= filled_at + 200)
+        print(f"{depth} words, restart {restart}: credits {depth} at the restart frame, "
+              f"every FILL {depth} after {filled_at - restarted_at} link cycles")
+        assert fpga.word_credit == [0] * model.CHANNELS
+        assert all(fpga.chunks)
+        assert chip.written == [depth] * model.CHANNELS
+        assert highest == [depth] * model.CHANNELS
+        assert not chip.overflow
+        for channel, bits in enumerate(streams):
+            assert chip.buffers[channel] == words_of(bits, depth)
+        chip.datapath_reset()
+
+
+class ScriptedLink:
+
+    def __init__(self):
+        self.words = deque()
+
+    def send(self, words, gap=0):
+        self.words.extend([(0, 0)] * gap)
+        self.words.extend((1, word) for word in words)
+
+    def cycle(self, credit):
+        return self.words.popleft() if self.words else (0, 0)
+
+
+def drain(chip, link):
+    chip.run(link, lambda unit: not link.words)
+    end = chip.link_cycle + 10
+    chip.run(link, lambda unit: unit.link_cycle >= end)
+
+
+@DEPTHS
+def test_overflow_comes_exactly_at_the_depth(depth):
+    chip = model.PatternChip(buffer_words=depth)
+    link = ScriptedLink()
+    link.send(model.restart_frame(), gap=model.RESTART_GAP_CYCLES)
+
+    # Fill channel 6 to one word short of its depth, past any credit
+    bits = [1] * ((depth - 1) * model.WORD_BITS)
+    for start in range(0, len(bits), model.MAX_FRAME_BITS):
+        link.send(model.data_frame(6, bits[start:start + model.MAX_FRAME_BITS]))
+    drain(chip, link)
+    assert chip.written[6] == chip.read_fill(6) == depth - 1
+    assert not chip.overflow
+
+    # Send the last word that fits
+    last = [index % 3 == 0 for index in range(model.WORD_BITS)]
+    link.send(model.data_frame(6, last))
+    drain(chip, link)
+    assert chip.written[6] == chip.read_fill(6) == depth
+    assert chip.buffers[6][depth - 1] == words_of(last, 1)[0]
+    assert not chip.overflow and not chip.stops
+
+    # Send one word more, which is dropped and stops the pins
+    link.send(model.data_frame(6, [0] * model.WORD_BITS))
+    drain(chip, link)
+    print(f"{depth} words: {depth} written without overflow, word {depth + 1} overflows "
+          f"(stop set at core edge {chip.stops[0]['set'] if chip.stops else None})")
+    assert chip.overflow and len(chip.stops) == 1
+    assert chip.written[6] == chip.read_fill(6) == depth
+    assert chip.buffers[6][0] == 0xFFFFFFFF
 
 
 # Short-segment burst
