@@ -601,6 +601,62 @@ def test_lookahead_absorbs_run_of_one_less_than_its_depth(lookahead):
     assert sum(past) > 0
 
 
+# Full-rate burst
+
+TICKS_PER_US = 33_000
+FULL_RATE_BURST_UIS = {256: 14_720, 512: 30_208}
+
+
+def plan_burst_estimate(depth):
+    pin_rate = 2 * TICKS_PER_US / model.CORE_PERIOD_TICKS_150MHZ
+    link_words = TICKS_PER_US / model.LINK_PERIOD_TICKS / 2
+    frame_rate = link_words * model.LINK_WORD_BITS * 16 / 17 / model.CHANNELS
+    return depth * model.WORD_BITS * pin_rate / (pin_rate - frame_rate)
+
+
+@DEPTHS
+def test_full_rate_burst_plays_until_the_buffers_drain(depth):
+    generator = random.Random(41)
+    streams = [generator.choices([0, 1], k=3 * depth * model.WORD_BITS) for _ in range(model.CHANNELS)]
+    endless = [Descriptor(STEP_ONE, model.MAX_LENGTH, trigger=True)]
+    bursts = {channel: split_at_depth(bits, depth, endless) for channel, bits in enumerate(streams)}
+    chip = model.PatternChip(buffer_words=depth, core_period_ticks=model.CORE_PERIOD_TICKS_150MHZ)
+    fpga = model.FpgaSource(bursts, buffer_words=depth, word_interval=2)
+
+    # Arm every channel and fill every buffer to its credits
+    chip.run(fpga, lambda unit: all(unit.channels[channel].mode == "armed" and unit.read_fill(channel) == depth
+                                    for channel in range(model.CHANNELS)),
+             limit_link_cycles=32 * depth)
+    assert fpga.word_credit == [0] * model.CHANNELS
+    print(f"{depth} words: every buffer full and every channel armed at core edge {chip.core_cycle}")
+
+    # Trigger, and play to the first underrun
+    chip.trigger_sample_edges.append(chip.core_cycle)
+    chip.run(fpga, lambda unit: any(channel.underrun_uis for channel in unit.channels))
+    first = [channel for channel, unit in enumerate(chip.channels) if unit.underrun_uis]
+    figure = min(len(chip.shown[channel]) for channel in first)
+    estimate = plan_burst_estimate(depth)
+    print(f"{depth} words: full_rate_burst_uis {figure} on channels {first}, "
+          f"plan's estimate {estimate:.0f}, expected {FULL_RATE_BURST_UIS[depth]}")
+
+    # The FPGA still holds bits, so the link's pace ran the buffers dry
+    assert not chip.overflow
+    assert all(fpga.chunks[channel] for channel in first)
+    for channel, bits in enumerate(streams):
+        assert chip.shown[channel] == bits[:len(chip.shown[channel])]
+
+    # Hold the figure within one frame (384 UIs) of the model's, because a
+    # channel gets its bits in whole frames and crossings of 1 to 7 cycles
+    # each way move the model's figure by one frame at most.
+    assert abs(figure - FULL_RATE_BURST_UIS[depth]) <= model.MAX_FRAME_BITS
+
+    # The plan feeds the channels from the trigger on, while the FPGA first
+    # waits for a frame's credit to come back, so the figure falls short of it
+    assert 0.9 * estimate < figure < estimate
+    if depth == 512:
+        assert figure >= 25_000
+
+
 # Overflow stop
 
 def link_stop_latency(link_cycle, parity):
