@@ -19,6 +19,7 @@ ifeq ($(filter 150mhz deep,$(PART)),)
 $(error PART is 150mhz or deep, not $(PART))
 endif
 PART_ROOT := $(if $(filter deep,$(PART)),build/deep,build)
+FLOW_SETTINGS := $(strip flow/settings.mk $(if $(filter deep,$(PART)),flow/settings_deep.mk))
 
 # Four threads a run, so that two runs fit side by side
 export THREADS ?= 4
@@ -37,7 +38,8 @@ floorplan: $(BUILD)/4_grid.odb
 place: $(BUILD)/8_detail_place.odb timing
 picture: $(BUILD)/placed.png
 ci-flow: $(BUILD)/7_scan_stitch.odb check-exceptions
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/5_scan_swap.def --def $(BUILD)/7_scan_stitch.def --chains $(BUILD)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --floorplan $(BUILD)/5_scan_swap.def \
+	    --def $(BUILD)/7_scan_stitch.def --chains $(BUILD)/scan_chains.txt
 	$(MAKE) --no-print-directory check-spares
 
 # Endpoints under each exception of the implementation constraints, which
@@ -56,7 +58,8 @@ check-exceptions: $(BUILD)/7_scan_stitch.odb
 	    || { grep '^census:\|^Error' $(LOGS)/exceptions.log | tail -12; exit 1; }
 	@grep '^census: [0-9a-z]' $(LOGS)/exceptions.log | grep -v '^census: *[0-9]* set_'
 check-floorplan: $(BUILD)/8_detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/5_scan_swap.def --def $(BUILD)/8_detail_place.def --chains $(BUILD)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --floorplan $(BUILD)/5_scan_swap.def \
+	    --def $(BUILD)/8_detail_place.def --chains $(BUILD)/scan_chains.txt
 
 # Write a stage's stamp from the sums of its inputs and the values of its
 # settings; it changes only when they do, so dates alone redo nothing
@@ -89,7 +92,8 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 # Layout stages: each reads the checkpoint before it and writes its own
 FLOOR_SETTINGS := DESIGN LIBS TECH_LEF CELL_LEFS PAD_PITCH SEAL_MARGIN BOND_PAD CORNER_PAD IO_FILLERS \
     CORE_WIDTH CORE_HEIGHT KEEPOUT_WIDTH KEEPOUT_HEIGHT TRACK_PITCH_X TRACK_PITCH_Y
-MACRO_SETTINGS := TABLE_MACRO BUFFER_MACRO WEST_BAND MACRO_HALO TABLE_CHANNEL BUFFER_CHANNEL BACK_TO_BACK_GAP
+MACRO_SETTINGS := TABLE_MACRO BUFFER_MACRO MACRO_COLUMNS COLUMN_GAP WEST_BAND MACRO_HALO TABLE_CHANNEL BUFFER_CHANNEL \
+    BACK_TO_BACK_GAP
 GRID_SETTINGS := RING_WIDTH RING_SPACING RING_OFFSET RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET RAIL_VIA_COLUMNS \
     SRAM_STRAP_WIDTH SRAM_STRAP_PITCH SRAM_STRAP_OFFSET PAD_LINK_WIDTH
 PLACE_SETTINGS := REPAIR_DONT_USE REPAIR_MAX_FANOUT PLACE_DENSITY TIMING_DRIVEN CORRIDOR_FREE PLACE_SEED TIMING_DERATE SETUP_UNCERTAINTY \
@@ -142,7 +146,7 @@ $(BUILD)/placed.png: $(STAMPS)/picture.sha
 # Stages behind placement: clock tree, routes, fill cells and the ECO. They
 # run on ROUTE_THREADS threads, and the stages that repair read both corners.
 CTS_SETTINGS := FAST_LIBS REPAIR_DONT_USE REPAIR_MAX_FANOUT TIMING_DERATE SETUP_UNCERTAINTY CTS_BUFFERS CTS_CLUSTER_SIZE \
-    CTS_MAX_SKEW SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SRAM_CLOCK_WIRE_DELAY PORT_CLOCK_LEAD \
+    CTS_MAX_SKEW SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD MACRO_CLOCK_LEADS SRAM_CLOCK_REACH SRAM_CLOCK_WIRE_DELAY PORT_CLOCK_LEAD \
     SHIFT_SDC HOLD_UNCERTAINTY \
     SRAM_HOLD_MARGIN SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER RC_FILE
 GROUTE_SETTINGS := FAST_LIBS REPAIR_DONT_USE REPAIR_MAX_FANOUT TIMING_DERATE SETUP_UNCERTAINTY ROUTE_ADJUSTMENTS ANTENNA_MARGIN \

@@ -71,9 +71,11 @@ export MAX_ROUTING_LAYER := Metal5
 export TRACK_PITCH_X := 0.48
 export TRACK_PITCH_Y := 0.42
 
-# Macro column. The west band is 110 um wide for the link receiver and the
-# routes into the channels' west mouths, which overflowed at 100 um; the
-# corridor east of the column, which holds no cells, gives up the 10 um.
+# Macro column, one of the table and eight buffers. The west band is 110 um
+# wide for the link receiver and the routes into the channels' west mouths,
+# which overflowed at 100 um; the corridor east of the column, which holds no
+# cells, gives up the 10 um.
+export MACRO_COLUMNS := 1
 export WEST_BAND := 110
 export MACRO_HALO := 5
 export TABLE_CHANNEL := 110

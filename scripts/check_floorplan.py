@@ -37,15 +37,17 @@ def report(ok, text):
         failures.append(text)
 
 
-def read_settings(path):
-    """Read the make settings: NAME := value lines, with continuations and $(NAME) expanded."""
+def read_settings(paths):
+    """Read the make settings: NAME := value lines, with continuations and $(NAME) expanded.
+    A later file takes the place of the values that it sets, as a part's own settings do."""
     values = {"FLOW_HOME": os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
               "PDK_ROOT": os.environ.get("PDK_ROOT", "/opt/pdk")}
-    text = open(path).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*:?=\s*(.*)$", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip()
+    for path in [paths] if isinstance(paths, str) else paths:
+        text = open(path).read().replace("\\\n", " ")
+        for line in text.splitlines():
+            match = re.match(r"\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*:?=\s*(.*)$", line)
+            if match:
+                values[match.group(1)] = match.group(2).strip()
 
     def expand(value, depth=0):
         return re.sub(r"\$\((\w+)\)", lambda m: expand(values.get(m.group(1), ""), depth + 1), value)
@@ -512,7 +514,8 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan with scan flops, for utilization")
     parser.add_argument("--def", dest="placed", help="DEF of the placed layout")
     parser.add_argument("--chains", help="scan chain list of the stitch")
-    parser.add_argument("--settings", default="flow/settings.mk")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.mk"],
+                        help="settings files, a part's own after the shared ones")
     parser.add_argument("--pad-order", help="pad order with leads, instead of the one that the settings name")
     parser.add_argument("--gds", help="final GDS, to hold its keep-out free of everything below TopMetal1")
     parser.add_argument("--keepout", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),

@@ -432,7 +432,8 @@ def check_free_loads(layout, used):
 def main():
     parser = argparse.ArgumentParser(description="Hold the spare cell clusters of a layout to their plan.")
     parser.add_argument("--def", dest="layout", required=True, help="DEF of the stitched, placed or routed layout")
-    parser.add_argument("--settings", default="flow/settings.mk")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.mk"],
+                        help="settings files, a part's own after the shared ones")
     parser.add_argument("--routed", action="store_true",
                         help="also hold every clock leaf and scan enable and reset branch to one free load")
     parser.add_argument("--used", help="table of the spare cells that a metal-only patch uses")

@@ -64,14 +64,14 @@ check-macro-clocks:
 # Spare clusters of the stitched layout: mix, places, reach to every
 # register, ties and open outputs. CI runs it after the flow.
 check-spares:
-	@$(PYTHON) scripts/check_spares.py --def $(BUILD)/7_scan_stitch.def
+	@$(PYTHON) scripts/check_spares.py --settings $(FLOW_SETTINGS) --def $(BUILD)/7_scan_stitch.def
 
 # The same on the final layout, and a free load on every clock leaf and every
 # scan enable and reset branch, so that a spare flop can be added to a tree
 # without a new buffer
 SPARES_USED ?=
 check-spares-routed:
-	@$(PYTHON) scripts/check_spares.py --def $(BUILD)/final.def --routed $(if $(SPARES_USED),--used $(SPARES_USED))
+	@$(PYTHON) scripts/check_spares.py --settings $(FLOW_SETTINGS) --def $(BUILD)/final.def --routed $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # Nothing below TopMetal1 in the keep-out of the final GDS, fill included
 check-keepout:
