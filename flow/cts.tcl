@@ -265,7 +265,8 @@ proc hang_on_tree {iterms root clock target name buffered {beside 1}} {
 }
 
 # Hang each SRAM's core_clk pins behind a buffer of their own,
-# SRAM_CLOCK_LEAD ahead of the core registers around the SRAM
+# SRAM_CLOCK_LEAD ahead of the core registers around the SRAM, or the lead
+# that MACRO_CLOCK_LEADS gives its master
 set hung_buffers {}
 begin_clock_view
 dict for {key iterms} $macro_clocks {
@@ -275,7 +276,11 @@ dict for {key iterms} $macro_clocks {
         puts "Error: no $clock registers around [$inst getName]"
         exit 1
     }
-    set target [expr {[mean_arrival $registers $clock] - $::env(SRAM_CLOCK_LEAD)}]
+    set lead $::env(SRAM_CLOCK_LEAD)
+    if {[dict exists $::env(MACRO_CLOCK_LEADS) [[$inst getMaster] getName]]} {
+        set lead [dict get $::env(MACRO_CLOCK_LEADS) [[$inst getMaster] getName]]
+    }
+    set target [expr {[mean_arrival $registers $clock] - $lead}]
     set name [regsub -all {[^A-Za-z0-9_]+} "[string map {\\ {}} [$inst getName]]_${clock}_buffer" _]
     hang_on_tree $iterms $root $clock $target $name 1
 }

@@ -174,6 +174,10 @@ export SRAM_CLOCK_LEAD := 0.7
 export SRAM_CLOCK_REACH := 250
 export SRAM_CLOCK_WIRE_DELAY := 0.0002
 
+# Masters whose clock pins take another lead than SRAM_CLOCK_LEAD, as pairs
+# of master and lead in ns
+export MACRO_CLOCK_LEADS :=
+
 # The registers of the credit outputs run ahead of the link registers
 export PORT_CLOCK_LEAD := 0.3
 
