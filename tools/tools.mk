@@ -23,3 +23,6 @@ SIGNOFF_TOOL := signoff
 
 # Equivalence of a stitched netlist with the RTL, by stages of synthesis
 EQUIV_CHECK = tools/eqcheck/run.sh
+
+# Equivalence of two synthesized netlists of one part, register by register
+EQUIV_NETLISTS = tools/eqcheck/netlists.sh
