@@ -125,7 +125,7 @@ timing: $(foreach mode,$(TIMING_MODES),$(REPORTS)/timing_$(mode).txt)
 
 $(STAMPS)/timing_%.sha: $(BUILD)/8_detail_place.odb flow/report_timing.tcl flow/common.tcl flow/checks.tcl \
     $(CONSTRAINTS) FORCE
-	$(call stamp,TIMING_DERATE SETUP_UNCERTAINTY LOCKUP_LATCH)
+	$(call stamp,TIMING_DERATE SETUP_UNCERTAINTY LOCKUP_LATCH TIMING_GROUPS CREDIT_CLOCK_ESTIMATE)
 
 $(REPORTS)/timing_%.txt: $(STAMPS)/timing_%.sha
 	TIMING_MODE=$* TIMING_SDC=$(firstword $(wildcard $(MODE_SDC_$*)) $(PLACE_SDC)) \

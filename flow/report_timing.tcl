@@ -57,6 +57,16 @@ puts $fh "\nSRAM write paths, into the macros\n"
 close $fh
 report_checks -path_delay max -to $macros -group_path_count 3 -format end -digits 3 >> $report
 
+# Groups that a part names in TIMING_GROUPS, split from the others: their
+# label, and patterns of their start and end pins
+set finer_groups {
+    fetch {"fetch to lookahead" {*u_desc_fetch/* *u_desc_table/*} {*u_lookahead/*}}
+    trigger {"trigger to resamplers" {*u_trigger/*} {*u_resampler/*}}
+    packer {"tiles to packer" {*.u_channel/*} {*u_out_packer/*}}
+    credits {"credit outputs" {*} {credit_*}}
+}
+set finer_groups [dict filter $finer_groups key {*}$::env(TIMING_GROUPS)]
+
 # Sort the failing functional endpoints by the cause of their worst path
 proc path_group {start end} {
     if {[string match *u_gearbox/u_buffer/u_macro/* $start]} {
@@ -70,10 +80,38 @@ proc path_group {start end} {
         && $from_channel == $to_channel} {
         return "resampler loop"
     }
+    foreach {label starts ends} [concat {*}[dict values $::finer_groups]] {
+        set from 0
+        foreach pattern $starts {
+            set from [expr {$from || [string match $pattern $start]}]
+        }
+        set to 0
+        foreach pattern $ends {
+            set to [expr {$to || [string match $pattern $end]}]
+        }
+        if {$from && $to} {
+            return $label
+        }
+    }
     return "others"
 }
 
-set groups [dict create "resampler loop" {} "buffer reads" {} "table reads" {} "others" {}]
+set groups [dict create "resampler loop" {} "buffer reads" {} "table reads" {}]
+foreach entry [dict values $finer_groups] {
+    dict set groups [lindex $entry 0] {}
+}
+dict set groups "others" {}
+
+# Give the registers that launch the credit outputs the clock arrival that
+# the link tree is estimated to bring them, since the outputs' budget counts
+# the whole tree
+if {[dict exists $finer_groups credits]} {
+    set launch [get_fanin -to [get_ports credit_*] -startpoints_only -only_cells]
+    set launch_clocks [get_pins -of_objects $launch -filter "name == CLK"]
+    set_clock_latency $::env(CREDIT_CLOCK_ESTIMATE) $launch_clocks
+    puts [format "timing: %s credit outputs timed with %.3f ns of estimated link tree at %d registers" \
+        $mode $::env(CREDIT_CLOCK_ESTIMATE) [llength $launch_clocks]]
+}
 proc add_paths {paths} {
     foreach path $paths {
         set start [string map {\\ {}} [get_full_name [get_property $path startpoint]]]
@@ -92,6 +130,19 @@ add_paths [find_timing_paths -path_delay max -from $resampler_registers -to $res
 foreach pattern {*u_gearbox/u_buffer/u_macro *u_desc_table/u_table/u_macro} {
     add_paths [find_timing_paths -path_delay max -from [get_cells -hierarchical $pattern] -group_path_count 50 \
         -endpoint_path_count 1]
+}
+dict for {key entry} $finer_groups {
+    lassign $entry label starts ends
+    set ends [concat {*}[lmap pattern $ends {
+        expr {$key eq "credits" ? [get_ports $pattern] : [get_cells -hierarchical -filter "is_sequential == true" $pattern]}
+    }]]
+    set options [list -to $ends]
+    if {$starts ne "*"} {
+        lappend options -from [concat {*}[lmap pattern $starts {
+            get_cells -hierarchical -filter "is_sequential == true" $pattern
+        }]]
+    }
+    add_paths [find_timing_paths -path_delay max {*}$options -group_path_count 50 -endpoint_path_count 1]
 }
 add_paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1]
 dict for {end entry} $seen {

@@ -43,6 +43,10 @@ FLOW_SDC := constraints/pg_chip_flow.sdc
 export TIMING_DERATE := 0.05
 export SETUP_UNCERTAINTY := 0.2
 
+# Groups of the placed timing report beyond the buffer reads, table reads and
+# phase loop, from fetch, trigger, packer and credits
+export TIMING_GROUPS :=
+
 # Floorplan
 # Pads stand on a pitch of 81 um, so a 1 um I/O filler parts every pair: an
 # input pad abutting a supply pad breaks contact spacing (Cnt.b). The die edge
