@@ -341,6 +341,53 @@ def check_macros(design, masters):
     report(count == 9 and not turned, f"{count} macros, all R0 or MX ({len(turned)} turned{': ' + turned[0] if turned else ''})")
 
 
+def check_streets(design, masters, settings, core):
+    """Pin edges of the macros across their streets, in a layout of several columns. A macro's pins lie on its
+    south edge as placed R0 (N) and on its north edge mirrored (FS)."""
+    macros = {name: (component_box(component, masters), component["orient"], component["master"])
+              for name, component in design["components"].items()
+              if masters[component["master"]]["class"].startswith("BLOCK") and component.get("placed")}
+    columns = int(settings["MACRO_COLUMNS"])
+    narrow = []
+    facing = {}
+    for name, (box, orient, master) in macros.items():
+        upward = orient == "FS"
+        edge = box[3] if upward else box[1]
+        across = core[3] if upward else core[1]
+        faced = None
+        for other, (other_box, other_orient, _) in macros.items():
+            if other == name or other_box[2] <= box[0] or other_box[0] >= box[2]:
+                continue
+            if upward and edge <= other_box[1] < across:
+                across, faced = other_box[1], (other, other_orient == "N")
+            elif not upward and across < other_box[3] <= edge:
+                across, faced = other_box[3], (other, other_orient == "FS")
+        width = abs(across - edge)
+        wanted = float(settings["BUFFER_CHANNEL" if master == settings["BUFFER_MACRO"] else "TABLE_CHANNEL"])
+        if width < wanted - 0.01:
+            narrow.append(f"{name} {width:.1f} um")
+        facing[name] = (master, faced, round(min(edge, across), 2), round(max(edge, across), 2))
+    report(not narrow, f"every macro's pin edge faces a street as wide as its setting or more "
+           f"({len(narrow)} narrower{': ' + narrow[0] if narrow else ''})")
+
+    # Buffers face each other in pairs, each street holding two rows of pins across every column, and the
+    # table faces a street of its own
+    streets = {}
+    wrong = []
+    for name, (master, faced, low, high) in facing.items():
+        if master == settings["BUFFER_MACRO"]:
+            if not faced or not faced[1] or macros[faced[0]][2] != master:
+                wrong.append(f"{name} faces no buffer's pin edge")
+            streets.setdefault((low, high), []).append(name)
+        elif faced and faced[1]:
+            wrong.append(f"{name} shares its street with {faced[0]}")
+    sizes = sorted(len(names) for names in streets.values())
+    report(not wrong and sizes and sizes == [2 * columns] * len(sizes),
+           f"buffer pin edges face each other across {len(streets)} streets of "
+           f"{' and '.join(map(str, sizes)) or 'no'} buffers, {2 * columns} wanted in each, and the table has its own "
+           f"({len(wrong)} faults{': ' + wrong[0] if wrong else ''})")
+
+
 def check_layers(settings):
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
     ok = low in SIGNAL_LAYERS and high in SIGNAL_LAYERS and SIGNAL_LAYERS.index(low) <= SIGNAL_LAYERS.index(high)
@@ -505,6 +552,8 @@ def check_layout(args):
     check_keepout(placed, masters, core, keepout)
     check_pads(placed, masters, settings, args.pad_order or settings["PAD_ORDER"])
     check_macros(placed, masters)
+    if int(settings.get("MACRO_COLUMNS", "1")) > 1:
+        check_streets(placed, masters, settings, core)
     check_layers(settings)
     check_chains(placed, masters, settings, args.chains)
 
