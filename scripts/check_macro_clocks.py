@@ -2,6 +2,8 @@
 """SRAM read and BIST clock pairs"""
 
 import argparse
+import os
+import re
 import sys
 
 from def_reader import read_components, read_nets, unescape
@@ -18,6 +20,7 @@ def main():
     parser.add_argument("--table-macro", default="RM_IHPSG13_1P_256x64_c2_bm_bist")
     parser.add_argument("--buffers", type=int, default=8)
     parser.add_argument("--tables", type=int, default=1)
+    parser.add_argument("--leads", help="log of the last layout stage, whose lines give each macro clock's lead")
     args = parser.parse_args()
 
     # The Liberty views time a read's data from the read clock alone, while
@@ -83,6 +86,22 @@ def main():
                 else:
                     faults.append(f"{unescape(name)} {pins[0]} on {unescape(first[0])}, "
                                   f"{pins[1]} on {unescape(second[0])}")
+
+    # Report the lead of each macro clock pin over the registers around it, as
+    # the last stage measured it; the verdict does not rest on it
+    if args.leads and os.path.exists(args.leads):
+        leads = {}
+        for line in open(args.leads, errors="replace"):
+            match = re.match(r"\w+: (\S+) (\w*CLK) ahead by (-?[\d.]+) ns$", line.strip())
+            if match:
+                leads[(match.group(1), match.group(2))] = float(match.group(3))
+        for master in masters:
+            for name in sorted(instances[master]):
+                found = sorted((pin, lead) for (inst, pin), lead in leads.items() if inst == unescape(name))
+                print(f"macro clocks: {unescape(name)} lead " + (", ".join(f"{pin} {lead:.3f} ns" for pin, lead in found)
+                                                              or f"not in {args.leads}"))
+    elif args.leads:
+        print(f"macro clocks: no leads reported, {args.leads} not found")
 
     # Report
     total = sum(len(names) for names in instances.values())

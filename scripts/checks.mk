@@ -56,10 +56,11 @@ check-signal-layers:
 
 # Read clock and BIST clock of every SRAM on one routed net. The views time a
 # read's data only from the read clock, so a BIST read is timed right only
-# when both pins share that net.
+# when both pins share that net. Each clock pin's lead over its registers, as
+# the last stage measured it, is listed beside.
 check-macro-clocks:
 	@$(PYTHON) scripts/check_macro_clocks.py --def $(BUILD)/final.def \
-	    --buffer-macro $(BUFFER_MACRO) --table-macro $(TABLE_MACRO)
+	    --buffer-macro $(BUFFER_MACRO) --table-macro $(TABLE_MACRO) --leads $(BUILD)/logs/$(FINAL_STAGE).log
 
 # Spare clusters of the stitched layout: mix, places, reach to every
 # register, ties and open outputs. CI runs it after the flow.
