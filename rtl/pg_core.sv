@@ -1,6 +1,8 @@
 // Chip core
 
-module pg_core (
+module pg_core #(
+    parameter int BUFFER_WORDS = 256
+) (
     input  logic        core_clk,
     input  logic        rst_n,
     input  logic        trigger,
@@ -23,6 +25,8 @@ module pg_core (
 );
 
     localparam int CHANNELS = pg_pkg::CHANNELS;
+    localparam int ADDRESS_BITS = $clog2(BUFFER_WORDS);
+    localparam int POINTER_BITS = ADDRESS_BITS + 1;
 
     logic         clk_core;
     logic         clk_link;
@@ -74,8 +78,8 @@ module pg_core (
     logic [47:0]  freed_gray;
 
     logic [7:0]   buffer_overflow;
-    logic [71:0]  read_pointer_link;
-    logic [71:0]  fill;
+    logic [CHANNELS*POINTER_BITS-1:0] read_pointer_link;
+    logic [CHANNELS*POINTER_BITS-1:0] fill;
     logic [255:0] buffer_read_data;
     logic [63:0]  table_read_data;
     logic [7:0]   entry_taken;
@@ -143,7 +147,9 @@ module pg_core (
         .header_error(header_error_link)
     );
 
-    pg_credit_return u_credit_return (
+    pg_credit_return #(
+        .BUFFER_WORDS(BUFFER_WORDS)
+    ) u_credit_return (
         .clk(clk_link),
         .rst_n(rst_link_n),
         .core_ready(link_sees_core_ready),
@@ -217,23 +223,26 @@ module pg_core (
         logic [31:0] buf_data;
         logic        buf_pop;
 
-        pg_gearbox u_gearbox (
+        pg_gearbox #(
+            .BUFFER_WORDS(BUFFER_WORDS)
+        ) u_gearbox (
             .clk_link(clk_link),
             .rst_link_n(rst_link_n),
             .write_request(buffer_write[c]),
             .write_data(buffer_data),
             .overflow(buffer_overflow[c]),
-            .read_pointer_link(read_pointer_link[9*c +: 9]),
+            .read_pointer_link(read_pointer_link[POINTER_BITS*c +: POINTER_BITS]),
             .clk_core(clk_core),
             .rst_core_n(rst_core_n),
             .buf_valid(buf_valid),
             .buf_data(buf_data),
             .buf_pop(buf_pop),
-            .fill(fill[9*c +: 9]),
+            .fill(fill[POINTER_BITS*c +: POINTER_BITS]),
             .bist_enable(bist_en),
             .bist_write(bist_write_en),
             .bist_read(bist_read_en),
-            .bist_address(bist_addr),
+            .bist_address(ADDRESS_BITS'(bist_addr)),
+            .bist_read_address(ADDRESS_BITS'(bist_addr)),
             .bist_data(bist_write_data[31:0]),
             .read_data(buffer_read_data[32*c +: 32])
         );
@@ -313,7 +322,9 @@ module pg_core (
 
     assign overflow_event = link_overflow_event | table_overflow;
 
-    pg_spi_regs u_spi_regs (
+    pg_spi_regs #(
+        .BUFFER_WORDS(BUFFER_WORDS)
+    ) u_spi_regs (
         .clk_spi(clk_spi),
         .rst_spi_n(rst_spi_n),
         .test_mode(test_mode),

@@ -1,11 +1,15 @@
 // Credit return to the link
 
-module pg_credit_return (
+module pg_credit_return #(
+    parameter int BUFFER_WORDS = 256,
+    localparam int POINTER_BITS = $clog2(BUFFER_WORDS) + 1,
+    localparam int CREDIT_BITS = POINTER_BITS - 3
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        core_ready,
     input  logic        restart_seen,
-    input  logic [71:0] read_pointer,
+    input  logic [8*POINTER_BITS-1:0] read_pointer,
     input  logic [47:0] freed_gray,
     output logic        credit_valid,
     output logic [2:0]  credit_channel,
@@ -23,7 +27,7 @@ module pg_credit_return (
 
     logic [47:0] freed_gray_link;
     logic [5:0]  freed_slots [8];
-    logic [5:0]  data_credited [8];
+    logic [CREDIT_BITS-1:0] data_credited [8];
     logic [5:0]  slot_credited [8];
     logic [15:0] request;
     logic [15:0] grant;
@@ -43,7 +47,7 @@ module pg_credit_return (
     // Data credits per 8 words read, then one per freed slot
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            request[c] = read_pointer[9*c+3 +: 6] != data_credited[c];
+            request[c] = read_pointer[POINTER_BITS*c+3 +: CREDIT_BITS] != data_credited[c];
             request[8+c] = freed_slots[c] != slot_credited[c];
         end
     end

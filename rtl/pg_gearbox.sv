@@ -1,54 +1,59 @@
 // Channel buffer with its clock crossing
 
-module pg_gearbox (
+module pg_gearbox #(
+    parameter int BUFFER_WORDS = 256,
+    localparam int ADDRESS_BITS = $clog2(BUFFER_WORDS),
+    localparam int POINTER_BITS = ADDRESS_BITS + 1
+) (
     input  logic        clk_link,
     input  logic        rst_link_n,
     input  logic        write_request,
     input  logic [31:0] write_data,
     output logic        overflow,
-    output logic [8:0]  read_pointer_link,
+    output logic [POINTER_BITS-1:0] read_pointer_link,
 
     input  logic        clk_core,
     input  logic        rst_core_n,
     output logic        buf_valid,
     output logic [31:0] buf_data,
     input  logic        buf_pop,
-    output logic [8:0]  fill,
+    output logic [POINTER_BITS-1:0] fill,
 
     input  logic        bist_enable,
     input  logic        bist_write,
     input  logic        bist_read,
-    input  logic [7:0]  bist_address,
+    input  logic [ADDRESS_BITS-1:0] bist_address,
+    input  logic [ADDRESS_BITS-1:0] bist_read_address,
     input  logic [31:0] bist_data,
     output logic [31:0] read_data
 );
 
-    function automatic logic [8:0] to_gray(input logic [8:0] value);
+    function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
         return value ^ (value >> 1);
     endfunction
 
-    function automatic logic [8:0] from_gray(input logic [8:0] value);
-        logic [8:0] result;
-        result[8] = value[8];
-        for (int i = 7; i >= 0; i--) begin
+    function automatic logic [POINTER_BITS-1:0] from_gray(input logic [POINTER_BITS-1:0] value);
+        logic [POINTER_BITS-1:0] result;
+        result[POINTER_BITS-1] = value[POINTER_BITS-1];
+        for (int i = POINTER_BITS - 2; i >= 0; i--) begin
             result[i] = result[i+1] ^ value[i];
         end
         return result;
     endfunction
 
-    logic [8:0]  write_pointer;
-    logic [7:0]  write_address;
-    logic        write_enable;
-    logic [8:0]  write_gray;
-    logic [8:0]  read_gray_link;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [ADDRESS_BITS-1:0] write_address;
+    logic                    write_enable;
+    logic [POINTER_BITS-1:0] write_gray;
+    logic [POINTER_BITS-1:0] read_gray_link;
     logic        full;
 
-    logic [8:0]  write_gray_core;
-    logic [8:0]  write_pointer_core;
-    logic [8:0]  read_pointer;
-    logic [8:0]  read_gray;
-    logic        read_enable;
-    logic [7:0]  read_address;
+    logic [POINTER_BITS-1:0] write_gray_core;
+    logic [POINTER_BITS-1:0] write_pointer_core;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] read_gray;
+    logic                    read_enable;
+    logic [ADDRESS_BITS-1:0] read_address;
     logic        read_returning;
     logic        head_valid;
     logic [31:0] head_data;
@@ -56,7 +61,8 @@ module pg_gearbox (
     logic        issue;
 
     // Write side on the link clock
-    assign full = (write_pointer[8] != read_pointer_link[8]) && (write_pointer[7:0] == read_pointer_link[7:0]);
+    assign full = (write_pointer[ADDRESS_BITS] != read_pointer_link[ADDRESS_BITS])
+        && (write_pointer[ADDRESS_BITS-1:0] == read_pointer_link[ADDRESS_BITS-1:0]);
 
     // Register the macro pins and advance on each accepted word. The Gray copy
     // trails the pointer by one cycle, so it changes with the macro write.
@@ -70,7 +76,7 @@ module pg_gearbox (
             overflow <= 1'b0;
         end else begin
             write_enable <= write_request & ~full;
-            write_address <= write_pointer[7:0];
+            write_address <= write_pointer[ADDRESS_BITS-1:0];
             write_gray <= to_gray(write_pointer);
             read_pointer_link <= from_gray(read_gray_link);
             overflow <= write_request & full;
@@ -81,7 +87,7 @@ module pg_gearbox (
     end
 
     pg_sync #(
-        .WIDTH(9)
+        .WIDTH(POINTER_BITS)
     ) u_read_pointer_sync (
         .clk(clk_link),
         .rst_n(rst_link_n),
@@ -91,7 +97,7 @@ module pg_gearbox (
 
     // Read side on the core clock
     pg_sync #(
-        .WIDTH(9)
+        .WIDTH(POINTER_BITS)
     ) u_write_pointer_sync (
         .clk(clk_core),
         .rst_n(rst_core_n),
@@ -118,7 +124,7 @@ module pg_gearbox (
         end else begin
             write_pointer_core <= from_gray(write_gray_core);
             read_enable <= issue;
-            read_address <= read_pointer[7:0];
+            read_address <= read_pointer[ADDRESS_BITS-1:0];
             read_returning <= read_enable;
             head_data <= read_data;
             read_gray <= to_gray(read_pointer);
@@ -137,7 +143,9 @@ module pg_gearbox (
     assign buf_valid = head_valid;
     assign buf_data  = head_data;
 
-    pg_sram_2p u_buffer (
+    pg_sram_2p #(
+        .WORDS(BUFFER_WORDS)
+    ) u_buffer (
         .write_clk(clk_link),
         .write_enable(write_enable),
         .write_address(write_address),
@@ -151,6 +159,7 @@ module pg_gearbox (
         .bist_write(bist_write),
         .bist_read(bist_read),
         .bist_address(bist_address),
+        .bist_read_address(bist_read_address),
         .bist_data(bist_data)
     );
 

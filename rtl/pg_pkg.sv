@@ -4,7 +4,6 @@ package pg_pkg;
 
     localparam int CHANNELS = 8;
     localparam int LOOKAHEAD = 6;
-    localparam int BUFFER_WORDS = 256;
     localparam int TABLE_SLOTS = 32;
 
     localparam logic [3:0] SYNC_CODE = 4'b1010;

@@ -1,6 +1,9 @@
 // Register file
 
-module pg_register_file (
+module pg_register_file #(
+    parameter int BUFFER_WORDS = 256,
+    localparam int FILL_BITS = $clog2(BUFFER_WORDS) + 1
+) (
     input  logic        clk_core,
     input  logic        rst_core_reg_n,
     input  logic        write_toggle,
@@ -17,7 +20,7 @@ module pg_register_file (
     input  logic        overflow_event,
     input  logic [7:0]  underrun,
     input  logic [7:0]  channel_active,
-    input  logic [71:0] fill,
+    input  logic [8*FILL_BITS-1:0] fill,
     input  logic        bist_done,
     input  logic        bist_pass,
     input  logic [8:0]  bist_fail,
@@ -36,7 +39,8 @@ module pg_register_file (
     localparam logic [6:0] ADDRESS_LINK_STATE        = 7'h07;
     localparam logic [6:0] ADDRESS_FILL              = 7'h10;
     localparam logic [6:0] ADDRESS_UNDERRUN_COUNT    = 7'h18;
-    localparam logic [15:0] CHIP_ID                  = 16'h5047;
+    // Each part has its own ID, so that software can tell them apart
+    localparam logic [15:0] CHIP_ID                  = (BUFFER_WORDS == 512) ? 16'h5044 : 16'h5047;
 
     logic        write_toggle_core;
     logic        write_seen;
@@ -56,7 +60,7 @@ module pg_register_file (
     logic [3:0]  status_set;
     logic [3:0]  status_clear;
     logic [7:0]  underrun_clear;
-    logic [8:0]  fill_word [8];
+    logic [FILL_BITS-1:0] fill_word [8];
     logic [15:0] read_value;
 
     // Bring the SPI toggles into the core clock
@@ -139,7 +143,7 @@ module pg_register_file (
             end
         end
 
-        assign fill_word[channel] = fill[9 * channel +: 9];
+        assign fill_word[channel] = fill[FILL_BITS * channel +: FILL_BITS];
     end
 
     // Read multiplexer
@@ -156,7 +160,7 @@ module pg_register_file (
             ADDRESS_LINK_STATE:        read_value = {13'h0000, playback_stopped, link_ready, restart_seen};
             default: begin
                 if (read_address[6:3] == ADDRESS_FILL[6:3]) begin
-                    read_value = {7'h00, fill_word[read_address[2:0]]};
+                    read_value = 16'(fill_word[read_address[2:0]]);
                 end else if (read_address[6:3] == ADDRESS_UNDERRUN_COUNT[6:3]) begin
                     read_value = underrun_count[read_address[2:0]];
                 end

@@ -1,6 +1,9 @@
 // SPI register port
 
-module pg_spi_regs (
+module pg_spi_regs #(
+    parameter int BUFFER_WORDS = 256,
+    localparam int FILL_BITS = $clog2(BUFFER_WORDS) + 1
+) (
     input  logic        clk_spi,
     input  logic        rst_spi_n,
     input  logic        test_mode,
@@ -16,7 +19,7 @@ module pg_spi_regs (
     input  logic        overflow_event,
     input  logic [7:0]  underrun,
     input  logic [7:0]  channel_active,
-    input  logic [71:0] fill,
+    input  logic [8*FILL_BITS-1:0] fill,
     input  logic        bist_done,
     input  logic        bist_pass,
     input  logic [8:0]  bist_fail,
@@ -49,7 +52,9 @@ module pg_spi_regs (
         .read_data(read_data)
     );
 
-    pg_register_file u_registers (
+    pg_register_file #(
+        .BUFFER_WORDS(BUFFER_WORDS)
+    ) u_registers (
         .clk_core(clk_core),
         .rst_core_reg_n(rst_core_reg_n),
         .write_toggle(write_toggle),

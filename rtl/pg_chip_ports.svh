@@ -1,0 +1,21 @@
+// Chip ports
+
+    input  logic core_clk,
+    input  logic rst_n,
+    input  logic trigger,
+    input  logic test_mode,
+    input  logic test_se,
+    input  logic link_clk,
+    input  logic link_valid,
+    input  logic [23:0] link_data,
+    output logic credit_valid,
+    output logic [2:0] credit_channel,
+    output logic credit_kind,
+    output logic [31:0] ser_data,
+    output logic ser_valid,
+    output logic ser_clk,
+    input  logic spi_sclk,
+    input  logic spi_cs_n,
+    input  logic spi_mosi,
+    output logic spi_miso,
+    output logic irq
