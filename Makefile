@@ -113,7 +113,7 @@ $(eval $(call layout_stage,3_macros,$(BUILD)/2_floorplan.odb,macros,$(MACRO_SETT
 $(eval $(call layout_stage,4_grid,$(BUILD)/3_macros.odb,grid,$(GRID_SETTINGS)))
 $(eval $(call layout_stage,5_scan_swap,$(BUILD)/4_grid.odb,scan_swap,SCAN_CHAINS))
 $(eval $(call layout_stage,6_global_place,$(BUILD)/5_scan_swap.odb,global_place,$(PLACE_SETTINGS),$(CONSTRAINTS)))
-$(eval $(call layout_stage,7_scan_stitch,$(BUILD)/6_global_place.odb,scan_stitch,SCAN_CHAINS LOCKUP_LATCH MACRO_HALO SPARE_PITCH SPARE_REACH,flow/spares.tcl $(CONSTRAINTS)))
+$(eval $(call layout_stage,7_scan_stitch,$(BUILD)/6_global_place.odb,scan_stitch,SCAN_CHAINS LOCKUP_LATCH MACRO_HALO SPARE_PITCH SPARE_REACH SPARE_SPACING,flow/spares.tcl $(CONSTRAINTS)))
 $(eval $(call layout_stage,8_detail_place,$(BUILD)/7_scan_stitch.odb,detail_place,$(PLACE_SETTINGS),$(CONSTRAINTS)))
 
 # Each stage writes its DEF together with its database
@@ -293,8 +293,22 @@ $(eval $(call gds_rules,$(BUILD)))
 # Sign-off: every stage from the netlist to the GDS, every check of the
 # sign-off command, then the project's own checks, which their make include
 # gives as the target own-checks. Both run, and either failing fails.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-signoff: $(BUILD)/final.gds $(REPORTS)/density.txt route
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Plain
+# 'make signoff' builds and judges both parts, one after the other; with PART
+# on make's command line, only that part.
+ifeq ($(origin PART),command line)
+signoff: signoff-part
+else
+signoff:
+	status=0; \
+	$(MAKE) PART=150mhz signoff-part || status=1; \
+	$(MAKE) PART=deep signoff-part || status=1; \
+	grep -h '^SIGNOFF' build/signoff/pg_chip_150mhz.log build/signoff/pg_chip_deep.log; \
+	exit $$status
+endif
+
+.PHONY: signoff-part
+signoff-part: $(BUILD)/final.gds $(REPORTS)/density.txt route
 	@mkdir -p build/signoff
 	status=0; \
 	env -u LIBS $(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff/$(SIGNOFF_NAME).log 2>&1 || status=1; \
