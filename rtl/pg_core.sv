@@ -244,6 +244,7 @@ module pg_core #(
             .bist_address(ADDRESS_BITS'(bist_addr)),
             .bist_read_address(ADDRESS_BITS'(bist_addr)),
             .bist_data(bist_write_data[31:0]),
+            .bist_capture(1'b1),
             .read_data(buffer_read_data[32*c +: 32])
         );
 

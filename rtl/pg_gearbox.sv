@@ -13,7 +13,10 @@ module pg_gearbox #(
     output logic [POINTER_BITS-1:0] read_pointer_link,
 
     input  logic        clk_core,
+    // The buffer's read checks also take the reset as their disable
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_core_n,
+    /* verilator lint_on SYNCASYNCNET */
     output logic        buf_valid,
     output logic [31:0] buf_data,
     input  logic        buf_pop,
@@ -25,6 +28,7 @@ module pg_gearbox #(
     input  logic [ADDRESS_BITS-1:0] bist_address,
     input  logic [ADDRESS_BITS-1:0] bist_read_address,
     input  logic [31:0] bist_data,
+    input  logic        bist_capture,
     output logic [31:0] read_data
 );
 
@@ -54,7 +58,10 @@ module pg_gearbox #(
     logic [POINTER_BITS-1:0] read_gray;
     logic                    read_enable;
     logic [ADDRESS_BITS-1:0] read_address;
+    logic        read_in_flight;
+    logic        read_answered;
     logic        read_returning;
+    logic        head_capture;
     logic        head_valid;
     logic [31:0] head_data;
     logic        pop;
@@ -105,11 +112,36 @@ module pg_gearbox #(
         .q(write_gray_core)
     );
 
+    // Deep buffers answer on the second edge after the read edge, so a
+    // further stage stands between the read and the capture. The capture
+    // loads on that edge alone, because paths from B_DOUT are timed over two
+    // cycles.
+    if (BUFFER_WORDS == 512) begin : g_read_stage
+        logic read_waiting;
+
+        always_ff @(posedge clk_core or negedge rst_core_n) begin
+            if (!rst_core_n) begin
+                read_waiting <= 1'b0;
+            end else begin
+                read_waiting <= read_enable;
+            end
+        end
+
+        assign read_in_flight = read_enable | read_waiting;
+        assign read_answered  = read_waiting;
+        assign head_capture   = read_returning;
+    end else begin : g_read_stage
+        assign read_in_flight = read_enable;
+        assign read_answered  = read_enable;
+        assign head_capture   = 1'b1;
+    end
+
     assign pop   = buf_pop & head_valid;
-    assign issue = ~head_valid & ~read_enable & ~read_returning & (write_pointer_core != read_pointer);
+    assign issue = ~head_valid & ~read_in_flight & ~read_returning & (write_pointer_core != read_pointer);
 
     // Read the head word ahead. The macro holds B_DOUT until its next read,
-    // so the capture register loads every cycle and still keeps the head word.
+    // so the one-cycle capture loads every cycle and still keeps the head word.
+    // The read pointer moves only when the head word is taken, after its capture.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             write_pointer_core <= '0;
@@ -125,8 +157,10 @@ module pg_gearbox #(
             write_pointer_core <= from_gray(write_gray_core);
             read_enable <= issue;
             read_address <= read_pointer[ADDRESS_BITS-1:0];
-            read_returning <= read_enable;
-            head_data <= read_data;
+            read_returning <= read_answered;
+            if (head_capture) begin
+                head_data <= read_data;
+            end
             read_gray <= to_gray(read_pointer);
             fill <= write_pointer_core - read_pointer;
             if (read_returning) begin
@@ -160,7 +194,10 @@ module pg_gearbox #(
         .bist_read(bist_read),
         .bist_address(bist_address),
         .bist_read_address(bist_read_address),
-        .bist_data(bist_data)
+        .bist_data(bist_data),
+        .read_rst_n(rst_core_n),
+        .read_capture(head_capture),
+        .bist_capture(bist_capture)
     );
 
 endmodule

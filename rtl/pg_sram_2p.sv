@@ -18,7 +18,12 @@ module pg_sram_2p #(
     input  logic                    bist_read,
     input  logic [ADDRESS_BITS-1:0] bist_address,
     input  logic [ADDRESS_BITS-1:0] bist_read_address,
-    input  logic [31:0]             bist_data
+    input  logic [31:0]             bist_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic                    read_rst_n,
+    input  logic                    read_capture,
+    input  logic                    bist_capture
+    /* verilator lint_on UNUSEDSIGNAL */
 );
 
     // Pick the macro by depth. Both branches use one block name, so the
@@ -103,6 +108,15 @@ module pg_sram_2p #(
             .B_BIST_BM({32{1'b1}})
         );
         /* verilator lint_on PINCONNECTEMPTY */
+    end
+
+    // A deep read lasts two cycles. Port B must not read again on the next
+    // edge, and the capture loads on the second edge after the read edge only.
+    if (WORDS == 512) begin : g_read_checks
+        read_every_other_cycle : assert property (@(posedge read_clk) disable iff (!read_rst_n || bist_enable)
+            read_enable |=> !read_enable);
+        read_capture_second_edge : assert property (@(posedge read_clk) disable iff (!read_rst_n || bist_enable)
+            read_capture == $past(read_enable, 2));
     end
 
 endmodule
