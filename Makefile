@@ -113,7 +113,7 @@ $(eval $(call layout_stage,3_macros,$(BUILD)/2_floorplan.odb,macros,$(MACRO_SETT
 $(eval $(call layout_stage,4_grid,$(BUILD)/3_macros.odb,grid,$(GRID_SETTINGS)))
 $(eval $(call layout_stage,5_scan_swap,$(BUILD)/4_grid.odb,scan_swap,SCAN_CHAINS))
 $(eval $(call layout_stage,6_global_place,$(BUILD)/5_scan_swap.odb,global_place,$(PLACE_SETTINGS),$(CONSTRAINTS)))
-$(eval $(call layout_stage,7_scan_stitch,$(BUILD)/6_global_place.odb,scan_stitch,SCAN_CHAINS LOCKUP_LATCH MACRO_HALO SPARE_PITCH SPARE_REACH SPARE_SPACING,flow/spares.tcl $(CONSTRAINTS)))
+$(eval $(call layout_stage,7_scan_stitch,$(BUILD)/6_global_place.odb,scan_stitch,SCAN_CHAINS LOCKUP_LATCH MACRO_HALO SPARE_PITCH SPARE_REACH SPARE_GRID_OFFSET,flow/spares.tcl $(CONSTRAINTS)))
 $(eval $(call layout_stage,8_detail_place,$(BUILD)/7_scan_stitch.odb,detail_place,$(PLACE_SETTINGS),$(CONSTRAINTS)))
 
 # Each stage writes its DEF together with its database

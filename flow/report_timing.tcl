@@ -69,7 +69,7 @@ set finer_groups [dict filter $finer_groups key {*}$::env(TIMING_GROUPS)]
 
 # Sort the failing functional endpoints by the cause of their worst path
 proc path_group {start end} {
-    if {[string match *u_gearbox/u_buffer/u_macro/* $start]} {
+    if {[string match *u_gearbox/u_buffer/*u_macro/* $start]} {
         return "buffer reads"
     }
     if {[string match *u_desc_table/u_table/u_macro/* $start]} {
@@ -127,7 +127,7 @@ add_paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 10
 set resampler_registers [get_cells -hierarchical -filter "is_sequential == true" *u_resampler/*]
 add_paths [find_timing_paths -path_delay max -from $resampler_registers -to $resampler_registers \
     -group_path_count 200 -endpoint_path_count 1]
-foreach pattern {*u_gearbox/u_buffer/u_macro *u_desc_table/u_table/u_macro} {
+foreach pattern {*u_gearbox/u_buffer/*u_macro *u_desc_table/u_table/u_macro} {
     add_paths [find_timing_paths -path_delay max -from [get_cells -hierarchical $pattern] -group_path_count 50 \
         -endpoint_path_count 1]
 }

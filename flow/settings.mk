@@ -115,6 +115,9 @@ export LOCKUP_LATCH := sg13g2_dllrq_1
 export SPARE_PITCH := 200
 export SPARE_REACH := 140
 
+# The grid's tiles start this far below the core's south edge
+export SPARE_GRID_OFFSET := 0
+
 # The plan's count of about 45 clusters, which the spare check holds within
 # a fifth, with the clusters spaced at the pitch
 export SPARE_CLUSTERS := 45

@@ -88,10 +88,12 @@ proc nearest_anchor {x y {box {}}} {
 }
 
 # Take the free place nearest the middle of each tile of the grid, unless a
-# cluster already stands within half a pitch
+# cluster already stands within half a pitch. The tiles start
+# SPARE_GRID_OFFSET below the core's south edge.
 set pitch [ord::microns_to_dbu $::env(SPARE_PITCH)]
 set sites {}
-for {set ty [$core yMin]} {$ty < [$core yMax]} {incr ty $pitch} {
+set grid_y [expr {[$core yMin] - [ord::microns_to_dbu $::env(SPARE_GRID_OFFSET)]}]
+for {set ty $grid_y} {$ty < [$core yMax]} {incr ty $pitch} {
     for {set tx [$core xMin]} {$tx < [$core xMax]} {incr tx $pitch} {
         set tile [list $tx $ty [expr {$tx + $pitch}] [expr {$ty + $pitch}]]
         set anchor [nearest_anchor [expr {$tx + $pitch / 2}] [expr {$ty + $pitch / 2}] $tile]
