@@ -94,6 +94,12 @@ module pg_core #(
     logic         bist_read_en;
     logic [7:0]   bist_addr;
     logic [63:0]  bist_write_data;
+    logic         buffer_bist_write;
+    logic         buffer_bist_read;
+    logic [ADDRESS_BITS-1:0] buffer_bist_write_addr;
+    logic [ADDRESS_BITS-1:0] buffer_bist_read_addr;
+    logic [31:0]  buffer_bist_data;
+    logic         buffer_bist_capture;
     logic         bist_done;
     logic         bist_pass;
     logic [8:0]   bist_fail;
@@ -239,12 +245,12 @@ module pg_core #(
             .buf_pop(buf_pop),
             .fill(fill[POINTER_BITS*c +: POINTER_BITS]),
             .bist_enable(bist_en),
-            .bist_write(bist_write_en),
-            .bist_read(bist_read_en),
-            .bist_address(ADDRESS_BITS'(bist_addr)),
-            .bist_read_address(ADDRESS_BITS'(bist_addr)),
-            .bist_data(bist_write_data[31:0]),
-            .bist_capture(1'b1),
+            .bist_write(buffer_bist_write),
+            .bist_read(buffer_bist_read),
+            .bist_address(buffer_bist_write_addr),
+            .bist_read_address(buffer_bist_read_addr),
+            .bist_data(buffer_bist_data),
+            .bist_capture(buffer_bist_capture),
             .read_data(buffer_read_data[32*c +: 32])
         );
 
@@ -350,7 +356,9 @@ module pg_core #(
         .playback_stopped(playback_stopped)
     );
 
-    pg_mbist u_mbist (
+    pg_mbist #(
+        .BUFFER_WORDS(BUFFER_WORDS)
+    ) u_mbist (
         .clk(clk_core),
         .rst_n(rst_core_reg_n),
         .test_mode(test_mode),
@@ -360,6 +368,12 @@ module pg_core #(
         .bist_read_en(bist_read_en),
         .bist_addr(bist_addr),
         .bist_write_data(bist_write_data),
+        .buffer_write_en(buffer_bist_write),
+        .buffer_read_en(buffer_bist_read),
+        .buffer_write_addr(buffer_bist_write_addr),
+        .buffer_read_addr(buffer_bist_read_addr),
+        .buffer_write_data(buffer_bist_data),
+        .buffer_capture_en(buffer_bist_capture),
         .buffer_read_data(buffer_read_data),
         .table_read_data(table_read_data),
         .done(bist_done),

@@ -1,6 +1,9 @@
 // Memory BIST
 
-module pg_mbist (
+module pg_mbist #(
+    parameter int BUFFER_WORDS = 256,
+    localparam int ADDRESS_BITS = $clog2(BUFFER_WORDS)
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_mode,
@@ -10,6 +13,12 @@ module pg_mbist (
     output logic         bist_read_en,
     output logic [7:0]   bist_addr,
     output logic [63:0]  bist_write_data,
+    output logic         buffer_write_en,
+    output logic         buffer_read_en,
+    output logic [ADDRESS_BITS-1:0] buffer_write_addr,
+    output logic [ADDRESS_BITS-1:0] buffer_read_addr,
+    output logic [31:0]  buffer_write_data,
+    output logic         buffer_capture_en,
     input  logic [255:0] buffer_read_data,
     input  logic [63:0]  table_read_data,
     output logic         done,
@@ -51,6 +60,14 @@ module pg_mbist (
     logic [255:0] buffer_capture;
     logic [63:0]  table_capture;
     logic [8:0]   fail_q;
+
+    logic         table_run;
+    logic         sequence_last;
+    logic         buffer_load;
+    // Only the deep buffers' compare has a strobe of its own
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic         buffer_check;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     logic         single_op;
     logic         op_last;
@@ -136,7 +153,7 @@ module pg_mbist (
                     end
                 end
                 PHASE_RUN: begin
-                    if (run_last) begin
+                    if (sequence_last) begin
                         phase <= PHASE_DRAIN;
                     end
                 end
@@ -161,7 +178,7 @@ module pg_mbist (
             element    <= 3'd0;
             count      <= 8'h00;
             step       <= 1'b0;
-        end else if (phase == PHASE_RUN) begin
+        end else if (table_run) begin
             step <= ~op_last;
             if (op_last) begin
                 count <= count + 8'h01;
@@ -184,8 +201,8 @@ module pg_mbist (
             even_q    <= 1'b0;
             odd_q     <= 1'b0;
         end else begin
-            write_q   <= (phase == PHASE_RUN) & write_op;
-            read_q    <= (phase == PHASE_RUN) & ~write_op;
+            write_q   <= table_run & write_op;
+            read_q    <= table_run & ~write_op;
             address_q <= address;
             even_q    <= pattern_even ^ inverted;
             odd_q     <= pattern_odd ^ inverted;
@@ -218,13 +235,210 @@ module pg_mbist (
             buffer_capture <= '0;
             table_capture  <= '0;
         end else begin
-            buffer_capture <= buffer_read_data;
+            if (buffer_load) begin
+                buffer_capture <= buffer_read_data;
+            end
             table_capture  <= table_read_data;
         end
     end
 
+    // Buffer sequence
+    if (BUFFER_WORDS == 512) begin : g_buffer_march
+        localparam logic [1:0] BACKGROUND_LAST = 2'd2;
+
+        logic                    table_done;
+
+        logic [1:0]              march_background;
+        logic [2:0]              march_element;
+        logic [ADDRESS_BITS-1:0] march_count;
+        logic                    march_second;
+        logic                    march_turnaround;
+
+        logic                    march_count_last;
+        logic                    march_element_last;
+        logic                    march_background_last;
+        logic                    march_step;
+        logic                    march_write;
+        logic                    march_read;
+        logic                    march_read_write;
+        logic                    read_inverted;
+        logic                    write_inverted;
+        logic [ADDRESS_BITS-1:0] march_address;
+        logic                    march_even;
+        logic                    march_odd;
+
+        logic                    buffer_write_q;
+        logic                    buffer_read_q;
+        logic [ADDRESS_BITS-1:0] buffer_write_address_q;
+        logic [ADDRESS_BITS-1:0] buffer_read_address_q;
+        logic                    buffer_even_q;
+        logic                    buffer_odd_q;
+        logic                    read_then_write_q;
+        logic                    read_even_q;
+        logic                    read_odd_q;
+        logic                    write_even_q;
+        logic                    write_odd_q;
+        logic                    pending_write;
+        logic [ADDRESS_BITS-1:0] pending_address;
+        logic                    pending_even;
+        logic                    pending_odd;
+        logic [2:0]              read_stage;
+        logic [2:0]              stage_even;
+        logic [2:0]              stage_odd;
+
+        // Stop the table's sequence when it is done, since the buffers take longer
+        always_ff @(posedge clk_bist or negedge rst_n) begin
+            if (!rst_n) begin
+                table_done <= 1'b0;
+            end else if (table_run && run_last) begin
+                table_done <= 1'b1;
+            end
+        end
+
+        assign table_run = (phase == PHASE_RUN) & ~table_done;
+
+        // March C- over the buffers. Four backgrounds of two-cycle reads would
+        // take about 22,600 cycles, over the limit of 20,000, so row stripes
+        // is left out. The w0 element takes one cycle an address and every
+        // other element two, reading on the first. A turnaround cycle
+        // separates elements.
+        assign march_read_write      = (march_element != 3'd0) & (march_element != 3'd5);
+        assign march_count_last      = march_count == '1;
+        assign march_element_last    = march_element == 3'd5;
+        assign march_background_last = march_background == BACKGROUND_LAST;
+        assign march_step            = ~march_turnaround & ((march_element == 3'd0) | march_second);
+        assign march_write           = ~march_turnaround & (march_element == 3'd0);
+        assign march_read            = ~march_turnaround & (march_element != 3'd0) & ~march_second;
+        assign read_inverted         = (march_element == 3'd2) | (march_element == 3'd4);
+        assign write_inverted        = (march_element == 3'd1) | (march_element == 3'd3);
+        assign march_address         = (march_element >= 3'd3) ? ~march_count : march_count;
+        assign sequence_last         = march_step & march_count_last & march_element_last & march_background_last;
+
+        // Backgrounds 0 to 2 of the table's list
+        always_comb begin
+            case (march_background)
+                2'd0: begin
+                    march_even = 1'b0;
+                    march_odd  = 1'b0;
+                end
+                2'd1: begin
+                    march_even = ~march_address[0];
+                    march_odd  = march_address[0];
+                end
+                default: begin
+                    march_even = 1'b1;
+                    march_odd  = 1'b0;
+                end
+            endcase
+        end
+
+        always_ff @(posedge clk_bist or negedge rst_n) begin
+            if (!rst_n) begin
+                march_background <= 2'd0;
+                march_element    <= 3'd0;
+                march_count      <= '0;
+                march_second     <= 1'b0;
+                march_turnaround <= 1'b0;
+            end else if (phase == PHASE_RUN) begin
+                march_turnaround <= march_step & march_count_last;
+                if (!march_turnaround) begin
+                    march_second <= (march_element != 3'd0) & ~march_second;
+                end
+                if (march_step) begin
+                    march_count <= march_count + 1'b1;
+                    if (march_count_last) begin
+                        march_element <= march_element_last ? 3'd0 : march_element + 3'd1;
+                        if (march_element_last) begin
+                            march_background <= march_background + 2'd1;
+                        end
+                    end
+                end
+            end
+        end
+
+        // Drive the buffer pins. The write of each (r, w) address follows its
+        // read by two edges, on the edge that captures it and reads the next
+        // address, because port A must not write a word that port B is still
+        // reading and the macro has no conflict handling between its ports.
+        always_ff @(posedge clk_bist or negedge rst_n) begin
+            if (!rst_n) begin
+                buffer_read_q          <= 1'b0;
+                buffer_read_address_q  <= '0;
+                read_then_write_q      <= 1'b0;
+                read_even_q            <= 1'b0;
+                read_odd_q             <= 1'b0;
+                write_even_q           <= 1'b0;
+                write_odd_q            <= 1'b0;
+                pending_write          <= 1'b0;
+                pending_address        <= '0;
+                pending_even           <= 1'b0;
+                pending_odd            <= 1'b0;
+                buffer_write_q         <= 1'b0;
+                buffer_write_address_q <= '0;
+                buffer_even_q          <= 1'b0;
+                buffer_odd_q           <= 1'b0;
+            end else begin
+                buffer_read_q          <= (phase == PHASE_RUN) & march_read;
+                buffer_read_address_q  <= march_address;
+                read_then_write_q      <= march_read_write;
+                read_even_q            <= march_even ^ read_inverted;
+                read_odd_q             <= march_odd ^ read_inverted;
+                write_even_q           <= march_even ^ write_inverted;
+                write_odd_q            <= march_odd ^ write_inverted;
+
+                pending_write          <= buffer_read_q & read_then_write_q;
+                pending_address        <= buffer_read_address_q;
+                pending_even           <= write_even_q;
+                pending_odd            <= write_odd_q;
+
+                buffer_write_q         <= ((phase == PHASE_RUN) & march_write) | pending_write;
+                buffer_write_address_q <= pending_write ? pending_address : march_address;
+                buffer_even_q          <= pending_write ? pending_even : march_even;
+                buffer_odd_q           <= pending_write ? pending_odd : march_odd;
+            end
+        end
+
+        // Capture each read on the second edge after it and compare one cycle later
+        always_ff @(posedge clk_bist or negedge rst_n) begin
+            if (!rst_n) begin
+                read_stage <= 3'b000;
+                stage_even <= 3'b000;
+                stage_odd  <= 3'b000;
+            end else begin
+                read_stage <= {read_stage[1:0], buffer_read_q};
+                stage_even <= {stage_even[1:0], read_even_q};
+                stage_odd  <= {stage_odd[1:0], read_odd_q};
+            end
+        end
+
+        assign buffer_load     = read_stage[1];
+        assign buffer_check    = read_stage[2];
+        assign expected_buffer = {16{stage_odd[2], stage_even[2]}};
+
+        assign buffer_write_en   = buffer_write_q;
+        assign buffer_read_en    = buffer_read_q;
+        assign buffer_write_addr = buffer_write_address_q;
+        assign buffer_read_addr  = buffer_read_address_q;
+        assign buffer_write_data = {16{buffer_odd_q, buffer_even_q}};
+    end else begin : g_buffer_march
+        // Buffers of 256 words follow the table's sequence
+        assign table_run       = phase == PHASE_RUN;
+        assign sequence_last   = run_last;
+        assign buffer_load     = 1'b1;
+        assign buffer_check    = read_valid[1];
+        assign expected_buffer = {16{expected_odd[1], expected_even[1]}};
+
+        assign buffer_write_en   = write_q;
+        assign buffer_read_en    = read_q;
+        assign buffer_write_addr = address_q;
+        assign buffer_read_addr  = address_q;
+        assign buffer_write_data = bist_write_data[31:0];
+    end
+
+    // The buffer wrappers check the capture's edge
+    assign buffer_capture_en = buffer_load;
+
     // Compare and keep failures per macro
-    assign expected_buffer = {16{expected_odd[1], expected_even[1]}};
     assign expected_table  = {32{expected_odd[1], expected_even[1]}};
 
     for (genvar macro = 0; macro < 8; macro++) begin : g_buffer_compare
@@ -233,11 +447,27 @@ module pg_mbist (
 
     assign mismatch[8] = |(table_capture ^ expected_table);
 
-    always_ff @(posedge clk_bist or negedge rst_n) begin
-        if (!rst_n) begin
-            fail_q <= 9'h000;
-        end else if (read_valid[1]) begin
-            fail_q <= fail_q | mismatch;
+    // Deep buffers are compared on their own schedule
+    if (BUFFER_WORDS == 512) begin : g_fail
+        always_ff @(posedge clk_bist or negedge rst_n) begin
+            if (!rst_n) begin
+                fail_q <= 9'h000;
+            end else begin
+                if (buffer_check) begin
+                    fail_q[7:0] <= fail_q[7:0] | mismatch[7:0];
+                end
+                if (read_valid[1]) begin
+                    fail_q[8] <= fail_q[8] | mismatch[8];
+                end
+            end
+        end
+    end else begin : g_fail
+        always_ff @(posedge clk_bist or negedge rst_n) begin
+            if (!rst_n) begin
+                fail_q <= 9'h000;
+            end else if (read_valid[1]) begin
+                fail_q <= fail_q | mismatch;
+            end
         end
     end
 

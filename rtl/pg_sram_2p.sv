@@ -111,12 +111,22 @@ module pg_sram_2p #(
     end
 
     // A deep read lasts two cycles. Port B must not read again on the next
-    // edge, and the capture loads on the second edge after the read edge only.
+    // edge, each capture loads on the second edge after its read edge only,
+    // and BIST must not write on port A the word of a read in progress.
     if (WORDS == 512) begin : g_read_checks
-        read_every_other_cycle : assert property (@(posedge read_clk) disable iff (!read_rst_n || bist_enable)
-            read_enable |=> !read_enable);
-        read_capture_second_edge : assert property (@(posedge read_clk) disable iff (!read_rst_n || bist_enable)
+        logic port_b_read;
+
+        assign port_b_read = bist_enable ? bist_read : read_enable;
+
+        read_every_other_cycle : assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
+            port_b_read |=> !port_b_read);
+        read_capture_second_edge : assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
             read_capture == $past(read_enable, 2));
+        bist_capture_second_edge : assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
+            bist_capture == $past(bist_enable & bist_read, 2));
+        bist_write_after_read : assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
+            bist_enable & bist_write |-> !(bist_read && bist_read_address == bist_address)
+                && !($past(bist_enable & bist_read) && $past(bist_read_address) == bist_address));
     end
 
 endmodule
