@@ -33,6 +33,78 @@ if {$::env(CORRIDOR_FREE)} {
     puts "place: corridor {$corridor} um kept free of cells"
 }
 
+# Guide each channel's tile to its street, and the table's logic with the
+# fetch unit to the table's street. The placer sees no macro between two
+# streets, so unguided it put three tiles of the north street into the south
+# one, and their routes overflowed the gaps beside the middle rows. A guide
+# holds its own cells and no others, so it serves global placement alone:
+# repair buffers, which join no guide, were legalized up to 1.4 mm away.
+if {$::env(STREET_GUIDES)} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq $::env(BUFFER_MACRO)} {
+            regexp {\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> channel
+            lappend buffers [list $channel $inst]
+        } elseif {$master eq $::env(TABLE_MACRO)} {
+            set table [$inst getBBox]
+        }
+    }
+    set bottom [tcl::mathfunc::min {*}[lmap entry $buffers {[[lindex $entry 1] getBBox] yMin}]]
+    set top [tcl::mathfunc::max {*}[lmap entry $buffers {[[lindex $entry 1] getBBox] yMax}]]
+    set middle [expr {($bottom + $top) / 2}]
+    set right [tcl::mathfunc::max {*}[lmap entry $buffers {[[lindex $entry 1] getBBox] xMax}]]
+
+    # Bound each street by the pin edges that face it: the rows below it
+    # face north (MX), the rows above it south (R0)
+    set half_of {}
+    foreach entry $buffers {
+        lassign $entry channel inst
+        set box [$inst getBBox]
+        set half [expr {[$box yMax] <= $middle ? "south" : "north"}]
+        dict set half_of $channel $half
+        if {[$inst getOrient] eq "MX"} {
+            dict lappend lows $half [$box yMax]
+        } else {
+            dict lappend highs $half [$box yMin]
+        }
+    }
+    set boxes {}
+    foreach half {south north} {
+        dict set boxes $half [list [$core xMin] [tcl::mathfunc::max {*}[dict get $lows $half]] \
+            $right [tcl::mathfunc::min {*}[dict get $highs $half]]]
+    }
+    set bottom [tcl::mathfunc::min {*}[lmap entry $buffers {[[lindex $entry 1] getBBox] yMin}]]
+    dict set boxes table [list [$table xMin] [$table yMax] [$table xMax] $bottom]
+
+    # Make the guides and fill them by the names of the units
+    foreach {name box} $boxes {
+        set region [odb::dbRegion_create $block ${name}_street]
+        odb::dbBox_create $region {*}$box
+        set group($name) [odb::dbGroup_create $region ${name}_street]
+    }
+    set guided [dict create south 0 north 0 table 0]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^u_core/g_channel\[(\d+)\]\.} $name -> channel]} {
+            set street [dict get $half_of $channel]
+        } elseif {[regexp {^u_core/(u_desc_table|u_desc_fetch)/} $name]} {
+            set street table
+        } else {
+            continue
+        }
+        if {![[$inst getMaster] isBlock]} {
+            $group($street) addInst $inst
+            dict incr guided $street
+        }
+    }
+    dict for {name count} $guided {
+        puts "place: $count cells guided to the $name street {[lmap value [dict get $boxes $name] {ord::dbu_to_microns $value}]} um"
+    }
+}
+
 # Place timing-driven unless the settings turn it off; the scan data pins
 # loop on their own flops until the stitch, so they bring no false paths
 set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)]
@@ -41,6 +113,17 @@ if {$::env(TIMING_DRIVEN)} {
 }
 global_placement {*}$options
 connect_supplies
+
+# Take the guides off once the cells stand in their streets, so that the
+# repair and clock buffers of later stages may stand among them
+if {$::env(STREET_GUIDES)} {
+    foreach region [$block getRegions] {
+        foreach member [$region getGroups] {
+            odb::dbGroup_destroy $member
+        }
+        odb::dbRegion_destroy $region
+    }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -126,6 +126,7 @@ export SPARE_CLUSTERS := 45
 export PLACE_DENSITY := 0.62
 export TIMING_DRIVEN := 1
 export CORRIDOR_FREE := 1
+export STREET_GUIDES := 0
 export PLACE_SEED := 1
 # Repairs keep every net one load below the kit's fanout limit of 8, so that
 # a spare cell put to use can join a scan enable or reset branch without a
