@@ -7,6 +7,27 @@ of two unit intervals (UIs) per core cycle to eight external 4:1 serializers.
 This document gives everything that is seen at the ports and in the registers.
 You can verify the chip from it alone.
 
+The chip comes in two parts with the same package, pins and board timing. The
+150 MHz part (``pg_chip``) holds 256 words of 32 bits a channel, and the
+deep-buffer part (``pg_chip_deep``) holds 512, for patterns that play long
+bursts at full source rate. Software tells them apart by the ID register.
+Where the parts differ, this document gives the deep-buffer part's value
+beside the 150 MHz part's:
+
+==========================  ===========================  ===========================
+Item                        150 MHz part                 Deep-buffer part
+==========================  ===========================  ===========================
+ID                          ``0x5047``                   ``0x5044``
+buffer words a channel      256                          512
+data credit at restart      256 words a channel          512 words a channel
+FILL                        0 to 256                     0 to 512
+BIST data backgrounds       four                         three (no row stripes)
+BIST length                 10,250 core cycles or less   16,919 core cycles or less
+==========================  ===========================  ===========================
+
+Nothing else differs. In the sections below, *depth* stands for the buffer
+words a channel of the part.
+
 Ports
 -----
 
@@ -128,7 +149,7 @@ Credits
 The FPGA may only send what the chip has room for. It keeps two counts per
 channel:
 
-* data credit, in 32-bit buffer words, starting at 256;
+* data credit, in 32-bit buffer words, starting at the depth (256 or 512);
 * descriptor credit, in slots, starting at 32.
 
 A data frame costs the number of buffer words that it completes, counting the
@@ -166,7 +187,7 @@ the restart marker for one ``link_clk`` cycle, and again every 16
 
 When the FPGA sees a marker it stops sending, even in mid-frame, holds
 ``link_valid`` low for at least 4 ``link_clk`` cycles, sends a restart frame,
-resets its credit counts to 256 words and 32 slots per channel, and starts its
+resets its credit counts to the depth in words and 32 slots per channel, and starts its
 streams again from their first bits. The chip takes a restart frame only when
 it is the first word after ``link_valid`` has been low for at least 4 cycles;
 any other word is dropped without a header error, and another gap is needed.
@@ -197,7 +218,7 @@ Overflow
 An overflow is a link word that finds its channel's buffer full, a descriptor
 that finds the descriptor queue full, or a descriptor that the queue hands to
 a channel whose table ring is full. The word or descriptor is dropped, so FILL
-never exceeds 256. A buffer is full when it holds 256 words as the link side
+never exceeds the depth. A buffer is full when it holds depth words as the link side
 counts them, and the chip returns a data credit only once the freed words have
 reached the link side, so a word within the FPGA's credits never finds it
 full. Only a credit error of the FPGA can cause an overflow, and a word past
@@ -412,7 +433,7 @@ the same cycle as software clears it, the bit stays set.
 ========  ====================  ======  ===========================================
 Address   Name                  Access  Content
 ========  ====================  ======  ===========================================
-0x00      ID                    RO      ``0x5047``
+0x00      ID                    RO      ``0x5047``, or ``0x5044`` on the deep-buffer part
 0x01      CONTROL               RW      bit 0 DATAPATH_RESET, bit 1 MUTE
                                         (release 2.2), reset value 0
 0x02      STATUS                W1C     bit 0 HEADER_ERROR, bit 1 OVERFLOW,
@@ -425,7 +446,7 @@ Address   Name                  Access  Content
 0x07      LINK_STATE            RO      bit 0 restart frame seen,
                                         bit 1 link datapath out of reset,
                                         bit 2 STOPPED (release 2.2)
-0x10+c    FILL                  RO      buffer words held for channel *c*, 0 to 256
+0x10+c    FILL                  RO      buffer words held for channel *c*, 0 to the depth
 0x18+c    UNDERRUN_COUNT        RO      underrun UIs of channel *c*, saturates
 ========  ====================  ======  ===========================================
 
@@ -475,8 +496,15 @@ once with March C- on the core clock, with four data backgrounds (all zeros,
 checkerboard, column stripes and row stripes). Each two-port buffer is written
 on port A and read on port B. When it ends, BIST_RESULT shows done, pass and
 the failing macros, STATUS.BIST_DONE is set and ``irq`` rises. The test takes
-under 20,000 core cycles. Functional traffic is not supported in ``bist``
-mode.
+under 20,000 core cycles, 10,250 or less on the 150 MHz part. Functional
+traffic is not supported in ``bist`` mode.
+
+The deep-buffer part reads its buffers over two core cycles, so their March
+C- takes about twice as long, and runs three backgrounds: all zeros,
+checkerboard and column stripes. Row stripes are left out, and with them the
+test for coupling between words of neighbouring addresses that hold equal
+bits. BIST_DONE is set within 16,919 core cycles of the rise of ``rst_n``.
+The descriptor table keeps all four backgrounds on both parts.
 
 Where requests meet
 -------------------
@@ -486,7 +514,15 @@ Meeting                                           Outcome
 ================================================  ===============================================
 descriptor table write and fetch read             the write goes first, the read waits a cycle
 buffer write and read of one word                 cannot happen: a word is read only after
-                                                  its write has crossed to the core clock
+                                                  its write has crossed to the core clock,
+                                                  and its place is written again only after
+                                                  it has been taken and its credit returned,
+                                                  which on the deep-buffer part is after its
+                                                  two-cycle read has ended
+BIST write and read of one buffer word            cannot happen: port A writes a word only
+                                                  after port B's read of it has ended (on the
+                                                  deep-buffer part, on the edge that captures
+                                                  that read)
 SPI write and hardware set of one bit             the hardware set wins
 SPI read and register change                      the value of one core cycle is returned
 trigger and arming in the same cycle              the channel waits for the next trigger
