@@ -73,7 +73,7 @@ if {$tree_built} {
 # edges are the tester's, so it takes no exception.
 if {$sdc_mode ne "shift"} {
     set deep_buffer_outputs {}
-    foreach buffer [get_cells -quiet -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *] {
+    foreach buffer [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *] {
         lappend deep_buffer_outputs {*}[get_pins -of_objects $buffer -filter "name =~ B_DOUT*"]
     }
     if {[llength $deep_buffer_outputs]} {
