@@ -97,6 +97,22 @@ puts "macros: [format %.1f [ord::dbu_to_microns $top]] um from the last buffer t
 
 # Cut the rows under the macros and their halos
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# Clear the gap between two columns of rows: it is a channel for the routes
+# between the streets, which overflowed it at 10 um with cells beside it, and
+# rows there would carry rails that no strap reaches
+if {$::env(MACRO_COLUMNS) > 1} {
+    set gap_west [expr {$x + $buffer_width}]
+    set cleared 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $gap_west && [$box xMax] <= $east_x} {
+            odb::dbRow_destroy $row
+            incr cleared
+        }
+    }
+    puts "macros: $cleared rows cleared from the [format %.1f [ord::dbu_to_microns [expr {$east_x - $gap_west}]]] um gap between the columns"
+}
 check_macros
 
 save_stage 3_macros
