@@ -225,3 +225,18 @@ proc check_supplies {} {
     }
     puts "checked: every supply pin is on its net and the grid is whole"
 }
+
+# Give the registers that launch the credit outputs the clock arrival that
+# the link tree is estimated to bring them, where CREDIT_CLOCK_ESTIMATE is
+# set, so that placement and repair keep them by their pads while the
+# clocks are ideal: the outputs' budget counts the whole tree
+proc estimate_credit_clocks {} {
+    if {$::env(CREDIT_CLOCK_ESTIMATE) eq ""} {
+        return
+    }
+    set launch [get_fanin -to [get_ports credit_*] -startpoints_only -only_cells]
+    set launch_clocks [get_pins -of_objects $launch -filter "name == CLK"]
+    set_clock_latency $::env(CREDIT_CLOCK_ESTIMATE) $launch_clocks
+    puts [format "checked: credit outputs timed with %.3f ns of estimated link tree at %d registers" \
+        $::env(CREDIT_CLOCK_ESTIMATE) [llength $launch_clocks]]
+}

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/checks.tcl
 open_stage $::env(BUILD)/7_scan_stitch.odb
 read_constraints $::env(PLACE_SDC)
+estimate_credit_clocks
 set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 set_dont_use $::env(REPAIR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

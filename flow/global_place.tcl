@@ -10,6 +10,7 @@ check_constrained
 check_sram_paths
 check_macros
 check_supplies
+estimate_credit_clocks
 
 set_dont_use $::env(REPAIR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -102,15 +102,9 @@ foreach entry [dict values $finer_groups] {
 }
 dict set groups "others" {}
 
-# Give the registers that launch the credit outputs the clock arrival that
-# the link tree is estimated to bring them, since the outputs' budget counts
-# the whole tree
+# Time the credit outputs with the estimated link tree
 if {[dict exists $finer_groups credits]} {
-    set launch [get_fanin -to [get_ports credit_*] -startpoints_only -only_cells]
-    set launch_clocks [get_pins -of_objects $launch -filter "name == CLK"]
-    set_clock_latency $::env(CREDIT_CLOCK_ESTIMATE) $launch_clocks
-    puts [format "timing: %s credit outputs timed with %.3f ns of estimated link tree at %d registers" \
-        $mode $::env(CREDIT_CLOCK_ESTIMATE) [llength $launch_clocks]]
+    estimate_credit_clocks
 }
 proc add_paths {paths} {
     foreach path $paths {

@@ -47,6 +47,11 @@ export SETUP_UNCERTAINTY := 0.2
 # phase loop, from fetch, trigger, packer and credits
 export TIMING_GROUPS :=
 
+# Clock arrival that placement, repair and the placed report give the
+# registers of the credit outputs while the clocks are ideal; none for
+# this part
+export CREDIT_CLOCK_ESTIMATE :=
+
 # Floorplan
 # Pads stand on a pitch of 81 um, so a 1 um I/O filler parts every pair: an
 # input pad abutting a supply pad breaks contact spacing (Cnt.b). The die edge
