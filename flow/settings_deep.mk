@@ -9,3 +9,51 @@ export BUFFER_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 # Buffer reads take two core cycles, under a multicycle path that the
 # exception census allows for this macro alone
 TWO_CYCLE_MASTERS := $(BUFFER_MACRO)
+
+# Floorplan
+# The core holds 52% of the scan-swapped synthesis after the macros, their
+# halos and the keep-out, inside release 3.0's pad ring. Its height is the
+# two streets, the table's street and the top strip for the north pads' logic
+# beside four rows of macros; the keep-out stands in the strip east of the
+# columns and takes 12% of the core.
+export CORE_WIDTH := 1827
+export CORE_HEIGHT := 1630
+export KEEPOUT_WIDTH := 230
+export KEEPOUT_HEIGHT := 1553
+
+# Macro columns
+# The gap between the columns holds no rows: it is a routing channel between
+# the streets, which overflowed at 10 and 40 um
+export MACRO_COLUMNS := 2
+export COLUMN_GAP := 60
+export TABLE_CHANNEL := 90
+export BUFFER_CHANNEL := 240
+
+# Scan and spare cells
+# The grid's tiles start 110 um below the core, so that one row of tiles
+# lies wholly in the south street; from the core's edge, rows of tiles that
+# straddle both streets gave each street two rows of clusters 135 to 170 um
+# apart. The count is that of the tiles with room for a cluster.
+export SPARE_GRID_OFFSET := 110
+export SPARE_CLUSTERS := 57
+
+# Placement
+# Each channel's tile is guided to its street, and the table's logic with the
+# fetch unit to the table's street, for global placement alone
+export STREET_GUIDES := 1
+
+# Placement, repair and the placed report time the credit outputs with the
+# link tree's arrival at their registers in release 3.0's routed layout,
+# 1.39 ns at the slow corner, since the tree keeps them on a short branch
+export TIMING_GROUPS := fetch trigger packer credits
+export CREDIT_CLOCK_ESTIMATE := 1.39
+
+# Clock tree
+# Buffer reads take two cycles and need no lead, so the deep buffers' read
+# clocks arrive with the registers around them; the table keeps its lead
+export MACRO_CLOCK_LEADS := $(BUFFER_MACRO) 0
+
+# The credit registers stand by their pads on the north edge, about 1.4 mm
+# from the link clock pad, and with the link input registers hang on short
+# branches of their own at about release 3.0's arrival
+export PORT_CLOCK_ARRIVAL := 1.35
