@@ -30,11 +30,12 @@ export TABLE_CHANNEL := 90
 export BUFFER_CHANNEL := 240
 
 # Scan and spare cells
-# The grid's tiles start 110 um below the core, so that one row of tiles
-# lies wholly in the south street; from the core's edge, rows of tiles that
-# straddle both streets gave each street two rows of clusters 135 to 170 um
-# apart. The count is that of the tiles with room for a cluster.
-export SPARE_GRID_OFFSET := 110
+# The grid's tiles start 170 um below the core, so that a row of tiles stands
+# on the south street and the row below it on the table's street; rows of
+# tiles that straddle a street give it two rows of clusters 135 to 170 um
+# apart, and the clusters' median spacing fell to 161 um. The count is that
+# of the tiles with room for a cluster.
+export SPARE_GRID_OFFSET := 170
 export SPARE_CLUSTERS := 57
 
 # Placement
