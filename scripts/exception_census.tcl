@@ -109,7 +109,7 @@ proc describe {options} {
 # from a core_clk register or macro to a data pin on core_clk alone
 # Buffers read over two cycles (CENSUS_TWO_CYCLE_MASTERS): a multicycle path
 # through nothing but their data outputs may hold paths that start at their
-# own read clocks, and no other
+# own read port, which the timer names by its clock or data pins, and no other
 set two_cycle_masters [expr {[info exists ::env(CENSUS_TWO_CYCLE_MASTERS)] ? $::env(CENSUS_TWO_CYCLE_MASTERS) : {}}]
 
 proc two_cycle_exception {command options} {
@@ -137,7 +137,8 @@ proc two_cycle_exception {command options} {
 
 proc two_cycle_start {pin} {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    return [expr {$master in $::two_cycle_masters && [get_property $pin lib_pin_name] in {B_CLK B_BIST_CLK}}]
+    set name [get_property $pin lib_pin_name]
+    return [expr {$master in $::two_cycle_masters && ($name in {B_CLK B_BIST_CLK} || [string match B_DOUT* $name])}]
 }
 
 set two_cycle_total 0
