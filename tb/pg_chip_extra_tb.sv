@@ -24,8 +24,26 @@ module pg_chip_extra_tb;
     localparam real SCLK_HALF = 20.0;
     localparam int STOP_MIN = 6;
     localparam int STOP_MAX = 8;
-    localparam int BIST_CYCLES = 10250;
 
+    // Part under test. BIST counts from the rise of rst_n to irq: the March C- schedule of the buffers and 10
+    // cycles of reset release, set-up, drain and STATUS. The deep buffers take 11 cycles an address in each
+    // of three backgrounds, with a turnaround cycle between elements and between backgrounds.
+    localparam logic [15:0] ID_150MHZ = 16'h5047;
+    localparam logic [15:0] ID_DEEP = 16'h5044;
+`ifdef PG_CHIP_DEEP
+    localparam string PART = "pg_chip_deep";
+    localparam logic [15:0] PART_ID = ID_DEEP;
+    localparam int BUFFER_WORDS = 512;
+    localparam int BIST_CYCLES = 3 * (11 * BUFFER_WORDS + 6) - 1 + 10;
+`else
+    localparam string PART = "pg_chip";
+    localparam logic [15:0] PART_ID = ID_150MHZ;
+    localparam int BUFFER_WORDS = 256;
+    localparam int BIST_CYCLES = 4 * 10 * BUFFER_WORDS + 10;
+`endif
+    localparam int BUFFER_BITS = 32 * BUFFER_WORDS;
+
+    localparam int REG_ID = 'h00;
     localparam int REG_CONTROL = 'h01;
     localparam int REG_STATUS = 'h02;
     localparam int REG_IRQ_ENABLE = 'h03;
@@ -55,7 +73,11 @@ module pg_chip_extra_tb;
     logic spi_miso;
     logic irq;
 
+`ifdef PG_CHIP_DEEP
+    pg_chip_deep dut (
+`else
     pg_chip dut (
+`endif
         .core_clk(core_clk),
         .rst_n(rst_n),
         .trigger(trigger),
@@ -169,7 +191,7 @@ module pg_chip_extra_tb;
     // Credits and stream positions of an FPGA that has just restarted
     function automatic void fpga_restart_counts();
         for (int c = 0; c < CHANNELS; c++) begin
-            data_credit[c] = 256;
+            data_credit[c] = BUFFER_WORDS;
             desc_credit[c] = 32;
             words_sent[c] = 0;
             words_credited[c] = 0;
@@ -632,6 +654,17 @@ module pg_chip_extra_tb;
         if (reset_phase != R_RUN) `BENCH_ERROR(("restart handshake not done in 400 link cycles"))
     endtask
 
+    // Name the part from its ID
+    task automatic check_part();
+        logic [15:0] id;
+        string found;
+        spi_read(REG_ID, id);
+        found = id == ID_150MHZ ? "pg_chip" : id == ID_DEEP ? "pg_chip_deep" : "no known part";
+        progress($sformatf("ID %h: %s; bench built for %s with %0d-word buffers", id, found, PART, BUFFER_WORDS));
+        if (id !== PART_ID)
+            `BENCH_ERROR(("ID reads %h (%s), expected %h for %s", id, found, PART_ID, PART))
+    endtask
+
     task automatic clear_status(logic [15:0] bits);
         irq_expect = -1;
         spi_write(REG_STATUS, bits);
@@ -714,18 +747,18 @@ module pg_chip_extra_tb;
     task automatic check_credits(logic [7:0] channels);
         wait_link(300);
         for (int c = 0; c < CHANNELS; c++) begin
-            if (channels[c] && (desc_credit[c] != 32 || data_credit[c] != 256 - int'(words_sent[c] % 8)))
+            if (channels[c] && (desc_credit[c] != 32 || data_credit[c] != BUFFER_WORDS - int'(words_sent[c] % 8)))
                 `BENCH_ERROR(("channel %0d: credit %0d words %0d slots at rest after %0d words, expected %0d and 32", c, data_credit[c], desc_credit[c],
-                              words_sent[c], 256 - words_sent[c] % 8))
+                              words_sent[c], BUFFER_WORDS - words_sent[c] % 8))
         end
     endtask
 
-    // 256 words for a channel without a descriptor
+    // A buffer's worth of words for a channel without a descriptor
     task automatic fill_buffer(int c);
-        for (int f = 0; f < 21; f++) queue_fill_frame(c, 384, 0);
-        queue_fill_frame(c, 128, 0);
-        data_credit[c] -= 256;
-        words_sent[c] += 256;
+        for (int f = 0; f < BUFFER_BITS / 384; f++) queue_fill_frame(c, 384, 0);
+        if (BUFFER_BITS % 384 != 0) queue_fill_frame(c, BUFFER_BITS % 384, 0);
+        data_credit[c] -= BUFFER_WORDS;
+        words_sent[c] += BUFFER_WORDS;
         wait_sent();
         wait_link(20);
     endtask
@@ -734,10 +767,10 @@ module pg_chip_extra_tb;
     task automatic buffer_room(int c, output int room);
         logic [15:0] fill;
         spi_read(REG_FILL + c, fill);
-        room = 256 - int'(fill);
-        $display("channel %0d holds %0d of its 256 words", c, fill);
+        room = BUFFER_WORDS - int'(fill);
+        $display("channel %0d holds %0d of its %0d words", c, fill, BUFFER_WORDS);
         if (room < 0 || room > 2) begin
-            `BENCH_ERROR(("FILL[%0d] reads %0d with 256 words written and no descriptor, expected 254 to 256", c, fill))
+            `BENCH_ERROR(("FILL[%0d] reads %0d with %0d words written and no descriptor, expected %0d to %0d", c, fill, BUFFER_WORDS, BUFFER_WORDS - 2, BUFFER_WORDS))
             room = room < 0 ? 0 : 2;
         end
     endtask
@@ -876,7 +909,7 @@ module pg_chip_extra_tb;
         wait_link(40);
         irq_expect = 1;
         spi_expect(REG_STATUS, 16'h0002, "STATUS after the overflow");
-        spi_expect(REG_FILL + 7, 16'h0100, "FILL[7] with its buffer overflowed");
+        spi_expect(REG_FILL + 7, 16'(BUFFER_WORDS), "FILL[7] with its buffer overflowed");
 
         progress("a restart frame while stopped does nothing; channel 4 plays unseen");
         link_q.push_back({2'b00, 1'b0, 24'h0});
@@ -1043,7 +1076,7 @@ module pg_chip_extra_tb;
         $display("%0d words with ser_valid high in bist mode before the overflow", valid_before);
         wait_link(40);
         spi_expect(REG_STATUS, 16'h0002, "STATUS.OVERFLOW in bist mode", 16'h0002);
-        spi_expect(REG_FILL + 5, 16'h0100, "FILL[5] with its buffer overflowed in bist mode");
+        spi_expect(REG_FILL + 5, 16'(BUFFER_WORDS), "FILL[5] with its buffer overflowed in bist mode");
         spi_read(REG_BIST_RESULT, data);
         if (data[15]) `BENCH_ERROR(("bench: BIST was done (%h) before the overflow", data))
 
@@ -1094,7 +1127,7 @@ module pg_chip_extra_tb;
             send_overflow(1, 0, 0);
             wait_core(40);
         end
-        if (!pins_stopped) `BENCH_ERROR(("capture: playback not stopped by 6 words past a buffer of 256"))
+        if (!pins_stopped) `BENCH_ERROR(("capture: playback not stopped by 6 words past a buffer of %0d", BUFFER_WORDS))
         irq_expect = 1;
 
         progress("the stop holds while channels 4 to 7 play unseen");
@@ -1120,6 +1153,7 @@ module pg_chip_extra_tb;
         #30.0;
         chip_reset_release();
         wait_restart();
+        check_part();
         spi_expect(REG_STATUS, 16'h0000, "STATUS after capture");
         for (int c = 0; c < CHANNELS; c++) send_burst(c, 300 + int'($urandom % 700), random_step());
         wait_bursts_done(4000);
@@ -1167,8 +1201,12 @@ module pg_chip_extra_tb;
         #(40.0);
         chip_reset_assert();
         #(40.0);
-        fpga_state = F_WAIT;
+        fpga_state = test_mode ? F_WAIT : F_OFF;
         chip_reset_release();
+
+        // Scan capture leaves the registers out of reach, so that run reads ID once back in func
+        if (!test_mode) check_part();
+        fpga_state = F_WAIT;
         case (test_name)
             "overflow_restart": test_overflow_restart();
             "overflow_reset": test_overflow_reset();

@@ -14,6 +14,24 @@ module pg_chip_tb;
     localparam real SCLK_HALF = 20.0;
     localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
+    // Part under test. BIST counts from the rise of rst_n to irq: the March C- schedule of the buffers and 10
+    // cycles of reset release, set-up, drain and STATUS. The deep buffers take 11 cycles an address in each
+    // of three backgrounds, with a turnaround cycle between elements and between backgrounds.
+    localparam logic [15:0] ID_150MHZ = 16'h5047;
+    localparam logic [15:0] ID_DEEP = 16'h5044;
+`ifdef PG_CHIP_DEEP
+    localparam string PART = "pg_chip_deep";
+    localparam logic [15:0] PART_ID = ID_DEEP;
+    localparam int BUFFER_WORDS = 512;
+    localparam int BIST_CYCLES = 3 * (11 * BUFFER_WORDS + 6) - 1 + 10;
+`else
+    localparam string PART = "pg_chip";
+    localparam logic [15:0] PART_ID = ID_150MHZ;
+    localparam int BUFFER_WORDS = 256;
+    localparam int BIST_CYCLES = 4 * 10 * BUFFER_WORDS + 10;
+`endif
+    localparam int BUFFER_BITS = 32 * BUFFER_WORDS;
+
     // Register addresses
     localparam int REG_ID = 'h00;
     localparam int REG_CONTROL = 'h01;
@@ -47,7 +65,11 @@ module pg_chip_tb;
     logic spi_miso;
     logic irq;
 
+`ifdef PG_CHIP_DEEP
+    pg_chip_deep dut (
+`else
     pg_chip dut (
+`endif
         .core_clk(core_clk),
         .rst_n(rst_n),
         .trigger(trigger),
@@ -379,7 +401,7 @@ module pg_chip_tb;
             fpga_bit[c] = 0;
             fpga_desc[c] = 0;
             fpga_flush[c] = 0;
-            data_credit[c] = 256;
+            data_credit[c] = BUFFER_WORDS;
             desc_credit[c] = 32;
             words_sent[c] = 0;
             words_credited[c] = 0;
@@ -704,7 +726,7 @@ module pg_chip_tb;
         if (sample_kind == 0) begin
             data_credit[sample_channel] += 8;
             words_credited[sample_channel] += 8;
-            if (words_credited[sample_channel] > words_sent[sample_channel] + extra_words[sample_channel] || data_credit[sample_channel] > 256 + extra_words[sample_channel])
+            if (words_credited[sample_channel] > words_sent[sample_channel] + extra_words[sample_channel] || data_credit[sample_channel] > BUFFER_WORDS + extra_words[sample_channel])
                 `BENCH_ERROR(("link cycle %0d: channel %0d data credit for %0d words, %0d sent", link_cycle, sample_channel, words_credited[sample_channel], words_sent[sample_channel]))
         end else begin
             desc_credit[sample_channel] += 1;
@@ -1455,8 +1477,8 @@ module pg_chip_tb;
         for (int c = 0; c < CHANNELS; c++) begin
             if (desc_credit[c] != 32)
                 `BENCH_ERROR(("channel %0d: descriptor credit %0d at rest, expected 32", c, desc_credit[c]))
-            if (data_credit[c] != 256 - int'(words_sent[c] % 8))
-                `BENCH_ERROR(("channel %0d: data credit %0d at rest after %0d words, expected %0d", c, data_credit[c], words_sent[c], 256 - words_sent[c] % 8))
+            if (data_credit[c] != BUFFER_WORDS - int'(words_sent[c] % 8))
+                `BENCH_ERROR(("channel %0d: data credit %0d at rest after %0d words, expected %0d", c, data_credit[c], words_sent[c], BUFFER_WORDS - words_sent[c] % 8))
         end
     endtask
 
@@ -1568,13 +1590,22 @@ module pg_chip_tb;
         $finish;
     endfunction
 
+    // Name the part from its ID, read as the first frame after rst_n rises
+    task automatic check_part();
+        logic [15:0] id;
+        string found;
+        spi_read(REG_ID, id);
+        found = id == ID_150MHZ ? "pg_chip" : id == ID_DEEP ? "pg_chip_deep" : "no known part";
+        progress($sformatf("ID %h as the first SPI frame: %s; bench built for %s with %0d-word buffers", id, found, PART, BUFFER_WORDS));
+        if (id !== PART_ID)
+            `BENCH_ERROR(("ID reads %h (%s), expected %h for %s", id, found, PART_ID, PART))
+    endtask
+
     // Smoke
 
     task automatic test_smoke();
         logic [15:0] data;
         int taken;
-        progress("ID as the first SPI frame");
-        spi_expect(REG_ID, 16'h5047, "ID");
         wait_restart();
         progress("one segment per channel, channel 3's descriptor held back");
         desc_limit[3] = 0;
@@ -1587,7 +1618,7 @@ module pg_chip_tb;
         $display("channel 3 holds %0d of %0d words with its descriptor held back", data, words_sent[3]);
         if (taken < 0 || taken > 4)
             `BENCH_ERROR(("FILL[3] reads %0d with %0d words sent and no descriptor", data, words_sent[3]))
-        if (data_credit[3] != 256 - int'(words_sent[3]) + 8 * (taken / 8))
+        if (data_credit[3] != BUFFER_WORDS - int'(words_sent[3]) + 8 * (taken / 8))
             `BENCH_ERROR(("channel 3 data credit %0d with %0d words sent and FILL %0d", data_credit[3], words_sent[3], data))
         desc_limit[3] = 1 << 30;
         wait_streams_done(4000);
@@ -1614,8 +1645,8 @@ module pg_chip_tb;
             uis = 0;
             if (c == 0) begin
                 // Three buffers' worth of bits in one segment
-                add_segment(0, 49152, 32'h0080_0000, 0, 0);
-                uis = 49152;
+                add_segment(0, 6 * BUFFER_BITS, 32'h0080_0000, 0, 0);
+                uis = 6 * BUFFER_BITS;
             end
             while (uis < 50000) begin
                 int unsigned length;
@@ -1627,7 +1658,7 @@ module pg_chip_tb;
         end
         window_start = core_edges + 4000;
         window_end = window_start + 20000;
-        progress("eight channels streaming, channel 0 with a 24576-bit segment");
+        progress($sformatf("eight channels streaming, channel 0 with a %0d-bit segment", 3 * BUFFER_BITS));
         wait_edge(window_start - 1400);
         counts_open = 0;
         for (int c = 0; c < CHANNELS; c++) begin
@@ -1643,7 +1674,9 @@ module pg_chip_tb;
             counts_closed += data;
         end
         progress("measured window closed");
-        wait_streams_done(6000);
+
+        // Channel 0's long segment alone takes 3 * BUFFER_BITS cycles, which outlasts the window on the deep part
+        wait_streams_done(6000 + 3 * (BUFFER_BITS - 8192));
         lowest = 2.0;
         for (int c = 0; c < CHANNELS; c++) begin
             real rate;
@@ -1952,6 +1985,7 @@ module pg_chip_tb;
         cycles = int'(irq_rise_edge - reset_rise_edge);
         $display("FIGURE bist_cycles %0d", cycles);
         if (cycles >= 20000) `BENCH_ERROR(("BIST took %0d core cycles, limit 20000", cycles))
+        if (cycles != BIST_CYCLES) `BENCH_ERROR(("BIST took %0d core cycles, %s runs %0d", cycles, PART, BIST_CYCLES))
         irq_expect = 1;
         spi_expect(REG_BIST_RESULT, 16'hC000, "BIST_RESULT");
         spi_expect(REG_STATUS, 16'h0008, "STATUS after BIST");
@@ -1968,8 +2002,6 @@ module pg_chip_tb;
     task automatic test_spi();
         int read_only[$];
         int unlisted[$];
-        progress("ID as the first frame after rst_n rises");
-        spi_expect(REG_ID, 16'h5047, "ID");
         spi_expect(REG_LINK_STATE, 16'h0002, "LINK_STATE before the restart frame");
 
         progress("reset values");
@@ -1988,7 +2020,7 @@ module pg_chip_tb;
         progress("access types");
         read_only = '{REG_ID, REG_CHANNEL_ACTIVE, REG_BIST_RESULT, REG_LINK_STATE, REG_FILL + 2, REG_UNDERRUN_COUNT + 5};
         foreach (read_only[i]) spi_write(read_only[i], 16'hFFFF);
-        spi_expect(REG_ID, 16'h5047, "ID after a write");
+        spi_expect(REG_ID, PART_ID, "ID after a write");
         spi_expect(REG_CHANNEL_ACTIVE, 16'h0000, "CHANNEL_ACTIVE after a write");
         spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after a write");
         spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after a write");
@@ -2087,7 +2119,7 @@ module pg_chip_tb;
         core_stop = 0;
         wait_core(8);
         ser_timing_on = 1;
-        spi_expect(REG_ID, 16'h5047, "ID with core_clk running again");
+        spi_expect(REG_ID, PART_ID, "ID with core_clk running again");
 
         progress("read with rst_n low, then a write as the first frame after it rises");
         chip_reset_assert();
@@ -2125,7 +2157,7 @@ module pg_chip_tb;
 
         spi_transfer({1'b1, 7'(REG_IRQ_ENABLE), 8'($urandom), 16'hFFF0 | value, 1'b0, 7'(REG_ID), 8'($urandom), 16'($urandom)},
                      64, 0, miso, last, released);
-        check_joined("write, then read of ID", miso, {32'h0, 15'h0, 1'b1, 16'h5047}, 64, last, released);
+        check_joined("write, then read of ID", miso, {32'h0, 15'h0, 1'b1, PART_ID}, 64, last, released);
         spi_expect(REG_IRQ_ENABLE, value, "IRQ_ENABLE written by the first of two joined frames");
 
         spi_transfer({1'b0, 7'(REG_IRQ_ENABLE), 8'($urandom), 16'hFFFF, 1'b1, 7'(REG_IRQ_ENABLE), 8'($urandom), 16'h000F},
@@ -2134,7 +2166,7 @@ module pg_chip_tb;
         spi_expect(REG_IRQ_ENABLE, 16'h000F, "IRQ_ENABLE written by the second of two joined frames");
 
         spi_transfer({1'b0, 7'(REG_ID), 8'($urandom), 16'hFFFF, 1'b1, 7'(REG_CONTROL), 24'h000001}, 40, 0, miso, last, released);
-        check_joined("read of ID, then 8 bits of a CONTROL write", miso, {15'h0, 1'b1, 16'h5047, 32'h0}, 40, last, released);
+        check_joined("read of ID, then 8 bits of a CONTROL write", miso, {15'h0, 1'b1, PART_ID, 32'h0}, 40, last, released);
         spi_expect(REG_CONTROL, 16'h0000, "CONTROL after a joined frame cut after 8 bits");
         spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after a joined frame cut after 8 bits");
     endtask
@@ -2344,7 +2376,7 @@ module pg_chip_tb;
         spi_transfer({1'b0, 7'(REG_ID), 24'h0, 32'h0}, 17, 0, miso, last, released);
         if (last !== 1) `BENCH_ERROR(("MISO %b after 17 edges of a read of ID, expected its bit 14", last))
         if (released !== 0) `BENCH_ERROR(("MISO %b after spi_cs_n rose with spi_sclk stopped, expected 0", released))
-        spi_expect(REG_ID, 16'h5047, "ID as the first frame after the one cut short");
+        spi_expect(REG_ID, PART_ID, "ID as the first frame after the one cut short");
     endtask
 
     // Scan capture
@@ -2354,7 +2386,7 @@ module pg_chip_tb;
         wait_link(300);
         for (int c = 0; c < CHANNELS; c++) begin
             int expected;
-            expected = pins_hidden[c] ? 256 - int'(words_sent[c]) + int'(words_credited[c]) : 256 - int'(words_sent[c] % 8);
+            expected = pins_hidden[c] ? BUFFER_WORDS - int'(words_sent[c]) + int'(words_credited[c]) : BUFFER_WORDS - int'(words_sent[c] % 8);
             if (desc_credit[c] != 32 || data_credit[c] != expected)
                 `BENCH_ERROR(("%s: channel %0d credit %0d words %0d slots, expected %0d words 32 slots", when, c, data_credit[c], desc_credit[c], expected))
         end
@@ -2367,7 +2399,7 @@ module pg_chip_tb;
         bit seen[96];
         bit found;
         progress("spi_miso with spi_mosi low: a read of ID every 32 core cycles");
-        answer = {15'h0, 1'b1, 16'h5047};
+        answer = {15'h0, 1'b1, PART_ID};
         for (int i = 0; i < 96; i++) begin
             @(negedge core_clk);
             seen[i] = spi_miso;
@@ -2564,18 +2596,18 @@ module pg_chip_tb;
         wait_core(8);
         irq_expect = 0;
         spi_expect(REG_STATUS, 16'h0000, "STATUS after clearing OVERFLOW");
-        progress("data past the 256 words of channel 5, which has no descriptor");
-        for (int f = 0; f < 23; f++) begin
+        progress($sformatf("data past the %0d words of channel 5, which has no descriptor", BUFFER_WORDS));
+        for (int f = 0; f < BUFFER_WORDS / 12 + 2; f++) begin
             inject_q.push_back({1'b1, header_word(0, 5, 0, 384)});
             repeat (16) inject_q.push_back({1'b1, 24'($urandom)});
         end
-        extra_words[5] = 23 * 12;
+        extra_words[5] = (BUFFER_WORDS / 12 + 2) * 12;
         irq_expect = -1;
         while (inject_q.size() > 0) wait_link(1);
         wait_link(40);
         irq_expect = 1;
         spi_expect(REG_STATUS, 16'h0002, "STATUS after data without credit");
-        spi_expect(REG_FILL + 5, 16'h0100, "FILL[5] with its buffer overflowed");
+        spi_expect(REG_FILL + 5, 16'(BUFFER_WORDS), "FILL[5] with its buffer overflowed");
         irq_expect = -1;
         spi_write(REG_STATUS, 16'h0002);
         wait_core(8);
@@ -3147,7 +3179,7 @@ module pg_chip_tb;
     // Hold back the descriptor of channel 5, which fills its buffer, and that of channel 4 with all but
     // two of its words. Both descriptors go once playback is stopped.
     task automatic setup_data_overflow();
-        add_segment(OVERFLOW_CHANNEL, 8192, 32'h0100_0000, 0, 1);
+        add_segment(OVERFLOW_CHANNEL, BUFFER_BITS, 32'h0100_0000, 0, 1);
         desc_limit[OVERFLOW_CHANNEL] = 0;
         add_segment(UNDERRUN_CHANNEL, 4000, 32'h0080_0000, 0, 1);
         bit_limit[UNDERRUN_CHANNEL] = 64;
@@ -3172,10 +3204,10 @@ module pg_chip_tb;
         // Find the room left. An idle channel takes its first words into its bit window, which frees their
         // places in the buffer.
         spi_read(REG_FILL + OVERFLOW_CHANNEL, fill_words);
-        free_words = 256 - int'(fill_words);
+        free_words = BUFFER_WORDS - int'(fill_words);
         $display("channel %0d holds %0d words with %0d sent, room for %0d more", OVERFLOW_CHANNEL, fill_words, words_sent[OVERFLOW_CHANNEL], free_words);
         if (free_words < 0 || free_words > 4)
-            `BENCH_ERROR(("FILL[%0d] reads %0d with its 256 words sent and no descriptor", OVERFLOW_CHANNEL, fill_words))
+            `BENCH_ERROR(("FILL[%0d] reads %0d with its %0d words sent and no descriptor", OVERFLOW_CHANNEL, fill_words, BUFFER_WORDS))
         spi_expect(REG_STATUS, 16'h0000, "STATUS before the overflow");
         spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE before the overflow");
 
@@ -3215,7 +3247,7 @@ module pg_chip_tb;
         mark_rises = ser_rises;
         open_stop_window();
         check_overflow_status("after the overflow");
-        spi_expect(REG_FILL + OVERFLOW_CHANNEL, 16'h0100, $sformatf("FILL[%0d] with its buffer overflowed", OVERFLOW_CHANNEL));
+        spi_expect(REG_FILL + OVERFLOW_CHANNEL, 16'(BUFFER_WORDS), $sformatf("FILL[%0d] with its buffer overflowed", OVERFLOW_CHANNEL));
         spi_expect(REG_LINK_STATE, 16'h0007, "LINK_STATE after the overflow");
 
         progress("STATUS.OVERFLOW cleared, then a second overflow, while stopped");
@@ -3247,7 +3279,7 @@ module pg_chip_tb;
         spi_expect(REG_STATUS, 16'h0006, "STATUS while stopped with an underrun");
         spi_read(REG_FILL + OVERFLOW_CHANNEL, fill_words);
         $display("FILL[%0d] reads %0d while its channel plays", OVERFLOW_CHANNEL, fill_words);
-        if (fill_words >= 256) `BENCH_ERROR(("FILL[%0d] reads %0d while its channel plays", OVERFLOW_CHANNEL, fill_words))
+        if (fill_words >= BUFFER_WORDS) `BENCH_ERROR(("FILL[%0d] reads %0d while its channel plays", OVERFLOW_CHANNEL, fill_words))
         $display("while stopped: %0d data and %0d descriptor credits for channel %0d, %0d descriptor credits for channel %0d",
                  stop_data_credits[OVERFLOW_CHANNEL], stop_desc_credits[OVERFLOW_CHANNEL], OVERFLOW_CHANNEL, stop_desc_credits[UNDERRUN_CHANNEL], UNDERRUN_CHANNEL);
         if (stop_data_credits[OVERFLOW_CHANNEL] == 0 || stop_desc_credits[OVERFLOW_CHANNEL] != 1 || stop_desc_credits[UNDERRUN_CHANNEL] != 1)
@@ -3457,7 +3489,7 @@ module pg_chip_tb;
         // Watchdog at about twice each run's length
         case (test_name)
             "smoke": limit_us = 50;
-            "workload": limit_us = 400;
+            "workload": limit_us = 400 * BUFFER_WORDS / 256;
             "spi": limit_us = 800;
             "underrun": limit_us = 600;
             "resets": limit_us = 400;
@@ -3481,8 +3513,10 @@ module pg_chip_tb;
         #(40.0);
         chip_reset_assert();
         #(40.0);
-        fpga_state = (test_name == "bist" || test_name == "spi") ? F_OFF : F_WAIT;
+        fpga_state = F_OFF;
         chip_reset_release(test_name != "bist");
+        check_part();
+        if (test_name != "bist" && test_name != "spi") fpga_state = F_WAIT;
         case (test_name)
             "smoke": test_smoke();
             "workload": test_workload();

@@ -7,7 +7,9 @@ ifndef BENCH_SIM
 include tools/checks.mk
 endif
 
-BENCH_OUT := build/bench_extra
+# Each part has a folder of its own, and the deep part's benches its define
+BENCH_OUT := $(PART_ROOT)/bench_extra
+BENCH_DEFINES := $(if $(filter deep,$(PART)),-DPG_CHIP_DEEP)
 BENCH_CONFIG := signoff/$(SIGNOFF_NAME).toml
 BENCH_JOBS ?= 4
 BENCH_SEEDS ?= 2 3 4 5
@@ -41,14 +43,14 @@ $(1)/$(2)/obj/bench: $(4) $$(BENCH_MODELS) $$(BENCH_FILES_$(2)) tests/bench.mk t
 	@mkdir -p $(1)/$(2)
 	@echo "bench build: $(2) in $(1)"
 	@rm -rf $(1)/$(2)/obj
-	@env -u LIBS $$(BENCH_SIM) --Mdir $(1)/$(2)/obj --top-module $(2) $$(BENCH_MODELS) $(3) $$(BENCH_FILES_$(2)) \
+	@env -u LIBS $$(BENCH_SIM) $$(BENCH_DEFINES) $$(addprefix -I,$$(RTL_INCLUDE)) --Mdir $(1)/$(2)/obj --top-module $(2) $$(BENCH_MODELS) $(3) $$(BENCH_FILES_$(2)) \
 	    > $(1)/$(2)/build.log 2>&1 || { tail -20 $(1)/$(2)/build.log; exit 1; }
 	@$$(PYTHON) tests/bench_slow.py $(1)/$(2)/obj >> $(1)/$(2)/build.log
 	@env -u LIBS $$(BENCH_SIM_COMPILE) $(1)/$(2)/obj > $(1)/$(2)/compile.log 2>&1 || { tail -20 $(1)/$(2)/compile.log; exit 1; }
 endef
 
 BENCH_RTL := $(BENCH_OUT)/rtl
-$(foreach top,$(BENCH_TOPS),$(eval $(call bench_build,$(BENCH_RTL),$(top),$(RTL_FILES),$(RTL_FILES))))
+$(foreach top,$(BENCH_TOPS),$(eval $(call bench_build,$(BENCH_RTL),$(top),$(RTL_FILES),$(RTL_FILES) $(RTL_HEADERS))))
 BENCH_RTL_BINS := $(foreach top,$(BENCH_TOPS),$(BENCH_RTL)/$(top)/obj/bench)
 BENCH_RTL_ARGS := $(foreach top,$(BENCH_TOPS),--bin $(top)=$(BENCH_RTL)/$(top)/obj/bench)
 
