@@ -158,6 +158,10 @@ module pg_chip_tb;
     longint inject_done_cycle;
     int last_header_channel;
     int last_header_kind;
+    bit half_rate;
+    bit word_before;
+    longint paced_cycles;
+    longint paced_words;
 
     longint fpga_bit[CHANNELS];
     int fpga_desc[CHANNELS];
@@ -205,6 +209,7 @@ module pg_chip_tb;
         int start_seg;
         int first_stall_seg;
         int first_stall_k;
+        longint first_stall_cycle;
     } cand_t;
 
     cand_t cands[CHANNELS][$];
@@ -643,7 +648,10 @@ module pg_chip_tb;
                 end
             end
             F_RUN: begin
-                if (frame_q.size() == 0 && inject_q.size() > 0) begin
+                // Leave the link idle after each word when paced
+                if (half_rate) paced_cycles++;
+                if (half_rate && word_before) begin
+                end else if (frame_q.size() == 0 && inject_q.size() > 0) begin
                     logic [24:0] entry;
                     entry = inject_q.pop_front();
                     inject_done_cycle = link_cycle + 1;
@@ -674,6 +682,8 @@ module pg_chip_tb;
                         end
                     end
                 end
+                word_before = next_valid;
+                if (half_rate && next_valid) paced_words++;
             end
         endcase
     endfunction
@@ -791,7 +801,7 @@ module pg_chip_tb;
         for (int c = 0; c < CHANNELS; c++) begin
             cand_t x;
             x = '{playing: 0, seg: 0, k: 0, stalls: 0, played: 0, started: 0, ended: 0, stalled: 0,
-                  start_seg: -1, first_stall_seg: -1, first_stall_k: -1};
+                  start_seg: -1, first_stall_seg: -1, first_stall_k: -1, first_stall_cycle: -1};
             if (cands[c].size() > 0) stall_base[c] += cands[c][0].stalls;
             cands[c].delete();
             cands[c].push_back(x);
@@ -844,7 +854,7 @@ module pg_chip_tb;
         if (e0 == u0 && e1 == u1) next_cands.push_back(y);
     endfunction
 
-    function automatic void step_candidate(int c, cand_t x, bit u0, bit u1);
+    function automatic void step_candidate(int c, cand_t x, bit u0, bit u1, longint cycle);
         cand_t y;
         y = x;
         y.played = 0;
@@ -864,6 +874,7 @@ module pg_chip_tb;
             if (y.first_stall_seg < 0) begin
                 y.first_stall_seg = x.seg;
                 y.first_stall_k = x.k;
+                y.first_stall_cycle = cycle;
             end
             next_cands.push_back(y);
         end
@@ -937,7 +948,7 @@ module pg_chip_tb;
         if (lost[c]) return -1;
         if (c == trace_channel) $display("TRACE c%0d cycle %0d pins %b%b expect %s ncand %0d", c, cycle, u0, u1, expected_text(c, cands[c][0]), cands[c].size());
         next_cands.delete();
-        foreach (cands[c][i]) step_candidate(c, cands[c][i], u0, u1);
+        foreach (cands[c][i]) step_candidate(c, cands[c][i], u0, u1, cycle);
         drop_duplicate_candidates();
         if (next_cands.size() == 0) begin
             `BENCH_ERROR(("channel %0d core cycle %0d UI%0d-%0d: expected %s, seen %b%b", c, cycle, 2 * half, 2 * half + 1, expected_text(c, cands[c][0]), u0, u1))
@@ -1018,6 +1029,7 @@ module pg_chip_tb;
                         if (y.first_stall_seg < 0) begin
                             y.first_stall_seg = x.seg;
                             y.first_stall_k = x.k;
+                            y.first_stall_cycle = cycle;
                         end
                         next_cands.push_back(y);
                     end
@@ -2713,6 +2725,7 @@ module pg_chip_tb;
         int expect_k[4];
         int first[4];
         wait_restart();
+        full_rate_burst();
         irq_expect = -1;
         for (int c = 0; c < 4; c++) stall_ok[c] = 1;
         all_ones = 1;
@@ -2785,6 +2798,121 @@ module pg_chip_tb;
         check_credits_returned();
         mute_over_underrun();
         saturate_underrun_counts();
+    endtask
+
+    // Full-rate burst
+
+    // A segment at step 1.0 far too long to end in the run, of which the FPGA sends the given bits. Every
+    // second bit is 1, so a cycle of 00 at the pins can only be an underrun. The bits past those sent
+    // exist too, so the pins can't match them after the stream has run out.
+    function automatic void add_open_segment(int c, int bits);
+        segment_t seg;
+        seg.length = 24'hFF_FFFF;
+        seg.step = 32'h0100_0000;
+        seg.trig = 1;
+        seg.last = 0;
+        seg.first_bit = source_bits[c].size();
+        for (int i = 0; i < bits + 64; i++) source_bits[c].push_back(i % 2 == 0 ? 1'b1 : 1'($urandom));
+        segs[c].push_back(seg);
+        bit_limit[c] = seg.first_bit + bits;
+    endfunction
+
+    // Every channel starts such a segment on one trigger from a buffer filled to its credits. The FPGA then
+    // sends data frames of 16 words at one link word every second link cycle, less than half of what the
+    // channels play, so every buffer drains and the channels underrun one after another.
+    task automatic full_rate_burst();
+        logic [15:0] fill_words;
+        longint deadline;
+        longint fewest;
+        int first_channel;
+        bit done;
+
+        progress("every buffer filled to its credits behind an armed segment at step 1.0");
+        irq_expect = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            add_open_segment(c, 3 * BUFFER_BITS);
+            stall_ok[c] = 1;
+        end
+        deadline = link_cycle + 12 * BUFFER_WORDS + 2000;
+        done = 0;
+        while (!done && link_cycle < deadline) begin
+            wait_link(4);
+            done = frame_q.size() == 0;
+            for (int c = 0; c < CHANNELS; c++) if (data_credit[c] != 0 || fpga_desc[c] != 1) done = 0;
+        end
+        wait_link(50);
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (data_credit[c] != 0 || words_sent[c] != BUFFER_WORDS)
+                `BENCH_ERROR(("bench: channel %0d was sent %0d words and has %0d words of credit, expected its %0d words sent", c, words_sent[c], data_credit[c], BUFFER_WORDS))
+            spi_read(REG_FILL + c, fill_words);
+            if (c == 0) $display("channel 0 holds %0d words with %0d sent and its segment armed", fill_words, words_sent[0]);
+            if (int'(fill_words) > BUFFER_WORDS || int'(fill_words) + 4 < BUFFER_WORDS)
+                `BENCH_ERROR(("FILL[%0d] reads %0d with %0d words sent to an armed channel, expected %0d to %0d", c, fill_words, words_sent[c], BUFFER_WORDS - 4, BUFFER_WORDS))
+        end
+        spi_expect(REG_STATUS, 16'h0000, "STATUS with every buffer full");
+
+        progress("trigger; the FPGA sends 16-word frames at one link word every second link cycle");
+        min_frame_bits = 384;
+        half_rate = 1;
+        paced_cycles = 0;
+        paced_words = 0;
+        irq_expect = -1;
+        pulse_trigger(0.5 * core_period);
+        deadline = core_edges + 4 * BUFFER_BITS;
+        done = 0;
+        while (!done && core_edges < deadline) begin
+            wait_core(16);
+            done = 1;
+            for (int c = 0; c < CHANNELS; c++) if (!lost[c] && cands[c][0].first_stall_seg < 0) done = 0;
+        end
+        $display("link words sent in %0d of %0d paced link cycles", paced_words, paced_cycles);
+        if (2 * paced_words > paced_cycles + 1)
+            `BENCH_ERROR(("bench: %0d link words in %0d cycles, more than one every second cycle", paced_words, paced_cycles))
+
+        // Each first underrun must come for want of a word that the FPGA had only just sent, or not yet
+        fewest = NEVER;
+        first_channel = -1;
+        for (int c = 0; c < CHANNELS; c++) begin
+            cand_t x;
+            longint sent;
+            x = cands[c][0];
+            if (lost[c]) continue;
+            if (x.first_stall_seg < 0) begin
+                `BENCH_ERROR(("channel %0d did not underrun in %0d core cycles of the burst", c, 4 * BUFFER_BITS))
+                continue;
+            end
+            x.seg = x.first_stall_seg;
+            x.k = x.first_stall_k;
+            sent = cycle_sent_edge(c, x);
+            $display("channel %0d: first underrun at core cycle %0d, %0d UIs after its start at cycle %0d, %0d words sent",
+                     c, x.first_stall_cycle, x.first_stall_k, start_edge[c], words_sent[c]);
+            if (x.first_stall_k < BUFFER_BITS)
+                `BENCH_ERROR(("channel %0d underran after %0d UIs, before it had played the %0d bits of its full buffer", c, x.first_stall_k, BUFFER_BITS))
+            if (sent + STALL_WINDOW <= x.first_stall_cycle)
+                `BENCH_ERROR(("channel %0d underran at core cycle %0d in UI %0d, whose word was sent at cycle %0d", c, x.first_stall_cycle, x.first_stall_k, sent))
+            if (fpga_bit[c] >= bit_limit[c])
+                `BENCH_ERROR(("bench: channel %0d underran after the FPGA had sent its whole stream", c))
+            if (x.first_stall_k < fewest) begin
+                fewest = x.first_stall_k;
+                first_channel = c;
+            end
+        end
+        if (first_channel >= 0) begin
+            $display("channel %0d underran first, %0d UIs after the trigger started it", first_channel, fewest);
+            $display("FIGURE full_rate_burst_uis %0d", fewest);
+        end
+        irq_expect = 1;
+        spi_expect(REG_UNDERRUN_CHANNELS, 16'h00FF, "UNDERRUN_CHANNELS after the burst");
+
+        progress("rst_n ends the burst");
+        chip_reset_assert();
+        half_rate = 0;
+        min_frame_bits = 0;
+        for (int c = 0; c < CHANNELS; c++) stall_ok[c] = 0;
+        clear_streams();
+        #(30.0);
+        chip_reset_release();
+        wait_restart();
     endtask
 
     // Mute over an underrun
@@ -3452,6 +3580,10 @@ module pg_chip_tb;
         idle_percent = 0;
         random_sizes = 0;
         min_frame_bits = 0;
+        half_rate = 0;
+        word_before = 0;
+        paced_cycles = 0;
+        paced_words = 0;
         slot_pointer = 0;
         data_pointer = 0;
         frame_hold = 0;
@@ -3491,7 +3623,7 @@ module pg_chip_tb;
             "smoke": limit_us = 50;
             "workload": limit_us = 400 * BUFFER_WORDS / 256;
             "spi": limit_us = 800;
-            "underrun": limit_us = 600;
+            "underrun": limit_us = 900;
             "resets": limit_us = 400;
             "restart_slow": limit_us = 200;
             "bist", "header", "trigger", "burst": limit_us = 200;
