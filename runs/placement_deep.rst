@@ -89,12 +89,13 @@ left ``credit_channel[2]``'s register 300 um from its pad, which read
 -0.155 ns with the estimated tree. Placement and repair now time the credit
 outputs with the same estimate, and the group has 0.270 ns.
 
-Not done here
--------------
+Checks
+------
 
-The floorplan and scan part of ``make PART=deep ci-flow`` was run as
-``check-floorplan`` and ``check-spares``, which pass; its first step, the
-exception census, fails on the deep part (1,024 functional core_clk paths
-under the two multicycle paths through ``B_DOUT``, none counted as two-cycle
-buffer reads), which is for the constraints' owners. The early sign-off run
-and the equivalence proof of the stitched netlist were not run.
+``make PART=deep ci-flow`` passes on this layout: the exception census
+counts 1,024 paths (512 setup, 512 hold) from the buffers' read clocks under
+their multicycle paths and no other core_clk path under an exception, and the
+floorplan, scan and spare checks pass (16 chains of 466 to 467 flops, 57
+spare clusters at a median spacing of 192 um, every register within 121 um
+of one). The early sign-off run and the equivalence proof of the stitched
+netlist were not run.

@@ -63,3 +63,11 @@ release 3.0 flow run 1 (working build; inputs of 4bb2ee4),synthesis to routed EC
 release 3.0 unrecorded whole sign-off (clean clone of 4bb2ee4),whole sign-off (SIGNOFF FAIL 28 passed; failed: record (figures not yet recorded); open: routing top layer; own checks 0 of 10 failed; held pins 0.059 ns worst; views check PASS; setup outside latches func 0.264),0.000,0.000,0.066,,0,742122
 release 3.0 whole sign-off with --record (clean clone of 18867f0),whole sign-off (SIGNOFF OPEN 28 passed; open: routing top layer; own checks 0 of 10 failed; held pins 0.059 ns worst; setup outside latches func 0.264 bist 0.264),0.000,0.000,0.066,,0,742122
 release 3.0 (clean clone of bc2a7fb),make signoff then make views views-check (SIGNOFF OPEN 29 passed; open: routing top layer; record 25 of 25; own checks 0 of 10 failed; views check PASS with slow link hold model 0.504 against flat 0.505; layout byte-identical to the recorded run),0.000,0.000,0.066,,0,742122
+deep floorplan 10 um column gap no street guides (scratch; RTL of bc18d6f),global route (flow slow after repair; core_clk spread 0.19 ns at the tree and 0.81 ns on the routes),-0.170,-0.669,0.178,2870 tracks over adjusted capacity on 1873 edges (gap and corridor beside the middle rows),,
+deep 10 um gap street guides kept through repair (scratch),detailed placement (func as constrained; repair buffers legalized up to 1.4 mm from their guides),-6.916,-3593.350,-0.690,,,
+deep 10 um gap street guides for global placement only (scratch),global route (flow slow after repair),-6.482,-645.161,-0.837,10394 tracks over adjusted capacity on 3533 edges,,
+deep 40 um column gap without rows (scratch),global route (flow slow after repair),-0.113,-0.532,0.169,4719 tracks over adjusted capacity on 1900 edges,,
+deep 60 um column gap table street 110 um (scratch; utilization 49.6%),detailed route (flow slow after global route repair),0.000,0.000,0.168,7661 tracks over adjusted capacity on 2211 edges,1 (TopMetal2 spacing on VDD at the east ring),
+deep 60 um column gap table street 90 um (scratch; utilization 52.0%),detailed route (flow slow after global route repair; desc_table read_slot),-0.583,-13.457,0.102,6630 tracks over adjusted capacity on 1583 edges (161 beyond free tracks),0,
+deep first build (build/deep; commit 0e7b211; utilization 52.7%),detailed placement (func without scan hops; every group met; table reads least),0.086,0.000,-0.695,,,
+deep first build (build/deep; commit 0e7b211),routed ECO and routed timing (func slow as constrained on sign-off parasitics; credit return and channel 3 read pointer),-1.562,-29.976,0.057,7984 tracks over adjusted capacity on 2475 edges (none beyond free tracks),0,
