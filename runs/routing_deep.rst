@@ -85,5 +85,6 @@ Not done
 Sign-off was not run on this layout. The ECO stage's own closing report
 (flow slow -0.840 ns on its extraction) and the routed reports above are
 the only timing of the routed layout. The GDS was streamed, sealed and
-filled by ``make gds``; its density rules and the keep-out check of the GDS
-were not judged here.
+filled by ``make gds``, and the kit's density rules pass on it (``make gds``,
+329 s). The keep-out check of the GDS, DRC beyond density, and LVS were not
+run.
