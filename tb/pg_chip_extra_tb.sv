@@ -1105,11 +1105,14 @@ module pg_chip_extra_tb;
 
     // (c) Overflow in scan capture
 
-    // Test mode opens the lookahead clock gates, so channels 4 to 7 play alike only with one descriptor
+    // Test mode opens the lookahead clock gates, so channels 4 to 7 play alike only with one descriptor.
+    // The burst grows with the depth, so that its UIs keep ser_valid high while the words past a full
+    // buffer go out. A word that finds room would otherwise be taken for the stop once ser_valid has been
+    // low for 8 cycles.
     task automatic shared_burst(bit shown);
         int nbits;
         int unsigned step;
-        nbits = 900 + int'($urandom % 200);
+        nbits = (900 + int'($urandom % 200)) * BUFFER_WORDS / 256;
         step = 32'h0066_6666 + ($urandom % 32'h0033_3333);
         for (int c = 4; c < CHANNELS; c++) send_burst(c, nbits, step, shown);
     endtask
