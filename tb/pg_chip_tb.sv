@@ -3103,7 +3103,7 @@ module pg_chip_tb;
 
     // Overflow stop
 
-    localparam int OVERFLOW_CHANNEL = 5;
+    int overflow_channel = 5;
     localparam int UNDERRUN_CHANNEL = 4;
     localparam int ARMED_CHANNEL = 2;
 
@@ -3304,11 +3304,11 @@ module pg_chip_tb;
         if (stop_latencies.size() > 0) $display("FIGURE overflow_stop_cycles %0d", highest);
     endfunction
 
-    // Hold back the descriptor of channel 5, which fills its buffer, and that of channel 4 with all but
+    // Hold back the descriptor of the overflow channel, which fills its buffer, and that of channel 4 with all but
     // two of its words. Both descriptors go once playback is stopped.
     task automatic setup_data_overflow();
-        add_segment(OVERFLOW_CHANNEL, BUFFER_BITS, 32'h0100_0000, 0, 1);
-        desc_limit[OVERFLOW_CHANNEL] = 0;
+        add_segment(overflow_channel, BUFFER_BITS, 32'h0100_0000, 0, 1);
+        desc_limit[overflow_channel] = 0;
         add_segment(UNDERRUN_CHANNEL, 4000, 32'h0080_0000, 0, 1);
         bit_limit[UNDERRUN_CHANNEL] = 64;
         desc_limit[UNDERRUN_CHANNEL] = 0;
@@ -3321,27 +3321,27 @@ module pg_chip_tb;
         logic [15:0] fill_words;
         int free_words;
         logic [7:0] traffic;
-        traffic = 8'hFF & ~(8'(1) << OVERFLOW_CHANNEL) & ~(8'(1) << UNDERRUN_CHANNEL);
+        traffic = 8'hFF & ~(8'(1) << overflow_channel) & ~(8'(1) << UNDERRUN_CHANNEL);
         deadline = link_cycle + 4000;
-        while (!all_sent(OVERFLOW_CHANNEL) && link_cycle < deadline) wait_link(4);
+        while (!all_sent(overflow_channel) && link_cycle < deadline) wait_link(4);
         wait_link(100);
-        if (!all_sent(OVERFLOW_CHANNEL) || data_credit[OVERFLOW_CHANNEL] != 0)
-            `BENCH_ERROR(("bench: channel %0d sent %0d of %0d bits, credit %0d", OVERFLOW_CHANNEL,
-                          fpga_bit[OVERFLOW_CHANNEL], source_bits[OVERFLOW_CHANNEL].size(), data_credit[OVERFLOW_CHANNEL]))
+        if (!all_sent(overflow_channel) || data_credit[overflow_channel] != 0)
+            `BENCH_ERROR(("bench: channel %0d sent %0d of %0d bits, credit %0d", overflow_channel,
+                          fpga_bit[overflow_channel], source_bits[overflow_channel].size(), data_credit[overflow_channel]))
 
         // Find the room left. An idle channel takes its first words into its bit window, which frees their
         // places in the buffer.
-        spi_read(REG_FILL + OVERFLOW_CHANNEL, fill_words);
+        spi_read(REG_FILL + overflow_channel, fill_words);
         free_words = BUFFER_WORDS - int'(fill_words);
-        $display("channel %0d holds %0d words with %0d sent, room for %0d more", OVERFLOW_CHANNEL, fill_words, words_sent[OVERFLOW_CHANNEL], free_words);
+        $display("channel %0d holds %0d words with %0d sent, room for %0d more", overflow_channel, fill_words, words_sent[overflow_channel], free_words);
         if (free_words < 0 || free_words > 4)
-            `BENCH_ERROR(("FILL[%0d] reads %0d with its %0d words sent and no descriptor", OVERFLOW_CHANNEL, fill_words, BUFFER_WORDS))
+            `BENCH_ERROR(("FILL[%0d] reads %0d with its %0d words sent and no descriptor", overflow_channel, fill_words, BUFFER_WORDS))
         spi_expect(REG_STATUS, 16'h0000, "STATUS before the overflow");
         spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE before the overflow");
 
         start_traffic(traffic);
         if (muted) write_mute(1);
-        send_data_past_credit(OVERFLOW_CHANNEL, 1, free_words, phase_case);
+        send_data_past_credit(overflow_channel, 1, free_words, phase_case);
         if (playing_count(traffic) < 3) `BENCH_ERROR(("only %0d channels show their bursts when the overflow is sent", playing_count(traffic)))
         if (muted) begin
             // Leave the stop latency unmeasured, since the pins are already at 0
@@ -3350,6 +3350,7 @@ module pg_chip_tb;
         end else begin
             wait_stop();
         end
+        spi_expect(REG_FILL + overflow_channel, 16'(BUFFER_WORDS), $sformatf("FILL[%0d] with its buffer overflowed", overflow_channel));
     endtask
 
     task automatic test_overflow();
@@ -3366,7 +3367,7 @@ module pg_chip_tb;
         wait_restart();
         irq_expect = 0;
 
-        progress($sformatf("channel %0d overflows its buffer during playback on six channels", OVERFLOW_CHANNEL));
+        progress($sformatf("channel %0d overflows its buffer during playback on six channels", overflow_channel));
         setup_data_overflow();
         spi_read(REG_UNDERRUN_COUNT + UNDERRUN_CHANNEL, count_before);
         irq_expect = -1;
@@ -3375,22 +3376,21 @@ module pg_chip_tb;
         mark_rises = ser_rises;
         open_stop_window();
         check_overflow_status("after the overflow");
-        spi_expect(REG_FILL + OVERFLOW_CHANNEL, 16'(BUFFER_WORDS), $sformatf("FILL[%0d] with its buffer overflowed", OVERFLOW_CHANNEL));
         spi_expect(REG_LINK_STATE, 16'h0007, "LINK_STATE after the overflow");
 
         progress("STATUS.OVERFLOW cleared, then a second overflow, while stopped");
         clear_status(16'h0002);
         spi_expect(REG_LINK_STATE, 16'h0007, "LINK_STATE after clearing STATUS.OVERFLOW");
         irq_expect = -1;
-        send_data_past_credit(OVERFLOW_CHANNEL, 1, 0, 1);
+        send_data_past_credit(overflow_channel, 1, 0, 1);
         wait_injected();
         check_overflow_status("after a second overflow");
 
         progress("both held channels get their descriptors while stopped");
-        desc_limit[OVERFLOW_CHANNEL] = 1 << 30;
+        desc_limit[overflow_channel] = 1 << 30;
         desc_limit[UNDERRUN_CHANNEL] = 1 << 30;
         wait_core(300);
-        held = 16'((1 << OVERFLOW_CHANNEL) | (1 << UNDERRUN_CHANNEL));
+        held = 16'((1 << overflow_channel) | (1 << UNDERRUN_CHANNEL));
         spi_expect(REG_CHANNEL_ACTIVE, held, "CHANNEL_ACTIVE while stopped", held);
         spi_read(REG_UNDERRUN_COUNT + UNDERRUN_CHANNEL, count_first);
         first_read = core_edges;
@@ -3405,22 +3405,24 @@ module pg_chip_tb;
             `BENCH_ERROR(("UNDERRUN_COUNT[%0d] rose by %0d in %0d core cycles of underrun while stopped", UNDERRUN_CHANNEL, rise, second_read - first_read))
         spi_expect(REG_UNDERRUN_CHANNELS, 16'(1 << UNDERRUN_CHANNEL), "UNDERRUN_CHANNELS while stopped", 16'(1 << UNDERRUN_CHANNEL));
         spi_expect(REG_STATUS, 16'h0006, "STATUS while stopped with an underrun");
-        spi_read(REG_FILL + OVERFLOW_CHANNEL, fill_words);
-        $display("FILL[%0d] reads %0d while its channel plays", OVERFLOW_CHANNEL, fill_words);
-        if (fill_words >= BUFFER_WORDS) `BENCH_ERROR(("FILL[%0d] reads %0d while its channel plays", OVERFLOW_CHANNEL, fill_words))
+        spi_read(REG_FILL + overflow_channel, fill_words);
+        $display("FILL[%0d] reads %0d while its channel plays", overflow_channel, fill_words);
+        if (fill_words >= BUFFER_WORDS) `BENCH_ERROR(("FILL[%0d] reads %0d while its channel plays", overflow_channel, fill_words))
         $display("while stopped: %0d data and %0d descriptor credits for channel %0d, %0d descriptor credits for channel %0d",
-                 stop_data_credits[OVERFLOW_CHANNEL], stop_desc_credits[OVERFLOW_CHANNEL], OVERFLOW_CHANNEL, stop_desc_credits[UNDERRUN_CHANNEL], UNDERRUN_CHANNEL);
-        if (stop_data_credits[OVERFLOW_CHANNEL] == 0 || stop_desc_credits[OVERFLOW_CHANNEL] != 1 || stop_desc_credits[UNDERRUN_CHANNEL] != 1)
+                 stop_data_credits[overflow_channel], stop_desc_credits[overflow_channel], overflow_channel, stop_desc_credits[UNDERRUN_CHANNEL], UNDERRUN_CHANNEL);
+        if (stop_data_credits[overflow_channel] == 0 || stop_desc_credits[overflow_channel] != 1 || stop_desc_credits[UNDERRUN_CHANNEL] != 1)
             `BENCH_ERROR(("credits while stopped: %0d data and %0d descriptor for channel %0d, %0d descriptor for channel %0d; expected data and one descriptor credit each",
-                          stop_data_credits[OVERFLOW_CHANNEL], stop_desc_credits[OVERFLOW_CHANNEL], OVERFLOW_CHANNEL, stop_desc_credits[UNDERRUN_CHANNEL], UNDERRUN_CHANNEL))
+                          stop_data_credits[overflow_channel], stop_desc_credits[overflow_channel], overflow_channel, stop_desc_credits[UNDERRUN_CHANNEL], UNDERRUN_CHANNEL))
         check_stopped_clock(mark_edge, mark_rises);
         reset_after_stop(1);
         spi_expect(REG_STATUS, 16'h0006, "STATUS kept through the datapath reset");
         clear_status(16'h0006);
 
-        // Run the other three phase cases, the first with OVERFLOW masked from irq
+        // Run the other three phase cases, the first with OVERFLOW masked from irq. Each fills the buffer of
+        // another channel, so that more than one buffer is held to overflow exactly at its depth.
         for (int phase_case = 1; phase_case < 4; phase_case++) begin
-            progress($sformatf("overflow in phase case %0d", phase_case));
+            overflow_channel = phase_case == 1 ? 0 : phase_case == 2 ? 3 : 6;
+            progress($sformatf("channel %0d overflows its buffer in phase case %0d", overflow_channel, phase_case));
             setup_data_overflow();
             if (phase_case == 1) spi_write(REG_IRQ_ENABLE, 16'h000D);
             irq_expect = phase_case == 1 ? 0 : -1;
@@ -3438,6 +3440,7 @@ module pg_chip_tb;
             reset_after_stop();
             clear_status(16'h0002);
         end
+        overflow_channel = 5;
 
         progress("MUTE set during playback, then an overflow while muted");
         setup_data_overflow();
