@@ -9,7 +9,8 @@ The resampler of each channel places two unit intervals (UIs) per 137.5 MHz
 core cycle on the pin grid, and the output packer sends four UIs per channel to
 eight external 4:1 serializers on a 68.75 MHz forwarded clock. The chip is one
 flat level in IHP SG13G2, the top ``pg_chip`` with its pad ring around the core
-``pg_core``.
+``pg_core``. The deep-buffer derivative ``pg_chip_deep`` is the same chip with
+buffers of 512 words, see `Deep-buffer derivative`_.
 
 Everything that you can observe at the ports and in the registers is specified
 in *Pattern timing chip interface*, and that document governs wherever the two
@@ -1601,6 +1602,332 @@ of `Spare cells`_, none used. The spare check also holds the cluster count
 within a fifth of the planned 45 and the median distance between
 neighbouring clusters within 15% of the 200 um pitch, with no cluster more
 than 250 um from another.
+
+Deep-buffer derivative
+----------------------
+
+The deep-buffer derivative (``pg_chip_deep``) is the 150 MHz chip with gearbox
+buffers of twice the depth, for channel cards whose patterns play long bursts
+at full source rate. Both parts are built from one RTL. The core parameter
+``BUFFER_WORDS`` (256 or 512) picks the buffer macro behind the two-port
+wrapper and sets the pointer, FILL and credit widths, the read latency, the
+BIST schedule and backgrounds, and the ID. The tops ``pg_chip`` and
+``pg_chip_deep`` share their ports, pad ring and core, so every instance name
+of the flat netlists is the same in both parts. The descriptor table,
+``LOOKAHEAD``, clocks, modes, ports, board timing, die, pad ring, package and
+lead order are release 3.0's, so a card takes either part and its software
+tells them apart by the ID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 150 MHz part
+     - Deep-buffer part
+   * - Buffer macro
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.8 x 137.0 um
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 685.5 x 219.8 um
+   * - Buffer read
+     - one core cycle
+     - two core cycles
+   * - ID
+     - ``0x5047``
+     - ``0x5044``
+   * - Data credit at restart, FILL
+     - 256 words, 0 to 256
+     - 512 words, 0 to 512
+   * - BIST of the buffers
+     - March C-, four backgrounds
+     - March C-, three backgrounds
+   * - Floorplan
+     - one macro column
+     - two columns of four buffers
+
+One synthesis of ``pg_chip`` from this RTL differs from release 3.0's only in
+the names of the eight buffer macros, which now stand in the generate block
+that picks them (``u_buffer/g_macro.u_macro``). The equivalence checker
+proves the two netlists equal register by register, so the 150 MHz part is
+release 3.0's logic. Its layout is rebuilt from main.
+
+Buffer read over two cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Read access ``B_CLK`` to ``B_DOUT`` in the kit's Liberty tables
+   :header-rows: 1
+
+   * - Macro
+     - Slow, 1.08 V 125 C
+     - Typical, 1.2 V 25 C
+     - Fast, 1.32 V -55 C
+   * - 256 x 32
+     - 5.15 to 5.39 ns
+     - 2.98 to 3.13 ns
+     - 1.87 to 1.96 ns
+   * - 512 x 32
+     - 6.45 to 6.70 ns
+     - 3.84 to 3.99 ns
+     - 2.35 to 2.44 ns
+
+A one-cycle read of the deep macro needs 6.70 ns of access, 0.34 ns of OCV on
+it, 0.2 ns of uncertainty, about 0.15 ns of wire and capture setup and the
+0.4 ns slack target, 7.79 ns in all against the 6.667 ns period. Every buffer
+would then need more than 1.1 ns of macro clock lead at every corner, since
+the access alone is as long as the period. So port B of a deep buffer is
+read over two core cycles, which leaves about 5.5 ns of the 13.33 ns.
+
+With ``BUFFER_WORDS`` of 512 the gearbox puts one register stage between the
+read edge and the capture. The capture register loads on the second edge
+after the read edge and at no other edge, and port B reads at most every
+other cycle, in practice at most one read in four cycles, because the head
+word is read only while its register is empty. ``B_DOUT`` holds between
+reads, since the macro changes it only on a read. The BIST compare register
+also loads only on the second edge after each BIST read. The constraints of
+func and bist and the implementation constraints give the paths through the
+deep buffers' ``B_DOUT`` ``set_multicycle_path 2 -setup`` and ``1 -hold``.
+Assertions in the wrapper fail on a port B read on the edge after another
+read, on a function or BIST capture at any other edge, and on a port A BIST
+write to the address of a port B read in progress. Each was seen failing on a
+scratch fault. Scan shift runs at 40 ns, where a read fits in one cycle, and
+takes no exception.
+
+The read pointer moves only when the channel takes the head word, which is
+after the word's capture, so no word is freed to the link side while its
+read is in progress. A taken head word is followed by the next one 4 core
+cycles later, against 3 with 256 words.
+
+The head word and the 64-bit window cover the extra cycle. At step 1.0 a
+channel plays 2 bits a cycle and takes one word every 16 cycles. The window
+holds two words and the head register a third. When UI0 leaves the low word,
+the window moves on by a word and takes the head word at once, and the next
+head word arrives 4 cycles later, while the window's two words last at least
+15 more cycles. When a segment with the last flag ends, the channel skips to
+the next word boundary. A skip can empty both window words at once, if the
+segment ended on the first bit of the high word. The head word then fills the
+low word in the same cycle, and the next burst starts from it. Its UI1 reaches
+the high word no sooner than 15 cycles later, and the next head word has
+arrived after 4. A trigger starts an armed channel from the word already in
+its window, so the trigger latency does not change.
+
+BIST of the deep buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port A must not write a word while port B's read of it is in progress. The
+macro has no conflict handling between its ports, and a deep read ends up to
+0.4 ns after the next edge at the slow corner with OCV. So the deep buffers
+get a March C- schedule of their own, with separate port A and port B
+addresses. In each (r, w) element port B reads address *a* + 1 on the edge on
+which port A writes address *a*, two edges after *a*'s read and so on its
+capture. A turnaround cycle separates the elements and the backgrounds.
+
+.. list-table:: Cycles of one background, 512 words
+   :header-rows: 1
+
+   * - Element
+     - Cycles an address
+     - Cycles
+   * - w0
+     - 1
+     - 512
+   * - r0 w1, r1 w0, r0 w1, r1 w0
+     - 2 each
+     - 4,096
+   * - r0
+     - 2
+     - 1,024
+   * - turnarounds
+     -
+     - 6
+   * - background
+     -
+     - 5,638
+
+Four backgrounds would take about 22,600 cycles against the limit of 20,000,
+so the deep buffers run three: all zeros, checkerboard and column stripes.
+Row stripes are left out. They are the only background in which every bit of
+a word is equal while the words at neighbouring addresses hold the
+complement. Two-cell coupling faults stay covered, because March C- finds
+coupling between different words in any background, and neighbouring bits of
+a word still see both equal states (all zeros) and opposite states
+(checkerboard and column stripes). What is lost is coupling that needs that
+combined pattern, a victim whose neighbouring words hold its complement while
+its neighbouring bits equal it. The descriptor table keeps its one-cycle
+reads and its four backgrounds and runs in parallel. The whole test takes
+16,919 core cycles from the release of the reset in the unit testbench, and
+the 150 MHz part keeps its four backgrounds and 10,250 cycles.
+
+Core and die size of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is sized as release 3.0's was, for 52% utilization of the
+scan-swapped synthesis after the macros, their 5 um halos and the keep-out.
+The derivative's first synthesis had 26,285 cells, 0.646 mm2 of cells with
+scan flops. Its current synthesis, with the two-cycle read and the deep BIST,
+has 26,813 cells and 0.655 mm2, which the floorplan check reads as 52.7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Free area for the cells
+     - 0.646 / 0.52
+     - 1.242 mm2
+   * - Buffers with halos
+     - 8 x 695.5 x 229.8 um
+     - 1.278 mm2
+   * - Table with halos
+     - 794.5 x 123.8 um, its south halo outside the core
+     - 0.098 mm2
+   * - Core
+     - (1.242 + 1.377) / (1 - 0.12 keep-out)
+     - 2.976 mm2
+   * - Core on the site and row grid
+     -
+     - 1,826.9 x 1,629.2 um
+   * - Ring opening between the pads' inner edges
+     -
+     - 2,107 um
+
+The core stands centred in release 3.0's ring, with 140 um of the opening
+left on the east and west and 239 um on the north and south for the core ring
+and the pad wiring, so the die (2,747 x 2,747 um), pad order, lead order and
+bond plan are release 3.0's. One column of the nine macros would be 2,467 um
+tall, more than the opening.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight buffers stand in two columns of four west of the logic. Each column
+is mirrored in pairs, so that two rows of pin edges face one street across
+both columns, and each street holds, west to east, the write side of its four
+buffers, their read capture at the pins and the four channels' lookahead and
+resampler tiles. The descriptor table stands at the south end of the west
+column, its pins facing a street of its own with the fetch unit and the
+descriptor FIFO. Heights run from the core's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row or space
+     - Height
+     - Holds
+   * - descriptor table, pins north
+     - 118.8 um
+     -
+   * - table street
+     - 92.9 um
+     - fetch unit, descriptor FIFO and table
+   * - buffers 0 and 2, pins north
+     - 219.8 um
+     -
+   * - south street
+     - 241.4 um
+     - channels 0 to 3
+   * - buffers 1 and 3, pins south
+     - 219.8 um
+     -
+   * - back-to-back gap
+     - 10.8 um
+     -
+   * - buffers 4 and 6, pins north
+     - 219.8 um
+     -
+   * - north street
+     - 241.4 um
+     - channels 4 to 7
+   * - buffers 5 and 7, pins south
+     - 219.8 um
+     -
+   * - top strip
+     - 44.8 um
+     - logic of the north pads
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column or space
+     - Width
+     - Holds
+   * - west band
+     - 110.4 um
+     - link receiver and credit return
+   * - west column
+     - 685.5 um
+     - buffers 0, 1, 4 and 5 and the table
+   * - gap between the columns
+     - 60.4 um
+     - routes between the streets, no cells
+   * - east column
+     - 685.5 um
+     - buffers 2, 3, 6 and 7
+   * - halo and corridor
+     - 55.2 um
+     - no cells
+   * - keep-out
+     - 229.9 um
+     - nothing below TopMetal1, 1,549.8 um tall from 79.4 um above the core's
+       south edge, 12.0% of the core
+
+Each street holds about 0.22 mm2 of cells in 241 x 1,542 um. The four rows of
+macros block Metal1 to Metal4, so every vertical route between the streets
+passes the west band, the gap between the columns or the corridor, and the
+gap holds no rows for that reason (at 10 um it overflowed in global routing).
+South of the east column and east of the table, about 930 x 212 um hold the
+output packer by the serializer pads at the southeast, the fill monitor, the
+SPI registers and most of the memory BIST. Global placement guides each
+channel's tiles to the street that its buffer faces, and the table's logic to
+its street, and the guides are taken off before repair. The record
+*Floorplan of the deep-buffer derivative* gives the runs that set the gap,
+the streets and the guides.
+
+Credit outputs of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link tree reaches the west band and the write side in the west part of
+both streets, across 1.5 mm of core, and release 3.0's credit outputs had
+0.265 ns of slack. So the credit registers and the link input registers hang
+on short branches of their own from the top of the link tree, each group of
+at most seven behind a buffer beside the tree, at a planned arrival of
+1.35 ns. Placement times the credit outputs with 1.39 ns of estimated link
+tree at their launch registers, release 3.0's routed arrival, so the
+registers stay beside their pads while the clocks are ideal. The credit port
+skew stays within sign-off's 0.5 ns.
+
+Full-rate burst
+~~~~~~~~~~~~~~~
+
+With every channel at step 1.0 a channel plays 300 Mb/s, while data frames
+carry at most 24 x 100 M x 16 / 17 = 2.26 Gb/s for all eight, so full buffers
+drain whenever the FPGA sends less than the channels play. The testbench
+measures the burst that each part absorbs: every channel plays one segment at
+step 1.0 that does not end, the FPGA fills every buffer to its credits before
+the trigger, and then sends data frames of 16 words at one link word every
+second link cycle at most (1.13 Gb/s, 141 Mb/s a channel). The buffers then
+drain at 300 - 141 = 159 Mb/s a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Buffer bits
+     - Estimate, bits x 300 / 159
+     - Reference model
+   * - 150 MHz
+     - 8,192
+     - 15,500 UIs
+     - 14,720 UIs
+   * - Deep-buffer
+     - 16,384
+     - 30,900 UIs
+     - 30,208 UIs
+
+The model plays 2.5 to 5% fewer UIs than the estimate, because the FPGA must
+first get a frame's credit back after the trigger. The figure
+``full_rate_burst_uis`` is the number of UIs that the first channel to
+underrun has played from the trigger to that underrun, and the specification
+asks for at least 25,000 on the deep-buffer part.
+
 
 Verification
 ------------
