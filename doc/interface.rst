@@ -22,7 +22,7 @@ buffer words a channel      256                          512
 data credit at restart      256 words a channel          512 words a channel
 FILL                        0 to 256                     0 to 512
 BIST data backgrounds       four                         three (no row stripes)
-BIST length                 10,250 core cycles or less   16,919 core cycles or less
+BIST length                 10,250 core cycles           16,923 core cycles
 ==========================  ===========================  ===========================
 
 Nothing else differs. In the sections below, *depth* stands for the buffer
@@ -503,7 +503,8 @@ The deep-buffer part reads its buffers over two core cycles, so their March
 C- takes about twice as long, and runs three backgrounds: all zeros,
 checkerboard and column stripes. Row stripes are left out, and with them the
 test for coupling between words of neighbouring addresses that hold equal
-bits. BIST_DONE is set within 16,919 core cycles of the rise of ``rst_n``.
+bits. BIST_DONE is set 16,923 core cycles after the rise of ``rst_n``,
+against 10,250 on the 150 MHz part.
 The descriptor table keeps all four backgrounds on both parts.
 
 Where requests meet

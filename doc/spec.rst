@@ -1751,9 +1751,11 @@ a word still see both equal states (all zeros) and opposite states
 (checkerboard and column stripes). What is lost is coupling that needs that
 combined pattern, a victim whose neighbouring words hold its complement while
 its neighbouring bits equal it. The descriptor table keeps its one-cycle
-reads and its four backgrounds and runs in parallel. The whole test takes
-16,919 core cycles from the release of the reset in the unit testbench, and
-the 150 MHz part keeps its four backgrounds and 10,250 cycles.
+reads and its four backgrounds and runs in parallel. The buffers' sequence
+takes 3 x 5,638 = 16,914 cycles, and the whole test 16,919 from the release
+of the BIST's reset in the unit testbench. At the pins BIST_DONE rises 16,923
+core cycles after ``rst_n``, where the 150 MHz part, which keeps its four
+backgrounds, takes 10,250.
 
 Core and die size of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
