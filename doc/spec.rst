@@ -1958,7 +1958,9 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The testbench plays the FPGA by the credit rules and compares every UI with its
-own model.
+own model. Built with the define ``PG_CHIP_DEEP`` it tests the deep-buffer
+part. Every run reads ID first and fails on the other part's value, and
+credits, FILL, the overflow point and the BIST count follow the part.
 
 .. list-table::
    :header-rows: 1
@@ -1988,7 +1990,8 @@ own model.
        ``FIGURE trigger_latency_min_cycles``, 8 in simulation
    * - ``bist``
      - ``bist`` mode from reset
-     - ``FIGURE bist_cycles`` below 20,000, BIST_RESULT pass, ``irq``
+     - ``FIGURE bist_cycles`` below 20,000 and equal to the part's schedule
+       (10,250 or 16,923), BIST_RESULT pass, ``irq``
    * - ``spi``
      - the first frame after ``rst_n``, ``spi_cs_n`` raised at the last edge,
        reads while the core is in reset, two frames under one chip select and
@@ -2012,9 +2015,12 @@ own model.
        started before the marker resumes after a 4-cycle gap
      - the stale frame never reaches a buffer
    * - ``underrun``
-     - data and descriptors held back in mid-segment and at a handover
+     - data and descriptors held back in mid-segment and at a handover; the
+       full-rate burst of `Full-rate burst`_ on the part's depth
      - zero UIs, 2 UIs counted per stalled cycle, play resumes from the due
-       bit, UNDERRUN_CHANNELS
+       bit, UNDERRUN_CHANNELS; ``FIGURE full_rate_burst_uis`` (14,720 on the
+       150 MHz part, 30,208 on the deep-buffer part), every UI up to each
+       channel's first underrun equal to its source
    * - ``restart_slow``
      - an FPGA that answers each marker 40 link cycles late, after start-up,
        a datapath reset and ``rst_n``
