@@ -80,19 +80,30 @@ if {$::env(STREET_GUIDES)} {
     set bottom [tcl::mathfunc::min {*}[lmap entry $buffers {[[lindex $entry 1] getBBox] yMin}]]
     dict set boxes table [list [$table xMin] [$table yMax] [$table xMax] $bottom]
 
+    # Guide the output packer and the serializer's clock registers into the
+    # strip below the keep-out, by the serializer pads. Placed freely, the
+    # divider and the forwarded clock's register once stood 1.6 mm from the
+    # clock mux, and the divided clock's tree came 2.7 ns late.
+    if {$::env(SERIALIZER_GUIDE)} {
+        lassign [keepout_box] keep_x keep_y
+        dict set boxes serializer [list $keep_x [$core yMin] [$core xMax] $keep_y]
+    }
+
     # Make the guides and fill them by the names of the units
     foreach {name box} $boxes {
         set region [odb::dbRegion_create $block ${name}_street]
         odb::dbBox_create $region {*}$box
         set group($name) [odb::dbGroup_create $region ${name}_street]
     }
-    set guided [dict create south 0 north 0 table 0]
+    set guided [dict map {name box} $boxes {expr 0}]
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         if {[regexp {^u_core/g_channel\[(\d+)\]\.} $name -> channel]} {
             set street [dict get $half_of $channel]
         } elseif {[regexp {^u_core/(u_desc_table|u_desc_fetch)/} $name]} {
             set street table
+        } elseif {[dict exists $boxes serializer] && [regexp {^u_core/(u_out_packer/|u_clock_reset/ser_)} $name]} {
+            set street serializer
         } else {
             continue
         }
@@ -102,7 +113,7 @@ if {$::env(STREET_GUIDES)} {
         }
     }
     dict for {name count} $guided {
-        puts "place: $count cells guided to the $name street {[lmap value [dict get $boxes $name] {ord::dbu_to_microns $value}]} um"
+        puts "place: $count cells guided to the $name guide {[lmap value [dict get $boxes $name] {ord::dbu_to_microns $value}]} um"
     }
 }
 

@@ -76,7 +76,13 @@ if {$::env(MACRO_COLUMNS) == 1} {
     # street and 4 to 7 the north one. The middle rows stand back to back.
     set buffer_width [[[lindex $buffers 0 1] getMaster] getWidth]
     set east_x [snap_up [expr {$x + $buffer_width + [ord::microns_to_dbu $::env(COLUMN_GAP)]}] [$core xMin] $site_width]
-    set top [place_macro [lindex $table 0] MX $x $y]
+
+    # With TABLE_WEST the table stands at the core's west edge, so that it
+    # ends west of the gap between the columns and the gap opens onto the
+    # logic south of the east column. Under the gap, the table left the gap's
+    # routes one street to turn in, and global routing overflowed there.
+    set table_x [expr {$::env(TABLE_WEST) ? [$core xMin] : $x}]
+    set top [place_macro [lindex $table 0] MX $table_x $y]
     set y [snap_up [expr {$top + [ord::microns_to_dbu $::env(TABLE_CHANNEL)]}] [$core yMin] $row_height]
     foreach {channel inst} [concat {*}$buffers] {
         set placed($channel) $inst

@@ -90,6 +90,7 @@ export MACRO_HALO := 5
 export TABLE_CHANNEL := 110
 export BUFFER_CHANNEL := 110
 export BACK_TO_BACK_GAP := 10
+export TABLE_WEST := 0
 
 # Power grid: the ring stands RING_OFFSET inside the pads
 export RING_WIDTH := 10
@@ -132,6 +133,7 @@ export PLACE_DENSITY := 0.62
 export TIMING_DRIVEN := 1
 export CORRIDOR_FREE := 1
 export STREET_GUIDES := 0
+export SERIALIZER_GUIDE := 0
 export PLACE_SEED := 1
 # Repairs keep every net one load below the kit's fanout limit of 8, so that
 # a spare cell put to use can join a scan enable or reset branch without a
