@@ -29,6 +29,12 @@ export COLUMN_GAP := 60
 export TABLE_CHANNEL := 90
 export BUFFER_CHANNEL := 240
 
+# The table stands at the core's west edge and ends 12 um west of the gap,
+# which then opens onto the logic south of the east column. Under the gap it
+# left the gap's routes the table street alone to turn in, where global
+# routing overflowed most.
+export TABLE_WEST := 1
+
 # Scan and spare cells
 # The grid's tiles start 170 um below the core, so that a row of tiles stands
 # on the south street and the row below it on the table's street; rows of
@@ -42,6 +48,16 @@ export SPARE_CLUSTERS := 57
 # Each channel's tile is guided to its street, and the table's logic with the
 # fetch unit to the table's street, for global placement alone
 export STREET_GUIDES := 1
+
+# The output packer and the serializer's clock registers are guided into the
+# strip below the keep-out, by the serializer pads
+export SERIALIZER_GUIDE := 1
+
+# Repairs use no one-unit buffer. The first route left such buffers on nets
+# of 0.3 to 0.44 pF, whose routes ran longer than their global routes, with
+# slews of 1.8 to 2.8 ns on the credit return and channel 3's read pointer.
+export REPAIR_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+    sg13g2_sdfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_buf_1
 
 # Placement, repair and the placed report time the credit outputs with the
 # link tree's arrival at their registers in release 3.0's routed layout,
