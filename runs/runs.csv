@@ -71,3 +71,8 @@ deep 60 um column gap table street 110 um (scratch; utilization 49.6%),detailed 
 deep 60 um column gap table street 90 um (scratch; utilization 52.0%),detailed route (flow slow after global route repair; desc_table read_slot),-0.583,-13.457,0.102,6630 tracks over adjusted capacity on 1583 edges (161 beyond free tracks),0,
 deep first build (build/deep; commit 0e7b211; utilization 52.7%),detailed placement (func without scan hops; every group met; table reads least),0.086,0.000,-0.695,,,
 deep first build (build/deep; commit 0e7b211),routed ECO and routed timing (func slow as constrained on sign-off parasitics; credit return and channel 3 read pointer),-1.562,-29.976,0.057,7984 tracks over adjusted capacity on 2475 edges (none beyond free tracks),0,
+deep closing run b: credit return and BIST capture guided; no sg13g2_buf_1 in repairs (scratch),global route (flow slow after repair),-0.654,-91.131,0.143,10730 tracks over adjusted capacity on 3117 edges (141 beyond free tracks),,
+deep closing run d: table at the west edge; credit return guided; no sg13g2_buf_1 (scratch),global route (flow slow after repair; credit port branch 0.48 ns late),-0.734,-9.689,0.141,6902 tracks over adjusted capacity on 2202 edges,,
+deep closing run e: table at the west edge; no sg13g2_buf_1 (scratch),global route (flow slow after repair; serializer divider 1.6 mm from its mux),-3.438,-25.874,0.158,3345 tracks over adjusted capacity on 1348 edges,,
+deep closing run h: run g with the link receiver guided (scratch),global route (flow slow after repair),-1.043,-28.027,0.078,12431 tracks over adjusted capacity on 3849 edges,,
+deep closing run g: table at the west edge; serializer guide; no sg13g2_buf_1 (scratch; committed settings),routed ECO and routed timing (func slow as constrained on sign-off parasitics; bist -1.213),-0.831,-88.418,0.059,9435 tracks over adjusted capacity on 2755 edges (3 beyond free tracks at the last route),0,
