@@ -80,8 +80,10 @@ check-keepout:
 
 # Control outputs known after reset, on the RTL from X
 XCHECK_RTL ?= rtl
+XCHECK_DEFINES := $(if $(filter deep,$(PART)),PG_CHIP_DEEP)
 check-reset:
-	@scripts/reset_xcheck --rtl $(XCHECK_RTL) --models $(CHECK_MODELS) --simulator '$(CHECK_SIM)' --out $(CHECKS)/xcheck
+	@scripts/reset_xcheck --rtl $(XCHECK_RTL) --models $(CHECK_MODELS) --simulator '$(CHECK_SIM)' --out $(CHECKS)/xcheck \
+	    $(foreach name,$(XCHECK_DEFINES),--define $(name))
 
 # Routed database of the timing checks, the latest stage there is. Each
 # corner takes signoff's SPEF where it is newer than the database, and the

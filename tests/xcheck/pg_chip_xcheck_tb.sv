@@ -27,7 +27,11 @@ module pg_chip_xcheck_tb;
     wire         spi_miso;
     wire         irq;
 
+`ifdef PG_CHIP_DEEP
+    pg_chip_deep dut (
+`else
     pg_chip dut (
+`endif
         .core_clk(core_clk),
         .rst_n(rst_n),
         .trigger(1'b0),
