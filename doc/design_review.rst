@@ -20,7 +20,8 @@ section "Spare cells", and the review of release 2.1 found R5-5 and R5-6 in
 its hand-off views. The review of release 2.2, which adds CONTROL.MUTE and
 LINK_STATE.STOPPED on release 2.1's spare cells, found R6-1 to R6-3. The
 review of release 3.0, the next full build with both bits in the source,
-found R7-1 to R7-4. Each row names the testbench run, sign-off check or
+found R7-1 to R7-4, and the review of the deep-buffer derivative (release
+4.0) found R8-1 to R8-5. Each row names the testbench run, sign-off check or
 report that covers it, with the result of release 2.2's recorded run (record
 *Release 2.2: the metal-only change*) or, from R7-1 on, of release 3.0's
 (records *Release 3.0 build* and *Testbench cases for MUTE and STOPPED in the
@@ -519,3 +520,67 @@ locked runs*).
      - minor
      - No bench case. It stays listed as not covered.
      - none; listed as not covered in the README and the bench record
+   * - R8-1
+     - The plan sized the derivative's core from release 3.0's placed cell
+       area with repair and clock buffers (0.75 mm2) and 10 um halos, 3.3 mm2
+       around one column of 2,467 um. Release 3.0's 52.3% rests on about
+       0.63 mm2 of scan-swapped cells and 5 um halos, so that core would
+       start near 44%, and a core sized right and 2.55 mm tall would leave
+       356 um east of the column for the resampler and lookahead logic.
+     - serious
+     - The core is sized from the scan-swapped synthesis and the flow's halos
+       (2.976 mm2, 1,826.9 x 1,629.2 um), and the buffers stand in two
+       columns of four with two streets across both, inside release 3.0's
+       ring.
+     - the floorplan check on the derivative's placed layout (utilization
+       52.7% against 52% +/- 3, keep-out 12.0%), sign-off's placement check
+       of its first routed layout, and the placement density
+       and congestion map in the records *Floorplan of the deep-buffer
+       derivative* and *Placement of the deep-buffer derivative*
+   * - R8-2
+     - Keeping the pad sequence on a die of 20 by 35 slots puts
+       ``link_data[23]`` 6.9 lead pitches from its lead 94 and the north VDD
+       4.9 pitches from lead 1, against the bond rule of one pitch, and the
+       south edge's east half has 10 slots for 13 pads.
+     - serious
+     - The derivative keeps release 3.0's die, pad ring, pad order, lead
+       order and bond plan, which the two-column core fits with 140 um to
+       spare on each side.
+     - the floorplan check's pad sides and bond offsets on the derivative,
+       and the locked outline goal ``die_area_um2`` in sign-off (7.546 mm2,
+       passed on the first routed layout)
+   * - R8-3
+     - In each (r, w) element the plan read word *a* on port B at edge *t*
+       and wrote it on port A at *t* + 1. The deep read ends up to 0.4 ns
+       after *t* + 1 at the slow corner with OCV, and the macro has no
+       conflict handling between its ports. Neither the ideal macro model
+       nor static timing shows it.
+     - serious
+     - Port A writes address *a* on the edge that reads *a* + 1 on port B,
+       after *a*'s capture, with separate port addresses and a turnaround
+       cycle at each change of element and background: three backgrounds,
+       16,919 cycles. The read pointer of the function never frees a word
+       before its capture.
+     - the wrapper's assertion that port A never writes the address of a
+       port B read in progress, which failed on the plan's first schedule
+       (the BIST still passed on the ideal model), the unit testbench of the
+       deep BIST, and sign-off's ``bist`` run and gate-level simulation of
+       the deep part's first routed layout (24 of 24 runs, BIST done in
+       16,923 cycles against the limit of 20,000)
+   * - R8-4
+     - ``BUFFER_WORDS`` was said to set only the listed items while the parts
+       differ in ID, the interface's BIST section named four backgrounds,
+       and the one-cycle read's lead was misstated.
+     - minor
+     - The ID and the backgrounds are in the lists, and the two-cycle read
+       rests on the access being as long as the period.
+     - *Pattern timing chip interface* (the parts' table and BIST) and the
+       specification's section "Deep-buffer derivative"
+   * - R8-5
+     - Mutants and coverage would have run in CI on one level only, so code
+       that only ``BUFFER_WORDS`` of 512 switches on (the two-cycle read and
+       the deep BIST) would land unmutated and uncovered.
+     - minor
+     - CI runs lock, design, bench, mutants and coverage, the flow through
+       placement, the equivalence proof and the early run for both levels.
+     - CI's sign-off runs of both levels
