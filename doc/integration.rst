@@ -193,6 +193,64 @@ Release 2.0's LEF was written by the views' LEF step from a build of release
 run. The two files are the same byte for byte.
 
 
+Deep-buffer part
+----------------
+
+The deep-buffer part ``pg_chip_deep`` holds 512 words a channel, twice the
+150 MHz part's, for patterns that play long bursts at full source rate. Its
+package, lead order, bond plan, die, pins and board timing are release 3.0's,
+so it fits the same channel card. Software tells the parts apart by the ID
+register and must set up the FPGA's credits to match:
+
+====================================  ==================  ==================
+Item                                  150 MHz part        Deep-buffer part
+====================================  ==================  ==================
+ID (address 0x00)                     ``0x5047``          ``0x5044``
+data credit a channel at restart      256 words           512 words
+FILL                                  0 to 256            0 to 512
+BIST backgrounds of the buffers       four                three, no row stripes
+BIST done after ``rst_n`` rises       10,250 cycles       16,923 cycles
+full-rate burst (testbench)           14,720 UIs          30,208 UIs
+====================================  ==================  ==================
+
+A card's FPGA reads ID once after reset and resets its data credit counts to
+the part's depth at every restart. Everything else it does is the same for
+both parts. A card that starts the 150 MHz part's credits on the deep part
+only uses half of each buffer, and one that starts 512 on the 150 MHz part
+overflows it.
+
+In ``bist`` mode the deep part's buffers run March C- with all zeros,
+checkerboard and column stripes. A test program that waits for BIST_DONE must
+allow 16,923 core cycles, within the 20,000 of every part. BIST_RESULT has
+the same bits in both parts.
+
+The chains below are those of the deep part's first routed layout, from the
+project's scan check. They load all 7,462 flops in 467 cycles, 18.7 us at
+25 MHz, and chain 3 needs one cycle less than its flop count. The chains of a
+later layout of the part are stitched afresh and may differ by a few flops.
+
+=====  ==================  ==================  =====  =============  ============
+Chain  Scan in             Scan out            Flops  Lockup         Shift cycles
+                                                      latches
+=====  ==================  ==================  =====  =============  ============
+0      ``link_data[0]``    ``ser_data[0]``     467    1              467
+1      ``link_data[1]``    ``ser_data[1]``     466    0              466
+2      ``link_data[2]``    ``ser_data[2]``     466    3              466
+3      ``link_data[3]``    ``ser_data[3]``     466    2              465
+4      ``link_data[4]``    ``ser_data[4]``     466    1              466
+5      ``link_data[5]``    ``ser_data[5]``     466    1              466
+6      ``link_data[6]``    ``ser_data[6]``     467    3              467
+7      ``link_data[7]``    ``ser_data[7]``     466    1              466
+8      ``link_data[8]``    ``ser_data[8]``     467    1              467
+9      ``link_data[9]``    ``ser_data[9]``     467    1              467
+10     ``link_data[10]``   ``ser_data[10]``    466    0              466
+11     ``link_data[11]``   ``ser_data[11]``    466    1              466
+12     ``link_data[12]``   ``ser_data[12]``    467    1              467
+13     ``link_data[13]``   ``ser_data[13]``    466    1              466
+14     ``link_data[14]``   ``ser_data[14]``    467    1              467
+15     ``link_data[15]``   ``ser_data[15]``    466    1              466
+=====  ==================  ==================  =====  =============  ============
+
 Release 3.0
 -----------
 
