@@ -160,7 +160,7 @@ proc stand_beside_driver {input move} {
 # that drives the pins, or the one pin itself. A buffer stays off the two
 # nets at the top of the tree: its wire there slowed the whole link tree by
 # up to 0.4 ns.
-proc hang_on_tree {iterms root clock target name buffered {beside 1} {master {}} {top_nets 0}} {
+proc hang_on_tree {iterms root clock target name buffered {beside 1}} {
     global block dbu hung_buffers
     set x 0
     set y 0
@@ -180,10 +180,7 @@ proc hang_on_tree {iterms root clock target name buffered {beside 1} {master {}}
         for {set copy 1} {[$block findInst $name] ne "NULL"} {incr copy} {
             set name ${base}_$copy
         }
-        if {$master eq ""} {
-            set master $::env(SRAM_CLOCK_BUFFER)
-        }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] $name]
         lappend hung_buffers $name
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -204,7 +201,7 @@ proc hang_on_tree {iterms root clock target name buffered {beside 1} {master {}}
         lassign $entry tree_net depth inverted
         set driver [$tree_net getFirstOutput]
         if {$inverted || $driver eq "NULL" || [llength [$tree_net getITerms]] > $::env(CTS_CLUSTER_SIZE) ||
-            ($buffered && $depth < 2 && !$top_nets) || [[$driver getInst] getName] in $hung_buffers} {
+            ($buffered && $depth < 2) || [[$driver getInst] getName] in $hung_buffers} {
             continue
         }
         set distance {}
@@ -370,44 +367,15 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-# Where PORT_CLOCK_ARRIVAL is given, the credit registers and the link input
-# registers take that arrival instead, on short branches of their own from
-# the top of the tree, so that their clock does not follow a link tree that
-# reaches across both streets and the port registers stay together. A strong
-# buffer beside the tree net drives the wire to each group of registers.
-if {$::env(PORT_CLOCK_ARRIVAL) eq ""} {
+
+# Sign-off holds every register on a port path within 0.5 ns of the link
+# registers' mean arrival. Without PORT_CLOCK_LEAD the port registers stay
+# where the tree builder balanced them with the other link registers.
+if {$::env(PORT_CLOCK_LEAD) eq ""} {
+    puts "cts: [llength $launch_pins] credit registers left on the link tree"
+} else {
     set target [expr {[mean_clock_arrival link_clk] - $::env(PORT_CLOCK_LEAD)}]
     hang_on_tree $launch_pins $link_root link_clk $target credit_clock_buffer 1 0
-} else {
-    hang_on_tree $launch_pins $link_root link_clk $::env(PORT_CLOCK_ARRIVAL) credit_clock_buffer 1 1 \
-        $::env(PORT_CLOCK_BUFFER) 1
-
-    # Find the input registers behind the pads of link_clk's inputs, and hang
-    # them in groups of CTS_CLUSTER_SIZE along the pad row
-    set capture_pins {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT"} {
-            continue
-        }
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {![[[$iterm getInst] getMaster] isPad] || [[$iterm getMTerm] getName] ne "pad"} {
-                continue
-            }
-            foreach register [nearby_registers [list [[$iterm getInst] findITerm p2c]] forward 0] {
-                set clock_pin [$register findITerm CLK]
-                if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [net_clock [$clock_pin getNet]] eq "link_clk"} {
-                    lappend capture_pins [list [lindex [$register getLocation] 1] $clock_pin]
-                }
-            }
-        }
-    }
-    set capture_pins [lmap entry [lsort -integer -index 0 $capture_pins] {lindex $entry 1}]
-    set group 0
-    for {set first 0} {$first < [llength $capture_pins]} {incr first $::env(CTS_CLUSTER_SIZE)} {
-        set pins [lrange $capture_pins $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
-        hang_on_tree $pins $link_root link_clk $::env(PORT_CLOCK_ARRIVAL) link_input_clock_buffer_[incr group] 1 1 \
-            $::env(PORT_CLOCK_BUFFER) 1
-    }
 }
 end_clock_view
 report_sram_leads cts

@@ -193,11 +193,9 @@ export SRAM_CLOCK_WIRE_DELAY := 0.0002
 # of master and lead in ns
 export MACRO_CLOCK_LEADS :=
 
-# The registers of the credit outputs run ahead of the link registers, or
-# where an arrival is given, take it on a branch of their own
+# The registers of the credit outputs run ahead of the link registers' mean
+# arrival, behind a buffer of their own; with no lead they stay on the tree
 export PORT_CLOCK_LEAD := 0.3
-export PORT_CLOCK_ARRIVAL :=
-export PORT_CLOCK_BUFFER := sg13g2_buf_16
 
 # Scan shift is repaired as a second mode beside the flow constraints
 export SHIFT_SDC := $(MODE_SDC_shift)

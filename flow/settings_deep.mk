@@ -61,7 +61,8 @@ export REPAIR_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgc
 
 # Placement, repair and the placed report time the credit outputs with the
 # link tree's arrival at their registers in release 3.0's routed layout,
-# 1.39 ns at the slow corner, since the tree keeps them on a short branch
+# 1.39 ns at the slow corner, which keeps the registers by their pads while
+# the clocks are ideal
 export TIMING_GROUPS := fetch trigger packer credits
 export CREDIT_CLOCK_ESTIMATE := 1.39
 
@@ -70,7 +71,8 @@ export CREDIT_CLOCK_ESTIMATE := 1.39
 # clocks arrive with the registers around them; the table keeps its lead
 export MACRO_CLOCK_LEADS := $(BUFFER_MACRO) 0
 
-# The credit registers stand by their pads on the north edge, about 1.4 mm
-# from the link clock pad, and with the link input registers hang on short
-# branches of their own at about release 3.0's arrival
-export PORT_CLOCK_ARRIVAL := 1.35
+# The credit registers and the link input registers stay on the link tree
+# with the other link registers. Hung on short branches at 1.35 ns, they
+# arrived 1.07 ns ahead of the tree's mean of 2.15 ns at the slow corner,
+# where sign-off allows 0.5 ns.
+export PORT_CLOCK_LEAD :=
