@@ -12,6 +12,17 @@ on software's request while the channels play on. The chip is one flat level
 with a 91-pad ring in IHP SG13G2, with nine SRAM macros, memory BIST, full
 scan and an SPI register port.
 
+The chip now comes in two parts built from one RTL. The 150 MHz part
+(`pg_chip`, sign-off level `pg_chip_150mhz`) is release 3.0. The deep-buffer
+part (`pg_chip_deep`, level `pg_chip_deep`) holds 512 words a channel in
+`RM_IHPSG13_2P_512x32_c2_bm_bist` buffers, reads them over two core cycles,
+runs a three-background BIST, and stands in two macro columns inside release
+3.0's die and pad ring, with the same pins, package and lead order. Its
+software tells the parts apart by ID (`0x5044` against `0x5047`). The deep
+part is built and judged but **not closed**: its first routed layout misses
+setup by 1.56 ns and the link clock's port skew (see *Deep-buffer part*
+below). `make PART=deep ...` builds it, and `make signoff` judges both parts.
+
 Release 3.0 is the next full build of the 150 MHz part, with every mask new.
 Release 2.2's function (CONTROL.MUTE and LINK_STATE.STOPPED) is ordinary RTL
 in `rtl/`, the model and the bench, synthesized and placed by the flow, and
@@ -111,11 +122,100 @@ Credit port skew: the credit registers' branch hangs on a higher `link_clk`
 net 606 um away. Setup outside the latches in func and bist is better than
 release 2.1's, since the STOPPED read is now placed by the flow.
 
+## Deep-buffer part
+
+Built from main's RTL with `BUFFER_WORDS` of 512. The figures come from its
+first whole sign-off, on the first routed layout (clean clone of a802657,
+layout of the flow at 0e7b211, record
+[runs/signoff_deep_first.rst](runs/signoff_deep_first.rst), excerpt
+[runs/signoff_deep_first.txt](runs/signoff_deep_first.txt)), beside release
+3.0's. The floorplan, placement and routing records are
+[runs/floorplan_deep.rst](runs/floorplan_deep.rst),
+[runs/placement_deep.rst](runs/placement_deep.rst),
+[runs/routing_deep.rst](runs/routing_deep.rst) and
+[runs/closing_deep.rst](runs/closing_deep.rst).
+
+![First routed layout of the deep-buffer part](runs/routed_deep_small.png)
+
+| Figure | Limit | Deep-buffer part, first layout | 150 MHz part, release 3.0 |
+|---|---|---|---|
+| Full-rate burst (`bench_full_rate_burst_uis`) | deep: >= 25,000 | 30,208 UIs | 14,720 UIs (ratio 2.05) |
+| Setup at slow, func and bist | >= 0 | -1.5625 ns (63 endpoints, credit return inputs) | 0.000 ns |
+| Hold | >= 0 | 0.057 ns | 0.066 ns |
+| Link clock port skew | <= 0.5 ns | 1.177 ns | 0.351 ns |
+| Slew and load | Liberty limits | 14 pins over on slew, 12 on load, all one-unit repair buffers | met |
+| SRAM slack (reads of the deep buffers over two cycles) | >= 0.4 ns | buffer read 1.530, table read 0.015, port B 4.023, table inputs 4.787, buffer write 5.628 ns | 1.074, 1.199, 2.165, 4.158, 4.715 ns |
+| BIST | < 20,000 cycles | 16,923 (three backgrounds) | 10,250 (four) |
+| Workload, trigger, overflow stop | as for the 150 MHz part | no underrun, 2.0 UIs a cycle; 8 cycles, spread 0; 8 cycles | the same |
+| Power (workload run) | reported | 94.49 mW | 118.73 mW |
+| Cells | ceiling 64,000 | 26,788 synthesized, 787,220 um2 placed | 25,005, 742,122 um2 |
+| Core, utilization | 52% | 1,826.9 x 1,629.2 um, 52.7% (54.1% with spares) | 1,362 x 1,785 um, 52.3% |
+| Scan | every flop on a chain | 16 chains, 7,462 flops, 467 cycles | 7,277, 455 |
+| Die | <= 7,546,100 um2 | 7,546,009 um2 | the same |
+| DRC, LVS | clean | clean | clean |
+| Coverage; mutants | 90%; 26 of 30, 14 of 20 | 99.8% lines, 99.4% branches by the bench alone; 29 of 30, 19 of 20 | 99.7%, 99.3%; 29 of 30, 20 of 20 |
+
+The coverage and mutant figures of both parts are those of CI at 55f9aa7
+(`.ci/run` in a clean clone, 9 of 9 steps passed in 370 s). The survivors are
+mutant 10 on both parts and mutant 109 on the deep part, named under
+*Status*.
+
+The setup, slew and load misses come from one-unit repair buffers on nets
+whose detailed routes detoured through global-route overflow at the mouth of
+the gap between the macro columns; the port skew from the link input and
+credit registers hung on early branches of a link tree that reaches both
+streets. A second closing round had, in its best scratch layout, -0.831 ns in
+func and -1.213 ns in bist, and its record names what it changed
+([runs/closing_deep.rst](runs/closing_deep.rst)).
+
+The 150 MHz part is unchanged by the derivative. Main's synthesis of
+`pg_chip` differs from release 3.0's only in the eight buffer macros' names,
+now under the generate block that picks the macro, and the equivalence
+checker proves the two netlists equal register by register. Its layout
+rebuilt from main is release 3.0's final DEF once those names are read back,
+and its whole sign-off ended as release 3.0's, record 25 of 25
+([runs/part150_main.rst](runs/part150_main.rst)).
+
 ## Status
 
 Release 3.0 is **not signed off**, because sign-off's routing top-layer
-item stays open, as in every release. The pending list is
-[signoff/pending](signoff/pending).
+item stays open, as in every release. The deep-buffer part is built to a
+first routed layout and a whole sign-off, and is not closed. The pending list
+is [signoff/pending](signoff/pending).
+
+Closed for the deep-buffer part:
+
+- one RTL for both parts (`BUFFER_WORDS`), the top `pg_chip_deep`, the
+  two-cycle buffer read and the three-background BIST with separate port
+  addresses, each with a wrapper assertion seen failing on a scratch fault
+  (review finding R8-3);
+- the model at both depths, and the testbench on both parts: all twelve runs,
+  the extra bench, `bench-6650`, `bench-seeds` and `bench-gate-extra` pass on
+  each, with the full-rate burst measured on both;
+- the multicycle paths of the deep reads in every functional mode and in the
+  implementation constraints, with the exception census allowing them for the
+  deep buffers alone;
+- the specification, interface, integration guide and review table
+  (R8-1 to R8-5) for the derivative;
+- the two-column floorplan in release 3.0's ring at 52.7%, placed timing met
+  in every group, and a first routed layout with DRC and LVS clean and every
+  goal met, the burst and the outline among them.
+
+Open for the deep-buffer part:
+
+- routed setup (-1.5625 ns), slew and load on one-unit repair buffers, link
+  clock port skew (1.177 ns), the table reads' SRAM slack (0.015 ns against
+  0.4), the link clock skew of the clock tree check and the spare pitch
+  (160 um median against 170), each a row of the pending list with its
+  figure;
+- no recorded run of the deep part yet, so sign-off's record check fails
+  on it;
+- the routing top-layer item, a fault of the tool as for the 150 MHz part;
+- mutant 109 (the table's BIST background counter) survives on the deep
+  part: the kit's fault-free macro model passes any background order, so no
+  pin shows it; mutant 10 survives on both parts as before;
+- hand-off views and the views check of the deep part are not built yet,
+  nor the LEF comparison of the two parts.
 
 Closed in release 3.0:
 
@@ -166,18 +266,22 @@ Open:
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`, which also
-installs the packages it needs). It runs the reference model's tests, the
-sign-off command's lock, design, bench, mutant and coverage checks of
-`pg_chip_150mhz`, the flow from synthesis through scan stitching with its
-floorplan, spare-cell and constraint checks (among them the timed SRAM pins and the
-census of exceptions), the equivalence proof of the stitched
-netlist against the RTL (`make equivalence`), and the early sign-off run on
-the placed layout, and ends on a line that counts the passed and failed
-steps.
+installs the packages it needs). It runs the reference model's tests and
+then, for each part side by side, the sign-off command's lock, design, bench,
+mutant and coverage checks, the flow from synthesis through scan stitching
+with its floorplan, spare-cell and constraint checks (among them the timed
+SRAM pins and the census of exceptions), the equivalence proof of the
+stitched netlist against the RTL (`make equivalence`), and the early sign-off
+run on the placed layout, and ends on a line that counts the passed and
+failed steps (9 in all).
+
+Every target builds the 150 MHz part in `build/flow`, or with `PART=deep` the
+deep-buffer part in `build/deep/flow`; `make signoff` without `PART` builds
+and judges both, one after the other.
 
 | Target | What it does |
 |---|---|
-| `make place` | synthesis, floorplan with pad ring, macro column, power grid, scan, placement, and the placed timing of each mode by cause |
+| `make place` | synthesis, floorplan with pad ring, macro column (two columns for the deep part), power grid, scan, placement, and the placed timing of each mode by cause |
 | `make route` | clock trees, global and detailed routing, fill cells, routed ECO |
 | `make gds` | the GDS with seal ring and fill, density rules |
 | `make signoff` | everything from a clean checkout to the GDS, the sign-off command, the own checks and the setup margin (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
@@ -207,8 +311,8 @@ IHP SG13G2 kit from `$PDK_ROOT` and its platform files from `$FLOW_HOME`.
 
 - [doc/spec.rst](doc/spec.rst): the specification, with floorplan, clocking,
   the 150 MHz speed grade, pad and lead order, the derived sizes and
-  margins, the spare cells with the rules for a metal-only change, and the
-  held-pin drive of release 3.0.
+  margins, the spare cells with the rules for a metal-only change, the
+  held-pin drive of release 3.0, and the deep-buffer derivative.
 - [doc/interface.rst](doc/interface.rst): ports, frames, credits, SPI,
   registers and the playback stop at an overflow, complete enough to verify
   from.
