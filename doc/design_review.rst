@@ -583,4 +583,7 @@ locked runs*).
      - minor
      - CI runs lock, design, bench, mutants and coverage, the flow through
        placement, the equivalence proof and the early run for both levels.
-     - CI's sign-off runs of both levels
+     - CI's sign-off runs of both levels at 55f9aa7: coverage 99.7% and
+       99.3% (150 MHz) and 99.8% and 99.4% (deep) by the bench alone,
+       mutants 29 of 30 and 20 of 20 (150 MHz) and 29 of 30 and 19 of 20
+       (deep), the flow, equivalence and early run of each part
