@@ -176,3 +176,11 @@ check-base-layers:
 	@tail -1 $(CHECKS)/base_layers.log
 
 endif
+
+# The deep part's LEF against the 150 MHz part's: outline, pins and their
+# shapes, which hold the pad order, with every difference listed
+PARTS_LEF_150 ?= build/views/pg_chip.lef
+PARTS_LEF_DEEP ?= build/deep/views/pg_chip_deep.lef
+.PHONY: compare-parts-lef
+compare-parts-lef:
+	$(PYTHON) scripts/compare_lef.py --reference $(PARTS_LEF_150) --lef $(PARTS_LEF_DEEP) --lef-macro pg_chip_deep --shown 1000

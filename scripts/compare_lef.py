@@ -237,6 +237,8 @@ def main():
     parser.add_argument("--reference", required=True, help="LEF of the released layout")
     parser.add_argument("--lef", required=True, help="LEF to hold to the reference")
     parser.add_argument("--macro", help="macro to compare; by default the only one in the reference")
+    parser.add_argument("--lef-macro", help="the compared LEF's macro, when it has another name (another part)")
+    parser.add_argument("--shown", type=int, default=SHOWN, help="differences printed for each item")
     args = parser.parse_args()
 
     # Read both abstracts
@@ -256,8 +258,10 @@ def main():
             print(f"lef: FAIL, the reference holds {len(read['reference'][1])} macros; name one with --macro")
             return 1
         name = next(iter(read["reference"][1]))
+    names = {"reference": name, "compared": args.lef_macro or name}
     macros = {}
     for role, (units, found) in read.items():
+        name = names[role]
         if name not in found:
             print(f"lef: FAIL, no MACRO {name} in the {role} LEF")
             return 1
@@ -270,6 +274,9 @@ def main():
         print(f"lef: {role} {name}, {microns(macro['size'][0], units)} x {microns(macro['size'][1], units)} um, "
               f"{len(macro['pins'])} pins with {shapes} shapes, {len(macro['obstructions'])} obstruction shapes",
               flush=True)
+    if names["compared"] != names["reference"]:
+        print(f"lef: the compared macro is {names['compared']} and the reference {names['reference']}; "
+              f"FOREIGN is compared with the names swapped")
     units = read["reference"][0]
     if read["compared"][0] != units:
         print(f"lef: FAIL, database units {read['compared'][0]} against {units} per micron")
@@ -284,15 +291,17 @@ def main():
             return
         failures += 1
         print(f"FAIL  {item}: {count(len(faults), 'difference')}")
-        for fault in faults[:SHOWN]:
+        for fault in faults[:args.shown]:
             print(f"      {fault}")
-        if len(faults) > SHOWN:
-            print(f"      and {len(faults) - SHOWN} more")
+        if len(faults) > args.shown:
+            print(f"      and {len(faults) - args.shown} more")
 
     # Outline
     faults = []
     for key in ("size", "origin", "class", "foreign"):
         ours, theirs = compared[key], reference[key]
+        if key == "foreign" and names["compared"] != names["reference"] and ours and theirs:
+            ours = ours.replace(names["compared"], names["reference"], 1)
         if ours == theirs:
             continue
         if key in ("size", "origin"):
