@@ -214,8 +214,13 @@ Open for the deep-buffer part:
 - mutant 109 (the table's BIST background counter) survives on the deep
   part: the kit's fault-free macro model passes any background order, so no
   pin shows it; mutant 10 survives on both parts as before;
-- hand-off views and the views check of the deep part are not built yet,
-  nor the LEF comparison of the two parts.
+- the views check of the deep part's first layout fails on one item: it
+  takes the credit outputs' setup from sign-off's report, whose worst output
+  there was irq ([runs/views_deep_first.txt](runs/views_deep_first.txt)).
+  Every view opens and the model is flat timing's within 10 ps or
+  pessimistic. The two parts' LEFs have the same outline and signal pins,
+  and differ only in the supply straps over each keep-out and in the
+  obstructions ([runs/lef_parts.txt](runs/lef_parts.txt)).
 
 Closed in release 3.0:
 
