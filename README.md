@@ -303,6 +303,7 @@ and judges both, one after the other.
 | `make bench-6650`, `make bench-seeds` | every bench run on the RTL at 6.650 ns, and at seeds 2 to 5 |
 | `make bench-gate-extra` | the extra benches' runs on the routed netlist (`NETLIST=` names another) |
 | `make congestion-picture` | congestion map of the global route |
+| `make compare-parts-lef` | the deep part's LEF against the 150 MHz part's, every difference listed |
 
 `build/` holds every result and is not committed; it may be a link to a
 folder on a larger disk. The views are built, not committed.
