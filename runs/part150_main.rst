@@ -49,3 +49,8 @@ the own checks failed 0 of 10, and setup outside the latches was 0.264,
 in ``runs/signoff_150mhz_main.txt``. This run used the testbench of 0ce390b,
 before the bench learned the deep part, so the bench of the release commit
 is still to be run in a whole sign-off of this part.
+
+The layout was built again from a clean clone of 02c2c57, after the deep
+part's closing rounds had changed the flow scripts and settings (``make
+PART=150mhz build/flow/final.def``, 5 minutes). Its final DEF is d5ec9c88
+again, so the 150 MHz part's layout did not move with those changes.
