@@ -164,9 +164,18 @@ The setup, slew and load misses come from one-unit repair buffers on nets
 whose detailed routes detoured through global-route overflow at the mouth of
 the gap between the macro columns; the port skew from the link input and
 credit registers hung on early branches of a link tree that reaches both
-streets. A second closing round had, in its best scratch layout, -0.831 ns in
-func and -1.213 ns in bist, and its record names what it changed
-([runs/closing_deep.rst](runs/closing_deep.rst)).
+streets. Two closing rounds followed in scratch builds
+([runs/closing_deep.rst](runs/closing_deep.rst),
+[runs/closing_deep_2.rst](runs/closing_deep_2.rst)). With the table at the
+core's west edge, the serializer logic guided below the keep-out, no
+one-unit buffers in repair, and the port registers left on the balanced link
+tree, the best routed scratch layout has setup -0.454 ns at slow in func and
+bist, recovery -0.239 ns, link port skew 0.037 ns and every electrical item
+met by sign-off's clocks, slack and electrical groups. Its credit outputs
+miss by 0.42 ns against the clock's ideal edge and keep 1.59 ns counted from
+the link tree's mean arrival, as sign-off counts port budgets, so the
+constraints must state the port delays from that mean. Global-route
+overflow before detailed routing is still several thousand tracks.
 
 The 150 MHz part is unchanged by the derivative. Main's synthesis of
 `pg_chip` differs from release 3.0's only in the eight buffer macros' names,
