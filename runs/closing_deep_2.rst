@@ -135,3 +135,18 @@ counted from the link tree's mean, which the constraints must state for
 sign-off's slack check to read them so. No guide set tried here gives every
 unit outside the streets a place that holds over two seeds, and none was
 routed clean. Sign-off was run on run a only, with the groups named above.
+
+Port delays from the mean in the flow
+-------------------------------------
+
+One trial gave the link ports' input and output delays from the link
+registers' mean arrival (the sign-off command's ``at_mean_arrival``) once
+the tree is built, for the deep part alone, on run a's placement, which came
+out byte-identical. After the clock tree's repairs the flow constraints then
+missed by 1.737 ns (run a: 0.149 ns), on scan data pins of the resamplers:
+``link_data[15:0]`` are also the scan inputs, and with the test pins free
+the flow times their shift paths to ``core_clk`` registers from the link
+tree's mean as well. The run was stopped there and the constraints were not
+changed. Port delays from the mean belong in the sign-off modes (func and
+bist) only, where the scan paths are held off, and the flow must then judge
+the credit outputs by the same reference in its own reports.
