@@ -143,7 +143,9 @@ One trial gave the link ports' input and output delays from the link
 registers' mean arrival (the sign-off command's ``at_mean_arrival``) once
 the tree is built, for the deep part alone, on run a's placement, which came
 out byte-identical. After the clock tree's repairs the flow constraints then
-missed by 1.737 ns (run a: 0.149 ns), on scan data pins of the resamplers:
+missed by 1.737 ns (run a: 0.149 ns), with a scan data pin of channel 6's
+resampler (``remaining[0]``, SCD) the worst of 16 ends. The start point was
+not read before the scratch build was removed. The likely cause is that
 ``link_data[15:0]`` are also the scan inputs, and with the test pins free
 the flow times their shift paths to ``core_clk`` registers from the link
 tree's mean as well. The run was stopped there and the constraints were not
