@@ -115,7 +115,9 @@ routed ECO with the reset of ``u_core_reset_sync`` strung through about 40
 load repair buffers (routed setup -5.36 ns, 4,781 endpoints over before the
 ECO's setup repair), and run ``v_cs`` (SPI and credit return, seed 1) left
 one scan enable net without wires after detailed routing, with 0 markers,
-so sign-off's extraction failed.
+so sign-off's extraction failed. The credit return guide on seed 2 was
+routed too and ended at -2.59 ns, again with the routed ECO's load repair
+strung along the reset net from ``u_core_reset_sync``.
 
 150 MHz part
 ------------

@@ -175,7 +175,11 @@ met by sign-off's clocks, slack and electrical groups. Its credit outputs
 miss by 0.42 ns against the clock's ideal edge and keep 1.59 ns counted from
 the link tree's mean arrival, as sign-off counts port budgets, so the
 constraints must state the port delays from that mean. Global-route
-overflow before detailed routing is still several thousand tracks.
+overflow before detailed routing is still several thousand tracks. On that
+scratch layout sign-off finds nothing failing under the pending rows for
+the deep part's clocks and electrical groups; the rows stay, with the first
+layout's figures, until a whole sign-off of a layout built from main
+confirms it.
 
 The 150 MHz part is unchanged by the derivative. Main's synthesis of
 `pg_chip` differs from release 3.0's only in the eight buffer macros' names,
