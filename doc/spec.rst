@@ -116,9 +116,9 @@ end of its range that is nearest 32,000.
 The planned size of the chip is therefore about 24,200 cells, the synthesized
 count at ``LOOKAHEAD`` = 6, and it replaces the estimate of 32,000 wherever a
 size is derived. No logic was added to reach the estimate and no function was
-cut to stay under it. The limit of 64,000 cells in the sign-off limits is a
-ceiling at twice the estimate, not the planned size. The synthesized cells by
-unit are:
+cut to stay under it. The sign-off limits give the requirements' planned size
+of 32,000 cells, and sign-off's size check passes a synthesized netlist of up
+to 1.5 times that, 48,000 cells. The synthesized cells by unit are:
 
 .. list-table::
    :header-rows: 1

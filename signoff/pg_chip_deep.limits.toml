@@ -3,9 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling of twice the estimated 32,000 cells, since synthesis settings alone
-# move the count by half
-cells = 64000
+# Planned size of the requirements, about 32,000 cells; the size check allows
+# 1.5 times this
+cells = 32000
 
 [limits]
 ir_drop_pct = 3

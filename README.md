@@ -105,7 +105,7 @@ means the sign-off command's check of that name.
 | Coverage | 90% lines and branches | 99.7% lines, 99.7% branches | the same | the same | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | the same | sign-off mutants |
 | DRC and LVS, no waiver | clean | clean | clean | clean | sign-off drc, lvs |
-| Cells | about 32,000 (ceiling 64,000) | 25,005 synthesized; 742,122 um2 placed | 25,005; 739,502 um2 | 24,952; 739,502 um2 | sign-off size, placement |
+| Cells | about 32,000 (size check at most 48,000) | 25,005 synthesized; 742,122 um2 placed | 25,005; 739,502 um2 | 24,952; 739,502 um2 | sign-off size, placement |
 | Utilization of the free core area | about 52% | 52.3% without spares, 53.4% with | as release 2.1 | 52.2%, 53.4% | `make ci-flow` floorplan check |
 | Scan | every flop on a chain | 16 chains of 454 to 455 flops, 7,277 flops, 455 shift cycles | 7,277, 455 | 7,276, 455 | `make check-scan`, floorplan check |
 | Die | at most 7,546,100 um2 | 7,546,009 um2 | same | same | sign-off goals |
@@ -148,7 +148,7 @@ layout of the flow at 0e7b211, record
 | BIST | < 20,000 cycles | 16,923 (three backgrounds) | 10,250 (four) |
 | Workload, trigger, overflow stop | as for the 150 MHz part | no underrun, 2.0 UIs a cycle; 8 cycles, spread 0; 8 cycles | the same |
 | Power (workload run) | reported | 94.49 mW | 118.73 mW |
-| Cells | ceiling 64,000 | 26,788 synthesized, 787,220 um2 placed | 25,005, 742,122 um2 |
+| Cells | about 32,000 (size check at most 48,000) | 26,788 synthesized, 787,220 um2 placed | 25,005, 742,122 um2 |
 | Core, utilization | 52% | 1,826.9 x 1,629.2 um, 52.7% (54.1% with spares) | 1,362 x 1,785 um, 52.3% |
 | Scan | every flop on a chain | 16 chains, 7,462 flops, 467 cycles | 7,277, 455 |
 | Die | <= 7,546,100 um2 | 7,546,009 um2 | the same |
