@@ -31,7 +31,7 @@ module pg_link_rx (
     logic [23:0] word;
 
     state_t      state;
-    logic [2:0]  gap_cycles;
+    logic [4:0]  gap_cycles;
     logic        gap_done;
     logic        take;
     logic        sync_ok;
@@ -89,9 +89,9 @@ module pg_link_rx (
         end
     end
 
-    // Count idle cycles up to the gap of 4
+    // Count idle cycles up to the gap
     assign take = word_valid & core_ready;
-    assign gap_done = gap_cycles == 3'd4;
+    assign gap_done = gap_cycles == 5'(LINK_GAP);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -12,6 +12,9 @@ package pg_pkg;
     localparam logic [1:0] KIND_DESCRIPTOR = 2'd1;
     localparam logic [1:0] KIND_RESTART = 2'd2;
 
+    // Idle cycles that end a frame; a pause inside a frame is shorter
+    localparam int LINK_GAP = 16;
+
     localparam int STEP_LSB = 0;
     localparam int STEP_BITS = 25;
     localparam int LENGTH_LSB = 25;
