@@ -97,10 +97,12 @@ module pg_resampler (
     assign descriptor_ready = ~segment_ends | segment_last | head_valid;
     assign advance          = playing & data_ready & descriptor_ready;
 
-    // Start or arm an idle channel once the word with its first bit is present
+    // Start or arm an idle channel once the word with its first bit is present.
+    // A segment armed at the end of the one before it waits for that word too,
+    // and ignores the trigger until it has come.
     assign start_idle  = ~playing & ~armed & head_valid & ~head_trigger & low_valid;
     assign arm_idle    = ~playing & ~armed & head_valid & head_trigger & low_valid;
-    assign start_armed = armed & trigger_pulse;
+    assign start_armed = armed & low_valid & trigger_pulse;
 
     // Add one and two UI steps to the UI1 phase
     assign single_carry = step > {1'b0, ~ui1_fraction};
