@@ -28,8 +28,12 @@ KIND_RESTART = 2
 KIND_RESERVED = 3
 MAX_FRAME_BITS = 384
 DESCRIPTOR_PAYLOAD_WORDS = 3
-RESTART_GAP_CYCLES = 4
+# A pause inside a frame is at most MAX_PAUSE_CYCLES idle cycles, so a gap of
+# GAP_CYCLES can only come between frames
+MAX_PAUSE_CYCLES = 15
+GAP_CYCLES = 16
 MARKER_INTERVAL = 16
+RESTART_HOLD_CYCLES = 32
 
 # Trigger and output pipeline
 TRIGGER_TO_CHANNEL_CYCLES = 2
@@ -231,7 +235,7 @@ class LinkReceiver:
         return events
 
     def _take(self, word, events):
-        after_gap = self.low_cycles >= RESTART_GAP_CYCLES
+        after_gap = self.low_cycles >= GAP_CYCLES
         self.low_cycles = 0
 
         if self.state == "restart_wait":
@@ -798,6 +802,8 @@ class FpgaSource:
     def __init__(self, bursts, buffer_words=BUFFER_WORDS, word_interval=1):
         # bursts[channel] is a list of (descriptors, bits) in play order, and
         # word_interval is the fewest link cycles from one word to the next
+        if word_interval - 1 > MAX_PAUSE_CYCLES:
+            raise ValueError(f"a word interval of {word_interval} pauses frames past {MAX_PAUSE_CYCLES} cycles")
         self.bursts = bursts
         self.buffer_words = buffer_words
         self.word_interval = word_interval
@@ -806,6 +812,8 @@ class FpgaSource:
         self.low_cycles = 0
         self.frame = deque()
         self.markers_seen = 0
+        self.restarts = 0
+        self.since_restart = RESTART_HOLD_CYCLES + 1
         self.next_channel = 0
         self.restart()
 
@@ -835,19 +843,25 @@ class FpgaSource:
         elif valid:
             self.word_credit[channel] += WORDS_PER_DATA_CREDIT
 
-        # A marker stops every frame and starts the restart sequence
+        # A marker stops every frame and starts the restart sequence. Markers
+        # that come while a restart is in progress belong to it.
+        self.since_restart += 1
+        restarting = self.state == "gap" or self.since_restart <= RESTART_HOLD_CYCLES
         if not valid and kind:
             self.markers_seen += 1
-            self.state = "gap"
-            self.low_cycles = 0
-            self.frame.clear()
+            if not restarting:
+                self.state = "gap"
+                self.low_cycles = 0
+                self.frame.clear()
 
         if self.state == "gap":
             self.low_cycles += 1
-            if self.low_cycles > RESTART_GAP_CYCLES:
+            if self.low_cycles > GAP_CYCLES:
                 self.state = "send"
                 self.restart()
                 self.quiet_cycles = 0
+                self.since_restart = 0
+                self.restarts += 1
                 return (1, restart_frame()[0])
             return (0, 0)
 

@@ -50,7 +50,7 @@ def flush_cycles(receiver, count=2):
 
 def running_receiver():
     receiver = model.LinkReceiver()
-    feed(receiver, model.restart_frame(), gap_before=4)
+    feed(receiver, model.restart_frame(), gap_before=model.GAP_CYCLES)
     assert receiver.restart_seen
     return receiver
 
@@ -348,9 +348,9 @@ def test_header_error_drops_until_gap(bad):
     events = feed(receiver, [bad] + good)
     assert events[0].header_error
     assert receiver.header_errors == 1
-    events += feed(receiver, good, gap_before=3) + flush_cycles(receiver)
+    events += feed(receiver, good, gap_before=model.MAX_PAUSE_CYCLES) + flush_cycles(receiver)
     assert writes_of(events) == []
-    events = feed(receiver, good, gap_before=4) + flush_cycles(receiver)
+    events = feed(receiver, good, gap_before=model.GAP_CYCLES) + flush_cycles(receiver)
     assert writes_of(events) == [(4, 0, 0xFFFFFFFF)]
 
 
@@ -368,20 +368,42 @@ def test_long_bit_count_is_no_error_outside_data_frames():
 def test_frame_after_reset_is_dropped_until_restart_frame():
     receiver = model.LinkReceiver()
 
-    # A frame that the FPGA started before it saw the marker, after an idle gap by chance
-    events = feed(receiver, model.data_frame(0, [1] * 48), gap_before=5) + flush_cycles(receiver)
+    # A frame that the FPGA started before it saw the marker, after a gap
+    events = feed(receiver, model.data_frame(0, [1] * 48), gap_before=model.GAP_CYCLES) + flush_cycles(receiver)
     assert writes_of(events) == []
     assert not receiver.restart_seen
 
     # A restart frame that is not the first word after a gap is dropped too
-    feed(receiver, [model.data_frame(0, [1] * 24)[1]], gap_before=4)
+    feed(receiver, [model.data_frame(0, [1] * 24)[1]], gap_before=model.GAP_CYCLES)
     events = feed(receiver, model.restart_frame())
     assert not receiver.restart_seen
     assert not any(item.header_error for item in events)
 
-    events = feed(receiver, model.restart_frame() + model.data_frame(0, [1] * 32), gap_before=4)
+    events = feed(receiver, model.restart_frame() + model.data_frame(0, [1] * 32), gap_before=model.GAP_CYCLES)
     assert receiver.restart_seen
     assert writes_of(events) == [(0, 0, 0xFFFFFFFF)]
+
+
+def test_paused_frame_after_reset_never_restarts():
+    # A frame paused as long as the rule allows, whose payload shows a restart
+    # header and then a data header
+    receiver = model.LinkReceiver()
+    payload = [Header(model.KIND_RESTART).encode(), Header(model.KIND_DATA, channel=0, bit_count=288).encode()]
+    payload += [0xFFFFFF] * 12
+    events = feed(receiver, [Header(model.KIND_DATA, channel=3, bit_count=384).encode(), 0, 0])
+    events += feed(receiver, payload, gap_before=model.MAX_PAUSE_CYCLES) + flush_cycles(receiver)
+    assert not receiver.restart_seen
+    assert writes_of(events) == []
+
+    # The FPGA's own restart frame after its gap
+    events = feed(receiver, model.restart_frame() + model.data_frame(0, [1] * 32), gap_before=model.GAP_CYCLES)
+    assert receiver.restart_seen
+    assert writes_of(events) == [(0, 0, 0xFFFFFFFF)]
+
+
+def test_fpga_pauses_within_the_rule():
+    with pytest.raises(ValueError):
+        model.FpgaSource({}, word_interval=model.GAP_CYCLES + 1)
 
 
 def test_marker_repeats_until_restart_frame():
@@ -409,7 +431,7 @@ def test_restart_after_datapath_reset_in_mid_frame(depth):
     chip.datapath_reset()
     shown_before = len(chip.shown[3])
     chip.run(fpga, lambda unit: fpga.done() and unit.idle() and unit.link_cycle > 200)
-    assert fpga.markers_seen == 2
+    assert fpga.restarts == 2
     assert chip.shown[3][shown_before:] == [bits[index] for index in model.play_order(segments)]
     assert not chip.overflow
 
@@ -498,7 +520,7 @@ def test_credits_at_restart_fill_every_buffer_to_its_depth(depth):
 
     for restart in (1, 2):
         # Check the credits as the restart frame leaves
-        chip.run(fpga, lambda unit: fpga.markers_seen == restart and fpga.state == "send")
+        chip.run(fpga, lambda unit: fpga.restarts == restart)
         assert fpga.word_credit == [depth] * model.CHANNELS
         restarted_at = chip.link_cycle
 
@@ -541,7 +563,7 @@ def drain(chip, link):
 def test_overflow_comes_exactly_at_the_depth(depth):
     chip = model.PatternChip(buffer_words=depth)
     link = ScriptedLink()
-    link.send(model.restart_frame(), gap=model.RESTART_GAP_CYCLES)
+    link.send(model.restart_frame(), gap=model.GAP_CYCLES)
 
     # Fill channel 6 to one word short of its depth, past any credit
     bits = [1] * ((depth - 1) * model.WORD_BITS)
