@@ -75,7 +75,8 @@ locked runs*).
        tells it to start again.
      - serious
      - Every header carries a sync code. After a reset or a header error the
-       parser waits until ``link_valid`` has been low for 4 cycles. After every
+       parser waits for a gap, ``link_valid`` low for 16 cycles, which no
+       frame shows, since a pause inside a frame is at most 15 cycles. After every
        reset the chip sends the restart marker, and the FPGA resets its
        credits.
      - ``resets``, ``header``
@@ -144,8 +145,10 @@ locked runs*).
        before it saw the restart marker, whenever the link happened to be idle
        for 4 cycles.
      - serious
-     - The parser takes only a restart frame after the gap, and the chip
-       repeats the marker every 16 link cycles until that frame arrives. A
+     - The parser takes only a restart frame after a gap of 16 idle cycles,
+       and a pause inside a frame is at most 15 cycles, so no word of a frame
+       in progress follows a gap, whatever its payload. The chip repeats the
+       marker every 16 link cycles until the restart frame arrives. A
        marker can cross the restart frame on the link, so the FPGA ignores
        markers for 32 link cycles after its restart frame.
      - ``restart_late``, ``resets``
@@ -216,7 +219,7 @@ locked runs*).
        damaged stream, also covers a header error, which damages the stream
        as well but does not stop playback.
      - moderate
-     - The aim is narrowed to the vectors that follow a credit error, and the
+     - The aim is narrowed to the vectors that follow an overflow, and the
        section says that a header error does not stop playback, as in release
        1.0. Stopping at a header error too would change the ``header`` run of
        release 1.0, which must pass unchanged.

@@ -416,14 +416,17 @@ Clocks, reset and trigger
 Pin            Requirement                    Note
 =============  =============================  ============================================
 ``core_clk``   150 MHz (6.6666 ns) in func    must run while ``rst_n`` rises, or the core
-               and bist, 25 MHz in shift      datapath stays in reset
+               and bist, 25 MHz in shift      datapath stays in reset until two cycles
+                                              after the clock starts
 ``link_clk``   100 MHz, forwarded by the      must run while ``rst_n`` rises, or the link
-               FPGA with the link data        datapath stays in reset
+               FPGA with the link data        datapath stays in reset until two cycles
+                                              after the clock starts
 ``spi_sclk``   25 MHz at most, low between    runs only inside a frame
                frames
 ``rst_n``      low resets every domain at     each datapath leaves reset on its own clock
-               once, and the release is       two cycles after the rise
-               synchronized
+               once; the release is           two cycles after the rise; ``spi_cs_n``
+               synchronized for the datapath  must be high while ``rst_n`` rises, and a
+               and register domains only      frame in progress when it falls is lost
 ``trigger``    rising edge, asynchronous      two-register synchronizer on ``core_clk``
 =============  =============================  ============================================
 
@@ -613,14 +616,15 @@ Bring the chip up in func mode as follows:
    restart marker: ``credit_valid`` low and ``credit_kind`` high for one link
    cycle, again every 16 link cycles until the restart frame arrives.
 4. The FPGA answers the marker: it stops sending, even in mid-frame, holds
-   ``link_valid`` low for at least 4 link cycles, sends a restart frame (a
+   ``link_valid`` low for at least 16 link cycles, sends a restart frame (a
    header of kind 2), sets its credits to 256 words and 32 descriptor slots
    per channel, and starts its streams again from their first bits.
 5. LINK_STATE (``0x07``) reads bits 1 and 0 set once the link datapath is
    out of reset and the restart frame has been seen.
 
-For the FPGA's designer: the chip takes the restart frame only as the first
-word after ``link_valid`` has been low for at least 4 cycles, and drops every
+For the FPGA's designer: inside a frame ``link_valid`` may be low for at most
+15 link cycles at a time. The chip takes the restart frame only as the first
+word after ``link_valid`` has been low for at least 16 cycles, and drops every
 word before it. A restart is in progress from the marker that the FPGA acts
 on until 32 link cycles after the last word of its restart frame, and the
 FPGA ignores every marker that it sees in that time, because the chip repeats
@@ -649,7 +653,7 @@ Playback stop at an overflow
 
 From release 1.1 on, an overflow stops playback. An overflow is a link word
 or descriptor that finds its buffer, the descriptor queue or its channel's
-table ring full, which only a credit error of the FPGA causes. From then on
+table ring full, which only an error of the FPGA causes. From then on
 every ``ser_data`` bit is 0 and ``ser_valid`` is low, so the serializers
 drive no vector of the damaged stream into the device under test. The first
 word of zeros leaves 6 to 8 core cycles after the link edge that would have

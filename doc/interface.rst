@@ -58,7 +58,10 @@ Port                Dir   Bits  Clock           Use
 All inputs are sampled on the rising edge of their clock. ``link_data`` and
 ``link_valid`` are valid from 1.0 ns to 4.0 ns after the rising edge of
 ``link_clk`` at the pins. The credit outputs leave on the rising edge of
-``link_clk`` and must be valid 3.5 ns before the next one at the FPGA.
+``link_clk`` and must be valid 3.5 ns before the next one at the FPGA. When a
+datapath reset starts, the credit outputs fall to 0 at once, so the FPGA may
+miss or misread the credit or marker then on the port. The restart that
+follows resets every count.
 
 Modes
 -----
@@ -93,9 +96,12 @@ Link frames
 -----------
 
 A frame is a header word followed by payload words. Words are taken in every
-``link_clk`` cycle in which ``link_valid`` is high; ``link_valid`` may fall
-between any two words of a frame, which only pauses the frame. Frames may
-follow one another with no gap.
+``link_clk`` cycle in which ``link_valid`` is high. ``link_valid`` may fall
+between any two words of a frame for at most 15 ``link_clk`` cycles at a time,
+which only pauses the frame. A **gap**, ``link_valid`` low for 16 cycles or
+more, may come only between frames. Frames may follow one another with no
+idle cycle. The chip finds the start of a frame by a gap after every reset
+and after a header error, see `Restart`_ and `Header errors`_.
 
 Header word:
 
@@ -186,13 +192,14 @@ the restart marker for one ``link_clk`` cycle, and again every 16
 ``link_clk`` cycles until the restart frame arrives.
 
 When the FPGA sees a marker it stops sending, even in mid-frame, holds
-``link_valid`` low for at least 4 ``link_clk`` cycles, sends a restart frame,
+``link_valid`` low for at least 16 ``link_clk`` cycles, sends a restart frame,
 resets its credit counts to the depth in words and 32 slots per channel, and starts its
 streams again from their first bits. The chip takes a restart frame only when
-it is the first word after ``link_valid`` has been low for at least 4 cycles;
-any other word is dropped without a header error, and another gap is needed.
-So a frame that the FPGA started before it saw the marker never enters the
-buffers.
+it is the first word after a gap, counted once both datapaths are out of
+reset. Any other word is dropped without a header error, and another gap is
+needed. A paused frame never shows a gap, so no word of a frame that the FPGA
+started before it saw the marker can pass for a restart frame or enter the
+buffers, however long the FPGA takes to answer.
 
 A restart is in progress from the marker that the FPGA acts on until 32
 ``link_clk`` cycles after the last word of its restart frame. Every marker
@@ -207,8 +214,8 @@ Header errors
 -------------
 
 A header in error sets STATUS.HEADER_ERROR and raises ``irq`` when enabled.
-The chip then drops every word until ``link_valid`` has been low for at least
-4 ``link_clk`` cycles, and takes the next word after that gap as a header.
+The chip then drops every word until a gap, and takes the next word after
+the gap as a header.
 Credits are not restored, so software normally follows a header error with a
 datapath reset.
 
@@ -221,15 +228,17 @@ a channel whose table ring is full. The word or descriptor is dropped, so FILL
 never exceeds the depth. A buffer is full when it holds depth words as the link side
 counts them, and the chip returns a data credit only once the freed words have
 reached the link side, so a word within the FPGA's credits never finds it
-full. Only a credit error of the FPGA can cause an overflow, and a word past
+full. Only an error of the FPGA can cause an overflow, and a word past
 the credits overflows unless the channel has taken up to 7 words since its
-last data credit. The descriptor queue can fill only while ``core_clk`` is
-stopped, because the table takes each descriptor in the first core cycle in
-which it is there.
+last data credit. The descriptor queue holds 4 descriptors and can fill only
+while ``core_clk`` is stopped, because the table takes each descriptor in the
+first core cycle in which it is there. While ``core_clk`` is stopped the FPGA
+must send at most 4 descriptor frames, and an overflow in that time may go
+unreported.
 
 From an overflow on, playback is **stopped**: every ``ser_data`` bit shows 0
 and ``ser_valid`` stays low until the next datapath reset, so the device under
-test never sees the vectors that follow a credit error. STATUS.OVERFLOW is set
+test never sees the vectors that follow an error of the FPGA. STATUS.OVERFLOW is set
 and ``irq`` rises when enabled. Release 1.0 of the chip leaves the pins
 unspecified after an overflow. A header error does not stop playback, see
 `Header errors`_.
@@ -244,9 +253,11 @@ including the edge that launches the first ``ser_data`` word of zeros with
 Overflow                                       Counted from the ``link_clk`` edge that     Latency
 =============================================  ==========================================  =======
 link word to a full buffer                     would write the buffer                      6 to 8
-descriptor to a full descriptor queue          would write the queue                       6 to 8
 descriptor to a full table ring                writes the descriptor into the queue        6 to 8
 =============================================  ==========================================  =======
+
+A full descriptor queue has no stop latency, since it fills only while
+``core_clk`` is stopped.
 
 A buffer word is written on the third ``link_clk`` edge after the edge that
 samples the link word completing it at the pins. A flushed word that follows
@@ -301,7 +312,9 @@ the lookahead registers and the buffer word holding its first bit has been
 written. A follow-on segment then starts at UI0 of the next cycle. A segment
 that waits for the trigger **arms** the channel instead, and starts at a fixed
 latency after the trigger, see `Trigger`_. A trigger segment that follows a
-segment without the last flag arms the channel under the same condition. A segment that ends in UI0 and is
+segment without the last flag arms the channel under the same condition.
+Until that word has been written the channel waits, which is not an underrun,
+and a trigger does nothing to it. A segment that ends in UI0 and is
 followed by a segment that waits for the trigger shows 0 in UI1.
 
 A channel **underruns** in a cycle in which it plays a segment but lacks
@@ -336,7 +349,9 @@ Every two core cycles the chip sends one 32-bit word on ``ser_data``. Channel
 4\ *c* and 4\ *c*\ +1 hold UI0 and UI1 of the first core cycle of the word,
 bits 4\ *c*\ +2 and 4\ *c*\ +3 those of the second. ``ser_valid`` is high in
 every word in which at least one channel shows a UI of a segment. While the
-core datapath is in reset, ``ser_clk`` stays low and the outputs stay 0. ``ser_data``
+core datapath is in reset, ``ser_clk`` stays low and the outputs stay 0.
+When a reset starts, ``ser_clk`` and the outputs fall at once, so the last high
+phase of ``ser_clk`` can be short. ``ser_data``
 and ``ser_valid`` change on the rising edge of the internal divided clock, and
 ``ser_clk`` rises 1.5 core periods later, three quarters into the word, so the
 serializers sample on the rising edge of ``ser_clk``. The outputs are rated
@@ -396,23 +411,28 @@ first. ``spi_sclk`` idles low. ``spi_mosi`` is sampled on the rising edge.
 ``spi_miso`` changes after each rising edge and is sampled by the master on
 the next rising edge.
 
-=======  ===================  =============================================
+=======  ===================  =========================================================
 Bits     MOSI                 MISO
-=======  ===================  =============================================
+=======  ===================  =========================================================
 31       1 write, 0 read      0
 30:24    register address     0
 23:17    ignored              0
-16       ignored              ready: 1 if the read data below is valid
-15:0     write data           read data, 0 when not ready
-=======  ===================  =============================================
+16       ignored              ready: 1 if the read data below is valid, 0 in a write frame
+15:0     write data           read data, 0 when not ready and in a write frame
+=======  ===================  =========================================================
 
-A write takes effect in the core a few core cycles after the 32nd rising edge,
-even when ``spi_cs_n`` rises right after that edge. ``spi_cs_n`` high resets the
-frame logic, so a frame cut short does nothing. ``spi_cs_n`` must stay high
-for at least one ``spi_sclk`` period between frames, and ``spi_sclk`` must be
-low when ``spi_cs_n`` falls. A read is answered by the core within the 8
-``spi_sclk`` cycles of bits 23:16; while the core is in reset, or its clock is
-stopped, the ready bit is 0 and the data are 0. The first frame after
+A write takes effect on the third ``core_clk`` rising edge after the 32nd
+rising ``spi_sclk`` edge, the fourth when the first synchronizer register
+resolves late, even when ``spi_cs_n`` rises right after that edge. While
+``core_clk`` is stopped the port holds one write, which takes effect when the
+clock runs again. A second write before then is lost with the first, so send
+at most one. ``spi_cs_n`` high resets the frame logic, so a frame cut short
+does nothing. ``spi_cs_n`` must stay high for at least one ``spi_sclk`` period
+between frames, and ``spi_sclk`` must be low when ``spi_cs_n`` falls. A read
+is answered by the core within the 8 ``spi_sclk`` cycles of bits 23:16; while
+``rst_n`` holds the registers in reset, or ``core_clk`` is stopped, the ready
+bit is 0 and the data are 0. ``spi_cs_n`` must be high while ``rst_n`` rises.
+A frame in progress when ``rst_n`` falls is lost. The first frame after
 ``rst_n`` rises is decoded like any other.
 
 ``spi_miso`` is 0 after the 32nd rising edge and while ``spi_cs_n`` is high.
@@ -440,7 +460,9 @@ Address   Name                  Access  Content
                                         bit 2 UNDERRUN, bit 3 BIST_DONE
 0x03      IRQ_ENABLE            RW      bits as STATUS, reset value ``0x000F``
 0x04      UNDERRUN_CHANNELS     W1C     bit *c* for channel *c*
-0x05      CHANNEL_ACTIVE        RO      bit *c* when channel *c* plays or is armed
+0x05      CHANNEL_ACTIVE        RO      bit *c* when channel *c* plays, is armed,
+                                        or waits within a burst for an armed
+                                        segment's first word
 0x06      BIST_RESULT           RO      bit 15 done, bit 14 pass,
                                         bit *m* failed for macro *m* (8:0)
 0x07      LINK_STATE            RO      bit 0 restart frame seen,
@@ -448,12 +470,15 @@ Address   Name                  Access  Content
                                         bit 2 STOPPED (release 2.2)
 0x10+c    FILL                  RO      buffer words held for channel *c*, 0 to the depth
 0x18+c    UNDERRUN_COUNT        RO      underrun UIs of channel *c*, saturates
+                                        at ``0xFFFF``
 ========  ====================  ======  ===========================================
 
-``irq`` is high while any STATUS bit is set whose IRQ_ENABLE bit is set.
+``irq`` is a register. It follows, one core cycle later, whether any STATUS
+bit is set whose IRQ_ENABLE bit is set.
 FILL counts the words written to a buffer and not yet taken by its channel,
-which reads up to two words ahead of the bit being played; the data credits
-count the same words.
+which reads up to two words ahead of the bit being played, or of the next
+burst's first bit while idle. The data credits count the same words.
+BIST_RESULT reads 0 until a BIST run has ended.
 STATUS.OVERFLOW is set at every overflow, which also stops playback until
 the next datapath reset, see `Overflow`_. An overflow that is still crossing to
 the core clock when a datapath reset starts is lost, see `Where requests
@@ -482,6 +507,9 @@ Reset               Effect
 DATAPATH_RESET      link and core datapaths; registers and SPI kept
 ``spi_cs_n`` high   the SPI frame logic alone; a completed write is kept
 ==================  =======================================================
+
+``rst_n`` resets the SPI frame logic directly, with no synchronizer, which is
+why ``spi_cs_n`` must be high while it rises (see `SPI register port`_).
 
 While either datapath is in reset, the link receiver drops every word, no
 credit or marker leaves, the channels are idle and ``ser_valid`` is low. Both
@@ -528,6 +556,9 @@ SPI write and hardware set of one bit             the hardware set wins
 SPI read and register change                      the value of one core cycle is returned
 trigger and arming in the same cycle              the channel waits for the next trigger
 restart frame and marker                          the frame ends the marker repetition
+release of DATAPATH_RESET and a restart frame     the frame may be taken or dropped; when it
+within 24 link cycles after the write's 32nd      is dropped, the marker follows as after any
+``spi_sclk`` edge                                 reset
 credits of several channels and kinds             one per cycle, in a free order
 datapath reset during a frame                     the frame is lost, see `Restart`_
 overflow during a datapath reset                  cannot happen: words are dropped and the

@@ -300,21 +300,25 @@ Restart frame and marker
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 After any reset of the link or core datapath the receiver drops every word
-until it takes a restart frame. It accepts one only as the first word after
-``link_valid`` has been low for at least 4 link cycles. A frame that the FPGA
-started before it saw the marker is a data or descriptor frame and can never
-pass for a restart frame, so an idle gap that happens by chance no longer lets
-it into the buffers (case R2-1). The chip sends the marker when both datapaths
-are out of reset and repeats it every 16 link cycles until the restart frame
-arrives, so an FPGA that missed the first marker, for example in its own
-reset, sees another within 160 ns.
+until it takes a restart frame. It accepts one only as the first word after a
+gap, ``link_valid`` low for at least 16 link cycles, counted once both
+datapaths are out of reset. Payload bits are free, so no pattern of a word can
+mark a restart frame, and the restart rests on a property of the link instead.
+The interface bounds a pause inside a frame at 15 cycles, so a frame that the
+FPGA started before it saw the marker never shows a gap, and none of its
+words can pass for a restart frame, whatever its payload (case R2-1). After a
+header error the receiver finds the next header by the same gap. The chip
+sends the marker when both datapaths are out of reset and repeats it every 16
+link cycles until the restart frame arrives, so an FPGA that missed the first
+marker, for example in its own reset, sees another within 160 ns.
 
 An FPGA that reacts to a marker within 2 cycles, holds ``link_valid`` low for
-4 cycles and has a board delay of 1 cycle each way delivers its restart frame
-about 8 cycles after the marker left, half-way to the next one. A marker that is
-already on its way when the chip takes the restart frame reaches an FPGA that
+16 cycles and has a board delay of 1 cycle each way delivers its restart frame
+about 20 cycles after the marker left, after the next marker. A marker that is
+still on its way when the chip takes the restart frame reaches an FPGA that
 has just restarted, and an FPGA that restarts a second time leaves the chip's
-parser out of step. The
+parser out of step. The interface therefore has the FPGA ignore every marker
+from the one it acts on until 32 cycles after its restart frame. The
 interface also leaves open what a restart frame does outside the wait after a
 reset, and the reference model takes it as a frame without payload that changes
 nothing.
@@ -497,15 +501,17 @@ reset synchronizers are bypassed from ``rst_n``.
 reset on their own clock. CONTROL.DATAPATH_RESET resets both datapaths through
 the same synchronizers and keeps the registers. Both sides of every pointer
 pair are reset together, and the restart marker then resets the credit counts
-in the FPGA. A domain whose clock is stopped stays in reset, and the other
+in the FPGA. A domain whose clock is stopped stays in reset until two cycles
+after its clock starts, and the other
 domain treats its side of each crossing as empty. The link receiver ignores
 ``link_valid``, and no credit or marker leaves, until each of the link and core
 domains has seen the other out of reset.
 
 The SPI frame logic is reset asynchronously while ``rst_n`` is low or
 ``spi_cs_n`` is high. It has no synchronizer, because ``spi_sclk`` runs only
-inside a frame, and its release is timed as a recovery check against the first
-``spi_sclk`` edge. A completed write is held in registers that only ``rst_n``
+inside a frame. Its release by ``spi_cs_n`` is timed as a recovery check
+against the first ``spi_sclk`` edge. Its release by ``rst_n`` is untimed, so
+the interface has ``spi_cs_n`` high while ``rst_n`` rises. A completed write is held in registers that only ``rst_n``
 clears and is passed to the core by the toggle, so raising ``spi_cs_n`` right
 after the last bit loses nothing.
 
@@ -2012,7 +2018,7 @@ credits, FILL, the overflow point and the BIST count follow the part.
        taken
    * - ``restart_late``
      - the FPGA misses the first marker and answers a later one, and a frame
-       started before the marker resumes after a 4-cycle gap
+       started before the marker resumes after a gap
      - the stale frame never reaches a buffer
    * - ``underrun``
      - data and descriptors held back in mid-segment and at a handover; the

@@ -82,7 +82,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_regs.u_frame.*"]
 modes = ["func", "bist"]
-reason = "spi_sclk runs only inside a frame, so the SPI logic leaves reset while its clock is stopped"
+reason = "spi_sclk runs only inside a frame, and the interface has spi_cs_n high while rst_n rises, so the frame logic leaves reset while its clock is stopped and its first edge follows a fall of spi_cs_n"
 
 [[crossing]]
 scheme = "other"

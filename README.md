@@ -6,7 +6,7 @@ source-synchronous link at 100 MHz and are held per channel in a two-port
 SRAM. Each channel's resampler places two unit intervals per core cycle at a
 fractional rate that changes from segment to segment, and the output packer
 sends four UIs per channel on a forwarded clock of half the core clock. From
-an overflow, which only a credit error of the FPGA causes, every serializer
+an overflow, which only an error of the FPGA causes, every serializer
 pin shows 0 until the next datapath reset, and CONTROL.MUTE blanks the pins
 on software's request while the channels play on. The chip is one flat level
 with a 91-pad ring in IHP SG13G2, with nine SRAM macros, memory BIST, full
