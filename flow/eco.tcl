@@ -49,6 +49,31 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Repair the loads again, since setup repair strings new buffers
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Size up the buffer of each macro clock pin that slews more than
+# ECO_MACRO_CLOCK_SLEW. Repair leaves clock nets alone, and the only tree net
+# early enough for an SRAM's lead can stand a millimetre from it, with the
+# buffer beside that net's driver.
+set_mode flow
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    if {![string match *CLK [get_full_name $pin]]} {
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set size [lsearch $::env(ECO_CLOCK_BUFFERS) [get_property $cell ref_name]]
+    while {[get_property $pin slew_max] > $::env(ECO_MACRO_CLOCK_SLEW)} {
+        if {$size < 0 || $size + 1 == [llength $::env(ECO_CLOCK_BUFFERS)]} {
+            puts [format "Error: %s slews %.3f ns behind %s, which has no larger size" [get_full_name $pin] \
+                [get_property $pin slew_max] [get_property $cell ref_name]]
+            exit 1
+        }
+        incr size
+        replace_cell $cell [lindex $::env(ECO_CLOCK_BUFFERS) $size]
+        puts [format "eco: %s sized to %s, %s slews %.3f ns" [get_full_name $cell] [lindex $::env(ECO_CLOCK_BUFFERS) $size] \
+            [get_full_name $pin] [get_property $pin slew_max]]
+    }
+}
 connect_supplies
 
 # Legalize with the unchanged cells locked, so that only new and resized

@@ -231,6 +231,11 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN := 0.05
 export ECO_HOLD_MARGIN := 0.03
 export ECO_MAX_CAP := 0.25
+
+# Macro clock pins are held under 0.5 ns of slew, against the SRAMs' limit of
+# 0.595 ns, by sizing up the buffer that drives them
+export ECO_MACRO_CLOCK_SLEW := 0.5
+export ECO_CLOCK_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export FINAL_STAGE := 13_eco
 
 # GDS: the kit's layer map and scripts, and the layouts of the cells, macros last
