@@ -24,6 +24,7 @@ module pg_chip_extra_tb;
     localparam real SCLK_HALF = 20.0;
     localparam int STOP_MIN = 6;
     localparam int STOP_MAX = 8;
+    localparam int RESTART_GAP = 16;
 
     // Part under test. BIST counts from the rise of rst_n to irq: the March C- schedule of the buffers and 10
     // cycles of reset release, set-up, drain and STATUS. The deep buffers take 11 cycles an address in each
@@ -208,7 +209,7 @@ module pg_chip_extra_tb;
         if (ignore_markers) return;
         link_q.delete();
         fpga_restart_counts();
-        gap_left = 4 + int'($urandom % 3);
+        gap_left = RESTART_GAP + int'($urandom % 3);
         fpga_state = F_GAP;
     endfunction
 
@@ -842,11 +843,11 @@ module pg_chip_extra_tb;
     // (a) Overflow during a restart
 
     // Words past every credit from an FPGA that has not answered the marker: data for channel 5 beyond
-    // its buffer, descriptors for channel 2 beyond its ring, frames after idle gaps of 4, restart
+    // its buffer, descriptors for channel 2 beyond its ring, frames after idle gaps of 16, restart
     // headers with no gap before them and headers in error
     function automatic void queue_flood();
         for (int f = 0; f < 24; f++) begin
-            if (f % 4 == 0) repeat (4) link_q.push_back({2'b00, 1'b0, 24'h0});
+            if (f % 4 == 0) repeat (RESTART_GAP) link_q.push_back({2'b00, 1'b0, 24'h0});
             queue_fill_frame(5, 384, 0);
             for (int d = 0; d < 2; d++) begin
                 queue_descriptor(2, 64, 32'h0080_0000, 0);
@@ -912,8 +913,7 @@ module pg_chip_extra_tb;
         spi_expect(REG_FILL + 7, 16'(BUFFER_WORDS), "FILL[7] with its buffer overflowed");
 
         progress("a restart frame while stopped does nothing; channel 4 plays unseen");
-        link_q.push_back({2'b00, 1'b0, 24'h0});
-        repeat (4) link_q.push_back({2'b00, 1'b0, 24'h0});
+        repeat (RESTART_GAP) link_q.push_back({2'b00, 1'b0, 24'h0});
         link_q.push_back({2'b00, 1'b1, header_word(2, 0, 0, 0)});
         send_burst(4, 800, random_step(), 0);
         wait_sent();

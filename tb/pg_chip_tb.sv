@@ -14,6 +14,14 @@ module pg_chip_tb;
     localparam real SCLK_HALF = 20.0;
     localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
+    // Link rules: a frame may pause for up to 15 idle cycles, and a restart frame or the header after a
+    // header error follows 16 or more
+    localparam int MAX_PAUSE = 15;
+    localparam int RESTART_GAP = 16;
+
+    // Trigger latency in simulation
+    localparam int TRIGGER_LATENCY = 8;
+
     // Part under test. BIST counts from the rise of rst_n to irq: the March C- schedule of the buffers and 10
     // cycles of reset release, set-up, drain and STATUS. The deep buffers take 11 cycles an address in each
     // of three backgrounds, with a turnaround cycle between elements and between backgrounds.
@@ -151,6 +159,7 @@ module pg_chip_tb;
     int frame_kind;
     int frame_channel;
     int pause_left;
+    int frame_idle;
     logic [24:0] inject_q[$];
     logic next_valid;
     logic [23:0] next_data;
@@ -186,6 +195,9 @@ module pg_chip_tb;
     longint settle_until;
     longint marker_deadline;
     longint last_marker;
+    longint release_cycle = -1;
+    longint first_marker_cycle = -1;
+    int marker_lag = -1;
     int marker_count;
     bit sample_valid;
     logic [2:0] sample_channel;
@@ -220,6 +232,8 @@ module pg_chip_tb;
     longint run_end_edge[CHANNELS];
     longint start_edge[CHANNELS];
     longint start_gap[CHANNELS];
+    int start_latency[CHANNELS];
+    longint start_trigger[CHANNELS];
     int stall_base[CHANNELS];
 
     // Measurements
@@ -419,6 +433,7 @@ module pg_chip_tb;
         frame_q.delete();
         frame_marks.delete();
         pause_left = 0;
+        frame_idle = 0;
     endfunction
 
     // Header with the ignored fields filled at random
@@ -607,7 +622,7 @@ module pg_chip_tb;
             late_markers--;
             return;
         end
-        gap_length = exact_gap ? 4 : 4 + int'($urandom % 3);
+        gap_length = exact_gap ? RESTART_GAP : RESTART_GAP + int'($urandom % 3);
         marker_answered = link_cycle;
         answer_due = link_cycle + (answer_cycles > gap_length + 1 ? answer_cycles : gap_length + 1);
         if (answer_due == link_cycle + gap_length + 1) stop_for_restart();
@@ -615,9 +630,11 @@ module pg_chip_tb;
 
     // Drop the frame in progress and start the idle gap before the restart frame
     function automatic void stop_for_restart();
+        inject_q.delete();
         frame_q.delete();
         frame_marks.delete();
         pause_left = 0;
+        frame_idle = 0;
         fpga_state = F_GAP;
         gap_count = 0;
     endfunction
@@ -669,10 +686,11 @@ module pg_chip_tb;
                             last_header_kind = frame_kind;
                         end
                     end
+                    // A held frame creeps on, one word after each pause of MAX_PAUSE cycles
                     if (frame_q.size() > 0) begin
                         if (pause_left > 0) begin
                             pause_left--;
-                        end else if (frame_hold && frame_sent >= 2) begin
+                        end else if (frame_hold && frame_sent >= 2 && frame_idle < MAX_PAUSE) begin
                         end else begin
                             frame_sent++;
                             next_valid = 1;
@@ -684,6 +702,9 @@ module pg_chip_tb;
                 end
                 word_before = next_valid;
                 if (half_rate && next_valid) paced_words++;
+                frame_idle = frame_q.size() > 0 && frame_sent > 0 && !next_valid ? frame_idle + 1 : 0;
+                if (frame_idle > MAX_PAUSE)
+                    `BENCH_ERROR(("bench: link cycle %0d: the FPGA paused a frame for %0d cycles", link_cycle, frame_idle))
             end
         endcase
     endfunction
@@ -715,6 +736,7 @@ module pg_chip_tb;
             if (!marker && last_marker >= 0 && link_cycle - last_marker == 16)
                 `BENCH_ERROR(("link cycle %0d: restart marker missing 16 cycles after the previous one", link_cycle))
             if (marker) begin
+                if (last_marker < 0) first_marker_cycle = link_cycle;
                 last_marker = link_cycle;
                 marker_count++;
                 fpga_marker();
@@ -903,10 +925,13 @@ module pg_chip_tb;
         if (segs[c][s].trig) begin
             int latency;
             latency = 1000;
+            start_trigger[c] = -1;
             for (int i = trigger_edges.size() - 1; i >= 0; i--) begin
                 latency = int'(launch - trigger_edges[i]) + half;
+                start_trigger[c] = trigger_edges[i];
                 if (latency >= 3) break;
             end
+            start_latency[c] = latency;
             if (latency > 10 || latency < 3) begin
                 `BENCH_ERROR(("channel %0d: armed segment %0d started at core cycle %0d with no trigger in reach (latency %0d)", c, s, cycle, latency))
                 return;
@@ -1348,6 +1373,8 @@ module pg_chip_tb;
 
     // Resets
     function automatic void note_reset_start(int settle);
+        if (frame_hold && !(frame_q.size() > 0 && frame_kind == 0 && frame_sent >= 2))
+            `BENCH_ERROR(("bench: link cycle %0d: the reset did not start inside the held data frame", link_cycle))
         reset_phase = R_SETTLE;
         settle_until = link_cycle + settle;
         restart_sent_cycle = -1;
@@ -1359,6 +1386,7 @@ module pg_chip_tb;
         reset_phase = R_RELEASED;
         marker_deadline = markers_required ? link_cycle + 40 : NEVER;
         last_marker = -1;
+        release_cycle = link_cycle;
 
         // Take the pins as blank before the first word after the reset. ser_clk stops in reset, so the last
         // word judged can be one from before it, and a MUTE set on the release would then count as measured.
@@ -1413,6 +1441,7 @@ module pg_chip_tb;
         checker_reset();
     endtask
 
+    // Note how many link cycles after the write's last edge the first marker came
     task automatic datapath_release();
         ser_timing_on = 0;
         fork
@@ -1423,6 +1452,7 @@ module pg_chip_tb;
             end
         join
         wait_core(16);
+        if (first_marker_cycle > release_cycle) marker_lag = int'(first_marker_cycle - release_cycle);
         ser_timing_on = 1;
     endtask
 
@@ -1971,12 +2001,79 @@ module pg_chip_tb;
             end
             wait_streams_done(1000);
         end
+        progress("armed segment inside a burst whose first word comes late, after an end in UI1 on even channels");
+        armed_wait_for_word(0);
+        progress("armed segment inside a burst whose first word comes late, after an end in UI0 on even channels");
+        armed_wait_for_word(1);
+        check_underrun_registers();
         $display("FIGURE trigger_latency_max_cycles %0d", latency_max);
         $display("FIGURE trigger_latency_min_cycles %0d", latency_min);
         $display("%0d armed starts measured", latency_count);
         if (latency_max > 10) `BENCH_ERROR(("trigger latency %0d cycles, above 10", latency_max))
         if (latency_max - latency_min > 1) `BENCH_ERROR(("trigger latency spread %0d cycles", latency_max - latency_min))
         check_credits_returned();
+    endtask
+
+    // Every channel gets two armed segments, A and B after it in the same burst, both of 64 source bits. The
+    // FPGA sends both descriptors and A's two buffer words, and B's words only 100 core cycles after a
+    // second trigger, which comes while the channels wait for them. That trigger must do nothing, and the
+    // third starts B. A ends in UI1 at step 1.0 with 64 UIs, or in UI0 at step 63/64 with 65 UIs.
+    task automatic armed_wait_for_word(bit odd_on_even);
+        int a_seg[CHANNELS];
+        longint first_trigger;
+        longint second_trigger;
+        longint third_trigger;
+
+        for (int c = 0; c < CHANNELS; c++) begin
+            a_seg[c] = segs[c].size();
+            if (odd_on_even ^ c[0]) add_segment(c, 65, 32'h00FC_0000, 1, 0);
+            else add_segment(c, 64, 32'h0100_0000, 1, 0);
+            add_segment(c, 64, 32'h0100_0000, 1, 1);
+            if (segs[c][a_seg[c]].first_bit % 32 != 0 || segs[c][a_seg[c] + 1].first_bit != segs[c][a_seg[c]].first_bit + 64)
+                `BENCH_ERROR(("bench: channel %0d's segments do not start on buffer words 0 and 2", c))
+            bit_limit[c] = segs[c][a_seg[c]].first_bit + 64;
+            desc_early[c] = 1;
+        end
+        wait_loaded(2000);
+
+        pulse_trigger(0.3 * core_period);
+        first_trigger = trigger_edges[trigger_edges.size() - 1];
+        wait_edge(first_trigger + 160);
+
+        // The read of CHANNEL_ACTIVE samples in its frame's bits 23:16, some 50 to 90 core cycles in
+        fork
+            pulse_trigger_at(first_trigger + 200, 0.6 * core_period);
+            spi_expect(REG_CHANNEL_ACTIVE, 16'h00FF, "CHANNEL_ACTIVE while every channel waits for its armed segment's first word");
+            begin
+                wait_edge(first_trigger + 300);
+                for (int c = 0; c < CHANNELS; c++) begin
+                    if (fpga_bit[c] > segs[c][a_seg[c] + 1].first_bit)
+                        `BENCH_ERROR(("bench: channel %0d was sent %0d bits of B before the second trigger", c, fpga_bit[c] - segs[c][a_seg[c] + 1].first_bit))
+                    if (!seg_started(c, a_seg[c]) || cands[c][0].playing)
+                        `BENCH_ERROR(("channel %0d: segment A not played and ended 100 cycles after the second trigger", c))
+                    bit_limit[c] = NEVER;
+                end
+            end
+        join
+        second_trigger = trigger_edges[trigger_edges.size() - 1];
+
+        wait_edge(first_trigger + 599);
+        for (int c = 0; c < CHANNELS; c++)
+            if (seg_started(c, a_seg[c] + 1))
+                `BENCH_ERROR(("channel %0d: armed segment B started before the third trigger, after the one at core edge %0d that came before its first word",
+                              c, second_trigger))
+        pulse_trigger_at(first_trigger + 600, 0.6 * core_period);
+        third_trigger = trigger_edges[trigger_edges.size() - 1];
+        wait_core(20);
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (!seg_started(c, a_seg[c] + 1))
+                `BENCH_ERROR(("channel %0d: armed segment B not started by the third trigger", c))
+            else if (start_trigger[c] != third_trigger || start_latency[c] != TRIGGER_LATENCY)
+                `BENCH_ERROR(("channel %0d: armed segment B started %0d core cycles after the trigger at edge %0d, expected %0d after the third at %0d",
+                              c, start_latency[c], start_trigger[c], TRIGGER_LATENCY, third_trigger))
+        end
+        wait_streams_done(1000);
+        for (int c = 0; c < CHANNELS; c++) desc_early[c] = 0;
     endtask
 
     // Memory BIST
@@ -2063,7 +2160,7 @@ module pg_chip_tb;
 
         progress("STATUS.HEADER_ERROR is W1C and drives irq");
         inject_q.push_back({1'b1, 24'h5A0000});
-        repeat (5) inject_q.push_back({1'b0, 24'h000000});
+        repeat (RESTART_GAP) inject_q.push_back({1'b0, 24'h000000});
         irq_expect = -1;
         wait_link(20);
         irq_expect = 1;
@@ -2079,7 +2176,7 @@ module pg_chip_tb;
         spi_expect(REG_STATUS, 16'h0000, "STATUS after writing 1");
         spi_write(REG_IRQ_ENABLE, 16'h000E);
         inject_q.push_back({1'b1, 24'hBC0000});
-        repeat (5) inject_q.push_back({1'b0, 24'h000000});
+        repeat (RESTART_GAP) inject_q.push_back({1'b0, 24'h000000});
         wait_link(20);
         spi_expect(REG_STATUS, 16'h0001, "STATUS after a kind 3 header");
         irq_expect = -1;
@@ -2192,13 +2289,15 @@ module pg_chip_tb;
         end
     endtask
 
-    // Hold the FPGA inside a data frame, two words in, until the reset has acted
+    // Slow the FPGA down inside a data frame, two words in, until the reset has acted. The frame creeps on
+    // by one word every MAX_PAUSE + 1 cycles, and the 12 words left last until the reset that a CONTROL
+    // write starts some 130 link cycles later.
     task automatic wait_mid_frame();
         longint deadline;
         deadline = link_cycle + 4000;
         frame_hold = 1;
-        while (!(frame_q.size() > 0 && frame_kind == 0 && frame_sent >= 2) && link_cycle < deadline) wait_link(1);
-        if (frame_q.size() == 0) `BENCH_ERROR(("bench: the FPGA is not in a data frame"))
+        while (!(frame_q.size() >= 12 && frame_kind == 0 && frame_sent >= 2) && link_cycle < deadline) wait_link(1);
+        if (frame_q.size() < 12) `BENCH_ERROR(("bench: the FPGA is not in a long data frame"))
     endtask
 
     task automatic test_resets();
@@ -2540,19 +2639,19 @@ module pg_chip_tb;
             while (frame_q.size() > 0) wait_link(1);
             inject_q.push_back({1'b1, bad[e]});
             for (int w = 0; w < 16; w++) inject_q.push_back({1'b1, 24'($urandom)});
-            // Words that would be taken if the receiver were not dropping
+            // Words that would be taken if the receiver were not dropping, after idle runs no longer than a pause
             inject_q.push_back({1'b0, 24'h0});
             inject_q.push_back({1'b1, header_word(0, 5, 1, 48)});
             inject_q.push_back({1'b1, 24'hFFFFFF});
             inject_q.push_back({1'b1, 24'hFFFFFF});
-            repeat (3) inject_q.push_back({1'b0, 24'h0});
+            repeat (MAX_PAUSE) inject_q.push_back({1'b0, 24'h0});
             inject_q.push_back({1'b1, header_word(1, 6, 0, 0)});
             inject_q.push_back({1'b1, 24'hFFFFFF});
             inject_q.push_back({1'b1, 24'hFFFFFF});
             inject_q.push_back({1'b1, 24'h00FFFF});
-            repeat (2) inject_q.push_back({1'b0, 24'h0});
+            repeat (8) inject_q.push_back({1'b0, 24'h0});
             inject_q.push_back({1'b1, header_word(2, 0, 0, 0)});
-            repeat (4) inject_q.push_back({1'b0, 24'h0});
+            repeat (RESTART_GAP) inject_q.push_back({1'b0, 24'h0});
             desc_limit[7] = 1 << 30;
             slot_pointer = 7;
             fpga_hold = 0;
@@ -2576,7 +2675,7 @@ module pg_chip_tb;
         fpga_hold = 1;
         wait_link(1);
         while (frame_q.size() > 0) wait_link(1);
-        repeat (4) inject_q.push_back({1'b0, 24'h0});
+        repeat (RESTART_GAP) inject_q.push_back({1'b0, 24'h0});
         inject_q.push_back({1'b1, header_word(2, int'($urandom % 8), 1'($urandom), int'($urandom % 512))});
         fpga_hold = 0;
         wait_streams_done(4000);
@@ -2649,8 +2748,8 @@ module pg_chip_tb;
         datapath_release();
         fpga_hold = 1;
         while (frame_q.size() > 0) wait_link(1);
-        progress("an old data frame right after a 4-cycle idle gap");
-        repeat (4) inject_q.push_back({1'b0, 24'h0});
+        progress($sformatf("an old data frame right after a %0d-cycle idle gap", RESTART_GAP));
+        repeat (RESTART_GAP) inject_q.push_back({1'b0, 24'h0});
         inject_q.push_back({1'b1, header_word(0, 2, 1, 384)});
         repeat (16) inject_q.push_back({1'b1, 24'hFFFFFF});
         while (inject_q.size() > 0) wait_link(1);
@@ -2708,7 +2807,84 @@ module pg_chip_tb;
         wait_streams_done(8000);
         check_credits_returned();
         check_fill_empty();
+
+        stale_frame_across_release(0, 150);
+        check_slow_restarts(4);
+        stale_frame_across_release(1, 40 + int'($urandom % 41));
+        check_slow_restarts(5);
         $display("%0d restarts, %0d markers taken as part of a restart in progress", restarts, markers_absorbed);
+    endtask
+
+    // The FPGA has not answered a marker yet and is two payload words into a 384-bit data frame for channel
+    // 3 when a datapath reset ends. It pauses the frame across the release and goes on after the first
+    // marker with a word of a restart header's pattern, a data header's for channel 0 and that frame's 288
+    // bits. With early set the frame goes on before the first marker instead, with its second payload word,
+    // and the longest pause then comes before those words. The FPGA answers the marker after the given
+    // number of link cycles and restarts with nothing for channel 0 at first.
+    task automatic stale_frame_across_release(bit early, int answer);
+        logic [24:0] words[$];
+        longint start_cycle;
+        longint marker_expected;
+        longint pause_start;
+        int pause;
+
+        if (early) progress($sformatf("old frame for channel 3 paused across a datapath reset's release, going on before the first marker; answer %0d link cycles after it", answer));
+        else progress($sformatf("old frame for channel 3 paused across a datapath reset's release, going on after the first marker; answer %0d link cycles after it", answer));
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 200, 400);
+        wait_core(500);
+        fpga_hold = 1;
+        while (frame_q.size() > 0) wait_link(1);
+        datapath_reset();
+        clear_streams();
+        for (int c = 0; c < CHANNELS; c++) add_burst(c, 2, 100, 300);
+        bit_limit[0] = 0;
+        desc_limit[0] = 0;
+        answer_cycles = answer;
+        if (marker_lag < 0) `BENCH_ERROR(("bench: no marker seen after an earlier datapath release"))
+
+        // The write's 32nd edge falls 1261 ns after this link edge, in link cycle start_cycle + 126, and
+        // entry i of the queue is sampled at link edge start_cycle + 2 + i
+        wait_link(1);
+        #1.0;
+        start_cycle = link_cycle;
+        marker_expected = start_cycle + 126 + marker_lag;
+        pause = early ? 4 + int'($urandom % 5) : 5 + int'($urandom % 4);
+        pause_start = early ? marker_expected - 2 - pause : marker_expected + 3 - pause;
+        repeat (int'(pause_start - (early ? 2 : 3) - start_cycle - 2)) words.push_back({1'b0, 24'h0});
+        words.push_back({1'b1, 24'hA18180});
+        repeat (early ? 1 : 2) words.push_back({1'b1, 24'($urandom)});
+        repeat (pause) words.push_back({1'b0, 24'h0});
+        if (early) begin
+            words.push_back({1'b1, 24'($urandom)});
+            repeat (MAX_PAUSE) words.push_back({1'b0, 24'h0});
+        end
+        words.push_back({1'b1, 24'hA80000});
+        words.push_back({1'b1, 24'hA00120});
+        repeat (12) words.push_back({1'b1, 24'hFFFFFF});
+        foreach (words[i]) inject_q.push_back(words[i]);
+        datapath_release();
+        while (inject_q.size() > 0) wait_link(1);
+        $display("first marker at link cycle %0d, %0d after the write's last edge; the frame paused %0d cycles, from cycle %0d to %0d",
+                 first_marker_cycle, first_marker_cycle - release_cycle, pause, pause_start, pause_start + pause - 1);
+        if (early && pause_start + pause >= first_marker_cycle)
+            `BENCH_ERROR(("bench: the old frame went on at link cycle %0d, not before the first marker at %0d", pause_start + pause, first_marker_cycle))
+        if (!early && (pause_start >= first_marker_cycle || pause_start + pause <= first_marker_cycle))
+            `BENCH_ERROR(("bench: the pause from link cycle %0d to %0d does not hold the first marker at %0d", pause_start, pause_start + pause - 1, first_marker_cycle))
+        fpga_hold = 0;
+        if (!early) spi_expect(REG_LINK_STATE, 16'h0002, "LINK_STATE after the old frame, before the FPGA answers");
+
+        wait_restart();
+        progress("restart done; channel 0 gets nothing at first");
+        spi_expect(REG_LINK_STATE, 16'h0003, "LINK_STATE after the restart frame");
+        wait_link(100);
+        spi_expect(REG_FILL + 0, 16'h0000, "FILL[0] before the FPGA sends channel 0 anything");
+        if (fpga_bit[0] != 0 || fpga_desc[0] != 0) `BENCH_ERROR(("bench: channel 0 was sent frames before its FILL was read"))
+        progress("channel 0's new stream from its first bit");
+        bit_limit[0] = NEVER;
+        desc_limit[0] = 1 << 30;
+        wait_streams_done(6000);
+        check_credits_returned();
+        check_fill_empty();
     endtask
 
     // Underrun from late data and a late descriptor
@@ -3628,7 +3804,7 @@ module pg_chip_tb;
             "spi": limit_us = 800;
             "underrun": limit_us = 900;
             "resets": limit_us = 400;
-            "restart_slow": limit_us = 200;
+            "restart_slow": limit_us = 300;
             "bist", "header", "trigger", "burst": limit_us = 200;
             "overflow", "overflow_queue": limit_us = 300;
             default: limit_us = 100;
