@@ -8,6 +8,8 @@ module pg_link_unit_tb;
     localparam int LOOKAHEAD = pg_pkg::LOOKAHEAD;
     localparam int DATA_CREDIT = 256;
     localparam int SLOT_CREDIT = 32;
+    localparam int MAX_PAUSE = 15;
+    localparam int RESTART_GAP = 16;
 
     // Clocks and pins
     logic        core_clk = 1'b0;
@@ -488,21 +490,31 @@ module pg_link_unit_tb;
         check(markers_seen >= 3, "restart marker repeats every 16 cycles");
         check(marker_spacing_errors == 0, "marker spacing of 16 link cycles");
 
-        // A restart frame without a gap of 4 cycles is dropped
-        link_word(header(2'd0, 1, 1'b0, 30));
-        link_idle(3);
+        // A word of a restart header's pattern after a frame's longest pause is a payload word
+        link_word(header(2'd0, 1, 1'b0, 72));
+        link_word(24'($urandom));
+        link_idle(MAX_PAUSE);
+        link_word(header(2'd2, 0, 1'b0, 0));
+        link_word(24'($urandom));
+        link_idle(2);
+        check(!restart_seen, $sformatf("restart pattern in a frame paused %0d cycles not taken", MAX_PAUSE));
+
+        // A restart frame one cycle short of the gap is dropped
+        link_idle(RESTART_GAP - 3);
         send_restart();
         link_idle(2);
-        check(!restart_seen, "restart frame after a 3-cycle gap dropped");
+        check(!restart_seen, $sformatf("restart frame after a %0d-cycle gap dropped", RESTART_GAP - 1));
         markers_before = markers_seen;
         link_idle(40);
         check(markers_seen > markers_before, "markers go on after a dropped restart frame");
 
-        // A restart frame after the gap is taken and ends the markers
-        link_idle(4);
+        // A restart frame after exactly the gap is taken and ends the markers
+        link_word(header(2'd0, 6, 1'b0, 24));
+        link_word(24'($urandom));
+        link_idle(RESTART_GAP);
         send_restart();
         link_idle(3);
-        check(restart_seen, "restart frame after a 4-cycle gap taken");
+        check(restart_seen, $sformatf("restart frame after a %0d-cycle gap taken", RESTART_GAP));
         markers_before = markers_seen;
         link_idle(40);
         check(markers_seen == markers_before, "no marker after the restart frame");
@@ -524,10 +536,31 @@ module pg_link_unit_tb;
         endcase
         link_word(bad);
         send_data($urandom_range(0, 7), $urandom_range(1, 100), 1'b1, 1'b0);
-        link_idle(3);
+        link_idle(MAX_PAUSE);
         send_data($urandom_range(0, 7), $urandom_range(1, 100), 1'b1, 1'b0);
-        link_idle(4);
+        link_idle(RESTART_GAP);
         allow_pauses = pauses;
+    endtask
+
+    // After a header error, a frame that follows a pause's length of idle cycles is dropped, and one that
+    // follows the full gap is taken. Channel 6 holds its words, so FILL counts the frame taken.
+    task automatic header_error_gaps();
+        int errors_before;
+        errors_before = header_errors_seen;
+        consume_data[6] = 1'b0;
+        link_word(header(2'd3, 6, 1'b0, 0));
+        link_word(24'($urandom));
+        link_idle(MAX_PAUSE);
+        send_data(6, 48, 1'b1, 1'b0);
+        link_idle(RESTART_GAP);
+        data_credit[6] -= frame_cost(6, 40, 1'b1);
+        send_data(6, 40, 1'b1, 1'b1);
+        link_idle(20);
+        check(header_errors_seen == errors_before + 1, "one header error event for a kind 3 header");
+        check(fill[9*6 +: 9] == 9'(expected_words[6].size()),
+              $sformatf("after a header error, the frame after %0d idle cycles dropped and the one after %0d taken (FILL %0d, %0d words expected)",
+                        MAX_PAUSE, RESTART_GAP, fill[9*6 +: 9], expected_words[6].size()));
+        consume_data[6] = 1'b1;
     endtask
 
     // Random frames within the credits
@@ -638,6 +671,13 @@ module pg_link_unit_tb;
         data_mismatches = 0;
         descriptor_mismatches = 0;
         datapath_reset = 1'b0;
+
+        // Idle cycles in reset do not count towards the gap
+        while (!(rst_link_n && link_sees_core_ready)) link_idle(1);
+        link_idle(RESTART_GAP - 3);
+        send_restart();
+        link_idle(2);
+        check(!restart_seen, "restart frame after a gap that began in reset dropped");
         link_idle(3);
         check(buf_valid == 8'h00 && fill == '0, "buffers empty after the datapath reset");
         check(ring_ready == 8'h00 && !queue_available, "descriptor queue and table empty after the datapath reset");
@@ -666,6 +706,9 @@ module pg_link_unit_tb;
         link_idle(1);
         check(!restart_seen, "words around the reset release ignored");
         restart_link();
+
+        $display("frames after a header error");
+        header_error_gaps();
 
         $display("random traffic with bad headers");
         allow_pauses = 1'b1;
