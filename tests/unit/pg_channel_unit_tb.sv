@@ -12,6 +12,8 @@ module pg_channel_unit_tb #(
     localparam int  SETTLE = 200;
     localparam int  IDLE_LIMIT = 24;
     localparam int  LATENCY_LIMIT = 10;
+    localparam int  ARM_LIMIT = 4;
+    localparam int  ARM_HOLD = 150;
 
     // Clocks and resets
     logic        core_clk = 1'b0;
@@ -155,7 +157,9 @@ module pg_channel_unit_tb #(
     int          cycle = 0;
     bit          checking = 1'b0;
 
-    // Buffer supply: fed keeps up, starved trickles, paced writes each segment's words as it starts
+    // Buffer supply: fed keeps up, starved trickles, paced writes each segment's words as it starts. Paced
+    // supply holds an armed segment's words back for ARM_HOLD cycles after the segment before it ends, so
+    // that trigger pulses come while the channel waits for its first word.
     typedef enum int {SUPPLY_FED, SUPPLY_STARVED, SUPPLY_PACED} supply_t;
 
     supply_t     supply = SUPPLY_FED;
@@ -163,14 +167,16 @@ module pg_channel_unit_tb #(
     int          fed_since = 0;
     int          errors = 0;
 
-    // Reference model state
-    typedef enum int {MODEL_IDLE, MODEL_ARMED, MODEL_PLAY} model_state_t;
+    // Reference model state. A trigger segment that follows one without the last flag waits for the
+    // word with its first bit before it arms.
+    typedef enum int {MODEL_IDLE, MODEL_ARMED, MODEL_WAIT, MODEL_PLAY} model_state_t;
 
     model_state_t model_state = MODEL_IDLE;
     int          model_segment = 0;
     longint      model_k = 0;
     longint      model_base = 0;
     int          armed_from = 0;
+    int          word_seen = -1;
     int          idle_since = 0;
     bit          active_previous = 1'b0;
 
@@ -203,6 +209,9 @@ module pg_channel_unit_tb #(
     int          full_rate_segments = 0;
     int          tight_tails = 0;
     int          word_crossing_handovers = 0;
+    int          wait_pulses = 0;
+    int          wait_starts = 0;
+    int          wait_latency_min = 1000;
 
     function automatic logic stream_bit(longint position);
         int          index;
@@ -329,9 +338,16 @@ module pg_channel_unit_tb #(
                 model_base = ((next_base + 31) / 32) * 32;
             end
         end else if (segments[model_segment].trigger) begin
-            model_state = MODEL_ARMED;
+            // A word already in the window counts from three cycles back, where the loop decided the end
+            model_state = MODEL_WAIT;
             armed_from = cycle;
             model_base = next_base;
+            word_seen = -1;
+            for (int c = cycle - 3; c < cycle; c++) begin
+                if (word_seen < 0 && word_present(model_base, c)) begin
+                    word_seen = c;
+                end
+            end
         end else begin
             model_state = MODEL_PLAY;
             model_base = next_base;
@@ -420,12 +436,57 @@ module pg_channel_unit_tb #(
                 end
                 model_state = MODEL_ARMED;
                 armed_from = cycle - 1;
-            end else if (model_state != MODEL_ARMED) begin
+            end else if (model_state != MODEL_ARMED && model_state != MODEL_WAIT) begin
                 report_error($sformatf("active while neither playing nor armed, model state %0d", model_state));
             end
         end
         if (!active_previous && model_state == MODEL_ARMED && cycle - 1 >= armed_from) begin
             report_error("armed channel not active");
+        end
+        if (!active_previous && model_state == MODEL_WAIT && cycle - 1 >= armed_from) begin
+            report_error("channel waiting for an armed segment's first word not active");
+        end
+
+        // A pulse before the armed segment's first word is there does nothing, and one from ARM_LIMIT
+        // cycles after that word starts the segment two cycles later
+        if (model_state == MODEL_WAIT) begin
+            if (word_seen < 0 && word_present(model_base, cycle - 1)) begin
+                word_seen = cycle - 1;
+            end
+            pulse = cycle - 2;
+            if (first_pulse_from(pulse) != pulse) begin
+                pulse = -1;
+            end
+            if (playing) begin
+                if (pulse < 0) begin
+                    report_error($sformatf("armed start at %0d after a wait, with no pulse two cycles before", cycle));
+                end else if (word_seen < 0 || pulse <= word_seen) begin
+                    report_error($sformatf("armed start at %0d on the pulse at %0d, before the first word was there", cycle, pulse));
+                end else if (pulse - word_seen < wait_latency_min) begin
+                    wait_latency_min = pulse - word_seen;
+                end
+                model_state = MODEL_PLAY;
+                model_k = 0;
+                trigger_starts++;
+                wait_starts++;
+                if (showing && pulse >= 0 && pulse_rise.exists(pulse)) begin
+                    latency = cycle + 3 - pulse_rise[pulse];
+                    if (latency_first >= 0 && latency != latency_first) begin
+                        report_error($sformatf("trigger latency %0d after a wait, first was %0d", latency, latency_first));
+                    end
+                end
+            end else begin
+                if (pulse >= 0 && (word_seen < 0 || pulse <= word_seen)) begin
+                    wait_pulses++;
+                end
+                if (word_seen >= 0) begin
+                    pulse = first_pulse_from(word_seen + ARM_LIMIT);
+                    if (pulse >= 0 && pulse + 2 < cycle) begin
+                        report_error($sformatf("armed channel missed the pulse at %0d after its first word at %0d", pulse, word_seen));
+                        model_state = MODEL_PLAY;
+                    end
+                end
+            end
         end
 
         // An armed segment starts exactly two cycles after the first pulse it sees
@@ -629,7 +690,8 @@ module pg_channel_unit_tb #(
                     words_written++;
                 end
             end else if (supply == SUPPLY_PACED) begin
-                if (segments[model_segment].words_needed > words_written) begin
+                if (segments[model_segment].words_needed > words_written
+                    && !(model_state == MODEL_WAIT && cycle - armed_from < ARM_HOLD)) begin
                     words_written = segments[model_segment].words_needed;
                 end
             end else begin
@@ -738,13 +800,15 @@ module pg_channel_unit_tb #(
                  words_checked, latency_min, latency_max);
         $display("bursts or arms ending in UI0 on a word's last bit before the next word %0d", tight_tails);
         $display("handovers in UI0 whose next segment starts a new word %0d", word_crossing_handovers);
+        $display("armed segments inside a burst started after a wait %0d, pulses while they waited for their first word %0d, fewest cycles from that word to the starting pulse %0d",
+                 wait_starts, wait_pulses, wait_latency_min);
 
         if (rise_edges.size() > 1) begin
             report_error($sformatf("%0d trigger edges made no pulse", rise_edges.size()));
         end
         if (handovers_ui0 == 0 || handovers_ui1 == 0 || trigger_starts == 0 || idle_starts == 0
             || last_segments == 0 || underrun_cycles == 0 || words_checked == 0
-            || tight_tails == 0 || word_crossing_handovers == 0) begin
+            || tight_tails == 0 || word_crossing_handovers == 0 || wait_starts == 0 || wait_pulses == 0) begin
             report_error("a case was never reached");
         end
         if (errors == 0) begin
