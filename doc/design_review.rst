@@ -151,7 +151,9 @@ locked runs*).
        marker every 16 link cycles until the restart frame arrives. A
        marker can cross the restart frame on the link, so the FPGA ignores
        markers for 32 link cycles after its restart frame.
-     - ``restart_late``, ``resets``
+     - ``restart_late``, ``resets``, and ``restart_slow`` with a frame paused
+       across a datapath reset's release whose payload shows a restart
+       header
    * - R2-2
      - The number of buffer words per data credit was undefined. The budget
        implied 8 and the recovery rule implied 1, and an FPGA and a chip that

@@ -1991,9 +1991,13 @@ credits, FILL, the overflow point and the BIST count follow the part.
        ``LOOKAHEAD`` - 1 and ``LOOKAHEAD``
      - no underrun, then an underrun
    * - ``trigger``
-     - armed segments over trigger phases and both halves of the word
+     - armed segments over trigger phases and both halves of the word; on
+       every channel an armed segment inside a burst whose first word is held
+       back past a trigger, after a segment ending in UI1 and in UI0
      - ``FIGURE trigger_latency_max_cycles`` and
-       ``FIGURE trigger_latency_min_cycles``, 8 in simulation
+       ``FIGURE trigger_latency_min_cycles``, 8 in simulation; the waiting
+       segment ignores the early trigger, counts no underrun, reads active
+       and starts 8 cycles after the next trigger
    * - ``bist``
      - ``bist`` mode from reset
      - ``FIGURE bist_cycles`` below 20,000 and equal to the part's schedule
@@ -2029,6 +2033,9 @@ credits, FILL, the overflow point and the BIST count follow the part.
        channel's first underrun equal to its source
    * - ``restart_slow``
      - an FPGA that answers each marker 40 link cycles late, after start-up,
-       a datapath reset and ``rst_n``
+       a datapath reset and ``rst_n``; a data frame paused across a datapath
+       reset's release whose payload shows a restart header and a data
+       header, going on before and after the first marker
      - every marker of a restart absorbed, no stale or repeated bit at the
-       pins, every credit returned
+       pins, every credit returned; no word of the paused frame in a buffer,
+       the markers going on until the FPGA's own restart frame
