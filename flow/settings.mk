@@ -232,9 +232,12 @@ export ECO_SETUP_MARGIN := 0.05
 export ECO_HOLD_MARGIN := 0.03
 export ECO_MAX_CAP := 0.25
 
-# Macro clock pins are held under 0.5 ns of slew, against the SRAMs' limit of
-# 0.595 ns, by sizing up the buffer that drives them
-export ECO_MACRO_CLOCK_SLEW := 0.5
+# Macro clock pins are held under 0.4 ns of slew at the slow corner by sizing
+# up the buffer that drives them. The SRAMs allow 0.595 ns there and 0.38 ns
+# at the fast corner, where a long clock net slews about two thirds as much,
+# and the net that the ECO routes again read up to 35% more slew than its
+# old wire did.
+export ECO_MACRO_CLOCK_SLEW := 0.4
 export ECO_CLOCK_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export FINAL_STAGE := 13_eco
 
