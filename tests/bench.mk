@@ -81,3 +81,23 @@ bench-gate-extra: $(BENCH_GATE_BINS)
 	@echo "bench-gate-extra: netlist $(NETLIST), $$(cut -c1-12 $(BENCH_GATE)/netlist.sha)"
 	@$(BENCH_RUNS) --name bench-gate-extra $(BENCH_GATE_ARGS) --extra-only --starts $(GATE_STARTS) \
 	    --out $(BENCH_GATE)/runs --timeout 1800
+
+# Unit benches, each part's own, on the RTL
+UNIT_TOPS_150mhz := pg_link_unit_tb pg_channel_unit_tb pg_spi_unit_tb pg_mbist_unit_tb
+UNIT_TOPS_deep := pg_gearbox_deep_unit_tb pg_mbist_deep_unit_tb
+UNIT_TOPS := $(UNIT_TOPS_$(PART))
+UNIT_OUT := $(BENCH_OUT)/unit
+$(foreach top,$(UNIT_TOPS),$(eval BENCH_FILES_$(top) := tests/unit/$(top).sv))
+$(foreach top,$(UNIT_TOPS),$(eval $(call bench_build,$(UNIT_OUT),$(top),$(RTL_FILES),$(RTL_FILES) $(RTL_HEADERS))))
+
+.PHONY: unit-benches
+unit-benches: $(foreach top,$(UNIT_TOPS),$(UNIT_OUT)/$(top)/obj/bench)
+	@status=0; \
+	for top in $(UNIT_TOPS); do \
+	    if $(UNIT_OUT)/$$top/obj/bench > $(UNIT_OUT)/$$top/run.log 2>&1; then \
+	        echo "unit bench $$top: passed"; \
+	    else \
+	        echo "unit bench $$top: FAILED, see $(UNIT_OUT)/$$top/run.log"; tail -5 $(UNIT_OUT)/$$top/run.log; status=1; \
+	    fi; \
+	done; \
+	exit $$status

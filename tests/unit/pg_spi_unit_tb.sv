@@ -235,10 +235,10 @@ module pg_spi_unit_tb;
         expect_read(ID, 16'h5047, "ID ignores writes");
 
         spi_write(CONTROL, 16'hFFFF);
-        expect_read(CONTROL, 16'h0001, "CONTROL set");
+        expect_read(CONTROL, 16'h0003, "CONTROL set");
         check(datapath_reset, "datapath_reset not driven by CONTROL");
         spi_write(CONTROL, 16'hFFFE);
-        expect_read(CONTROL, 16'h0000, "CONTROL cleared");
+        expect_read(CONTROL, 16'h0002, "CONTROL cleared");
         check(!datapath_reset, "datapath_reset stuck");
 
         expect_read(STATUS, 16'h0000, "STATUS after reset");
@@ -304,7 +304,7 @@ module pg_spi_unit_tb;
         expect_read(7'h20, 16'h0000, "unlisted 20");
         expect_read(7'h7F, 16'h0000, "unlisted 7f");
         expect_read(IRQ_ENABLE, 16'h000A, "IRQ_ENABLE kept over unlisted writes");
-        expect_read(CONTROL, 16'h0000, "CONTROL kept over unlisted writes");
+        expect_read(CONTROL, 16'h0002, "CONTROL kept over unlisted writes");
 
         // W1C and the interrupt
         $display("W1C and irq");

@@ -315,6 +315,7 @@ and judges both, one after the other.
 | `make check-exceptions` | endpoints under each exception of the implementation constraints; fails on a core_clk path under one |
 | `make bench-6650`, `make bench-seeds` | every bench run on the RTL at 6.650 ns, and at seeds 2 to 5 |
 | `make bench-gate-extra` | the extra benches' runs on the routed netlist (`NETLIST=` names another) |
+| `make unit-benches` | the unit benches of the part on the RTL: link receiver, channel, SPI and BIST (150 MHz part), gearbox and BIST (`PART=deep`) |
 | `make congestion-picture` | congestion map of the global route |
 | `make compare-parts-lef` | the deep part's LEF against the 150 MHz part's, every difference listed |
 
