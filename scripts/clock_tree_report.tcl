@@ -21,7 +21,8 @@ proc summary {values} {
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / [llength $values]}]]
 }
 
-# Registers that a macro's read data reach through at most two cells
+# Registers that a macro's read data reach through at most two logic cells.
+# Buffers and delay cells that repair put on the data nets count as wire.
 proc capture_registers {inst} {
     set front {}
     foreach iterm [$inst getITerms] {
@@ -32,7 +33,8 @@ proc capture_registers {inst} {
     set found {}
     for {set level 0} {$level < 3 && [llength $front] > 0} {incr level} {
         set next {}
-        foreach driver $front {
+        for {set index 0} {$index < [llength $front]} {incr index} {
+            set driver [lindex $front $index]
             foreach load [[$driver getNet] getITerms] {
                 if {![$load isInputSignal]} {
                     continue
@@ -44,6 +46,12 @@ proc capture_registers {inst} {
                 }
                 if {[string match sg13g2_*df* [$master getName]]} {
                     dict set found [$cell getName] 1
+                } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend front $output
+                        }
+                    }
                 } elseif {$level < 2} {
                     foreach output [$cell getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
