@@ -78,3 +78,5 @@ deep closing run h: run g with the link receiver guided (scratch),global route (
 deep closing run g: table at the west edge; serializer guide; no sg13g2_buf_1 (scratch; committed settings),routed ECO and routed timing (func slow as constrained on sign-off parasitics; bist -1.213),-0.831,-88.418,0.059,9435 tracks over adjusted capacity on 2755 edges (3 beyond free tracks at the last route),0,
 deep first sign-off (clean clone of a802657; layout of 0e7b211),whole sign-off (SIGNOFF FAIL: routing tool item; setup -1.5625 ns; electrical; link_clk port skew 1.177 ns; no record),-1.5625,,0.057,7984 tracks over adjusted capacity at global route,0,787220
 deep closing round 2 run a: port registers on the link tree (scratch; commit 2f4e3e1),routed ECO and sign-off clocks/slack/electrical on run g placement (func slow; link port skew 0.037 ns; credit outputs against the edge -0.423),-0.454,,0.056,8761 tracks over adjusted capacity,0,
+150 MHz part with the playback mends (clean clone of d99faf8; flow of 7f8c6ee),whole sign-off (SIGNOFF OPEN: routing tool item only; recovery 0.073 ns outside the latches; own checks 0 of 10 failed),0.000,,0.0497,,0,747758
+deep part with the playback mends (clean clone of d99faf8; flow of 7f8c6ee),whole sign-off (SIGNOFF OPEN: routing tool item and credit outputs -0.271 ns; own checks 1 of 10 failed, clock tree check mended in 0635c44),-0.27133,,0.060385,,0,789360

@@ -20,7 +20,8 @@ pg_chip,timed_endpoints,72119
 pg_chip,trigger_latency_spread_cycles,0
 pg_chip,wire_length_um,2.13797e+06
 pg_chip_150mhz,bench_bist_cycles,10250
-pg_chip_150mhz,bench_link_use_pct,89
+pg_chip_150mhz,bench_full_rate_burst_uis,14720
+pg_chip_150mhz,bench_link_use_pct,87.8
 pg_chip_150mhz,bench_mute_clear_cycles,3
 pg_chip_150mhz,bench_mute_set_cycles,3
 pg_chip_150mhz,bench_overflow_stop_cycles,8
@@ -28,20 +29,45 @@ pg_chip_150mhz,bench_trigger_latency_max_cycles,8
 pg_chip_150mhz,bench_trigger_latency_min_cycles,8
 pg_chip_150mhz,bench_uis_per_cycle,2
 pg_chip_150mhz,bench_underrun_uis,0
-pg_chip_150mhz,cell_area_um2,742122
+pg_chip_150mhz,cell_area_um2,747758
 pg_chip_150mhz,core_area_um2,2.4296e+06
 pg_chip_150mhz,die_area_um2,7.54601e+06
-pg_chip_150mhz,excepted_endpoints,1904
+pg_chip_150mhz,excepted_endpoints,1908
 pg_chip_150mhz,exceptions,25
-pg_chip_150mhz,hold_slack_ns,0.065841
+pg_chip_150mhz,hold_slack_ns,0.0497
 pg_chip_150mhz,max_delays_ns,46.6666
 pg_chip_150mhz,period_ns,6.6666
-pg_chip_150mhz,power_mw,118.73
+pg_chip_150mhz,power_mw,118.336
 pg_chip_150mhz,setup_slack_ns,0
-pg_chip_150mhz,synth_cells,25005
-pg_chip_150mhz,timed_endpoints,71916
+pg_chip_150mhz,synth_cells,24940
+pg_chip_150mhz,timed_endpoints,72056
 pg_chip_150mhz,trigger_latency_spread_cycles,0
-pg_chip_150mhz,wire_length_um,2.21728e+06
+pg_chip_150mhz,wire_length_um,2.25863e+06
+pg_chip_deep,bench_bist_cycles,16923
+pg_chip_deep,bench_full_rate_burst_uis,30208
+pg_chip_deep,bench_link_use_pct,94.6
+pg_chip_deep,bench_mute_clear_cycles,3
+pg_chip_deep,bench_mute_set_cycles,3
+pg_chip_deep,bench_overflow_stop_cycles,8
+pg_chip_deep,bench_trigger_latency_max_cycles,8
+pg_chip_deep,bench_trigger_latency_min_cycles,8
+pg_chip_deep,bench_uis_per_cycle,2
+pg_chip_deep,bench_underrun_uis,0
+pg_chip_deep,cell_area_um2,789358
+pg_chip_deep,core_area_um2,2.97632e+06
+pg_chip_deep,die_area_um2,7.54601e+06
+pg_chip_deep,excepted_endpoints,3532
+pg_chip_deep,exceptions,27
+pg_chip_deep,hold_slack_ns,0.060385
+pg_chip_deep,max_delays_ns,46.6666
+pg_chip_deep,multicycles,3
+pg_chip_deep,period_ns,6.6666
+pg_chip_deep,power_mw,94.8443
+pg_chip_deep,setup_slack_ns,-0.271335
+pg_chip_deep,synth_cells,26925
+pg_chip_deep,timed_endpoints,73914
+pg_chip_deep,trigger_latency_spread_cycles,0
+pg_chip_deep,wire_length_um,2.81764e+06
 pg_chip_eco1,bench_bist_cycles,10250
 pg_chip_eco1,bench_link_use_pct,79.9
 pg_chip_eco1,bench_overflow_stop_cycles,8
