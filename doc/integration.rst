@@ -224,8 +224,8 @@ checkerboard and column stripes. A test program that waits for BIST_DONE must
 allow 16,923 core cycles, within the 20,000 of every part. BIST_RESULT has
 the same bits in both parts.
 
-The chains below are those of the deep part's first routed layout, from the
-project's scan check. They load all 7,462 flops in 467 cycles, 18.7 us at
+The chains below are those of the deep part's layout of release 3.1, from
+the project's scan check. They load all 7,464 flops in 467 cycles, 18.7 us at
 25 MHz, and chain 3 needs one cycle less than its flop count. The chains of a
 later layout of the part are stitched afresh and may differ by a few flops.
 
@@ -234,21 +234,58 @@ Chain  Scan in             Scan out            Flops  Lockup         Shift cycle
                                                       latches
 =====  ==================  ==================  =====  =============  ============
 0      ``link_data[0]``    ``ser_data[0]``     467    1              467
-1      ``link_data[1]``    ``ser_data[1]``     466    0              466
-2      ``link_data[2]``    ``ser_data[2]``     466    3              466
-3      ``link_data[3]``    ``ser_data[3]``     466    2              465
+1      ``link_data[1]``    ``ser_data[1]``     466    1              466
+2      ``link_data[2]``    ``ser_data[2]``     466    1              466
+3      ``link_data[3]``    ``ser_data[3]``     467    3              466
 4      ``link_data[4]``    ``ser_data[4]``     466    1              466
 5      ``link_data[5]``    ``ser_data[5]``     466    1              466
-6      ``link_data[6]``    ``ser_data[6]``     467    3              467
-7      ``link_data[7]``    ``ser_data[7]``     466    1              466
+6      ``link_data[6]``    ``ser_data[6]``     466    1              466
+7      ``link_data[7]``    ``ser_data[7]``     467    1              467
 8      ``link_data[8]``    ``ser_data[8]``     467    1              467
 9      ``link_data[9]``    ``ser_data[9]``     467    1              467
-10     ``link_data[10]``   ``ser_data[10]``    466    0              466
-11     ``link_data[11]``   ``ser_data[11]``    466    1              466
-12     ``link_data[12]``   ``ser_data[12]``    467    1              467
-13     ``link_data[13]``   ``ser_data[13]``    466    1              466
-14     ``link_data[14]``   ``ser_data[14]``    467    1              467
-15     ``link_data[15]``   ``ser_data[15]``    466    1              466
+10     ``link_data[10]``   ``ser_data[10]``    466    1              466
+11     ``link_data[11]``   ``ser_data[11]``    467    1              467
+12     ``link_data[12]``   ``ser_data[12]``    466    1              466
+13     ``link_data[13]``   ``ser_data[13]``    467    1              467
+14     ``link_data[14]``   ``ser_data[14]``    467    2              467
+15     ``link_data[15]``   ``ser_data[15]``    466    2              466
+=====  ==================  ==================  =====  =============  ============
+
+Release 3.1
+-----------
+
+Release 3.1 is a full build of both parts with two mends of the playback.
+Pins, outline, pad order, package, board timing and the register map are
+release 3.0's, but the link rule changes for the FPGA: inside a frame
+``link_valid`` may be low for at most 15 link cycles at a time, and the
+restart frame follows a gap of at least 16 (see `Reset and restart`_). An
+armed segment inside a burst now waits for the buffer word holding its first
+bit before a trigger can start it, with no underrun counted meanwhile.
+
+The chains of the 150 MHz part are stitched afresh. They load all 7,279
+flops in 455 cycles, 18.2 us at 25 MHz, and chain 7 needs one cycle less than
+its flop count.
+
+=====  ==================  ==================  =====  =============  ============
+Chain  Scan in             Scan out            Flops  Lockup         Shift cycles
+                                                      latches
+=====  ==================  ==================  =====  =============  ============
+0      ``link_data[0]``    ``ser_data[0]``     455    1              455
+1      ``link_data[1]``    ``ser_data[1]``     455    2              455
+2      ``link_data[2]``    ``ser_data[2]``     454    1              454
+3      ``link_data[3]``    ``ser_data[3]``     455    1              455
+4      ``link_data[4]``    ``ser_data[4]``     455    1              455
+5      ``link_data[5]``    ``ser_data[5]``     455    0              455
+6      ``link_data[6]``    ``ser_data[6]``     455    1              455
+7      ``link_data[7]``    ``ser_data[7]``     455    2              454
+8      ``link_data[8]``    ``ser_data[8]``     455    1              455
+9      ``link_data[9]``    ``ser_data[9]``     455    0              455
+10     ``link_data[10]``   ``ser_data[10]``    455    1              455
+11     ``link_data[11]``   ``ser_data[11]``    455    2              455
+12     ``link_data[12]``   ``ser_data[12]``    455    1              455
+13     ``link_data[13]``   ``ser_data[13]``    455    1              455
+14     ``link_data[14]``   ``ser_data[14]``    455    1              455
+15     ``link_data[15]``   ``ser_data[15]``    455    1              455
 =====  ==================  ==================  =====  =============  ============
 
 Release 3.0
@@ -675,28 +712,27 @@ The details are in *Pattern timing chip interface*, section "Overflow".
 What is not signed off
 ----------------------
 
-The release run of commit e93188a ended with this verdict::
+The recorded whole sign-off of release 3.1 (commit d99faf8) ended with these
+verdicts::
 
-    SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN pg_chip_150mhz (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN pg_chip_deep (not signed off): 27 passed; open: routing, slack; not applicable: frozen, rebuilt, levels, faults, record
 
-Every check passed but one, and the own checks all passed (0 of 8 failed).
-The release runs of release 1.0 (commit f424283) and release 1.1 (commit
-ecfc00f) ended SIGNOFF OPEN on the same item. Two items remain open:
+The project's own checks passed on both parts (the deep part's clock tree
+check with its mend of 0635c44). The open items:
 
 - Sign-off's top-layer check (routing) counts the pins of the 75 signal
   ports, which are their 70 um bond pads on TopMetal2, as signal wires above
-  Metal5. This is a fault of the check, and it is the one row of the
-  sign-off pending list. The project's check of the routed signal wires
-  (``make check-signal-layers``) stands in for it. In the release run it
-  read 562,143 routed segments of 33,830 nets and found every one on Metal1
-  to Metal5, and sign-off's wire length on TopMetal1 and TopMetal2 is 0.
-- The global route enters detailed routing with 1 gcell edge over the
-  adjusted capacity by 1 track, within its full capacity, where the aim is
-  none. The detailed router leaves no marker, and sign-off finds no routing
-  rule violated (*Closing setup at 150 MHz*, section "Routing and the ECO's
-  parasitics").
+  Metal5. This is a fault of the check, and a 'tool:' row of the sign-off
+  pending list for each part. The project's check of the routed signal
+  wires (``make check-signal-layers``) stands in for it and finds every
+  routed signal wire on Metal1 to Metal5.
+- On the deep part the credit outputs miss their 3.5 ns budget by up to
+  0.271 ns at the slow corner, counted from the link clock's ideal edge.
 
-The mutant check passed, with 29 of 30 mutants caught against a bar of 85%
-and 20 of 20 in the control logic against 70%. The survivor is mutant 10,
-which leaves the trigger pulse register without its reset. It survives
-because no sequence at the pins can show it.
+The mutant check passed on both parts, with 29 of 30 mutants caught against
+a bar of 85%, and 20 of 20 (150 MHz) and 19 of 20 (deep) in the control
+logic against 70%. Mutant 10 leaves the trigger pulse register without its
+reset, and no sequence at the pins can show it. Mutant 109, on the deep part,
+changes the table's BIST background order, which the kit's fault-free macro
+model cannot show.

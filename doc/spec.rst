@@ -1649,11 +1649,12 @@ tells them apart by the ID.
      - one macro column
      - two columns of four buffers
 
-One synthesis of ``pg_chip`` from this RTL differs from release 3.0's only in
-the names of the eight buffer macros, which now stand in the generate block
-that picks them (``u_buffer/g_macro.u_macro``). The equivalence checker
-proves the two netlists equal register by register, so the 150 MHz part is
-release 3.0's logic. Its layout is rebuilt from main.
+The eight buffer macros of both parts stand in the generate block that
+picks them (``u_buffer/g_macro.u_macro``). Before the mends of release 3.1,
+a synthesis of ``pg_chip`` from this RTL differed from release 3.0's only in
+those names, and the equivalence checker proved the two netlists equal
+register by register. Release 3.1 changes the link receiver and the
+resampler of both parts, and both are laid out from main.
 
 Buffer read over two cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -79,4 +79,4 @@ deep closing run g: table at the west edge; serializer guide; no sg13g2_buf_1 (s
 deep first sign-off (clean clone of a802657; layout of 0e7b211),whole sign-off (SIGNOFF FAIL: routing tool item; setup -1.5625 ns; electrical; link_clk port skew 1.177 ns; no record),-1.5625,,0.057,7984 tracks over adjusted capacity at global route,0,787220
 deep closing round 2 run a: port registers on the link tree (scratch; commit 2f4e3e1),routed ECO and sign-off clocks/slack/electrical on run g placement (func slow; link port skew 0.037 ns; credit outputs against the edge -0.423),-0.454,,0.056,8761 tracks over adjusted capacity,0,
 150 MHz part with the playback mends (clean clone of d99faf8; flow of 7f8c6ee),whole sign-off (SIGNOFF OPEN: routing tool item only; recovery 0.073 ns outside the latches; own checks 0 of 10 failed),0.000,,0.0497,,0,747758
-deep part with the playback mends (clean clone of d99faf8; flow of 7f8c6ee),whole sign-off (SIGNOFF OPEN: routing tool item and credit outputs -0.271 ns; own checks 1 of 10 failed, clock tree check mended in 0635c44),-0.27133,,0.060385,,0,789360
+deep part with the playback mends (clean clone of d99faf8; flow of 7f8c6ee),whole sign-off (SIGNOFF OPEN: routing tool item and credit outputs -0.271 ns; own checks 1 of 10 failed, clock tree check mended in 0635c44),-0.27133,,0.060385,,0,789358

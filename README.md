@@ -12,46 +12,49 @@ on software's request while the channels play on. The chip is one flat level
 with a 91-pad ring in IHP SG13G2, with nine SRAM macros, memory BIST, full
 scan and an SPI register port.
 
-The chip now comes in two parts built from one RTL. The 150 MHz part
-(`pg_chip`, sign-off level `pg_chip_150mhz`) is release 3.0. The deep-buffer
+The chip comes in two parts built from one RTL. The 150 MHz part
+(`pg_chip`, sign-off level `pg_chip_150mhz`) is release 3.1. The deep-buffer
 part (`pg_chip_deep`, level `pg_chip_deep`) holds 512 words a channel in
 `RM_IHPSG13_2P_512x32_c2_bm_bist` buffers, reads them over two core cycles,
-runs a three-background BIST, and stands in two macro columns inside release
-3.0's die and pad ring, with the same pins, package and lead order. Its
-software tells the parts apart by ID (`0x5044` against `0x5047`). The deep
-part is built and judged but **not closed**: its first routed layout misses
-setup by 1.56 ns and the link clock's port skew (see *Deep-buffer part*
-below). `make PART=deep ...` builds it, and `make signoff` judges both parts.
+runs a three-background BIST, and stands in two macro columns inside the
+150 MHz part's die and pad ring, with the same pins, package and lead order.
+Its software tells the parts apart by ID (`0x5044` against `0x5047`).
+`make PART=deep ...` builds it, and `make signoff` judges both parts.
 
-Release 3.0 is the next full build of the 150 MHz part, with every mask new.
-Release 2.2's function (CONTROL.MUTE and LINK_STATE.STOPPED) is ordinary RTL
-in `rtl/`, the model and the bench, synthesized and placed by the flow, and
-the bench checks three more situations of it. A flow step after the repairs
-on the global routes drives each of the 53 held selects and scan enables of
-the clock muxes and clock gates from a buffer beside its cell, so every one
-slews 0.06 ns or less (release 2.1: up to 0.997 ns), which the own check
-`make check-held-pins` holds at 0.3 ns. The spare clusters are inserted
-afresh, none used. Pins, pad order, die, package, board timing, LEF and
-register interface are release 2.2's, so a channel card and its software
-take either release. Release 3.0 ends SIGNOFF OPEN with only the routing
-top-layer item open, a fault of the sign-off command's count of bond pads
-(below), so it is **not signed off**, though every check that applies
-passes.
+Release 3.1 mends two playback faults that release 3.0 and the deep part's
+first layout share. A payload word of a frame that the FPGA had paused
+across a datapath reset could pass for the restart frame, so the link now
+marks frame boundaries by a gap of 16 idle cycles, and a pause inside a
+frame is at most 15 (interface, *Link frames*). An armed segment inside a
+burst could start on a trigger that came before its first word and then
+underrun; it now waits for that word, as an idle channel does. Both parts
+were laid out again from main with every mask new, and the routed ECO now
+sizes up the clock buffer of any SRAM whose clock pins slew over 0.4 ns.
+Pins, pad order, die, package, board timing and the register map are
+release 3.0's, but an FPGA must keep the new gap and pause rule.
 
-![Routed layout of release 3.0](runs/routed_3.0_small.png)
-![Spare clusters of release 3.0](runs/spares_3.0.png)
+The 150 MHz part ends SIGNOFF OPEN with only the routing top-layer item
+open, a fault of the sign-off command's count of bond pads (below), so it is
+**not signed off**, though every check that applies passes. The deep part
+ends SIGNOFF OPEN with that item and its credit outputs, which miss their
+budget by 0.271 ns counted from the link clock's ideal edge, so it is **not
+closed** (see *Deep-buffer part*).
 
-The first picture is the routed layout of release 3.0: the west column of
+![Routed layout of release 3.1](runs/routed_3.1_small.png)
+![Spare clusters of release 3.1](runs/spares_3.1.png)
+
+The first picture is the routed layout of release 3.1: the west column of
 nine SRAMs with their routing channels, the logic east of it, the corridor
 without cells, the empty keep-out in the core's northeast corner, the
 TopMetal power grid and the 91-pad ring. The second (`make spare-picture`)
-marks the 44 spare clusters in yellow over the cell density (green), the
+marks the 43 spare clusters in yellow over the cell density (green), the
 SRAMs (blue) and the keep-out (brown); none is used.
 
 ## Releases
 
 | Release | Commit | Core clock | What it is | Release run verdict |
 |---|---|---|---|---|
+| 3.1 | d99faf8 | 150 MHz | release 3.0 with the two playback mends, a full build | `SIGNOFF OPEN pg_chip_150mhz (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` (recorded run, own checks 0 of 10 failed) |
 | 3.0 | bc2a7fb | 150 MHz | release 2.2's function as a full build, held clock-path pins driven, spares afresh | `SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults` (record 25 of 25, own checks 0 of 10 failed, views check PASS) |
 | 2.2 | bb97c88 | 150 MHz | release 2.1 with MUTE and STOPPED, a metal-only change on its spares | `SIGNOFF OPEN pg_chip_eco2 (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults` (release 2.1 in the same run: `SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults`) |
 | 2.1 | ad3be6f | 150 MHz | release 2.0 with spare cells for metal-only changes | `SIGNOFF OPEN pg_chip_150mhz (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults` |
@@ -60,7 +63,10 @@ SRAMs (blue) and the keep-out (brown); none is used.
 | 1.0 | f424283 | 137.5 MHz | the frozen design | `SIGNOFF OPEN pg_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults` |
 
 The repository holds no tags. Each release is rebuilt and judged in a clean
-clone of its commit beside the project; its records are
+clone of its commit beside the project. Release 3.1's run is `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of d99faf8, which judges both parts
+([runs/playback_mends.rst](runs/playback_mends.rst)); its views were not
+built. The records of the earlier releases are
 [runs/release_3.0.rst](runs/release_3.0.rst),
 [runs/release_2.2.rst](runs/release_2.2.rst),
 [runs/release_2.1.rst](runs/release_2.1.rst),
@@ -76,125 +82,145 @@ lock check.
 
 ## Targets and results at 150 MHz
 
-Every figure in the release 3.0 column comes from the recorded whole
-sign-off of `pg_chip_150mhz` in a clean clone of 18867f0
-([runs/release_3.0.rst](runs/release_3.0.rst), excerpt in
-[runs/signoff_3.0.txt](runs/signoff_3.0.txt)), whose layout the release run
-of bc2a7fb rebuilt byte for byte (final DEF 8f9ac220; its record check
-passed 25 of 25, excerpt in
-[runs/signoff_release_3.0.txt](runs/signoff_release_3.0.txt)). Release 2.2's come from its recorded
-run at bb97c88 and release 2.1's from its release run of ad3be6f. "Sign-off"
-means the sign-off command's check of that name.
+Every figure in the release 3.1 column comes from the recorded whole
+sign-off of `pg_chip_150mhz` in a clean clone of d99faf8 (layout of the flow
+at 7f8c6ee, final DEF 3c2889fb; record
+[runs/playback_mends.rst](runs/playback_mends.rst), excerpt in
+[runs/signoff_3.1.txt](runs/signoff_3.1.txt)), its own checks and `make
+report-setup`. Release 3.0's come from its recorded whole sign-off in a
+clean clone of 18867f0 ([runs/release_3.0.rst](runs/release_3.0.rst)),
+whose layout the release run of bc2a7fb rebuilt byte for byte, and release
+2.2's from its recorded run at bb97c88. "Sign-off" means the sign-off
+command's check of that name.
 
-| Target | Limit | Release 3.0 | Release 2.2 | Release 2.1 | Source |
+| Target | Limit | Release 3.1 | Release 3.0 | Release 2.2 | Source |
 |---|---|---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 200 ps uncertainty | >= 0 in func, bist, shift | 0.000 ns (lockup latch) in every mode | 0.000 ns | 0.000 ns | sign-off slack |
-| Setup outside the borrowing latches | reported | func 0.264 ns, bist 0.264 ns (both the credit outputs), shift 3.220 ns | 0.102, 0.102, 3.206 ns | 0.241, 0.173, 3.202 ns | `make report-setup` |
-| Resampler loop | reported | 0.402 ns | 0.518 ns | 0.517 ns | `make report-setup` |
-| Hold at every corner, 50 ps uncertainty | >= 0 | 0.066 ns | 0.070 ns | 0.070 ns | sign-off slack |
-| Credit outputs, 3.5 ns output delay at 8 pF | >= 0 | 0.265 ns | 0.232 ns | 0.229 ns | sign-off slack |
-| Functional SRAM paths, setup slack | >= 0.4 ns | buffer read 1.074 ns, table read 1.199 ns, port B inputs 2.165 ns, table inputs 4.158 ns, buffer write 4.715 ns | 1.075, 1.082, 3.833, 3.574, 5.335 ns | 1.078, 1.081, 3.834, 3.575, 5.333 ns | `make check-sram-slack` |
-| Clock skew, core_clk at slow; credit port skew | budget 0.3 ns; at most 0.5 ns | 0.239 ns; 0.351 ns | 0.195; 0.293 ns | 0.197; 0.292 ns | `make check-clock-tree`; sign-off clocks |
-| Held pins of clock-path cells, slowest slew at slow | <= 0.3 ns | 0.059 ns (53 pins, each on its own buffer) | 1.184 ns (BIST gate SCE; link select 0.110) | 0.997 ns | `make check-held-pins` |
-| Mute latency after the write takes effect | 2 to 3 core cycles (interface) | 2 to 3, set and clear | 2 to 3 | none | bench `burst`, `overflow`, `resets`, `underrun` |
-| Playback stop after an overflow | at most 8 core cycles | 8 at most | 8 at most | 6 to 8 | bench `overflow`, `overflow_queue`, extra bench; sign-off goals |
-| Static IR drop per rail | <= 3% | 6.77 mV on VDD (0.56%), 5.08 mV on VSS | 6.70, 4.79 mV | 6.70, 4.76 mV | sign-off ir |
-| Trigger to first UI | <= 10 cycles, spread <= 1 | 8 cycles, spread 0 | 8, 0 | 8, 0 | bench `trigger` |
-| BIST, all nine macros, one run | < 20,000 cycles | 10,250 cycles | 10,250 | 10,250 | bench `bist`, sign-off gatesim |
-| Sustained workload | no underrun, 2 UIs per cycle | 0 underrun UIs, 2.000 UIs per cycle, link at 89%, 118.73 mW | 0, 2.000, 89%, 119.81 mW | 0, 2.000, 89%, 119.79 mW | bench `workload`, sign-off power |
-| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches | the same | the same | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | the same | sign-off mutants |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 200 ps uncertainty | >= 0 in func, bist, shift | 0.000 ns (lockup latch) in every mode | 0.000 ns (lockup latch) in every mode | 0.000 ns | sign-off slack |
+| Setup outside the borrowing latches | reported | func 0.073 ns, bist 0.073 ns (both the core reset's recovery into channel 6), shift 5.418 ns | func 0.264 ns, bist 0.264 ns (both the credit outputs), shift 3.220 ns | 0.102, 0.102, 3.206 ns | `make report-setup` |
+| Resampler loop | reported | 0.838 ns | 0.402 ns | 0.518 ns | `make report-setup` |
+| Hold at every corner, 50 ps uncertainty | >= 0 | 0.050 ns | 0.066 ns | 0.070 ns | sign-off slack |
+| Credit outputs, 3.5 ns output delay at 8 pF | >= 0 | 0.240 ns | 0.265 ns | 0.232 ns | sign-off slack |
+| Functional SRAM paths, setup slack | >= 0.4 ns | buffer read 0.490 ns, table read 1.018 ns, port B inputs 1.760 ns, table inputs 2.933 ns, buffer write 5.226 ns | buffer read 1.074 ns, table read 1.199 ns, port B inputs 2.165 ns, table inputs 4.158 ns, buffer write 4.715 ns | 1.075, 1.082, 3.833, 3.574, 5.335 ns | `make check-sram-slack` |
+| Clock skew, core_clk at slow; credit port skew | budget 0.3 ns; at most 0.5 ns | 0.199 ns; 0.485 ns | 0.239 ns; 0.351 ns | 0.195; 0.293 ns | `make check-clock-tree`; sign-off clocks |
+| Held pins of clock-path cells, slowest slew at slow | <= 0.3 ns | 0.068 ns (53 pins, each on its own buffer) | 0.059 ns (53 pins, each on its own buffer) | 1.184 ns (BIST gate SCE; link select 0.110) | `make check-held-pins` |
+| Mute latency after the write takes effect | 2 to 3 core cycles (interface) | 2 to 3, set and clear | 2 to 3, set and clear | 2 to 3 | bench `burst`, `overflow`, `resets`, `underrun` |
+| Playback stop after an overflow | at most 8 core cycles | 8 at most | 8 at most | 8 at most | bench `overflow`, `overflow_queue`, extra bench; sign-off goals |
+| Static IR drop per rail | <= 3% | 6.77 mV on VDD (0.56%), 6.20 mV on VSS | 6.77 mV on VDD (0.56%), 5.08 mV on VSS | 6.70, 4.79 mV | sign-off ir |
+| Trigger to first UI | <= 10 cycles, spread <= 1 | 8 cycles, spread 0 | 8 cycles, spread 0 | 8, 0 | bench `trigger` |
+| BIST, all nine macros, one run | < 20,000 cycles | 10,250 cycles | 10,250 cycles | 10,250 | bench `bist`, sign-off gatesim |
+| Sustained workload | no underrun, 2 UIs per cycle | 0 underrun UIs, 2.000 UIs per cycle, link at 87.8%, 118.34 mW | 0 underrun UIs, 2.000 UIs per cycle, link at 89%, 118.73 mW | 0, 2.000, 89%, 119.81 mW | bench `workload`, sign-off power |
+| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches | 99.7% lines, 99.7% branches | the same | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | the same | sign-off mutants |
 | DRC and LVS, no waiver | clean | clean | clean | clean | sign-off drc, lvs |
-| Cells | about 32,000 (size check at most 48,000) | 25,005 synthesized; 742,122 um2 placed | 25,005; 739,502 um2 | 24,952; 739,502 um2 | sign-off size, placement |
-| Utilization of the free core area | about 52% | 52.3% without spares, 53.4% with | as release 2.1 | 52.2%, 53.4% | `make ci-flow` floorplan check |
-| Scan | every flop on a chain | 16 chains of 454 to 455 flops, 7,277 flops, 455 shift cycles | 7,277, 455 | 7,276, 455 | `make check-scan`, floorplan check |
-| Die | at most 7,546,100 um2 | 7,546,009 um2 | same | same | sign-off goals |
-| Hand-off views | views check passes | PASS; link hold of the model against flat timing 0.504 / 0.505 ns slow, 0.772 / 0.772 ns fast | PASS; 0.667 / 0.666, 0.807 / 0.806 ns | FAIL; 0.677 / 0.666 ns slow | `make views-check` |
+| Cells | about 32,000 (size check at most 48,000) | 24,940 synthesized; 747,758 um2 placed | 25,005 synthesized; 742,122 um2 placed | 25,005; 739,502 um2 | sign-off size, placement |
+| Utilization of the free core area | about 52% | 52.3% without spares, 53.4% with | 52.3% without spares, 53.4% with | 52.2%, 53.4% | `make ci-flow` floorplan check |
+| Scan | every flop on a chain | 16 chains of 454 to 455 flops, 7,279 flops, 455 shift cycles | 16 chains of 454 to 455 flops, 7,277 flops, 455 shift cycles | 7,277, 455 | `make check-scan`, floorplan check |
+| Die | at most 7,546,100 um2 | 7,546,009 um2 | 7,546,009 um2 | same | sign-off goals |
+| Hand-off views | views check passes | not built | PASS; link hold of the model against flat timing 0.504 / 0.505 ns slow, 0.772 / 0.772 ns fast | PASS; 0.667 / 0.666, 0.807 / 0.806 ns | `make views-check` |
 
-Four figures lost more than 50 ps against release 2.1, none below its limit
-([runs/build_3.0.rst](runs/build_3.0.rst)). SRAM port B inputs: channel 7's
-B_CLK ends 1.043 ns ahead of its capture registers (0.864 ns in release 2.1),
-so hold repair strung four delay cells on `B_MEN`. Buffer write: the write
-bus along the macro column has one more repair inverter and a hold delay
-cell. Resampler loop: channel 4's window select is driven by an
-`sg13g2_o21ai_1` that takes 1.109 ns, with 0.26 ns of clock skew in the loop.
-Credit port skew: the credit registers' branch hangs on a higher `link_clk`
-net 606 um away. Setup outside the latches in func and bist is better than
-release 2.1's, since the STOPPED read is now placed by the flow.
+Seven figures lost more than 50 ps against release 3.0, two of them close to
+their limits, with the causes read from the reports in
+[runs/playback_mends.rst](runs/playback_mends.rst). Setup outside the
+latches (0.073 ns): the release of the core datapath reset reaches channel
+6's read pointer through 38 repair buffers, a recovery path. Credit port
+skew (0.485 ns against 0.5): one credit register hangs on a link branch
+0.48 ns ahead of the port registers' mean. Buffer read (0.490 ns against
+0.4): channel 3's read data, behind the smallest SRAM clock lead, 0.637 ns.
+Port B and table inputs lost 0.4 and 1.2 ns with the new tree's leads, hold
+16 ps, and the SRAM clock pins of channel 7 slew 0.378 ns at the fast corner
+against 0.38. Why the buffer read and the SRAM inputs moved this far from
+release 3.0's was not traced further.
 
 ## Deep-buffer part
 
 Built from main's RTL with `BUFFER_WORDS` of 512. The figures come from its
-first whole sign-off, on the first routed layout (clean clone of a802657,
-layout of the flow at 0e7b211, record
-[runs/signoff_deep_first.rst](runs/signoff_deep_first.rst), excerpt
-[runs/signoff_deep_first.txt](runs/signoff_deep_first.txt)), beside release
-3.0's. The floorplan, placement and routing records are
+recorded whole sign-off on its layout from main (clean clone of d99faf8,
+layout of the flow at 7f8c6ee, final DEF f7357f26; record
+[runs/playback_mends.rst](runs/playback_mends.rst), excerpt
+[runs/signoff_deep_2.txt](runs/signoff_deep_2.txt)), beside release 3.1's.
+The first layout's records are
+[runs/signoff_deep_first.rst](runs/signoff_deep_first.rst),
 [runs/floorplan_deep.rst](runs/floorplan_deep.rst),
 [runs/placement_deep.rst](runs/placement_deep.rst),
-[runs/routing_deep.rst](runs/routing_deep.rst) and
-[runs/closing_deep.rst](runs/closing_deep.rst).
+[runs/routing_deep.rst](runs/routing_deep.rst),
+[runs/closing_deep.rst](runs/closing_deep.rst) and
+[runs/closing_deep_2.rst](runs/closing_deep_2.rst).
 
-![First routed layout of the deep-buffer part](runs/routed_deep_small.png)
+![Routed layout of the deep-buffer part](runs/routed_deep_2_small.png)
+![Spare clusters of the deep-buffer part](runs/spares_deep_2.png)
 
-| Figure | Limit | Deep-buffer part, first layout | 150 MHz part, release 3.0 |
+| Figure | Limit | Deep-buffer part | 150 MHz part, release 3.1 |
 |---|---|---|---|
 | Full-rate burst (`bench_full_rate_burst_uis`) | deep: >= 25,000 | 30,208 UIs | 14,720 UIs (ratio 2.05) |
-| Setup at slow, func and bist | >= 0 | -1.5625 ns (63 endpoints, credit return inputs) | 0.000 ns |
-| Hold | >= 0 | 0.057 ns | 0.066 ns |
-| Link clock port skew | <= 0.5 ns | 1.177 ns | 0.351 ns |
-| Slew and load | Liberty limits | 14 pins over on slew, 12 on load, all one-unit repair buffers | met |
-| SRAM slack (reads of the deep buffers over two cycles) | >= 0.4 ns | buffer read 1.530, table read 0.015, port B 4.023, table inputs 4.787, buffer write 5.628 ns | 1.074, 1.199, 2.165, 4.158, 4.715 ns |
+| Setup at slow, func and bist | >= 0 | 0.000 ns inside the chip; credit outputs -0.271 ns (5 of 40 endpoints) | 0.000 ns; credit outputs 0.240 ns |
+| Setup outside the latches; resampler loop | reported | recovery 0.253 ns, worst with the outputs -0.269 ns; 0.550 ns | 0.073 ns; 0.838 ns |
+| Hold | >= 0 | 0.060 ns | 0.050 ns |
+| Link clock port skew | <= 0.5 ns | 0.076 ns | 0.485 ns |
+| Slew and load | Liberty limits | met | met |
+| SRAM slack (reads of the deep buffers over two cycles) | >= 0.4 ns | buffer read 4.086, table read 1.002, port B 4.702, table inputs 3.358, buffer write 5.541 ns | 0.490, 1.018, 1.760, 2.933, 5.226 ns |
+| Clock skew, core_clk at slow | 0.3 ns | 0.253 ns | 0.199 ns |
+| Static IR drop | <= 3% | 5.87 mV on VDD (0.49%) | 6.77 mV (0.56%) |
 | BIST | < 20,000 cycles | 16,923 (three backgrounds) | 10,250 (four) |
-| Workload, trigger, overflow stop | as for the 150 MHz part | no underrun, 2.0 UIs a cycle; 8 cycles, spread 0; 8 cycles | the same |
-| Power (workload run) | reported | 94.49 mW | 118.73 mW |
-| Cells | about 32,000 (size check at most 48,000) | 26,788 synthesized, 787,220 um2 placed | 25,005, 742,122 um2 |
+| Workload, trigger, overflow stop | as for the 150 MHz part | no underrun, 2.0 UIs a cycle, link at 94.6%; 8 cycles, spread 0; 8 cycles | the same, link at 87.8% |
+| Power (workload run) | reported | 94.84 mW | 118.34 mW |
+| Cells | about 32,000 (size check at most 48,000) | 26,925 synthesized, 789,358 um2 placed | 24,940, 747,758 um2 |
 | Core, utilization | 52% | 1,826.9 x 1,629.2 um, 52.7% (54.1% with spares) | 1,362 x 1,785 um, 52.3% |
-| Scan | every flop on a chain | 16 chains, 7,462 flops, 467 cycles | 7,277, 455 |
+| Scan | every flop on a chain | 16 chains, 7,464 flops, 467 cycles | 7,279, 455 |
 | Die | <= 7,546,100 um2 | 7,546,009 um2 | the same |
 | DRC, LVS | clean | clean | clean |
-| Coverage; mutants | 90%; 26 of 30, 14 of 20 | 99.8% lines, 99.4% branches by the bench alone; 29 of 30, 19 of 20 | 99.7%, 99.3%; 29 of 30, 20 of 20 |
+| Own checks | all pass | 10 of 10, with the clock tree check of 0635c44 | 10 of 10 |
+| Coverage; mutants | 90%; 26 of 30, 14 of 20 | 99.8% lines, 99.7% branches; 29 of 30, 19 of 20 | 99.7%, 99.7%; 29 of 30, 20 of 20 |
 
-The coverage and mutant figures of both parts are those of CI at 55f9aa7
-(`.ci/run` in a clean clone, 9 of 9 steps passed in 370 s). The survivors are
-mutant 10 on both parts and mutant 109 on the deep part, named under
-*Status*.
+The survivors are mutant 10 on both parts and mutant 109 on the deep part,
+named under *Status*.
 
-The setup, slew and load misses come from one-unit repair buffers on nets
-whose detailed routes detoured through global-route overflow at the mouth of
-the gap between the macro columns; the port skew from the link input and
-credit registers hung on early branches of a link tree that reaches both
-streets. Two closing rounds followed in scratch builds
-([runs/closing_deep.rst](runs/closing_deep.rst),
-[runs/closing_deep_2.rst](runs/closing_deep_2.rst)). With the table at the
-core's west edge, the serializer logic guided below the keep-out, no
-one-unit buffers in repair, and the port registers left on the balanced link
-tree, the best routed scratch layout has setup -0.454 ns at slow in func and
-bist, recovery -0.239 ns, link port skew 0.037 ns and every electrical item
-met by sign-off's clocks, slack and electrical groups. Its credit outputs
-miss by 0.42 ns against the clock's ideal edge and keep 1.59 ns counted from
-the link tree's mean arrival, as sign-off counts port budgets, so the
-constraints must state the port delays from that mean. Global-route
-overflow before detailed routing is still several thousand tracks. On that
-scratch layout sign-off finds nothing failing under the pending rows for
-the deep part's clocks and electrical groups; the rows stay, with the first
-layout's figures, until a whole sign-off of a layout built from main
-confirms it.
-
-The 150 MHz part is unchanged by the derivative. Main's synthesis of
-`pg_chip` differs from release 3.0's only in the eight buffer macros' names,
-now under the generate block that picks the macro, and the equivalence
-checker proves the two netlists equal register by register. Its layout
-rebuilt from main is release 3.0's final DEF once those names are read back,
-and its whole sign-off ended as release 3.0's, record 25 of 25
-([runs/part150_main.rst](runs/part150_main.rst)).
+The deep part misses one sign-off item besides the routing tool item: its
+credit outputs, counted from the link clock's ideal edge, miss their 3.5 ns
+budget by up to 0.271 ns. Sign-off counts port budgets from the clock tree's
+mean arrival at the port registers where the constraints say so, and the
+deep part's registers hang on the balanced link tree, so the constraints
+must state the port delays from that mean in the sign-off modes; that is the
+next step of its closure. The first layout's misses (setup -1.56 ns, slew
+and load, link port skew 1.177 ns, table read slack 0.015 ns) are gone on
+this layout, built with the flow changes of the closing rounds.
 
 ## Status
 
-Release 3.0 is **not signed off**, because sign-off's routing top-layer
-item stays open, as in every release. The deep-buffer part is built to a
-first routed layout and a whole sign-off, and is not closed. The pending list
-is [signoff/pending](signoff/pending).
+The figures of this README come from the runs of d99faf8 named above; the
+commits after it change the clock tree check, the unit-bench target and the
+documents, not the layouts. Release 3.1 is **not signed off**, because
+sign-off's routing top-layer item stays open, as in every release. The
+deep-buffer part is built, laid out from main and signed off with one item
+of its own open, so it is not closed. The pending list is
+[signoff/pending](signoff/pending).
+
+Closed in release 3.1 (both parts):
+
+- a paused frame of the old stream can no longer pass for the restart frame
+  or for the header after a header error: a gap is 16 idle cycles and a
+  pause inside a frame at most 15, in the interface, the RTL, the model and
+  the testbench's FPGA, which fails if it breaks the rule;
+- an armed segment inside a burst waits for its first word, counts no
+  underrun meanwhile, reads active, and starts at the trigger latency after
+  the next trigger;
+- a case for each in the testbench (`restart_slow`, `trigger`), each seen
+  failing on 9bac709 and passing on main on both parts, and in the link and
+  channel unit benches; sign-off's bench 17 of 17, `bench-seeds` 72 of 72
+  and `bench-6650` 18 of 18 on each part;
+- `make unit-benches`, which first failed on the SPI unit bench's stale
+  reading of CONTROL;
+- the interface's statements on a stopped `core_clk`, `rst_n` against an
+  SPI frame, the outputs when a reset starts, write timing, `irq`, FILL,
+  MISO, UNDERRUN_COUNT, CHANNEL_ACTIVE, BIST_RESULT and a restart frame near
+  the DATAPATH_RESET release, with the same words in the integration guide,
+  the specification and the `rst_n` waiver's reason;
+- the sign-off limits of both levels plan 32,000 cells, so the size check
+  passes at most 48,000 (both parts meet it);
+- a layout of each part from main, the routed ECO's sizing of SRAM clock
+  buffers, and a recorded whole sign-off of each: the 150 MHz part OPEN on
+  the tool item alone with every own check passing, the deep part OPEN on
+  the tool item and its credit outputs
+  ([runs/playback_mends.rst](runs/playback_mends.rst)).
 
 Closed for the deep-buffer part:
 
@@ -202,40 +228,35 @@ Closed for the deep-buffer part:
   two-cycle buffer read and the three-background BIST with separate port
   addresses, each with a wrapper assertion seen failing on a scratch fault
   (review finding R8-3);
-- the model at both depths, and the testbench on both parts: all twelve runs,
-  the extra bench, `bench-6650`, `bench-seeds` and `bench-gate-extra` pass on
-  each, with the full-rate burst measured on both;
+- the model at both depths, and the testbench on both parts, with the
+  full-rate burst measured on both;
 - the multicycle paths of the deep reads in every functional mode and in the
   implementation constraints, with the exception census allowing them for the
   deep buffers alone;
 - the specification, interface, integration guide and review table
   (R8-1 to R8-5) for the derivative;
-- the two-column floorplan in release 3.0's ring at 52.7%, placed timing met
-  in every group, and a first routed layout with DRC and LVS clean and every
-  goal met, the burst and the outline among them.
+- the two-column floorplan in the 150 MHz part's ring at 52.7%, and a
+  routed layout from main with DRC and LVS clean, every goal met, setup,
+  hold, slew, load, port skew and IR met inside the chip, every own check
+  passing and a recorded run.
 
 Open for the deep-buffer part:
 
-- routed setup (-1.5625 ns), slew and load on one-unit repair buffers, link
-  clock port skew (1.177 ns), the table reads' SRAM slack (0.015 ns against
-  0.4), the link clock skew of the clock tree check and the spare pitch
-  (160 um median against 170), each a row of the pending list with its
-  figure;
-- no recorded run of the deep part yet, so sign-off's record check fails
-  on it;
+- the credit outputs miss their budget by 0.271 ns against the link clock's
+  ideal edge, a pending row; the port delays are to be stated from the link
+  tree's mean arrival in the sign-off modes;
 - the routing top-layer item, a fault of the tool as for the 150 MHz part;
 - mutant 109 (the table's BIST background counter) survives on the deep
   part: the kit's fault-free macro model passes any background order, so no
   pin shows it; mutant 10 survives on both parts as before;
-- the views check of the deep part's first layout fails on one item: it
-  takes the credit outputs' setup from sign-off's report, whose worst output
-  there was irq ([runs/views_deep_first.txt](runs/views_deep_first.txt)).
-  Every view opens and the model is flat timing's within 10 ps or
-  pessimistic. The two parts' LEFs have the same outline and signal pins,
-  and differ only in the supply straps over each keep-out and in the
-  obstructions ([runs/lef_parts.txt](runs/lef_parts.txt)).
+- the views of the layout from main were not built. The views check of the
+  first layout failed on one item, the credit outputs' setup taken from
+  sign-off's report, whose worst output there was irq
+  ([runs/views_deep_first.txt](runs/views_deep_first.txt)). The two parts'
+  LEFs of the first layouts have the same outline and signal pins
+  ([runs/lef_parts.txt](runs/lef_parts.txt)).
 
-Closed in release 3.0:
+Closed in release 3.0 (150 MHz part):
 
 - MUTE and STOPPED as ordinary RTL in the register file and the packer's
   stop word, the model's tests and both bench patches folded in one commit
@@ -259,11 +280,19 @@ Open:
 
 - Sign-off's routing top-layer item counts the 75 signal ports' bond pads on
   TopMetal2 as wires above Metal5, which a chip with wire-bond pads cannot
-  avoid. It was tried again with sign-off 1.6d on release 3.0's layout and
-  stays a pending row of the tool. The own check `make check-signal-layers`
+  avoid. It was tried again with sign-off 1.6d on both parts' layouts of
+  release 3.1 and stays a pending row of the tool. The own check `make check-signal-layers`
   reads every routed signal wire and stands in.
-- Four figures lost more than 50 ps against release 2.1 (above), all within
-  their limits.
+- Seven figures of release 3.1 lost more than 50 ps against release 3.0
+  (above), all within their limits; the buffer read (0.490 ns against 0.4),
+  the credit port skew (0.485 ns against 0.5) and channel 7's SRAM clock
+  slew at the fast corner (0.378 ns against 0.38) keep little margin, and
+  why the SRAM paths moved this far was not traced.
+- The views and views check of release 3.1, and `make bench-gate-extra` on
+  its routed netlists, were not run.
+- The SRAM clock buffer that the ECO sizes up is routed again by the ECO,
+  which gave channel 7's net more slew than the clock tree step's route of
+  the same length; the cause in the router was not found.
 - A mute in scan capture is not a bench case (R7-4): the interface gives
   software no access in capture, holds the mode pins steady while `rst_n` is
   high, and `rst_n` clears MUTE, so no stimulus that the interface allows
@@ -279,7 +308,7 @@ Open:
   and the four overflow runs of the extra bench run in coverage and mutants
   but not in sign-off's gate simulation; `make bench-gate-extra` runs them
   on the routed netlist.
-- Releases 1.0 to 2.2 were not rebuilt for release 3.0.
+- Releases 1.0 to 3.0 were not rebuilt for release 3.1; release 3.0 is rebuilt from bc2a7fb.
 
 ## Building and testing
 
