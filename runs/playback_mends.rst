@@ -132,5 +132,9 @@ reports:
 - The link use of the workload run fell from 89% to 87.8%, since each
   restart now waits 16 idle cycles.
 
-Not run: the views and the views check of either part, ``make
-bench-gate-extra`` on the new routed netlists, and releases 1.0 to 3.0.
+In the same clone, ``make views views-check`` passed on both parts (12
+views opened, the models within 3 ps of flat timing; the deep part's credit
+setup -0.271 ns in the views and in sign-off), ``make compare-parts-lef``
+found only the supply straps and obstructions different (outline and 77
+signal pins equal), and ``make bench-gate-extra`` passed 24 of 24 on each
+routed netlist. Releases 1.0 to 3.0 were not rebuilt.

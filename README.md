@@ -65,8 +65,10 @@ SRAMs (blue) and the keep-out (brown); none is used.
 The repository holds no tags. Each release is rebuilt and judged in a clean
 clone of its commit beside the project. Release 3.1's run is `make signoff
 SIGNOFF_ARGS=--record` in a clean clone of d99faf8, which judges both parts
-([runs/playback_mends.rst](runs/playback_mends.rst)); its views were not
-built. The records of the earlier releases are
+([runs/playback_mends.rst](runs/playback_mends.rst)), then `make views
+views-check` and `make bench-gate-extra` for each part in the same clone
+([runs/views_3.1_both.txt](runs/views_3.1_both.txt)). The records of the
+earlier releases are
 [runs/release_3.0.rst](runs/release_3.0.rst),
 [runs/release_2.2.rst](runs/release_2.2.rst),
 [runs/release_2.1.rst](runs/release_2.1.rst),
@@ -116,7 +118,7 @@ command's check of that name.
 | Utilization of the free core area | about 52% | 52.3% without spares, 53.4% with | 52.3% without spares, 53.4% with | 52.2%, 53.4% | `make ci-flow` floorplan check |
 | Scan | every flop on a chain | 16 chains of 454 to 455 flops, 7,279 flops, 455 shift cycles | 16 chains of 454 to 455 flops, 7,277 flops, 455 shift cycles | 7,277, 455 | `make check-scan`, floorplan check |
 | Die | at most 7,546,100 um2 | 7,546,009 um2 | 7,546,009 um2 | same | sign-off goals |
-| Hand-off views | views check passes | not built | PASS; link hold of the model against flat timing 0.504 / 0.505 ns slow, 0.772 / 0.772 ns fast | PASS; 0.667 / 0.666, 0.807 / 0.806 ns | `make views-check` |
+| Hand-off views | views check passes | PASS; link hold of the model against flat timing 0.663 / 0.664 ns slow, 0.754 / 0.754 ns fast | PASS; link hold of the model against flat timing 0.504 / 0.505 ns slow, 0.772 / 0.772 ns fast | PASS; 0.667 / 0.666, 0.807 / 0.806 ns | `make views-check` |
 
 Seven figures lost more than 50 ps against release 3.0, two of them close to
 their limits, with the causes read from the reports in
@@ -220,7 +222,13 @@ Closed in release 3.1 (both parts):
   buffers, and a recorded whole sign-off of each: the 150 MHz part OPEN on
   the tool item alone with every own check passing, the deep part OPEN on
   the tool item and its credit outputs
-  ([runs/playback_mends.rst](runs/playback_mends.rst)).
+  ([runs/playback_mends.rst](runs/playback_mends.rst));
+- the views of both parts, with the views check passing at its 10 ps
+  tolerance with no hand fix ([runs/views_3.1_both.txt](runs/views_3.1_both.txt)),
+  the two parts' LEFs differing only in the supply straps over each
+  keep-out and the obstructions
+  ([runs/lef_parts_3.1.txt](runs/lef_parts_3.1.txt)), and `make
+  bench-gate-extra` 24 of 24 on each routed netlist.
 
 Closed for the deep-buffer part:
 
@@ -249,12 +257,6 @@ Open for the deep-buffer part:
 - mutant 109 (the table's BIST background counter) survives on the deep
   part: the kit's fault-free macro model passes any background order, so no
   pin shows it; mutant 10 survives on both parts as before;
-- the views of the layout from main were not built. The views check of the
-  first layout failed on one item, the credit outputs' setup taken from
-  sign-off's report, whose worst output there was irq
-  ([runs/views_deep_first.txt](runs/views_deep_first.txt)). The two parts'
-  LEFs of the first layouts have the same outline and signal pins
-  ([runs/lef_parts.txt](runs/lef_parts.txt)).
 
 Closed in release 3.0 (150 MHz part):
 
@@ -288,8 +290,6 @@ Open:
   the credit port skew (0.485 ns against 0.5) and channel 7's SRAM clock
   slew at the fast corner (0.378 ns against 0.38) keep little margin, and
   why the SRAM paths moved this far was not traced.
-- The views and views check of release 3.1, and `make bench-gate-extra` on
-  its routed netlists, were not run.
 - The SRAM clock buffer that the ECO sizes up is routed again by the ECO,
   which gave channel 7's net more slew than the clock tree step's route of
   the same length; the cause in the router was not found.
