@@ -171,6 +171,7 @@ The first layout's records are
 | Die | <= 7,546,100 um2 | 7,546,009 um2 | the same |
 | DRC, LVS | clean | clean | clean |
 | Own checks | all pass | 10 of 10, with the clock tree check of 0635c44 | 10 of 10 |
+| Hand-off views; extra benches on the routed netlist | views check passes | PASS; 24 of 24 | PASS; 24 of 24 |
 | Coverage; mutants | 90%; 26 of 30, 14 of 20 | 99.8% lines, 99.7% branches; 29 of 30, 19 of 20 | 99.7%, 99.7%; 29 of 30, 20 of 20 |
 
 The survivors are mutant 10 on both parts and mutant 109 on the deep part,
