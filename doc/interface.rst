@@ -213,9 +213,10 @@ chip is not waiting for one does nothing.
 Header errors
 -------------
 
-A header in error sets STATUS.HEADER_ERROR and raises ``irq`` when enabled.
-The chip then drops every word until a gap, and takes the next word after
-the gap as a header.
+A header in error sets STATUS.HEADER_ERROR and raises ``irq`` when enabled,
+except that one in the window around a stop of ``core_clk`` that `Overflow`_
+gives may go unreported. The chip then drops every word until a gap, and
+takes the next word after the gap as a header.
 Credits are not restored, so software normally follows a header error with a
 datapath reset.
 
@@ -231,10 +232,17 @@ reached the link side, so a word within the FPGA's credits never finds it
 full. Only an error of the FPGA can cause an overflow, and a word past
 the credits overflows unless the channel has taken up to 7 words since its
 last data credit. The descriptor queue holds 4 descriptors and can fill only
-while ``core_clk`` is stopped, because the table takes each descriptor in the
-first core cycle in which it is there. While ``core_clk`` is stopped the FPGA
-must send at most 4 descriptor frames, and an overflow in that time may go
-unreported.
+around a stop of ``core_clk``, because the table takes each descriptor in the
+first core cycle in which it is there, and a descriptor that reaches the
+queue shortly before the clock stops, or while it is stopped, waits there
+until the clock runs again. From 10 ``link_clk`` cycles before ``core_clk``
+stops until 10 ``link_clk`` cycles after it runs again, the FPGA must send at
+most 4 descriptor frames. A frame is counted by the cycle in which the FPGA
+drives its last word, and the window by the last rising edge of ``core_clk``
+before the stop and the first one after it. The window covers the queue's
+crossing with margin at any ``core_clk`` of 137.5 MHz or faster. An overflow
+or a header error in that window may go unreported, and an overflow that goes
+unreported leaves playback running.
 
 From an overflow on, playback is **stopped**: every ``ser_data`` bit shows 0
 and ``ser_valid`` stays low until the next datapath reset, so the device under
@@ -256,8 +264,8 @@ link word to a full buffer                     would write the buffer           
 descriptor to a full table ring                writes the descriptor into the queue        6 to 8
 =============================================  ==========================================  =======
 
-A full descriptor queue has no stop latency, since it fills only while
-``core_clk`` is stopped.
+A full descriptor queue has no stop latency, since it fills only around a
+stop of ``core_clk``.
 
 A buffer word is written on the third ``link_clk`` edge after the edge that
 samples the link word completing it at the pins. A flushed word that follows
@@ -424,9 +432,12 @@ Bits     MOSI                 MISO
 A write takes effect on the third ``core_clk`` rising edge after the 32nd
 rising ``spi_sclk`` edge, the fourth when the first synchronizer register
 resolves late, even when ``spi_cs_n`` rises right after that edge. While
-``core_clk`` is stopped the port holds one write, which takes effect when the
-clock runs again. A second write before then is lost with the first, so send
-at most one. ``spi_cs_n`` high resets the frame logic, so a frame cut short
+``core_clk`` is stopped the port holds one write, counting a write whose 32nd
+``spi_sclk`` edge came fewer than four ``core_clk`` rising edges before the
+clock stopped. The write held takes effect on the third or fourth rising edge
+after the clock runs again. A second write whose 32nd ``spi_sclk`` edge comes
+before then makes the first one lost, and may be lost too, so send at most
+one. ``spi_cs_n`` high resets the frame logic, so a frame cut short
 does nothing. ``spi_cs_n`` must stay high for at least one ``spi_sclk`` period
 between frames, and ``spi_sclk`` must be low when ``spi_cs_n`` falls. A read
 is answered by the core within the 8 ``spi_sclk`` cycles of bits 23:16; while
