@@ -297,7 +297,8 @@ Open:
 - Sign-off's routing top-layer item counts the 75 signal ports' bond pads on
   TopMetal2 as wires above Metal5, which a chip with wire-bond pads cannot
   avoid. It was tried again with sign-off 1.6d on both parts' layouts of
-  release 3.1 and stays a pending row of the tool. The own check `make check-signal-layers`
+  release 3.1, once more after them ([runs/routing_retry_3.1.txt](runs/routing_retry_3.1.txt)),
+  and stays a pending row of the tool. The own check `make check-signal-layers`
   reads every routed signal wire and stands in.
 - Seven figures of release 3.1 lost more than 50 ps against release 3.0
   (above), all within their limits; the buffer read (0.490 ns against 0.4),
