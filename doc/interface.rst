@@ -434,11 +434,12 @@ rising ``spi_sclk`` edge, the fourth when the first synchronizer register
 resolves late, even when ``spi_cs_n`` rises right after that edge. While
 ``core_clk`` is stopped the port holds one write, counting a write whose 32nd
 ``spi_sclk`` edge came fewer than four ``core_clk`` rising edges before the
-clock stopped. The write held takes effect on the third or fourth rising edge
-after the clock runs again. A second write whose 32nd ``spi_sclk`` edge comes
-before then makes the first one lost, and may be lost too, so send at most
-one. ``spi_cs_n`` high resets the frame logic, so a frame cut short
-does nothing. ``spi_cs_n`` must stay high for at least one ``spi_sclk`` period
+clock stopped. The write held takes effect on the edge given above, with the
+edges before the stop counted too, so by the fourth rising edge after the
+clock runs again. A second write whose 32nd ``spi_sclk`` edge comes before
+that fourth rising edge may make the first one lost, and may be lost too, so
+send at most one. ``spi_cs_n`` high resets the frame logic, so a frame cut
+short does nothing. ``spi_cs_n`` must stay high for at least one ``spi_sclk`` period
 between frames, and ``spi_sclk`` must be low when ``spi_cs_n`` falls. A read
 is answered by the core within the 8 ``spi_sclk`` cycles of bits 23:16; while
 ``rst_n`` holds the registers in reset, or ``core_clk`` is stopped, the ready

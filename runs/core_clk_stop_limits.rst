@@ -118,8 +118,8 @@ edges after the 32nd edge, write
 0x0002 to CONTROL while stopped
 =====================================  ===========================================================
 
-The mend
---------
+The first mend
+--------------
 
 Interface, *Overflow*: from 10 ``link_clk`` cycles before ``core_clk`` stops
 until 10 after it runs again, at most 4 descriptor frames, each counted by
@@ -129,6 +129,43 @@ running). *Header errors* refers to that window. *SPI register port*: the
 write held while stopped counts a write whose 32nd ``spi_sclk`` edge came
 fewer than four ``core_clk`` rising edges before the stop, and a second
 write before the held one takes effect loses the first and may be lost too.
+
+Correction: when the held write takes effect
+--------------------------------------------
+
+The first mend said that the held write takes effect on the third or fourth
+rising edge after the clock runs again. That is false for a write whose 32nd
+``spi_sclk`` edge came 1 to 3 edges before the stop: the synchronizer goes on
+crossing while the clock runs, so those edges count. What the port does is
+its general rule, the third rising edge after the 32nd ``spi_sclk`` edge (the
+fourth with a late first register), counting the edges before and after the
+stop, so by the fourth rising edge after the clock runs again. The interface
+now says so, and bounds the second write by that fourth edge; since the held
+write may already have taken effect by then, a second write there *may* make
+the first one lost.
+
+Scratch run of the SPI unit bench with a probe added, not kept in the
+repository, on the RTL of 31c1bc3 (137.5 MHz ``core_clk``,
+20 ns ``spi_sclk`` half period, one phase, no metastability): STATUS.HEADER_ERROR
+set, IRQ_ENABLE 0x0000, then a write of 0x0001 to IRQ_ENABLE, the clock
+stopped low d rising edges after the write's 32nd edge, run again 200 ns
+later, IRQ_ENABLE read 50 cycles after that. Edge 0 is the last rising edge
+before the stop and edge 1 the first after it.
+
+==  ==================  =====================  ========================
+d   IRQ_ENABLE read     IRQ_ENABLE changed on  ``irq`` rose on
+==  ==================  =====================  ========================
+0   0001                edge 3                 edge 4
+1   0001                edge 2                 edge 3
+2   0001                edge 1                 edge 2
+3   0001                edge 0                 edge 1
+4   0001                edge -1                edge 0
+==  ==================  =====================  ========================
+
+The write took effect on the third edge after its 32nd edge in every run. The
+probe's own read of STATUS expected 0x0001 and read 0x0009, since an earlier
+case of the bench leaves bit 3 set; only bit 0 is enabled, so ``irq`` was low
+before the write, as the probe printed. The other 354 checks passed.
 
 Not done: no bench checks these limits, because the requirements do not ask
 for a stopped ``core_clk`` in func; the chip-level runs above were not

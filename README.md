@@ -200,15 +200,10 @@ of its own open, so it is not closed. The pending list is
 
 Closed after release 3.1 (both parts, documents alone):
 
-- the interface's limits around a stop of `core_clk`: from 10 link cycles
-  before the stop until 10 after the clock runs again the FPGA sends at most
-  4 descriptor frames, an overflow or a header error in that window may go
-  unreported, and the one SPI write held while stopped counts a write whose
-  32nd `spi_sclk` edge came fewer than four `core_clk` rising edges before
-  the stop. The earlier limits failed at their edge; the derivation and the
-  scratch runs of the units are in
-  [runs/core_clk_stop_limits.rst](runs/core_clk_stop_limits.rst). No RTL,
-  bench or layout changed, and no bench checks these limits.
+- the limits around a stop of `core_clk`, in the interface's *Overflow*,
+  *Header errors* and *SPI register port*; record in
+  [runs/core_clk_stop_limits.rst](runs/core_clk_stop_limits.rst). No bench
+  checks them.
 
 Closed in release 3.1 (both parts):
 
