@@ -192,7 +192,7 @@ this layout, built with the flow changes of the closing rounds.
 The figures of this README come from the runs of d99faf8 named above; the
 commits after it change the clock tree check, the unit-bench target and the
 documents, not the layouts. `.ci/run` in a clean clone with an empty HOME
-passed 9 of 9 steps at 5b4a811 in 458 s. Release 3.1 is **not signed off**, because
+passed 9 of 9 steps at 20a3944 in 469 s. Release 3.1 is **not signed off**, because
 sign-off's routing top-layer item stays open, as in every release. The
 deep-buffer part is built, laid out from main and signed off with one item
 of its own open, so it is not closed. The pending list is
