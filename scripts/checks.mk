@@ -9,7 +9,7 @@ include tools/checks.mk
 CHECKS := $(PART_ROOT)/checks
 SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 OWN_CHECKS := check-scan check-reset check-sram-slack check-clock-tree check-supply-em check-signal-layers \
-    check-keepout check-macro-clocks check-spares-routed check-held-pins
+    check-keepout check-macro-clocks check-spares-routed check-held-pins check-topmetal2
 
 # Kit models, read in place
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -73,6 +73,11 @@ check-spares:
 SPARES_USED ?=
 check-spares-routed:
 	@$(PYTHON) scripts/check_spares.py --settings $(FLOW_SETTINGS) --def $(BUILD)/final.def --routed $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# Space beside wide TopMetal2 lines on the final GDS, the kit's recommended
+# rule TM2.bR, which sign-off's DRC does not report
+check-topmetal2:
+	@$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(BUILD)/final.gds --topcell $(DESIGN)
 
 # Nothing below TopMetal1 in the keep-out of the final GDS, fill included
 check-keepout:
