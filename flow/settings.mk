@@ -92,9 +92,12 @@ export BUFFER_CHANNEL := 110
 export BACK_TO_BACK_GAP := 10
 export TABLE_WEST := 0
 
-# Power grid: the ring stands RING_OFFSET inside the pads
+# Power grid: the ring stands RING_OFFSET inside the pads. Its south and
+# north wires are on TopMetal2, 10 um wide and side by side along the whole
+# edge, so they stand 5 um apart, as the kit's rule TM2.bR asks beside a
+# TopMetal2 line wider than 5 um over a run of more than 50 um.
 export RING_WIDTH := 10
-export RING_SPACING := 4
+export RING_SPACING := 5
 export RING_OFFSET := 20
 export RAIL_WIDTH := 0.44
 export STRAP_WIDTH := 6
