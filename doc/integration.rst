@@ -82,8 +82,9 @@ seal ring                  in the 70 um margin at the die edge
 bond pads                  70 to 140 from the die edge               70 x 70, TopMetal2
 pad cells                  140 to 320 from the die edge, slot *n*    80 wide, 81 pitch
                            starting 321 + 81 (*n* - 1) along it
-core ring                  VDD 340 to 350 and VSS 354 to 364 from    10 wide, TopMetal1
-                           the die edge                              and TopMetal2
+core ring                  VDD 340 to 350 and VSS 355 to 365 from    10 wide, TopMetal1
+                           the die edge (VSS 354 to 364 up to        and TopMetal2
+                           release 3.1)
 core                       (692.64, 480.06) to (2054.40, 2264.22)    1,361.76 x 1,784.16
 keep-out                   (1600.80, 1625.40) to (2054.40, 2264.22)  453.60 x 638.82
 =========================  ========================================  ===================
@@ -144,7 +145,7 @@ everything around the keep-out, so a signal of the monitor cannot leave the
 keep-out at die level. To bring one out, the block must change: a pad in an
 unused slot, for example north slots 21 to 26 (x = 1941 to 2426), north and
 northeast of the keep-out, and a channel from the keep-out's north edge to
-it. Between that edge and the core ring lie 119 um. Above the keep-out three
+it. Between that edge and the core ring lie 118 um. Above the keep-out three
 pad nets of the block run along that gap on Metal5: those of
 ``ser_data[30]`` at y = 2267 um and ``ser_data[31]`` at y = 2304 um, which
 go on east to their pads, and that of ``irq`` at y = 2287 um, which turns
@@ -250,6 +251,16 @@ Chain  Scan in             Scan out            Flops  Lockup         Shift cycle
 14     ``link_data[14]``   ``ser_data[14]``    467    2              467
 15     ``link_data[15]``   ``ser_data[15]``    466    2              466
 =====  ==================  ==================  =====  =============  ============
+
+Layout after release 3.1
+------------------------
+
+Both parts' core rings now stand 5 um apart: the VSS wire lies 355 to 365 um
+from the die edge, 1 um further in than in release 3.1, as the kit's rule
+TM2.bR asks beside a TopMetal2 line wider than 5 um. Cells, pins, signal
+routes and the straps across the keep-out are release 3.1's; only the ring
+and the ends of the straps that reach it moved. The views of this layout
+have not been built.
 
 Release 3.1
 -----------

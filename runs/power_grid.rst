@@ -1,7 +1,7 @@
 Core supply pads and the ring
 =============================
 
-The core ring (TopMetal1 and TopMetal2, 10 um wide, 4 um apart) stands 20 um
+The core ring (TopMetal1 and TopMetal2, 10 um wide, 5 um apart) stands 20 um
 inside the pads, and TopMetal1 and TopMetal2 straps (6 um on a 75 um pitch)
 run from it across the core, with stacked vias down to the Metal1 rails. Each
 SRAM gets Metal5 straps (2 um on a 25 um pitch) across its whole width, which

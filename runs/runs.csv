@@ -80,3 +80,5 @@ deep first sign-off (clean clone of a802657; layout of 0e7b211),whole sign-off (
 deep closing round 2 run a: port registers on the link tree (scratch; commit 2f4e3e1),routed ECO and sign-off clocks/slack/electrical on run g placement (func slow; link port skew 0.037 ns; credit outputs against the edge -0.423),-0.454,,0.056,8761 tracks over adjusted capacity,0,
 150 MHz part with the playback mends (clean clone of d99faf8; flow of 7f8c6ee),whole sign-off (SIGNOFF OPEN: routing tool item only; recovery 0.073 ns outside the latches; own checks 0 of 10 failed),0.000,,0.0497,,0,747758
 deep part with the playback mends (clean clone of d99faf8; flow of 7f8c6ee),whole sign-off (SIGNOFF OPEN: routing tool item and credit outputs -0.271 ns; own checks 1 of 10 failed, clock tree check mended in 0635c44),-0.27133,,0.060385,,0,789358
+150 MHz part with the ring 5 um apart (clean clone of 0f5cbbd; flow of 0f5cbbd),whole sign-off (SIGNOFF OPEN: routing tool item only; TM2.bR own check passes; own checks 0 of 11 failed),0.000,,0.0497,,0,747758
+deep part with the ring 5 um apart (clean clone of 0f5cbbd; flow of 0f5cbbd),whole sign-off (SIGNOFF OPEN: routing tool item and credit outputs -0.271 ns; TM2.bR own check passes; own checks 0 of 11 failed),-0.27148,,0.060385,,0,789358

@@ -62,8 +62,8 @@ pg_chip_deep,hold_slack_ns,0.060385
 pg_chip_deep,max_delays_ns,46.6666
 pg_chip_deep,multicycles,3
 pg_chip_deep,period_ns,6.6666
-pg_chip_deep,power_mw,94.8443
-pg_chip_deep,setup_slack_ns,-0.271335
+pg_chip_deep,power_mw,94.8444
+pg_chip_deep,setup_slack_ns,-0.271477
 pg_chip_deep,synth_cells,26925
 pg_chip_deep,timed_endpoints,73914
 pg_chip_deep,trigger_latency_spread_cycles,0

@@ -40,10 +40,17 @@ ends SIGNOFF OPEN with that item and its credit outputs, which miss their
 budget by 0.271 ns counted from the link clock's ideal edge, so it is **not
 closed** (see *Deep-buffer part*).
 
+Main's layouts of both parts (flow of 0f5cbbd) differ from release 3.1's
+only in the core ring, whose two wires now stand 5 um apart, as the kit's
+rule TM2.bR asks beside a wide TopMetal2 line; every cell and signal wire is
+release 3.1's. Both were signed off again with the same verdicts
+([runs/topmetal2_ring.rst](runs/topmetal2_ring.rst)).
+
 ![Routed layout of release 3.1](runs/routed_3.1_small.png)
 ![Spare clusters of release 3.1](runs/spares_3.1.png)
 
-The first picture is the routed layout of release 3.1: the west column of
+The first picture is the routed layout of release 3.1 (main's differs only
+in the ring's spacing, which does not show at this scale): the west column of
 nine SRAMs with their routing channels, the logic east of it, the corridor
 without cells, the empty keep-out in the core's northeast corner, the
 TopMetal power grid and the 91-pad ring. The second (`make spare-picture`)
@@ -114,6 +121,7 @@ command's check of that name.
 | Coverage | 90% lines and branches | 99.7% lines, 99.7% branches | 99.7% lines, 99.7% branches | the same | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | the same | sign-off mutants |
 | DRC and LVS, no waiver | clean | clean | clean | clean | sign-off drc, lvs |
+| Wide TopMetal2 spacing (kit's rule TM2.bR) | 5 um beside a line wider than 5 um over more than 50 um | 4 um between the ring's south and north wires (2 markers); 5 um on main's layout (flow of 0f5cbbd) | not measured | not measured | `make check-topmetal2` |
 | Cells | about 32,000 (size check at most 48,000) | 24,940 synthesized; 747,758 um2 placed | 25,005 synthesized; 742,122 um2 placed | 25,005; 739,502 um2 | sign-off size, placement |
 | Utilization of the free core area | about 52% | 52.3% without spares, 53.4% with | 52.3% without spares, 53.4% with | 52.2%, 53.4% | `make ci-flow` floorplan check |
 | Scan | every flop on a chain | 16 chains of 454 to 455 flops, 7,279 flops, 455 shift cycles | 16 chains of 454 to 455 flops, 7,277 flops, 455 shift cycles | 7,277, 455 | `make check-scan`, floorplan check |
@@ -170,7 +178,7 @@ The first layout's records are
 | Scan | every flop on a chain | 16 chains, 7,464 flops, 467 cycles | 7,279, 455 |
 | Die | <= 7,546,100 um2 | 7,546,009 um2 | the same |
 | DRC, LVS | clean | clean | clean |
-| Own checks | all pass | 10 of 10, with the clock tree check of 0635c44 | 10 of 10 |
+| Own checks | all pass | 10 of 10, with the clock tree check of 0635c44; 11 of 11 on main's layout (flow of 0f5cbbd), TM2.bR included | 10 of 10; 11 of 11 on main's layout |
 | Hand-off views; extra benches on the routed netlist | views check passes | PASS; 24 of 24 | PASS; 24 of 24 |
 | Coverage; mutants | 90%; 26 of 30, 14 of 20 | 99.8% lines, 99.7% branches; 29 of 30, 19 of 20 | 99.7%, 99.7%; 29 of 30, 20 of 20 |
 
@@ -189,16 +197,30 @@ this layout, built with the flow changes of the closing rounds.
 
 ## Status
 
-The figures of this README come from the runs of d99faf8 named above; the
-commits after it change the clock tree check, the unit-bench target and the
-documents, not the layouts. `.ci/run` in a clean clone with an empty HOME
+The figures of this README come from the runs of d99faf8 named above,
+and those of main's layouts from the runs of 0f5cbbd
+([runs/topmetal2_ring.rst](runs/topmetal2_ring.rst)); the commits between
+them change the clock tree check, the unit-bench target and the documents,
+and 0f5cbbd the ring. `.ci/run` in a clean clone with an empty HOME
 passed 9 of 9 steps at 20a3944 in 469 s. Release 3.1 is **not signed off**, because
 sign-off's routing top-layer item stays open, as in every release. The
 deep-buffer part is built, laid out from main and signed off with one item
 of its own open, so it is not closed. The pending list is
 [signoff/pending](signoff/pending).
 
-Closed after release 3.1 (both parts, documents alone):
+Closed after release 3.1 (both parts):
+
+- `pg_chip_150mhz:drc:rule/TM2.bR`: the core ring's south and north
+  TopMetal2 wires, 10 um wide, stood 4 um apart over 2,045 um, two markers
+  on each part's release 3.1 layout, which sign-off's DRC and the kit's
+  deck did not report. The ring now stands 5 um apart, and the own check
+  `make check-topmetal2` measures the rule: it failed with the two markers
+  on both release 3.1 layouts and passes on main's. Both parts were laid
+  out again and signed off with release 3.1's verdicts, own checks 11 of 11
+  ([runs/topmetal2_ring.rst](runs/topmetal2_ring.rst)). The views of the
+  new layouts were not built.
+
+Documents alone:
 
 - the limits around a stop of `core_clk`, in the interface's *Overflow*,
   *Header errors* and *SPI register port*; record in
@@ -344,7 +366,8 @@ and judges both, one after the other.
 | `make signoff` | everything from a clean checkout to the GDS, the sign-off command, the own checks and the setup margin (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
 | `make views` | hand-off views in build/views |
 | `make views-check` | opens every view with the tool that reads it and compares its timing with the last sign-off run |
-| `make own-checks` | scan shift, four-state reset, SRAM slack, clock tree, supply electromigration, signal layers, keep-out, SRAM clock pairs, spare cells with free loads, held clock-path pins at 0.3 ns |
+| `make own-checks` | scan shift, four-state reset, SRAM slack, clock tree, supply electromigration, signal layers, keep-out, SRAM clock pairs, spare cells with free loads, held clock-path pins at 0.3 ns, wide TopMetal2 spacing |
+| `make check-topmetal2` | the kit's rule TM2.bR on the final GDS: 5 um beside a TopMetal2 line wider than 5 um over more than 50 um |
 | `make check-held-pins` | every held select and scan enable of a clock-path cell at 0.3 ns or less at the slow corner, in each mode |
 | `make check-base-layers` | for a metal-only change: every base layer of `PATCHED_GDS` equal to `BASE_GDS`'s |
 | `make check-spares` | the stitched layout's spare clusters: mix, count, pitch, places, reach, ties and open outputs (in CI) |
