@@ -202,7 +202,7 @@ and those of main's layouts from the runs of 0f5cbbd
 ([runs/topmetal2_ring.rst](runs/topmetal2_ring.rst)); the commits between
 them change the clock tree check, the unit-bench target and the documents,
 and 0f5cbbd the ring. `.ci/run` in a clean clone with an empty HOME
-passed 9 of 9 steps at 20a3944 in 469 s. Release 3.1 is **not signed off**, because
+passed 9 of 9 steps at 117c4ae in 388 s. Release 3.1 is **not signed off**, because
 sign-off's routing top-layer item stays open, as in every release. The
 deep-buffer part is built, laid out from main and signed off with one item
 of its own open, so it is not closed. The pending list is
